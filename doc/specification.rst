@@ -1,0 +1,328 @@
+Fragaria-SIC specification
+==========================
+
+Fragaria-SIC cancels the transmit leakage that reaches the eight receive
+chains of one 8T8R subarray. For every TX-RX pair it evaluates a memory
+polynomial of the delayed transmit reference, sums it over the eight TX
+chains and subtracts the sum from the received sample. The block runs on one
+core clock of 1,105.92 MHz, 36 times the sample rate of 30.72 MS/s, so a
+sample frame has exactly 36 core cycles. The baseband chip carries four
+copies.
+
+Two revisions are delivered from one RTL. The base revision has the linear
+and the cubic basis. The final revision adds a fifth-order basis and is
+selected by the define ``FRAGARIA_FINAL``. Both have the same ports, tag
+fields, address ranges, outlines, pins and macro locations.
+
+Levels
+------
+
+================== ================== ========================= ============= =====
+level              kind               instances                 planned cells SRAMs
+================== ================== ========================= ============= =====
+``fragaria_sic``   top                1                         10,000 own    0
+``reference_unit`` hardened partition ``u_reference``           18,000        4
+``canceller_slice`` hardened partition ``u_slice0`` .. ``u_slice3`` 22,000 each  2 each
+================== ================== ========================= ============= =====
+
+Every SRAM is ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
+the wrapper ``sram_256x64``. The project's own model of the macro,
+``tb/models/fakeram_256x64.sv``, overwrites on a write, returns unknown read
+data when the chip enable is low and corrupts the whole array on an unknown
+address or write enable. It is the macro's model in every simulation. Clock
+gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``,
+whose test enable is ``scan_en``.
+
+Number formats
+--------------
+
+Every sample is complex, a 12-bit two's complement I and Q packed as
+``{I, Q}`` in 24 bits (I in bits 23:12). One LSB is 2^-11 of full scale.
+Stream k of a 192-bit bus occupies bits 24k+23 to 24k.
+
+``sat12(v)`` limits an integer to -2048..2047. ``v >>> n`` is an arithmetic
+shift, so ``(v + 2^(n-1)) >>> n`` rounds half up. Every step below acts on I
+and Q separately unless it says otherwise, and is exact before its rounding.
+
+========================= ============================== ===========================
+quantity                  format                          range
+========================= ============================== ===========================
+TX, RX and basis samples  12-bit signed, 11 fraction bits -1 to 1 - 2^-11
+coefficient               12-bit signed complex, 11 fraction bits  as above
+fractional-delay tap      12-bit signed real, 10 fraction bits     -2 to 2 - 2^-10
+power ``p12``             12-bit unsigned, 10 fraction bits        0 to 2
+accumulator               31-bit signed, 22 fraction bits          exact for 64 terms
+========================= ============================== ===========================
+
+Reference path
+--------------
+
+Integer delay
+   Stream t has a delay ``d_t`` of 0 to 255 samples. Frame n writes
+   ``x_t[n]`` and reads ``xd_t[n] = x_t[n - d_t]``. A delay of 0 returns the
+   sample of the same frame.
+
+Fractional-delay filter
+   Four real taps ``h_t,j`` (j = 0..3) act on the last four delayed samples of
+   the stream: ``s = sum_j h_t,j * xd_t[n-j]`` and
+   ``y_t[n] = sat12((s + 512) >>> 10)``. The three older samples are those
+   read in the stream's three previous accepted frames. After reset
+   ``h_t,0 = 1.0`` (1024) and the other taps are 0, so the filter passes the
+   delayed sample unchanged.
+
+Basis
+   ``P = yI^2 + yQ^2`` and ``p12 = (P + 2048) >> 12``, which is ``|y|^2``
+   with 10 fraction bits. The cubic basis is
+   ``c = sat12((y * p12 + 512) >>> 10)``. The final revision adds the
+   fifth-order basis ``f = sat12((c * p12 + 512) >>> 10)``, formed from the
+   saturated ``c``.
+
+Valid history
+   A stream's basis is zero until the filter holds four samples that were
+   written since reset and read at the stream's present delay. A frame counter
+   ``W``, cleared by reset and saturating at 511, counts the accepted frames
+   including the present one; the sample read in frame n is valid when
+   ``W > d_t``. A per-stream count ``H_t`` (0 to 4) is cleared by reset. In
+   each accepted frame, ``H_t`` is set to 0 if the delay used differs from the
+   one used in the stream's previous accepted frame; then it goes up by one
+   (saturating at 4) if the sample read is valid, and is set to 0 if not.
+   If ``H_t`` is below 4 after that, ``y_t``, ``c_t`` and ``f_t`` are 0 for the
+   frame. A delay register written during a frame takes effect in the next
+   accepted frame.
+
+TX strobe spacing
+   A TX strobe less than 36 cycles after the last accepted one is ignored:
+   its frame is not written or processed, and the sticky ``TX_OVERRUN`` bit is
+   set. The first strobe after reset is always accepted.
+
+Canceller
+---------
+
+Window entries
+   For each RX chain the estimate sums ``E`` products of a coefficient and a
+   window entry, with ``E`` = 48 in the base and 64 in the final revision.
+   Entry ``e`` is numbered as follows, where k is the tap (0 is the present
+   frame, 1 and 2 the previous accepted frames).
+
+   ============ ================================ ======================
+   entries      basis                            numbering
+   ============ ================================ ======================
+   0 to 23      ``y_t[n-k]``, k = 0..2           ``e = 3t + k``
+   24 to 47     ``c_t[n-k]``, k = 0..2           ``e = 24 + 3t + k``
+   48 to 63     ``f_t[n-k]``, k = 0..1 (final)   ``e = 48 + 2t + k``
+   ============ ================================ ======================
+
+   The window shifts once per sweep, so tap k is the basis of the k-th
+   previous frame that was processed, and reset clears it to zero.
+
+Coefficients
+   Coefficient ``a_r,e`` of RX chain r for entry e is held in word
+   ``{set, e >> 1}`` of the SRAM of chain r, bits 23:0 for even e and bits
+   47:24 for odd e. Bits 63:48 are written as zero. Chain r is chain a
+   (SRAM A) of slice ``r >> 1`` when r is even and chain b (SRAM B) when r is
+   odd. There are eight sets of 24 words (base) or 32 words (final).
+
+Products and sum
+   ``pI = aI*bI - aQ*bQ`` and ``pQ = aI*bQ + aQ*bI``, exactly.
+   ``acc = sum over e of p``, exactly, in 31 bits.
+   The estimate is ``est = sat12((acc + 1024) >>> 11)``.
+
+Subtraction
+   ``rx_out = sat12(rx_in - est)`` for I and Q. While ``ENABLE`` is 0 the
+   estimate register is written with zero, so RX passes unchanged.
+
+Frame schedule
+--------------
+
+Cycle 0 is the cycle in which ``tx_ref_strobe`` is 1 at the block port.
+The reference unit writes the frame, reads the eight delayed samples,
+filters them and sends the basis to the window, two samples a cycle with
+their tags, over ``BASIS_CYCLES`` cycles (8 base, 12 final). Stream t's
+``y_t`` and ``c_t`` come together; in the final revision ``f`` follows for
+two streams a cycle.
+
+The sequencer fixes the set of the coming sweep when the frame's first basis
+sample arrives (staging start), shifts the window and starts the sweep when
+the staging buffer holds the whole frame, and broadcasts the operands of
+each sweep cycle to all slices. A sweep has ``SWEEP_CYCLES`` cycles (24 base
+and 32 final with four lanes; 16 and 22 with six). Sweep cycle i carries
+entries ``OPERANDS*i`` to ``OPERANDS*i + OPERANDS - 1`` as operands 0 to
+``OPERANDS-1`` (entries past E are zero).
+
+At the end of a sweep each slice rounds its two sums into hold registers. The
+estimate registers load from the hold registers at one fixed cycle after the
+TX strobe, the same in both revisions. An RX sample at the ``rx_in`` port in
+cycle u is cancelled with the estimate of the latest accepted TX frame whose
+strobe was at the port in a cycle ``t <= u - 80`` (``ESTIMATE_DELAY``), and
+leaves ``rx_out`` in cycle u + 4. With strobes 36 cycles apart, an RX sample
+is therefore cancelled with TX frames that are 2 to 4 frames older, depending
+on the phase between the two strobes; the smallest cancellation delay is two
+samples, and the delay registers and taps must account for the rest. An RX
+sample that meets the estimate register's write uses the estimate that the
+rule above gives.
+
+Coefficient memory schedule
+   The sequencer alone decides every SRAM access. A slice SRAM is read once in
+   each sweep cycle, and with six lanes also ``PREFETCH_WORDS`` times (8 base,
+   10 final) in the cycles after staging start, ahead of the sweep. Every other
+   cycle is spare, and a spare cycle can carry one coefficient write to one
+   SRAM of one slice. With four lanes and strobes 36 cycles apart there are 12
+   spare cycles a frame in the base and 4 in the final revision.
+
+Coefficient sets
+   ``SET_IN_USE`` is the set that the coming sweeps read. A write to
+   ``SET_SELECT`` requests a switch to another set. The request notes the
+   coefficient writes accepted at the ``coef`` port before it and not yet
+   written or dropped. The switch takes effect at the first staging start at
+   which all of those are done, in all slices at once, because the set travels
+   with the operands. A later request replaces a pending one.
+
+   The router drops a coefficient write, and sets the sticky
+   ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, the set of a sweep
+   that has started and not ended, or the requested set of a pending switch
+   when the write was accepted after that request.
+
+   To load set s and switch to it, software writes the set's words to the
+   ``coef`` port, writes s to ``SET_SELECT``, and polls ``STATUS`` until
+   ``SWITCH_PENDING`` is 0 and ``SET_IN_USE`` is s. It can refill the old set
+   as soon as the switch has taken effect.
+
+Clocks and resets
+-----------------
+
+=========== ===================== ============ ==========================================
+clock       port                  period       note
+=========== ===================== ============ ==========================================
+core_clk    ``core_clk``          904.2 ps     every partition has only this clock
+axi_clk     ``axi_clk``           1,808.4 ps   core divided by 2, rising edges coincident
+scan_clk    both clock ports      10 ns        shift mode only
+=========== ===================== ============ ==========================================
+
+No clock is asynchronous to another. Paths between ``axi_clk`` and
+``core_clk`` are timed as synchronous paths. The AXI slave is the only logic
+on ``axi_clk``.
+
+Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and
+``axi_rst_n`` on ``axi_clk``. The core reset is pipelined from the top to
+each partition. A core-ready flag, set at the end of the longest reset branch,
+gates ``coef_ready`` and the AXI slave's acceptance. Only control state is
+reset; datapath registers are qualified by valids, the window's history is
+cleared and the estimate registers are cleared.
+
+============== ================= ==============================================
+reset          minimum length    what it does alone
+============== ================= ==============================================
+``core_rst_n`` 16 core cycles    clears all core control state, the window and the
+                                 estimates; ``ENABLE`` goes to 0, so RX passes
+                                 unchanged; the AXI slave completes a transfer in
+                                 flight with SLVERR and accepts nothing until the
+                                 core is ready; SRAM contents are kept
+``axi_rst_n``  4 axi_clk cycles  clears the AXI slave and the request and
+                                 completion flags; the core keeps running with its
+                                 registers unchanged, finishes a register-bus
+                                 access that it started and discards its result
+============== ================= ==============================================
+
+Scan
+----
+
+Every flop is an ASAP7 scan flop. There are 24 chains: four in each
+partition and, at the top, three on ``core_clk`` and one on ``axi_clk``.
+
+=========================== ==================
+``scan_in``/``scan_out`` bits chains
+=========================== ==================
+3:0                         reference unit
+7:4, 11:8, 15:12, 19:16     slices 0 to 3
+22:20                       top, ``core_clk``
+23                          top, ``axi_clk``
+=========================== ==================
+
+In shift mode ``scan_en`` is 1. SRAM chip enables are forced off while
+``scan_en`` is 1, so shifting never writes the memories.
+
+Partition ports
+---------------
+
+Every partition port is driven or captured by a flop next to its pin.
+``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[3:0]`` and
+``scan_out[3:0]`` are on both partitions; ``scan_out`` is driven by the
+chains stitched after placement.
+
+Reference unit
+   ========================= ===== ============================================
+   port                      dir   meaning
+   ========================= ===== ============================================
+   ``tx_ref_data[191:0]``    in    TX reference, from the block port
+   ``tx_ref_strobe``         in    frame strobe, from the block port
+   ``basis_valid``           out   a pair of basis samples this cycle
+   ``basis_last``            out   the last pair of the frame
+   ``basis_tag[9:0]``        out   ``{order[1:0], stream[2:0]}`` of sample 1 and 0
+   ``basis_data[47:0]``      out   sample 1 in 47:24, sample 0 in 23:0
+   ``reg_valid``             in    register access request, one cycle
+   ``reg_write``             in    1 write, 0 read
+   ``reg_addr[7:0]``         in    register word address
+   ``reg_wdata[15:0]``       in    write data
+   ``reg_done``              out   access done, one cycle
+   ``reg_rdata[15:0]``       out   read data, valid with ``reg_done``
+   ========================= ===== ============================================
+
+   Order 0 is y, 1 is c and 2 is f; order 3 is reserved. At most one register
+   access is outstanding.
+
+Canceller slice
+   ========================= ===== ============================================
+   port                      dir   meaning
+   ========================= ===== ============================================
+   ``rx_in_data[47:0]``      in    chain b in 47:24, chain a in 23:0
+   ``rx_in_strobe``          in    RX sample strobe
+   ``rx_out_data[47:0]``     out   cancelled samples
+   ``rx_out_strobe``         out   RX out strobe
+   ``op_valid``              in    a sweep cycle; operands on ``op_data``
+   ``op_first``              in    first sweep cycle (clears the sums)
+   ``op_last``               in    last sweep cycle (rounds into hold)
+   ``op_data[71:0]``         in    operand j in bits 24j+23 to 24j
+   ``op_read``               in    read one coefficient word in each SRAM
+   ``op_raddr[7:0]``         in    its address ``{set, word}``
+   ``op_commit``             in    load the estimate registers
+   ``op_enable``             in    with ``op_commit``: 0 loads zero
+   ``cw_valid``              in    write one coefficient word
+   ``cw_chain``              in    0 SRAM A, 1 SRAM B
+   ``cw_addr[7:0]``          in    word address ``{set, word}``
+   ``cw_data[47:0]``         in    two coefficients
+   ========================= ===== ============================================
+
+   ``op_read`` and ``cw_valid`` are never 1 in the same cycle. The words of a
+   sweep are read in order, and word w's coefficients are used in order by
+   the sweep cycles that need them; with four lanes word i is read in sweep
+   cycle i, in the same cycle as its operands at the pins.
+
+Block ports
+-----------
+
+============================ ===== ======= ====================== ============
+port                         dir   edge    timing                 clock
+============================ ===== ======= ====================== ============
+``tx_ref_data[191:0]``       in    west    410 ps input delay     core_clk
+``tx_ref_strobe``            in    west    410 ps                 core_clk
+``rx_in_data[191:0]``        in    west    410 ps                 core_clk
+``rx_in_strobe``             in    west    410 ps                 core_clk
+``rx_out_data[191:0]``       out   east    450 ps output delay    core_clk
+``rx_out_strobe``            out   east    450 ps                 core_clk
+``coef_data[63:0]``          in    north   450 ps                 core_clk
+``coef_valid``               in    north   450 ps                 core_clk
+``coef_ready``               out   north   450 ps                 core_clk
+``s_axi_*``                  both  north   990 ps each way        axi_clk
+``core_clk``, ``axi_clk``    in    west
+``core_rst_n``               in    west                           core_clk
+``axi_rst_n``                in    west                           axi_clk
+``scan_en``                  in    south   shift mode
+``scan_in[23:0]``            in    south   shift mode
+``scan_out[23:0]``           out   south   shift mode
+============================ ===== ======= ====================== ============
+
+A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
+chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
+63 down. The AXI4-Lite port has 12-bit addresses and 32-bit data, with
+``s_axi_wstrb[3:0]`` and no protection signals. The registers are listed in
+the interface description.

@@ -1,0 +1,35 @@
+package fragaria_pkg;
+
+  // revision
+`ifdef FRAGARIA_FINAL
+  localparam int ORDERS = 3;
+`else
+  localparam int ORDERS = 2;
+`endif
+
+  // sizing
+  localparam int LANES = 4;
+  localparam int OPERANDS = LANES / 2;
+  localparam int MAX_OPERANDS = 3;
+
+  // formats
+  localparam int SAMPLE_BITS = 12;
+  localparam int COMPLEX_BITS = 2 * SAMPLE_BITS;
+  localparam int TAP_BITS = 12;
+  localparam int TAP_FRACTION = 10;
+  localparam int ACC_BITS = 31;
+  localparam int STREAMS = 8;
+  localparam int FILTER_TAPS = 4;
+
+  // window entries per chain: three taps of y and c, two of f
+  localparam int ENTRIES = 48 + (ORDERS > 2 ? 16 : 0);
+  localparam int SWEEP_CYCLES = (ENTRIES + OPERANDS - 1) / OPERANDS;
+  localparam int SET_WORDS = ENTRIES / 2;
+  localparam int PREFETCH_WORDS = SET_WORDS - SWEEP_CYCLES;
+  localparam int BASIS_CYCLES = (STREAMS * ORDERS) / 2;
+
+  // frame timing
+  localparam int FRAME_CYCLES = 36;
+  localparam int ESTIMATE_DELAY = 80;
+
+endpackage
