@@ -326,3 +326,49 @@ chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
 63 down. The AXI4-Lite port has 12-bit addresses and 32-bit data, with
 ``s_axi_wstrb[3:0]`` and no protection signals. The registers are listed in
 the interface description.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.8 times as tall as wide, first cut 180 x 325 um.
+It is sized at RTL freeze from the final revision's area at the specified
+utilization (slice 50%, reference unit 52%). From north to south it holds a band
+of about 8 um for the north ports' registers, slices 0 and 1, a centre band with
+the reference unit at the west edge and the top's own logic east of it, then
+slices 2 and 3. Slices 0 and 1 are mirrored about the x axis, so the ``op_`` and
+``cw_`` pins of every slice face the centre band. The operand broadcast then
+runs at most about 170 um each way from the select, against about 300 um from a
+select at one end of the die. Channels between partitions are at most 12 um
+wide and carry the top's repeaters, pipeline flops and clock buffers. Strips of
+about 4 um along the west and east edges hold the port buffers.
+
+A slice (first cut 172 x 50 um) takes RX in on its west edge and drives RX out
+on its east edge. Its two SRAMs sit back to back at the middle of the edge away
+from the centre band, flush with it. SRAM A is unmirrored, with its pins facing
+chain a's lanes to the west, and SRAM B is mirrored about the y axis, facing
+chain b's lanes to the east. The SRAMs block M1 to M4 and the partition routes
+only up to M5, so the band between the SRAMs and the pin edge carries the west
+to east traffic.
+
+The reference unit (first cut 120 x 85 um) places its four SRAMs unrotated along
+its south edge as two back-to-back pairs (R0 and MY), with their pins facing
+west and east into the datapath and a shared pin-access channel between the
+pairs. Its data flows from the TX pins on the west to the ``basis_`` pins on the
+east.
+
+Partitions route on M1 to M5 and the top on M1 to M7. The chip reserves a third
+of the M7 tracks for front-end buses that cross the block: three vertical bands,
+each a ninth of the die width and centred at one sixth, one half and five sixths
+of it, run the full height, and no block wire or strap of any kind is drawn on
+M7 inside them. The broadcast, coefficient and register buses cross the slices
+on the rest of M7 and turn on M6.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 straps, which are their supply pins, with
+M4 to M5 connections over the SRAMs. The top adds M5 straps in its own regions,
+M6 straps over the whole die, and M7 straps outside the reserved bands, which
+are the block's supply pins. Static IR drop is at most 2% per rail, counting
+3 mW per SRAM, shared as 0.8% inside a partition and 1.2% in the top grid,
+because the drops of the two levels add.
