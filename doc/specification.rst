@@ -202,6 +202,11 @@ No clock is asynchronous to another. Paths between ``axi_clk`` and
 ``core_clk`` are timed as synchronous paths. The AXI slave is the only logic
 on ``axi_clk``.
 
+The chip must bring ``core_clk`` and ``axi_clk`` to their ports with at most
+20 ps of skew between them, because the two ports are fed on separate nets.
+Paths between the two clocks carry this skew on top of the uncertainty, so
+their setup uncertainty is 47 ps and their hold uncertainty 28 ps.
+
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and
 ``axi_rst_n`` on ``axi_clk``. The core reset is pipelined from the top to
 each partition. A core-ready flag, set at the end of the longest reset branch,
@@ -248,6 +253,21 @@ Every partition port is driven or captured by a flop next to its pin.
 ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[3:0]`` and
 ``scan_out[3:0]`` are on both partitions; ``scan_out`` is driven by the
 chains stitched after placement.
+
+Ports between the top's registers and a partition's split the cycle. A port
+that faces one of the block's own ports takes the block's budget plus 60 ps
+for the top's port buffer (``BUFx4_ASAP7_75t_R``, about 31 ps at the slow
+corner), up to 20 um of route to the pin with its slew (about 15 ps), and up
+to 15 ps between the partition's mean clock arrival and the top's.
+
+============================================== ================ ==========
+partition ports                                budget           shift mode
+============================================== ================ ==========
+``tx_ref_*``, ``rx_in_*``                      470 ps input     5,000 ps
+``rx_out_*``                                   510 ps output    5,000 ps
+``op_*``, ``cw_*``, ``basis_*``, ``reg_*``     452.1 ps         5,000 ps
+``core_rst_n``, ``scan_*``                     452.1 ps         5,000 ps
+============================================== ================ ==========
 
 Reference unit
    ========================= ===== ============================================
@@ -314,12 +334,20 @@ port                         dir   edge    timing                 clock
 ``coef_ready``               out   north   450 ps                 core_clk
 ``s_axi_*``                  both  north   990 ps each way        axi_clk
 ``core_clk``, ``axi_clk``    in    west
-``core_rst_n``               in    west                           core_clk
-``axi_rst_n``                in    west                           axi_clk
-``scan_en``                  in    south   shift mode
-``scan_in[23:0]``            in    south   shift mode
-``scan_out[23:0]``           out   south   shift mode
+``core_rst_n``               in    west    452.1 ps               core_clk
+``axi_rst_n``                in    west    904.2 ps               axi_clk
+``scan_en``                  in    south   4,000 ps in shift      scan_clk
+``scan_in[23:0]``            in    south   4,000 ps in shift      scan_clk
+``scan_out[23:0]``           out   south   4,000 ps in shift      scan_clk
 ============================ ===== ======= ====================== ============
+
+Budgets count from the mean clock arrival at the registers, and minimum
+delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
+4 fF. The resets come from registers in the chip's reset controller, so they
+take half a cycle of their clock. In shift mode every other port is also timed
+at 4,000 ps against ``scan_clk``. In functional mode the scan ports carry no
+data and are timed with no outside delay, ``scan_in[23]`` and
+``scan_out[23]`` on ``axi_clk`` and the others on ``core_clk``.
 
 A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
 chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
