@@ -256,7 +256,7 @@ chains stitched after placement.
 
 Ports between the top's registers and a partition's split the cycle. A port
 that faces one of the block's own ports takes the block's budget plus 60 ps
-for the top's port buffer (``BUFx4_ASAP7_75t_R``, about 31 ps at the slow
+for the top's port buffer (``BUFx4_ASAP7_75t_R``, about 30 ps at the slow
 corner), up to 20 um of route to the pin with its slew (about 15 ps), and up
 to 15 ps between the partition's mean clock arrival and the top's.
 
