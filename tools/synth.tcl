@@ -1,0 +1,51 @@
+# synthesis of one level, driven by the variables that tools.mk exports
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+set_thread_count $::env(NUM_CORES)
+
+# slow corner, every threshold voltage, the SRAM last
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+
+# registers stay as written, so that equivalence and the rtl checks pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+set boxes {}
+foreach box $::env(SYNTH_BLACKBOXES) {
+  lappend boxes -blackbox $box
+}
+read_rtl -top $design {*}$defines {*}$boxes {*}$::env(RTL_FILES)
+
+read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
+
+# instantiated clock gates stay, also those whose enable is constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
+
+write_netlist $results/synth.v
+write_register_record $results/synth_registers.tsv
+report_results > $reports/synth_results.txt
+report_cell_usage > $reports/synth_cells.txt
+report_design_area > $reports/synth_area.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_checks -path_count 20 > $reports/synth_checks.txt
