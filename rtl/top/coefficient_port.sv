@@ -1,0 +1,158 @@
+module coefficient_port
+  import fragaria_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+  input  logic                      core_ready,
+  input  logic [63:0]               coef_data,
+  input  logic                      coef_valid,
+  output logic                      coef_ready,
+  input  logic                      grant,
+  input  logic [2:0]                set_in_use,
+  input  logic                      sweep_active,
+  input  logic [2:0]                sweep_set,
+  input  logic                      switch_pending,
+  input  logic [2:0]                requested_set,
+  input  logic                      switch_request,
+  output logic [3:0]                cw_valid,
+  output logic                      cw_chain,
+  output logic [7:0]                cw_addr,
+  output logic [2*COMPLEX_BITS-1:0] cw_data,
+  output logic                      writes_pending,
+  output logic                      writes_noted,
+  output logic                      write_drop
+);
+
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic [1:0]                slice;
+    logic                      chain;
+    logic [7:0]                addr;
+    logic [2*COMPLEX_BITS-1:0] data;
+  } word_t;
+
+  word_t              fifo_word [DEPTH];
+  logic [DEPTH-1:0]   occupied;
+  logic [DEPTH-1:0]   noted;
+  logic [1:0]         write_pointer;
+  logic [1:0]         read_pointer;
+  logic               space;
+  logic               push;
+  logic               pop;
+  logic [DEPTH-1:0]   occupied_next;
+  word_t              head;
+  logic               head_valid;
+  logic               head_noted;
+  logic [2:0]         head_set;
+  logic               issue;
+  logic               cw_noted;
+  logic [4:0]         unused_reserved;
+
+  assign unused_reserved = coef_data[63:59];
+
+  // fifo; a word accepted in the cycle of a switch request counts as after it
+  assign coef_ready = core_ready & space;
+  assign push = coef_valid & coef_ready;
+
+  always_comb begin
+    occupied_next = occupied;
+
+    if (pop) begin
+      occupied_next[read_pointer] = 1'b0;
+    end
+
+    if (push) begin
+      occupied_next[write_pointer] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      occupied <= '0;
+      noted <= '0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      space <= 1'b0;
+    end else begin
+      occupied <= occupied_next;
+      space <= ~&occupied_next;
+
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+
+      for (int k = 0; k < DEPTH; k++) begin
+        if (push && write_pointer == 2'(k)) begin
+          noted[k] <= 1'b0;
+        end else if (switch_request) begin
+          noted[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_word[write_pointer] <= coef_data[58:0];
+    end
+  end
+
+  // router: drop a word for a set that is or will be read, else write it in a free slot
+  assign head = fifo_word[read_pointer];
+  assign head_valid = occupied[read_pointer];
+  assign head_noted = noted[read_pointer];
+  assign head_set = head.addr[7:5];
+
+  always_comb begin
+    write_drop = 1'b0;
+
+    if (head_valid) begin
+      if (head_set == set_in_use) begin
+        write_drop = 1'b1;
+      end
+
+      if (sweep_active && head_set == sweep_set) begin
+        write_drop = 1'b1;
+      end
+
+      if (switch_pending && !head_noted && head_set == requested_set) begin
+        write_drop = 1'b1;
+      end
+    end
+  end
+
+  assign issue = head_valid & ~write_drop & grant;
+  assign pop = issue | write_drop;
+
+  // cw_ output register, one slice at a time
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cw_valid <= 4'd0;
+      cw_noted <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        cw_valid[s] <= issue & (head.slice == 2'(s));
+      end
+
+      cw_noted <= issue & (head_noted | switch_request);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cw_chain <= head.chain;
+      cw_addr <= head.addr;
+      cw_data <= head.data;
+    end
+  end
+
+  // status for the set switch
+  assign writes_pending = (|occupied) | (|cw_valid);
+  assign writes_noted = (|(occupied & noted)) | (cw_noted & (|cw_valid));
+
+endmodule
