@@ -1,0 +1,160 @@
+THREADS ?= 4
+REVISION ?= base
+
+PARTITIONS := canceller_slice reference_unit
+LEVELS := $(PARTITIONS) fragaria_sic
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ifeq ($(REVISION),base)
+RTL_DEFINES :=
+BUILD_SUFFIX :=
+else ifeq ($(REVISION),final)
+RTL_DEFINES := FRAGARIA_FINAL
+BUILD_SUFFIX := -final
+else
+$(error REVISION must be base or final)
+endif
+
+# platform and libraries
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+VOLTAGE_THRESHOLDS := LVT RVT SLVT
+
+# $(call cell_libs,CORNER) with CORNER one of SS, TT, FF
+cell_libs = $(foreach vt,$(VOLTAGE_THRESHOLDS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# the SRAM has a typical view only, which serves every corner
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+
+# fractional drive strengths crowd the pins; DFFHQx4 has no scan twin;
+# scan flops and clock gates come only from the scan stage and the RTL
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# levels
+canceller_slice_RTL := $(sort $(wildcard rtl/slice/*.sv))
+reference_unit_RTL := $(sort $(wildcard rtl/reference/*.sv))
+fragaria_sic_RTL := $(canceller_slice_RTL) $(reference_unit_RTL) $(sort $(wildcard rtl/top/*.sv))
+fragaria_sic_BLACKBOXES := $(PARTITIONS)
+RTL_COMMON := rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+
+$(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval $(level)_DIR := build/$(level)$(BUILD_SUFFIX)))
+
+# settings of every stage, exported to the tools
+export PLATFORM_DIR TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_EFFORT
+export ADDITIONAL_LEFS := $(MACRO_LEFS)
+export MACRO_LIB_FILES := $(MACRO_LIBS)
+export LIB_FILES := $(call cell_libs,SS)
+export LIB_FILES_TT := $(call cell_libs,TT)
+export LIB_FILES_FF := $(call cell_libs,FF)
+export SDC_READ_DIR := /opt/signoff
+export NUM_CORES := $(THREADS)
+export TMPDIR := /tmp
+
+# $(call level_env,LEVEL)
+level_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/reports \
+  SDC_FILE=$($(1)_SDC) REVISION=$(REVISION)
+
+# $(call signature,FILES,WORDS) rewrites $@ only when the content changes,
+# so that a stage reruns on a change of its inputs and never on a date alone
+signature = mkdir -p $(@D); \
+  { sha256sum $(1); echo '$(2)'; } > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make synth-LEVEL       synthesis; LEVEL is $(LEVELS)"
+	@echo "make floorplan-NAME    outline, macros, pins, taps and grid; NAME is $(PARTITIONS)"
+	@echo "make scan-NAME         scan flops in place of the plain ones"
+	@echo "make gplace-NAME       global placement and scan chains"
+	@echo "make place-NAME        detailed placement and timing at the slow corner"
+	@echo "make abstract-NAME     abstract and timing views for the top"
+	@echo "make ci-flow           flow of canceller_slice through global placement, with its checks"
+	@echo "make ci-equivalence    that netlist against the RTL"
+	@echo "variables: REVISION=$(REVISION) (base or final), THREADS=$(THREADS)"
+
+# synthesis of one level
+define synthesis_rules
+.PHONY: synth-$(1)
+synth-$(1): $($(1)_DIR)/synth.v
+
+$($(1)_DIR)/stamps/synth.sig: FORCE
+	@$$(call signature,$(RTL_COMMON) $($(1)_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
+
+$($(1)_DIR)/synth.v: $($(1)_DIR)/stamps/synth.sig
+	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
+	@echo "synthesis of $(1) ($(REVISION))"
+	@$(call level_env,$(1)) RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
+	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" $$(call run_synthesis,$($(1)_DIR)/logs/1_synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $($(1)_DIR)/reports/synth_results.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# layout stages of a partition: $(call stage_rules,NAME,STAGE,INPUT,OUTPUT,SCRIPTS)
+define stage_rules
+.PHONY: $(2)-$(1)
+$(2)-$(1): $($(1)_DIR)/$(4)
+
+$($(1)_DIR)/stamps/$(2).sig: $($(1)_DIR)/$(3) FORCE
+	@$$(call signature,$($(1)_DIR)/$(3) $($(1)_SDC) flow/common/setup.tcl flow/common/$(2).tcl $(5),$(layout_version))
+
+$($(1)_DIR)/$(4): $($(1)_DIR)/stamps/$(2).sig
+	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
+	@echo "$(2) of $(1) ($(REVISION))"
+	@$(call level_env,$(1)) $$(call run_layout,flow/common/$(2).tcl,$($(1)_DIR)/logs/$(2).log)
+endef
+
+define partition_rules
+$(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/*.tcl))
+$(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
+$(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl)
+$(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,)
+
+# abstract and timing views, each corner in a session of its own
+.PHONY: abstract-$(1)
+abstract-$(1): $($(1)_DIR)/$(1).lef
+
+$($(1)_DIR)/stamps/abstract.sig: $($(1)_DIR)/5_place.odb FORCE
+	@$$(call signature,$($(1)_DIR)/5_place.odb $($(1)_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
+
+$($(1)_DIR)/$(1).lef: $($(1)_DIR)/stamps/abstract.sig
+	@echo "abstract of $(1) ($(REVISION))"
+	@$(call level_env,$(1)) CORNER=FF $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_FF.log)
+	@$(call level_env,$(1)) CORNER=TT $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_TT.log)
+	@$(call level_env,$(1)) CORNER=SS $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_SS.log)
+
+.PHONY: check-gplace-$(1) equivalence-$(1)
+check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
+	@echo "checks of $(1) after global placement"
+	@$(call level_env,$(1)) $$(call run_layout,flow/common/check_gplace.tcl,$($(1)_DIR)/logs/check_gplace.log)
+	@tail -n 8 $($(1)_DIR)/reports/check_gplace.txt
+
+equivalence-$(1): $($(1)_DIR)/4_gplace.odb
+	@echo "equivalence of $(1) after global placement against the RTL"
+	@$(call level_env,$(1)) RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
+	  $$(call run_equivalence,$(1),$($(1)_DIR)/4_gplace.v,$($(1)_DIR)/equivalence)
+endef
+$(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
+
+# continuous integration: the main partition through global placement
+.PHONY: ci-flow ci-equivalence
+ci-flow: check-gplace-canceller_slice
+ci-equivalence: equivalence-canceller_slice
+
+include flow/fragaria_sic/top.mk

@@ -1,0 +1,19 @@
+source flow/common/setup.tcl
+source flow/common/scan_chains.tcl
+read_stage $results/3_scan.odb
+
+set density 0.60
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set density $::env(PLACE_DENSITY)
+}
+global_placement -timing_driven -density $density
+
+# chains by location, then room for their wires and buffers
+stitch_scan_chains
+global_placement -incremental -timing_driven -density $density
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 > $reports/gplace_timing.txt
+report_worst_slack -max > $reports/gplace_slack.txt
+report_tns >> $reports/gplace_slack.txt
+write_stage 4_gplace
