@@ -1,0 +1,300 @@
+module canceller_slice
+  import fragaria_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic [47:0] rx_in_data,
+  input  logic        rx_in_strobe,
+  output logic [47:0] rx_out_data,
+  output logic        rx_out_strobe,
+  input  logic        op_valid,
+  input  logic        op_first,
+  input  logic        op_last,
+  input  logic [71:0] op_data,
+  input  logic        op_read,
+  input  logic [7:0]  op_raddr,
+  input  logic        op_commit,
+  input  logic        op_enable,
+  input  logic        cw_valid,
+  input  logic        cw_chain,
+  input  logic [7:0]  cw_addr,
+  input  logic [47:0] cw_data
+);
+
+  localparam int OPERAND_BITS = OPERANDS * COMPLEX_BITS;
+  localparam int WORD_BITS = 2 * COMPLEX_BITS;
+
+  // the multipliers take their inputs in this stage; six lanes wait a cycle
+  // longer, because the last word of a sweep is read after its first use
+  localparam int MULTIPLY_STAGE = (OPERANDS == 2) ? 3 : 4;
+  localparam int SUM_STAGE = MULTIPLY_STAGE + 2;
+
+  logic                      core_rst_n_q;
+
+  logic [OPERAND_BITS-1:0]   op_data_q;
+  logic [7:0]                op_raddr_q;
+  logic                      op_commit_q;
+  logic                      op_enable_q;
+  logic                      cw_valid_q;
+  logic                      cw_chain_q;
+  logic [7:0]                cw_addr_q;
+  logic [WORD_BITS-1:0]      cw_data_q;
+
+  // sweep control by stage: index k holds the sweep cycle that was at the pins k cycles ago
+  logic [SUM_STAGE:1]        sweep_valid;
+  logic [SUM_STAGE:1]        sweep_start;
+  logic [SUM_STAGE+1:1]      sweep_end;
+  logic                      op_read_q;
+
+  logic [OPERAND_BITS-1:0]   operand [1:MULTIPLY_STAGE];
+
+  logic                      ram_a_enable;
+  logic                      ram_a_write;
+  logic                      ram_b_enable;
+  logic                      ram_b_write;
+  logic [7:0]                ram_address;
+  logic [63:0]               ram_wdata;
+  logic [63:0]               ram_a_rdata;
+  logic [63:0]               ram_b_rdata;
+
+  logic [OPERAND_BITS-1:0]   coefficients_a;
+  logic [OPERAND_BITS-1:0]   coefficients_b;
+
+  logic [OPERANDS*25-1:0]    products_a_i;
+  logic [OPERANDS*25-1:0]    products_a_q;
+  logic [OPERANDS*25-1:0]    products_b_i;
+  logic [OPERANDS*25-1:0]    products_b_q;
+  logic [COMPLEX_BITS-1:0]   hold_a;
+  logic [COMPLEX_BITS-1:0]   hold_b;
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
+
+  // pin registers
+  always_ff @(posedge core_clk) begin
+    core_rst_n_q <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    op_data_q <= op_data[OPERAND_BITS-1:0];
+    op_raddr_q <= op_raddr;
+    op_enable_q <= op_enable;
+    cw_chain_q <= cw_chain;
+    cw_addr_q <= cw_addr;
+    cw_data_q <= cw_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_q) begin
+      sweep_valid <= '0;
+      sweep_start <= '0;
+      sweep_end <= '0;
+      op_read_q <= 1'b0;
+      op_commit_q <= 1'b0;
+      cw_valid_q <= 1'b0;
+    end else begin
+      sweep_valid <= {sweep_valid[SUM_STAGE-1:1], op_valid};
+      sweep_start <= {sweep_start[SUM_STAGE-1:1], op_valid & op_first};
+      sweep_end <= {sweep_end[SUM_STAGE:1], op_valid & op_last};
+      op_read_q <= op_read;
+      op_commit_q <= op_commit;
+      cw_valid_q <= cw_valid;
+    end
+  end
+
+  // operands wait for the coefficients
+  assign operand[1] = op_data_q;
+
+  for (genvar stage = 2; stage <= MULTIPLY_STAGE; stage++) begin : g_operand
+    logic                    stage_clk;
+    logic [OPERAND_BITS-1:0] held;
+
+    clock_gate u_operand_gate (
+      .clk       (core_clk),
+      .enable    (sweep_valid[stage-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held <= operand[stage-1];
+    end
+
+    assign operand[stage] = held;
+  end
+
+  // coefficient memories; reads and writes never meet in one cycle
+  assign ram_a_write = cw_valid_q & ~cw_chain_q;
+  assign ram_b_write = cw_valid_q & cw_chain_q;
+  assign ram_a_enable = op_read_q | ram_a_write;
+  assign ram_b_enable = op_read_q | ram_b_write;
+  assign ram_address = op_read_q ? op_raddr_q : cw_addr_q;
+  assign ram_wdata = {16'b0, cw_data_q};
+
+  sram_256x64 u_ram_a (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_a_enable),
+    .write   (ram_a_write),
+    .addr    (ram_address),
+    .wdata   (ram_wdata),
+    .rdata   (ram_a_rdata)
+  );
+
+  sram_256x64 u_ram_b (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_b_enable),
+    .write   (ram_b_write),
+    .addr    (ram_address),
+    .wdata   (ram_wdata),
+    .rdata   (ram_b_rdata)
+  );
+
+  // coefficients for the multipliers
+  if (OPERANDS == 2) begin : g_direct
+    logic read_done;
+    logic coefficient_clk;
+
+    // word i comes with sweep cycle i, so a register of the read data is enough
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_q) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= op_read_q;
+      end
+    end
+
+    clock_gate u_coefficient_gate (
+      .clk       (core_clk),
+      .enable    (read_done),
+      .scan_en   (scan_en),
+      .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      coefficients_a <= ram_a_rdata[WORD_BITS-1:0];
+      coefficients_b <= ram_b_rdata[WORD_BITS-1:0];
+    end
+  end else begin : g_buffered
+    localparam int SLOTS = PREFETCH_WORDS + 2;
+
+    logic [SLOTS-1:0] word_slot;
+    logic [SLOTS-1:0] position;
+    logic             position_odd;
+
+    // a word's slot is its index within the set, modulo the buffer size
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_q) begin
+        word_slot <= '0;
+      end else begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          word_slot[slot] <= op_read_q && (int'(op_raddr_q[4:0]) % SLOTS == slot);
+        end
+      end
+    end
+
+    // slot and half of the first coefficient of the sweep cycle in the multiply stage
+    always_ff @(posedge core_clk) begin
+      if (sweep_start[MULTIPLY_STAGE-1]) begin
+        position <= SLOTS'(1);
+        position_odd <= 1'b0;
+      end else if (sweep_valid[MULTIPLY_STAGE]) begin
+        if (position_odd) begin
+          position <= {position[SLOTS-3:0], position[SLOTS-1:SLOTS-2]};
+        end else begin
+          position <= {position[SLOTS-2:0], position[SLOTS-1]};
+        end
+        position_odd <= ~position_odd;
+      end
+    end
+
+    coefficient_buffer #(
+      .SLOTS (SLOTS)
+    ) u_buffer_a (
+      .clk          (core_clk),
+      .scan_en      (scan_en),
+      .word_slot    (word_slot),
+      .word         (ram_a_rdata[WORD_BITS-1:0]),
+      .position     (position),
+      .position_odd (position_odd),
+      .coefficients (coefficients_a)
+    );
+
+    coefficient_buffer #(
+      .SLOTS (SLOTS)
+    ) u_buffer_b (
+      .clk          (core_clk),
+      .scan_en      (scan_en),
+      .word_slot    (word_slot),
+      .word         (ram_b_rdata[WORD_BITS-1:0]),
+      .position     (position),
+      .position_odd (position_odd),
+      .coefficients (coefficients_b)
+    );
+  end
+
+  // complex MAC lanes, chain a first
+  for (genvar lane = 0; lane < OPERANDS; lane++) begin : g_lane
+    complex_multiplier u_lane_a (
+      .clk           (core_clk),
+      .scan_en       (scan_en),
+      .operand_valid (sweep_valid[MULTIPLY_STAGE]),
+      .partial_valid (sweep_valid[MULTIPLY_STAGE+1]),
+      .coefficient   (coefficients_a[COMPLEX_BITS*lane +: COMPLEX_BITS]),
+      .operand       (operand[MULTIPLY_STAGE][COMPLEX_BITS*lane +: COMPLEX_BITS]),
+      .product_i     (products_a_i[25*lane +: 25]),
+      .product_q     (products_a_q[25*lane +: 25])
+    );
+
+    complex_multiplier u_lane_b (
+      .clk           (core_clk),
+      .scan_en       (scan_en),
+      .operand_valid (sweep_valid[MULTIPLY_STAGE]),
+      .partial_valid (sweep_valid[MULTIPLY_STAGE+1]),
+      .coefficient   (coefficients_b[COMPLEX_BITS*lane +: COMPLEX_BITS]),
+      .operand       (operand[MULTIPLY_STAGE][COMPLEX_BITS*lane +: COMPLEX_BITS]),
+      .product_i     (products_b_i[25*lane +: 25]),
+      .product_q     (products_b_q[25*lane +: 25])
+    );
+  end
+
+  chain_accumulator u_accumulator_a (
+    .clk           (core_clk),
+    .scan_en       (scan_en),
+    .product_valid (sweep_valid[SUM_STAGE]),
+    .product_first (sweep_start[SUM_STAGE]),
+    .sum_done      (sweep_end[SUM_STAGE+1]),
+    .products_i    (products_a_i),
+    .products_q    (products_a_q),
+    .hold          (hold_a)
+  );
+
+  chain_accumulator u_accumulator_b (
+    .clk           (core_clk),
+    .scan_en       (scan_en),
+    .product_valid (sweep_valid[SUM_STAGE]),
+    .product_first (sweep_start[SUM_STAGE]),
+    .sum_done      (sweep_end[SUM_STAGE+1]),
+    .products_i    (products_b_i),
+    .products_q    (products_b_q),
+    .hold          (hold_b)
+  );
+
+  receive_path u_receive (
+    .clk           (core_clk),
+    .reset_n       (core_rst_n_q),
+    .scan_en       (scan_en),
+    .rx_in_data    (rx_in_data),
+    .rx_in_strobe  (rx_in_strobe),
+    .rx_out_data   (rx_out_data),
+    .rx_out_strobe (rx_out_strobe),
+    .commit        (op_commit_q),
+    .commit_enable (op_enable_q),
+    .hold          ({hold_b, hold_a})
+  );
+
+endmodule

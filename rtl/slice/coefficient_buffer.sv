@@ -1,0 +1,56 @@
+module coefficient_buffer
+  import fragaria_pkg::*;
+#(
+  parameter int SLOTS = PREFETCH_WORDS + 2
+) (
+  input  logic                             clk,
+  input  logic                             scan_en,
+  input  logic [SLOTS-1:0]                 word_slot,
+  input  logic [2*COMPLEX_BITS-1:0]        word,
+  input  logic [SLOTS-1:0]                 position,
+  input  logic                             position_odd,
+  output logic [MAX_OPERANDS*COMPLEX_BITS-1:0] coefficients
+);
+
+  logic [2*COMPLEX_BITS-1:0] slot_word [SLOTS];
+  logic [2*COMPLEX_BITS-1:0] first_word;
+  logic [2*COMPLEX_BITS-1:0] second_word;
+
+  // one word per slot, loaded only when its read returns
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic                      slot_clk;
+    logic [2*COMPLEX_BITS-1:0] held;
+
+    clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (word_slot[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= word;
+    end
+
+    assign slot_word[slot] = held;
+  end
+
+  // the sweep cycle's three coefficients lie in the slot at position and the next
+  always_comb begin
+    first_word = '0;
+    second_word = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_word = first_word | ({(2*COMPLEX_BITS){position[slot]}} & slot_word[slot]);
+      second_word = second_word | ({(2*COMPLEX_BITS){position[(slot+SLOTS-1)%SLOTS]}} & slot_word[slot]);
+    end
+  end
+
+  always_comb begin
+    if (position_odd) begin
+      coefficients = {second_word, first_word[2*COMPLEX_BITS-1:COMPLEX_BITS]};
+    end else begin
+      coefficients = {second_word[COMPLEX_BITS-1:0], first_word};
+    end
+  end
+
+endmodule
