@@ -33,8 +33,9 @@ while {[llength $frontier] > 0} {
   }
 }
 
-# placed as one cluster at half density, east of the reference unit and
-# level with the middle of the centre band, where the window gathers
+# placed as one cluster east of the reference unit, level with the middle of
+# the centre band, where the window gathers; some 1,500 window bits converge
+# on it, so its region is sized for about a third of full density
 set area 0.0
 foreach inst $select {
   set master [$inst getMaster]
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set west [expr {[ord::dbu_to_microns [$reference xMax]] + 1.08}]
 set east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
-set height [expr {2.0 * $area / ($east - $west)}]
+set height [expr {$area / 0.35 / ($east - $west)}]
 set middle [ord::dbu_to_microns [expr {([$reference yMin] + [$reference yMax]) / 2}]]
 set region [odb::dbRegion_create $block operand_select]
 $region setRegionType INCLUSIVE
