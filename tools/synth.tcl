@@ -24,6 +24,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs $::env(RESET_INPUTS)
 
 set defines {}
 foreach define $::env(RTL_DEFINES) {
@@ -37,8 +38,8 @@ read_rtl -top $design {*}$defines {*}$boxes {*}$::env(RTL_FILES)
 
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-# instantiated clock gates stay, also those whose enable is constant
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+# the clock-gate wrapper's cells stay, also those whose enable is constant
+set_dont_touch [get_cells -hierarchical *u_icg]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
 
