@@ -49,6 +49,8 @@ canceller_slice_RTL := $(sort $(wildcard rtl/slice/*.sv))
 reference_unit_RTL := $(sort $(wildcard rtl/reference/*.sv))
 fragaria_sic_RTL := $(canceller_slice_RTL) $(reference_unit_RTL) $(sort $(wildcard rtl/top/*.sv))
 fragaria_sic_BLACKBOXES := $(PARTITIONS)
+$(foreach level,$(LEVELS),$(eval $(level)_RESETS := core_rst_n))
+fragaria_sic_RESETS += axi_rst_n
 RTL_COMMON := rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
@@ -95,13 +97,13 @@ define synthesis_rules
 synth-$(1): $($(1)_DIR)/synth.v
 
 $($(1)_DIR)/stamps/synth.sig: FORCE
-	@$$(call signature,$(RTL_COMMON) $($(1)_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
+	@$$(call signature,$(RTL_COMMON) $($(1)_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
 
 $($(1)_DIR)/synth.v: $($(1)_DIR)/stamps/synth.sig
 	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
 	@echo "synthesis of $(1) ($(REVISION))"
 	@$(call level_env,$(1)) RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
-	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" $$(call run_synthesis,$($(1)_DIR)/logs/1_synth.log)
+	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" RESET_INPUTS="$($(1)_RESETS)" $$(call run_synthesis,$($(1)_DIR)/logs/1_synth.log)
 	@grep -E '^(cells|registers|area|worst slack)' $($(1)_DIR)/reports/synth_results.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
