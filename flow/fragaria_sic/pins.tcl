@@ -12,6 +12,9 @@ proc ports_matching {pattern} {
 # goes straight across from it to the west or east edge
 set across 0
 foreach bterm [$block getBTerms] {
+  if {![regexp {^(tx_ref|rx_in|rx_out)_} [$bterm getName]]} {
+    continue
+  }
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
     continue
