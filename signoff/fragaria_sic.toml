@@ -1,0 +1,47 @@
+include = ["signoff/fragaria_sic.limits.toml", "signoff/revisions/$revision.toml"]
+name = "fragaria_sic-$revision"
+design = "designs/fragaria_sic$suffix.json"
+
+[vars]
+revision = "base"
+base_build = "build/fragaria_sic"
+build = "build/fragaria_sic$suffix"
+slice = "build/canceller_slice$suffix"
+reference = "build/reference_unit$suffix"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fragaria_sic.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fragaria_sic.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "canceller_slice"
+lef = "$slice/canceller_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/canceller_slice_slow.lib", typical = "$slice/canceller_slice_typical.lib", fast = "$slice/canceller_slice_fast.lib" }
+report = "build/signoff/canceller_slice-$revision/report.json"
+
+[[macro]]
+name = "reference_unit"
+lef = "$reference/reference_unit.lef"
+gds = "$reference/final.gds"
+lib = { slow = "$reference/reference_unit_slow.lib", typical = "$reference/reference_unit_typical.lib", fast = "$reference/reference_unit_fast.lib" }
+report = "build/signoff/reference_unit-$revision/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
