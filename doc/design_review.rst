@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: pin and area counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan added the cases R11 to R15. Each fault
+below has a fix in the specification or the design and a bench run (the top
+bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Software loads set 1, sees the handshakes finish and switches at once.
+       Words still queued reach the SRAMs after the switch and are dropped, and
+       words written to the old set before the switch are lost.
+     - medium
+     - A switch is a request. It takes effect at the first staging start with
+       none of the writes accepted before it still pending. The router alone
+       drops a write, knowing the set in use, the running sweep's set and the
+       requested set. Status shows writes pending, switch pending and set in use.
+     - ``sets``
+   * - R2
+     - A coefficient word is accepted in the first cycle after reset while a
+       slice's pin flops are still in reset; an AXI read in flight at a core
+       reset never answers; an AXI reset leaves a stale completion flag.
+     - medium
+     - A core-ready flag at the end of the longest reset branch gates
+       ``coef_ready`` and AXI acceptance. The AXI slave ends a transfer in
+       flight with SLVERR when the core enters reset. Either reset clears the
+       crossing's flags.
+     - ``core_reset``, ``axi_reset``, ``reset_length``
+   * - R3
+     - After reset the delay line returns samples never written since, and an
+       early enable subtracts a full-scale error.
+     - medium
+     - A frame counter and a per-stream history count hold the basis at zero
+       until four samples written since reset were read. Reset clears the
+       window history.
+     - ``history``
+   * - R4
+     - One top scan chain would hold 2,300 to 3,100 flops against about 1,500.
+     - medium
+     - Three ``core_clk`` chains and one ``axi_clk`` chain at the top, 24 in
+       all, sized from the final revision.
+     - scan shift simulation; floorplan and scan check
+   * - R5
+     - The final revision writes the estimate 12 cycles later than the base, so
+       a delay calibrated on the base pairs one frame wrong on the final.
+     - medium
+     - The estimate register is written at one fixed cycle after the TX strobe
+       in both revisions (RX in cycle u uses the latest frame with strobe at
+       t <= u - 80).
+     - ``phase`` in both revisions
+   * - R6
+     - The platform's SRAM model ORs a write into the old word, so simulations
+       fail, or pass on wrong data.
+     - high
+     - The project's own overwrite model is the macro's model at every level.
+     - every bench run; ``sets`` rewrites words with fewer ones
+   * - R7
+     - The reference unit's SRAMs cannot face north: rotated they are 168 um
+       wide in a 120 um unit.
+     - high
+     - Four unrotated SRAMs in two back-to-back pairs (R0 and MY) on the south
+       edge, pins facing west and east, with a shared pin-access channel.
+     - floorplan and scan check; placement of the reference unit
+   * - R8
+     - Six lanes need three coefficients a cycle from two-coefficient words, so
+       words are read before the sweep, before the set is known, and collide
+       with coefficient writes.
+     - medium
+     - The coming sweep's set is fixed at staging start and the sequencer owns
+       every SRAM access, prefetch reads included; spare cycles are what the
+       read schedule leaves. The frame stays 36 cycles for every ``LANES``.
+     - ``sets`` at the chosen ``LANES``
+   * - R9
+     - A TX strobe a few cycles after the last one mixes two frames in staging.
+     - medium
+     - A strobe less than 36 cycles after the last accepted one is ignored and
+       sets the sticky ``TX_OVERRUN`` bit.
+     - ``overrun`` (35, 36 and 37 cycles)
+   * - R10
+     - An ``rx_out`` partition port cannot take half a cycle on top of the
+       block's 450 ps and 27 ps of uncertainty.
+     - low
+     - Partition ports that face block ports take the block's budget plus the
+       top's route to their pin.
+     - flat timing across the hierarchy
+   * - R11
+     - Final revision: a tracking loop writes one word a frame to a third set.
+       Each word is pending at every staging start, so a requested switch never
+       takes effect.
+     - medium
+     - The switch waits only for the writes accepted before its request. A
+       later write to the requested set is dropped and sets the sticky bit.
+     - ``sets``
+   * - R12
+     - The two clock ports arrive on separate nets; 30 ps of skew between
+       them breaks hold on paths between the clocks while block sign-off,
+       which assumes none, stays clean.
+     - medium
+     - The specification bounds the skew between the clock ports, and the
+       constraints add it to the uncertainty between the two clocks.
+     - timing sign-off of the top in both modes
+   * - R13
+     - An AXI reset during a register-bus access; the old answer completes the
+       next read, which returns the wrong register.
+     - medium
+     - The core finishes a started bus access, discards its result after an AXI
+       reset, and takes no new request until the bus is idle.
+     - ``axi_reset``
+   * - R14
+     - After a delay change, the filter combines a sample read at the new delay
+       with three read at the old one (or never written) and marks them valid.
+     - medium
+     - A change of a stream's delay clears its history count, so its basis is
+       zero until four samples were read at the new delay.
+     - ``history``
+   * - R15
+     - A core reset between AW and W: the slave answers B before the data
+       arrive, and the late W pairs with the next address.
+     - medium
+     - The slave accepts AW and W only together. A response already valid when
+       the core enters reset is kept.
+     - ``core_reset``
