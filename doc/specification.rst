@@ -290,6 +290,24 @@ Reference unit
    Order 0 is y, 1 is c and 2 is f; order 3 is reserved. At most one register
    access is outstanding.
 
+   The first ``basis_valid`` of a frame comes ``REFERENCE_LATENCY`` = 8 cycles
+   after ``tx_ref_strobe`` at the unit's port, in both revisions, and the
+   frame's ``BASIS_CYCLES`` pairs follow in consecutive cycles. Pair t carries
+   ``y_t`` as sample 0 and ``c_t`` as sample 1. In the final revision pair
+   8 + k carries ``f_2k`` as sample 0 and ``f_2k+1`` as sample 1.
+   ``reg_done`` comes 2 cycles after ``reg_valid``. ``reg_rdata`` is zero for
+   a write and for a word address that holds no register, and a write to such
+   an address changes nothing.
+
+   The unit takes the ``DELAY`` and ``TAP`` registers for a frame in the cycle
+   after its strobe. A write whose ``reg_valid`` is at the port at least one
+   cycle before the strobe applies to that frame, and a later one from the
+   next accepted frame. An overrun in the cycle in which a write clears
+   ``TX_OVERRUN`` leaves the bit set. ``core_rst_n`` is registered at the
+   pin, so a strobe or a register access counts from the first cycle in which
+   the port is high, and the unit's state is cleared one cycle after the port
+   goes low.
+
 Canceller slice
    ========================= ===== ============================================
    port                      dir   meaning
