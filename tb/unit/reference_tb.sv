@@ -1,9 +1,9 @@
 module reference_tb;
 
-  import fragaria_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import fragaria_pkg::*;
 
   localparam int LATENCY = 8;
   localparam int REGISTER_LATENCY = 2;
@@ -271,6 +271,10 @@ module reference_tb;
 
   // outputs of this cycle against the expectations
   task automatic check_outputs();
+    // outputs are unknown until the first reset has passed the pin register
+    if (cycle < 2) begin
+      return;
+    end
     if (expected_beat.exists(cycle)) begin
       beat_t beat;
       beat = expected_beat[cycle];
