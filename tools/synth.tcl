@@ -50,3 +50,17 @@ report_cell_usage > $reports/synth_cells.txt
 report_design_area > $reports/synth_area.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_checks.txt
+
+# cell and macro area in plain words, from which the floorplan sizes the outline
+set cell_area 0.0
+set macro_area 0.0
+foreach cell [get_cells *] {
+  if {[get_property $cell is_macro]} {
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
+  } else {
+    set cell_area [expr {$cell_area + [get_property $cell area]}]
+  }
+}
+set area_file [open $results/synth_area.txt w]
+puts $area_file [format "cells %.3f\nmacros %.3f" $cell_area $macro_area]
+close $area_file
