@@ -12,14 +12,15 @@ SHELL := bash
 .SUFFIXES:
 
 ifeq ($(REVISION),base)
-RTL_DEFINES :=
 BUILD_SUFFIX :=
 else ifeq ($(REVISION),final)
-RTL_DEFINES := FRAGARIA_FINAL
 BUILD_SUFFIX := -final
 else
 $(error REVISION must be base or final)
 endif
+base_DEFINES :=
+final_DEFINES := FRAGARIA_FINAL
+RTL_DEFINES := $($(REVISION)_DEFINES)
 
 # platform and libraries
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -55,6 +56,8 @@ RTL_COMMON := rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 $(foreach level,$(LEVELS),$(eval $(level)_DIR := build/$(level)$(BUILD_SUFFIX)))
+$(foreach level,$(LEVELS),$(eval $(level)_base_DIR := build/$(level)))
+$(foreach level,$(LEVELS),$(eval $(level)_final_DIR := build/$(level)-final))
 
 # settings of every stage, exported to the tools
 export PLATFORM_DIR TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_EFFORT
@@ -89,24 +92,25 @@ help:
 	@echo "make abstract-NAME     abstract and timing views for the top"
 	@echo "make ci-flow           flow of canceller_slice through global placement, with its checks"
 	@echo "make ci-equivalence    that netlist against the RTL"
+	@echo "make ci                every check of continuous integration"
 	@echo "variables: REVISION=$(REVISION) (base or final), THREADS=$(THREADS)"
 
-# synthesis of one level
+# synthesis of one level in one revision: $(call synthesis_rules,LEVEL,REVISION)
 define synthesis_rules
-.PHONY: synth-$(1)
-synth-$(1): $($(1)_DIR)/synth.v
+$($(1)_$(2)_DIR)/stamps/synth.sig: FORCE
+	@$$(call signature,$(RTL_COMMON) $($(1)_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$($(2)_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
 
-$($(1)_DIR)/stamps/synth.sig: FORCE
-	@$$(call signature,$(RTL_COMMON) $($(1)_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
-
-$($(1)_DIR)/synth.v: $($(1)_DIR)/stamps/synth.sig
-	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
-	@echo "synthesis of $(1) ($(REVISION))"
-	@$(call level_env,$(1)) RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
-	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" RESET_INPUTS="$($(1)_RESETS)" $$(call run_synthesis,$($(1)_DIR)/logs/1_synth.log)
-	@grep -E '^(cells|registers|area|worst slack)' $($(1)_DIR)/reports/synth_results.txt
+$($(1)_$(2)_DIR)/synth.v: $($(1)_$(2)_DIR)/stamps/synth.sig
+	@mkdir -p $($(1)_$(2)_DIR)/reports $($(1)_$(2)_DIR)/logs
+	@echo "synthesis of $(1) ($(2))"
+	@DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_$(2)_DIR) REPORTS_DIR=$($(1)_$(2)_DIR)/reports SDC_FILE=$($(1)_SDC) \
+	  RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$($(2)_DEFINES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	  RESET_INPUTS="$($(1)_RESETS)" $$(call run_synthesis,$($(1)_$(2)_DIR)/logs/1_synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $($(1)_$(2)_DIR)/reports/synth_results.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach revision,base final,$(eval $(call synthesis_rules,$(level),$(revision)))))
+$(foreach level,$(LEVELS),$(eval synth-$(level): $($(level)_DIR)/synth.v))
+.PHONY: $(addprefix synth-,$(LEVELS))
 
 # layout stages of a partition: $(call stage_rules,NAME,STAGE,INPUT,OUTPUT,SCRIPTS)
 define stage_rules
@@ -122,8 +126,12 @@ $($(1)_DIR)/$(4): $($(1)_DIR)/stamps/$(2).sig
 	@$(call level_env,$(1)) $$(call run_layout,flow/common/$(2).tcl,$($(1)_DIR)/logs/$(2).log)
 endef
 
+# both revisions size the outline from the final revision's area, so that
+# outlines, pins and macros are the same in both
 define partition_rules
-$(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/*.tcl))
+$(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_final_DIR)/synth_area.txt)
+$($(1)_DIR)/stamps/floorplan.sig: $($(1)_final_DIR)/synth.v
+$($(1)_DIR)/2_floorplan.odb: export SIZING_AREA := $($(1)_final_DIR)/synth_area.txt
 $(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
 $(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl)
 $(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,)
@@ -154,9 +162,26 @@ equivalence-$(1): $($(1)_DIR)/4_gplace.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
-# continuous integration: the main partition through global placement
-.PHONY: ci-flow ci-equivalence
+# continuous integration: sign-off's lock, design and bench checks, the main
+# partition through global placement and its equivalence, the early sign-off
+# run of every level, and the floorplan and scan checks of checks/checks.mk
+SIGNOFF ?= signoff
+signoff_revision = -D revision=$(REVISION)
+
+.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early
+ci: ci-signoff ci-flow ci-equivalence ci-early ci-checks
+
+ci-signoff:
+	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --only lock,design,bench
+
 ci-flow: check-gplace-canceller_slice
+
 ci-equivalence: equivalence-canceller_slice
 
+ci-early: $(canceller_slice_DIR)/4_gplace.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v
+	$(SIGNOFF) run signoff/canceller_slice.toml $(signoff_revision) --early $(canceller_slice_DIR)/4_gplace.def
+	$(SIGNOFF) run signoff/reference_unit.toml $(signoff_revision) --early $(reference_unit_DIR)/synth.v
+	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --early $(fragaria_sic_DIR)/synth.v
+
 include flow/fragaria_sic/top.mk
+-include checks/checks.mk
