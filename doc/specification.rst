@@ -335,6 +335,29 @@ Canceller slice
    the sweep cycles that need them; with four lanes word i is read in sweep
    cycle i, in the same cycle as its operands at the pins.
 
+   With six lanes word ``PREFETCH_WORDS + i`` is read in sweep cycle i. In
+   the final revision sweep cycle 20 already needs word 31, which is read in
+   sweep cycle 21, so a six-lane slice takes its operands one cycle later
+   than a four-lane slice. Its read-ahead buffer holds ``PREFETCH_WORDS + 2``
+   words, so the first read of a sweep must not come before the cycle after
+   the last sweep cycle of the previous sweep. The slice's cycle relations
+   at its pins are the following.
+
+   =================================================== ========== ==============
+   relation                                            four lanes six lanes
+   =================================================== ========== ==============
+   ``op_read`` in cycle P, the word serves operands in P to R - 1 P - 1 to R - 2
+   ``op_last`` in cycle c1, hold registers valid from  c1 + 7     c1 + 8
+   smallest distance from ``op_last`` to ``op_commit`` 6          7
+   ``op_commit`` in cycle c, ``rx_in`` cancelled from  c + 1      c + 1
+   ``rx_in`` in cycle u, ``rx_out`` in                 u + 4      u + 4
+   =================================================== ========== ==============
+
+   With four lanes R is the cycle of the next ``op_read``. With six lanes it
+   is the cycle in which word w + ``PREFETCH_WORDS`` + 2 is read, w being the
+   word read in cycle P. Like the reference unit, the slice registers
+   ``core_rst_n`` at its pin.
+
 Block ports
 -----------
 

@@ -9,6 +9,11 @@ module slice_tb;
   localparam int COMMIT_SPACING = (LANES == 4) ? 6 : 7;
   localparam int RX_LATENCY = 4;
 
+  // set 7 holds coefficients of exactly one half, so that its sums often end
+  // in exactly half an LSB and the rounding is seen
+  localparam int HALF_SET = 7;
+  localparam logic [47:0] HALF_WORD [2] = '{{12'sd1024, 12'sd0, 12'sd1024, 12'sd0}, {12'sd0, -12'sd1024, 12'sd0, -12'sd1024}};
+
   typedef struct packed {
     logic        rst_n;
     logic        op_valid;
@@ -63,6 +68,7 @@ module slice_tb;
   int          commits_zero;
   int          saturated_estimates;
   int          saturated_samples;
+  int          halfway_sums;
 
   canceller_slice dut (.*);
 
@@ -113,6 +119,7 @@ module slice_tb;
     estimate_i = sat12((sum_i + 1024) >>> 11);
     estimate_q = sat12((sum_q + 1024) >>> 11);
     saturated = (((sum_i + 1024) >>> 11) != signed12(estimate_i)) || (((sum_q + 1024) >>> 11) != signed12(estimate_q));
+    halfway_sums += int'(sum_i % 2048 == 1024 || sum_i % 2048 == -1024) + int'(sum_q % 2048 == 1024 || sum_q % 2048 == -1024);
     return {estimate_i, estimate_q};
   endfunction
 
@@ -132,7 +139,7 @@ module slice_tb;
     plan[t].cw_valid = 1'b1;
     plan[t].cw_chain = chain[0];
     plan[t].cw_addr = address[7:0];
-    plan[t].cw_data = {random_sample(0), random_sample(0)};
+    plan[t].cw_data = (address[7:5] == HALF_SET) ? HALF_WORD[chain] : {random_sample(0), random_sample(0)};
     memory[chain][address] = plan[t].cw_data;
   endtask
 
@@ -181,8 +188,8 @@ module slice_tb;
     coefficient = new[ENTRIES];
     previous_hold = 'x;
     for (int frame = 0; frame < FRAMES; frame++) begin
-      set = $urandom_range(7);
-      shift = $urandom_range(9);
+      set = ($urandom_range(3) == 0) ? HALF_SET : $urandom_range(7);
+      shift = (set == HALF_SET) ? $urandom_range(9, 4) : $urandom_range(9);
       reads = 0;
       for (int cycle = 0; cycle < SWEEP_START; cycle++) begin
         t = start + frame * FRAME_CYCLES + cycle;
@@ -343,11 +350,11 @@ module slice_tb;
       rx_in_data = plan[t].rx_in_data;
     end
 
-    $display("slice_tb: LANES %0d ORDERS %0d seed %0d: %0d frames, commits %0d new %0d early %0d zero, %0d saturated chain estimates",
-             LANES, ORDERS, seed, FRAMES, commits_new, commits_old, commits_zero, saturated_estimates);
+    $display("slice_tb: LANES %0d ORDERS %0d seed %0d: %0d frames, commits %0d new %0d early %0d zero, %0d saturated chain estimates, %0d halfway sums",
+             LANES, ORDERS, seed, FRAMES, commits_new, commits_old, commits_zero, saturated_estimates, halfway_sums);
     $display("slice_tb: %0d strobe checks, %0d sample checks (%0d saturated parts), %0d errors",
              strobe_checks, sample_checks, saturated_samples, errors);
-    if (errors != 0 || sample_checks < FRAMES || commits_new == 0 || commits_old == 0 || commits_zero == 0) begin
+    if (errors != 0 || sample_checks < FRAMES || commits_new == 0 || commits_old == 0 || commits_zero == 0 || halfway_sums == 0) begin
       $fatal(1, "slice_tb: FAIL");
     end
     $display("slice_tb: PASS");
