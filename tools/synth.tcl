@@ -55,10 +55,16 @@ report_checks -path_count 20 > $reports/synth_checks.txt
 set cell_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
+  set area [get_property $cell area]
+
+  # black boxes have no area here; their partitions count it
+  if {$area eq ""} {
+    continue
+  }
   if {[get_property $cell is_macro]} {
-    set macro_area [expr {$macro_area + [get_property $cell area]}]
+    set macro_area [expr {$macro_area + $area}]
   } else {
-    set cell_area [expr {$cell_area + [get_property $cell area]}]
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 set area_file [open $results/synth_area.txt w]
