@@ -30,14 +30,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "canceller_slice"
 lef = "$slice/canceller_slice.lef"
 gds = "$slice/final.gds"
-lib = { slow = "$slice/canceller_slice_slow.lib", typical = "$slice/canceller_slice_typical.lib", fast = "$slice/canceller_slice_fast.lib" }
+lib = { slow = "$slice/canceller_slice_SS.lib", typical = "$slice/canceller_slice_TT.lib", fast = "$slice/canceller_slice_FF.lib" }
 report = "build/signoff/canceller_slice-$revision/report.json"
 
 [[macro]]
 name = "reference_unit"
 lef = "$reference/reference_unit.lef"
 gds = "$reference/final.gds"
-lib = { slow = "$reference/reference_unit_slow.lib", typical = "$reference/reference_unit_typical.lib", fast = "$reference/reference_unit_fast.lib" }
+lib = { slow = "$reference/reference_unit_SS.lib", typical = "$reference/reference_unit_TT.lib", fast = "$reference/reference_unit_FF.lib" }
 report = "build/signoff/reference_unit-$revision/report.json"
 
 [[inserted]]
