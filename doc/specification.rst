@@ -17,13 +17,13 @@ fields, address ranges, outlines, pins and macro locations.
 Levels
 ------
 
-================== ================== ========================= ============= =====
-level              kind               instances                 planned cells SRAMs
-================== ================== ========================= ============= =====
-``fragaria_sic``   top                1                         10,000 own    0
-``reference_unit`` hardened partition ``u_reference``           18,000        4
-``canceller_slice`` hardened partition ``u_slice0`` .. ``u_slice3`` 22,000 each  2 each
-================== ================== ========================= ============= =====
+=================== ================== =============================== ============= =====
+level               kind               instances                       planned cells SRAMs
+=================== ================== =============================== ============= =====
+``fragaria_sic``    top                1                               10,000 own    0
+``reference_unit``  hardened partition ``u_reference``                 18,000        4
+``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    22,000 each   2 each
+=================== ================== =============================== ============= =====
 
 Every SRAM is ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
 the wrapper ``sram_256x64``. The project's own model of the macro,
@@ -44,15 +44,15 @@ Stream k of a 192-bit bus occupies bits 24k+23 to 24k.
 shift, so ``(v + 2^(n-1)) >>> n`` rounds half up. Every step below acts on I
 and Q separately unless it says otherwise, and is exact before its rounding.
 
-========================= ============================== ===========================
-quantity                  format                          range
-========================= ============================== ===========================
-TX, RX and basis samples  12-bit signed, 11 fraction bits -1 to 1 - 2^-11
-coefficient               12-bit signed complex, 11 fraction bits  as above
-fractional-delay tap      12-bit signed real, 10 fraction bits     -2 to 2 - 2^-10
-power ``p12``             12-bit unsigned, 10 fraction bits        0 to 2
-accumulator               31-bit signed, 22 fraction bits          exact for 64 terms
-========================= ============================== ===========================
+======================== ======================================= ====================
+quantity                 format                                  range
+======================== ======================================= ====================
+TX, RX and basis samples 12-bit signed, 11 fraction bits         -1 to 1 - 2^-11
+coefficient              12-bit signed complex, 11 fraction bits as above
+fractional-delay tap     12-bit signed real, 10 fraction bits    -2 to 2 - 2^-10
+power ``p12``            12-bit unsigned, 10 fraction bits       0 to 2
+accumulator              31-bit signed, 22 fraction bits         exact for 64 terms
+======================== ======================================= ====================
 
 Reference path
 --------------
@@ -234,14 +234,14 @@ Scan
 Every flop is an ASAP7 scan flop. There are 24 chains: four in each
 partition and, at the top, three on ``core_clk`` and one on ``axi_clk``.
 
-=========================== ==================
-``scan_in``/``scan_out`` bits chains
-=========================== ==================
-3:0                         reference unit
-7:4, 11:8, 15:12, 19:16     slices 0 to 3
-22:20                       top, ``core_clk``
-23                          top, ``axi_clk``
-=========================== ==================
+======================================= ==================
+bits of ``scan_in`` and ``scan_out``    chains
+======================================= ==================
+3:0                                     reference unit
+7:4, 11:8, 15:12, 19:16                 slices 0 to 3
+22:20                                   top, ``core_clk``
+23                                      top, ``axi_clk``
+======================================= ==================
 
 In shift mode ``scan_en`` is 1. SRAM chip enables are forced off while
 ``scan_en`` is 1, so shifting never writes the memories.

@@ -8,7 +8,7 @@ package fragaria_pkg;
 `endif
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 6;
   localparam int OPERANDS = LANES / 2;
   localparam int MAX_OPERANDS = 3;
 
