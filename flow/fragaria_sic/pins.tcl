@@ -50,6 +50,26 @@ set logic_middle [expr {($logic_west + $die_width) / 2}]
 set_io_pin_constraint -pin_names [ports_matching coef_*] -region top:$logic_west-$logic_middle
 set_io_pin_constraint -pin_names [ports_matching s_axi_*] -region top:$logic_middle-$die_width
 
-set_io_pin_constraint -pin_names [ports_matching scan_*] -region bottom:*
+# scan: ports of the partitions' chains at the west end of the south edge,
+# below the partitions' scan pins, and those of the top's own chains below
+# the top's logic
+set partition_scan {scan_en}
+set top_scan {}
+foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
+  set net [[$block findBTerm $name] getNet]
+  set partition 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition 1
+    }
+  }
+  if {$partition} {
+    lappend partition_scan $name
+  } else {
+    lappend top_scan $name
+  }
+}
+set_io_pin_constraint -pin_names $partition_scan -region bottom:0-$logic_west
+set_io_pin_constraint -pin_names $top_scan -region bottom:$logic_west-$die_width
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2

@@ -18,34 +18,42 @@ proc clock_domain_flops {port} {
   return $flops
 }
 
-# one chain per scan port through the given flops: bands of equal count from
-# south to north, each run east through its north half and back west
-# through its south half; the RTL ties the chain's scan_out low, so the
-# buffer at that port is taken from the tie to the last flop
+# one chain per scan port through the given flops; the ports stand on the
+# south edge, so each chain takes a column of flops of equal count, in the
+# order of its ports from west to east, runs north through the west half of
+# its column and back south through the east half; the RTL ties the chain's
+# scan_out low, so the buffer at that port is taken from the tie to the last
+# flop
 proc stitch_chains {chains flops} {
   set db [ord::get_db]
   set block [ord::get_db_block]
+
+  set ports {}
+  foreach chain $chains {
+    lappend ports [list $chain [lindex [[$block findBTerm "scan_in\[$chain\]"] getFirstPinLocation] 0]]
+  }
+  set chains [lmap port [lsort -integer -index 1 $ports] {lindex $port 0}]
 
   set located {}
   foreach inst $flops {
     set box [$inst getBBox]
     lappend located [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set located [lsort -integer -index 2 $located]
+  set located [lsort -integer -index 1 $located]
   set count [llength $located]
   set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
-  set bands [llength $chains]
-  for {set band 0} {$band < $bands} {incr band} {
-    set chain [lindex $chains $band]
-    set first [expr {$band * $count / $bands}]
-    set last [expr {($band + 1) * $count / $bands - 1}]
+  set columns [llength $chains]
+  for {set column 0} {$column < $columns} {incr column} {
+    set chain [lindex $chains $column]
+    set first [expr {$column * $count / $columns}]
+    set last [expr {($column + 1) * $count / $columns - 1}]
     set middle [expr {($first + $last + 1) / 2}]
-    set south [lsort -integer -decreasing -index 1 [lrange $located $first [expr {$middle - 1}]]]
-    set north [lsort -integer -index 1 [lrange $located $middle $last]]
+    set west [lsort -integer -index 2 [lrange $located $first [expr {$middle - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $located $middle $last]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach flop [concat $north $south] {
+    foreach flop [concat $west $east] {
       set inst [lindex $flop 0]
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
