@@ -17,46 +17,49 @@ module basis_window
 
   localparam int STAGING_ENTRIES = ORDERS * STREAMS;
 
-  logic [9:0]                               sample_tag;
+  logic [STAGING_ENTRIES-1:0]               write_low;
+  logic [STAGING_ENTRIES-1:0]               write_high;
   logic [2*COMPLEX_BITS-1:0]                sample_data;
   logic [STAGING_ENTRIES*COMPLEX_BITS-1:0]  staging;
   logic                                     shift_enable;
 
-  // pin registers; a sample before the partitions are out of reset is stale
+  // pin registers, with the tags decoded ahead of them; a sample before the
+  // partitions are out of reset is stale
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sample_valid <= 1'b0;
       sample_last <= 1'b0;
+      write_low <= '0;
+      write_high <= '0;
     end else begin
       sample_valid <= basis_valid & core_ready;
       sample_last <= basis_valid & basis_last & core_ready;
+
+      for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
+        write_low[entry] <= basis_valid & core_ready & (basis_tag[4:0] == 5'(entry));
+        write_high[entry] <= basis_valid & core_ready & (basis_tag[9:5] == 5'(entry));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    sample_tag <= basis_tag;
     sample_data <= basis_data;
   end
 
   // staging, one gated entry per tag {order, stream}
   for (genvar entry = 0; entry < STAGING_ENTRIES; entry++) begin : g_staging
-    logic                    write_low;
-    logic                    write_high;
     logic                    entry_clk;
     logic [COMPLEX_BITS-1:0] value;
 
-    assign write_low = sample_valid & (sample_tag[4:0] == 5'(entry));
-    assign write_high = sample_valid & (sample_tag[9:5] == 5'(entry));
-
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_low | write_high),
+      .enable    (write_low[entry] | write_high[entry]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (write_high) begin
+      if (write_high[entry]) begin
         value <= sample_data[2*COMPLEX_BITS-1:COMPLEX_BITS];
       end else begin
         value <= sample_data[COMPLEX_BITS-1:0];

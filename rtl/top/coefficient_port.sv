@@ -32,15 +32,18 @@ module coefficient_port
     logic [2*COMPLEX_BITS-1:0] data;
   } word_t;
 
+  word_t              port_word;
+  logic               port_valid;
   word_t              fifo_word [DEPTH];
   logic [DEPTH-1:0]   occupied;
   logic [DEPTH-1:0]   noted;
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
   logic               space;
-  logic               push;
+  logic               accept;
   logic               pop;
   logic [DEPTH-1:0]   occupied_next;
+  logic [2:0]         count_next;
   word_t              head;
   logic               head_valid;
   logic               head_noted;
@@ -51,10 +54,25 @@ module coefficient_port
 
   assign unused_reserved = coef_data[63:59];
 
-  // fifo; a word accepted in the cycle of a switch request counts as after it
+  // port register; ready leaves room in the fifo for the word it takes, so the
+  // late coef_valid only selects between two precomputed answers
   assign coef_ready = core_ready & space;
-  assign push = coef_valid & coef_ready;
+  assign accept = coef_valid & coef_ready;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_word <= coef_data[58:0];
+  end
+
+  // fifo; a word accepted in the cycle of a switch request counts as after it,
+  // and one in the port register as before the next
   always_comb begin
     occupied_next = occupied;
 
@@ -62,8 +80,14 @@ module coefficient_port
       occupied_next[read_pointer] = 1'b0;
     end
 
-    if (push) begin
+    if (port_valid) begin
       occupied_next[write_pointer] = 1'b1;
+    end
+
+    count_next = 3'd0;
+
+    for (int k = 0; k < DEPTH; k++) begin
+      count_next = count_next + 3'(occupied_next[k]);
     end
   end
 
@@ -76,9 +100,9 @@ module coefficient_port
       space <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      space <= ~&occupied_next;
+      space <= accept ? (count_next < 3'(DEPTH - 1)) : (count_next < 3'(DEPTH));
 
-      if (push) begin
+      if (port_valid) begin
         write_pointer <= write_pointer + 2'd1;
       end
 
@@ -87,8 +111,8 @@ module coefficient_port
       end
 
       for (int k = 0; k < DEPTH; k++) begin
-        if (push && write_pointer == 2'(k)) begin
-          noted[k] <= 1'b0;
+        if (port_valid && write_pointer == 2'(k)) begin
+          noted[k] <= switch_request;
         end else if (switch_request) begin
           noted[k] <= 1'b1;
         end
@@ -97,8 +121,8 @@ module coefficient_port
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_word[write_pointer] <= coef_data[58:0];
+    if (port_valid) begin
+      fifo_word[write_pointer] <= port_word;
     end
   end
 
@@ -144,15 +168,13 @@ module coefficient_port
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      cw_chain <= head.chain;
-      cw_addr <= head.addr;
-      cw_data <= head.data;
-    end
+    cw_chain <= head.chain;
+    cw_addr <= head.addr;
+    cw_data <= head.data;
   end
 
   // status for the set switch
-  assign writes_pending = (|occupied) | (|cw_valid);
+  assign writes_pending = port_valid | (|occupied) | (|cw_valid);
   assign writes_noted = (|(occupied & noted)) | (cw_noted & (|cw_valid));
 
 endmodule

@@ -51,7 +51,7 @@ module fragaria_sic
 
   logic                                 sweep_start;
   logic                                 sweep_active;
-  logic [4:0]                           sweep_index;
+  logic [4:0]                           select_index;
   logic [2:0]                           sweep_set;
   logic                                 sweep_first;
   logic                                 sweep_last;
@@ -258,7 +258,7 @@ module fragaria_sic
     .writes_noted   (writes_noted),
     .sweep_start    (sweep_start),
     .sweep_active   (sweep_active),
-    .sweep_index    (sweep_index),
+    .select_index   (select_index),
     .sweep_set      (sweep_set),
     .sweep_first    (sweep_first),
     .sweep_last     (sweep_last),
@@ -275,7 +275,7 @@ module fragaria_sic
     .reset_n       (top_reset_n),
     .window        (window),
     .sweep_active  (sweep_active),
-    .sweep_index   (sweep_index),
+    .select_index  (select_index),
     .sweep_first   (sweep_first),
     .sweep_last    (sweep_last),
     .read          (read),

@@ -5,7 +5,7 @@ module operand_select
   input  logic                                  reset_n,
   input  logic [ENTRIES*COMPLEX_BITS-1:0]       window,
   input  logic                                  sweep_active,
-  input  logic [4:0]                            sweep_index,
+  input  logic [4:0]                            select_index,
   input  logic                                  sweep_first,
   input  logic                                  sweep_last,
   input  logic                                  read,
@@ -60,11 +60,11 @@ module operand_select
   always_ff @(posedge clk) begin
     for (int j = 0; j < OPERANDS; j++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(sweep_index[2:0])) + j];
+        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(select_index[2:0])) + j];
       end
     end
 
-    group_select <= sweep_index[4:3];
+    group_select <= select_index[4:3];
   end
 
   // second level, one group of each operand

@@ -11,7 +11,7 @@ module sweep_sequencer
   input  logic       writes_noted,
   output logic       sweep_start,
   output logic       sweep_active,
-  output logic [4:0] sweep_index,
+  output logic [4:0] select_index,
   output logic [2:0] sweep_set,
   output logic       sweep_first,
   output logic       sweep_last,
@@ -23,10 +23,10 @@ module sweep_sequencer
   output logic       switch_pending
 );
 
-  // partition latencies, confirmed at integration: tx_ref_strobe at the port to the
-  // first basis_valid at the reference pins, and op_commit at the slice pins to the
-  // first rx_in cycle at the pins that is cancelled with the new estimate
-  localparam int REFERENCE_LATENCY = 14;
+  // partition latencies: tx_ref_strobe at the port to the first basis_valid at the
+  // reference pins, and op_commit at the slice pins to the first rx_in cycle at the
+  // pins that is cancelled with the new estimate
+  localparam int REFERENCE_LATENCY = 8;
   localparam int SLICE_COMMIT_TO_USE = 1;
 
   // own pipeline depths
@@ -42,6 +42,7 @@ module sweep_sequencer
   // commits of up to this many frames are pending at once
   localparam int COMMIT_SLOTS = COMMIT_DELAY / FRAME_CYCLES + 1;
 
+  logic [4:0]              sweep_index;
   logic                    staging_active;
   logic                    staging_start;
   logic                    switch_now;
@@ -89,12 +90,14 @@ module sweep_sequencer
     end
   end
 
-  // sweep, once the staging holds the whole frame
+  // sweep, once the staging holds the whole frame; a copy of the index drives
+  // the select, so that the counter keeps a light load
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_start <= 1'b0;
       sweep_active <= 1'b0;
       sweep_index <= 5'd0;
+      select_index <= 5'd0;
       sweep_set <= 3'd0;
     end else begin
       sweep_start <= sample_last;
@@ -102,12 +105,14 @@ module sweep_sequencer
       if (sweep_start) begin
         sweep_active <= 1'b1;
         sweep_index <= 5'd0;
+        select_index <= 5'd0;
         sweep_set <= frame_set;
       end else if (sweep_active) begin
         if (sweep_index == 5'(SWEEP_CYCLES - 1)) begin
           sweep_active <= 1'b0;
         end else begin
           sweep_index <= sweep_index + 5'd1;
+          select_index <= sweep_index + 5'd1;
         end
       end
     end

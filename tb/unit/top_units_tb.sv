@@ -4,7 +4,7 @@ module top_units_tb;
   import fragaria_pkg::*;
 
   localparam int TIMEOUT = 400;
-  localparam int BUS_LATENCY = 3;
+  localparam int BUS_LATENCY = 2;
   localparam int FIRST_BASIS_PHASE = 3;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -65,7 +65,7 @@ module top_units_tb;
 
   logic                                 sweep_start;
   logic                                 sweep_active;
-  logic [4:0]                           sweep_index;
+  logic [4:0]                           select_index;
   logic [2:0]                           sweep_set;
   logic                                 sweep_first;
   logic                                 sweep_last;
@@ -148,7 +148,7 @@ module top_units_tb;
     .writes_noted   (writes_noted),
     .sweep_start    (sweep_start),
     .sweep_active   (sweep_active),
-    .sweep_index    (sweep_index),
+    .select_index   (select_index),
     .sweep_set      (sweep_set),
     .sweep_first    (sweep_first),
     .sweep_last     (sweep_last),
@@ -165,7 +165,7 @@ module top_units_tb;
     .reset_n       (top_reset_n),
     .window        (window),
     .sweep_active  (sweep_active),
-    .sweep_index   (sweep_index),
+    .select_index  (select_index),
     .sweep_first   (sweep_first),
     .sweep_last    (sweep_last),
     .read          (read),
@@ -278,7 +278,7 @@ module top_units_tb;
     cycle <= cycle + 1;
   end
 
-  // reference unit register bus: a register file answering after a set latency
+  // reference unit register bus: a register file answering register_latency cycles after reg_valid
   int          register_latency;
   logic [15:0] reference_register [256];
   int          bus_countdown;
@@ -306,7 +306,7 @@ module top_units_tb;
       if (reg_valid) begin
         check(bus_countdown == 0, "register bus access while one is outstanding");
         bus_accesses <= bus_accesses + 1;
-        bus_countdown <= register_latency;
+        bus_countdown <= register_latency - 1;
         bus_rdata <= reg_write ? 16'd0 : reference_register[reg_addr];
         if (reg_write) begin
           reference_register[reg_addr] = reg_wdata;
@@ -375,6 +375,8 @@ module top_units_tb;
   int                        frame_ids [$];
   int                        window_frame [3];
   int                        sweep_cycle;
+  int                        prefetch_count;
+  int                        prefetch_set;
   int                        sweeps;
   int                        sweep_read_set;
   int                        commits;
@@ -420,8 +422,22 @@ module top_units_tb;
       check($onehot0(cw_valid), "cw_valid to more than one slice");
     end
 
+    // reads ahead of a sweep come after the previous sweep, in word order
+    if (op_read && !op_valid && top_reset_n) begin
+      check(sweep_cycle >= SWEEP_CYCLES || sweeps == 0, "read ahead before the previous sweep ended");
+      check(int'(op_raddr[4:0]) == prefetch_count, "read-ahead word out of order");
+      if (prefetch_count == 0) begin
+        prefetch_set = int'(op_raddr[7:5]);
+      end
+      check(int'(op_raddr[7:5]) == prefetch_set, "read-ahead set changed");
+      prefetch_count++;
+    end
+
     if (op_valid && top_reset_n) begin
       if (op_first) begin
+        check(prefetch_count == PREFETCH_WORDS, "sweep without its read-ahead words");
+        check(PREFETCH_WORDS == 0 || int'(op_raddr[7:5]) == prefetch_set, "sweep reads another set than its read-ahead");
+        prefetch_count = 0;
         sweep_cycle = 0;
         sweeps <= sweeps + 1;
         sweep_read_set = int'(op_raddr[7:5]);
@@ -651,6 +667,8 @@ module top_units_tb;
     frame_ids.delete();
     first_basis_cycle.delete();
     window_frame = '{-1, -1, -1};
+    prefetch_count = 0;
+    sweep_cycle = SWEEP_CYCLES;
   endtask
 
   // a hang fails too
