@@ -35,16 +35,34 @@ if {[llength $slices] != 4 || [llength $reference] != 1} {
 lassign [outline_of canceller_slice] slice_width slice_height
 lassign [outline_of reference_unit] reference_width reference_height
 
-# outline from the partitions' outlines
+# outline from the partitions' outlines: the slices span the die between
+# the edge strips, and the centre band holds the reference unit and, east of
+# it, a column for the top's own cells at half density
 set edge_strip 4.0
 set north_band 8.0
 set south_band 4.0
 set channel 8.0
-set die_width [snap_up [expr {$slice_width + 2 * $edge_strip}] $site_width]
+set halo 1.08
+set logic_width [expr {max(20.0, $cell_area / (0.5 * $reference_height))}]
+set die_width [snap_up [expr {2 * $edge_strip + max($slice_width, \
+  $reference_width + $halo + $logic_width)}] $site_width]
 set die_height [snap_up [expr {$north_band + 4 * $slice_height + $reference_height \
   + 4 * $channel + $south_band}] $row_height]
-puts [format "outline %.3f x %.3f um, height over width %.2f" $die_width $die_height \
-  [expr {$die_height / $die_width}]]
+set aspect [expr {$die_height / $die_width}]
+puts [format "outline %.3f x %.3f um, height over width %.2f" $die_width $die_height $aspect]
+
+# the outline is to be about 1.8 times as tall as wide; tell the slice
+# outline of the same area that would give that
+if {abs($aspect - 1.8) > 0.18} {
+  set slice_area [expr {$slice_width * $slice_height}]
+  set fixed [expr {$north_band + $reference_height + 4 * $channel + $south_band}]
+  set width $slice_width
+  for {set i 0} {$i < 50} {incr i} {
+    set width [expr {($fixed + 4 * $slice_area / $width) / 1.8 - 2 * $edge_strip}]
+  }
+  puts [format "warning: height over width %.2f; a slice of %.1f x %.1f um would give 1.8" \
+    $aspect $width [expr {$slice_area / $width}]]
+}
 
 # rows stop two rows short of the die edge, so rails and straps stay inside it
 set core_margin [expr {2 * $row_height}]
@@ -71,7 +89,6 @@ foreach {name orient height} $stack {
 }
 
 # keep-out round each partition
-set halo 1.08
 foreach name [concat $slices $reference] {
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
