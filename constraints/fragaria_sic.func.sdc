@@ -69,8 +69,9 @@ set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_input_delay {*}$axi -max 904.2 [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
 
-# scan ports carry no data while scan_en is low; they stay timed on the
-# clock of their chain with no outside delay, so they never bind here
+# scan ports carry no data while scan_en is low; they are timed on the clock
+# of their chain at a third of the cycle, which leaves the route to the
+# partitions room within their half cycle
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
@@ -78,8 +79,11 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay {*}$core 0 [get_ports scan_en]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay {*}$axi 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$axi 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$core -max 300 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay {*}$core -min 0 [concat [get_ports scan_en] $core_scan_in]
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$axi -max 600 [get_ports {scan_in[23]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$axi -max 600 [get_ports {scan_out[23]}]
+set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]

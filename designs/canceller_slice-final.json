@@ -62,8 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/canceller_slice.func.sdc",
-      "constraints/canceller_slice.shift.sdc"
+      "constraints/canceller_slice.func.sdc"
     ]
   },
   "goal": null,

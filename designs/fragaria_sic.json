@@ -73,8 +73,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fragaria_sic.func.sdc",
-      "constraints/fragaria_sic.shift.sdc"
+      "constraints/fragaria_sic.func.sdc"
     ]
   },
   "goal": null,

@@ -62,8 +62,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/reference_unit.func.sdc",
-      "constraints/reference_unit.shift.sdc"
+      "constraints/reference_unit.func.sdc"
     ]
   },
   "goal": null,

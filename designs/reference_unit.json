@@ -56,8 +56,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/reference_unit.func.sdc",
-      "constraints/reference_unit.shift.sdc"
+      "constraints/reference_unit.func.sdc"
     ]
   },
   "goal": null,

@@ -387,8 +387,8 @@ delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load
 4 fF. The resets come from registers in the chip's reset controller, so they
 take half a cycle of their clock. In shift mode every other port is also timed
 at 4,000 ps against ``scan_clk``. In functional mode the scan ports carry no
-data and are timed with no outside delay, ``scan_in[23]`` and
-``scan_out[23]`` on ``axi_clk`` and the others on ``core_clk``.
+data and are timed at a third of their clock's cycle (300 ps, and 600 ps for
+``scan_in[23]`` and ``scan_out[23]`` on ``axi_clk``).
 
 A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
 chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit

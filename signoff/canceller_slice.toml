@@ -12,6 +12,44 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# partition budgets: ports facing a block port take its budget plus 60 ps
+# for the top's buffer and route, the others half the cycle
+[[timing.port]]
+name = "rx_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "rx_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["op_*", "cw_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4521]
+
+[[timing.port]]
+name = ["core_rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4521]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4521]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/canceller_slice.func.sdc"]
