@@ -3,7 +3,7 @@ module coefficient_port
 (
   input  logic                      clk,
   input  logic                      reset_n,
-  input  logic                      core_ready,
+  input  logic                      core_ready_next,
   input  logic [63:0]               coef_data,
   input  logic                      coef_valid,
   output logic                      coef_ready,
@@ -39,11 +39,10 @@ module coefficient_port
   logic [DEPTH-1:0]   noted;
   logic [1:0]         write_pointer;
   logic [1:0]         read_pointer;
-  logic               space;
   logic               accept;
   logic               pop;
   logic [DEPTH-1:0]   occupied_next;
-  logic [2:0]         count_next;
+  logic [2:0]         count_held;
   word_t              head;
   logic               head_valid;
   logic               head_noted;
@@ -55,8 +54,8 @@ module coefficient_port
   assign unused_reserved = coef_data[63:59];
 
   // port register; ready leaves room in the fifo for the word it takes, so the
-  // late coef_valid only selects between two precomputed answers
-  assign coef_ready = core_ready & space;
+  // late coef_valid only selects between two precomputed answers, and it
+  // ignores a pop in the same cycle to keep the router off this path
   assign accept = coef_valid & coef_ready;
 
   always_ff @(posedge clk) begin
@@ -84,10 +83,10 @@ module coefficient_port
       occupied_next[write_pointer] = 1'b1;
     end
 
-    count_next = 3'd0;
+    count_held = 3'(port_valid);
 
     for (int k = 0; k < DEPTH; k++) begin
-      count_next = count_next + 3'(occupied_next[k]);
+      count_held = count_held + 3'(occupied[k]);
     end
   end
 
@@ -97,10 +96,10 @@ module coefficient_port
       noted <= '0;
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      space <= 1'b0;
+      coef_ready <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      space <= accept ? (count_next < 3'(DEPTH - 1)) : (count_next < 3'(DEPTH));
+      coef_ready <= core_ready_next & (accept ? (count_held < 3'(DEPTH - 1)) : (count_held < 3'(DEPTH)));
 
       if (port_valid) begin
         write_pointer <= write_pointer + 2'd1;

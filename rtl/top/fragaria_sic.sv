@@ -40,6 +40,7 @@ module fragaria_sic
   logic                                 reference_reset_n;
   logic [3:0]                           slice_reset_n;
   logic                                 core_ready;
+  logic                                 core_ready_next;
 
   logic                                 basis_valid;
   logic                                 basis_last;
@@ -108,7 +109,8 @@ module fragaria_sic
     .top_reset_n       (top_reset_n),
     .reference_reset_n (reference_reset_n),
     .slice_reset_n     (slice_reset_n),
-    .core_ready        (core_ready)
+    .core_ready        (core_ready),
+    .core_ready_next   (core_ready_next)
   );
 
   // partitions
@@ -295,26 +297,26 @@ module fragaria_sic
 
   // coefficient writes
   coefficient_port u_coefficient (
-    .clk            (core_clk),
-    .reset_n        (top_reset_n),
-    .core_ready     (core_ready),
-    .coef_data      (coef_data),
-    .coef_valid     (coef_valid),
-    .coef_ready     (coef_ready),
-    .grant          (write_slot),
-    .set_in_use     (set_in_use),
-    .sweep_active   (sweep_active),
-    .sweep_set      (sweep_set),
-    .switch_pending (switch_pending),
-    .requested_set  (set_select),
-    .switch_request (switch_request),
-    .cw_valid       (cw_valid),
-    .cw_chain       (cw_chain),
-    .cw_addr        (cw_addr),
-    .cw_data        (cw_data),
-    .writes_pending (writes_pending),
-    .writes_noted   (writes_noted),
-    .write_drop     (write_drop)
+    .clk             (core_clk),
+    .reset_n         (top_reset_n),
+    .core_ready_next (core_ready_next),
+    .coef_data       (coef_data),
+    .coef_valid      (coef_valid),
+    .coef_ready      (coef_ready),
+    .grant           (write_slot),
+    .set_in_use      (set_in_use),
+    .sweep_active    (sweep_active),
+    .sweep_set       (sweep_set),
+    .switch_pending  (switch_pending),
+    .requested_set   (set_select),
+    .switch_request  (switch_request),
+    .cw_valid        (cw_valid),
+    .cw_chain        (cw_chain),
+    .cw_addr         (cw_addr),
+    .cw_data         (cw_data),
+    .writes_pending  (writes_pending),
+    .writes_noted    (writes_noted),
+    .write_drop      (write_drop)
   );
 
   // registers

@@ -4,7 +4,8 @@ module reset_pipeline (
   output logic       top_reset_n,
   output logic       reference_reset_n,
   output logic [3:0] slice_reset_n,
-  output logic       core_ready
+  output logic       core_ready,
+  output logic       core_ready_next
 );
 
   // flops from the port to a partition pin, and the partition's own pin flop
@@ -55,5 +56,6 @@ module reset_pipeline (
   end
 
   assign core_ready = ready_delay[READY_CYCLE-2];
+  assign core_ready_next = reset_root_n & ready_delay[READY_CYCLE-3];
 
 endmodule
