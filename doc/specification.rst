@@ -180,7 +180,12 @@ Coefficient sets
    The router drops a coefficient write, and sets the sticky
    ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, the set of a sweep
    that has started and not ended, or the requested set of a pending switch
-   when the write was accepted after that request.
+   when the write was accepted after that request. A word accepted before the
+   handshake of the ``SET_SELECT`` write counts as before the request, and
+   one accepted after its write response as after it; for a word in between
+   the order is free. A write is done once it has left the top for the
+   slice's pins or has been dropped. A drop that meets a write of 1 to
+   ``WRITE_DROPPED`` leaves the bit set.
 
    To load set s and switch to it, software writes the set's words to the
    ``coef`` port, writes s to ``SET_SELECT``, and polls ``STATUS`` until
