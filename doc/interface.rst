@@ -30,7 +30,7 @@ register bus. The slave answers SLVERR, and changes nothing, for an address
 not in the table, a write to IDENT, and a write whose ``s_axi_wstrb`` is not
 0xF. Read data with SLVERR is zero. An address that is not word aligned is
 not in the table. The slave takes one access at a time and a write only with
-its address and data together; a read and a write that wait together are
+its address and data together. A read and a write that wait together are
 taken in turn.
 
 Register bus

@@ -182,7 +182,7 @@ Coefficient sets
    that has started and not ended, or the requested set of a pending switch
    when the write was accepted after that request. A word accepted before the
    handshake of the ``SET_SELECT`` write counts as before the request, and
-   one accepted after its write response as after it; for a word in between
+   one accepted after its write response as after it. For a word in between
    the order is free. A write is done once it has left the top for the
    slice's pins or has been dropped. A drop that meets a write of 1 to
    ``WRITE_DROPPED`` leaves the bit set.
