@@ -69,7 +69,7 @@ module axi_slave (
   assign write_waiting = s_axi_awvalid & s_axi_wvalid;
   assign s_axi_wready = s_axi_awready;
 
-  // one transfer at a time; a waiting read and write alternate
+  // one transfer at a time, a waiting read and write in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -23,8 +23,8 @@ module basis_window
   logic [STAGING_ENTRIES*COMPLEX_BITS-1:0]  staging;
   logic                                     shift_enable;
 
-  // pin registers, with the tags decoded ahead of them; a sample before the
-  // partitions are out of reset is stale
+  // pin registers with the tags decoded ahead
+  // a sample that arrives before the partitions leave reset is stale, so core ready gates it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sample_valid <= 1'b0;

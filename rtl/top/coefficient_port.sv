@@ -53,9 +53,9 @@ module coefficient_port
 
   assign unused_reserved = coef_data[63:59];
 
-  // port register; ready leaves room in the fifo for the word it takes, so the
-  // late coef_valid only selects between two precomputed answers, and it
-  // ignores a pop in the same cycle to keep the router off this path
+  // port register and ready
+  // ready leaves room for the word it takes and ignores a pop in the same cycle,
+  // so the late coef_valid only selects between two answers and the router stays off this path
   assign accept = coef_valid & coef_ready;
 
   always_ff @(posedge clk) begin
@@ -70,8 +70,9 @@ module coefficient_port
     port_word <= coef_data[58:0];
   end
 
-  // fifo; a word accepted in the cycle of a switch request counts as after it,
-  // and one in the port register as before the next
+  // fifo
+  // a word accepted in the cycle of a switch request counts as after it, and the word
+  // in the port register as before it
   always_comb begin
     occupied_next = occupied;
 
@@ -125,7 +126,7 @@ module coefficient_port
     end
   end
 
-  // router: drop a word for a set that is or will be read, else write it in a free slot
+  // router drops a word for a set that is or will be read, else writes it in a free slot
   assign head = fifo_word[read_pointer];
   assign head_valid = occupied[read_pointer];
   assign head_noted = noted[read_pointer];

@@ -23,7 +23,7 @@ module operand_select
   output logic                                  write_slot
 );
 
-  // sweep cycle i carries candidate i of every operand; eight candidates a group
+  // sweep cycle i selects candidate i of every operand, in groups of eight
   localparam int GROUPS = (SWEEP_CYCLES + 7) / 8;
   localparam int CANDIDATES = 8 * GROUPS;
   localparam int PADDED_ENTRIES = OPERANDS * CANDIDATES;
@@ -80,7 +80,7 @@ module operand_select
     end
   end
 
-  // op_ output register; unused operands are tied to zero
+  // op_ output register, unused operands tied to zero
   always_ff @(posedge clk) begin
     output_operand <= selected_operand;
   end

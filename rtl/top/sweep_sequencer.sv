@@ -33,7 +33,7 @@ module sweep_sequencer
   localparam int CAPTURE_STAGES = 1;
   localparam int OPERAND_STAGES = 3;
 
-  // the strobe is at the port in cycle 0; staging starts when the first pair leaves the pin registers
+  // staging start, counted from the strobe at the port, as the first pair leaves the pin registers
   localparam int STAGING_START_CYCLE = REFERENCE_LATENCY + CAPTURE_STAGES;
   // rx_in in cycle ESTIMATE_DELAY is the first to use the estimate, so op_commit reaches the slice pins this early
   localparam int COMMIT_PIN_CYCLE = ESTIMATE_DELAY - SLICE_COMMIT_TO_USE;
@@ -90,8 +90,8 @@ module sweep_sequencer
     end
   end
 
-  // sweep, once the staging holds the whole frame; a copy of the index drives
-  // the select, so that the counter keeps a light load
+  // sweep once staging holds the frame
+  // a copy of the index drives the select, so that the counter keeps a light load
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_start <= 1'b0;
@@ -121,7 +121,7 @@ module sweep_sequencer
   assign sweep_first = sweep_active & (sweep_index == 5'd0);
   assign sweep_last = sweep_active & (sweep_index == 5'(SWEEP_CYCLES - 1));
 
-  // coefficient reads; six lanes read the first words ahead of the sweep
+  // coefficient reads, with six lanes the first words ahead of the sweep
   if (PREFETCH_WORDS > 0) begin : g_prefetch
     always_ff @(posedge clk) begin
       if (!reset_n) begin
