@@ -243,8 +243,9 @@ record pins/sides [expr {[llength $misplaced] == 0 && $checked > 0}] \
   "$checked pins with a planned edge, [llength $misplaced] off their edge or on none [lrange $misplaced 0 4]"
 
 # routing layers: the level's setting, its pins and its supply wires
-record layers/setting [expr {[$block getMaxRoutingLayer] == [routing_level $top_layer]}] \
-  "routing up to level [$block getMaxRoutingLayer], planned $top_layer"
+set setting [$block getMaxRoutingLayer]
+record layers/setting [expr {$setting == [routing_level $top_layer]}] \
+  [expr {$setting > 0 ? "routing up to level $setting, planned $top_layer" : "the layout holds no routing-layer setting"}]
 set too_high {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -491,6 +492,7 @@ if {[file exists signoff/pending]} {
 set lines {}
 set failures 0
 set open 0
+set passing 0
 foreach result $results {
   lassign $result name passed text
   set status [expr {$passed ? "PASS" : "FAIL"}]
@@ -503,6 +505,7 @@ foreach result $results {
   lappend lines "$status $name: $text"
   incr failures [expr {$status eq "FAIL"}]
   incr open [expr {$status eq "OPEN"}]
+  incr passing [expr {$status eq "PASS"}]
 }
 dict for {pattern used} $pending {
   if {!$used} {
@@ -510,7 +513,7 @@ dict for {pattern used} $pending {
     incr failures
   }
 }
-lappend lines "floorplan and scan check of $level: [expr {[llength $results] - $failures - $open}] of [llength $results] checks passed, $open open"
+lappend lines "floorplan and scan check of $level: $passing of [llength $results] checks passed, $open open"
 
 set text [join $lines \n]
 puts $text

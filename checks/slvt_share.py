@@ -80,12 +80,12 @@ def main():
     passed = share <= LIMIT_PERCENT
     listed = pending_rows(arguments.top)
     status = "PASS" if passed else ("OPEN" if listed else "FAIL")
-    if passed and listed:
-        status = "FAIL"
-        print(f"FAIL pending: nothing fails under slvt_share/{arguments.top}, remove the row")
     flavours = ", ".join(f"{flavour} {number}" for flavour, number in sorted(by_threshold.items()))
     print(f"{status} slvt_share: {share:.1f}% of {total} cells of {arguments.top} are SLVT, "
           f"at most {LIMIT_PERCENT:.0f}% ({flavours})")
+    if passed and listed:
+        print(f"FAIL pending: nothing fails under slvt_share/{arguments.top}, remove the row")
+        return 1
     return 1 if status == "FAIL" else 0
 
 
