@@ -60,13 +60,26 @@ foreach inst $select {
 puts [format "operand select: %d cells, %.0f um2, in %.1f x %.1f um at (%.1f, %.1f)" [llength $select] $area \
   [expr {$east - $west}] $height $west [expr {$middle - $height / 2}]]
 
+# the scan ports' nets run up to 300 um to the far partitions; timing-driven
+# placement strings a dozen buffers on each, so they wait for repair_design
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend scan_nets [[$bterm getNet] getName]
+  }
+}
+set_dont_touch $scan_nets
+
 set density 0.60
 global_placement -timing_driven -density $density
 
 # three chains on core_clk and one on axi_clk, scan_in and scan_out 20 to 23
+unset_dont_touch $scan_nets
 stitch_chains {20 21 22} [clock_domain_flops core_clk]
 stitch_chains {23} [clock_domain_flops axi_clk]
+set_dont_touch $scan_nets
 global_placement -incremental -timing_driven -density $density
+unset_dont_touch $scan_nets
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 > $reports/gplace_timing.txt
