@@ -459,8 +459,8 @@ foreach index $chain_ports {
   } else {
     lappend problems "is not planned"
   }
-  record chains/$index [expr {[llength $problems] == 0}] \
-    "[join [concat [list "$length flops" "clock '$clocks'"] $problems] {, }]"
+  set summary [expr {[llength $route] > 0 ? [list "through $route"] : [list "$length flops" "clock '$clocks'"]}]
+  record chains/$index [expr {[llength $problems] == 0}] [join [concat $summary $problems] {, }]
 }
 set planned_chains [expr {[dict size $chain_clocks] + ([info exists partition_chains] ? 4 * [llength $partition_chains] : 0)}]
 record chains/count [expr {[llength $chain_ports] == $planned_chains && $own_chains == [dict size $chain_clocks]}] \
