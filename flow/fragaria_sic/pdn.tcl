@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08 -snap_to_grid
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08 -snap_to_grid
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 1.08 -snap_to_grid
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 8.64 -offset 2.16 -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
