@@ -414,7 +414,13 @@ slices 2 and 3. Slices 0 and 1 are mirrored about the x axis, so the ``op_`` and
 runs at most about 170 um each way from the select, against about 300 um from a
 select at one end of the die. Channels between partitions are at most 12 um
 wide and carry the top's repeaters, pipeline flops and clock buffers. Strips of
-about 4 um along the west and east edges hold the port buffers.
+about 4 um along the west and east edges hold the port buffers, and a band of
+about 4 um along the south edge holds those of the scan ports. The die is as
+wide as the wider of a slice and of the reference unit with a column east of it
+that holds the top's own cells of the final revision at half density. Each TX
+reference, RX in and RX out port stands straight across from the partition pin
+that it meets, and the clock and reset ports stand beside the reference unit's
+clock pin, near the middle of the west edge.
 
 A slice (first cut 172 x 50 um) takes RX in on its west edge and drives RX out
 on its east edge. Its two SRAMs sit back to back at the middle of the edge away
