@@ -55,7 +55,8 @@ report_design_area > $reports/synth_area.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
 report_checks -path_count 20 > $reports/synth_checks.txt
 
-# cell and macro area in plain words, from which the floorplan sizes the outline
+# cell and macro area and the flop count in plain words, from which the
+# floorplan sizes the outline
 set cell_area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
@@ -72,5 +73,6 @@ foreach cell [get_cells *] {
   }
 }
 set area_file [open $results/synth_area.txt w]
-puts $area_file [format "cells %.3f\nmacros %.3f" $cell_area $macro_area]
+set flops [llength [get_cells -filter "ref_name =~ DFF*"]]
+puts $area_file [format "cells %.3f\nmacros %.3f\nflops %d" $cell_area $macro_area $flops]
 close $area_file
