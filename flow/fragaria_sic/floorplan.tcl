@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set site_width 0.054
 

@@ -44,9 +44,10 @@ foreach inst $select {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "reference_unit"} {
     set reference [$inst getBBox]
+    set keep_out [[$inst getHalo] xMax]
   }
 }
-set west [expr {[ord::dbu_to_microns [$reference xMax]] + 1.08}]
+set west [ord::dbu_to_microns [expr {[$reference xMax] + $keep_out}]]
 set east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 set height [expr {$area / 0.35 / ($east - $west)}]
 set middle [ord::dbu_to_microns [expr {([$reference yMin] + [$reference yMax]) / 2}]]

@@ -3,7 +3,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top grid: rails, m5 in the top's own rows, m6 over the die, m7 outside the reserved bands
+# top grid; pdngen cuts m5 at the partitions and m7 at the reserved bands
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
