@@ -303,4 +303,80 @@ package fragaria_model;
     endfunction
   endclass
 
+  // one accepted frame and the estimates it may commit; a disabled estimate of set s is coded -1 - s
+  localparam int MAX_CANDIDATES = 4;
+
+  class frame_record;
+    longint strobe;
+    entry_vector_t entries;
+    int count;
+    int candidate_set [MAX_CANDIDATES];
+    complex_t candidate [MAX_CANDIDATES][CHAINS];
+
+    function new(longint strobe_cycle, entry_vector_t frame_entries);
+      strobe = strobe_cycle;
+      entries = frame_entries;
+      count = 0;
+    endfunction
+
+    function bit has(int set);
+      for (int i = 0; i < count; i++) begin
+        if (candidate_set[i] == set) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // returns 0 when the set is not fully known or the sum leaves the accumulator
+    function bit add(int set, coefficient_memory memory);
+      chain_vector_t estimates;
+      bit overflow;
+      if (has(set) || count == MAX_CANDIDATES) begin
+        return 1;
+      end
+      if (set < 0) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          candidate[count][chain] = '0;
+        end
+      end else begin
+        if (!memory.all_chains_known(set)) begin
+          return 0;
+        end
+        memory.estimate_all(set, entries, estimates, overflow);
+        if (overflow) begin
+          return 0;
+        end
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          candidate[count][chain] = estimates[chain];
+        end
+      end
+      candidate_set[count] = set;
+      count++;
+      return 1;
+    endfunction
+
+    function void remove(int index);
+      for (int i = index; i < count - 1; i++) begin
+        candidate_set[i] = candidate_set[i+1];
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          candidate[i][chain] = candidate[i+1][chain];
+        end
+      end
+      count--;
+    endfunction
+
+    function int set_of(int index);
+      return (candidate_set[index] >= 0) ? candidate_set[index] : -1 - candidate_set[index];
+    endfunction
+
+    function void keep_only_set(int set);
+      for (int i = count - 1; i >= 0; i--) begin
+        if (set_of(i) != set) begin
+          remove(i);
+        end
+      end
+    endfunction
+  endclass
+
 endpackage
