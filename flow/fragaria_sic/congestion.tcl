@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 read_stage $results/5_place.odb
-set_routing_layers -signal M2-M7 -clock M2-M7
+source flow/fragaria_sic/estimates.tcl
 
 # a trial route of the placed top, on its own layers and around the reserved
 # M7 bands; nothing of it is kept

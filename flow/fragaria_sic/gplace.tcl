@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/fragaria_sic/scan_chains.tcl
 read_stage $results/3_scan.odb
-set_routing_layers -signal M2-M7 -clock M2-M7
+source flow/fragaria_sic/estimates.tcl
 set block [ord::get_db_block]
 
 # operand select: its registers and the multiplexers that feed them

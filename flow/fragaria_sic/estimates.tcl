@@ -1,0 +1,4 @@
+# the top routes up to M7, and its long nets run on M6 and M7, whose
+# resistance is about a third of the platform's average wire
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M6 M7}
