@@ -309,6 +309,7 @@ package fragaria_model;
   class frame_record;
     longint strobe;
     entry_vector_t entries;
+    int switch_tag;
     int count;
     int candidate_set [MAX_CANDIDATES];
     complex_t candidate [MAX_CANDIDATES][CHAINS];
@@ -316,6 +317,7 @@ package fragaria_model;
     function new(longint strobe_cycle, entry_vector_t frame_entries);
       strobe = strobe_cycle;
       entries = frame_entries;
+      switch_tag = -1;
       count = 0;
     endfunction
 

@@ -225,6 +225,7 @@ module fragaria_tb;
   int switch_old;
   int switch_new;
   longint switch_request_cycle;
+  int switch_count;
   longint switch_latest_old;
   longint switch_earliest_new;
   bit switch_pending_unsure;
@@ -485,6 +486,7 @@ module fragaria_tb;
       add_frame_option(frame, set_in_use, control_pending_value);
     end
     if (switch_requested) begin
+      frame.switch_tag = switch_count;
       add_frame_option(frame, switch_new, enable);
       if (control_pending) begin
         add_frame_option(frame, switch_new, control_pending_value);
@@ -499,7 +501,7 @@ module fragaria_tb;
   function automatic void note_switch_order(frame_record frame);
     bit all_old;
     bit all_new;
-    if (switch_old == switch_new) begin
+    if (switch_old == switch_new || frame.switch_tag != switch_count) begin
       return;
     end
     all_old = frame.count > 0;
@@ -679,11 +681,13 @@ module fragaria_tb;
           switch_requested = 1;
           switch_new = value;
           switch_request_cycle = landed;
+          switch_count++;
           switch_latest_old = -1;
           switch_earliest_new = NEVER;
           switch_pending_unsure = 0;
           foreach (frames[i]) begin
             if (frames[i].strobe > landed - STAGING_WINDOW) begin
+              frames[i].switch_tag = switch_count;
               add_frame_option(frames[i], value, enable);
               if (control_pending) begin
                 add_frame_option(frames[i], value, control_pending_value);
@@ -792,7 +796,7 @@ module fragaria_tb;
         switch_requested = 0;
       end else if (in_use == switch_old && pending) begin
         foreach (frames[i]) begin
-          if (frames[i].strobe + STAGING_WINDOW <= read_first) begin
+          if (frames[i].strobe + STAGING_WINDOW <= read_first && frames[i].switch_tag == switch_count) begin
             frames[i].keep_only_set(switch_old);
           end
         end
@@ -2092,6 +2096,7 @@ module fragaria_tb;
     set_in_use = 0;
     frames_accepted = 0;
     frames_ignored = 0;
+    switch_count = 0;
     model_core_reset();
 
     watchdog_cycles = 200000;
