@@ -13,9 +13,9 @@ lassign $srams sram_a sram_b
 set sram_width [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getHeight]]
 
-# core at half utilization, with the aspect of the first cut (172 x 50 um);
-# the band north of the SRAMs carries the west to east traffic and keeps
-# at least 6 um
+# core at half utilization with the scan flops, and the aspect of the first
+# cut (172 x 50 um); the band north of the SRAMs carries the west to east
+# traffic and keeps at least 6 um
 set utilization 0.50
 set aspect [expr {50.0 / 172.0}]
 set row_height 0.27

@@ -1,6 +1,11 @@
 source flow/common/setup.tcl
 read_stage $results/4_gplace.odb
 
+# SLVT is limited to 28% of the cells, and free repair here raised the
+# slice's share to 33%; barred, the repair trades SLVT for LVT cells and
+# left 10% with 28 ps of slack
+set_dont_use *_ASAP7_75t_SL
+
 # slew, load and fan-out first (scan_en gets its tree here), then setup
 estimate_parasitics -placement
 repair_design

@@ -13,8 +13,9 @@ set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# core at 52% utilization, with the aspect of the first cut (120 x 85 um);
-# the rows beside the SRAMs need 14 um at least, or they get no tap
+# core at 52% utilization with the scan flops, and the aspect of the first
+# cut (120 x 85 um); the rows beside the SRAMs need 14 um at least, or they
+# get no tap
 set utilization 0.52
 set aspect [expr {85.0 / 120.0}]
 set row_height 0.27
