@@ -16,7 +16,6 @@ foreach lib [concat $corner_libs $::env(MACRO_LIB_FILES)] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use SDFH*
 
-
 proc read_netlist {netlist} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
