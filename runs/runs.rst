@@ -23,6 +23,10 @@ run level            revision stage reached             cells  area um2 WNS ps  
 10  canceller_slice  final    detailed placement        18,902  4,364.0  34.5     0                            canceller_slice_placement
 11  reference_unit   base     detailed placement         9,580  4,457.9  44.7     0                            reference_unit_placement
 12  reference_unit   final    detailed placement        10,877  4,654.9  32.0     0                            reference_unit_placement
+13  canceller_slice  base     detailed placement        19,346  4,348.8  28.6     0                            placement_sizing_and_slvt
+14  canceller_slice  final    detailed placement        19,777  4,472.3  28.1     0                            placement_sizing_and_slvt
+15  reference_unit   base     detailed placement         9,629  4,458.4  44.1     0                            placement_sizing_and_slvt
+16  reference_unit   final    detailed placement        10,791  4,658.3  33.8     0                            placement_sizing_and_slvt
 === ================ ======== ========================= ====== ======== ======== ========= ===== ======== ===== ============================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
