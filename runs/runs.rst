@@ -1,33 +1,24 @@
 Runs
-====
-
-Each row is one run of the flow from the committed RTL. Slack is setup
-slack at the slow corner with 5% derates and 27 ps of uncertainty. Placement
-rows are timed with ideal clocks and wires estimated from the placement. Area
-is that of the cells and SRAMs (Liberty area after synthesis, placed area
-with taps after placement). Hold, overflow and DRC stay empty until the
-stages that measure them have run.
-
-=== ================ ======== ========================= ====== ======== ======== ========= ===== ======== ===== ============================
-run level            revision stage reached             cells  area um2 WNS ps   TNS ps    hold  overflow DRC   record
-=== ================ ======== ========================= ====== ======== ======== ========= ===== ======== ===== ============================
-1   canceller_slice  base     synthesis, four lanes      8,589  2,665.9  -44.8    -1,549                       canceller_slice_synthesis
-2   reference_unit   base     synthesis                  9,118  4,147.8  -55.3    -1,265                       reference_unit_synthesis
-3   fragaria_sic     base     synthesis                  6,258  1,072.6  -178.4   -21,913                      fragaria_sic_synthesis
-4   canceller_slice  base     synthesis, six lanes      17,836  3,912.7  -54.4    -4,596                       canceller_slice_synthesis
-5   canceller_slice  base     synthesis, SLVT priced    17,499  3,887.0  -82.9    -8,317                       canceller_slice_synthesis
-6   canceller_slice  final    synthesis, SLVT priced    17,562  3,949.9  -71.7    -6,749                       canceller_slice_synthesis
-7   reference_unit   base     synthesis, SLVT priced     9,208  4,158.5  -33.8    -678                         reference_unit_synthesis
-8   reference_unit   final    synthesis, SLVT priced    10,350  4,330.2  -72.3    -9,500                       reference_unit_synthesis
-9   canceller_slice  base     detailed placement        18,671  4,263.9  28.1     0                            canceller_slice_placement
-10  canceller_slice  final    detailed placement        18,902  4,364.0  34.5     0                            canceller_slice_placement
-11  reference_unit   base     detailed placement         9,580  4,457.9  44.7     0                            reference_unit_placement
-12  reference_unit   final    detailed placement        10,877  4,654.9  32.0     0                            reference_unit_placement
-13  canceller_slice  base     detailed placement        19,346  4,348.8  28.6     0                            placement_sizing_and_slvt
-14  canceller_slice  final    detailed placement        19,777  4,472.3  28.1     0                            placement_sizing_and_slvt
-15  reference_unit   base     detailed placement         9,629  4,458.4  44.1     0                            placement_sizing_and_slvt
-16  reference_unit   final    detailed placement        10,791  4,658.3  33.8     0                            placement_sizing_and_slvt
-=== ================ ======== ========================= ====== ======== ======== ========= ===== ======== ===== ============================
+=== =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
+run level           revision stage reached          cells  area um2 WNS ps TNS ps  hold overflow DRC record
+=== =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
+1   canceller_slice base     synthesis, four lanes  8,589  2,665.9  -44.8  -1,549                    canceller_slice_synthesis
+2   reference_unit  base     synthesis              9,118  4,147.8  -55.3  -1,265                    reference_unit_synthesis
+3   fragaria_sic    base     synthesis              6,258  1,072.6  -178.4 -21,913                   fragaria_sic_synthesis
+4   canceller_slice base     synthesis, six lanes   17,836 3,912.7  -54.4  -4,596                    canceller_slice_synthesis
+5   canceller_slice base     synthesis, SLVT priced 17,499 3,887.0  -82.9  -8,317                    canceller_slice_synthesis
+6   canceller_slice final    synthesis, SLVT priced 17,562 3,949.9  -71.7  -6,749                    canceller_slice_synthesis
+7   reference_unit  base     synthesis, SLVT priced 9,208  4,158.5  -33.8  -678                      reference_unit_synthesis
+8   reference_unit  final    synthesis, SLVT priced 10,350 4,330.2  -72.3  -9,500                    reference_unit_synthesis
+9   canceller_slice base     detailed placement     18,671 4,263.9  28.1   0                         canceller_slice_placement
+10  canceller_slice final    detailed placement     18,902 4,364.0  34.5   0                         canceller_slice_placement
+11  reference_unit  base     detailed placement     9,580  4,457.9  44.7   0                         reference_unit_placement
+12  reference_unit  final    detailed placement     10,877 4,654.9  32.0   0                         reference_unit_placement
+13  canceller_slice base     detailed placement     19,346 4,348.8  28.6   0                         placement_sizing_and_slvt
+14  canceller_slice final    detailed placement     19,777 4,472.3  28.1   0                         placement_sizing_and_slvt
+15  reference_unit  base     detailed placement     9,629  4,458.4  44.1   0                         placement_sizing_and_slvt
+16  reference_unit  final    detailed placement     10,791 4,658.3  33.8   0                         placement_sizing_and_slvt
+=== =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
 fan-out before any repair; synthesis' own estimate of the layout met the
