@@ -111,6 +111,7 @@ module fragaria_tb;
   // run control
   real period_ns;
   int set_word_total;
+  int chain_total;
   longint cycle;
   int error_count;
   longint watchdog_cycles;
@@ -139,8 +140,6 @@ module fragaria_tb;
   longint core_fall;
   longint core_rise;
   bit axi_in_reset;
-  longint axi_fall;
-  longint axi_rise;
   bit core_ready_seen;
 
   // transmit stimulus
@@ -194,8 +193,6 @@ module fragaria_tb;
   bit address_done;
   bit data_done;
   bit write_landed;
-  longint address_cycle;
-  longint data_cycle;
   longint first_handshake_cycle;
   bit response_seen;
   longint response_seen_cycle;
@@ -957,14 +954,7 @@ module fragaria_tb;
     core_rst_n = core_value;
     if (!axi_clk) begin
       axi_value = !(cycle >= axi_reset_start && cycle < axi_reset_end);
-      if (!axi_value && !axi_in_reset) begin
-        axi_in_reset = 1;
-        axi_fall = cycle;
-      end
-      if (axi_value && axi_in_reset) begin
-        axi_in_reset = 0;
-        axi_rise = cycle;
-      end
+      axi_in_reset = !axi_value;
       axi_rst_n = axi_value;
     end
   endtask
@@ -976,7 +966,10 @@ module fragaria_tb;
     logic [BUS_BITS-1:0] received;
     slot = int'(cycle % SLOTS);
 
-    // receive output, exactly four cycles after its input
+    // receive output, exactly four cycles after its input, and none once the reset has reached the RX path
+    if (core_in_reset && cycle >= core_fall + RESET_GRACE + RX_LATENCY && rx_out_strobe !== 1'b0) begin
+      report_error("rx_out_strobe not low during the core reset");
+    end
     if (core_reset_window(cycle) || core_reset_window(cycle - RX_LATENCY)) begin
       slot_valid[slot] = 0;
     end else begin
@@ -1161,7 +1154,6 @@ module fragaria_tb;
     handshake = (s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_arvalid && s_axi_arready === 1'b1);
     if (handshake) begin
       address_done = 1;
-      address_cycle = cycle;
       if (first_handshake_cycle == NEVER) begin
         first_handshake_cycle = cycle;
       end
@@ -1171,7 +1163,6 @@ module fragaria_tb;
     end
     if (s_axi_wvalid && s_axi_wready === 1'b1) begin
       data_done = 1;
-      data_cycle = cycle;
       if (first_handshake_cycle == NEVER) begin
         first_handshake_cycle = cycle;
       end
@@ -1391,6 +1382,24 @@ module fragaria_tb;
       chain = index / SET_WORDS;
       word = index % SET_WORDS;
       coef_words.push_back(coefficient_word(chain, set, word, random_coefficient(magnitude_bits), random_coefficient(magnitude_bits)));
+    end
+  endtask
+
+  // a few coefficients near full scale and the rest zero, so that one LSB of a basis sample shows in the estimate
+  task automatic queue_sparse_set(int set);
+    complex_t coefficients [ENTRIES];
+    int entry;
+    for (int chain = 0; chain < chain_total; chain++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        coefficients[e] = '0;
+      end
+      for (int pick = 0; pick < ORDERS + 1; pick++) begin
+        entry = (pick < ORDERS) ? 24 * pick + random_range(0, (pick < 2) ? 23 : 15) : random_range(0, ENTRIES - 1);
+        coefficients[entry] = pack(random_range(1024, 2047) * (($urandom % 2 == 0) ? 1 : -1), random_range(-2048, 2047));
+      end
+      for (int word = 0; word < SET_WORDS; word++) begin
+        coef_words.push_back(coefficient_word(chain, set, word, coefficients[2 * word + 1], coefficients[2 * word]));
+      end
     end
   endtask
 
@@ -1824,6 +1833,14 @@ module fragaria_tb;
       write_register(12'h200 + 12'(16 * t + 4), 32'(random_range(-300, 300)) & 32'hFFF);
     end
     wait_cycles(10 * FRAME_CYCLES);
+
+    // long delays again, run past 512 frames, where the frame counter has saturated
+    write_register(12'h104, 32'd255);
+    write_register(12'h110, 32'd200);
+    write_register(12'h118, 32'd254);
+    while (frames_accepted < 560) begin
+      wait_cycles(FRAME_CYCLES);
+    end
     drain();
   endtask
 
@@ -1875,6 +1892,14 @@ module fragaria_tb;
     configure_reference(0, 3, 0);
     tx_mode = 2;
     wait_cycles(20 * FRAME_CYCLES);
+
+    // a sparse set near full scale with samples of every amplitude
+    queue_sparse_set(2);
+    wait_coef_idle();
+    switch_to(2, 400);
+    tx_mode = 0;
+    rx_mode = 0;
+    wait_cycles(80 * FRAME_CYCLES);
     drain();
   endtask
 
@@ -1998,6 +2023,7 @@ module fragaria_tb;
   initial begin
     cycle = 0;
     set_word_total = CHAINS * SET_WORDS;
+    chain_total = CHAINS;
     error_count = 0;
     run_finished = 0;
     latency_max = 0;
@@ -2034,8 +2060,6 @@ module fragaria_tb;
     core_fall = 0;
     core_rise = NEVER;
     axi_in_reset = 1;
-    axi_fall = 0;
-    axi_rise = NEVER;
     core_ready_seen = 0;
     tx_running = 0;
     tx_next = 0;
