@@ -25,5 +25,7 @@ to M5, both of which shrink with the pitch, so the straps were brought to
 2.16 um. The reference unit then drops 0.64% at 32.5 mW. The straps take
 about 16% of the M5 tracks; global routing of the placed slice converged
 without overflow at 17% track usage, with its tightest spot at the bottom
-of SRAM A's pin edge. Placement slack was 34.0 ps with the new grid against
-28.6 ps before, within the draw of placement.
+of SRAM A's pin edge. With the new grid the placed slack is 34.0 and 14.7 ps for the
+slice's base and final revisions (28.6 and 28.1 ps before) and 44.1 and
+31.8 ps for the reference unit (runs 17 to 20); the drops are 0.51% to 0.69%
+in all four.

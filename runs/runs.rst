@@ -18,6 +18,10 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 14  canceller_slice final    detailed placement     19,777 4,472.3  28.1   0                         placement_sizing_and_slvt
 15  reference_unit  base     detailed placement     9,629  4,458.4  44.1   0                         placement_sizing_and_slvt
 16  reference_unit  final    detailed placement     10,791 4,658.3  33.8   0                         placement_sizing_and_slvt
+17  canceller_slice base     detailed placement     19,775 4,399.3  34.0   0                         partition_grid
+18  canceller_slice final    detailed placement     18,897 4,363.4  14.7   0                         partition_grid
+19  reference_unit  base     detailed placement     9,629  4,458.4  44.1   0                         partition_grid
+20  reference_unit  final    detailed placement     10,791 4,658.3  31.8   0                         partition_grid
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
