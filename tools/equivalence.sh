@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# equivalence of a layout netlist against the RTL, in functional mode:
-# scan_en is held low and the scan outputs are left out of both designs
 set -euo pipefail
 
 level=$1

@@ -1,4 +1,3 @@
-# synthesis of one level, driven by the variables that tools.mk exports
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -20,7 +19,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 
-# registers stay as written, so that equivalence and the rtl checks pair them
+# registers stay as written, so that equivalence and the RTL checks pair them
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -13,8 +13,7 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); ex
 run_layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # $(call run_equivalence,LEVEL,NETLIST,FOLDER)
-run_equivalence = tools/equivalence.sh $(1) $(2) $(3)
+run_equivalence = EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equivalence.sh $(1) $(2) $(3)
 
 synthesis_version = $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 layout_version = $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
-equivalence_version = $(shell $(EQUIV_TOOL) --version 2>/dev/null)
