@@ -162,14 +162,14 @@ equivalence-$(1): $($(1)_DIR)/4_gplace.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
-# continuous integration: sign-off's lock, design and bench checks, the main
-# partition through global placement and its equivalence, the early sign-off
-# run of every level, and the floorplan and scan checks of checks/checks.mk
+# continuous integration: the main partition through global placement and
+# its equivalence, the early sign-off run of every level, the floorplan and
+# scan checks of checks/checks.mk, and sign-off's lock, design and bench checks
 SIGNOFF ?= signoff
 signoff_revision = -D revision=$(REVISION)
 
 .PHONY: ci ci-signoff ci-flow ci-equivalence ci-early
-ci: ci-signoff ci-flow ci-equivalence ci-early ci-checks
+ci: ci-flow ci-equivalence ci-early ci-checks ci-signoff
 
 ci-signoff:
 	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --only lock,design,bench
@@ -184,4 +184,4 @@ ci-early: $(canceller_slice_DIR)/4_gplace.odb $(reference_unit_DIR)/synth.v $(fr
 	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --early $(fragaria_sic_DIR)/synth.v
 
 include flow/fragaria_sic/top.mk
--include checks/checks.mk
+include checks/checks.mk
