@@ -206,7 +206,6 @@ module fragaria_tb;
   int axi_finished;
   logic [1:0] result_response [int];
   logic [31:0] result_data [int];
-  bit result_aborted [int];
   bit ref_write_active;
 
   // model state
@@ -277,6 +276,7 @@ module fragaria_tb;
     case (mode)
       0: return random_range(-1024, 1023);
       1: return random_range(-2048, 2047);
+      3: return random_range(1536, 2047) * (($urandom % 2 == 0) ? 1 : -1);
       default: return ($urandom % 2 == 0) ? -2048 : 2047;
     endcase
   endfunction
@@ -1017,7 +1017,6 @@ module fragaria_tb;
     axi_finished++;
     result_response[axi_finished] = response;
     result_data[axi_finished] = data;
-    result_aborted[axi_finished] = aborted;
     axi_active = 0;
     if (axi_current.write && axi_current.address >= 12'h100 && !unsure_valid) begin
       ref_write_active = 0;
@@ -1314,7 +1313,7 @@ module fragaria_tb;
 
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                           input int address_delay, input int data_delay, input int response_delay, input longint start_cycle,
-                          output logic [1:0] response, output logic [31:0] read_data, output bit aborted);
+                          output logic [1:0] response, output logic [31:0] read_data);
     axi_request_t request;
     int id;
     request.write = write;
@@ -1333,27 +1332,23 @@ module fragaria_tb;
     end
     response = result_response[id];
     read_data = result_data[id];
-    aborted = result_aborted[id];
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);
     logic [1:0] response;
     logic [31:0] unused;
-    bit aborted;
-    transfer(1, address, data, 4'hF, random_range(0, 2), random_range(0, 2), random_range(0, 1), 0, response, unused, aborted);
+    transfer(1, address, data, 4'hF, random_range(0, 2), random_range(0, 2), random_range(0, 1), 0, response, unused);
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
-    bit aborted;
-    transfer(0, address, '0, 4'hF, random_range(0, 2), 0, random_range(0, 1), 0, response, data, aborted);
+    transfer(0, address, '0, 4'hF, random_range(0, 2), 0, random_range(0, 1), 0, response, data);
   endtask
 
   task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected);
     logic [1:0] response;
     logic [31:0] unused;
-    bit aborted;
-    transfer(1, address, data, strobe, random_range(0, 1), random_range(0, 1), 0, 0, response, unused, aborted);
+    transfer(1, address, data, strobe, random_range(0, 1), random_range(0, 1), 0, 0, response, unused);
     if (response !== expected) begin
       report_error($sformatf("write of %h with strobe %h answered %b, expected %b", address, strobe, response, expected));
     end
@@ -1362,8 +1357,7 @@ module fragaria_tb;
   task automatic read_expect_response(logic [11:0] address, logic [1:0] expected);
     logic [1:0] response;
     logic [31:0] data;
-    bit aborted;
-    transfer(0, address, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+    transfer(0, address, '0, 4'hF, 0, 0, 0, 0, response, data);
     if (response !== expected) begin
       report_error($sformatf("read of %h answered %b, expected %b", address, response, expected));
     end
@@ -1385,17 +1379,27 @@ module fragaria_tb;
     end
   endtask
 
-  // a few coefficients near full scale and the rest zero, so that one LSB of a basis sample shows in the estimate
-  task automatic queue_sparse_set(int set);
+  // a few coefficients near full scale and the rest zero, so that one LSB of a basis sample shows in the estimate;
+  // with a single term the estimate is the basis sample itself, turned by a multiple of 90 degrees
+  task automatic queue_sparse_set(int set, bit single);
     complex_t coefficients [ENTRIES];
     int entry;
     for (int chain = 0; chain < chain_total; chain++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         coefficients[e] = '0;
       end
-      for (int pick = 0; pick < ORDERS + 1; pick++) begin
-        entry = (pick < ORDERS) ? 24 * pick + random_range(0, (pick < 2) ? 23 : 15) : random_range(0, ENTRIES - 1);
-        coefficients[entry] = pack(random_range(1024, 2047) * (($urandom % 2 == 0) ? 1 : -1), random_range(-2048, 2047));
+      if (single) begin
+        case (random_range(0, 3))
+          0: coefficients[random_range(0, ENTRIES - 1)] = pack(2047, 0);
+          1: coefficients[random_range(0, ENTRIES - 1)] = pack(0, 2047);
+          2: coefficients[random_range(0, ENTRIES - 1)] = pack(-2048, 0);
+          default: coefficients[random_range(0, ENTRIES - 1)] = pack(0, -2048);
+        endcase
+      end else begin
+        for (int pick = 0; pick < ORDERS + 1; pick++) begin
+          entry = (pick < ORDERS) ? 24 * pick + random_range(0, (pick < 2) ? 23 : 15) : random_range(0, ENTRIES - 1);
+          coefficients[entry] = pack(random_range(1024, 2047) * (($urandom % 2 == 0) ? 1 : -1), random_range(-2048, 2047));
+        end
       end
       for (int word = 0; word < SET_WORDS; word++) begin
         coef_words.push_back(coefficient_word(chain, set, word, coefficients[2 * word + 1], coefficients[2 * word]));
@@ -1630,7 +1634,6 @@ module fragaria_tb;
   task automatic test_core_reset();
     logic [1:0] response;
     logic [31:0] data;
-    bit aborted;
     configure_reference(0, 20, 0);
     bring_up(1, 6, 5, 1);
 
@@ -1642,7 +1645,7 @@ module fragaria_tb;
 
     // a read in flight when the core enters reset ends with SLVERR
     fork
-      transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+      transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data);
       begin
         wait (axi_active && address_done);
         core_reset(CORE_RESET_CYCLES);
@@ -1659,7 +1662,7 @@ module fragaria_tb;
 
     // a response already valid stays valid through the reset
     fork
-      transfer(0, 12'h00C, '0, 4'hF, 0, 0, 40, 0, response, data, aborted);
+      transfer(0, 12'h00C, '0, 4'hF, 0, 0, 40, 0, response, data);
       begin
         wait (axi_active && response_seen);
         core_reset(CORE_RESET_CYCLES + 4);
@@ -1676,7 +1679,7 @@ module fragaria_tb;
     coef_start_cycle = core_reset_end;
     coef_words.push_back(coefficient_word(5, 4, 1, random_coefficient(7), random_coefficient(7)));
     fork
-      transfer(0, 12'h004, '0, 4'hF, 0, 0, 0, core_reset_end, response, data, aborted);
+      transfer(0, 12'h004, '0, 4'hF, 0, 0, 0, core_reset_end, response, data);
       wait_coef_idle();
     join
     coef_start_cycle = 0;
@@ -1690,7 +1693,7 @@ module fragaria_tb;
 
     // write address before write data, with the core reset in between
     fork
-      transfer(1, 12'h108, 32'h0000_005A, 4'hF, 0, 30, 0, 0, response, data, aborted);
+      transfer(1, 12'h108, 32'h0000_005A, 4'hF, 0, 30, 0, 0, response, data);
       begin
         wait (axi_active && address_done);
         core_reset(CORE_RESET_CYCLES);
@@ -1702,7 +1705,7 @@ module fragaria_tb;
     // the same with the write address presented inside the reset
     core_reset_start = cycle + 1;
     core_reset_end = cycle + 1 + CORE_RESET_CYCLES + 8;
-    transfer(1, 12'h10C, 32'h0000_00A5, 4'hF, 0, 20, 0, cycle + 6, response, data, aborted);
+    transfer(1, 12'h10C, 32'h0000_00A5, 4'hF, 0, 20, 0, cycle + 6, response, data);
     read_register(12'h10C, data);
     bring_up(4, 6, 5, 0);
     wait_cycles(10 * FRAME_CYCLES);
@@ -1712,7 +1715,6 @@ module fragaria_tb;
   task automatic test_axi_reset();
     logic [1:0] response;
     logic [31:0] data;
-    bit aborted;
     configure_reference(0, 20, 0);
     write_register(12'h10C, 32'h0000_0021);
     write_register(12'h114, 32'h0000_0013);
@@ -1728,14 +1730,14 @@ module fragaria_tb;
     // a register-bus read in flight must not answer the next read
     for (int offset = 0; offset < 12; offset++) begin
       fork
-        transfer(0, 12'h10C, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+        transfer(0, 12'h10C, '0, 4'hF, 0, 0, 0, 0, response, data);
         begin
           wait (axi_active && address_done);
           wait_cycles(offset);
           axi_reset(AXI_RESET_CYCLES);
         end
       join
-      transfer(0, 12'h114, '0, 4'hF, 0, 0, 0, axi_reset_end, response, data, aborted);
+      transfer(0, 12'h114, '0, 4'hF, 0, 0, 0, axi_reset_end, response, data);
       if (response !== OKAY || data !== 32'h13) begin
         report_error($sformatf("read after an interface reset cut a read %0d cycles in: %b %h", offset, response, data));
       end
@@ -1744,7 +1746,7 @@ module fragaria_tb;
     // a write in flight may land or not; the read back decides, and the core runs on
     for (int offset = 0; offset < 12; offset += 3) begin
       fork
-        transfer(1, 12'h21C, 32'(random_range(0, 4095)), 4'hF, 0, 0, 0, 0, response, data, aborted);
+        transfer(1, 12'h21C, 32'(random_range(0, 4095)), 4'hF, 0, 0, 0, 0, response, data);
         begin
           wait (axi_active && address_done && data_done);
           wait_cycles(offset);
@@ -1762,7 +1764,6 @@ module fragaria_tb;
   task automatic test_reset_length();
     logic [1:0] response;
     logic [31:0] data;
-    bit aborted;
     int span;
     longint start;
     write_register(12'h104, 32'h0000_0033);
@@ -1772,7 +1773,7 @@ module fragaria_tb;
 
     // a transfer's length in core cycles
     start = cycle + 1;
-    transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+    transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data);
     span = int'(cycle - start) + 4;
 
     for (int kind = 0; kind < 3; kind++) begin
@@ -1783,9 +1784,9 @@ module fragaria_tb;
         fork
           begin
             if (write) begin
-              transfer(1, 12'h104, 32'h0000_00C4, 4'hF, 0, 0, 0, 0, response, data, aborted);
+              transfer(1, 12'h104, 32'h0000_00C4, 4'hF, 0, 0, 0, 0, response, data);
             end else begin
-              transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+              transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data);
             end
           end
           begin
@@ -1801,11 +1802,11 @@ module fragaria_tb;
             wait_until_cycle(core_reset_end > axi_reset_end ? core_reset_end : axi_reset_end);
           end
         join
-        transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+        transfer(0, 12'h104, '0, 4'hF, 0, 0, 0, 0, response, data);
         if (response !== OKAY) begin
           report_error($sformatf("read after a reset %0d cycles into a transfer answered %b", offset, response));
         end
-        transfer(0, 12'h00C, '0, 4'hF, 0, 0, 0, 0, response, data, aborted);
+        transfer(0, 12'h00C, '0, 4'hF, 0, 0, 0, 0, response, data);
       end
     end
     drain();
@@ -1893,13 +1894,18 @@ module fragaria_tb;
     tx_mode = 2;
     wait_cycles(20 * FRAME_CYCLES);
 
-    // a sparse set near full scale with samples of every amplitude
-    queue_sparse_set(2);
+    // sparse sets near full scale, with samples of every amplitude and then close to full scale
+    queue_sparse_set(2, 0);
     wait_coef_idle();
     switch_to(2, 400);
     tx_mode = 0;
     rx_mode = 0;
-    wait_cycles(80 * FRAME_CYCLES);
+    wait_cycles(60 * FRAME_CYCLES);
+    queue_sparse_set(3, 1);
+    wait_coef_idle();
+    switch_to(3, 400);
+    tx_mode = 3;
+    wait_cycles(60 * FRAME_CYCLES);
     drain();
   endtask
 
@@ -1974,9 +1980,8 @@ module fragaria_tb;
     // back to back transfers with mixed handshake orders
     for (int i = 0; i < 24; i++) begin
       logic [1:0] response;
-      bit aborted;
-      transfer(1, 12'h100 + 12'(4 * (i % 8)), $urandom, 4'hF, random_range(0, 3), random_range(0, 3), random_range(0, 3), 0, response, data, aborted);
-      transfer(0, 12'h100 + 12'(4 * ((i + 3) % 8)), '0, 4'hF, random_range(0, 3), 0, random_range(0, 3), 0, response, data, aborted);
+      transfer(1, 12'h100 + 12'(4 * (i % 8)), $urandom, 4'hF, random_range(0, 3), random_range(0, 3), random_range(0, 3), 0, response, data);
+      transfer(0, 12'h100 + 12'(4 * ((i + 3) % 8)), '0, 4'hF, random_range(0, 3), 0, random_range(0, 3), 0, response, data);
     end
     wait_cycles(20);
   endtask
