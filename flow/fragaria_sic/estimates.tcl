@@ -2,3 +2,7 @@
 # resistance is about a third of the platform's average wire
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -signal -layers {M6 M7}
+
+# the clock trunks run on M5 to M7 too, far below the platform's clock wire
+# value of 51 ohm/um
+set_wire_rc -clock -layers {M5 M6 M7}

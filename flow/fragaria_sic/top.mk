@@ -1,7 +1,9 @@
-# the partitions enter the top as macros, from the abstracts and slow-corner
-# timing views written after their placement
+# the partitions enter the top as macros, from their abstracts and the
+# timing views of each corner
 fragaria_sic_LEFS ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name).lef)
 fragaria_sic_LIBS ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_SS.lib)
+fragaria_sic_LIBS_TT ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_TT.lib)
+fragaria_sic_LIBS_FF ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_FF.lib)
 fragaria_sic_VIEWS := $(fragaria_sic_LEFS) $(fragaria_sic_LIBS)
 fragaria_sic_FLOORPLAN := flow/common/pins.tcl flow/fragaria_sic/floorplan.tcl flow/fragaria_sic/pdn.tcl flow/fragaria_sic/pins.tcl
 
@@ -19,6 +21,22 @@ $(fragaria_sic_DIR)/$(3): $(fragaria_sic_DIR)/stamps/$(1).sig
 	@$(call level_env,fragaria_sic) $$(call run_layout,flow/fragaria_sic/$(1).tcl,$(fragaria_sic_DIR)/logs/$(1).log)
 endef
 
+# stages from the clock tree on, timed at the slow and the fast corner:
+# $(call tree_stage_rules,STAGE,INPUT,OUTPUT,SCRIPTS)
+define tree_stage_rules
+.PHONY: $(1)-fragaria_sic
+$(1)-fragaria_sic: $(fragaria_sic_DIR)/$(3)
+
+$(fragaria_sic_DIR)/stamps/$(1).sig: $(fragaria_sic_DIR)/$(2) FORCE
+	@$$(call signature,$(fragaria_sic_DIR)/$(2) $(fragaria_sic_SDC) flow/fragaria_sic/setup.tcl flow/fragaria_sic/estimates.tcl flow/fragaria_sic/$(1).tcl $(fragaria_sic_TREE_VIEWS) $(4),$(layout_version))
+
+$(fragaria_sic_DIR)/$(3): $(fragaria_sic_DIR)/stamps/$(1).sig
+	@mkdir -p $(fragaria_sic_DIR)/reports $(fragaria_sic_DIR)/logs
+	@echo "$(1) of fragaria_sic ($(REVISION))"
+	@$(call level_env,fragaria_sic) $$(call run_layout,flow/fragaria_sic/$(1).tcl,$(fragaria_sic_DIR)/logs/$(1).log)
+	@cat $(fragaria_sic_DIR)/reports/$(1)_slack.txt 2>/dev/null || true
+endef
+
 # both revisions size the outline from the final revision's area
 $(eval $(call stage_rules,fragaria_sic,floorplan,synth.v,2_floorplan.odb,$(fragaria_sic_FLOORPLAN) $(fragaria_sic_VIEWS) $(fragaria_sic_final_DIR)/synth_area.txt))
 $(fragaria_sic_DIR)/stamps/floorplan.sig: $(fragaria_sic_LEFS) $(fragaria_sic_final_DIR)/synth.v
@@ -30,10 +48,49 @@ $(eval $(call top_stage_rules,congestion,5_place.odb,reports/place_routed_slack.
 
 place-fragaria_sic: congestion-fragaria_sic
 
+fragaria_sic_TREE_VIEWS := $(fragaria_sic_VIEWS) $(fragaria_sic_LIBS_TT) $(fragaria_sic_LIBS_FF)
+$(eval $(call tree_stage_rules,cts,5_place.odb,6_cts.odb,))
+$(eval $(call tree_stage_rules,route,6_cts.odb,7_route.odb,))
+$(eval $(call tree_stage_rules,eco,7_route.odb,8_eco.odb,))
+$(eval $(call tree_stage_rules,finish,8_eco.odb,final.odb,))
+
+# the stream: the routed top with the layouts of the cells and of the
+# partitions, which hold the SRAMs' own
+fragaria_sic_LAYOUTS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach name,$(PARTITIONS),$($(name)_DIR)/final.gds)
+
+finish-fragaria_sic: $(fragaria_sic_DIR)/final.gds
+
+$(fragaria_sic_DIR)/final.gds: $(fragaria_sic_DIR)/final.odb $(fragaria_sic_LAYOUTS) flow/fragaria_sic/gds.py
+	@echo "stream of fragaria_sic ($(REVISION))"
+	@klayout -zz -r flow/fragaria_sic/gds.py -rd def_file=$(abspath $(fragaria_sic_DIR)/final.def) \
+	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(fragaria_sic_LEFS))" \
+	  -rd layouts="$(abspath $(fragaria_sic_LAYOUTS))" -rd output=$(abspath $@) -rd allow_empty= \
+	  > $(fragaria_sic_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(fragaria_sic_DIR)/logs/gds.log
+
+# hand-off views: the abstract and a timing view of each corner, each corner
+# in a session of its own
+.PHONY: views-fragaria_sic
+views-fragaria_sic: $(fragaria_sic_DIR)/fragaria_sic.lef
+
+$(fragaria_sic_DIR)/stamps/views.sig: $(fragaria_sic_DIR)/final.odb FORCE
+	@$(call signature,$(fragaria_sic_DIR)/final.odb $(fragaria_sic_SDC) flow/fragaria_sic/setup.tcl flow/fragaria_sic/views.tcl $(fragaria_sic_TREE_VIEWS),$(layout_version))
+
+$(fragaria_sic_DIR)/fragaria_sic.lef: $(fragaria_sic_DIR)/stamps/views.sig
+	@echo "views of fragaria_sic ($(REVISION))"
+	@$(call level_env,fragaria_sic) CORNER=FF $(call run_layout,flow/fragaria_sic/views.tcl,$(fragaria_sic_DIR)/logs/views_FF.log)
+	@$(call level_env,fragaria_sic) CORNER=TT $(call run_layout,flow/fragaria_sic/views.tcl,$(fragaria_sic_DIR)/logs/views_TT.log)
+	@$(call level_env,fragaria_sic) CORNER=SS $(call run_layout,flow/fragaria_sic/views.tcl,$(fragaria_sic_DIR)/logs/views_SS.log)
+
 fragaria_sic_STAGES := $(addprefix $(fragaria_sic_DIR)/,2_floorplan.odb 3_scan.odb 4_gplace.odb 5_place.odb \
-  reports/place_routed_slack.txt)
+  reports/place_routed_slack.txt 6_cts.odb 7_route.odb 8_eco.odb final.odb fragaria_sic.lef)
 $(fragaria_sic_STAGES): private ADDITIONAL_LEFS := $(fragaria_sic_LEFS)
 $(fragaria_sic_STAGES): private MACRO_LIB_FILES := $(fragaria_sic_LIBS)
+$(fragaria_sic_STAGES): private MACRO_LIB_FILES_TT := $(fragaria_sic_LIBS_TT)
+$(fragaria_sic_STAGES): private MACRO_LIB_FILES_FF := $(fragaria_sic_LIBS_FF)
+export MACRO_LIB_FILES_TT MACRO_LIB_FILES_FF
 
 # pictures of the floorplan and the placed top
 .PHONY: picture-fragaria_sic
