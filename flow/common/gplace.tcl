@@ -8,8 +8,13 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 }
 global_placement -timing_driven -density $density
 
-# chains by location, then room for their wires and buffers
-stitch_scan_chains
+# four chains by location, then room for their wires and buffers; the
+# ports stand on the west edge
+set flops [clock_domain_flops core_clk]
+if {[llength $flops] != [llength [get_cells -filter "ref_name =~ SDFH*"]]} {
+  error "scan flops off the core clock"
+}
+stitch_scan_chains {0 1 2 3} $flops y
 global_placement -incremental -timing_driven -density $density
 
 estimate_parasitics -placement

@@ -3,13 +3,35 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(PLATFORM_DIR)
 
-# slow corner unless a stage names another
-set corner_libs $::env(LIB_FILES)
-if {[info exists ::env(CORNER)] && $::env(CORNER) ne "SS"} {
-  set corner_libs $::env(LIB_FILES_$::env(CORNER))
+# slow corner unless a stage names another; from the clock tree on, the
+# stages time the slow and the fast corner in one session; a level whose
+# macros have a view for each corner names them in MACRO_LIB_FILES_FF
+proc corner_libraries {corner} {
+  set cells $::env(LIB_FILES)
+  if {$corner ne "SS"} {
+    set cells $::env(LIB_FILES_$corner)
+  }
+  set macros $::env(MACRO_LIB_FILES)
+  if {$corner ne "SS" && [info exists ::env(MACRO_LIB_FILES_$corner)] && $::env(MACRO_LIB_FILES_$corner) ne ""} {
+    set macros $::env(MACRO_LIB_FILES_$corner)
+  }
+  return [concat $cells $macros]
 }
-foreach lib [concat $corner_libs $::env(MACRO_LIB_FILES)] {
-  read_liberty $lib
+if {[info exists ::env(TIMING_CORNERS)]} {
+  define_corners {*}$::env(TIMING_CORNERS)
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  set corner SS
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
+  foreach lib [corner_libraries $corner] {
+    read_liberty $lib
+  }
 }
 
 # scan flops may be resized once the scan stage has put them in
@@ -32,6 +54,11 @@ proc read_stage {odb} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal M2-M5 -clock M2-M5
+
+  # a level's own layers and wire values
+  if {[file exists flow/$::design/estimates.tcl]} {
+    source flow/$::design/estimates.tcl
+  }
 }
 
 proc write_stage {name} {
