@@ -1380,20 +1380,22 @@ module fragaria_tb;
   endtask
 
   // a few coefficients near full scale and the rest zero, so that one LSB of a basis sample shows in the estimate;
-  // with a single term the estimate is the basis sample itself, turned by a multiple of 90 degrees
+  // with a single term on a present y entry the estimate is that sample, turned by a multiple of 90 degrees
   task automatic queue_sparse_set(int set, bit single);
     complex_t coefficients [ENTRIES];
     int entry;
+    int present;
     for (int chain = 0; chain < chain_total; chain++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         coefficients[e] = '0;
       end
       if (single) begin
+        present = 3 * random_range(0, STREAMS - 1);
         case (random_range(0, 3))
-          0: coefficients[random_range(0, ENTRIES - 1)] = pack(2047, 0);
-          1: coefficients[random_range(0, ENTRIES - 1)] = pack(0, 2047);
-          2: coefficients[random_range(0, ENTRIES - 1)] = pack(-2048, 0);
-          default: coefficients[random_range(0, ENTRIES - 1)] = pack(0, -2048);
+          0: coefficients[present] = pack(2047, 0);
+          1: coefficients[present] = pack(0, 2047);
+          2: coefficients[present] = pack(-2048, 0);
+          default: coefficients[present] = pack(0, -2048);
         endcase
       end else begin
         for (int pick = 0; pick < ORDERS + 1; pick++) begin
@@ -1903,6 +1905,14 @@ module fragaria_tb;
     wait_cycles(60 * FRAME_CYCLES);
     queue_sparse_set(3, 1);
     wait_coef_idle();
+    tx_running = 0;
+    for (int t = 0; t < STREAMS; t++) begin
+      for (int j = 0; j < FILTER_TAPS; j++) begin
+        write_register(12'h200 + 12'(16 * t + 4 * j), (j == 0) ? 32'h400 : 32'h0);
+      end
+    end
+    tx_next = cycle + 2;
+    tx_running = 1;
     switch_to(3, 400);
     tx_mode = 3;
     wait_cycles(60 * FRAME_CYCLES);
