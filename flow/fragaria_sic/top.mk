@@ -43,7 +43,7 @@ $(fragaria_sic_DIR)/stamps/floorplan.sig: $(fragaria_sic_LEFS) $(fragaria_sic_fi
 $(fragaria_sic_DIR)/2_floorplan.odb: export SIZING_AREA := $(fragaria_sic_final_DIR)/synth_area.txt
 $(eval $(call stage_rules,fragaria_sic,scan,2_floorplan.odb,3_scan.odb,$(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,gplace,3_scan.odb,4_gplace.odb,flow/fragaria_sic/scan_chains.tcl flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
-$(eval $(call stage_rules,fragaria_sic,place,4_gplace.odb,5_place.odb,$(fragaria_sic_VIEWS)))
+$(eval $(call top_stage_rules,place,4_gplace.odb,5_place.odb,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,congestion,5_place.odb,reports/place_routed_slack.txt,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 
 place-fragaria_sic: congestion-fragaria_sic
@@ -101,3 +101,31 @@ $(fragaria_sic_DIR)/reports/%.png: $(fragaria_sic_DIR)/%.odb flow/fragaria_sic/p
 	  PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/fragaria_sic/picture.tcl \
 	  > $(fragaria_sic_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/picture_$*.log; exit 1; }
 	@echo "wrote $@"
+
+# sign-off of the top, whole; one whole run at a time on the machine
+SIGNOFF_RUNS ?= build/signoff-runs
+.PHONY: signoff-fragaria_sic
+signoff-fragaria_sic:
+	flock /tmp/fragaria-signoff.lock $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) \
+	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
+
+# flat timing of the whole block from the final netlists and parasitics
+# that each level's whole sign-off run wrote, in both modes at the slow and
+# the fast corner; FLAT_TIGHTEN=PS raises the setup uncertainty, to see the
+# check fail
+FLAT_TIGHTEN ?= 0
+FLAT_TOP_OUT ?= $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
+FLAT_SLICE_OUT ?= $(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)
+FLAT_REFERENCE_OUT ?= $(SIGNOFF_RUNS)/reference_unit$(BUILD_SUFFIX)
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(fragaria_sic_DIR)/reports $(fragaria_sic_DIR)/logs
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	  report=$(fragaria_sic_DIR)/reports/flat_$${mode}_$$corner.txt; rm -f $$report; \
+	  ( export FLAT_MODE=$$mode CORNER=$$corner FLAT_REPORT=$$report FLAT_TIGHTEN=$(FLAT_TIGHTEN) \
+	    FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) FLAT_REFERENCE_OUT=$(FLAT_REFERENCE_OUT) \
+	    SRAM_LIB_FILES="$(MACRO_LIBS)"; \
+	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$(fragaria_sic_DIR)/logs/flat_$${mode}_$$corner.log) ) \
+	    > /dev/null || failed=1; \
+	  cat $$report 2>/dev/null || echo "FAIL flat $$mode $$corner: no result"; \
+	done; done; exit $$failed

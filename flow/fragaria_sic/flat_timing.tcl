@@ -1,0 +1,58 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(CORNER)
+set report_file $::env(FLAT_REPORT)
+set top_out $::env(FLAT_TOP_OUT)
+set partition_outs [dict create canceller_slice $::env(FLAT_SLICE_OUT) reference_unit $::env(FLAT_REFERENCE_OUT)]
+
+# one corner a session, as sign-off times it
+set suffix [dict get {SS {} TT _TT FF _FF} $corner]
+foreach lib [concat $::env(LIB_FILES$suffix) $::env(SRAM_LIB_FILES)] {
+  read_liberty $lib
+}
+
+# the final netlist of each level, as sign-off wrote it
+read_verilog $top_out/layout/final.v
+dict for {partition out} $partition_outs {
+  read_verilog $out/layout/final.v
+}
+link_design fragaria_sic
+
+set ::clock_tree_built 1
+read_sdc constraints/fragaria_sic.$mode.sdc
+
+# the SRAMs have a typical view only, so their delays take twice the
+# derate, as inside the partitions
+set sram [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -early 0.90 $sram
+set_timing_derate -cell_delay -late 1.10 $sram
+
+# a check of the script itself: setup uncertainty raised by this much
+# must make it fail
+if {[info exists ::env(FLAT_TIGHTEN)] && $::env(FLAT_TIGHTEN) > 0} {
+  set_clock_uncertainty -setup [expr {27 + $::env(FLAT_TIGHTEN)}] [all_clocks]
+}
+
+# extracted parasitics of every level, each partition's at each instance
+read_spef $top_out/parasitics/$corner.spef
+foreach inst [get_cells -filter "ref_name == canceller_slice || ref_name == reference_unit"] {
+  set partition [get_property $inst ref_name]
+  read_spef -path [get_full_name $inst] [dict get $partition_outs $partition]/parasitics/$corner.spef
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_file.paths
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report_file.paths
+check_setup -verbose -unconstrained_endpoints > $report_file.setup
+
+# no path at all fails too
+set verdict PASS
+if {$setup < 0 || $hold < 0 || $setup > 1e9 || $hold > 1e9} {
+  set verdict FAIL
+}
+set report [open $report_file w]
+puts $report [format "%s flat %s %s: setup wns %.1f ps, hold wns %.1f ps" $verdict $mode $corner $setup $hold]
+close $report
+if {$verdict eq "FAIL"} {
+  exit 1
+}
