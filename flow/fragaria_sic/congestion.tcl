@@ -1,6 +1,5 @@
 source flow/common/setup.tcl
 read_stage $results/5_place.odb
-source flow/fragaria_sic/estimates.tcl
 
 # a trial route of the placed top, on its own layers and around the reserved
 # M7 bands; nothing of it is kept

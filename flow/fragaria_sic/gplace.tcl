@@ -1,7 +1,6 @@
 source flow/common/setup.tcl
-source flow/fragaria_sic/scan_chains.tcl
+source flow/common/scan_chains.tcl
 read_stage $results/3_scan.odb
-source flow/fragaria_sic/estimates.tcl
 set block [ord::get_db_block]
 
 # operand select: its registers and the multiplexers that feed them
@@ -76,8 +75,8 @@ global_placement -timing_driven -density $density
 
 # three chains on core_clk and one on axi_clk, scan_in and scan_out 20 to 23
 unset_dont_touch $scan_nets
-stitch_chains {20 21 22} [clock_domain_flops core_clk]
-stitch_chains {23} [clock_domain_flops axi_clk]
+stitch_scan_chains {20 21 22} [clock_domain_flops core_clk] x
+stitch_scan_chains {23} [clock_domain_flops axi_clk] x
 set_dont_touch $scan_nets
 global_placement -incremental -timing_driven -density $density
 unset_dont_touch $scan_nets

@@ -1,6 +1,5 @@
 source flow/common/setup.tcl
 read_stage $results/4_gplace.odb
-source flow/fragaria_sic/estimates.tcl
 
 # as in the partitions, repairs take no SLVT cells
 set_dont_use *_ASAP7_75t_SL

@@ -42,7 +42,7 @@ $(eval $(call stage_rules,fragaria_sic,floorplan,synth.v,2_floorplan.odb,$(fraga
 $(fragaria_sic_DIR)/stamps/floorplan.sig: $(fragaria_sic_LEFS) $(fragaria_sic_final_DIR)/synth.v
 $(fragaria_sic_DIR)/2_floorplan.odb: export SIZING_AREA := $(fragaria_sic_final_DIR)/synth_area.txt
 $(eval $(call stage_rules,fragaria_sic,scan,2_floorplan.odb,3_scan.odb,$(fragaria_sic_VIEWS)))
-$(eval $(call top_stage_rules,gplace,3_scan.odb,4_gplace.odb,flow/fragaria_sic/scan_chains.tcl flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
+$(eval $(call top_stage_rules,gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,place,4_gplace.odb,5_place.odb,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,congestion,5_place.odb,reports/place_routed_slack.txt,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 
