@@ -22,6 +22,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 18  canceller_slice final    detailed placement     18,897 4,363.4  14.7   0                         partition_grid
 19  reference_unit  base     detailed placement     9,629  4,458.4  44.1   0                         partition_grid
 20  reference_unit  final    detailed placement     10,791 4,658.3  31.8   0                         partition_grid
+21  fragaria_sic    base     routed, placed views                   32.7   0       13.5 0        0   fragaria_sic_route
+22  fragaria_sic    base     routed, placed views   13,273 1,994.3  43.6   0       13.3 0        0   fragaria_sic_route
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
