@@ -47,6 +47,7 @@ whose clock comes without the partitions' own insertion delay, so the
 cell count is not yet the top's own. The function, logic, power, IR drop,
 DRC and LVS groups were not run.
 
-The floorplan and scan check passes the placed and the clocked top, but fails chain 23 after routing: its ``scan_in[23]`` net runs
-from the south edge to the AXI slave in the north band through nine
-buffers, one more than the check follows.
+The floorplan and scan check passes the placed and the clocked top, but
+fails chain 23 after routing: its ``scan_in[23]`` net runs from the south
+edge to the AXI slave in the north band through nine buffers, one more than
+the check follows.
