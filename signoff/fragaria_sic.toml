@@ -60,14 +60,14 @@ name = "canceller_slice"
 lef = "$slice/canceller_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/canceller_slice_SS.lib", typical = "$slice/canceller_slice_TT.lib", fast = "$slice/canceller_slice_FF.lib" }
-report = "build/signoff/canceller_slice-$revision/report.json"
+report = "build/signoff-runs/canceller_slice$suffix/report.json"
 
 [[macro]]
 name = "reference_unit"
 lef = "$reference/reference_unit.lef"
 gds = "$reference/final.gds"
 lib = { slow = "$reference/reference_unit_SS.lib", typical = "$reference/reference_unit_TT.lib", fast = "$reference/reference_unit_FF.lib" }
-report = "build/signoff/reference_unit-$revision/report.json"
+report = "build/signoff-runs/reference_unit$suffix/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,5 +11,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
-  save_image -width 1000 $::env(PICTURE_PNG)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false

@@ -92,21 +92,24 @@ $(fragaria_sic_STAGES): private MACRO_LIB_FILES_TT := $(fragaria_sic_LIBS_TT)
 $(fragaria_sic_STAGES): private MACRO_LIB_FILES_FF := $(fragaria_sic_LIBS_FF)
 export MACRO_LIB_FILES_TT MACRO_LIB_FILES_FF
 
-# pictures of the floorplan and the placed top
+# pictures of the floorplan, the placed and the routed top
+PICTURE_WIDTH ?= 1000
 .PHONY: picture-fragaria_sic
-picture-fragaria_sic: $(fragaria_sic_DIR)/reports/2_floorplan.png $(fragaria_sic_DIR)/reports/5_place.png
+picture-fragaria_sic: $(addprefix $(fragaria_sic_DIR)/reports/,2_floorplan.png 5_place.png final.png)
 
 $(fragaria_sic_DIR)/reports/%.png: $(fragaria_sic_DIR)/%.odb flow/fragaria_sic/picture.tcl
-	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(fragaria_sic_LEFS)" PICTURE_DEF=$(fragaria_sic_DIR)/$*.def \
+	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(fragaria_sic_LEFS)" PICTURE_DEF=$(fragaria_sic_DIR)/$*.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/fragaria_sic/picture.tcl \
 	  > $(fragaria_sic_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/picture_$*.log; exit 1; }
 	@echo "wrote $@"
 
-# sign-off of the top, whole; one whole run at a time on the machine
+# sign-off of the top, whole; one whole run at a time on the machine, and
+# the partitions' own whole runs first
 SIGNOFF_RUNS ?= build/signoff-runs
+SIGNOFF_LOCK ?= /tmp/fragaria-signoff.lock
 .PHONY: signoff-fragaria_sic
-signoff-fragaria_sic:
-	flock /tmp/fragaria-signoff.lock $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) \
+signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) \
 	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
 
 # flat timing of the whole block from the final netlists and parasitics
