@@ -277,6 +277,7 @@ module fragaria_tb;
       0: return random_range(-1024, 1023);
       1: return random_range(-2048, 2047);
       3: return random_range(1536, 2047) * (($urandom % 2 == 0) ? 1 : -1);
+      4: return random_range(-64, 63);
       default: return ($urandom % 2 == 0) ? -2048 : 2047;
     endcase
   endfunction
@@ -1914,8 +1915,11 @@ module fragaria_tb;
     tx_next = cycle + 2;
     tx_running = 1;
     switch_to(3, 400);
+
+    // small RX samples, so that the estimate is not hidden by the output's own saturation
     tx_mode = 3;
-    wait_cycles(60 * FRAME_CYCLES);
+    rx_mode = 4;
+    wait_cycles(80 * FRAME_CYCLES);
     drain();
   endtask
 
