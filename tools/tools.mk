@@ -4,6 +4,13 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 SYNTH_EFFORT ?= medium
+
+# the tree builder's own options: a skew bound, which keeps it from spending
+# skew on timing and holds the port registers within sign-off's 30 ps of the
+# mean, and a sink slew that stays under 60 ps at the typical corner when it
+# is met at the slow one
+export CTS_ARGS := -max_skew 25 -max_sink_slew 50
+
 EQUIV_BUDGET_S ?= 1800
 
 # $(call run_synthesis,LOG)
