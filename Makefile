@@ -45,6 +45,10 @@ MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 # scan flops and clock gates come only from the scan stage and the RTL
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
+SIGNOFF ?= signoff
+SIGNOFF_LOCK ?= /tmp/fragaria-signoff.lock
+signoff_revision = -D revision=$(REVISION)
+
 # levels
 canceller_slice_RTL := $(sort $(wildcard rtl/slice/*.sv))
 reference_unit_RTL := $(sort $(wildcard rtl/reference/*.sv))
@@ -89,7 +93,14 @@ help:
 	@echo "make scan-NAME         scan flops in place of the plain ones"
 	@echo "make gplace-NAME       global placement and scan chains"
 	@echo "make place-NAME        detailed placement and timing at the slow corner"
-	@echo "make abstract-NAME     abstract and timing views for the top"
+	@echo "make cts-NAME          clock tree, setup and hold repair at the slow and fast corners"
+	@echo "make groute-NAME       global route, its congestion and repair"
+	@echo "make route-NAME        detailed route, decap and filler cells"
+	@echo "make eco-NAME          repair of what the extracted routed design still misses"
+	@echo "make finish-NAME       final database, DEF, netlist and GDS"
+	@echo "make views-NAME        abstract and timing views for the top"
+	@echo "make signoff-NAME      the sign-off run of a partition"
+	@echo "make signoff           every partition to GDS and its sign-off run"
 	@echo "make ci-flow           flow of canceller_slice through global placement, with its checks"
 	@echo "make ci-equivalence    that netlist against the RTL"
 	@echo "make ci                every check of continuous integration"
@@ -112,22 +123,29 @@ $(foreach level,$(LEVELS),$(foreach revision,base final,$(eval $(call synthesis_
 $(foreach level,$(LEVELS),$(eval synth-$(level): $($(level)_DIR)/synth.v))
 .PHONY: $(addprefix synth-,$(LEVELS))
 
-# layout stages of a partition: $(call stage_rules,NAME,STAGE,INPUT,OUTPUT,SCRIPTS)
+# layout stages: $(call stage_rules,NAME,STAGE,INPUT,OUTPUT,SCRIPTS[,SCRIPT]);
+# SCRIPT is flow/common/STAGE.tcl unless given, and a level's estimates.tcl
+# counts among the inputs of every stage
 define stage_rules
 .PHONY: $(2)-$(1)
 $(2)-$(1): $($(1)_DIR)/$(4)
 
 $($(1)_DIR)/stamps/$(2).sig: $($(1)_DIR)/$(3) FORCE
-	@$$(call signature,$($(1)_DIR)/$(3) $($(1)_SDC) flow/common/setup.tcl flow/common/$(2).tcl $(5),$(layout_version))
+	@$$(call signature,$($(1)_DIR)/$(3) $($(1)_SDC) flow/common/setup.tcl $(or $(6),flow/common/$(2).tcl) $(wildcard flow/$(1)/estimates.tcl) $(5),$(layout_version))
 
 $($(1)_DIR)/$(4): $($(1)_DIR)/stamps/$(2).sig
 	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
 	@echo "$(2) of $(1) ($(REVISION))"
-	@$(call level_env,$(1)) $$(call run_layout,flow/common/$(2).tcl,$($(1)_DIR)/logs/$(2).log)
+	@$(call level_env,$(1)) $$(call run_layout,$(or $(6),flow/common/$(2).tcl),$($(1)_DIR)/logs/$(2).log)
 endef
 
+# kit views that the GDS is merged from
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # both revisions size the outline from the final revision's area, so that
-# outlines, pins and macros are the same in both
+# outlines, pins and macros are the same in both; from the clock tree on,
+# the stages time the slow and the fast corner together
 define partition_rules
 $(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_final_DIR)/synth_area.txt)
 $($(1)_DIR)/stamps/floorplan.sig: $($(1)_final_DIR)/synth.v
@@ -135,19 +153,43 @@ $($(1)_DIR)/2_floorplan.odb: export SIZING_AREA := $($(1)_final_DIR)/synth_area.
 $(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
 $(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl)
 $(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,)
+$(call stage_rules,$(1),cts,5_place.odb,6_cts.odb,tools/tools.mk)
+$(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tcl)
+$(call stage_rules,$(1),route,7_groute.odb,8_route.odb,)
+$(call stage_rules,$(1),eco,8_route.odb,9_eco.odb,)
+$(call stage_rules,$(1),finish,9_eco.odb,final.odb,)
+$(addprefix $($(1)_DIR)/,6_cts.odb 7_groute.odb 8_route.odb 9_eco.odb final.odb): export TIMING_CORNERS := SS FF
 
-# abstract and timing views, each corner in a session of its own
-.PHONY: abstract-$(1)
-abstract-$(1): $($(1)_DIR)/$(1).lef
+# the GDS: the routed design with the kit's cells merged in
+.PHONY: gds-$(1)
+finish-$(1): $($(1)_DIR)/final.gds
+gds-$(1): $($(1)_DIR)/final.gds
 
-$($(1)_DIR)/stamps/abstract.sig: $($(1)_DIR)/5_place.odb FORCE
-	@$$(call signature,$($(1)_DIR)/5_place.odb $($(1)_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
+$($(1)_DIR)/final.gds: $($(1)_DIR)/final.odb flow/common/gds.py
+	@echo "GDS of $(1) ($(REVISION))"
+	@klayout -zz -r flow/common/gds.py -rd design=$(1) -rd design_def=$($(1)_DIR)/final.def -rd out=$$@ \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd empty=fakeram_256x64 > $($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $($(1)_DIR)/logs/gds.log; exit 1; }
 
-$($(1)_DIR)/$(1).lef: $($(1)_DIR)/stamps/abstract.sig
-	@echo "abstract of $(1) ($(REVISION))"
+# abstract and timing views for the top from the routed design, each
+# corner in a session of its own
+.PHONY: views-$(1) abstract-$(1)
+views-$(1): $($(1)_DIR)/$(1).lef
+abstract-$(1): views-$(1)
+
+$($(1)_DIR)/stamps/views.sig: $($(1)_DIR)/final.odb FORCE
+	@$$(call signature,$($(1)_DIR)/final.odb $($(1)_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
+
+$($(1)_DIR)/$(1).lef: $($(1)_DIR)/stamps/views.sig
+	@echo "views of $(1) ($(REVISION))"
 	@$(call level_env,$(1)) CORNER=FF $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_FF.log)
 	@$(call level_env,$(1)) CORNER=TT $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_TT.log)
 	@$(call level_env,$(1)) CORNER=SS $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_SS.log)
+
+# sign-off, one whole run on the machine at a time
+.PHONY: signoff-$(1)
+signoff-$(1): $($(1)_DIR)/final.gds
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
 
 .PHONY: check-gplace-$(1) equivalence-$(1)
 check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
@@ -162,11 +204,12 @@ equivalence-$(1): $($(1)_DIR)/4_gplace.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
+.PHONY: signoff
+signoff: $(addprefix signoff-,$(PARTITIONS))
+
 # continuous integration: the main partition through global placement and
 # its equivalence, the early sign-off run of every level, the floorplan and
 # scan checks of checks/checks.mk, and sign-off's lock, design and bench checks
-SIGNOFF ?= signoff
-signoff_revision = -D revision=$(REVISION)
 
 .PHONY: ci ci-signoff ci-flow ci-equivalence ci-early
 ci: ci-flow ci-equivalence ci-early ci-checks ci-signoff

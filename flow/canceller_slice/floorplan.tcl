@@ -14,14 +14,18 @@ set sram_width [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getWi
 set sram_height [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getHeight]]
 
 # core at half utilization with the scan flops, and the aspect of the first
-# cut (172 x 50 um); the band north of the SRAMs carries the west to east
-# traffic and keeps at least 6 um
+# cut (172 x 50 um) unless the band north of the SRAMs needs more height.
+# That band carries all the west to east traffic over the SRAMs, about 290
+# nets (RX, the broadcast operands, the coefficient writes and their
+# controls); M2 and M4 give about 36 tracks an um there once the router's
+# reserve is taken, and the band's own cells take a share, so it needs 12 um.
 set utilization 0.50
 set aspect [expr {50.0 / 172.0}]
+set crossing_band 12.0
 set row_height 0.27
 set site_width 0.054
 set area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($area * $aspect), $sram_height + 6.0)}]
+set core_height [expr {max(sqrt($area * $aspect), $sram_height + $crossing_band)}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($area / $core_height / $site_width) * $site_width}]
 

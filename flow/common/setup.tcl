@@ -61,6 +61,18 @@ proc read_stage {odb} {
   }
 }
 
+# parasitics extracted from the routed wires and read back by the timer;
+# the constraints are read again on them, as sign-off reads them, so that
+# the port budgets count from the register nearest the mean arrival with
+# these wires, and the parasitics once more after the constraints' loads
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::results/$name.spef
+  read_spef $::results/$name.spef
+  read_sdc $::env(SDC_FILE)
+  read_spef $::results/$name.spef
+}
+
 proc write_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def

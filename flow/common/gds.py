@@ -1,0 +1,39 @@
+import re
+import sys
+
+import pya
+
+# the platform's technology gives the layer map and what the DEF reader
+# draws; the LEF files are named in full, because the technology names them
+# relative to a folder of its own
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = lefs.split()
+lefdef.read_lef_with_def = False
+
+# cells come from the kit's GDS by name and keep their own layout; only
+# the cells that match the empty pattern may have none
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layout_files = cells.split()
+
+layout = pya.Layout()
+layout.read(design_def, options)
+
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds: no top cell {design} in the DEF")
+
+allowed = re.compile(empty)
+missing = []
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index() or cell.is_empty() is False:
+        continue
+    if not allowed.fullmatch(cell.name):
+        missing.append(cell.name)
+if missing:
+    sys.exit("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
+
+layout.write(out)
+print(f"gds: wrote {out}, {sum(1 for _ in top.each_inst())} instances in {design}")
