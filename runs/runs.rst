@@ -24,6 +24,12 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 20  reference_unit  final    detailed placement     10,791 4,658.3  31.8   0                         partition_grid
 21  fragaria_sic    base     routed, placed views                   32.7   0       13.5 0        0   fragaria_sic_route
 22  fragaria_sic    base     routed, placed views   13,273 1,994.3  43.6   0       13.3 0        0   fragaria_sic_route
+23  canceller_slice base     global route, 7.6 um                                       1,603        canceller_slice_routing
+24  canceller_slice base     global route, RVT tree                 -56.9  -13,587 10.7 0            canceller_slice_routing
+25  canceller_slice base     global route, LVT tree                 -45.2  -7,358  10.4 0            canceller_slice_routing
+26  canceller_slice base     global route, early                    2.8    0       10.4 0            canceller_slice_routing
+27  canceller_slice base     finished, extracted    22,105 4,620.0  21.3   0       9.4  0        0   canceller_slice_routing
+28  reference_unit  base     finished, extracted    11,581 4,670.0  21.1   0       11.1 0        0   reference_unit_routing
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by

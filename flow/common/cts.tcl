@@ -86,7 +86,7 @@ read_sdc $::env(SDC_FILE)
 set_dont_use *_ASAP7_75t_SL
 estimate_parasitics -placement
 repair_clock_nets
-repair_design
+repair_limits
 repair_timing -setup
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin

@@ -6,12 +6,15 @@ set block [ord::get_db_block]
 extract_routed 8_route
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "routed design: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set electrical [limit_violations]
+read_spef $results/8_route.spef
+puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew and load violations" \
+  $setup_slack $hold_slack $electrical]
 
 # the last misses on the extracted routes: repair, place the new cells,
 # and route again only the nets whose pins changed or moved
 set hold_margin 5
-if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
   set_dont_use *_ASAP7_75t_SL
   set cells {}
   foreach inst [$block getInsts] {
@@ -20,7 +23,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -11,11 +11,14 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # repair on the global routes, then route again what moved; registers
 # that launch the paths that still fail after a first repair are clocked
-# earlier where their inputs allow it
+# earlier where their inputs allow it. Slews keep a margin for the
+# detailed routes, which took the scan enable of some clock gates 1% over
+# its limit.
+set slew_margin 10
 set_dont_use *_ASAP7_75t_SL
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_limits -slew_margin $slew_margin
 repair_timing -setup
 launch_early 20
 estimate_parasitics -global_routing

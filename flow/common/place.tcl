@@ -6,9 +6,12 @@ read_stage $results/4_gplace.odb
 # left 10% with 28 ps of slack
 set_dont_use *_ASAP7_75t_SL
 
-# slew, load and fan-out first (scan_en gets its tree here), then setup
+# a buffer on every port, which sign-off asks for where a port would meet
+# logic directly; then slew, load and fan-out (scan_en gets its tree here),
+# then setup
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -61,6 +61,21 @@ proc read_stage {odb} {
   }
 }
 
+# the constraints hold scan_en constant in every mode, which leaves the
+# slews of its tree unjudged; slew and load repairs take it as a plain net
+proc repair_limits {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  read_sdc $::env(SDC_FILE)
+}
+
+proc limit_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  read_sdc $::env(SDC_FILE)
+  return $count
+}
+
 # parasitics extracted from the routed wires and read back by the timer;
 # the constraints are read again on them, as sign-off reads them, so that
 # the port budgets count from the register nearest the mean arrival with
