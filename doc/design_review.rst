@@ -57,7 +57,7 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - medium
      - The estimate register is written at one fixed cycle after the TX strobe
        in both revisions (RX in cycle u uses the latest frame with strobe at
-       t <= u - 80).
+       t <= u - 72).
      - ``phase`` in both revisions
    * - R6
      - The platform's SRAM model ORs a write into the old word, so simulations

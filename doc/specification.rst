@@ -162,13 +162,20 @@ At the end of a sweep each slice rounds its two sums into hold registers. The
 estimate registers load from the hold registers at one fixed cycle after the
 TX strobe, the same in both revisions. An RX sample at the ``rx_in`` port in
 cycle u is cancelled with the estimate of the latest accepted TX frame whose
-strobe was at the port in a cycle ``t <= u - 80`` (``ESTIMATE_DELAY``), and
+strobe was at the port in a cycle ``t <= u - 72`` (``ESTIMATE_DELAY``), and
 leaves ``rx_out`` in cycle u + 4. With strobes 36 cycles apart, an RX sample
-is therefore cancelled with TX frames that are 2 to 4 frames older, depending
+is therefore cancelled with TX frames that are 2 or 3 frames older, depending
 on the phase between the two strobes; the smallest cancellation delay is two
 samples, and the delay registers and taps must account for the rest. An RX
 sample that meets the estimate register's write uses the estimate that the
 rule above gives.
+
+A hold register keeps a frame's sum from the end of its sweep until the end of
+the next frame's sweep, so the estimate load must fall in that window in both
+revisions. With six lanes a frame's hold register is valid from cycle 44 to 79
+after its strobe in the base and from 54 to 89 in the final revision (four
+lanes: 52 to 87 and 64 to 99). The load at cycle 72 lies inside all four
+windows with at least 7 cycles to spare.
 
 Coefficient memory schedule
    The sequencer alone decides every SRAM access. A slice SRAM is read once in

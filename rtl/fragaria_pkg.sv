@@ -30,6 +30,6 @@ package fragaria_pkg;
 
   // frame timing
   localparam int FRAME_CYCLES = 36;
-  localparam int ESTIMATE_DELAY = 80;
+  localparam int ESTIMATE_DELAY = 72;
 
 endpackage
