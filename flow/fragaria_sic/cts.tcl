@@ -45,9 +45,9 @@ proc shared_registers {} {
   return [get_cells [lsort -unique $registers]]
 }
 
-# the AXI slave's registers sit in the north band, nearer the clock ports
-# than much of the core's logic, so the axi_clk tree comes out early; delay
-# its root until it meets the core_clk registers that it exchanges data with
+# the axi_clk tree drives only the AXI slave's 73 registers and comes out far
+# shallower than the core_clk tree; its root is delayed until it meets the
+# core_clk registers that exchange data with the slave
 set shared [shared_registers]
 set axi_registers [all_registers -clock axi_clk]
 set axi_port_net [[$block findBTerm axi_clk] getNet]
@@ -69,11 +69,12 @@ if {[llength $delay_cells] > 0} {
 }
 detailed_placement
 
-# setup, then hold with a little margin for the extracted wires
+# setup only: hold repair on estimated wires put in 3,400 buffers where the
+# extracted wires need 2,300, and their delay cost the RX out ports their
+# setup slack
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -3,12 +3,11 @@ read_stage $results/7_route.odb
 extract_routed $results/7_route.spef
 report_slack eco_before
 
-# one round of repair on the extracted wires: the repaired cells are placed
-# in the gaps that the fillers leave, and only the nets that they touch are
-# routed again
+# one round of repair on the extracted wires, the only hold repair of the
+# flow: the repaired cells are placed in the gaps that the fillers leave,
+# and only the nets that they touch are routed again
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

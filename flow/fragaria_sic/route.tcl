@@ -6,11 +6,13 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack groute_first
 
-# repair on the global routes
+# repair on the global routes; scan_en is held by case analysis in both
+# modes, which hides its slew from the repair, and sign-off measures it
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
