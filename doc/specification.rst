@@ -194,9 +194,10 @@ Coefficient sets
    with the operands. A later request replaces a pending one.
 
    The router drops a coefficient write, and sets the sticky
-   ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, the set of a sweep
-   that has started and not ended, or the requested set of a pending switch
-   when the write was accepted after that request. A word accepted before the
+   ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, or the requested set
+   of a pending switch when the write was accepted after that request. A write
+   to the set of a sweep that is still running after a switch waits until that
+   sweep has ended, so it is not lost. A word accepted before the
    handshake of the ``SET_SELECT`` write counts as before the request, and
    one accepted after its write response as after it. For a word in between
    the order is free. A write is done once it has left the top for the

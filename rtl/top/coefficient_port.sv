@@ -48,6 +48,7 @@ module coefficient_port
   logic               head_noted;
   logic [2:0]         head_set;
   logic               issue;
+  logic               head_waits;
   logic               cw_noted;
   logic [4:0]         unused_reserved;
 
@@ -127,6 +128,8 @@ module coefficient_port
   end
 
   // router drops a word for a set that is or will be read, else writes it in a free slot
+  // a word for the set of a sweep that is still running after a switch waits for
+  // that sweep to end, so the old set can be refilled as soon as the switch is seen
   assign head = fifo_word[read_pointer];
   assign head_valid = occupied[read_pointer];
   assign head_noted = noted[read_pointer];
@@ -140,17 +143,14 @@ module coefficient_port
         write_drop = 1'b1;
       end
 
-      if (sweep_active && head_set == sweep_set) begin
-        write_drop = 1'b1;
-      end
-
       if (switch_pending && !head_noted && head_set == requested_set) begin
         write_drop = 1'b1;
       end
     end
   end
 
-  assign issue = head_valid & ~write_drop & grant;
+  assign head_waits = sweep_active & (head_set == sweep_set);
+  assign issue = head_valid & ~write_drop & ~head_waits & grant;
   assign pop = issue | write_drop;
 
   // cw_ output register, one slice at a time
