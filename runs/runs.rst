@@ -30,6 +30,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 26  canceller_slice base     global route, early                    2.8    0       10.4 0            canceller_slice_routing
 27  canceller_slice base     finished, extracted    22,105 4,620.0  21.3   0       9.4  0        0   canceller_slice_routing
 28  reference_unit  base     finished, extracted    11,581 4,670.0  21.1   0       11.1 0        0   reference_unit_routing
+29  fragaria_sic    base     finished, extracted    14,096 2,044.8  1.1    0       10.2 0        0   fragaria_sic_routing
+30  fragaria_sic    base     finished, extracted    12,564 1,919.5  44.9   0       5.0  0        0   fragaria_sic_routing
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
