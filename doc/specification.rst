@@ -227,7 +227,9 @@ on ``axi_clk``.
 The chip must bring ``core_clk`` and ``axi_clk`` to their ports with at most
 20 ps of skew between them, because the two ports are fed on separate nets.
 Paths between the two clocks carry this skew on top of the uncertainty, so
-their setup uncertainty is 47 ps and their hold uncertainty 28 ps.
+their setup uncertainty is 47 ps and their hold uncertainty 28 ps. Inside the
+block the ``axi_clk`` tree is balanced against the ``core_clk`` registers that
+exchange data with the AXI slave.
 
 Both resets are synchronous and active low: ``core_rst_n`` on ``core_clk`` and
 ``axi_rst_n`` on ``axi_clk``. The core reset is pipelined from the top to
@@ -458,7 +460,8 @@ of the M7 tracks for front-end buses that cross the block: three vertical bands,
 each a ninth of the die width and centred at one sixth, one half and five sixths
 of it, run the full height, and no block wire or strap of any kind is drawn on
 M7 inside them. The broadcast, coefficient and register buses cross the slices
-on the rest of M7 and turn on M6.
+on the rest of M7 and turn on M6. The block's abstract has no obstruction on M7
+inside the bands, so the chip's buses can be routed there.
 
 Power
 -----
