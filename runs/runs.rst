@@ -32,6 +32,11 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 28  reference_unit  base     finished, extracted    11,581 4,670.0  21.1   0       11.1 0        0   reference_unit_routing
 29  fragaria_sic    base     finished, extracted    14,096 2,044.8  1.1    0       10.2 0        0   fragaria_sic_routing
 30  fragaria_sic    base     finished, extracted    12,564 1,919.5  44.9   0       5.0  0        0   fragaria_sic_routing
+31  canceller_slice base     sign-off, electrical   22,105 4,620.0  21.3   0       9.4  0        0   partition_signoff_fixes
+32  canceller_slice base     finished, port buffers                 13.6   0       10.6 0        0   partition_signoff_fixes
+33  canceller_slice base     finished, SRAM buffers                 -0.9   -1      11.2 0        0   partition_signoff_fixes
+34  canceller_slice base     finished, extracted    22,847 4,732.0  22.4   0       8.4  0        0   partition_signoff_fixes
+35  reference_unit  base     finished, extracted    11,214 4,639.0  31.3   0       10.2 0        0   partition_signoff_fixes
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by

@@ -24,7 +24,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(CTS_ARGS)
 
-# each SRAM then hangs on the nearest leaf net of the free-running tree
+# each SRAM then takes its clock from a buffer of its own beside its pin,
+# fed from the net that feeds the nearest leaf of the free-running tree, so
+# that it is clocked with the flops round it; its clock pin loads 25 fF,
+# which would slow a leaf's edge at its flops to 110 ps
 proc free_running {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -56,6 +59,8 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set count 0
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set nearest {}
@@ -71,10 +76,20 @@ foreach pin $sram_clocks {
   if {$nearest eq ""} {
     error "no leaf of the core clock tree for [[$pin getInst] getName]"
   }
-  $pin connect [[$nearest findITerm Y] getNet]
-  puts [format "%s clock from %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] \
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "%s clocked beside the feed of %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] \
     [ord::dbu_to_microns $distance]]
+  incr count
 }
+global_connect
+detailed_placement
 
 # the port budgets count from the tree's mean arrival from here on
 set ::clock_tree_built 1

@@ -9,20 +9,27 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2-M5 0.2
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
-# repair on the global routes, then route again what moved; registers
-# that launch the paths that still fail after a first repair are clocked
-# earlier where their inputs allow it. Slews keep a margin for the
-# detailed routes, which took the scan enable of some clock gates 1% over
-# its limit.
-set slew_margin 10
+# repair on the global routes, then route again what moved, with 10 ps
+# of setup in hand for the detailed routes; slews keep a margin too, since
+# the detailed routes took the scan enable of some clock gates 1% over its
+# limit
 set_dont_use *_ASAP7_75t_SL
+set slew_margin 10
+set setup_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_limits -slew_margin $slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
+
+# registers that launch the paths that still fail are clocked earlier where
+# their inputs allow it, and their new clock nets are routed before the
+# last repair
 launch_early 20
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,10 +1,11 @@
 # clocks the registers that launch failing setup paths, but have slack to
 # spare on their own inputs, from a new buffer on a net nearer the clock
 # root, so that they launch early by about what their paths miss; each
-# group of such registers under one leaf gets one buffer
+# group of such registers under one leaf gets one buffer, placed beside the
+# driver of that net, so that the tree above sees only its input
 proc launch_early {margin} {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
   set starts {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -66,15 +67,9 @@ proc launch_early {margin} {
       continue
     }
 
-    set x 0
-    set y 0
-    foreach member $members {
-      lassign [[lindex $member 0] getLocation] member_x member_y
-      incr x $member_x
-      incr y $member_y
-    }
+    lassign [[[$source getFirstOutput] getInst] getLocation] x y
     set early [odb::dbInst_create $block $buffer "launch_early_$count"]
-    $early setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $early setLocation $x $y
     $early setPlacementStatus PLACED
     set early_net [odb::dbNet_create $block "launch_early_clock_$count"]
     $early_net setSigType CLOCK
