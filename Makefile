@@ -147,11 +147,11 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # outlines, pins and macros are the same in both; from the clock tree on,
 # the stages time the slow and the fast corner together
 define partition_rules
-$(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/*.tcl) $($(1)_final_DIR)/synth_area.txt)
+$(call stage_rules,$(1),floorplan,synth.v,2_floorplan.odb,flow/common/pins.tcl flow/common/pdn.tcl $(wildcard flow/$(1)/floorplan.tcl) $($(1)_final_DIR)/synth_area.txt)
 $($(1)_DIR)/stamps/floorplan.sig: $($(1)_final_DIR)/synth.v
 $($(1)_DIR)/2_floorplan.odb: export SIZING_AREA := $($(1)_final_DIR)/synth_area.txt
 $(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
-$(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl)
+$(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl $(wildcard flow/$(1)/regions.tcl))
 $(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,)
 $(call stage_rules,$(1),cts,5_place.odb,6_cts.odb,tools/tools.mk)
 $(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tcl)

@@ -2,6 +2,11 @@ source flow/common/setup.tcl
 source flow/common/scan_chains.tcl
 read_stage $results/3_scan.odb
 
+# a level's own placement regions
+if {[file exists flow/$design/regions.tcl]} {
+  source flow/$design/regions.tcl
+}
+
 set density 0.60
 if {[info exists ::env(PLACE_DENSITY)]} {
   set density $::env(PLACE_DENSITY)
@@ -16,6 +21,12 @@ if {[llength $flops] != [llength [get_cells -filter "ref_name =~ SDFH*"]]} {
 }
 stitch_scan_chains {0 1 2 3} $flops y
 global_placement -incremental -timing_driven -density $density
+
+# regions guide global placement alone: clock and repair buffers must be
+# free to stand beside their loads
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 > $reports/gplace_timing.txt
