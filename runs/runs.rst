@@ -37,6 +37,9 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 33  canceller_slice base     finished, SRAM buffers                 -0.9   -1      11.2 0        0   partition_signoff_fixes
 34  canceller_slice base     finished, extracted    22,847 4,732.0  22.4   0       8.4  0        0   partition_signoff_fixes
 35  reference_unit  base     finished, extracted    11,214 4,639.0  31.3   0       10.2 0        0   partition_signoff_fixes
+36  canceller_slice final    global route, free                                         5,589        final_revision_partitions
+37  canceller_slice final    finished, extracted    22,200 4,707.0  15.1   0       9.3  0        0   final_revision_partitions
+38  reference_unit  final    finished, extracted    12,699 4,876.0  23.9   0       10.9 0        0   final_revision_partitions
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
