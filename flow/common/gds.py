@@ -1,5 +1,4 @@
 import re
-import sys
 
 import pya
 
@@ -14,7 +13,8 @@ lefdef.lef_files = lefs.split()
 lefdef.read_lef_with_def = False
 
 # cells come from the kit's GDS by name and keep their own layout; only
-# the cells that match the empty pattern may have none
+# the cells that match the empty pattern may have none. The batch mode of
+# KLayout ends with 0 on sys.exit with a message, so faults are raised.
 lefdef.macro_resolution_mode = 2
 lefdef.macro_layout_files = cells.split()
 
@@ -23,17 +23,17 @@ layout.read(design_def, options)
 
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: no top cell {design} in the DEF")
+    raise RuntimeError(f"gds: no top cell {design} in the DEF")
 
 allowed = re.compile(empty)
 missing = []
 for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index() or cell.is_empty() is False:
+    if cell.cell_index() == top.cell_index() or not cell.is_empty():
         continue
     if not allowed.fullmatch(cell.name):
         missing.append(cell.name)
 if missing:
-    sys.exit("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
+    raise RuntimeError("gds: cells without layout: " + " ".join(sorted(missing)[:20]))
 
 layout.write(out)
 print(f"gds: wrote {out}, {sum(1 for _ in top.each_inst())} instances in {design}")
