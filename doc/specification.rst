@@ -447,7 +447,10 @@ from the centre band, flush with it. SRAM A is unmirrored, with its pins facing
 chain a's lanes to the west, and SRAM B is mirrored about the y axis, facing
 chain b's lanes to the east. The SRAMs block M1 to M4 and the partition routes
 only up to M5, so the band between the SRAMs and the pin edge carries the west
-to east traffic.
+to east traffic. About 290 nets cross it on M2 and M4, so the band is 12 um
+high and the slice's core is taller than the first cut's aspect gives. Each
+chain's coefficient buffer, lanes and accumulator are placed beside their own
+SRAM, and the band holds the logic that both chains share.
 
 The reference unit (first cut 120 x 85 um) places its four SRAMs unrotated along
 its south edge as two back-to-back pairs (R0 and MY), with their pins facing
