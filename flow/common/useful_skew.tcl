@@ -46,7 +46,8 @@ proc launch_early {margin} {
     set gain [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
     set arrival [get_property [get_pins [[lindex [lindex $members 0] 0] getName]/CLK] arrival_max_rise]
 
-    # up the tree until a net arrives early enough for the new buffer
+    # up the tree until a net arrives early enough, allowing 30 ps for the
+    # new buffer and its wire
     set net $leaf
     set source ""
     while {1} {
