@@ -8,8 +8,13 @@ set block [ord::get_db_block]
 # the sink slew keeps under 60 ps at the typical corner
 set clock_skew_bound 25
 set clock_sink_slew 50
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+
+# the partitions' trees are LVT, and a top tree of another threshold
+# voltage meets them at the slow corner but not at the fast one: with RVT
+# the AXI registers came 58 ps ahead of the slices' registers at the fast
+# corner, in flat timing
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew $clock_skew_bound -max_sink_slew $clock_sink_slew
 
 # port budgets now count from the mean arrival of the built tree
@@ -58,7 +63,7 @@ for {set step 0} {$step < 30} {incr step} {
   if {$core_latency - $axi_latency < 10.0} {
     break
   }
-  lappend delay_cells [insert_buffer -net [$axi_port_net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+  lappend delay_cells [insert_buffer -net [$axi_port_net getName] -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name axi_clock_delay -net_name axi_clock_delay]
   estimate_parasitics -placement
 }
