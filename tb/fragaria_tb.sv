@@ -9,6 +9,8 @@ module fragaria_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int RX_LATENCY = 4;
+  localparam int RX_CUT_CYCLE = 5;
+  localparam int REFERENCE_WRITE_CYCLES = 3;
   localparam int COMMIT_WINDOW = ESTIMATE_DELAY + RX_LATENCY;
   localparam int STAGING_WINDOW = FRAME_CYCLES;
   localparam int SLOTS = 16;
@@ -17,9 +19,16 @@ module fragaria_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [31:0] IDENT_VALUE = {16'h5343, 8'(LANES), 8'(ORDERS)};
 
-  // the specification gives no cycle count for these three, so the bench allows them
-  localparam int RESET_GRACE = 8;
-  localparam int RESET_SETTLE = 16;
+  // reset timing at the ports, in cycles from the first cycle in which core_rst_n is low
+  // (fall) or high again (rise), as the interface description gives it
+  localparam int READY_FALL = 2;
+  localparam int READY_RISE = 4;
+  localparam int HANDSHAKE_FALL = 4;
+  localparam int HANDSHAKE_RISE = 6;
+  localparam int RX_DROP_FIRST = 1;
+  localparam int RX_DROP_RISE = 4;
+
+  // the bench starts frames a while after a reset
   localparam int TX_SETTLE = 32;
 
   // register kinds
@@ -156,9 +165,11 @@ module fragaria_tb;
   int rx_period;
   int rx_mode;
 
+  // receive output as last sampled
+  logic [BUS_BITS-1:0] previous_rx_out;
+
   // receive expectations, indexed by output cycle
   bit slot_valid [SLOTS];
-  bit slot_optional [SLOTS];
   longint slot_input_cycle [SLOTS];
   logic [BUS_BITS-1:0] slot_data [SLOTS];
 
@@ -202,11 +213,17 @@ module fragaria_tb;
   bit previous_r_pending;
   logic [1:0] previous_rresp;
   logic [31:0] previous_rdata;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
   int axi_issued;
   int axi_finished;
   logic [1:0] result_response [int];
   logic [31:0] result_data [int];
   bit ref_write_active;
+
+  // reference unit register writes, each with the first TX strobe cycle that it applies to
+  axi_request_t reference_writes [$];
+  longint reference_write_cycles [$];
 
   // model state
   reference_model reference;
@@ -411,7 +428,15 @@ module fragaria_tb;
     if (when < core_fall) begin
       return 0;
     end
-    return core_in_reset || when <= core_rise + RESET_SETTLE;
+    return core_in_reset || when < core_rise + READY_RISE;
+  endfunction
+
+  // from this many cycles after the fall to this many after the rise
+  function automatic bit core_reset_span(longint when, int after_fall, int after_rise);
+    if (when < core_fall + after_fall) begin
+      return 0;
+    end
+    return core_in_reset || when < core_rise + after_rise;
   endfunction
 
   // model: core reset
@@ -432,6 +457,8 @@ module fragaria_tb;
       end
     end
     pending_words.delete();
+    reference_writes.delete();
+    reference_write_cycles.delete();
     drop_seen = 0;
     drop_clear_first = -1;
     drop_clear_last = -1;
@@ -706,9 +733,21 @@ module fragaria_tb;
           overrun_clear_last = NEVER;
         end
       end
+      KIND_DELAY, KIND_TAP: begin
+        reference_writes.push_back(request);
+        reference_write_cycles.push_back(landed + REFERENCE_WRITE_CYCLES);
+      end
       default: begin
       end
     endcase
+  endfunction
+
+  // model: delay and tap writes that apply to a TX strobe in this cycle
+  function automatic void apply_reference_writes();
+    while (reference_writes.size() > 0 && reference_write_cycles[0] <= cycle) begin
+      apply_write(reference_writes.pop_front());
+      void'(reference_write_cycles.pop_front());
+    end
   endfunction
 
   // model: a register write answered OKAY
@@ -906,7 +945,7 @@ module fragaria_tb;
         if (!request.write && data !== '0) begin
           report_error($sformatf("SLVERR read of %h carries data %h", request.address, data));
         end
-      end else if (!(response === OKAY && response_seen_cycle < core_fall + RESET_GRACE)) begin
+      end else if (!(response === OKAY && response_seen_cycle < core_fall + HANDSHAKE_FALL)) begin
         report_error($sformatf("%s of %h in flight at the core reset of cycle %0d answered %b, expected SLVERR", request.write ? "write" : "read", request.address, core_fall, response));
       end
       return;
@@ -964,33 +1003,38 @@ module fragaria_tb;
 
   task automatic check_core_outputs();
     int slot;
+    bit expected_strobe;
     logic [BUS_BITS-1:0] received;
     slot = int'(cycle % SLOTS);
 
-    // receive output, exactly four cycles after its input, and none once the reset has reached the RX path
-    if (core_in_reset && cycle >= core_fall + RESET_GRACE + RX_LATENCY && rx_out_strobe !== 1'b0) begin
-      report_error("rx_out_strobe not low during the core reset");
+    // receive data changes only with a strobe, also inside a reset; a core reset may
+    // cut a sample in the last stage, whose data then leaves without its strobe
+    if (rx_out_strobe === 1'b0 && rx_out_data !== previous_rx_out && cycle != core_fall + RX_CUT_CYCLE) begin
+      report_error("rx_out_data changed without rx_out_strobe");
     end
-    if (core_reset_window(cycle) || core_reset_window(cycle - RX_LATENCY)) begin
-      slot_valid[slot] = 0;
-    end else begin
+    previous_rx_out = rx_out_data;
+
+    // receive output, exactly four cycles after its input, except for the samples that a core
+    // reset drops; a sample that leaves after the reset began was cancelled with an estimate that
+    // the model no longer holds, so only its strobe is checked
+    expected_strobe = slot_valid[slot] && !core_reset_span(cycle - RX_LATENCY, RX_DROP_FIRST, RX_DROP_RISE);
+    if (cycle >= core_fall + RX_CUT_CYCLE || core_fall > 0) begin
       if (rx_out_strobe !== 1'b0 && rx_out_strobe !== 1'b1) begin
         report_error("rx_out_strobe unknown");
-      end else if (rx_out_strobe) begin
-        if (!slot_valid[slot]) begin
-          report_error("rx_out_strobe without an rx_in_strobe four cycles before");
-        end else if (!slot_optional[slot]) begin
-          received = slot_data[slot];
-          check_rx_sample(slot_input_cycle[slot], received, rx_out_data);
-          if (int'(cycle - slot_input_cycle[slot]) > latency_max) begin
-            latency_max = int'(cycle - slot_input_cycle[slot]);
-          end
-        end
-      end else if (slot_valid[slot] && !slot_optional[slot]) begin
+      end else if (rx_out_strobe && !expected_strobe) begin
+        report_error(slot_valid[slot] ? $sformatf("rx_out_strobe for the sample in at cycle %0d, which the core reset drops", slot_input_cycle[slot])
+                                      : "rx_out_strobe without an rx_in_strobe four cycles before");
+      end else if (!rx_out_strobe && expected_strobe) begin
         report_error($sformatf("no rx_out_strobe for the sample in at cycle %0d", slot_input_cycle[slot]));
+      end else if (rx_out_strobe && !(cycle >= core_fall && slot_input_cycle[slot] <= core_fall)) begin
+        received = slot_data[slot];
+        check_rx_sample(slot_input_cycle[slot], received, rx_out_data);
+        if (int'(cycle - slot_input_cycle[slot]) > latency_max) begin
+          latency_max = int'(cycle - slot_input_cycle[slot]);
+        end
       end
-      slot_valid[slot] = 0;
     end
+    slot_valid[slot] = 0;
 
     // coefficient port ready
     if (!core_in_reset && core_rise > 0) begin
@@ -998,8 +1042,11 @@ module fragaria_tb;
         report_error("coef_ready unknown");
       end
     end
-    if (core_in_reset && cycle >= core_fall + RESET_GRACE && coef_ready !== 1'b0) begin
-      report_error("coef_ready high during the core reset");
+    if (core_reset_span(cycle, READY_FALL, READY_RISE) && coef_ready !== 1'b0) begin
+      report_error($sformatf("coef_ready high %0d cycles after core_rst_n fell, %0d after it rose", cycle - core_fall, cycle - core_rise));
+    end
+    if (!core_in_reset && cycle == core_rise + READY_RISE && coef_ready !== 1'b1) begin
+      report_error($sformatf("coef_ready low %0d cycles after core_rst_n rose", READY_RISE));
     end
     if (!core_in_reset && !core_ready_seen && coef_ready === 1'b1) begin
       core_ready_seen = 1;
@@ -1055,6 +1102,8 @@ module fragaria_tb;
       s_axi_rready = 0;
       previous_b_pending = 0;
       previous_r_pending = 0;
+      held_bresp = OKAY;
+      held_rresp = OKAY;
       return;
     end
 
@@ -1078,6 +1127,20 @@ module fragaria_tb;
       report_error("RVALID with no read outstanding");
     end
 
+    // a response holds between transfers, OKAY after the interface reset
+    if (s_axi_bvalid === 1'b0 && s_axi_bresp !== held_bresp) begin
+      report_error($sformatf("BRESP %b while BVALID is low, expected the last response %b", s_axi_bresp, held_bresp));
+    end
+    if (s_axi_rvalid === 1'b0 && s_axi_rresp !== held_rresp) begin
+      report_error($sformatf("RRESP %b while RVALID is low, expected the last response %b", s_axi_rresp, held_rresp));
+    end
+    if (s_axi_bvalid === 1'b1) begin
+      held_bresp = s_axi_bresp;
+    end
+    if (s_axi_rvalid === 1'b1) begin
+      held_rresp = s_axi_rresp;
+    end
+
     // next transfer
     if (!axi_active && axi_requests.size() > 0) begin
       axi_current = axi_requests.pop_front();
@@ -1093,10 +1156,6 @@ module fragaria_tb;
       present_after = axi_current.start_cycle;
       if (axi_current.write && axi_current.address >= 12'h100) begin
         ref_write_active = 1;
-        // a tap change waits until the last frame has left the filter
-        if (register_kind(axi_current.address) == KIND_TAP && present_after < last_tx_strobe + FRAME_CYCLES) begin
-          present_after = last_tx_strobe + FRAME_CYCLES;
-        end
       end
     end
 
@@ -1157,8 +1216,8 @@ module fragaria_tb;
       if (first_handshake_cycle == NEVER) begin
         first_handshake_cycle = cycle;
       end
-      if (core_in_reset && cycle >= core_fall + RESET_GRACE) begin
-        report_error($sformatf("AXI %s address accepted during the core reset", axi_current.write ? "write" : "read"));
+      if (core_reset_span(cycle, HANDSHAKE_FALL, HANDSHAKE_RISE)) begin
+        report_error($sformatf("AXI %s address accepted %0d cycles after core_rst_n fell, %0d after it rose", axi_current.write ? "write" : "read", cycle - core_fall, cycle - core_rise));
       end
     end
     if (s_axi_wvalid && s_axi_wready === 1'b1) begin
@@ -1213,7 +1272,7 @@ module fragaria_tb;
       backpressure_since = NEVER;
     end
     if (accepted) begin
-      if (core_in_reset && cycle >= core_fall + RESET_GRACE) begin
+      if (core_reset_span(cycle, READY_FALL, READY_RISE)) begin
         report_error("coefficient word accepted during the core reset");
       end
       scoreboard_coef(coef_current);
@@ -1229,7 +1288,8 @@ module fragaria_tb;
     logic [BUS_BITS-1:0] data;
     strobe = 0;
     data = random_bus();
-    if (tx_running && cycle >= tx_next && !core_in_reset && cycle >= core_rise + TX_SETTLE && !ref_write_active) begin
+    apply_reference_writes();
+    if (tx_running && cycle >= tx_next && !core_in_reset && cycle >= core_rise + TX_SETTLE && !unsure_valid) begin
       strobe = 1;
       data = random_samples(tx_mode);
       tx_next = cycle + ((tx_gaps.size() > 0) ? tx_gaps.pop_front() : tx_period);
@@ -1252,7 +1312,6 @@ module fragaria_tb;
       rx_next = cycle + rx_period;
       slot = int'((cycle + RX_LATENCY) % SLOTS);
       slot_valid[slot] = 1;
-      slot_optional[slot] = core_reset_window(cycle);
       slot_input_cycle[slot] = cycle;
       slot_data[slot] = data;
     end
@@ -1659,6 +1718,17 @@ module fragaria_tb;
     read_register(12'h000, data);
     read_register(12'h008, data);
 
+    // RX samples on either side of the first cycle of a core reset, with a word presented
+    for (int offset = -2; offset < 3; offset++) begin
+      wait_cycles(2 * FRAME_CYCLES);
+      wait_until_cycle(rx_next - 5);
+      coef_words.push_back(coefficient_word(offset + 2, 6, 3, random_coefficient(6), random_coefficient(6)));
+      core_reset_start = rx_next - offset;
+      core_reset_end = core_reset_start + CORE_RESET_CYCLES;
+      wait_until_cycle(core_reset_end);
+      wait_coef_idle();
+    end
+
     // set 1 without reloading
     bring_up(1, 6, 5, 0);
     wait_cycles(6 * FRAME_CYCLES);
@@ -1837,6 +1907,20 @@ module fragaria_tb;
       write_register(12'h200 + 12'(16 * t + 4), 32'(random_range(-300, 300)) & 32'hFFF);
     end
     wait_cycles(10 * FRAME_CYCLES);
+
+    // tap and delay writes at every offset to a TX strobe, on both phases of axi_clk: each
+    // applies from the first strobe at least three cycles after its handshake
+    for (int phase = 0; phase < 2; phase++) begin
+      tx_gaps.push_back(FRAME_CYCLES + 1);
+      wait_cycles(3 * FRAME_CYCLES);
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        transfer(1, 12'h200 + 12'(16 * (offset % STREAMS)), 32'(random_range(500, 1200)), 4'hF, 0, 0, 0, tx_next - 7 + offset, response, data);
+        transfer(1, 12'h100 + 12'(4 * ((offset + 3) % STREAMS)), 32'(random_range(0, 4)), 4'hF, 0, 0, 0, tx_next - 7 + offset, response, data);
+        wait_cycles(6 * FRAME_CYCLES);
+      end
+    end
 
     // long delays again, run past 512 frames, where the frame counter has saturated
     write_register(12'h104, 32'd255);
@@ -2091,7 +2175,6 @@ module fragaria_tb;
     rx_mode = 1;
     for (int i = 0; i < SLOTS; i++) begin
       slot_valid[i] = 0;
-      slot_optional[i] = 0;
       slot_input_cycle[i] = 0;
       slot_data[i] = '0;
     end
@@ -2111,6 +2194,8 @@ module fragaria_tb;
     previous_r_pending = 0;
     previous_bresp = '0;
     previous_rresp = '0;
+    held_bresp = OKAY;
+    held_rresp = OKAY;
     previous_rdata = '0;
     axi_issued = 0;
     axi_finished = 0;
