@@ -40,6 +40,9 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 36  canceller_slice final    global route, free                                         5,589        final_revision_partitions
 37  canceller_slice final    finished, extracted    22,200 4,707.0  15.1   0       9.3  0        0   final_revision_partitions
 38  reference_unit  final    finished, extracted    12,699 4,876.0  23.9   0       10.9 0        0   final_revision_partitions
+39  fragaria_sic    base     finished, RVT tree     11,855 1,853.5  62.5   0       6.3  0        0   fragaria_sic_clock_tree
+40  fragaria_sic    base     finished, LVT tree     11,322 1,803.7  63.4   0       6.0  0        0   fragaria_sic_clock_tree
+41  fragaria_sic    final    finished, LVT tree     14,563 2,301.7  98.2   0       5.3  0        0   fragaria_sic_clock_tree
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
