@@ -39,3 +39,59 @@ Register bus
    (bits 15:0 of the AXI data). The reference unit answers with ``reg_done``
    for one cycle, and ``reg_rdata`` for a read, after a fixed number of
    cycles.
+
+Timing at the ports
+-------------------
+
+Cycles are counted on ``core_clk``. An input is in cycle n when the rising
+edge that ends cycle n samples it, and an output is in cycle n when the edge
+that begins cycle n drives it. The AXI handshake of a transfer is the cycle
+in which the address (and, for a write, the data) handshake completes.
+
+Register writes
+   A ``DELAY`` or ``TAP`` write whose handshake is in cycle h applies to every
+   frame whose TX strobe is in cycle h + 3 or later, and to none before. An
+   ``ENABLE`` value is sampled for each frame 68 cycles after its TX strobe,
+   together with the frame's estimate load, and a ``CONTROL`` write whose
+   handshake is in cycle h shows from cycle h + 2. The frames whose TX strobe
+   is in cycle h - 66 or later therefore use the new value.
+
+Set requests
+   ``SET_IN_USE`` is 0 after a core reset. A write of the set already in use
+   to ``SET_SELECT`` is a request like any other: it replaces a pending
+   request and sets ``SWITCH_PENDING`` until the next staging start at which
+   the writes that it noted are done, and ``SET_IN_USE`` does not change.
+
+Write and read responses
+   ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY after the AXI reset and change
+   only when their valid rises, so each holds the last response while
+   ``s_axi_bvalid`` or ``s_axi_rvalid`` is low. ``s_axi_rdata`` is valid only
+   with ``s_axi_rvalid``.
+
+RX output
+   ``rx_out_data`` changes only in a cycle in which ``rx_out_strobe`` is 1, with
+   one exception: a sample that a core reset cuts in the last stage changes it
+   in cycle f + 5 without a strobe (f is defined below).
+
+Core reset
+   Let f be the first cycle in which ``core_rst_n`` is low at the port and r
+   the first cycle in which it is high again. The block behaves as follows.
+
+   ============================================= ===================================
+   port                                          behaviour
+   ============================================= ===================================
+   ``coef_ready``                                0 from cycle f + 2 to r + 3, and 1
+                                                 in cycle r + 4; a word can still be
+                                                 taken in cycles f and f + 1
+   ``s_axi_arready``, ``s_axi_awready``          no address handshake from cycle
+                                                 f + 4 to r + 5; a transfer whose
+                                                 response is not valid by cycle
+                                                 f + 3 is answered with SLVERR
+   ``rx_in_strobe`` to ``rx_out_strobe``         a sample in cycle f + 1 to r + 3 is
+                                                 dropped; every other sample leaves
+                                                 in cycle u + 4
+   ============================================= ===================================
+
+   A register or coefficient access presented in cycle r or later is taken as
+   soon as the table allows, so software needs no wait beyond polling the
+   handshake.

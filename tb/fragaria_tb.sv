@@ -11,6 +11,11 @@ module fragaria_tb;
   localparam int RX_LATENCY = 4;
   localparam int RX_CUT_CYCLE = 5;
   localparam int REFERENCE_WRITE_CYCLES = 3;
+
+  // ENABLE is sampled this many cycles after a frame's TX strobe, and a write of it
+  // shows from this many cycles after its handshake
+  localparam int ENABLE_SAMPLE_CYCLE = 68;
+  localparam int ENABLE_WRITE_CYCLES = 2;
   localparam int COMMIT_WINDOW = ESTIMATE_DELAY + RX_LATENCY;
   localparam int STAGING_WINDOW = FRAME_CYCLES;
   localparam int SLOTS = 16;
@@ -232,8 +237,6 @@ module fragaria_tb;
   bit enable;
   int set_select;
   int set_in_use;
-  bit control_pending;
-  bit control_pending_value;
   bit switch_requested;
   int switch_old;
   int switch_new;
@@ -242,6 +245,7 @@ module fragaria_tb;
   longint switch_latest_old;
   longint switch_earliest_new;
   bit switch_pending_unsure;
+  int same_set_frames;
   bit accepted_since_reset;
   longint last_accepted_strobe;
   int frames_accepted;
@@ -447,7 +451,6 @@ module fragaria_tb;
     enable = 0;
     set_select = 0;
     set_in_use = 0;
-    control_pending = 0;
     switch_requested = 0;
     switch_pending_unsure = 0;
     accepted_since_reset = 0;
@@ -473,6 +476,14 @@ module fragaria_tb;
   function automatic void add_frame_option(frame_record frame, int set, bit enabled);
     if (!frame.add(enabled ? set : -1 - set, memory)) begin
       report_error($sformatf("bench: frame at cycle %0d would read set %0d, whose coefficients are not all known", frame.strobe, set));
+    end
+  endfunction
+
+  function automatic void keep_enable(frame_record frame, bit enabled);
+    for (int i = frame.count - 1; i >= 0; i--) begin
+      if ((frame.candidate_set[i] >= 0) != enabled) begin
+        frame.remove(i);
+      end
     end
   endfunction
 
@@ -507,15 +518,9 @@ module fragaria_tb;
     reference.entries(vector);
     frame = new(cycle, vector);
     add_frame_option(frame, set_in_use, enable);
-    if (control_pending) begin
-      add_frame_option(frame, set_in_use, control_pending_value);
-    end
     if (switch_requested) begin
       frame.switch_tag = switch_count;
       add_frame_option(frame, switch_new, enable);
-      if (control_pending) begin
-        add_frame_option(frame, switch_new, control_pending_value);
-      end
     end
     frames.push_back(frame);
     if (frames.size() > KEPT_FRAMES) begin
@@ -683,11 +688,11 @@ module fragaria_tb;
     case (register_kind(request.address))
       KIND_CONTROL: begin
         if (request.data[0] != enable) begin
-          control_pending = 1;
-          control_pending_value = request.data[0];
+          enable = request.data[0];
           foreach (frames[i]) begin
-            if (frames[i].strobe >= landed - COMMIT_WINDOW) begin
-              add_enable_option(frames[i], request.data[0]);
+            if (frames[i].strobe >= landed + ENABLE_WRITE_CYCLES - ENABLE_SAMPLE_CYCLE) begin
+              add_enable_option(frames[i], enable);
+              keep_enable(frames[i], enable);
             end
           end
         end
@@ -699,6 +704,7 @@ module fragaria_tb;
             switch_requested = 0;
           end
           switch_pending_unsure = 1;
+          same_set_frames = frames_accepted;
         end else if (!switch_requested || value != switch_new) begin
           if (!switch_requested) begin
             switch_old = set_in_use;
@@ -714,9 +720,6 @@ module fragaria_tb;
             if (frames[i].strobe > landed - STAGING_WINDOW) begin
               frames[i].switch_tag = switch_count;
               add_frame_option(frames[i], value, enable);
-              if (control_pending) begin
-                add_frame_option(frames[i], value, control_pending_value);
-              end
             end
           end
         end
@@ -754,10 +757,6 @@ module fragaria_tb;
   function automatic void apply_write(axi_request_t request);
     int index;
     case (register_kind(request.address))
-      KIND_CONTROL: begin
-        enable = request.data[0];
-        control_pending = 0;
-      end
       KIND_SET_SELECT: begin
         set_select = int'(request.data[2:0]);
       end
@@ -847,6 +846,14 @@ module fragaria_tb;
       if (pending && !switch_pending_unsure) begin
         report_error("STATUS SWITCH_PENDING set with no switch requested");
       end
+
+      // a request for the set in use is taken at the next staging start with no noted write
+      if (pending && switch_pending_unsure && frames_accepted >= same_set_frames + 2 && pending_words.size() == 0) begin
+        report_error("STATUS SWITCH_PENDING still set two frames after a request for the set in use");
+      end
+      if (!pending) begin
+        switch_pending_unsure = 0;
+      end
     end
 
     // writes pending: none accepted leaves it clear, continuous back-pressure keeps it set
@@ -893,12 +900,6 @@ module fragaria_tb;
     end
     case (kind)
       KIND_CONTROL: begin
-        if (control_pending) begin
-          if (data !== 32'(enable) && data !== 32'(control_pending_value)) begin
-            report_error($sformatf("CONTROL reads %h during a write", data));
-          end
-          return;
-        end
         expected = 32'(enable);
       end
       KIND_SET_SELECT: begin
@@ -1629,6 +1630,15 @@ module fragaria_tb;
     switch_to(1, 400);
     wait_cycles(6 * FRAME_CYCLES);
 
+    // a request for the set in use changes nothing and is taken at the next staging start
+    write_register(12'h004, 32'(set_in_use));
+    read_register(12'h008, status);
+    wait_cycles(3 * FRAME_CYCLES);
+    read_register(12'h008, status);
+    if (status[4] || int'(status[2:0]) != set_in_use) begin
+      report_error($sformatf("a request for the set in use left STATUS at %h", status));
+    end
+
     // a write to the set in use is dropped, and the sticky bit clears on a write of 1
     coef_words.push_back(coefficient_word(3, 1, 5, random_coefficient(9), random_coefficient(9)));
     wait_coef_idle();
@@ -1933,6 +1943,8 @@ module fragaria_tb;
   endtask
 
   task automatic test_phase();
+    logic [1:0] response;
+    logic [31:0] data;
     configure_reference(0, 10, 0);
     bring_up(1, 6, 0, 1);
     wait_cycles(4 * FRAME_CYCLES);
@@ -1940,6 +1952,17 @@ module fragaria_tb;
       wait_until_cycle(tx_next - 1);
       rx_next = tx_next + phase;
       wait_cycles(3 * FRAME_CYCLES);
+    end
+
+    // ENABLE written at every offset to the cycle in which a frame samples it, on both
+    // phases of axi_clk
+    for (int shift = 0; shift < 2; shift++) begin
+      tx_gaps.push_back(FRAME_CYCLES + 1);
+      wait_cycles(3 * FRAME_CYCLES);
+      for (int offset = 0; offset < 8; offset++) begin
+        transfer(1, 12'h000, 32'(offset % 2), 4'hF, 0, 0, 0, tx_next - 12 + offset, response, data);
+        wait_cycles(4 * FRAME_CYCLES);
+      end
     end
     drain();
   endtask
@@ -2009,7 +2032,7 @@ module fragaria_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [11:0] unmapped [10];
+    logic [11:0] unmapped [15];
 
     // reset values
     read_register(12'h000, data);
@@ -2050,8 +2073,9 @@ module fragaria_tb;
     write_register(12'h120, 32'hFFFF_FFFE);
     read_register(12'h120, data);
 
-    // unmapped addresses
-    unmapped = '{12'h010, 12'h0FC, 12'h124, 12'h128, 12'h1FC, 12'h280, 12'h300, 12'h800, 12'hFFC, 12'h014};
+    // unmapped and unaligned addresses
+    unmapped = '{12'h010, 12'h0FC, 12'h124, 12'h128, 12'h1FC, 12'h280, 12'h300, 12'h800, 12'hFFC, 12'h014,
+                 12'h001, 12'h006, 12'h103, 12'h122, 12'h235};
     foreach (unmapped[i]) begin
       read_expect_response(unmapped[i], SLVERR);
       write_expect(unmapped[i], $urandom, 4'hF, SLVERR);
