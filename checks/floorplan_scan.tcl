@@ -87,7 +87,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+
+  # fill and decap cells of a routed layout take no part in the utilization
+  if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
+  }
   if {[string match SDFH* [$master getName]]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
@@ -358,29 +362,39 @@ proc clock_port {net} {
 }
 
 # where a chain goes from a net: scan inputs of flops, scan outputs of the
-# level, or scan inputs of a partition, through buffers and inverters
-proc chain_loads {net {depth 0}} {
+# level, or scan inputs of a partition, through any number of buffers and
+# inverters that repair inserts
+proc chain_loads {start} {
   set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-      lappend found [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+  set nets [list $start]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend found [list flop $inst]
-    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-      lappend found [list partition $iterm]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[chain_loads [$output getNet] [expr {$depth + 1}]]
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend found [list partition $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
         }
       }
     }
