@@ -104,12 +104,14 @@ $(fragaria_sic_DIR)/reports/%.png: $(fragaria_sic_DIR)/%.odb flow/fragaria_sic/p
 	@echo "wrote $@"
 
 # sign-off of the top, whole; one whole run at a time on the machine, and
-# the partitions' own whole runs first
+# the partitions' own whole runs first; SIGNOFF_FLAGS=--record renews the
+# recorded figures
 SIGNOFF_RUNS ?= build/signoff-runs
 SIGNOFF_LOCK ?= /tmp/fragaria-signoff.lock
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-fragaria_sic
-signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) \
+signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria_sic.lef
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
 
 # flat timing of the whole block from the final netlists and parasitics
