@@ -23,7 +23,37 @@ check-slvt-$(1): $($(1)_CHECK_NETLISTS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# both checks on inputs with planted faults: each must fail, and on the
+# scan shift simulation through every chain of a level's stitched netlist,
+# with the partitions' netlists below the top
+.PHONY: check-scan
+check-scan: $(addprefix check-scan-,$(LEVELS))
+
+define scan_rules
+.PHONY: check-scan-$(1)
+check-scan-$(1): $($(1)_CHECK_NETLISTS)
+	@echo "scan shift simulation of $(1) at $(CHECK_STAGE)"
+	@python3 checks/scan_shift.py $(1) $($(1)_CHECK_NETLISTS) --model tb/models/fakeram_256x64.sv \
+	  --out build/checks/scan/$(1)$(BUILD_SUFFIX) --threads $(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# four-state simulation of the top after reset: no control output may be
+# unknown; the simulator's command comes from tools/tools.mk
+FOUR_STATE_SOURCES = rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/reference/*.sv rtl/slice/*.sv rtl/top/*.sv)) \
+  $(sort $(wildcard tb/models/*.sv)) tb/four_state_tb.sv
+
+# $(call four_state_list,FOLDER,RTL)
+four_state_list = mkdir -p $(1); printf '%s\n' $(RTL_DEFINES:%=+define+%) $(patsubst rtl/%,$(2)/%,$(FOUR_STATE_SOURCES)) > $(1)/files.f
+
+.PHONY: check-four-state
+check-four-state:
+	@echo "four-state simulation of fragaria_sic after reset ($(REVISION))"
+	@$(if $(run_four_state),,echo "FAIL four_state: tools/tools.mk defines no run_four_state"; exit 1)
+	@$(call four_state_list,build/checks/four_state$(BUILD_SUFFIX),rtl)
+	@$(call run_four_state,build/checks/four_state$(BUILD_SUFFIX)/files.f,four_state_tb,build/checks/four_state$(BUILD_SUFFIX)/run.log)
+	@grep '^FOUR-STATE' build/checks/four_state$(BUILD_SUFFIX)/run.log
+
+# the checks on inputs with planted faults: each must fail, and on the
 # faults that were planted
 BAD_LAYOUT_FAULTS := macros/orientation keep_out pins/sides layers/shapes chains/1 chains/2
 
@@ -43,8 +73,31 @@ check-bad-inputs:
 	@! python3 checks/slvt_share.py fragaria_sic tests/cases/slvt_bad/fragaria_sic.v \
 	  tests/cases/slvt_bad/canceller_slice.v --macro fakeram_256x64 > build/checks/slvt_bad.txt
 	@grep '^FAIL slvt_share: 66.7% of 9 cells' build/checks/slvt_bad.txt
-	@echo "both checks failed their bad inputs as planted"
+	@echo "scan shift simulation of tests/cases/scan_shift_bad, which must fail"
+	@! python3 checks/scan_shift.py canceller_slice tests/cases/scan_shift_bad/canceller_slice.v \
+	  --out build/checks/scan_bad --threads $(THREADS) > build/checks/scan_bad.txt
+	@grep -q '^FAIL chains/2: the pattern never came out' build/checks/scan_bad.txt
+	@grep -q '^FAIL chains/every_flop: 5 flops shifted through 4 chains, 8 scan flops' build/checks/scan_bad.txt
+	@grep '^FAIL' build/checks/scan_bad.txt
+	@echo "every check failed its bad input as planted"
+
+# the four-state check on the RTL with a flop left without reset, which must fail
+.PHONY: check-four-state-bad
+check-four-state-bad:
+	@echo "four-state simulation with tests/cases/four_state_bad, which must fail"
+	@$(if $(run_four_state),,echo "FAIL four_state: tools/tools.mk defines no run_four_state"; exit 1)
+	@rm -rf build/checks/four_state_bad && mkdir -p build/checks/four_state_bad && cp -r rtl build/checks/four_state_bad/rtl
+	@patch -s -d build/checks/four_state_bad -p1 < tests/cases/four_state_bad/unreset_bvalid.patch
+	@$(call four_state_list,build/checks/four_state_bad,build/checks/four_state_bad/rtl)
+	@! ( $(call run_four_state,build/checks/four_state_bad/files.f,four_state_tb,build/checks/four_state_bad/run.log) ) > /dev/null
+	@grep 'FOUR-STATE FAIL' build/checks/four_state_bad/run.log
+
+# the sign-off command's mutant and coverage checks of the RTL, which CI adds
+# to its bench run
+.PHONY: ci-function
+ci-function:
+	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only mutants,coverage --out build/signoff/function
 
 # continuous integration: the main partition as far as it is placed
 .PHONY: ci-checks
-ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-bad-inputs
+ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice check-bad-inputs ci-function
