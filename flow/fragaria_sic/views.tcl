@@ -1,7 +1,7 @@
 source flow/fragaria_sic/setup.tcl
 
-# timing views leave out the clock ports' driving cells, which the model
-# would count into every arc
+# with timing_view set, the constraints are to leave out the clock ports'
+# driving cells, which the model would count into every arc
 set timing_view 1
 read_stage $results/final.odb
 read_spef $results/final.spef
