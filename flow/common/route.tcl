@@ -4,6 +4,14 @@ read_stage $results/7_groute.odb
 
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 
+# the half-density bands in front of the SRAM pins served placement alone;
+# fill closes the rows through them too, so that no n-well is cut off from
+# the taps at the ends of its row
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # decap cells in the gaps first, plain fillers in what is left
 filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
