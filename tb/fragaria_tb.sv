@@ -9,6 +9,7 @@ module fragaria_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int RX_LATENCY = 4;
+  localparam int REFERENCE_LATENCY = 8;
   localparam int RX_CUT_CYCLE = 5;
   localparam int REFERENCE_WRITE_CYCLES = 3;
 
@@ -1671,6 +1672,34 @@ module fragaria_tb;
       end
       if (!switched) begin
         report_error($sformatf("the switch to set %0d waited 12 frames behind a trickle of writes to set 4", target));
+      end
+    end
+    wait_cycles(6 * FRAME_CYCLES);
+
+    // a word to the requested set behind a backlog of words to another set, with the request
+    // a few cycles after the word is taken and on both phases of axi_clk, so that the next
+    // staging start finds the word still queued: the switch waits for it, so it is written
+    // and not dropped
+    for (int shift = 0; shift < 2; shift++) begin
+      tx_gaps.push_back(FRAME_CYCLES + 1);
+      wait_cycles(3 * FRAME_CYCLES);
+      for (int offset = 0; offset < 6; offset++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        int target;
+        longint strobe;
+        target = (set_in_use == 3) ? 7 : 3;
+        wait_until_cycle(tx_next - FRAME_CYCLES / 2);
+        strobe = tx_next;
+        wait_until_cycle(strobe + 20);
+        for (int word = 0; word < 9; word++) begin
+          coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), 4, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
+        end
+        coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), target, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
+        wait_coef_idle();
+        transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, cycle + offset, response, data);
+        switch_to(target, 100);
+        read_register(12'h008, data);
       end
     end
     wait_cycles(6 * FRAME_CYCLES);
