@@ -43,6 +43,9 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 39  fragaria_sic    base     finished, RVT tree     11,855 1,853.5  62.5   0       6.3  0        0   fragaria_sic_clock_tree
 40  fragaria_sic    base     finished, LVT tree     11,322 1,803.7  63.4   0       6.0  0        0   fragaria_sic_clock_tree
 41  fragaria_sic    final    finished, LVT tree     14,563 2,301.7  98.2   0       5.3  0        0   fragaria_sic_clock_tree
+42  canceller_slice base     sign-off               21,797 4,578.5  34.6   0       9.1           0   partition_signoff
+43  canceller_slice final    sign-off               22,200 4,673.0  18.9   0       8.8           0   partition_signoff
+44  reference_unit  base     sign-off               11,214 4,598.3  39.3   0       10.2          0   partition_signoff
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
