@@ -50,9 +50,9 @@ in which the address (and, for a write, the data) handshake completes.
 
 Register writes
    A ``DELAY`` or ``TAP`` write whose handshake is in cycle h applies to every
-   frame whose TX strobe is in cycle h + 3 or later, and to none before. An
-   ``ENABLE`` value is sampled for each frame 68 cycles after its TX strobe,
-   together with the frame's estimate load, and a ``CONTROL`` write whose
+   frame whose TX strobe is in cycle h + 3 or later, and to none before.
+   ``ENABLE`` is sampled for each frame 68 cycles after its TX strobe, four
+   cycles ahead of the frame's estimate load, and a ``CONTROL`` write whose
    handshake is in cycle h shows from cycle h + 2. The frames whose TX strobe
    is in cycle h - 66 or later therefore use the new value.
 
@@ -89,9 +89,5 @@ Core reset
                                                  f + 3 is answered with SLVERR
    ``rx_in_strobe`` to ``rx_out_strobe``         a sample in cycle f + 1 to r + 3 is
                                                  dropped; every other sample leaves
-                                                 in cycle u + 4
+                                                 four cycles after it entered
    ============================================= ===================================
-
-   A register or coefficient access presented in cycle r or later is taken as
-   soon as the table allows, so software needs no wait beyond polling the
-   handshake.
