@@ -1,0 +1,58 @@
+Top sign-off and flat timing
+============================
+
+The second whole sign-off run of the base top, on run 40, passed 25
+groups, among them slack (74.4 ps of setup and 5.9 ps of hold at the
+slow, typical and fast corners in both modes), electrical, clocks, routing,
+DRC, power (107.3 mW on the workload) and static IR drop. Its figures stand
+in runs/signoff.csv. It failed four::
+
+   FAIL  gatesim      0 of 22 items passed
+           fail synth/test=workload: fails from seed1, seed2, seed3: ... ERROR cycle 1: rx_out_data changed without rx_out_strobe
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 21 unread inputs not listed under [[allow]] what = "unread_input": coef_data[59], ...
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 53 n-wells reach no tap (fill every row): 65.533,160.926 um, ...
+   FAIL  levels       0 of 2 items passed
+           fail canceller_slice: build/signoff-runs/canceller_slice/report.json says FAIL
+
+The bench's first check of the RX output fires in the first cycles from a
+random start, on the synthesized netlist as on the final one and in the
+slice's own run, so it does not come from the layout. The unread inputs
+are the reserved bits of the coefficient word (63 to 59) and the upper half
+of the AXI write data (31 to 16). The n-wells lay in the reference unit and
+were mended in its route stage. The partitions' own whole runs failed their
+gate-level simulation with the same message.
+
+Flat timing then read the three levels' final netlists and parasitics that
+their whole runs wrote, with the top's constraints, one mode and corner a
+session. It passes, and fails as it should once the setup uncertainty is
+raised by 60 ps::
+
+   PASS flat func SS: setup wns 34.6 ps, hold wns 27.9 ps
+   PASS flat func FF: setup wns 261.9 ps, hold wns 5.8 ps
+   PASS flat shift SS: setup wns 5398.7 ps, hold wns 27.9 ps
+   PASS flat shift FF: setup wns 5664.6 ps, hold wns 5.8 ps
+
+   FAIL flat func SS: setup wns -25.4 ps, hold wns 27.9 ps     (FLAT_TIGHTEN=60)
+
+The worst setup path lies inside the slices, from a partial product to
+the product register of a lane. The slice's run that it read was made on a
+newer slice layout than the views that run 40 was built on.
+
+Both revisions were then built again on the partitions' latest views
+(runs 45 and 46). The base top passes the slack, electrical, clocks,
+routing, placement, grid, macros and LVS groups, with 114.6 ps of setup and
+6.1 ps of hold at sign-off.
+
+=============================== =========== ===========
+figure                          run 45      run 46
+=============================== =========== ===========
+revision                        base        final
+top cells                       11,214      14,454
+hold buffers                    1,226       2,195
+setup WNS, flow                 74.3 ps     76.2 ps
+hold WNS, flow                  6.1 ps      5.6 ps
+setup WNS, sign-off             114.6 ps
+hold WNS, sign-off              6.1 ps
+=============================== =========== ===========
