@@ -2143,9 +2143,19 @@ module fragaria_tb;
     bring_up(1, 6, 13, 1);
     wait_cycles(4 * FRAME_CYCLES);
 
-    // a whole set pushed at once in traffic fills the FIFO
+    // a whole set pushed at once in traffic fills the FIFO, and the backlog drains at one
+    // word in every spare cycle, 36 less the reads of a frame
     queue_set(2, 6);
-    wait_cycles(3 * FRAME_CYCLES);
+    wait_until_cycle(tx_next + FRAME_CYCLES);
+    for (int frame = 0; frame < 4; frame++) begin
+      int taken;
+      taken = coef_accepted;
+      wait_until_cycle(tx_next + 1);
+      taken = coef_accepted - taken;
+      if (coef_words.size() > 0 && taken != FRAME_CYCLES - SET_WORDS) begin
+        report_error($sformatf("%0d coefficient words taken in a frame with a backlog, expected %0d", taken, FRAME_CYCLES - SET_WORDS));
+      end
+    end
     read_register(12'h008, status);
     if (!status[5]) begin
       report_error("WRITES_PENDING clear while a set is queued in traffic");
