@@ -19,6 +19,9 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); ex
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# $(call run_four_state,FILE_LIST,TOP,LOG)
+run_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 # $(call run_equivalence,LEVEL,NETLIST,FOLDER)
 run_equivalence = EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equivalence.sh $(1) $(2) $(3)
 
