@@ -100,4 +100,4 @@ ci-function:
 
 # continuous integration: the main partition as far as it is placed
 .PHONY: ci-checks
-ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice check-bad-inputs ci-function
+ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice check-four-state check-four-state-bad check-bad-inputs ci-function
