@@ -1009,9 +1009,11 @@ module fragaria_tb;
     logic [BUS_BITS-1:0] received;
     slot = int'(cycle % SLOTS);
 
-    // receive data changes only with a strobe, also inside a reset; a core reset may
-    // cut a sample in the last stage, whose data then leaves without its strobe
-    if (rx_out_strobe === 1'b0 && rx_out_data !== previous_rx_out && cycle != core_fall + RX_CUT_CYCLE) begin
+    // receive data changes only with a strobe, also inside a later reset; a core reset may
+    // cut a sample in the last stage, whose data then leaves without its strobe. Before the
+    // first reset has ended the strobe stages may still hold their power-up values.
+    if (core_rise != NEVER && rx_out_strobe === 1'b0 && rx_out_data !== previous_rx_out
+        && cycle != core_fall + RX_CUT_CYCLE) begin
       report_error("rx_out_data changed without rx_out_strobe");
     end
     previous_rx_out = rx_out_data;
