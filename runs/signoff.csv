@@ -29,18 +29,18 @@ canceller_slice-final,timed_endpoints,12966
 canceller_slice-final,wire_length_um,111823
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
-fragaria_sic-base,cell_area_um2,1803.68
+fragaria_sic-base,cell_area_um2,1799.11
 fragaria_sic-base,core_area_um2,59157.7
 fragaria_sic-base,die_area_um2,59712
 fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,2
-fragaria_sic-base,hold_slack_ns,0.005852
+fragaria_sic-base,hold_slack_ns,0.006073
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,107.309
-fragaria_sic-base,setup_slack_ns,0.074409
+fragaria_sic-base,power_mw,79.57
+fragaria_sic-base,setup_slack_ns,0.114575
 fragaria_sic-base,synth_cells,6237
 fragaria_sic-base,timed_endpoints,12742
-fragaria_sic-base,wire_length_um,124598
+fragaria_sic-base,wire_length_um,124203
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1789.32
