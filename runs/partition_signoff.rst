@@ -54,4 +54,15 @@ row's n-well in three. The route stage now lifts those bands before fill.
 A sign-off run of the rebuilt final reference unit limited to LVS,
 placement, routing, electrical and slack then passed all of them.
 
-The figures of these runs stand in ``runs/signoff.csv``.
+Rebuilt with that fill (runs 47 and 48), the base slice passed the same 26
+checks with the same figures and failed ``gatesim`` alone, on the bench's
+first cycles as above. The base reference unit passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS reference_unit-base: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+By then the bench's run and the register slave had changed in the working
+tree (``structure`` and ``gatesim`` passed); the figures of that run are
+those of run 44. The figures of these runs stand in ``runs/signoff.csv``.

@@ -48,6 +48,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 44  reference_unit  base     sign-off               11,214 4,598.3  39.3   0       10.2          0   partition_signoff
 45  fragaria_sic    base     finished, extracted    11,214 1,799.1  74.3   0       6.1  0        0   fragaria_sic_signoff
 46  fragaria_sic    final    finished, extracted    14,454 2,284.1  76.2   0       5.6  0        0   fragaria_sic_signoff
+47  canceller_slice base     sign-off, filled       21,797 4,578.5  34.6   0       9.1           0   partition_signoff
+48  reference_unit  base     sign-off PASS          11,214 4,598.3  39.3   0       10.2          0   partition_signoff
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
