@@ -20,19 +20,20 @@ Levels
 =================== ================== =============================== ============= =====
 level               kind               instances                       planned cells SRAMs
 =================== ================== =============================== ============= =====
-``fragaria_sic``    top                1                               10,000 own    0
-``reference_unit``  hardened partition ``u_reference``                 11,000        4
-``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    20,000 each   2 each
+``fragaria_sic``    top                1                               14,500 own    0
+``reference_unit``  hardened partition ``u_reference``                 13,000        4
+``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    22,000 each   2 each
 =================== ================== =============================== ============= =====
 
 The planned sizes were first 10,000, 18,000 and 22,000 cells, about 116,000
 in all. The first synthesis gave 9,270 cells a slice with four lanes and
-18,199 with six, so ``LANES`` is 6, the value nearest the plan. The reference
-unit came out near half its estimate with every unit at full function, so its
-planned size was corrected to its placed count in the final revision, rounded
-up. The top's own logic stays at 10,000 cells, which its placement reaches
-with the port and broadcast buffers. The block is planned at about 101,000
-placed cells.
+18,199 with six, so ``LANES`` is 6, the value nearest the plan; with the
+clock tree and the hold and port buffers the routed slice has 22,200 cells in
+the final revision. The reference unit came out smaller than its estimate and
+the top's own logic, with the broadcast, port and scan-enable buffers, larger,
+every unit at full function. Their planned sizes were corrected to their
+routed counts in the final revision (12,699 and 14,454), rounded up. The
+block is planned at about 116,000 placed cells, as before.
 
 Every SRAM is ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
 the wrapper ``sram_256x64``. The project's own model of the macro,
