@@ -41,6 +41,19 @@ fragaria_sic-base,setup_slack_ns,0.114575
 fragaria_sic-base,synth_cells,6237
 fragaria_sic-base,timed_endpoints,12742
 fragaria_sic-base,wire_length_um,124203
+fragaria_sic-final,bench_latency_cycles,4
+fragaria_sic-final,bench_sample_cycles,36
+fragaria_sic-final,cell_area_um2,2284.12
+fragaria_sic-final,core_area_um2,59157.7
+fragaria_sic-final,die_area_um2,59712
+fragaria_sic-final,excepted_endpoints,0
+fragaria_sic-final,exceptions,2
+fragaria_sic-final,hold_slack_ns,0.005219
+fragaria_sic-final,period_ns,0.9042
+fragaria_sic-final,setup_slack_ns,0.112624
+fragaria_sic-final,synth_cells,7812
+fragaria_sic-final,timed_endpoints,15418
+fragaria_sic-final,wire_length_um,145401
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1789.32
