@@ -56,3 +56,27 @@ hold WNS, flow                  6.1 ps      5.6 ps
 setup WNS, sign-off             114.6 ps
 hold WNS, sign-off              6.1 ps
 =============================== =========== ===========
+
+The whole runs on runs 45 and 46 each passed 26 groups, DRC, LVS, mutants,
+power and IR drop among them in the base revision, and the frozen outline,
+pins and pin order in the final one:
+
+======================== ======================= =======================
+figure                   base, run 45            final, run 46
+======================== ======================= =======================
+setup WNS                114.6 ps                112.6 ps
+hold WNS                 6.1 ps                  5.2 ps
+wire length              124,203 um              145,401 um
+groups failed            gatesim, structure,     structure, power, ir,
+                         levels                  levels
+======================== ======================= =======================
+
+The base revision's gate-level runs still fail in their first cycles, on
+the synthesized netlist too; the final revision's pass. The structure
+group fails on the unread inputs above in both. The levels group found the
+base reference unit's own run passing and the base slice's failing; the
+final reference unit had no whole run yet, which also stopped the final
+top's power and IR groups. Flat timing of the base revision on these runs
+passes, with 34.6 ps of setup in the slices and 6.1 ps of hold at the fast
+corner; that of the final revision waits for the final reference unit's
+run.
