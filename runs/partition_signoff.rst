@@ -65,4 +65,24 @@ first cycles as above. The base reference unit passed every check:
 
 By then the bench's run and the register slave had changed in the working
 tree (``structure`` and ``gatesim`` passed); the figures of that run are
-those of run 44. The figures of these runs stand in ``runs/signoff.csv``.
+those of run 44.
+
+The final slice, the final reference unit and the base slice were then
+signed off on the same layouts (runs 49 to 51), after the bench had changed
+again in the working tree, and all four partitions passed every check:
+
+=========================== ====================================================================
+run                         verdict
+=========================== ====================================================================
+49 slice final              ``SIGNOFF PASS canceller_slice-final: 28 passed``
+50 reference unit final     ``SIGNOFF PASS reference_unit-final: 28 passed``
+51 slice base               ``SIGNOFF PASS canceller_slice-base: 27 passed``
+48 reference unit base      ``SIGNOFF PASS reference_unit-base: 27 passed``
+=========================== ====================================================================
+
+The final revisions also pass ``frozen``: outline, pins and pin order equal
+the base's. The final reference unit's figures are setup +32.9 ps, hold
++10.9 ps, clock skew 20.0 ps, port register skew 5.6 ps, clock pin slew
+25.3 ps, 28.1 mW and 0.12% of static drop, with 12,699 cells at 55.2%
+utilization; the others are as in the table above. The figures of these runs
+stand in ``runs/signoff.csv``.

@@ -50,6 +50,9 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 46  fragaria_sic    final    finished, extracted    14,454 2,284.1  76.2   0       5.6  0        0   fragaria_sic_signoff
 47  canceller_slice base     sign-off, filled       21,797 4,578.5  34.6   0       9.1           0   partition_signoff
 48  reference_unit  base     sign-off PASS          11,214 4,598.3  39.3   0       10.2          0   partition_signoff
+49  canceller_slice final    sign-off PASS          22,200 4,673.0  18.9   0       8.8           0   partition_signoff
+50  reference_unit  final    sign-off PASS          12,699 4,835.2  32.9   0       10.9          0   partition_signoff
+51  canceller_slice base     sign-off PASS          21,797 4,578.5  34.6   0       9.1           0   partition_signoff
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by

@@ -68,3 +68,17 @@ reference_unit-base,setup_slack_ns,0.039255
 reference_unit-base,synth_cells,9204
 reference_unit-base,timed_endpoints,9834
 reference_unit-base,wire_length_um,89511.3
+reference_unit-final,bench_latency_cycles,4
+reference_unit-final,bench_sample_cycles,36
+reference_unit-final,cell_area_um2,2026.28
+reference_unit-final,core_area_um2,8838.6
+reference_unit-final,die_area_um2,8971.51
+reference_unit-final,excepted_endpoints,0
+reference_unit-final,exceptions,2
+reference_unit-final,hold_slack_ns,0.010928
+reference_unit-final,period_ns,0.9042
+reference_unit-final,power_mw,28.0787
+reference_unit-final,setup_slack_ns,0.032914
+reference_unit-final,synth_cells,10346
+reference_unit-final,timed_endpoints,10796
+reference_unit-final,wire_length_um,99559.8
