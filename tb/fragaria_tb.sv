@@ -189,6 +189,12 @@ module fragaria_tb;
   int coef_accepted;
   longint backpressure_since;
 
+  // a register transfer held until the coefficient word with this count is taken or
+  // certain to be taken in the next cycle; -1 when no transfer waits
+  int present_after_word;
+  int gate_word;
+  longint gate_word_cycle;
+
   // register interface stimulus
   typedef struct {
     bit write;
@@ -1075,6 +1081,16 @@ module fragaria_tb;
     end
   endfunction
 
+  // the word before the given one is taken in this cycle, and the port then takes one word a cycle
+  function automatic bit word_taken_by_next_cycle(int count);
+    bit offered;
+    offered = coef_presenting || (coef_words.size() > 0 && coef_gap_left == 0 && cycle >= coef_start_cycle);
+    if (coef_accepted >= count) begin
+      return 1;
+    end
+    return coef_accepted >= count - 2 && offered && coef_ready === 1'b1;
+  endfunction
+
   task automatic step_axi();
     bit handshake;
     if (!axi_rst_n) begin
@@ -1172,7 +1188,10 @@ module fragaria_tb;
     s_axi_araddr = 12'($urandom);
     s_axi_wdata = $urandom;
     s_axi_wstrb = 4'($urandom);
-    if (axi_active && cycle >= present_after) begin
+    if (axi_active && cycle >= present_after && present_after_word >= 0 && word_taken_by_next_cycle(present_after_word)) begin
+      present_after_word = -1;
+    end
+    if (axi_active && cycle >= present_after && present_after_word < 0) begin
       if (axi_current.write) begin
         s_axi_awvalid = !address_done && address_wait == 0;
         s_axi_wvalid = !data_done && data_wait == 0;
@@ -1281,6 +1300,9 @@ module fragaria_tb;
       end
       scoreboard_coef(coef_current);
       coef_accepted++;
+      if (coef_accepted == gate_word) begin
+        gate_word_cycle = cycle;
+      end
       coef_presenting = 0;
     end
   endtask
@@ -1443,6 +1465,19 @@ module fragaria_tb;
     end
   endtask
 
+  // a word whose both coefficients differ from those the SRAM holds
+  function automatic logic [63:0] fresh_coefficient_word(int chain, int set, int word);
+    logic [47:0] held;
+    complex_t second;
+    complex_t first;
+    held = memory.word[chain][set * 32 + word];
+    do begin
+      second = random_coefficient(9);
+      first = random_coefficient(9);
+    end while (second == held[47:24] || first == held[23:0]);
+    return coefficient_word(chain, set, word, second, first);
+  endfunction
+
   // a few coefficients near full scale and the rest zero, so that one LSB of a basis sample shows in the estimate;
   // with a single term on a present y entry the estimate is that sample, turned by a multiple of 90 degrees
   task automatic queue_sparse_set(int set, bit single);
@@ -1508,8 +1543,12 @@ module fragaria_tb;
 
   // the software sequence of the specification: request, then poll until in use
   task automatic switch_to(int set, int polls);
-    logic [31:0] status;
     write_register(12'h004, 32'(set));
+    await_switch(set, polls);
+  endtask
+
+  task automatic await_switch(int set, int polls);
+    logic [31:0] status;
     for (int poll = 0; poll < polls; poll++) begin
       read_register(12'h008, status);
       if (!status[4] && int'(status[2:0]) == set) begin
@@ -1678,29 +1717,44 @@ module fragaria_tb;
     end
     wait_cycles(6 * FRAME_CYCLES);
 
-    // a word to the requested set behind a backlog of words to another set, with the request
-    // a few cycles after the word is taken and on both phases of axi_clk, so that the next
-    // staging start finds the word still queued: the switch waits for it, so it is written
-    // and not dropped
+    // words of the requested set, each unlike the word in the SRAM, queued behind a backlog to
+    // another set, with the request made as the last of them is taken, a few cycles before a
+    // staging start; the lead shifts the words against the spare cycles and the strobe phase
+    // shifts axi_clk. The switch must wait for every noted word, so the frames after it read
+    // the whole new set and no word is dropped.
     for (int shift = 0; shift < 2; shift++) begin
       tx_gaps.push_back(FRAME_CYCLES + 1);
       wait_cycles(3 * FRAME_CYCLES);
-      for (int offset = 0; offset < 6; offset++) begin
+      for (int lead = 0; lead < 6; lead++) begin
         logic [1:0] response;
         logic [31:0] data;
         int target;
         longint strobe;
+        longint handshake;
+        longint answered;
         target = (set_in_use == 3) ? 7 : 3;
         wait_until_cycle(tx_next - FRAME_CYCLES / 2);
         strobe = tx_next;
         wait_until_cycle(strobe + 20);
-        for (int word = 0; word < 9; word++) begin
+        for (int word = 0; word < 3 + lead; word++) begin
           coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), 4, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
         end
-        coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), target, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
-        wait_coef_idle();
-        transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, cycle + offset, response, data);
-        switch_to(target, 100);
+        for (int word = 0; word < 4; word++) begin
+          coef_words.push_back(fresh_coefficient_word(random_range(0, CHAINS - 1), target, 3 * word + random_range(0, 2)));
+        end
+        gate_word = coef_accepted + coef_words.size() + int'(coef_presenting);
+        gate_word_cycle = NEVER;
+        present_after_word = gate_word;
+        for (int word = 0; word < 8; word++) begin
+          coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), 4, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
+        end
+        transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, 0, response, data);
+        handshake = first_handshake_cycle;
+        answered = cycle;
+        await_switch(target, 100);
+        if (gate_word_cycle >= handshake && gate_word_cycle <= answered) begin
+          report_error($sformatf("bench: the last word to set %0d was taken in cycle %0d, between the request's handshake and its response", target, gate_word_cycle));
+        end
         read_register(12'h008, data);
       end
     end
@@ -2249,6 +2303,9 @@ module fragaria_tb;
     coef_start_cycle = 0;
     coef_accepted = 0;
     backpressure_since = NEVER;
+    present_after_word = -1;
+    gate_word = -1;
+    gate_word_cycle = NEVER;
     axi_active = 0;
     address_done = 0;
     data_done = 0;
