@@ -50,6 +50,7 @@ fragaria_sic-final,excepted_endpoints,0
 fragaria_sic-final,exceptions,2
 fragaria_sic-final,hold_slack_ns,0.005219
 fragaria_sic-final,period_ns,0.9042
+fragaria_sic-final,power_mw,114.047
 fragaria_sic-final,setup_slack_ns,0.112624
 fragaria_sic-final,synth_cells,7812
 fragaria_sic-final,timed_endpoints,15418
