@@ -80,3 +80,17 @@ top's power and IR groups. Flat timing of the base revision on these runs
 passes, with 34.6 ps of setup in the slices and 6.1 ps of hold at the fast
 corner; that of the final revision waits for the final reference unit's
 run.
+
+Once both final partitions had passed their own whole runs and the unread
+inputs were listed with their reason, the final top's second whole run on
+run 46 passed 29 groups, levels, power (114.0 mW) and IR drop among them.
+It failed only the mutant check, before any mutant was drawn, because the
+bench's set test failed on the RTL as Yosys reads it::
+
+   ERROR mutants      0 of 1 items passed
+           error run: with no mutant on, run test=sets of fragaria_tb does not pass on the RTL as Yosys reads it: BENCH FAIL (12 errors)
+   SIGNOFF FAIL fragaria_sic-final (not signed off): 29 passed; failed: mutants
+
+Flat timing of the final revision on the three levels' whole runs passes
+with 18.8 ps of setup inside the slices and 5.2 ps of hold, and fails at
+-41.2 ps with the setup uncertainty raised by 60 ps.
