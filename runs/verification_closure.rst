@@ -37,24 +37,39 @@ The others cannot change an output.
   ``axi_clk`` edges (4 core cycles) to raise a new request, so the completion
   always comes first. A bench variant with AXI resets of 1 to 4 cycles in each
   of 12 positions of a read did not catch it either.
-* The router's wait for the set of a running sweep stuck on for every set,
-  and the switch taken without waiting for the noted writes (base revision),
-  came with the router change of this landing. A directed case with a word to
-  the requested set queued behind a backlog at the staging start, on both
-  phases of ``axi_clk``, did not catch them, and the coefficient throughput
-  stays at 12 words a frame with the first of them. They remain survivors.
+* The router's wait for the set of a running sweep stuck on for every set
+  (base revision) cannot change an output. A write slot is two cycles after a
+  cycle in which the sequencer does not read, and in the base revision the
+  eight prefetch reads run from the cycle after staging start to the cycle
+  before the sweep starts, so each frame's 24 reads are one unbroken run and
+  no write slot falls inside a sweep. A count over all 11 runs with seeds 1
+  to 3 found no write slot inside a sweep. In the final revision the 12 basis
+  cycles leave two spare cycles inside each sweep, and the run
+  ``backpressure`` catches the mutant there.
+* The switch taken without waiting for the noted writes (base revision)
+  moves only the frame at which the new set takes over. The nine spare cycles
+  before each staging start leave at most two words in the port, so every
+  noted word has left the top by the cycle after the staging start, before
+  the frame's first read. The run ``sets`` now builds that case: words of the
+  requested set, each unlike the word in the SRAM, are still queued behind a
+  backlog when the request lands a cycle before the staging start. The RTL
+  holds the switch for one frame and the mutant takes it, but both frames read
+  the complete new set. The specification does not state the port's latency
+  from a word's acceptance to the slice pins, so a bench that judges by it
+  must accept either frame. The mutant remains a survivor; a stated minimum
+  latency in the interface description would let the bench catch it.
 
 ======== ===================== ===================== ======================= =======================
 revision all, before           all, after            control, before         control, after
 ======== ===================== ===================== ======================= =======================
-base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)          17 of 20 (85%)
-final    28 of 30 (93.3%)      29 of 30 (96.7%)      17 of 20 (85%)          18 of 20 (90%)
+base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)         17 of 20 (85%)
+final    29 of 30 (96.7%)      29 of 30 (96.7%)     19 of 20 (95%)          19 of 20 (95%)
 ======== ===================== ===================== ======================= =======================
 
-The bars are 85% of all mutants and 70% of the control mutants. In the base
-revision the draw holds neither of the two mutants that the new checks catch,
-so its figures stand. In each revision the sign-off rule for idle SRAM pins
-set aside and redrew four of all the mutants and one of the control mutants.
+The bars are 85% of all mutants and 70% of the control mutants. The figures
+are from runs of the mutant check on the RTL before and after the change to
+the run ``sets``. In each revision the sign-off rule for idle SRAM pins set
+aside and redrew four of all the mutants and one of the control mutants.
 
 Coverage
 --------
