@@ -62,8 +62,8 @@ The others cannot change an output.
 ======== ===================== ===================== ======================= =======================
 revision all, before           all, after            control, before         control, after
 ======== ===================== ===================== ======================= =======================
-base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)         17 of 20 (85%)
-final    29 of 30 (96.7%)      29 of 30 (96.7%)     19 of 20 (95%)          19 of 20 (95%)
+base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)          17 of 20 (85%)
+final    29 of 30 (96.7%)      29 of 30 (96.7%)      19 of 20 (95%)          19 of 20 (95%)
 ======== ===================== ===================== ======================= =======================
 
 The bars are 85% of all mutants and 70% of the control mutants. The figures
