@@ -76,6 +76,8 @@ RX output
 Core reset
    Let f be the first cycle in which ``core_rst_n`` is low at the port and r
    the first cycle in which it is high again. The block behaves as follows.
+   The first reset after power-up starts from unknown register contents, so
+   its entry cycles (those counted from f) come two cycles later.
 
    ============================================= ===================================
    port                                          behaviour

@@ -29,6 +29,7 @@ module fragaria_tb;
   // (fall) or high again (rise), as the interface description gives it
   localparam int READY_FALL = 2;
   localparam int READY_RISE = 4;
+  localparam int FIRST_RESET_GRACE = 2;
   localparam int HANDSHAKE_FALL = 4;
   localparam int HANDSHAKE_RISE = 6;
   localparam int RX_DROP_FIRST = 1;
@@ -442,9 +443,10 @@ module fragaria_tb;
     return core_in_reset || when < core_rise + READY_RISE;
   endfunction
 
-  // from this many cycles after the fall to this many after the rise
+  // from this many cycles after the fall to this many after the rise; the first
+  // reset starts from unknown register contents, so its entry is judged later
   function automatic bit core_reset_span(longint when, int after_fall, int after_rise);
-    if (when < core_fall + after_fall) begin
+    if (when < core_fall + after_fall + (core_rise == NEVER ? FIRST_RESET_GRACE : 0)) begin
       return 0;
     end
     return core_in_reset || when < core_rise + after_rise;
