@@ -158,7 +158,10 @@ $(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tc
 $(call stage_rules,$(1),route,7_groute.odb,8_route.odb,)
 $(call stage_rules,$(1),eco,8_route.odb,9_eco.odb,)
 $(call stage_rules,$(1),finish,9_eco.odb,final.odb,)
-$(addprefix $($(1)_DIR)/,6_cts.odb 7_groute.odb 8_route.odb 9_eco.odb final.odb): export TIMING_CORNERS := SS FF
+# every timed stage from global placement on sees both corners; set on the
+# later stages alone, it reached the earlier ones only when make built them on
+# the way, so a stage's result depended on the target that was asked for
+$(addprefix $($(1)_DIR)/,4_gplace.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb 9_eco.odb final.odb): export TIMING_CORNERS := SS FF
 
 # the GDS: the routed design with the kit's cells merged in
 .PHONY: gds-$(1)
