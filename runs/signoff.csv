@@ -36,7 +36,7 @@ fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,2
 fragaria_sic-base,hold_slack_ns,0.006073
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,79.57
+fragaria_sic-base,power_mw,107.207
 fragaria_sic-base,setup_slack_ns,0.114575
 fragaria_sic-base,synth_cells,6237
 fragaria_sic-base,timed_endpoints,12742
