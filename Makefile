@@ -217,7 +217,7 @@ endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
 .PHONY: signoff
-signoff: $(addprefix signoff-,$(PARTITIONS))
+signoff: $(addprefix signoff-,$(LEVELS)) flat-timing check-scan check-four-state
 
 # continuous integration: the main partition through global placement and
 # its equivalence, the early sign-off run of every level, the floorplan and
@@ -240,3 +240,20 @@ ci-early: $(canceller_slice_DIR)/4_gplace.odb $(reference_unit_DIR)/synth.v $(fr
 
 include flow/fragaria_sic/top.mk
 include checks/checks.mk
+
+# hand-off views of every level for chip integration: GDS, abstract, timing
+# views by corner, final netlist, parasitics and the constraints by mode
+HANDOFF_DIR = build/handoff$(BUILD_SUFFIX)
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$($(level)_DIR)/final.gds $($(level)_DIR)/$(level).lef)
+	@mkdir -p $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+	  dir=build/$$level$(BUILD_SUFFIX); \
+	  cp $$dir/final.gds $(HANDOFF_DIR)/$$level.gds; \
+	  cp $$dir/$$level.lef $$dir/$${level}_SS.lib $$dir/$${level}_TT.lib $$dir/$${level}_FF.lib $(HANDOFF_DIR)/; \
+	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
+	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
+	done
+	@ls $(HANDOFF_DIR)
