@@ -1721,7 +1721,7 @@ module fragaria_tb;
 
     // words of the requested set, each unlike the word in the SRAM, queued behind a backlog to
     // another set, with the request made as the last of them is taken, a few cycles before a
-    // staging start; the lead shifts the words against the spare cycles and the strobe phase
+    // staging start; the offset before the staging start moves the words against the spare cycles and the strobe phase
     // shifts axi_clk. The switch must wait for every noted word, so the frames after it read
     // the whole new set and no word is dropped.
     for (int shift = 0; shift < 2; shift++) begin
