@@ -57,6 +57,7 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 53  fragaria_sic    final    sign-off, run 46       14,454 2,284.1  112.6  0       5.2           0   fragaria_sic_signoff
 54  fragaria_sic    base     sign-off, record fail  11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
 55  fragaria_sic    final    sign-off PASS          14,454 2,284.1  112.6  0       5.2           0   top_signoff_pass
+56  fragaria_sic    base     sign-off PASS          11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by

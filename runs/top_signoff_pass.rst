@@ -47,5 +47,7 @@ port register skew        9.1 ps       11.6 ps
 clock pin slew (TT)       33.8 ps      36.9 ps
 ========================= ============ ============
 
-A second whole run of the base revision, after the record, was started at
-the end of this pass.
+A second whole run of the base revision on the same layout, after the
+record (run 56), passed every check::
+
+   SIGNOFF PASS fragaria_sic-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults

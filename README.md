@@ -19,18 +19,16 @@ their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-The final revision is signed off: the slice, the reference unit and the top
-each give `SIGNOFF PASS` in a whole run (runs 50, 51 and 55). The base
-revision's partitions pass too (runs 48 and 51); its top passed 29 checks and
-failed only the record of its power figure, which predated the count of the
-partitions' own power and has been recorded again, so the base top is not
-yet signed off. The figures below are sign-off's own unless the run says
+Both revisions are signed off: the slice, the reference unit and the top
+each give `SIGNOFF PASS` in a whole run, in the base revision (runs 48, 51
+and 56) and in the final one (runs 50, 51 and 55), and flat timing across
+the hierarchy passes in both. The figures below are sign-off's own unless the run says
 otherwise; slack is the worst over both modes at the slow (SS, 0.63 V,
 100 C, 5% OCV) and fast corners.
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | +34.6, +39.3, +114.6 ps (base); +18.9, +32.9, +112.6 ps (final) | 48 to 55, 8b2ce40 and 692d6d0 | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | +34.6, +39.3, +114.6 ps (base); +18.9, +32.9, +112.6 ps (final) | 48 to 56, 8b2ce40 and 692d6d0 | met |
 | hold at the fast corner, 8 ps uncertainty | no negative slack | +9.1, +10.2, +6.1 ps (base); +8.8, +10.9, +5.2 ps (final) | 48 to 55 | met |
 | flat timing across the hierarchy | no negative slack | base: setup +34.6 ps, hold +5.8 ps; final: setup +18.8 ps, hold +5.2 ps; shift mode met | `make flat-timing`, cde3bd1 (base) and runs 50, 51, 55 (final) | met |
 | AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 54, 55 | met |
@@ -78,7 +76,6 @@ that the target utilizations give are in
 - One register of the slice's coefficient buffer drives both chains across
   the SRAMs and is clocked early from a nearer tree net; a copy for each
   chain in the RTL would remove that.
-- The base top needs one more whole sign-off run after its power record.
 - `make signoff` as a whole, from a clean checkout, has not been run in one
   piece; its stages and sign-off runs were run one by one.
 
