@@ -8,7 +8,7 @@ which adds about 8% of placed logic to the base, so both revisions share them.
 
 The areas below are those of the final revision's placed design (stage
 ``5_place``, before the clock tree) and of its routed design, read from the
-DEF files of the runs in the table of runs (runs 50, 51 and 53).
+DEF files of the runs in the table of runs (runs 49, 50 and 53).
 
 =================== ============= ============= =========== ============== ============== ===========
 level               placed cells  cell area     macro area  core at target core drawn     utilization

@@ -28,7 +28,7 @@ own run. The power was recorded again from the same layout::
            fail power_mw: 107.21, recorded as 79.57 (within 1.59)
 
 Flat timing of the final revision across the hierarchy, on the final
-netlists and parasitics of runs 50, 51 and 55, then passed::
+netlists and parasitics of runs 49, 50 and 55, then passed::
 
    PASS flat func SS: setup wns 18.8 ps, hold wns 25.8 ps
    PASS flat func FF: setup wns 266.7 ps, hold wns 5.2 ps
