@@ -94,3 +94,12 @@ bench's set test failed on the RTL as Yosys reads it::
 Flat timing of the final revision on the three levels' whole runs passes
 with 18.8 ps of setup inside the slices and 5.2 ps of hold, and fails at
 -41.2 ps with the setup uncertainty raised by 60 ps.
+
+With the bench's first reset judged from unknown registers and the base
+top's power recorded with each partition's own run, the whole runs of both
+revisions on runs 45 and 46, with all four partition runs passing, end in::
+
+   SIGNOFF PASS fragaria_sic-base
+   SIGNOFF PASS fragaria_sic-final
+
+Flat timing on those runs passes in both revisions, as above.

@@ -53,8 +53,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 49  canceller_slice final    sign-off PASS          22,200 4,673.0  18.9   0       8.8           0   partition_signoff
 50  reference_unit  final    sign-off PASS          12,699 4,835.2  32.9   0       10.9          0   partition_signoff
 51  canceller_slice base     sign-off PASS          21,797 4,578.5  34.6   0       9.1           0   partition_signoff
-52  fragaria_sic    base     sign-off, run 45       11,214 1,799.1  114.6  0       6.1           0   fragaria_sic_signoff
-53  fragaria_sic    final    sign-off, run 46       14,454 2,284.1  112.6  0       5.2           0   fragaria_sic_signoff
+52  fragaria_sic    base     sign-off PASS          11,214 1,799.1  114.6  0       6.1           0   fragaria_sic_signoff
+53  fragaria_sic    final    sign-off PASS          14,454 2,284.1  112.6  0       5.2           0   fragaria_sic_signoff
 54  fragaria_sic    base     sign-off, record fail  11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
 55  fragaria_sic    final    sign-off PASS          14,454 2,284.1  112.6  0       5.2           0   top_signoff_pass
 56  fragaria_sic    base     sign-off PASS          11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
