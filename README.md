@@ -28,24 +28,24 @@ otherwise; slack is the worst over both modes at the slow (SS, 0.63 V,
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | +34.6, +39.3, +114.6 ps (base); +18.9, +32.9, +112.6 ps (final) | 48 to 56, 8b2ce40 and 692d6d0 | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | +9.1, +10.2, +6.1 ps (base); +8.8, +10.9, +5.2 ps (final) | 48 to 55 | met |
-| flat timing across the hierarchy | no negative slack | base: setup +34.6 ps, hold +5.8 ps; final: setup +18.8 ps, hold +5.2 ps; shift mode met | `make flat-timing`, cde3bd1 (base) and runs 49, 50, 55 (final) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 54, 55 | met |
-| port budgets | 410, 450, 990 ps | sign-off's sdc and slack checks pass | 54, 55 | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 54, 55 | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 54, 55 | met |
-| utilization, slice and reference unit | 50% and 52% | 50.5% and 50.4% at placement; 54.8% and 52.5% routed | 47, 48; CI check at global placement | met at placement |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | +34.6, +39.3, +114.6 ps (base); +18.9, +32.9, +112.6 ps (final) | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | +9.1, +10.2, +6.1 ps (base); +8.8, +10.9, +5.2 ps (final) | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
+| flat timing across the hierarchy | no negative slack | base: setup +34.6 ps, hold +5.8 ps; final: setup +18.8 ps, hold +5.2 ps; shift mode met | `make flat-timing`: base at cde3bd1, final on runs 49, 50 and 55 at 692d6d0 | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 55 at 692d6d0, 56 at 07048cf | met |
+| port budgets | 410, 450, 990 ps | sign-off's sdc and slack checks pass | 55 at 692d6d0, 56 at 07048cf | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 55 at 692d6d0, 56 at 07048cf | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 55 at 692d6d0, 56 at 07048cf | met |
+| utilization, slice and reference unit | 50% and 52% | 50.5% and 50.4% at placement; 54.8% and 52.5% routed | CI check at global placement, 6a11ac6; routed in runs 48 and 51 at 8b2ce40 | met at placement |
 | channels between partitions | at most 12 um | 8.08 um | top floorplan, 1104dcc | met |
-| SLVT share | at most 28% of cells | 7.1% of 115,953 cells (final, routed) | 49, 50, 55 | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% to 0.12% in the partitions, 0.25% at the top | 48 to 55 | met |
-| placed cells | about 116,000 | 115,953 (final, routed) | 49, 50, 55 | met |
-| outline | about 1.8 times as tall as wide | 177.1 x 337.2 um, 1.90 | 55 | open (see below) |
-| identical outlines, pins and macros in both revisions | identical | sign-off's frozen check passes in the final runs | 49, 50, 55 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 17/20 (base), 29/30 and 19/20 (final) | verification closure, d91676a | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 55 | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, shifted in simulation | verification closure | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | `make check-four-state` | met |
+| SLVT share | at most 28% of cells | 7.1% of 115,953 cells (final, routed) | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% to 0.12% in the partitions, 0.25% at the top | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
+| placed cells | about 116,000 | 115,953 (final, routed) | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
+| outline | about 1.8 times as tall as wide | 177.1 x 337.2 um, 1.90 | 55 at 692d6d0 | open (see below) |
+| identical outlines, pins and macros in both revisions | identical | sign-off's frozen check passes in the final runs | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
+| mutants | 85% of 30, 70% of 20 in control | 28/30 and 17/20 (base), 29/30 and 19/20 (final) | `runs/verification_closure.rst`, 70fc9c8 | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 55 at 692d6d0 | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, shifted in simulation | `runs/verification_closure.rst`, cadabcc | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | `make check-four-state`, 6df35ca | met |
 
 The layout pictures of the routed partitions are
 [runs/canceller_slice.png](runs/canceller_slice.png) and
