@@ -56,3 +56,7 @@ max = 36
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 61500
