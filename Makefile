@@ -241,19 +241,4 @@ ci-early: $(canceller_slice_DIR)/4_gplace.odb $(reference_unit_DIR)/synth.v $(fr
 include flow/fragaria_sic/top.mk
 include checks/checks.mk
 
-# hand-off views of every level for chip integration: GDS, abstract, timing
-# views by corner, final netlist, parasitics and the constraints by mode
-HANDOFF_DIR = build/handoff$(BUILD_SUFFIX)
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$($(level)_DIR)/final.gds $($(level)_DIR)/$(level).lef)
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in $(LEVELS); do \
-	  dir=build/$$level$(BUILD_SUFFIX); \
-	  cp $$dir/final.gds $(HANDOFF_DIR)/$$level.gds; \
-	  cp $$dir/$$level.lef $$dir/$${level}_SS.lib $$dir/$${level}_TT.lib $$dir/$${level}_FF.lib $(HANDOFF_DIR)/; \
-	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
-	done
-	@ls $(HANDOFF_DIR)
+include flow/handoff.mk
