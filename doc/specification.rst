@@ -424,48 +424,97 @@ the interface description.
 Floorplan
 ---------
 
-The die is a rectangle about 1.8 times as tall as wide, first cut 180 x 325 um.
-It is sized at RTL freeze from the final revision's area at the specified
-utilization (slice 50%, reference unit 52%). From north to south it holds a band
-of about 8 um for the north ports' registers, slices 0 and 1, a centre band with
-the reference unit at the west edge and the top's own logic east of it, then
-slices 2 and 3. Slices 0 and 1 are mirrored about the x axis, so the ``op_`` and
-``cw_`` pins of every slice face the centre band. The operand broadcast then
-runs at most about 170 um each way from the select, against about 300 um from a
-select at one end of the die. Channels between partitions are at most 12 um
-wide and carry the top's repeaters, pipeline flops and clock buffers. Strips of
-about 4 um along the west and east edges hold the port buffers, and a band of
-about 4 um along the south edge holds those of the scan ports. The die is as
-wide as the wider of a slice and of the reference unit with a column east of it
-that holds the top's own cells of the final revision at half density. Each TX
-reference, RX in and RX out port stands straight across from the partition pin
-that it meets, and the clock and reset ports stand beside the reference unit's
-clock pin, near the middle of the west edge.
+The die is a rectangle 1.76 to 1.84 times as tall as wide. From north to
+south it holds a band of 8 um for the north ports' registers, slices 0 and 1,
+a centre band with the reference unit at the west edge and the top's own
+logic east of it, then slices 2 and 3, and a band of 4 um along the south
+edge for the scan ports' buffers. Slices 0 and 1 are mirrored about the x
+axis, so the ``op_`` and ``cw_`` pins of every slice face the centre band.
+The operand broadcast then runs at most about 170 um each way from the
+select, against about 300 um from a select at one end of the die. Channels
+between partitions are 8 um wide (at most 12 um) and carry the top's
+repeaters, pipeline flops and clock buffers. Strips of 4 um along the west
+and east edges hold the port buffers. The slices span the width between
+these strips, and the reference unit, its keep-out and the column of the
+top's own logic fill the same width in the centre band. Each TX reference,
+RX in and RX out port stands straight across from the partition pin that it
+meets, and the clock and reset ports stand near the middle of the west edge.
 
-A slice (first cut 172 x 50 um) takes RX in on its west edge and drives RX out
-on its east edge. Its two SRAMs sit back to back at the middle of the edge away
-from the centre band, flush with it. SRAM A is unmirrored, with its pins facing
-chain a's lanes to the west, and SRAM B is mirrored about the y axis, facing
-chain b's lanes to the east. The SRAMs block M1 to M4 and the partition routes
-only up to M5, so the band between the SRAMs and the pin edge carries the west
-to east traffic. About 290 nets cross it on M2 and M4, so the band is 12 um
-high and the slice's core is taller than the first cut's aspect gives. Each
-chain's coefficient buffer, lanes and accumulator are placed beside their own
-SRAM, and the band holds the logic that both chains share.
+Utilization
+   Utilization is the area of the placed standard cells, tap and end cap
+   cells included and fill and decap cells excluded, plus the area of the
+   SRAMs, over the core area (the rows' extent, without the two-row margins
+   north and south). It is measured at detailed placement, before the clock
+   tree, in the final revision. The targets are 50% for the slice and 52%
+   for the reference unit, each within 1 point. The base revision, with
+   about 8% less logic, shares the outlines and sits below. The routed
+   figure, with clock tree, hold buffers and repair, is given beside it in
+   the runs.
 
-The reference unit (first cut 120 x 85 um) places its four SRAMs unrotated along
-its south edge as two back-to-back pairs (R0 and MY), with their pins facing
-west and east into the datapath and a shared pin-access channel between the
-pairs. Its data flows from the TX pins on the west to the ``basis_`` pins on the
-east.
+Sizes
+   The outlines were fixed at RTL freeze from the final revision's placed
+   area (the runs of the first full pass: 4,474 um2 for the slice and
+   4,684 um2 for the reference unit, SRAMs and taps included). Rows are
+   0.27 um high and sites 0.054 um wide, and each partition has a margin of
+   two rows north and south.
 
-Partitions route on M1 to M5 and the top on M1 to M7. The chip reserves a third
-of the M7 tracks for front-end buses that cross the block: three vertical bands,
-each a ninth of the die width and centred at one sixth, one half and five sixths
-of it, run the full height, and no block wire or strap of any kind is drawn on
-M7 inside them. The broadcast, coefficient and register buses cross the slices
-on the rest of M7 and turn on M6. The block's abstract has no obstruction on M7
-inside the bands, so the chip's buses can be routed there.
+   ==================== ================= ============ ============ ========= ===========
+   level                die (um)          core (um)    core (um2)   die (um2) utilization
+   ==================== ================= ============ ============ ========= ===========
+   ``canceller_slice``  174.042 x 52.380  190 rows     8,928        9,116     50.1%
+   ``reference_unit``   124.200 x 73.440  268 rows     8,987        9,121     52.1%
+   ``fragaria_sic``     182.042 x 326.970 1,207 rows   58,974       59,522    (aspect 1.80)
+   ==================== ================= ============ ============ ========= ===========
+
+   The die's width is the slice's plus the two edge strips. The slice's
+   height then follows from its area at 50%. The top's height is the sum of
+   the north band, four slices, the reference unit, four channels and the
+   south band, and the reference unit's height is chosen so that this sum
+   is 1.8 times the width. Its width follows from its area at 52%, and the
+   column east of it is 48.8 um wide (182.042 less 8 um of strips, 124.2 um
+   and a 1.08 um keep-out), which holds the top's own cells of the final
+   revision at well under half density.
+
+Slice
+   The slice takes RX in on its west edge and drives RX out on its east
+   edge. Its two SRAMs sit in the two corners of the edge away from the
+   centre band, each flush with that edge and with its own side edge. SRAM A
+   in the west corner is mirrored about the y axis, so its pin edge faces
+   east into chain a's coefficient buffer, lanes and accumulator. SRAM B in
+   the east corner is unmirrored, so its pin edge faces west into chain b's.
+   The logic that both chains share stands between them, near the ``op_``
+   and ``cw_`` pins in the middle of the edge that faces the centre band.
+   The SRAMs block M1 to M4 and the partition routes only up to M5, so no
+   route crosses them. The RX pins stand in the strip between each SRAM's
+   keep-out and the corner next to the centre band, and the RX traffic that
+   crosses the slice (chain b's RX in and chain a's RX out, about 100 nets)
+   runs over the logic between the SRAMs. ``core_clk``, ``core_rst_n`` and
+   the scan pins stand beside the ``op_`` and ``cw_`` pins. An earlier
+   floorplan with the SRAMs back to back in the middle needed a 12 um band
+   over them for about 290 crossing nets, which made the slice taller and
+   the die 1.90 times as tall as wide.
+
+Reference unit
+   The reference unit places its four SRAMs unrotated along its south edge
+   as two back-to-back pairs (R0 and MY), with their pins facing west and
+   east into the datapath and a shared pin-access channel between the
+   pairs. Its data flows from the TX pins on the west to the ``basis_`` pins
+   on the east.
+
+Metal layers
+   Partitions route on M1 to M5 and the top on M1 to M7. The chip reserves a
+   third of the M7 tracks for front-end buses that cross the block: three
+   vertical bands, each a ninth of the die width and centred at one sixth,
+   one half and five sixths of it, run the full height, and no block wire or
+   strap of any kind is drawn on M7 inside them. The broadcast, coefficient
+   and register buses cross the slices on the rest of M7 and turn on M6. The
+   block's abstract has no obstruction on M7 inside the bands, so the chip's
+   buses can be routed there.
+
+The project's floorplan check measures utilization, the aspect, the channels,
+the M7 bands, the SRAMs' places and orientations and the pin sides on the
+placed layouts, and a comparison of the two revisions' final layouts checks
+that outlines, pins, macro locations and the power grid are identical.
 
 Power
 -----
