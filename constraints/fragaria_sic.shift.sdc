@@ -14,8 +14,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# timing views are written without the clock ports' drivers, because the
+# timing model would count them into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
+}
 
 # shift mode holds scan_en high, which selects every scan input and opens
 # every clock gate
