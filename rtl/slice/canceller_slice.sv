@@ -183,8 +183,6 @@ module canceller_slice
     localparam int SLOTS = PREFETCH_WORDS + 2;
 
     logic [SLOTS-1:0] word_slot;
-    logic [SLOTS-1:0] position;
-    logic             position_odd;
 
     // a word's slot is its index within the set, modulo the buffer size
     always_ff @(posedge core_clk) begin
@@ -197,43 +195,28 @@ module canceller_slice
       end
     end
 
-    // slot and half of the first coefficient of the sweep cycle in the multiply stage
-    always_ff @(posedge core_clk) begin
-      if (sweep_start[MULTIPLY_STAGE-1]) begin
-        position <= SLOTS'(1);
-        position_odd <= 1'b0;
-      end else if (sweep_valid[MULTIPLY_STAGE]) begin
-        if (position_odd) begin
-          position <= {position[SLOTS-3:0], position[SLOTS-1:SLOTS-2]};
-        end else begin
-          position <= {position[SLOTS-2:0], position[SLOTS-1]};
-        end
-        position_odd <= ~position_odd;
-      end
-    end
-
     coefficient_buffer #(
       .SLOTS (SLOTS)
     ) u_buffer_a (
-      .clk          (core_clk),
-      .scan_en      (scan_en),
-      .word_slot    (word_slot),
-      .word         (ram_a_rdata[WORD_BITS-1:0]),
-      .position     (position),
-      .position_odd (position_odd),
-      .coefficients (coefficients_a)
+      .clk           (core_clk),
+      .scan_en       (scan_en),
+      .word_slot     (word_slot),
+      .word          (ram_a_rdata[WORD_BITS-1:0]),
+      .sweep_start   (sweep_start[MULTIPLY_STAGE-1]),
+      .sweep_advance (sweep_valid[MULTIPLY_STAGE]),
+      .coefficients  (coefficients_a)
     );
 
     coefficient_buffer #(
       .SLOTS (SLOTS)
     ) u_buffer_b (
-      .clk          (core_clk),
-      .scan_en      (scan_en),
-      .word_slot    (word_slot),
-      .word         (ram_b_rdata[WORD_BITS-1:0]),
-      .position     (position),
-      .position_odd (position_odd),
-      .coefficients (coefficients_b)
+      .clk           (core_clk),
+      .scan_en       (scan_en),
+      .word_slot     (word_slot),
+      .word          (ram_b_rdata[WORD_BITS-1:0]),
+      .sweep_start   (sweep_start[MULTIPLY_STAGE-1]),
+      .sweep_advance (sweep_valid[MULTIPLY_STAGE]),
+      .coefficients  (coefficients_b)
     );
   end
 

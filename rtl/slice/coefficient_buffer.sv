@@ -7,11 +7,13 @@ module coefficient_buffer
   input  logic                             scan_en,
   input  logic [SLOTS-1:0]                 word_slot,
   input  logic [2*COMPLEX_BITS-1:0]        word,
-  input  logic [SLOTS-1:0]                 position,
-  input  logic                             position_odd,
+  input  logic                             sweep_start,
+  input  logic                             sweep_advance,
   output logic [MAX_OPERANDS*COMPLEX_BITS-1:0] coefficients
 );
 
+  logic [SLOTS-1:0]          position;
+  logic                      position_odd;
   logic [2*COMPLEX_BITS-1:0] slot_word [SLOTS];
   logic [2*COMPLEX_BITS-1:0] first_word;
   logic [2*COMPLEX_BITS-1:0] second_word;
@@ -33,6 +35,23 @@ module coefficient_buffer
     end
 
     assign slot_word[slot] = held;
+  end
+
+  // slot and half of the first coefficient of the sweep cycle in the
+  // multiply stage; each chain's buffer keeps its own copy, because a shared
+  // one could not reach the multiplexers of both chains in one cycle
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      position <= SLOTS'(1);
+      position_odd <= 1'b0;
+    end else if (sweep_advance) begin
+      if (position_odd) begin
+        position <= {position[SLOTS-3:0], position[SLOTS-1:SLOTS-2]};
+      end else begin
+        position <= {position[SLOTS-2:0], position[SLOTS-1]};
+      end
+      position_odd <= ~position_odd;
+    end
   end
 
   // the sweep cycle's three coefficients lie in the slot at position and the next
