@@ -36,31 +36,45 @@ lassign [outline_of reference_unit] reference_width reference_height
 
 # outline from the partitions' outlines: the slices span the die between
 # the edge strips, and the centre band holds the reference unit and, east of
-# it, a column for the top's own cells at half density
+# it, a column for the top's own cells
 set edge_strip 4.0
 set north_band 8.0
 set south_band 4.0
 set channel 8.0
 set halo 1.08
-set logic_width [expr {max(20.0, $cell_area / (0.5 * $reference_height))}]
-set die_width [snap_up [expr {2 * $edge_strip + max($slice_width, \
-  $reference_width + $halo + $logic_width)}] $site_width]
-set die_height [snap_up [expr {$north_band + 4 * $slice_height + $reference_height \
-  + 4 * $channel + $south_band}] $row_height]
-set aspect [expr {$die_height / $die_width}]
-puts [format "outline %.3f x %.3f um, height over width %.2f" $die_width $die_height $aspect]
+set die_width [snap_up [expr {2 * $edge_strip + $slice_width}] $site_width]
 
-# the outline is to be about 1.8 times as tall as wide; tell the slice
-# outline of the same area that would give that
-if {abs($aspect - 1.8) > 0.18} {
-  set slice_area [expr {$slice_width * $slice_height}]
-  set fixed [expr {$north_band + $reference_height + 4 * $channel + $south_band}]
-  set width $slice_width
-  for {set i 0} {$i < 50} {incr i} {
-    set width [expr {($fixed + 4 * $slice_area / $width) / 1.8 - 2 * $edge_strip}]
-  }
-  puts [format "warning: height over width %.2f; a slice of %.1f x %.1f um would give 1.8" \
-    $aspect $width [expr {$slice_area / $width}]]
+# the column must hold the top's own cells of the final revision at no more
+# than half density beside the reference unit
+set column_width [expr {$die_width - 2 * $edge_strip - $reference_width - $halo}]
+set column_density [expr {$cell_area / ($column_width * $reference_height)}]
+puts [format "logic column %.1f x %.2f um, top cells %.0f um2 at %.1f%%" \
+  $column_width $reference_height $cell_area [expr {100.0 * $column_density}]]
+if {$column_density > 0.5} {
+  error "the top's cells need more than half of the column east of the reference unit"
+}
+
+# partitions from south to north on whole rows; slices 0 and 1 are mirrored
+# so that the op_ and cw_ pins of every slice face the centre band
+set stack [list \
+  [lindex $slices 3] R0 $slice_height \
+  [lindex $slices 2] R0 $slice_height \
+  $reference R0 $reference_height \
+  [lindex $slices 1] MX $slice_height \
+  [lindex $slices 0] MX $slice_height]
+set y [snap_up $south_band $row_height]
+set rows {}
+foreach {name orient height} $stack {
+  lappend rows $name $orient $y
+  set top [expr {$y + $height}]
+  set y [snap_up [expr {$top + $channel}] $row_height]
+}
+set die_height [snap_up [expr {$top + $north_band}] $row_height]
+set aspect [expr {$die_height / $die_width}]
+puts [format "outline %.3f x %.3f um, %.0f um2, height over width %.3f" \
+  $die_width $die_height [expr {$die_width * $die_height}] $aspect]
+if {$aspect < 1.76 || $aspect > 1.84} {
+  error [format "height over width %.3f lies outside 1.76 to 1.84" $aspect]
 }
 
 # rows stop two rows short of the die edge, so rails and straps stay inside it
@@ -71,20 +85,23 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# partitions from south to north; slices 0 and 1 are mirrored so that the
-# op_ and cw_ pins of every slice face the centre band
-set column [snap_down [expr {($die_width - $slice_width) / 2}] $site_width]
-set stack [list \
-  [lindex $slices 3] R0 $slice_height \
-  [lindex $slices 2] R0 $slice_height \
-  $reference R0 $reference_height \
-  [lindex $slices 1] MX $slice_height \
-  [lindex $slices 0] MX $slice_height]
-set y $south_band
-foreach {name orient height} $stack {
-  set x [expr {$name eq $reference ? $edge_strip : $column}]
-  place_macro -macro_name $name -location [list $x [snap_up $y $row_height]] -orientation $orient
-  set y [expr {$y + $height + $channel}]
+set west_edge [snap_down [expr {($die_width - $slice_width) / 2}] $site_width]
+foreach {name orient y} $rows {
+  place_macro -macro_name $name -location [list $west_edge $y] -orientation $orient
+}
+
+# channels between the partitions as placed
+set previous {}
+foreach {name orient y} $rows {
+  set box [[$block findInst $name] getBBox]
+  if {$previous ne {}} {
+    set gap [ord::dbu_to_microns [expr {[$box yMin] - [$previous yMax]}]]
+    puts [format "channel below %s: %.2f um" $name $gap]
+    if {$gap > 12.0} {
+      error [format "channel below %s is %.2f um, over 12 um" $name $gap]
+    }
+  }
+  set previous $box
 }
 
 # keep-out round each partition
