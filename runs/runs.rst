@@ -58,6 +58,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 54  fragaria_sic    base     sign-off, record fail  11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
 55  fragaria_sic    final    sign-off PASS          14,454 2,284.1  112.6  0       5.2           0   top_signoff_pass
 56  fragaria_sic    base     sign-off PASS          11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
+57  fragaria_sic    final    global route, 8 um     11,540 2,020.9  172.0  0            0            fragaria_sic_outline
+58  fragaria_sic    final    global route, 7 um     11,402 1,994.0  156.5  0            0            fragaria_sic_outline
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
