@@ -283,12 +283,19 @@ Ports between the top's registers and a partition's split the cycle. A port
 that faces one of the block's own ports takes the block's budget plus 60 ps
 for the top's port buffer (``BUFx4_ASAP7_75t_R``, about 30 ps at the slow
 corner), up to 20 um of route to the pin with its slew (about 15 ps), and up
-to 15 ps between the partition's mean clock arrival and the top's.
+to 15 ps between the partition's mean clock arrival and the top's. The
+exception is ``rx_in_strobe``, one block port that the top drives to all four
+slices over up to about 230 um through a buffer tree, which takes about
+100 ps at the slow corner. Its slice pin takes 560 ps, which leaves the flop
+behind the pin 317 ps. The block's ``rx_out_strobe`` is slice 0's, since the
+four slices' strobes are equal, and the other slices' strobe pins are left
+open.
 
 ============================================== ================ ==========
 partition ports                                budget           shift mode
 ============================================== ================ ==========
-``tx_ref_*``, ``rx_in_*``                      470 ps input     5,000 ps
+``tx_ref_*``, ``rx_in_data``                   470 ps input     5,000 ps
+``rx_in_strobe``                               560 ps input     5,000 ps
 ``rx_out_*``                                   510 ps output    5,000 ps
 ``op_*``, ``cw_*``, ``basis_*``, ``reg_*``     452.1 ps         5,000 ps
 ``core_rst_n``, ``scan_*``                     452.1 ps         5,000 ps

@@ -15,9 +15,15 @@ gds = "$build/final.gds"
 # partition budgets: ports facing a block port take its budget plus 60 ps
 # for the top's buffer and route, the others half the cycle
 [[timing.port]]
-name = "rx_in_*"
+name = "rx_in_data*"
 modes = ["func"]
 input_ns = [0.0, 0.47]
+
+# the strobe fans out to all four slices from one block port
+[[timing.port]]
+name = "rx_in_strobe"
+modes = ["func"]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "rx_out_*"
