@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it: pin and area counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second reading of the plan added the cases R11 to R15. Each fault
+hazards. A second reading of the plan added the cases R11 to R15, and a
+reading of the floorplan of the second pass (slices spanning the die, SRAMs in
+the slice's corners, 1.8 tall to wide) added R16 to R19. Each fault
 below has a fix in the specification or the design and a bench run (the top
 bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
 
@@ -131,3 +133,37 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - The slave accepts AW and W only together. A response already valid when
        the core enters reset is kept.
      - ``core_reset``
+   * - R16
+     - Port buffers in the 4 um strips along the west and east edges stand in
+       rows under 14 um long beside a partition, which the tap insertion can
+       leave without a tap, so about 590 buffers would have no well tie.
+     - high
+     - Every row segment of the top gets tap cells as its end caps, so each
+       strip row carries a tap at both ends. The floorplan check counts the
+       rows without one.
+     - floorplan check of the top; DRC and LVS in the top's sign-off
+   * - R17
+     - Partition origins at 4 um from the die edge and at heights that are not
+       a multiple of the M4 pitch put about 1,300 partition pins 4 to 40 nm
+       off the top's tracks, including the mirrored slices' pins.
+     - medium
+     - Each partition origin is placed on the site grid and on the M5 pitch in
+       x, and on the row grid in y with the partition's M4 pin tracks on the
+       top's, for mirrored slices too; the channels take up the difference.
+     - top floorplan; routing DRC in the top's sign-off
+   * - R18
+     - ``rx_in_strobe`` is one block port that feeds four slice pins about
+       230 um apart. Its route takes about 90 ps, more than the 20 um that the
+       slice's 470 ps budget allows, so the port budget check fails.
+     - medium
+     - The slice's ``rx_in_strobe`` pin takes 560 ps, and the top drives it
+       through a buffer tree. The block's ``rx_out_strobe`` is slice 0's.
+     - port budgets in the slice's sign-off; flat timing
+   * - R19
+     - The sizes table gave the top's core with margins on all four sides but
+       said only north and south; the stacked bands add to 326.96 um against
+       a die of 326.97 um, and the aspect is 1.796, not 1.8.
+     - low
+     - The table states the top's margins on four sides, the die height's
+       rounding to whole rows and the aspect as built.
+     - specification, Floorplan
