@@ -17,7 +17,9 @@ set sram [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 $sram
 set_timing_derate -cell_delay -late 1.10 $sram
 
-# drivers and loads
+# drivers and loads; on the routed top an rx_out pin meets at most 1.7 fF
+# (1.2 fF of route to the top's port buffer and 0.5 fF of its input), so
+# the 4 fF that every output carries covers it
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
@@ -40,8 +42,11 @@ set core [at_mean_arrival core_clk]
 # from the top's mean arrival
 set top_route 60
 
-# rx in and rx out
-set_input_delay {*}$core -max [expr {410 + $top_route}] [get_ports rx_in_*]
+# rx in and rx out; the strobe reaches all four slices from one block port
+# through the top's buffer tree, which takes about 90 ps more
+set strobe_tree 90
+set_input_delay {*}$core -max [expr {410 + $top_route}] [get_ports rx_in_data*]
+set_input_delay {*}$core -max [expr {410 + $top_route + $strobe_tree}] [get_ports rx_in_strobe]
 set_input_delay {*}$core -min 0 [get_ports rx_in_*]
 set_output_delay {*}$core -max [expr {450 + $top_route}] [get_ports rx_out_*]
 set_output_delay {*}$core -min 0 [get_ports rx_out_*]
