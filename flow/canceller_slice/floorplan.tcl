@@ -1,3 +1,11 @@
+# outline fixed at RTL freeze, so that the top can be planned from it and
+# both revisions share it: 3,223 sites by 190 rows
+set row_height 0.27
+set site_width 0.054
+set core_sites 3223
+set core_rows 190
+set margin [expr {2 * $row_height}]
+
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -13,41 +21,30 @@ lassign $srams sram_a sram_b
 set sram_width [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getHeight]]
 
-# core at half utilization with the scan flops, and the aspect of the first
-# cut (172 x 50 um) unless the band north of the SRAMs needs more height.
-# That band carries all the west to east traffic over the SRAMs, about 290
-# nets (RX, the broadcast operands, the coefficient writes and their
-# controls); M2 and M4 give about 36 tracks an um there once the router's
-# reserve is taken, and the band's own cells take a share, so it needs 12 um.
-set utilization 0.50
-set aspect [expr {50.0 / 172.0}]
-set crossing_band 12.0
-set row_height 0.27
-set site_width 0.054
-set area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($area * $aspect), $sram_height + $crossing_band)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($area / $core_height / $site_width) * $site_width}]
-
 # two rows of margin north and south keep the outer rails and their vias
 # inside the die
-set margin [expr {2 * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set width $core_width
 set height [expr {$core_height + 2 * $margin}]
-puts [format "outline %.3f x %.3f um, core %.3f x %.3f um" $width $height $core_width $core_height]
+puts [format "outline %.3f x %.3f um (%.1f um2), core %.3f x %.3f um" $width $height \
+  [expr {$width * $height}] $core_width $core_height]
+puts [format "synthesized area on this core: %.1f%% (cells %.1f um2, SRAMs %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $core_width [expr {$margin + $core_height}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# SRAMs back to back at the middle of the south edge of the core; A faces
-# chain a's lanes to the west, B is mirrored and faces east. Their bottom
-# sits on the first M4 track pitch above the core edge, so that the pins,
-# 0.288 um apart, lie on M4 tracks.
+# SRAMs in the two corners of the south edge, away from the op_ pins, each
+# with its pin edge facing its own chain: A mirrored at the west corner, B
+# unrotated at the east corner. Their bottom sits on the first M4 track
+# pitch above the core edge, so that the pins, 0.288 um apart, lie on M4
+# tracks.
 set m4_pitch 0.048
 set sram_y [expr {ceil($margin / $m4_pitch) * $m4_pitch}]
-set middle [expr {round($width / 2 / $site_width) * $site_width}]
-place_macro -macro_name $sram_a -location [list [expr {$middle - $sram_width}] $sram_y] -orientation R0
-place_macro -macro_name $sram_b -location [list $middle $sram_y] -orientation MY
+set sram_b_x [expr {$core_width - $sram_width}]
+place_macro -macro_name $sram_a -location [list 0 $sram_y] -orientation MY
+place_macro -macro_name $sram_b -location [list $sram_b_x $sram_y] -orientation R0
 puts "SRAM A $sram_a, SRAM B $sram_b"
 
 # keep-outs: no rows within 2 um of an SRAM, and half density in front of
@@ -55,27 +52,125 @@ puts "SRAM A $sram_a, SRAM B $sram_b"
 # of the end caps that the rows get at the keep-out
 set halo 2.0
 set pin_room 6.0
-set west_pins [expr {$middle - $sram_width - $halo - 1.0}]
-set east_pins [expr {$middle + $sram_width + $halo + 1.0}]
-set pin_top [expr {$sram_y + $sram_height + $halo}]
-create_blockage -region [list [expr {$west_pins - $pin_room}] $margin $west_pins $pin_top] -max_density 50
-create_blockage -region [list $east_pins $margin [expr {$east_pins + $pin_room}] $pin_top] -max_density 50
+set a_pins [expr {$sram_width + $halo + 1.0}]
+set b_pins [expr {$sram_b_x - $halo - 1.0}]
+set sram_top [expr {$sram_y + $sram_height + $halo}]
+create_blockage -region [list $a_pins $margin [expr {$a_pins + $pin_room}] $sram_top] -max_density 50
+create_blockage -region [list [expr {$b_pins - $pin_room}] $margin $b_pins $sram_top] -max_density 50
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo -halo_width_y $halo
 
 source flow/common/pdn.tcl
 
 # operands and coefficient writes on the middle of the north edge, which
-# faces the centre band; RX in on the west edge, RX out on the east edge
+# faces the centre band, with clock, reset and scan west of them
+set middle [expr {round($width / 2 / $site_width) * $site_width}]
 set north_pins [concat op_valid op_first op_last [bus_bits op_data 72] op_read [bus_bits op_raddr 8] \
   op_commit op_enable cw_valid cw_chain [bus_bits cw_addr 8] [bus_bits cw_data 48]]
 place_pin_row $north_pins north [expr {$middle - 30.0}] [expr {$middle + 30.0}]
 
-set rx_top [expr {$height - 1.0}]
-set rx_bottom [expr {$height * 0.3}]
-place_pin_row [concat [bus_bits rx_in_data 48] rx_in_strobe] west $rx_bottom $rx_top
-place_pin_row [concat [bus_bits rx_out_data 48] rx_out_strobe] east $rx_bottom $rx_top
-
-# clock, reset and scan where the top brings them, low on the west edge
 set control_pins [concat core_clk core_rst_n scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
-place_pin_row $control_pins west 1.0 [expr {$rx_bottom - 1.0}]
+place_pin_row $control_pins north [expr {$middle - 40.0}] [expr {$middle - 31.0}]
+
+# RX in on the west edge and RX out on the east edge, north of the SRAMs'
+# keep-out, so that no pin stands in front of an SRAM
+set rx_bottom [expr {$sram_top + 0.2}]
+set rx_top [expr {$height - 0.2}]
+set rx_out_pins [concat [bus_bits rx_out_data 48] rx_out_strobe]
+place_pin_row [concat [bus_bits rx_in_data 48] rx_in_strobe] west $rx_bottom $rx_top
+
+# the outermost VSS strap stands 0.17 um inside the east edge, and a wire
+# to a pin on the M4 track of one of its via stacks breaks the spacing
+# rules, so RX out pins take only tracks 0.072 um clear of those stacks
+set die [$block getDieArea]
+set clearance [ord::microns_to_dbu 0.072]
+set edge_vias {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box xMax] > [$die xMax] - [ord::microns_to_dbu 0.5]} {
+      lappend edge_vias [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+}
+set free {}
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
+  if {$track < [ord::microns_to_dbu $rx_bottom] || $track > [ord::microns_to_dbu $rx_top]} {
+    continue
+  }
+  set clear 1
+  foreach span $edge_vias {
+    if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free $track
+  }
+}
+set step [expr {double([llength $free] - 1) / ([llength $rx_out_pins] - 1)}]
+if {$step < 2.0} {
+  error "[llength $free] free M4 tracks on the east edge hold no [llength $rx_out_pins] RX out pins"
+}
+for {set i 0} {$i < [llength $rx_out_pins]} {incr i} {
+  set track [lindex $free [expr {int(round($i * $step))}]]
+  place_pin -pin_name [lindex $rx_out_pins $i] -layer M4 -force_to_die_boundary \
+    -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns $track]]
+}
+puts [format "RX out pins on %d of %d free M4 tracks" [llength $rx_out_pins] [llength $free]]
+
+# each RX out pin gets its driver beside it, fixed in the row nearest the
+# pin, so that the pin carries no long wire inside the slice; the placement
+# stage then leaves these nets alone
+set driver [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set taken {}
+set end_caps {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend end_caps $inst
+  }
+}
+foreach name $rx_out_pins {
+  set bterm [$block findBTerm $name]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < [$die xMax] - [ord::microns_to_dbu 1.0]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] + [$box dy] / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no row at the east edge for $name"
+  }
+  set row_box [$nearest getBBox]
+  set row_name [$nearest getName]
+  set east [$row_box xMax]
+  foreach inst $end_caps {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$row_box yMin] && [$box xMax] > $east - [ord::microns_to_dbu 2.0]} {
+      set east [expr {min($east, [$box xMin])}]
+    }
+  }
+  if {[dict exists $taken $row_name]} {
+    set east [expr {min($east, [dict get $taken $row_name])}]
+  }
+  set x [expr {$east - [$driver getWidth]}]
+  set x [expr {$x - ($x - [$row_box xMin]) % [[$nearest getSite] getWidth]}]
+  dict set taken $row_name $x
+
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell [$driver getName] \
+    -buffer_name rx_out_driver -net_name rx_out_driven]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setOrient [$nearest getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+}
+puts "RX out: [llength $rx_out_pins] drivers of [$driver getName] at the east edge"

@@ -1,10 +1,8 @@
-# global placement puts chain a's buffer, lanes and accumulator beside SRAM
-# A, west of it, and chain b's beside SRAM B, east of it, so that only the
-# shared operands, coefficient writes and the RX path cross the band over
-# the SRAMs; left free, it put the final revision's chain a logic on both
-# sides, and 477 nets then crossed where the band has 339 tracks. The band
-# itself stays free for the shared logic, and the regions hold for global
-# placement alone.
+# global placement puts chain a's buffer, lanes and accumulator east of
+# SRAM A and chain b's west of SRAM B, each in front of its own SRAM's pins,
+# and leaves the column between them to the logic that both chains share,
+# under the op_ pins; left free, it put the final revision's chain a logic
+# on both sides of the slice. The regions hold for global placement alone.
 set block [ord::get_db_block]
 set chain_patterns {
   a {g_lane*.u_lane_a.* u_accumulator_a.* g_buffered.u_buffer_a.*}
@@ -53,23 +51,44 @@ foreach {chain patterns} $chain_patterns {
   }
 }
 
-# beside the SRAMs, below the top of their keep-out
+# from each SRAM's keep-out to the shared column, which is as wide as the
+# shared cells need at the density of the chains' own regions
 set core [$block getCoreArea]
-set west_edge [$core xMax]
-set east_edge [$core xMin]
-set top [$core yMin]
+set west_edge [$core xMin]
+set east_edge [$core xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set west_edge [expr {min($west_edge, [$box xMin])}]
-    set east_edge [expr {max($east_edge, [$box xMax])}]
-    set top [expr {max($top, [$box yMax])}]
+    if {[$box xMin] == [$core xMin]} {
+      set west_edge [$box xMax]
+    } else {
+      set east_edge [$box xMin]
+    }
   }
 }
+set areas {a 0.0 b 0.0 shared 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set owner shared
+  if {[dict exists $side [$inst getName]]} {
+    set owner [dict get $side [$inst getName]]
+  }
+  dict set areas $owner [expr {[dict get $areas $owner] + [$master getWidth] * [$master getHeight]}]
+}
 set halo [ord::microns_to_dbu 2.0]
+set inner_west [expr {$west_edge + $halo}]
+set inner_east [expr {$east_edge - $halo}]
+set chains_area [expr {[dict get $areas a] + [dict get $areas b]}]
+set shared_width [expr {int(($inner_east - $inner_west) * [dict get $areas shared] / ($chains_area + [dict get $areas shared]))}]
+set middle [expr {($inner_west + $inner_east) / 2}]
 set boxes [list \
-  a [list [$core xMin] [$core yMin] [expr {$west_edge - $halo}] [expr {$top + $halo}]] \
-  b [list [expr {$east_edge + $halo}] [$core yMin] [$core xMax] [expr {$top + $halo}]]]
+  a [list $inner_west [$core yMin] [expr {$middle - $shared_width / 2}] [$core yMax]] \
+  b [list [expr {$middle + $shared_width / 2}] [$core yMin] $inner_east [$core yMax]]]
+puts [format "shared logic: %.1f um2 in a column of %.1f um" \
+  [expr {[dict get $areas shared] / 1e6}] [ord::dbu_to_microns $shared_width]]
 foreach {chain box} $boxes {
   set region [odb::dbRegion_create $block chain_$chain]
   $region setRegionType INCLUSIVE
@@ -81,6 +100,6 @@ foreach {chain box} $boxes {
       incr count
     }
   }
-  puts [format "chain %s: %d cells between x = %.1f and %.1f um" $chain $count \
-    [ord::dbu_to_microns [lindex $box 0]] [ord::dbu_to_microns [lindex $box 2]]]
+  puts [format "chain %s: %d cells, %.1f um2, between x = %.1f and %.1f um" $chain $count \
+    [expr {[dict get $areas $chain] / 1e6}] [ord::dbu_to_microns [lindex $box 0]] [ord::dbu_to_microns [lindex $box 2]]]
 }
