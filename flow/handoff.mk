@@ -1,16 +1,148 @@
-# hand-off views of every level for chip integration: GDS, abstract, timing
-# views by corner, final netlist, parasitics and the constraints by mode
-HANDOFF_DIR = build/handoff$(BUILD_SUFFIX)
+# hand-off views of both revisions for chip integration, from the routed
+# databases, views and whole sign-off runs that make signoff leaves; the
+# hand-off reruns none of them and stops where one is missing or stale
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_SOURCE ?= build
+HANDOFF_RUNS ?= $(SIGNOFF_RUNS)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+handoff_suffix_base :=
+handoff_suffix_final := -final
+
+# routing layers and supply pin layer of each level
+canceller_slice_HANDOFF_LAYERS := 5
+reference_unit_HANDOFF_LAYERS := 5
+fragaria_sic_HANDOFF_LAYERS := 7
+canceller_slice_HANDOFF_MACROS := fakeram_256x64
+reference_unit_HANDOFF_MACROS := fakeram_256x64
+fragaria_sic_HANDOFF_MACROS := $(PARTITIONS)
+fragaria_sic_HANDOFF_LEF_CHECKS := --reserved
+
+# header lines of the views that rest on the SRAM's typical view or on the
+# partitions' abstracts, as Tcl lists
+sram_note := {the SRAM fakeram_256x64 has a typical view only, which serves every corner with a 10% derate}
+partition_note := {the partitions canceller_slice and reference_unit enter as their own hand-off views}
+estimate_note := {every timing figure in this file is therefore an estimate}
+$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_LIBERTY_NOTE := $(sram_note) $(estimate_note)))
+$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_NETLIST_NOTE := {the SRAMs are instances of the macro fakeram_256x64}))
+fragaria_sic_HANDOFF_LIBERTY_NOTE := $(partition_note) $(sram_note) $(estimate_note)
+fragaria_sic_HANDOFF_SPEF_NOTE := {the partitions are abstracts here, so couplings to their own wires are missing} \
+  {and every figure in this file is an estimate}
+fragaria_sic_HANDOFF_NETLIST_NOTE := {the partitions are instances, and their netlists are delivered beside this one}
+canceller_slice_HANDOFF_LEF_NOTE := abstract of canceller_slice: pins, obstructions on M1 to M5, supply pins on the M5 straps
+reference_unit_HANDOFF_LEF_NOTE := abstract of reference_unit: pins, obstructions on M1 to M5, supply pins on the M5 straps
+fragaria_sic_HANDOFF_LEF_NOTE := abstract of fragaria_sic: pins, obstructions on M1 to M7 outside the reserved M7 bands, \
+  supply pins on the M7 straps; over the partitions the obstructions rest on their abstracts
+
+# $(call handoff_libraries,LEVEL,REVISION,CORNER)
+handoff_libraries = $(call cell_libs,$(3)) \
+  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(HANDOFF_ROOT)/$(2)/$(name)_$(3).lib),$(MACRO_LIBS))
+
+# $(call handoff_session,LEVEL,REVISION,SCRIPT,LOG,SETTINGS)
+handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_DATABASE=$(handoff_$(1)_$(2)_SOURCE)/final.odb \
+  HANDOFF_OUT=$(HANDOFF_ROOT)/$(2) HANDOFF_WORK=$(HANDOFF_ROOT)/work/$(2) $(5) \
+  $(call run_layout,$(3),$(HANDOFF_ROOT)/work/$(2)/$(4))
+
+# one level in one revision: $(call handoff_rules,LEVEL,REVISION)
+define handoff_rules
+handoff_$(1)_$(2)_SOURCE := $(HANDOFF_SOURCE)/$(1)$(handoff_suffix_$(2))
+handoff_$(1)_$(2)_RUN := $(HANDOFF_RUNS)/$(1)$(handoff_suffix_$(2))
+handoff_$(1)_$(2)_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_ROOT)/$(2)/$(1)_$(corner).,lib spef)) \
+  $(addprefix $(HANDOFF_ROOT)/$(2)/$(1),.v .pg.v .lef .gds $(HANDOFF_MODES:%=.%.sdc))
+handoff_$(2)_VIEWS += $$(handoff_$(1)_$(2)_VIEWS)
+
+# the inputs are tested, never built; the signature changes with their content
+$(HANDOFF_ROOT)/work/$(2)/$(1).sig: FORCE
+	@mkdir -p $(HANDOFF_ROOT)/$(2) $(HANDOFF_ROOT)/work/$(2)
+	@python3 flow/handoff/inputs.py $(1) $$(handoff_$(1)_$(2)_SOURCE) $$(handoff_$(1)_$(2)_RUN) \
+	  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),--partition $(name)=$(HANDOFF_SOURCE)/$(name)$(handoff_suffix_$(2)))) \
+	  --command "make signoff REVISION=$(2)"
+	@$$(call signature,$$(addprefix $$(handoff_$(1)_$(2)_SOURCE)/,final.odb final.def final.gds $(1).lef) \
+	  $$(foreach corner,$(HANDOFF_CORNERS),$$(handoff_$(1)_$(2)_RUN)/parasitics/$$(corner).spef) \
+	  $(HANDOFF_MODES:%=constraints/$(1).%.sdc),$(layout_version))
+
+# timing model and parasitics of each corner, and at SS the netlists
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(2)/$(1)_$(corner).lib $(HANDOFF_ROOT)/$(2)/$(1)_$(corner).spef) \
+$(HANDOFF_ROOT)/$(2)/$(1).v $(HANDOFF_ROOT)/$(2)/$(1).pg.v &: $(HANDOFF_ROOT)/work/$(2)/$(1).sig \
+  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(2)/$(name)_$(corner).lib))) \
+  flow/handoff/views.tcl flow/handoff/header.tcl flow/handoff.mk
+	@echo "timing views of $(1) ($(2))"
+	@$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_session,$(1),$(2),flow/handoff/views.tcl,$(1)_$(corner).log,\
+	  HANDOFF_CORNER=$(corner) HANDOFF_SDC=constraints/$(1).func.sdc \
+	  HANDOFF_PARASITICS=$$(handoff_$(1)_$(2)_RUN)/parasitics/$(corner).spef \
+	  HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(2),$(corner))" \
+	  HANDOFF_LIBERTY_NOTE='$$($(1)_HANDOFF_LIBERTY_NOTE)' HANDOFF_SPEF_NOTE='$$($(1)_HANDOFF_SPEF_NOTE)' \
+	  HANDOFF_NETLIST_NOTE='$$($(1)_HANDOFF_NETLIST_NOTE)') &&) true
+
+# constraints of each mode, resolved on the routed layout
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ROOT)/$(2)/$(1).$(mode).sdc) &: $(HANDOFF_ROOT)/work/$(2)/$(1).sig \
+  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(HANDOFF_ROOT)/$(2)/$(name)_SS.lib)) \
+  flow/handoff/constraints.tcl flow/handoff/header.tcl flow/handoff.mk
+	@echo "constraints of $(1) ($(2))"
+	@$(foreach mode,$(HANDOFF_MODES),$$(call handoff_session,$(1),$(2),flow/handoff/constraints.tcl,$(1)_$(mode).log,\
+	  HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(1).$(mode).sdc \
+	  HANDOFF_PARASITICS=$$(handoff_$(1)_$(2)_RUN)/parasitics/SS.spef \
+	  HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(2),SS)") &&) true
+
+# the abstract, checked, and the merged GDS
+$(HANDOFF_ROOT)/$(2)/$(1).lef: $(HANDOFF_ROOT)/work/$(2)/$(1).sig flow/handoff/check_lef.py flow/handoff.mk
+	@python3 flow/handoff/check_lef.py $(1) $$(handoff_$(1)_$(2)_SOURCE)/$(1).lef $$(handoff_$(1)_$(2)_SOURCE)/final.def $$@ \
+	  --top-layer $($(1)_HANDOFF_LAYERS) --supply-layer M$($(1)_HANDOFF_LAYERS) $($(1)_HANDOFF_LEF_CHECKS) \
+	  --note "$($(1)_HANDOFF_LEF_NOTE)"
+
+$(HANDOFF_ROOT)/$(2)/$(1).gds: $(HANDOFF_ROOT)/work/$(2)/$(1).sig
+	@cp $$(handoff_$(1)_$(2)_SOURCE)/final.gds $$@
+endef
+$(foreach revision,base final,$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),$(revision)))))
+
+# outlines, pins, macro places and supply grids of the two revisions
+$(HANDOFF_ROOT)/revisions.txt: $(foreach revision,base final,$(LEVELS:%=$(HANDOFF_ROOT)/work/$(revision)/%.sig)) \
+  flow/handoff/compare_revisions.py
+	@$(foreach level,$(LEVELS),python3 flow/handoff/compare_revisions.py $(level) \
+	  $(handoff_$(level)_base_SOURCE)/final.def $(handoff_$(level)_final_SOURCE)/final.def \
+	  $(addprefix --macro ,$($(level)_HANDOFF_MACROS)) >> $@.new || { cat $@.new; rm $@.new; exit 1; };) mv $@.new $@
+	@cat $@
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$($(level)_DIR)/final.gds $($(level)_DIR)/$(level).lef)
-	@mkdir -p $(HANDOFF_DIR)
-	@for level in $(LEVELS); do \
-	  dir=build/$$level$(BUILD_SUFFIX); \
-	  cp $$dir/final.gds $(HANDOFF_DIR)/$$level.gds; \
-	  cp $$dir/$$level.lef $$dir/$${level}_SS.lib $$dir/$${level}_TT.lib $$dir/$${level}_FF.lib $(HANDOFF_DIR)/; \
-	  cp $$dir/final.v $(HANDOFF_DIR)/$$level.v; \
-	  cp $$dir/final.spef $(HANDOFF_DIR)/$$level.spef; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/; \
-	done
-	@ls $(HANDOFF_DIR)
+handoff: $(handoff_base_VIEWS) $(handoff_final_VIEWS) $(HANDOFF_ROOT)/revisions.txt
+	@echo "hand-off views in $(HANDOFF_ROOT)/base and $(HANDOFF_ROOT)/final"
+
+# the top's timing model against the routed top at SS and FF, in the
+# conditions that the model is written in; the chip's STA applies the mode's
+# on-chip variation to the model's delays, so the comparison does too
+COMPARE_REVISION ?= $(REVISION)
+COMPARE_MODEL ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)/fragaria_sic
+COMPARE_PARTITION_VIEWS ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)
+COMPARE_PARASITICS ?= $(handoff_fragaria_sic_$(COMPARE_REVISION)_RUN)/parasitics/CORNER.spef
+COMPARE_OUT ?= $(HANDOFF_ROOT)/compare/$(COMPARE_REVISION)
+COMPARE_DERATES ?= --early-derate 0.95 --late-derate 1.05
+COMPARE_LIMIT ?= 5
+
+.PHONY: compare-liberty
+compare-liberty:
+	@mkdir -p $(COMPARE_OUT)
+	@failed=0; for corner in SS FF; do \
+	  model=$(COMPARE_MODEL)_$$corner.lib; \
+	  test -f $$model || { echo "compare_liberty: $$model is missing; make handoff writes it"; exit 1; }; \
+	  python3 flow/handoff/compare_liberty.py ports $$model $(COMPARE_OUT)/ports_$$corner.tsv > /dev/null || exit 1; \
+	  libraries="$(call cell_libs,$${corner}) $(foreach name,$(PARTITIONS),$(COMPARE_PARTITION_VIEWS)/$(name)_$${corner}.lib)"; \
+	  ( export COMPARE_CORNER=$$corner COMPARE_SLEW=0 COMPARE_OUT=$(COMPARE_OUT) COMPARE_LIBRARIES="$$libraries" \
+	    COMPARE_DATABASE=$(handoff_fragaria_sic_$(COMPARE_REVISION)_SOURCE)/final.odb \
+	    COMPARE_PARASITICS=$(subst CORNER,$${corner},$(COMPARE_PARASITICS)) \
+	    COMPARE_SDC=constraints/fragaria_sic.func.sdc COMPARE_PORTS=$(COMPARE_OUT)/ports_$$corner.tsv; \
+	    $(call run_layout,flow/handoff/compare_liberty.tcl,$(COMPARE_OUT)/layout_$$corner.log) ) || exit 1; \
+	  python3 flow/handoff/compare_liberty.py compare $$model $(COMPARE_OUT)/layout_$$corner.tsv \
+	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner $(COMPARE_DERATES) --limit $(COMPARE_LIMIT) || failed=1; \
+	done; exit $$failed
+
+# generated tables of the integration notes; INTEGRATION_MADE_BY names the
+# runs that made the databases, and INTEGRATION_FLAGS=--allow-missing marks
+# a figure without a source instead of stopping
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_FLAGS ?=
+
+.PHONY: integration-notes
+integration-notes:
+	@$(if $(INTEGRATION_MADE_BY),,echo "integration-notes: name the runs that made the databases in INTEGRATION_MADE_BY"; exit 1)
+	@python3 flow/handoff/integration_tables.py --handoff $(HANDOFF_ROOT) --source $(HANDOFF_SOURCE) --runs $(HANDOFF_RUNS) \
+	  --made-by "$(INTEGRATION_MADE_BY)" --pending signoff/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)
