@@ -1,3 +1,11 @@
+# outline fixed at RTL freeze, so that the top's floorplan can rely on it
+set site_width 0.054
+set row_height 0.27
+set core_sites 2300
+set core_rows 268
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -13,24 +21,21 @@ set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# core at 52% utilization with the scan flops, and the aspect of the first
-# cut (120 x 85 um); the rows beside the SRAMs need 14 um at least, or they
-# get no tap
-set utilization 0.52
-set aspect [expr {85.0 / 120.0}]
-set row_height 0.27
-set site_width 0.054
+# the rows beside the SRAMs need 14 um at least, or they get no tap
 set least_column 14.04
-set area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {max(sqrt($area / $aspect), 4 * $sram_width + 4 * $least_column)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+if {$core_width < 4 * $sram_width + 4 * $least_column} {
+  error [format "a core %.3f um wide leaves columns under %.2f um beside the SRAMs" $core_width $least_column]
+}
 
 # two rows of margin north and south keep the outer rails and their vias
 # inside the die
 set margin [expr {2 * $row_height}]
 set width $core_width
 set height [expr {$core_height + 2 * $margin}]
+
+# estimate from the synthesized area, for information only
+puts [format "synthesized estimate: %.1f um2 of cells and SRAMs, %.1f%% of the core" \
+  [expr {$cell_area + $macro_area}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline %.3f x %.3f um, core %.3f x %.3f um" $width $height $core_width $core_height]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0 $margin $core_width [expr {$margin + $core_height}]] -site asap7sc7p5t
