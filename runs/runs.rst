@@ -60,6 +60,8 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 56  fragaria_sic    base     sign-off PASS          11,214 1,799.1  114.6  0       6.1           0   top_signoff_pass
 57  fragaria_sic    final    global route, 8 um     11,540 2,020.9  172.0  0            0            fragaria_sic_outline
 58  fragaria_sic    final    global route, 7 um     11,402 1,994.0  156.5  0            0            fragaria_sic_outline
+59  reference_unit  base     sign-off PASS, resized 11,310 4,592.8  28.6   0       10.8 0        0   reference_unit_resize
+60  reference_unit  final    sign-off PASS, resized 12,643 4,808.1  38.3   0       10.2 0        0   reference_unit_resize
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
