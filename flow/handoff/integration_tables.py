@@ -472,8 +472,8 @@ def main():
 
     # where the figures come from
     source = [f"The generated tables were made from the databases of {arguments.made_by}, with the hand-off "
-              f"views that make handoff wrote from them, at checkout {commit}. Sign-off runs read: "
-              + (", ".join(runs) if runs else "none") + "."]
+              f"views in ``{arguments.handoff}`` and the sign-off runs in ``{arguments.runs}``, at checkout {commit}. "
+              "Sign-off runs read: " + (", ".join(runs) if runs else "none") + "."]
     if missing:
         source += ["", "Figures marked missing had no source when the tables were made:", ""]
         source += [f"* {line}" for line in missing]
