@@ -1,0 +1,291 @@
+Fragaria-SIC integration notes
+==============================
+
+Fragaria-SIC is delivered to the baseband chip as one hard macro,
+``fragaria_sic``, in ASAP7. The chip places four copies. The macro holds the
+top's own logic and five hardened partitions (``u_reference`` and
+``u_slice0`` to ``u_slice3``) with their twelve SRAMs. It is delivered in two
+revisions, ``base`` and ``final``, which share the outline, the pins, the
+macro locations and the power grid, so that either can be placed in the same
+spot of the chip.
+
+The tables marked as generated are written by ``make integration-notes``
+into ``integration_tables.rst`` from the hand-off views and the sign-off runs
+(see `Regenerating the tables`_). The source of their figures is given at the
+end of this document.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level into
+``build/handoff/base`` and ``build/handoff/final``. It reads the routed
+databases, the abstracts and the whole sign-off runs that ``make signoff``
+leaves, and runs no layout stage. It stops with a message when an input is
+missing, when an abstract was written from another database, when a sign-off
+run read another layout, or when the top was routed against other partition
+views than the present ones.
+
+======================== ==========================================================
+file                     content
+======================== ==========================================================
+``LEVEL.gds``            the merged layout, cells and partitions streamed in
+``LEVEL.lef``            abstract: pins with their layers, obstructions on every
+                         routing layer of the level, supply pins
+``LEVEL_SS.lib``,        timing model of the functional mode at each corner, from
+``_TT.lib``, ``_FF.lib`` the routed layout and sign-off's parasitics
+``LEVEL_SS.spef``, ...   sign-off's parasitics of the routed layout at each corner
+``LEVEL.v``              netlist without supply pins, taps, fillers and decaps
+``LEVEL.pg.v``           netlist with supply pins and every physical cell, for LVS
+``LEVEL.func.sdc``,      the constraints of each mode as sign-off read them, written
+``LEVEL.shift.sdc``      out on the routed layout at SS, so that they need no helper
+``revisions.txt``        the comparison of the two revisions (see `Revisions`_)
+======================== ==========================================================
+
+Each timing model is written in a session that loads its corner alone. The
+constraints that it is written from leave out every ``set_driving_cell``,
+because the chip times its own drivers. The models tabulate their arcs over
+the slew at the clock and data pins, so a driving cell changes nothing in
+them, and a model written with the drivers came out the same byte for byte.
+
+Views that rest on an estimate say so in their first lines, and the figures in
+them are estimates:
+
+* every partition Liberty model, because the SRAM ``fakeram_256x64`` has a
+  typical view only, which serves every corner with a 10% derate;
+* the top's Liberty models, which also rest on the partitions' models;
+* the top's SPEF, in which the partitions are abstracts, so that couplings
+  between the top's wires and the partitions' own wires are missing;
+* the top's abstract, whose obstructions over the partitions are those of the
+  partitions' abstracts.
+
+The GDS has no metal fill. The platform of the kit's flow offers density fill
+only for other kits and has no fill rules for ASAP7, so fill must be added at
+the chip. The cell ``fakeram_256x64`` has no layout in the kit and is an empty
+cell in every GDS, so the SRAMs' own shapes, DRC and LVS are the chip's to
+supply.
+
+Outline
+-------
+
+The macro's origin is its south-west corner and its orientation is ``N``. The
+outline and the partitions' places are the following (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. outline
+   :end-before: .. end outline
+
+Pins
+----
+
+Every signal pin is a rectangle on the edge of the outline, on the layer that
+the table gives. Its position is the centre of the rectangle, measured from
+the origin along the edge, as y on the west and east edges and as x on the
+north and south edges. The bits of a bus stand in order and at one pitch
+between the positions given, and a bus that meets several partitions is
+split where it leaves its pitch. The table is generated from the final
+revision's DEF by ``flow/handoff/integration_tables.py``.
+
+.. include:: integration_tables.rst
+   :start-after: .. pins
+   :end-before: .. end pins
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the top's M7 straps, which run the
+full height of the macro outside the reserved bands (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. straps
+   :end-before: .. end straps
+
+The chip's grid must meet every one of these straps from M8, with vias along
+their length. Sign-off fed the grid over all of its M7 straps, which is its
+default, so the drop measured below holds for a chip grid whose M8 straps
+cross the macro at a close pitch. A chip grid that feeds the straps at a few
+points only must analyse the macro's grid with its own feed points.
+
+The chip reserves three vertical bands of M7 for its front-end buses. Each is
+a ninth of the macro's width, centred at one sixth, one half and five sixths
+of it (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. bands
+   :end-before: .. end bands
+
+Inside the bands the macro draws no M7 wire or strap of any kind, and its
+abstract has no M7 obstruction or pin shape there, which ``make handoff``
+checks on the abstract. M6 and the layers below are the macro's in the bands
+as everywhere else.
+
+The static drop limit of 2% per rail is shared as 0.8% inside a partition and
+1.2% in the top's grid, because the drops of the two levels add. Sign-off
+counts 3 mW for each SRAM. The measured figures are the following
+(generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. drop
+   :end-before: .. end drop
+
+Clocks
+------
+
+``core_clk`` runs at 1,105.92 MHz (904.2 ps) and ``axi_clk`` at half of it
+(1,808.4 ps) with rising edges coincident. Both must come from one divider in
+the chip's clock controller, because paths between the two clocks are timed
+as synchronous paths. The two ports are fed on separate nets, and the chip
+must bring the clocks to them with at most 20 ps of skew between them.
+
+Sign-off assumed an uncertainty of 27 ps for setup and 8 ps for hold, and
+47 ps and 28 ps on paths between the two clocks, which carry the 20 ps of port
+skew on top. The Liberty models leave the uncertainty to the chip.
+
+The insertion delay of each clock is the mean arrival at the level's own
+registers from its clock port, measured by sign-off on the routed layout
+(generated). The top's figures count from the macro's ports, and the
+partitions' from their own clock pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. clocks
+   :end-before: .. end clocks
+
+In shift mode the chip's clock controller sends the scan clock of 10 ns to
+both clock ports, and ``scan_en`` is 1.
+
+Resets
+------
+
+Both resets are synchronous and active low, so their clocks must run while
+they are low. The specification defines what each reset does alone, and sets
+no order between them: the chip may assert and release them in either order
+or together, as long as each is held for its minimum length.
+
+============== ================= =====================================================
+reset          minimum length    what it does alone
+============== ================= =====================================================
+``core_rst_n`` 16 core cycles    clears all core control state, the window and the
+                                 estimates; ``ENABLE`` goes to 0, so RX passes
+                                 unchanged; the AXI slave completes a transfer in
+                                 flight with SLVERR and accepts nothing until the core
+                                 is ready; SRAM contents are kept
+``axi_rst_n``  4 axi_clk cycles  clears the AXI slave and the request and completion
+                                 flags; the core keeps running with its registers
+                                 unchanged, finishes a register-bus access that it
+                                 started and discards its result
+============== ================= =====================================================
+
+``coef_ready`` and the AXI slave accept nothing until the core reset has
+passed the longest branch of its pipeline. The cycles of each port around a
+core reset are given in the interface description.
+
+Scan
+----
+
+The macro has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``,
+shifted on the clock of its chain while ``scan_en`` is 1. Chain 23 is the AXI
+slave's, on ``axi_clk``. The SRAMs' chip enables are held off while
+``scan_en`` is 1, so shifting neither writes nor reads the memories and their
+contents are kept. The SRAMs are on no chain. The chain lengths are counted
+along the hand-off netlists (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. scan
+   :end-before: .. end scan
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the macro's registers. In
+the delivered constraints each budget is set against the clock pin of the
+register nearest that mean (``-reference_pin``). Minimum delays are 0. In
+functional mode the scan ports carry no data and are timed at a third of
+their clock's cycle. In shift mode every port is timed at 4,000 ps against the
+scan clock.
+
+.. include:: integration_tables.rst
+   :start-after: .. drivers
+   :end-before: .. end drivers
+
+The margin is the worst slack that sign-off found on the paths of each group,
+for setup at SS and for hold at FF in functional mode, in ps (generated). For
+an input it is the worst slack among the endpoints whose worst path starts at
+the port.
+
+.. include:: integration_tables.rst
+   :start-after: .. ports
+   :end-before: .. end ports
+
+Timing models
+-------------
+
+The models carry setup and hold at every input and the delay from the clock to
+every output, as tables over the slews and the output load. Setup and hold
+include the macro's on-chip variation (5%, and 10% on the SRAMs), while the
+delays to the outputs are nominal and take the chip's own derate like any
+cell's delay. The model is of the functional mode only.
+
+``make compare-liberty`` compares each port's setup, hold and
+clock-to-output in the top's model at SS and FF with the routed top timed in
+the same conditions, and fails where they differ by more than 5 ps. The run
+that decided the conventions above is recorded in the runs under *Liberty
+comparison*.
+
+Revisions
+---------
+
+The base revision has the linear and the cubic basis. The final revision adds
+the fifth-order basis and is built from the same RTL with the define
+``FRAGARIA_FINAL``, which ``make ... REVISION=final`` selects; its databases
+are kept beside the base revision's with the suffix ``-final``. The ports,
+register map and outlines are the same, and ``IDENT.ORDERS`` reads 2 in the
+base and 3 in the final revision.
+
+The final revision is placed and routed within the base revision's outline,
+pins, macro locations and power grid. ``make handoff`` compares the two
+revisions' routed DEFs of every level (generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. revisions
+   :end-before: .. end revisions
+
+What is not signed off
+----------------------
+
+The following are outside sign-off or rest on assumptions that it cannot
+check.
+
+* The hand-off views themselves are not judged by sign-off. The abstracts are
+  checked by ``make handoff`` and the top's timing model by
+  ``make compare-liberty``.
+* The SRAM's timing is a typical view with a 10% derate at every corner, and
+  its power is counted as 3 mW an SRAM. Every figure that rests on them is an
+  estimate.
+* The SRAM has no layout in the kit, so DRC and LVS stop at its abstract.
+* The GDS has no metal fill, which the kit's flow does not offer for ASAP7.
+* The static drop assumes that the chip feeds every M7 strap along its length.
+* The timing models are of the functional mode. Shift mode is signed off on
+  the macro's own constraints only.
+* Items on sign-off's list of open items when the tables were made
+  (generated):
+
+.. include:: integration_tables.rst
+   :start-after: .. pending
+   :end-before: .. end pending
+
+Regenerating the tables
+-----------------------
+
+After a release run the tables are written again with::
+
+   make handoff
+   make compare-liberty REVISION=base
+   make compare-liberty REVISION=final
+   make integration-notes INTEGRATION_MADE_BY="runs ..."
+
+``INTEGRATION_MADE_BY`` names the runs that made the databases. A source that
+is missing stops the target, unless ``INTEGRATION_FLAGS=--allow-missing``
+marks the figure as missing instead.
+
+.. include:: integration_tables.rst
+   :start-after: .. made-by
+   :end-before: .. end made-by
