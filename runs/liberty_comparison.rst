@@ -1,0 +1,67 @@
+Liberty comparison of the top
+=============================
+
+``make compare-liberty`` times the routed top at SS and FF in the conditions
+that its timing model is written in, and compares each port's setup, hold and
+clock-to-output with the model's at the same slew (0 ps) and load (4 fF), 1,560
+figures a corner. It ran on the final revision's databases of runs 49, 50 and
+55, kept in ``build/handoff-snapshot`` before the partitions were redrawn, and
+read the parasitics of run 55. The partitions' final databases had already been
+replaced, so the top's model in this run was written with the partitions'
+timing views of runs 49 and 50, the views that the top was routed and signed
+off with, in place of the hand-off's own partition models.
+
+The cause named beforehand, the ``set_driving_cell`` on the clock ports when
+the views are written, does not apply to this model writer. A model written
+with ``BUFx4_ASAP7_75t_R`` on every input, clock ports included, came out byte
+for byte the same as one written without any driver, and the views stage's
+model, written while the top's constraints still kept the clock drivers,
+matched the layout within 1.4 ps on the parasitics it was written from. The
+model tabulates its arcs over the slew at the clock and data pins, and the
+driver only sets that slew.
+
+Two causes of larger differences were found. The model's delays to the
+outputs are nominal, while its setup and hold include the 5% derate. With
+the derate left off the model's delays, clock-to-output differs by up to
+40.2 ps at SS, about 5% of the 800 ps path::
+
+   FAIL compare_liberty SS: largest difference 40.2 ps over 1560 figures
+   clock_to_output_max   259 figures, largest difference   40.2 ps at scan_out[23] (model 821.2, layout 861.3), mean model minus layout -29.1 ps
+   clock_to_output_min   259 figures, largest difference   39.4 ps at scan_out[23] (model 793.6, layout 754.1), mean model minus layout +27.6 ps
+
+The chip's STA applies its own derate to a model's delays as to any cell's,
+so the comparison now applies 0.95 and 1.05 to them, and the integration
+notes say so. The second cause is the parasitics. The views stage writes the
+partitions' and the top's models from the flow's own extraction, which
+sign-off does not use, and that model differs from the layout timed on
+sign-off's parasitics by up to 12.8 ps on the scan inputs into the slices::
+
+   FAIL compare_liberty SS: largest difference 12.8 ps over 1560 figures
+   setup                 521 figures, largest difference   12.8 ps at scan_in[18] (model -9.1, layout -22.0), mean model minus layout +1.9 ps
+
+The hand-off therefore writes every model from sign-off's parasitics of the
+level, in a session for each corner and from constraints without
+``set_driving_cell``. Its model then matched the layout::
+
+   PASS compare_liberty SS: largest difference 1.4 ps over 1560 figures
+   PASS compare_liberty FF: largest difference 0.8 ps over 1560 figures
+
+========================================== ================ ======== ======== ========
+model                                      layout timed on  derate   SS       FF
+                                                            on model largest  largest
+========================================== ================ ======== ======== ========
+views stage, clock drivers kept            flow extraction  yes      1.4 ps   0.8 ps
+views stage, clock drivers kept            sign-off's       yes      12.8 ps  7.8 ps
+hand-off                                   sign-off's       no       40.2 ps  22.5 ps
+hand-off                                   sign-off's       yes      1.4 ps   0.8 ps
+========================================== ================ ======== ======== ========
+
+The remaining 1.4 ps is on the setup of ``s_axi_awaddr`` into the AXI slave's
+state register, about 1.2 ps on each bit, and was not traced further.
+
+Not checked in this run: the base revision, whose reference unit views of the
+top's routing were replaced before the comparison; slews other than 0 ps and
+loads other than 4 fF, which the model interpolates; the typical corner; the
+shift mode, which the model does not cover; and the partitions' own models,
+which no comparison reads. The run is to be repeated on the redrawn
+databases of both revisions.
