@@ -1,6 +1,6 @@
-# stage whose layout and netlist the checks read, and the partitions' stage
-# below a top
-CHECK_STAGE ?= 4_gplace
+# stage whose netlists the scan and SLVT checks read, and the partitions'
+# stage below a top
+CHECK_STAGE ?= 5_place
 CHECK_PARTITION_STAGE ?= 5_place
 
 fragaria_sic_CHECK_NETLISTS = $(fragaria_sic_DIR)/$(CHECK_STAGE).v \
@@ -8,13 +8,23 @@ fragaria_sic_CHECK_NETLISTS = $(fragaria_sic_DIR)/$(CHECK_STAGE).v \
 canceller_slice_CHECK_NETLISTS = $(canceller_slice_DIR)/$(CHECK_STAGE).v
 reference_unit_CHECK_NETLISTS = $(reference_unit_DIR)/$(CHECK_STAGE).v
 
+# the floorplan check reads a partition at detailed placement, where its
+# utilization is defined, and the routed top with its abstract, so that
+# wires and obstructions in the reserved M7 bands are seen too
+canceller_slice_FLOORPLAN_STAGE ?= 5_place
+reference_unit_FLOORPLAN_STAGE ?= 5_place
+fragaria_sic_FLOORPLAN_STAGE ?= final
+fragaria_sic_FLOORPLAN_ABSTRACT = $(fragaria_sic_DIR)/fragaria_sic.lef
+
 define check_rules
 .PHONY: check-floorplan-$(1) check-slvt-$(1)
-check-floorplan-$(1): $($(1)_DIR)/$(CHECK_STAGE).odb
+check-floorplan-$(1): $($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb $($(1)_FLOORPLAN_ABSTRACT)
 	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
-	@echo "floorplan and scan check of $(1) at $(CHECK_STAGE)"
+	@echo "floorplan and scan check of $(1) at $($(1)_FLOORPLAN_STAGE) ($(REVISION))"
 	@rm -f $($(1)_DIR)/reports/floorplan_scan.txt
-	@CHECK_LEVEL=$(1) CHECK_LAYOUT=$($(1)_DIR)/$(CHECK_STAGE).odb CHECK_REPORT=$($(1)_DIR)/reports/floorplan_scan.txt \
+	@CHECK_LEVEL=$(1) CHECK_REVISION=$(REVISION) CHECK_LAYOUT=$($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb \
+	  $(if $($(1)_FLOORPLAN_ABSTRACT),CHECK_ABSTRACT=$($(1)_FLOORPLAN_ABSTRACT)) \
+	  CHECK_REPORT=$($(1)_DIR)/reports/floorplan_scan.txt \
 	  $$(call run_layout,checks/floorplan_scan.tcl,$($(1)_DIR)/logs/floorplan_scan.log)
 	@grep -v '^PASS' $($(1)_DIR)/reports/floorplan_scan.txt
 
@@ -37,6 +47,23 @@ check-scan-$(1): $($(1)_CHECK_NETLISTS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
+# both revisions' layouts of a level compared: outline, pins, macros and
+# power grid must be the same
+REVISIONS_STAGE ?= final
+REVISION_MACROS := fakeram_256x64 $(PARTITIONS)
+
+.PHONY: check-revisions
+check-revisions: $(addprefix check-revisions-,$(LEVELS))
+
+define revision_rules
+.PHONY: check-revisions-$(1)
+check-revisions-$(1):
+	@echo "comparison of both revisions of $(1) at $(REVISIONS_STAGE)"
+	@python3 checks/compare_revisions.py $(1) $($(1)_base_DIR)/$(REVISIONS_STAGE).def \
+	  $($(1)_final_DIR)/$(REVISIONS_STAGE).def $(addprefix --macro ,$(REVISION_MACROS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call revision_rules,$(level))))
+
 # four-state simulation of the top after reset: no control output may be
 # unknown; the simulator's command comes from tools/tools.mk
 FOUR_STATE_SOURCES = rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/reference/*.sv rtl/slice/*.sv rtl/top/*.sv)) \
@@ -54,21 +81,38 @@ check-four-state:
 	@grep '^FOUR-STATE' build/checks/four_state$(BUILD_SUFFIX)/run.log
 
 # the checks on inputs with planted faults: each must fail, and on the
-# faults that were planted
-BAD_LAYOUT_FAULTS := macros/orientation keep_out pins/sides layers/shapes chains/1 chains/2
+# faults that were planted; the slice's utilization is planted above both
+# revisions' bounds
+BAD_LAYOUT_FAULTS := utilization macros/orientation macros/corners keep_out pins/sides pins/clear_of_srams \
+  layers/shapes chains/1 chains/2
+BAD_TOP_FAULTS := outline/aspect channels m7_bands/wires m7_bands/straps m7_bands/pins m7_bands/blocked \
+  m7_bands/abstract
+
+# $(call bad_layout,LEVEL,FOLDER,REVISION,REPORT,LEFS[,ABSTRACT])
+bad_layout = ! ( CHECK_LEVEL=$(1) CHECK_REVISION=$(3) CHECK_LAYOUT=$(2)/$(1).def CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(5)" \
+  $(if $(6),CHECK_ABSTRACT=$(6)) CHECK_REPORT=$(4) $(call run_layout,checks/floorplan_scan.tcl,$(4:.txt=.log)) ) > /dev/null
+
+# $(call planted,REPORT,ITEMS)
+planted = for item in $(2); do \
+  grep -q "^FAIL $$item:" $(1) || { echo "the check missed $$item in $(1)"; exit 1; }; \
+done
 
 .PHONY: check-bad-inputs
 check-bad-inputs:
 	@mkdir -p build/checks
-	@rm -f build/checks/floorplan_bad.txt build/checks/slvt_bad.txt
-	@echo "floorplan and scan check of tests/cases/floorplan_bad, which must fail"
-	@! ( CHECK_LEVEL=canceller_slice CHECK_LAYOUT=tests/cases/floorplan_bad/canceller_slice.def \
-	  CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" CHECK_REPORT=build/checks/floorplan_bad.txt \
-	  $(call run_layout,checks/floorplan_scan.tcl,build/checks/floorplan_bad.log) ) > /dev/null
-	@for item in $(BAD_LAYOUT_FAULTS); do \
-	  grep -q "^FAIL $$item:" build/checks/floorplan_bad.txt || { echo "the check missed $$item"; exit 1; }; \
-	done
+	@rm -f build/checks/floorplan_bad*.txt build/checks/floorplan_top_bad.txt build/checks/slvt_bad.txt
+	@echo "floorplan and scan check of tests/cases/floorplan_bad, which must fail in both revisions"
+	@$(call bad_layout,canceller_slice,tests/cases/floorplan_bad,final,build/checks/floorplan_bad.txt,$(MACRO_LEFS))
+	@$(call planted,build/checks/floorplan_bad.txt,$(BAD_LAYOUT_FAULTS))
 	@grep '^FAIL' build/checks/floorplan_bad.txt
+	@$(call bad_layout,canceller_slice,tests/cases/floorplan_bad,base,build/checks/floorplan_bad_base.txt,$(MACRO_LEFS))
+	@$(call planted,build/checks/floorplan_bad_base.txt,utilization)
+	@grep '^FAIL utilization' build/checks/floorplan_bad_base.txt
+	@echo "floorplan check of tests/cases/floorplan_top_bad, which must fail"
+	@$(call bad_layout,fragaria_sic,tests/cases/floorplan_top_bad,final,build/checks/floorplan_top_bad.txt,\
+	  tests/cases/floorplan_top_bad/partitions.lef,tests/cases/floorplan_top_bad/fragaria_sic.lef)
+	@$(call planted,build/checks/floorplan_top_bad.txt,$(BAD_TOP_FAULTS))
+	@grep '^FAIL' build/checks/floorplan_top_bad.txt
 	@echo "SLVT share check of tests/cases/slvt_bad, which must fail"
 	@! python3 checks/slvt_share.py fragaria_sic tests/cases/slvt_bad/fragaria_sic.v \
 	  tests/cases/slvt_bad/canceller_slice.v --macro fakeram_256x64 > build/checks/slvt_bad.txt
@@ -80,6 +124,38 @@ check-bad-inputs:
 	@grep -q '^FAIL chains/every_flop: 5 flops shifted through 4 chains, 8 scan flops' build/checks/scan_bad.txt
 	@grep '^FAIL' build/checks/scan_bad.txt
 	@echo "every check failed its bad input as planted"
+
+# the revision comparison against a copy of a slice's DEF in which one SRAM
+# is moved by 0.54 um, which must fail on the macros alone
+REVISIONS_BAD_DEF ?= $(canceller_slice_base_DIR)/final.def
+
+.PHONY: check-revisions-bad
+check-revisions-bad:
+	@echo "comparison of $(REVISIONS_BAD_DEF) with a copy in which one SRAM is moved, which must fail"
+	@mkdir -p build/checks/revisions_bad
+	@awk '!moved && $$3 == "fakeram_256x64" && ($$5 == "FIXED" || $$5 == "PLACED") { $$7 += 540; moved = 1 } { print } \
+	  END { exit !moved }' $(REVISIONS_BAD_DEF) > build/checks/revisions_bad/moved.def
+	@! python3 checks/compare_revisions.py canceller_slice $(REVISIONS_BAD_DEF) build/checks/revisions_bad/moved.def \
+	  $(addprefix --macro ,$(REVISION_MACROS)) > build/checks/revisions_bad/report.txt
+	@grep -q '^FAIL revisions/canceller_slice/macros: 2 and 2 macros, 1 differ' build/checks/revisions_bad/report.txt
+	@! grep -E '^FAIL revisions/[^ ]*/(outline|pins|power_grid):' build/checks/revisions_bad/report.txt
+	@grep '^FAIL' build/checks/revisions_bad/report.txt
+
+# flat timing with a clock taken away, whose registers must show as reached
+# by no clock, and with the setup uncertainty raised by a whole cycle
+.PHONY: check-flat-timing-bad
+check-flat-timing-bad:
+	@echo "flat timing of fragaria_sic with axi_clk removed and with 904 ps more uncertainty, which must fail"
+	@mkdir -p build/checks/flat_bad$(BUILD_SUFFIX)
+	@for knob in FLAT_REMOVE_CLOCK=axi_clk FLAT_TIGHTEN=904; do \
+	  report=build/checks/flat_bad$(BUILD_SUFFIX)/$${knob%%=*}.txt; rm -f $$report; \
+	  ! ( export $$knob FLAT_MODE=func CORNER=SS FLAT_REPORT=$$report FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
+	    FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) FLAT_REFERENCE_OUT=$(FLAT_REFERENCE_OUT) SRAM_LIB_FILES="$(MACRO_LIBS)"; \
+	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$${report%.txt}.log) ) > /dev/null || exit 1; \
+	done
+	@grep -q '^FAIL clocks func SS: [1-9][0-9]* of [0-9]* registers reached by no' build/checks/flat_bad$(BUILD_SUFFIX)/FLAT_REMOVE_CLOCK.txt
+	@grep -q '^FAIL flat func SS: setup wns -' build/checks/flat_bad$(BUILD_SUFFIX)/FLAT_TIGHTEN.txt
+	@grep -h '^FAIL' build/checks/flat_bad$(BUILD_SUFFIX)/*.txt
 
 # the four-state check on the RTL with a flop left without reset, which must fail
 .PHONY: check-four-state-bad
@@ -98,6 +174,13 @@ check-four-state-bad:
 ci-function:
 	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only mutants,coverage --out build/signoff/function
 
-# continuous integration: the main partition as far as it is placed
-.PHONY: ci-checks
-ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice check-four-state check-four-state-bad check-bad-inputs ci-function
+# continuous integration: the main partition as far as it is placed, in
+# both revisions, whose placed layouts must agree like the routed ones
+.PHONY: ci-checks ci-revisions
+ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice ci-revisions \
+  check-four-state check-four-state-bad check-bad-inputs ci-function
+
+ci-revisions: $(canceller_slice_base_DIR)/5_place.odb
+	@$(MAKE) --no-print-directory REVISION=final place-canceller_slice check-floorplan-canceller_slice
+	@$(MAKE) --no-print-directory check-revisions-canceller_slice REVISIONS_STAGE=5_place
+	@$(MAKE) --no-print-directory check-revisions-bad REVISIONS_BAD_DEF=$(canceller_slice_base_DIR)/5_place.def

@@ -46,7 +46,8 @@ switch $level {
   canceller_slice {
     set utilization_target 50.0
     set keep_out 2.0
-    set pin_edges {rx_in_* west rx_out_* east op_* north cw_* north}
+    set pin_edges {rx_in_* west rx_out_* east op_* north cw_* north
+      core_clk north core_rst_n north scan_* north}
     set top_layer M5
     set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 core_clk}
   }
@@ -65,6 +66,7 @@ switch $level {
     set chain_clocks {20 core_clk 21 core_clk 22 core_clk 23 axi_clk}
     set partition_chains {u_reference u_slice0 u_slice1 u_slice2 u_slice3}
     set channel_limit 12.0
+    set aspect_range {1.76 1.84}
   }
   default {
     error "unknown level $level"
@@ -99,11 +101,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization of a partition, counted as cells, taps and macros over the core
+# a placement is legal once every cell stands on a row
+set row_heights {}
+foreach row [$block getRows] {
+  dict set row_heights [[$row getBBox] yMin] 1
+}
+set legal 1
+foreach cell $cells {
+  if {![$cell isPlaced] || ![dict exists $row_heights [[$cell getBBox] yMin]]} {
+    set legal 0
+    break
+  }
+}
+
+# utilization at detailed placement, before the clock tree: the final
+# revision within a point of the target, the base at most a point above it
 if {[info exists utilization_target]} {
+  set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / [area_um2 $core]}]
-  record utilization [expr {abs($utilization - $utilization_target) <= 3.0}] \
-    [format "%.1f%% against a target of %.0f%% (within 3 points)" $utilization $utilization_target]
+  set text [format "%.1f%% in the %s revision, target %.0f%%" $utilization $revision $utilization_target]
+  switch $revision {
+    final {
+      set passed [expr {abs($utilization - $utilization_target) <= 1.0}]
+      append text ", within 1 point"
+    }
+    base {
+      set passed [expr {$utilization <= $utilization_target + 1.0}]
+      append text ", at most 1 point above"
+    }
+    default {
+      set passed 0
+      set text [format "%.1f%%, but no revision was given (base or final)" $utilization]
+    }
+  }
+  if {!$legal} {
+    set passed 0
+    append text ", on a layout whose cells are not all placed on rows"
+  }
+  record utilization $passed $text
 }
 
 # macro orientation and arrangement
@@ -117,20 +152,46 @@ proc sorted_by {macros axis} {
 }
 
 set srams [sorted_by $macros x]
+set flush_limit 0.5
 switch $level {
-  canceller_slice -
+  canceller_slice {
+    set expected {MY R0}
+    set found [lmap inst $srams {$inst getOrient}]
+    record macros/orientation [expr {$found eq $expected}] \
+      "SRAMs from west to east are $found, planned $expected"
+
+    # SRAM A in the south-west corner, SRAM B in the south-east corner
+    set offsets {}
+    foreach inst $srams side {west east} {
+      if {$inst eq ""} {
+        continue
+      }
+      set box [$inst getBBox]
+      set side_gap [expr {$side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+      lappend offsets [format "%s %.3f %.3f" [$inst getName] [um $side_gap] [um [expr {[$box yMin] - [$core yMin]}]]]
+    }
+    set cornered [expr {[llength $srams] == 2}]
+    foreach offset $offsets {
+      lassign $offset name side_gap south_gap
+      if {abs($side_gap) > $flush_limit || abs($south_gap) > $flush_limit} {
+        set cornered 0
+      }
+    }
+    record macros/corners $cornered \
+      "SRAMs off their side and the south edge of the core by [join $offsets {, }] um, at most $flush_limit um"
+  }
   reference_unit {
-    set expected [expr {$level eq "canceller_slice" ? {R0 MY} : {R0 MY R0 MY}}]
+    set expected {R0 MY R0 MY}
     set found [lmap inst $srams {$inst getOrient}]
     record macros/orientation [expr {$found eq $expected}] \
       "SRAMs from west to east are $found, planned $expected"
     set flush 1
     foreach inst $srams {
-      if {[um [expr {[[$inst getBBox] yMin] - [$core yMin]}]] > 0.5} {
+      if {[um [expr {[[$inst getBBox] yMin] - [$core yMin]}]] > $flush_limit} {
         set flush 0
       }
     }
-    record macros/south_edge $flush "every SRAM sits within 0.5 um of the core's south edge"
+    record macros/south_edge $flush "every SRAM sits within $flush_limit um of the core's south edge"
     set pairs_abut 1
     foreach {west east} $srams {
       if {$east eq "" || [[$west getBBox] xMax] != [[$east getBBox] xMin]} {
@@ -148,34 +209,64 @@ switch $level {
     record macros/orientation [expr {$found eq $planned}] \
       "partitions from north to south are $found, planned $planned"
 
+    # outline
+    lassign $aspect_range low high
+    set aspect [expr {double([$die yMax] - [$die yMin]) / ([$die xMax] - [$die xMin])}]
+    record outline/aspect [expr {$aspect >= $low && $aspect <= $high}] \
+      [format "%.3f x %.3f um, %.3f times as tall as wide, planned %s to %s" \
+        [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]] $aspect $low $high]
+
+    # channels: from each partition to the nearest one above it, and to the
+    # nearest one east of it, among those that face it across the gap
     set channels {}
-    set widest 0.0
-    set stacked [sorted_by $macros y]
-    foreach lower [lrange $stacked 0 end-1] upper [lrange $stacked 1 end] {
-      set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
-      lappend channels [format %.2f $gap]
-      set widest [expr {max($widest, $gap)}]
+    set overlapping {}
+    foreach lower $macros {
+      set box [$lower getBBox]
+      set nearest [dict create north {} east {}]
+      foreach other $macros {
+        set facing [$other getBBox]
+        set across [expr {[$box xMin] < [$facing xMax] && [$facing xMin] < [$box xMax]}]
+        set beside [expr {[$box yMin] < [$facing yMax] && [$facing yMin] < [$box yMax]}]
+        if {$other eq $lower} {
+          continue
+        } elseif {$across && $beside} {
+          lappend overlapping [lsort [list [$lower getName] [$other getName]]]
+          continue
+        } elseif {$across && [$facing yMin] >= [$box yMax]} {
+          set side north
+          set gap [um [expr {[$facing yMin] - [$box yMax]}]]
+        } elseif {$beside && [$facing xMin] >= [$box xMax]} {
+          set side east
+          set gap [um [expr {[$facing xMin] - [$box xMax]}]]
+        } else {
+          continue
+        }
+        set previous [dict get $nearest $side]
+        if {$previous eq {} || $gap < [lindex $previous 1]} {
+          dict set nearest $side [list [$other getName] $gap]
+        }
+      }
+      dict for {side found} $nearest {
+        if {$found ne {}} {
+          lappend channels [list "[$lower getName]-[lindex $found 0]" [lindex $found 1]]
+        }
+      }
     }
-    record channels [expr {[llength $channels] == 4 && $widest <= $channel_limit}] \
-      "channels of $channels um between partitions, at most $channel_limit um"
+    set widest 0.0
+    foreach channel $channels {
+      set widest [expr {max($widest, [lindex $channel 1])}]
+    }
+    set overlapping [lsort -unique $overlapping]
+    set listed [join [lmap channel $channels {format "%s %.2f" {*}$channel}] {, }]
+    record channels [expr {[llength $channels] >= [llength $macros] - 1 && [llength $overlapping] == 0 \
+        && $widest <= $channel_limit}] \
+      "[llength $channels] channels between [llength $macros] partitions ($listed um), at most $channel_limit um[expr {[llength $overlapping] > 0 ? ", overlapping: $overlapping" : ""}]"
   }
 }
 
 # keep-outs: no row and, once the placement is legal, no cell within the
 # keep-out of a macro; a global placement is judged by its rows alone,
 # because its cells are not yet on them
-set row_heights {}
-foreach row [$block getRows] {
-  dict set row_heights [[$row getBBox] yMin] 1
-}
-set legal 1
-foreach cell $cells {
-  if {![dict exists $row_heights [[$cell getBBox] yMin]]} {
-    set legal 0
-    break
-  }
-}
-
 set intruders {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -246,6 +337,38 @@ foreach bterm [$block getBTerms] {
 record pins/sides [expr {[llength $misplaced] == 0 && $checked > 0}] \
   "$checked pins with a planned edge, [llength $misplaced] off their edge or on none [lrange $misplaced 0 4]"
 
+# no pin in front of an SRAM that stands within its keep-out of an edge of
+# the die
+if {[info exists utilization_target]} {
+  set reach [ord::microns_to_dbu $keep_out]
+  set blocked {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set at_west [expr {[$box xMin] - [$die xMin] <= $reach}]
+    set at_east [expr {[$die xMax] - [$box xMax] <= $reach}]
+    set at_south [expr {[$box yMin] - [$die yMin] <= $reach}]
+    set at_north [expr {[$die yMax] - [$box yMax] <= $reach}]
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        set pin [$bpin getBBox]
+        set along_y [expr {[$pin yMin] < [$box yMax] && [$box yMin] < [$pin yMax]}]
+        set along_x [expr {[$pin xMin] < [$box xMax] && [$box xMin] < [$pin xMax]}]
+        if {($at_west && [$pin xMin] <= [$die xMin] && $along_y)
+            || ($at_east && [$pin xMax] >= [$die xMax] && $along_y)
+            || ($at_south && [$pin yMin] <= [$die yMin] && $along_x)
+            || ($at_north && [$pin yMax] >= [$die yMax] && $along_x)} {
+          lappend blocked "[$bterm getName] at [$inst getName]"
+        }
+      }
+    }
+  }
+  record pins/clear_of_srams [expr {[llength $blocked] == 0}] \
+    "[llength $blocked] pins in front of an SRAM at the edge [lrange $blocked 0 4]"
+}
+
 # routing layers: the level's setting, its pins and its supply wires
 set setting [$block getMaxRoutingLayer]
 record layers/setting [expr {$setting == [routing_level $top_layer]}] \
@@ -276,47 +399,87 @@ record layers/shapes [expr {[llength $too_high] == 0}] \
 
 # reserved m7 bands at the top: a ninth of the die width each, centred at
 # one sixth, one half and five sixths of it
+proc in_bands {box} {
+  foreach band $::bands {
+    if {[overlaps $box $band]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_m7 {via} {
+  return [expr {$via ne "NULL" && ([$via getTopLayer] eq $::m7 || [$via getBottomLayer] eq $::m7)}]
+}
+
 if {$level eq "fragaria_sic"} {
   set m7 [[ord::get_db_tech] findLayer M7]
   set width [expr {[$die xMax] - [$die xMin]}]
   set bands {}
   foreach centre [list [expr {$width / 6.0}] [expr {$width / 2.0}] [expr {5.0 * $width / 6.0}]] {
-    lappend bands [list [expr {int(ceil($centre - $width / 18.0))}] [$die yMin] \
-      [expr {int(floor($centre + $width / 18.0))}] [$die yMax]]
+    lappend bands [list [expr {[$die xMin] + int(ceil($centre - $width / 18.0))}] [$die yMin] \
+      [expr {[$die xMin] + int(floor($centre + $width / 18.0))}] [$die yMax]]
   }
 
-  set drawn {}
+  # routed wires and their vias
+  set wires {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set drawn [expr {[on_m7 [$shape getTechVia]] || [on_m7 [$shape getVia]]}]
+      } else {
+        set drawn [expr {[$shape getTechLayer] eq $m7}]
+      }
+      if {$drawn && [in_bands [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+        lappend wires [$net getName]
+      }
+    }
+  }
+  set wires [lsort -unique $wires]
+  record m7_bands/wires [expr {[llength $wires] == 0}] \
+    "[llength $wires] nets routed on M7 inside the reserved bands [lrange $wires 0 4]"
+
+  # straps and their vias
+  set straps {}
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {[$wire isVia] || [$wire getTechLayer] ne $m7} {
-          continue
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set drawn [expr {[on_m7 [$box getTechVia]] || [on_m7 [$box getBlockVia]]}]
+        } else {
+          set drawn [expr {[$box getTechLayer] eq $m7}]
         }
-        foreach band $bands {
-          if {[overlaps [corners $wire] $band]} {
-            lappend drawn "[$net getName] strap"
-          }
+        if {$drawn && [in_bands [corners $box]]} {
+          lappend straps [$net getName]
         }
       }
     }
   }
+  record m7_bands/straps [expr {[llength $straps] == 0}] \
+    "[llength $straps] supply shapes on M7 inside the reserved bands [lrange [lsort -unique $straps] 0 4]"
+
+  set pins {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] ne $m7} {
-          continue
-        }
-        foreach band $bands {
-          if {[overlaps [corners $box] $band]} {
-            lappend drawn "pin [$bterm getName]"
-          }
+        if {[$box getTechLayer] eq $m7 && [in_bands [corners $box]]} {
+          lappend pins [$bterm getName]
         }
       }
     }
   }
-  record m7_bands/empty [expr {[llength $drawn] == 0}] \
-    "[llength $drawn] M7 shapes inside the reserved bands [lrange [lsort -unique $drawn] 0 4]"
+  set pins [lsort -unique $pins]
+  record m7_bands/pins [expr {[llength $pins] == 0}] \
+    "[llength $pins] pins on M7 inside the reserved bands [lrange $pins 0 4]"
 
+  # the router is kept out by blockages over the whole of each band
   set covered 0
   foreach band $bands {
     lassign $band west south east north
@@ -330,6 +493,43 @@ if {$level eq "fragaria_sic"} {
     }
   }
   record m7_bands/blocked [expr {$covered == 3}] "$covered of 3 bands blocked for the router on M7"
+
+  # the abstract leaves the bands open to the chip's buses: no obstruction
+  # on M7 inside them
+  if {[info exists ::env(CHECK_ABSTRACT)]} {
+    set abstract $::env(CHECK_ABSTRACT)
+    set obstructions {}
+    set unread {}
+    set read 0
+    if {[file readable $abstract]} {
+      set lef [open $abstract]
+      set section ""
+      set layer ""
+      while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+          set read [expr {$read || $name eq $level}]
+          set section ""
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+          set section obstruction
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+          set section ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+          continue
+        } elseif {$section eq "obstruction" && $layer eq "M7" && [regexp {^\s*[A-Z]} $line]} {
+          set number {([-0-9.]+)}
+          if {![regexp "^\\s*RECT\\s+(?:MASK\\s+\\d+\\s+)?$number\\s+$number\\s+$number\\s+$number\\s*;" $line -> x0 y0 x1 y1]} {
+            lappend unread [string trim $line]
+          } elseif {[in_bands [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]]} {
+            lappend obstructions "$x0 $y0 $x1 $y1"
+          }
+        }
+      }
+      close $lef
+    }
+    record m7_bands/abstract [expr {$read && [llength $obstructions] == 0 && [llength $unread] == 0}] \
+      [expr {$read ? "[llength $obstructions] M7 obstructions of the abstract inside the reserved bands and [llength $unread] M7 shapes unread [lrange [concat $obstructions $unread] 0 2]" \
+        : "no macro $level in the abstract $abstract"}]
+  }
 }
 
 # clock domain of a net: the clock port that it is reached from through

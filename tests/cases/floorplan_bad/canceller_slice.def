@@ -214,7 +214,7 @@ TRACKS Y 225 DO 182 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 181 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 2222 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 1365 STEP 36 LAYER M1 ;
-COMPONENTS 9 ;
+COMPONENTS 10 ;
     - b0 BUFx2_ASAP7_75t_R + PLACED ( 9000 1620 ) N ;
     - b1 BUFx2_ASAP7_75t_R + PLACED ( 10000 1620 ) N ;
     - b2 BUFx2_ASAP7_75t_R + PLACED ( 11000 1620 ) N ;
@@ -224,8 +224,9 @@ COMPONENTS 9 ;
     - f3 SDFHx1_ASAP7_75t_R + PLACED ( 57500 2700 ) N ;
     - u_ram_a fakeram_256x64 + FIXED ( 23280 576 ) N ;
     - u_ram_b fakeram_256x64 + FIXED ( 40000 576 ) N ;
+    - u_ram_c fakeram_256x64 + FIXED ( 60000 576 ) N ;
 END COMPONENTS
-PINS 13 ;
+PINS 14 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -100 -12 ) ( 100 12 )
@@ -242,6 +243,10 @@ PINS 13 ;
       + PORT
         + LAYER M4 ( -100 -12 ) ( 100 12 )
         + FIXED ( 0 31000 ) N ;
+    - rx_in_strobe + NET rx_in_strobe + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -100 ) ( 12 100 )
+        + FIXED ( 30000 0 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -100 -12 ) ( 100 12 )
@@ -279,7 +284,7 @@ PINS 13 ;
         + LAYER M4 ( -100 -12 ) ( 100 12 )
         + FIXED ( 0 9000 ) N ;
 END PINS
-NETS 18 ;
+NETS 19 ;
     - core_clk ( PIN core_clk ) ( u_ram_b clk ) ( u_ram_a clk ) ( f3 CLK ) ( f2 CLK ) ( f1 CLK ) ( f0 CLK ) + USE SIGNAL ;
     - op_valid ( PIN op_valid ) ( f2 D ) + USE SIGNAL ;
     - q0 ( f1 SI ) ( f1 D ) ( f0 QN ) + USE SIGNAL ;
@@ -288,6 +293,7 @@ NETS 18 ;
     - q3 ( f3 QN ) ( b2 A ) ( b1 A ) + USE SIGNAL ;
     - rx_in_data[0] ( PIN rx_in_data[0] ) ( f0 D ) + USE SIGNAL ;
     - rx_out_data[0] ( PIN rx_out_data[0] ) ( b2 Y ) + USE SIGNAL ;
+    - rx_in_strobe ( PIN rx_in_strobe ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( f3 SE ) ( f2 SE ) ( f1 SE ) ( f0 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( f0 SI ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( f3 SI ) + USE SIGNAL ;
