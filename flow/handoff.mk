@@ -1,6 +1,4 @@
-# hand-off views of both revisions for chip integration, from the routed
-# databases, views and whole sign-off runs that make signoff leaves; the
-# hand-off reruns none of them and stops where one is missing or stale
+# hand-off views of both revisions
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_SOURCE ?= build
 HANDOFF_RUNS ?= $(SIGNOFF_RUNS)
@@ -51,7 +49,8 @@ handoff_$(1)_$(2)_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HAN
   $(addprefix $(HANDOFF_ROOT)/$(2)/$(1),.v .pg.v .lef .gds $(HANDOFF_MODES:%=.%.sdc))
 handoff_$(2)_VIEWS += $$(handoff_$(1)_$(2)_VIEWS)
 
-# the inputs are tested, never built; the signature changes with their content
+# the databases, abstracts and sign-off runs that make signoff leaves are
+# tested, never built, so that a missing or stale one stops the hand-off
 $(HANDOFF_ROOT)/work/$(2)/$(1).sig: FORCE
 	@mkdir -p $(HANDOFF_ROOT)/$(2) $(HANDOFF_ROOT)/work/$(2)
 	@python3 flow/handoff/inputs.py $(1) $$(handoff_$(1)_$(2)_SOURCE) $$(handoff_$(1)_$(2)_RUN) \

@@ -56,6 +56,12 @@ hand-off                                   sign-off's       no       40.2 ps  22
 hand-off                                   sign-off's       yes      1.4 ps   0.8 ps
 ========================================== ================ ======== ======== ========
 
+Read alone into the open STA, without the constraints' helper, the hand-off's
+netlist, SS parasitics and functional constraints give sign-off's own worst
+slack at SS: 112.62 ps of setup and 36.35 ps of hold for the final top
+(run 55: 112.624 and 36.346 ps), and 34.64 and 27.89 ps for the base slice
+(run 51: 34.636 and 27.891 ps).
+
 The remaining 1.4 ps is on the setup of ``s_axi_awaddr`` into the AXI slave's
 state register, about 1.2 ps on each bit, and was not traced further.
 
