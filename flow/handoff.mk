@@ -116,6 +116,7 @@ COMPARE_PARASITICS ?= $(handoff_fragaria_sic_$(COMPARE_REVISION)_RUN)/parasitics
 COMPARE_OUT ?= $(HANDOFF_ROOT)/compare/$(COMPARE_REVISION)
 COMPARE_DERATES ?= --early-derate 0.95 --late-derate 1.05
 COMPARE_LIMIT ?= 5
+COMPARE_SLEW ?= 0
 
 .PHONY: compare-liberty
 compare-liberty:
@@ -125,13 +126,13 @@ compare-liberty:
 	  test -f $$model || { echo "compare_liberty: $$model is missing; make handoff writes it"; exit 1; }; \
 	  python3 flow/handoff/compare_liberty.py ports $$model $(COMPARE_OUT)/ports_$$corner.tsv > /dev/null || exit 1; \
 	  libraries="$(call cell_libs,$${corner}) $(foreach name,$(PARTITIONS),$(COMPARE_PARTITION_VIEWS)/$(name)_$${corner}.lib)"; \
-	  ( export COMPARE_CORNER=$$corner COMPARE_SLEW=0 COMPARE_OUT=$(COMPARE_OUT) COMPARE_LIBRARIES="$$libraries" \
+	  ( export COMPARE_CORNER=$$corner COMPARE_SLEW=$(COMPARE_SLEW) COMPARE_OUT=$(COMPARE_OUT) COMPARE_LIBRARIES="$$libraries" \
 	    COMPARE_DATABASE=$(handoff_fragaria_sic_$(COMPARE_REVISION)_SOURCE)/final.odb \
 	    COMPARE_PARASITICS=$(subst CORNER,$${corner},$(COMPARE_PARASITICS)) \
 	    COMPARE_SDC=constraints/fragaria_sic.func.sdc COMPARE_PORTS=$(COMPARE_OUT)/ports_$$corner.tsv; \
 	    $(call run_layout,flow/handoff/compare_liberty.tcl,$(COMPARE_OUT)/layout_$$corner.log) ) || exit 1; \
 	  python3 flow/handoff/compare_liberty.py compare $$model $(COMPARE_OUT)/layout_$$corner.tsv \
-	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner $(COMPARE_DERATES) --limit $(COMPARE_LIMIT) || failed=1; \
+	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner --slew $(COMPARE_SLEW) $(COMPARE_DERATES) --limit $(COMPARE_LIMIT) || failed=1; \
 	done; exit $$failed
 
 # generated tables of the integration notes; INTEGRATION_MADE_BY names the

@@ -63,11 +63,14 @@ slack at SS: 112.62 ps of setup and 36.35 ps of hold for the final top
 (run 51: 34.636 and 27.891 ps).
 
 The remaining 1.4 ps is on the setup of ``s_axi_awaddr`` into the AXI slave's
-state register, about 1.2 ps on each bit, and was not traced further.
+state register, about 1.2 ps on each bit, and was not traced further. With
+20 ps and 30 ps of slew at every input and clock port (``COMPARE_SLEW``, 30 ps
+lying between two of the model's indices), the largest differences were
+1.4 ps at SS and 1.2 ps and 1.5 ps at FF.
 
 Not checked in this run: the base revision, whose reference unit views of the
-top's routing were replaced before the comparison; slews other than 0 ps and
-loads other than 4 fF, which the model interpolates; the typical corner; the
+top's routing were replaced before the comparison; loads other than 4 fF;
+the typical corner; the
 shift mode, which the model does not cover; and the partitions' own models,
 which no comparison reads. The run is to be repeated on the redrawn
 databases of both revisions.
