@@ -69,8 +69,7 @@ lying between two of the model's indices), the largest differences were
 1.4 ps at SS and 1.2 ps and 1.5 ps at FF.
 
 Not checked in this run: the base revision, whose reference unit views of the
-top's routing were replaced before the comparison; loads other than 4 fF;
-the typical corner; the
-shift mode, which the model does not cover; and the partitions' own models,
-which no comparison reads. The run is to be repeated on the redrawn
-databases of both revisions.
+top's routing were replaced before the comparison; loads other than 4 fF; the
+typical corner; the shift mode, which the model does not cover; and the
+partitions' own models, which no comparison reads. The run is to be repeated
+on the redrawn databases of both revisions.
