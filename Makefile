@@ -100,8 +100,8 @@ help:
 	@echo "make finish-NAME       final database, DEF, netlist and GDS"
 	@echo "make views-NAME        abstract and timing views for the top"
 	@echo "make signoff-NAME      the sign-off run of a partition"
-	@echo "make signoff           every partition to GDS and its sign-off run"
-	@echo "make ci-flow           flow of canceller_slice through global placement, with its checks"
+	@echo "make signoff           both revisions of every level to GDS, their sign-off runs and checks"
+	@echo "make ci-flow           flow of canceller_slice through detailed placement, with its checks"
 	@echo "make ci-equivalence    that netlist against the RTL"
 	@echo "make ci                every check of continuous integration"
 	@echo "variables: REVISION=$(REVISION) (base or final), THREADS=$(THREADS)"
@@ -201,7 +201,7 @@ picture-$(1): $($(1)_DIR)/final.odb
 # sign-off, one whole run on the machine at a time
 .PHONY: signoff-$(1)
 signoff-$(1): $($(1)_DIR)/final.gds
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -j $(THREADS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
 
 .PHONY: check-gplace-$(1) equivalence-$(1)
 check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
@@ -209,34 +209,85 @@ check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
 	@$(call level_env,$(1)) $$(call run_layout,flow/common/check_gplace.tcl,$($(1)_DIR)/logs/check_gplace.log)
 	@tail -n 8 $($(1)_DIR)/reports/check_gplace.txt
 
-equivalence-$(1): $($(1)_DIR)/4_gplace.odb
-	@echo "equivalence of $(1) after global placement against the RTL"
+equivalence-$(1): $($(1)_DIR)/5_place.odb
+	@echo "equivalence of $(1) after detailed placement against the RTL"
 	@$(call level_env,$(1)) RTL_FILES="$(RTL_COMMON) $($(1)_RTL)" RTL_DEFINES="$(RTL_DEFINES)" \
-	  $$(call run_equivalence,$(1),$($(1)_DIR)/4_gplace.v,$($(1)_DIR)/equivalence)
+	  $$(call run_equivalence,$(1),$($(1)_DIR)/5_place.v,$($(1)_DIR)/equivalence)
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
+# sign-off of both revisions, base first, since the final revision is
+# signed off against the base's routed layout as its frozen start. Every
+# item runs in a make of its own and adds one line to the summary, and an
+# item whose layout failed is not run and counts as failed. The partitions'
+# layouts run side by side, each with THREADS threads.
+SIGNOFF_SUMMARY_DIR := build/signoff-summary
+SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
+
+# each item's output goes to its log, except in a dry run (make -n)
+signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# $(call signoff_item,REVISION,ITEM,NEEDED,GOALS[,VARIABLES]); NEEDED lists
+# items as REVISION:ITEM
+signoff_item = log=$(SIGNOFF_SUMMARY_DIR)/$(1)-$(subst /,-,$(2)).log; \
+  blocked=""; for need in $(3); do \
+    grep -q "^FAIL $${need/:/ }\( \|:\|$$\)" $(SIGNOFF_SUMMARY) && blocked="$$blocked $${need/:/ }"; \
+  done; \
+  if [ -n "$$blocked" ]; then line="FAIL $(1) $(2): not run, as$$blocked failed"; \
+  elif $(MAKE) --no-print-directory REVISION=$(1) THREADS=$(THREADS) $(5) $(4) \
+    $(if $(signoff_dry_run),,> $$log 2>&1); then line="PASS $(1) $(2)"; \
+  else line="FAIL $(1) $(2): see $$log"; fi; \
+  echo "$$line" >> $(SIGNOFF_SUMMARY); echo "$$line"
+
+# the items of one revision: $(call revision_items,REVISION)
+define revision_items
++@( $(call signoff_item,$(1),layout/canceller_slice,,finish-canceller_slice views-canceller_slice) ) & \
+  ( $(call signoff_item,$(1),layout/reference_unit,,finish-reference_unit views-reference_unit) ) & wait
++@$(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic views-fragaria_sic)
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),signoff/$(level),$(1):layout/$(level),signoff-$(level));)
++@$(call signoff_item,$(1),flat_timing,$(1):layout/fragaria_sic,flat-timing)
++@$(call signoff_item,$(1),flat_timing_bad,$(1):layout/fragaria_sic,check-flat-timing-bad)
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/$(level),check-scan-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
++@$(call signoff_item,$(1),four_state,,check-four-state)
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/$(level),check-slvt-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
+endef
+
 .PHONY: signoff
-signoff: $(addprefix signoff-,$(LEVELS)) flat-timing check-scan check-four-state
+signoff:
+	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
+	$(call revision_items,base)
+	$(call revision_items,final)
+	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:layout/$(level) final:layout/$(level),check-revisions-$(level));)
+	+@$(call signoff_item,final,revisions_bad,base:layout/canceller_slice,check-revisions-bad)
+	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
+	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
-# continuous integration: the main partition through global placement and
-# its equivalence, the early sign-off run of every level, the floorplan and
-# scan checks of checks/checks.mk, and sign-off's lock, design and bench checks
+# continuous integration: the main partition through detailed placement in
+# both revisions and its equivalence, the early sign-off run of every
+# level, the floorplan, scan and revision checks of checks/checks.mk, and
+# sign-off's lock, design and bench checks
 
-.PHONY: ci ci-signoff ci-flow ci-equivalence ci-early
-ci: ci-flow ci-equivalence ci-early ci-checks ci-signoff
+.PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early
+ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff
+
+# the flow's tools, which tools/tools.mk names, come with the machine
+ci-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "CI needs $$tool on PATH"; exit 1; }; \
+	done
 
 ci-signoff:
-	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --only lock,design,bench
+	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only lock,design,bench
 
-ci-flow: check-gplace-canceller_slice
+ci-flow: check-gplace-canceller_slice place-canceller_slice
 
 ci-equivalence: equivalence-canceller_slice
 
-ci-early: $(canceller_slice_DIR)/4_gplace.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v
-	$(SIGNOFF) run signoff/canceller_slice.toml $(signoff_revision) --early $(canceller_slice_DIR)/4_gplace.def
-	$(SIGNOFF) run signoff/reference_unit.toml $(signoff_revision) --early $(reference_unit_DIR)/synth.v
-	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) --early $(fragaria_sic_DIR)/synth.v
+ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v
+	$(SIGNOFF) run signoff/canceller_slice.toml $(signoff_revision) -j $(THREADS) --early $(canceller_slice_DIR)/5_place.def
+	$(SIGNOFF) run signoff/reference_unit.toml $(signoff_revision) -j $(THREADS) --early $(reference_unit_DIR)/synth.v
+	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --early $(fragaria_sic_DIR)/synth.v
 
 include flow/fragaria_sic/top.mk
 include checks/checks.mk
