@@ -226,7 +226,8 @@ cell's delay. The model is of the functional mode only.
 
 ``make compare-liberty`` compares each port's setup, hold and
 clock-to-output in the top's model at SS and FF with the routed top timed in
-the same conditions, and fails where they differ by more than 5 ps. The run
+the same conditions, and fails where they differ by more than 5 ps.
+``COMPARE_LEVEL`` names a partition instead. The run
 that decided the conventions above is recorded in the runs under *Liberty
 comparison*.
 

@@ -106,14 +106,17 @@ $(HANDOFF_ROOT)/revisions.txt: $(foreach revision,base final,$(LEVELS:%=$(HANDOF
 handoff: $(handoff_base_VIEWS) $(handoff_final_VIEWS) $(HANDOFF_ROOT)/revisions.txt
 	@echo "hand-off views in $(HANDOFF_ROOT)/base and $(HANDOFF_ROOT)/final"
 
-# the top's timing model against the routed top at SS and FF, in the
-# conditions that the model is written in; the chip's STA applies the mode's
-# on-chip variation to the model's delays, so the comparison does too
+# a level's timing model, the top's unless COMPARE_LEVEL names another,
+# against the routed level at SS and FF, in the conditions that the model is
+# written in; the chip's STA applies the mode's on-chip variation to the
+# model's delays, so the comparison does too
+COMPARE_LEVEL ?= fragaria_sic
 COMPARE_REVISION ?= $(REVISION)
-COMPARE_MODEL ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)/fragaria_sic
+COMPARE_MODEL ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)/$(COMPARE_LEVEL)
 COMPARE_PARTITION_VIEWS ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)
-COMPARE_PARASITICS ?= $(handoff_fragaria_sic_$(COMPARE_REVISION)_RUN)/parasitics/CORNER.spef
-COMPARE_OUT ?= $(HANDOFF_ROOT)/compare/$(COMPARE_REVISION)
+COMPARE_PARASITICS ?= $(handoff_$(COMPARE_LEVEL)_$(COMPARE_REVISION)_RUN)/parasitics/CORNER.spef
+COMPARE_OUT ?= $(HANDOFF_ROOT)/compare/$(COMPARE_REVISION)/$(COMPARE_LEVEL)
+compare_macro_libs = $(if $(filter fragaria_sic,$(COMPARE_LEVEL)),$(foreach name,$(PARTITIONS),$(COMPARE_PARTITION_VIEWS)/$(name)_$${corner}.lib),$(MACRO_LIBS))
 COMPARE_DERATES ?= --early-derate 0.95 --late-derate 1.05
 COMPARE_LIMIT ?= 5
 COMPARE_SLEW ?= 0
@@ -125,11 +128,11 @@ compare-liberty:
 	  model=$(COMPARE_MODEL)_$$corner.lib; \
 	  test -f $$model || { echo "compare_liberty: $$model is missing; make handoff writes it"; exit 1; }; \
 	  python3 flow/handoff/compare_liberty.py ports $$model $(COMPARE_OUT)/ports_$$corner.tsv > /dev/null || exit 1; \
-	  libraries="$(call cell_libs,$${corner}) $(foreach name,$(PARTITIONS),$(COMPARE_PARTITION_VIEWS)/$(name)_$${corner}.lib)"; \
+	  libraries="$(call cell_libs,$${corner}) $(compare_macro_libs)"; \
 	  ( export COMPARE_CORNER=$$corner COMPARE_SLEW=$(COMPARE_SLEW) COMPARE_OUT=$(COMPARE_OUT) COMPARE_LIBRARIES="$$libraries" \
-	    COMPARE_DATABASE=$(handoff_fragaria_sic_$(COMPARE_REVISION)_SOURCE)/final.odb \
+	    COMPARE_DATABASE=$(handoff_$(COMPARE_LEVEL)_$(COMPARE_REVISION)_SOURCE)/final.odb \
 	    COMPARE_PARASITICS=$(subst CORNER,$${corner},$(COMPARE_PARASITICS)) \
-	    COMPARE_SDC=constraints/fragaria_sic.func.sdc COMPARE_PORTS=$(COMPARE_OUT)/ports_$$corner.tsv; \
+	    COMPARE_SDC=constraints/$(COMPARE_LEVEL).func.sdc COMPARE_PORTS=$(COMPARE_OUT)/ports_$$corner.tsv; \
 	    $(call run_layout,flow/handoff/compare_liberty.tcl,$(COMPARE_OUT)/layout_$$corner.log) ) || exit 1; \
 	  python3 flow/handoff/compare_liberty.py compare $$model $(COMPARE_OUT)/layout_$$corner.tsv \
 	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner --slew $(COMPARE_SLEW) $(COMPARE_DERATES) --limit $(COMPARE_LIMIT) || failed=1; \

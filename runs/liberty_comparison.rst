@@ -68,8 +68,11 @@ state register, about 1.2 ps on each bit, and was not traced further. With
 lying between two of the model's indices), the largest differences were
 1.4 ps at SS and 1.2 ps and 1.5 ps at FF.
 
-Not checked in this run: the base revision, whose reference unit views of the
-top's routing were replaced before the comparison; loads other than 4 fF; the
-typical corner; the shift mode, which the model does not cover; and the
-partitions' own models, which no comparison reads. The run is to be repeated
-on the redrawn databases of both revisions.
+The partitions' models were compared the same way (``COMPARE_LEVEL``): the
+base slice of run 51 within 0.7 ps at SS and 0.4 ps at FF, and the base
+reference unit at its new outline (run 59) within 0.4 ps and 0.2 ps.
+
+Not checked in this run: the base revision's top, whose reference unit views
+were replaced before the comparison; loads other than 4 fF; the typical
+corner; and the shift mode, which the model does not cover. The run is to be
+repeated on the redrawn databases of both revisions.
