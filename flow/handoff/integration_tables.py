@@ -222,13 +222,14 @@ def read_netlist(path):
 
 
 def trace_chains(module, chains, partition_lengths):
-    """{k: flops} from scan_in[k] to scan_out[k], partitions' chains counted by their own length."""
+    """{k: (flops, partition instance or None)} from scan_in[k] to scan_out[k], a partition's chain
+    counted by its own length."""
     ports, instances = module
     loads = defaultdict(list)
     for cell, instance, pins in instances:
         for pin, nets in pins.items():
             for net in nets:
-                loads[net].append((cell, pin, pins))
+                loads[net].append((cell, instance, pin, pins))
 
     # the next scan input, partition chain or scan output behind a net,
     # through buffers and inverters only
@@ -239,13 +240,13 @@ def trace_chains(module, chains, partition_lengths):
         while queue:
             current = queue.pop()
             if current == f"scan_out[{chain}]":
-                found.append(("out", None, 0))
-            for cell, pin, pins in loads.get(current, []):
+                found.append(("out", None, 0, None))
+            for cell, instance, pin, pins in loads.get(current, []):
                 if pin == "SI":
-                    found.append(("flop", (pins.get("QN") or pins.get("Q"))[0], 1))
+                    found.append(("flop", (pins.get("QN") or pins.get("Q"))[0], 1, None))
                 elif pin.startswith("scan_in[") and cell in partition_lengths:
                     bit = int(pin[len("scan_in["):-1])
-                    found.append(("partition", pins[f"scan_out[{bit}]"][0], partition_lengths[cell][bit]))
+                    found.append(("partition", pins[f"scan_out[{bit}]"][0], partition_lengths[cell][bit][0], instance))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", cell) and pins["Y"][0] not in seen:
                     seen.add(pins["Y"][0])
                     queue.append(pins["Y"][0])
@@ -255,15 +256,18 @@ def trace_chains(module, chains, partition_lengths):
     for chain in range(chains):
         net = f"scan_in[{chain}]"
         flops = 0
+        owners = set()
         for step in range(100000):
             found = following(net, chain)
             if len(found) != 1:
                 fail(f"scan chain {chain} has {len(found)} ways on from {net} after {flops} flops")
-            kind, net, count = found[0]
+            kind, net, count, owner = found[0]
             flops += count
+            if owner:
+                owners.add(owner)
             if kind == "out":
                 break
-        lengths[chain] = flops
+        lengths[chain] = (flops, " ".join(sorted(owners)) or None)
     return lengths
 
 
@@ -273,13 +277,7 @@ def chain_lengths(handoff, revision):
         modules = read_netlist(need(handoff / revision / f"{name}.v", "make handoff"))
         lengths[name] = trace_chains(modules[name], 4, {})
     top = read_netlist(need(handoff / revision / "fragaria_sic.v", "make handoff"))["fragaria_sic"]
-    owners = {}
-    for cell, instance, pins in top[1]:
-        if cell in PARTITIONS:
-            for pin, nets in pins.items():
-                if pin.startswith("scan_in["):
-                    owners[nets[0]] = instance
-    return trace_chains(top, 24, lengths), lengths
+    return trace_chains(top, 24, lengths)
 
 
 # sign-off reports
@@ -404,16 +402,17 @@ def main():
     section("clocks", table(("level", "revision", "clock", "SS ps", "TT ps", "FF ps"), clock_rows))
 
     # scan chains
-    owners = ["``u_reference``"] * 4 + [f"``u_slice{index // 4}``" for index in range(16)] + ["top"] * 4
     counts = {}
     for revision, suffix in REVISIONS:
-        found = guard(lambda: chain_lengths(arguments.handoff, revision), None)
-        counts[revision] = found[0] if found else {}
+        counts[revision] = guard(lambda: chain_lengths(arguments.handoff, revision), {})
     rows = []
     for chain in range(24):
+        found = [counts[revision][chain] for revision, suffix in REVISIONS if chain in counts[revision]]
+        owner = f"``{found[0][1]}``" if found and found[0][1] else "top"
         clock = "``axi_clk``" if chain == 23 else "``core_clk``"
-        rows.append((str(chain), owners[chain], clock,
-                     *(counts[revision].get(chain, "missing") for revision, suffix in REVISIONS)))
+        rows.append((str(chain), owner, clock,
+                     *(counts[revision][chain][0] if chain in counts[revision] else "missing"
+                       for revision, suffix in REVISIONS)))
     section("scan", table(("chain", "flops in", "clock", "flops, base", "flops, final"), rows))
 
     # port budgets and sign-off's margins
