@@ -48,14 +48,14 @@ the slew at the clock and data pins, so a driving cell changes nothing in
 them, and a model written with the drivers came out the same byte for byte.
 
 Views that rest on an estimate say so in their first lines, and the figures in
-them are estimates:
+them are estimates. They are the following.
 
-* every partition Liberty model, because the SRAM ``fakeram_256x64`` has a
-  typical view only, which serves every corner with a 10% derate;
-* the top's Liberty models, which also rest on the partitions' models;
-* the top's SPEF, in which the partitions are abstracts, so that couplings
-  between the top's wires and the partitions' own wires are missing;
-* the top's abstract, whose obstructions over the partitions are those of the
+* Every partition's Liberty models, because the SRAM ``fakeram_256x64`` has a
+  typical view only, which serves every corner with a 10% derate.
+* The top's Liberty models, which also rest on the partitions' models.
+* The top's SPEF, in which the partitions are abstracts, so that couplings
+  between the top's wires and the partitions' own wires are missing.
+* The top's abstract, whose obstructions over the partitions are those of the
   partitions' abstracts.
 
 The GDS has no metal fill. The platform of the kit's flow offers density fill
@@ -156,22 +156,22 @@ Resets
 ------
 
 Both resets are synchronous and active low, so their clocks must run while
-they are low. The specification defines what each reset does alone, and sets
-no order between them: the chip may assert and release them in either order
+they are low. The specification defines what each reset does alone and sets
+no order between them. The chip may assert and release them in either order
 or together, as long as each is held for its minimum length.
 
 ============== ================= =====================================================
 reset          minimum length    what it does alone
 ============== ================= =====================================================
-``core_rst_n`` 16 core cycles    clears all core control state, the window and the
-                                 estimates; ``ENABLE`` goes to 0, so RX passes
-                                 unchanged; the AXI slave completes a transfer in
-                                 flight with SLVERR and accepts nothing until the core
-                                 is ready; SRAM contents are kept
-``axi_rst_n``  4 axi_clk cycles  clears the AXI slave and the request and completion
-                                 flags; the core keeps running with its registers
-                                 unchanged, finishes a register-bus access that it
-                                 started and discards its result
+``core_rst_n`` 16 core cycles    Clears all core control state, the window and the
+                                 estimates. ``ENABLE`` goes to 0, so RX passes
+                                 unchanged. The AXI slave completes a transfer in
+                                 flight with SLVERR and accepts nothing until the
+                                 core is ready. SRAM contents are kept.
+``axi_rst_n``  4 axi_clk cycles  Clears the AXI slave and the request and completion
+                                 flags. The core keeps running with its registers
+                                 unchanged, and finishes a register-bus access that
+                                 it started and discards its result.
 ============== ================= =====================================================
 
 ``coef_ready`` and the AXI slave accept nothing until the core reset has
@@ -236,7 +236,7 @@ Revisions
 
 The base revision has the linear and the cubic basis. The final revision adds
 the fifth-order basis and is built from the same RTL with the define
-``FRAGARIA_FINAL``, which ``make ... REVISION=final`` selects; its databases
+``FRAGARIA_FINAL``, which ``make ... REVISION=final`` selects. Its databases
 are kept beside the base revision's with the suffix ``-final``. The ports,
 register map and outlines are the same, and ``IDENT.ORDERS`` reads 2 in the
 base and 3 in the final revision.
@@ -252,7 +252,7 @@ revisions' routed DEFs of every level (generated).
 What is not signed off
 ----------------------
 
-The following are outside sign-off or rest on assumptions that it cannot
+The following lie outside sign-off or rest on assumptions that it cannot
 check.
 
 * The hand-off views themselves are not judged by sign-off. The abstracts are
