@@ -242,8 +242,9 @@ register map and outlines are the same, and ``IDENT.ORDERS`` reads 2 in the
 base and 3 in the final revision.
 
 The final revision is placed and routed within the base revision's outline,
-pins, macro locations and power grid. ``make handoff`` compares the two
-revisions' routed DEFs of every level (generated).
+pins, macro locations and power grid. Its sign-off checks that its outline,
+pins and pin order are the base revision's, and ``make handoff`` compares the
+two revisions' routed DEFs of every level (generated).
 
 .. include:: integration_tables.rst
    :start-after: .. revisions
