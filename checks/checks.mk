@@ -10,11 +10,12 @@ reference_unit_CHECK_NETLISTS = $(reference_unit_DIR)/$(CHECK_STAGE).v
 
 # the floorplan check reads a partition at detailed placement, where its
 # utilization is defined, and the routed top with its abstract, so that
-# wires and obstructions in the reserved M7 bands are seen too
+# wires and obstructions in the reserved M7 bands are seen too; an earlier
+# stage of the top is checked without the abstract
 canceller_slice_FLOORPLAN_STAGE ?= 5_place
 reference_unit_FLOORPLAN_STAGE ?= 5_place
 fragaria_sic_FLOORPLAN_STAGE ?= final
-fragaria_sic_FLOORPLAN_ABSTRACT = $(fragaria_sic_DIR)/fragaria_sic.lef
+fragaria_sic_FLOORPLAN_ABSTRACT = $(if $(filter final,$(fragaria_sic_FLOORPLAN_STAGE)),$(fragaria_sic_DIR)/fragaria_sic.lef)
 
 define check_rules
 .PHONY: check-floorplan-$(1) check-slvt-$(1)
@@ -26,7 +27,7 @@ check-floorplan-$(1): $($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb $($(1)_FLOORPLAN_A
 	  $(if $($(1)_FLOORPLAN_ABSTRACT),CHECK_ABSTRACT=$($(1)_FLOORPLAN_ABSTRACT)) \
 	  CHECK_REPORT=$($(1)_DIR)/reports/floorplan_scan.txt \
 	  $$(call run_layout,checks/floorplan_scan.tcl,$($(1)_DIR)/logs/floorplan_scan.log)
-	@grep -v '^PASS' $($(1)_DIR)/reports/floorplan_scan.txt
+	@grep -E -v '^PASS (keep_out|pins|layers|macros|chains|m7_bands)\b' $($(1)_DIR)/reports/floorplan_scan.txt
 
 check-slvt-$(1): $($(1)_CHECK_NETLISTS)
 	@python3 checks/slvt_share.py $(1) $($(1)_CHECK_NETLISTS) --macro fakeram_256x64
