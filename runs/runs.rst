@@ -62,6 +62,9 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 58  fragaria_sic    final    global route, 7 um     11,402 1,994.0  156.5  0            0            fragaria_sic_outline
 59  reference_unit  base     sign-off PASS, resized 11,310 4,592.8  28.6   0       10.8 0        0   reference_unit_resize
 60  reference_unit  final    sign-off PASS, resized 12,643 4,808.1  38.3   0       10.2 0        0   reference_unit_resize
+61  canceller_slice final    routed, pin faults            4,643    31.9   0       9.0  0        14  canceller_slice_floorplan
+62  canceller_slice base     sign-off, 2 fail       21,346 4,561.3  33.1   0       9.6  0        0   canceller_slice_floorplan
+63  canceller_slice final    sign-off, 6 fail       22,243 4,706.1  42.5   0       11.5 0        0   canceller_slice_floorplan
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
