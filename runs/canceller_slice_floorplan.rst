@@ -110,9 +110,10 @@ must go, and the recorded figures are still those of the earlier outline.
 The final revision's run (run 63) failed the same two checks, with its
 setup slack also off the record, and in addition ``bench``, ``coverage``,
 ``mutants`` and ``gatesim``: the testbench in the working tree was being
-edited while it ran, and its ``sets`` test reported a bench fault. The same
-four checks, run on the committed testbench against the same layout, passed
-(14, 3, 2 and 22 items). The frozen check of the final revision passed
+edited while it ran, and its ``sets`` test reported a bench fault. That
+testbench fails in the same way on the RTL from before the position
+register was copied. The same four checks, run on the committed testbench
+against the same layout, passed (14, 3, 2 and 22 items). The frozen check of the final revision passed
 against the base revision's outline and pins.
 
 Not checked here: the slice's views in the top, which the top's layout
