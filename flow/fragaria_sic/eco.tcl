@@ -10,6 +10,14 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# shift mode times the functional inputs from the mean arrival of every
+# register, some 8 ps ahead of the AXI slave's own, so its hold is repaired
+# as well; the shift constraints replace the functional ones until these
+# are read again
+read_sdc constraints/$design.shift.sdc
+repair_timing -hold -hold_margin 5
+read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
