@@ -106,7 +106,9 @@ two, whose inputs lie outside the layout:
            fail die_area_um2: 9116.3, recorded as 8583.9 (within 172)
 
 The die area now meets its goal, so the pending row that listed the miss
-must go, and the recorded figures are still those of the earlier outline.
+had to go, and the recorded figures are still those of the earlier outline.
+Once the pending rows were removed, a second whole run of the same base
+layout failed only ``record``, with 28 checks passed.
 The final revision's run (run 63) failed the same two checks, with its
 setup slack also off the record, and in addition ``bench``, ``coverage``,
 ``mutants`` and ``gatesim``: the testbench in the working tree was being
