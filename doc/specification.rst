@@ -432,16 +432,16 @@ Floorplan
 ---------
 
 The die is a rectangle 1.76 to 1.84 times as tall as wide. From north to
-south it holds a band of 8 um for the north ports' registers, slices 0 and 1,
+south it holds a band of 8.1 um for the north ports' registers, slices 0 and 1,
 a centre band with the reference unit at the west edge and the top's own
-logic east of it, then slices 2 and 3, and a band of 4 um along the south
+logic east of it, then slices 2 and 3, and a band of 4.1 um along the south
 edge for the scan ports' buffers. Slices 0 and 1 are mirrored about the x
 axis, so the ``op_`` and ``cw_`` pins of every slice face the centre band.
 The operand broadcast then runs at most about 170 um each way from the
 select, against about 300 um from a select at one end of the die. Channels
-between partitions are 8 um wide (at most 12 um) and carry the top's
-repeaters, pipeline flops and clock buffers. Strips of 4 um along the west
-and east edges hold the port buffers. The slices span the width between
+between partitions are 8.1 um wide (at most 12 um) and carry the top's
+repeaters, pipeline flops and clock buffers. Strips of 4.032 um along the
+west and east edges hold the port buffers. The slices span the width between
 these strips, and the reference unit, its keep-out and the column of the
 top's own logic fill the same width in the centre band. Each TX reference,
 RX in and RX out port stands straight across from the partition pin that it
@@ -450,8 +450,8 @@ meets, and the clock and reset ports stand near the middle of the west edge.
 Utilization
    Utilization is the area of the placed standard cells, tap and end cap
    cells included and fill and decap cells excluded, plus the area of the
-   SRAMs, over the core area (the rows' extent, without the two-row margins
-   north and south). It is measured at detailed placement, before the clock
+   SRAMs, over the core area (the rows' extent, without the two-row
+   margins). It is measured at detailed placement, before the clock
    tree, in the final revision. The targets are 50% for the slice and 52%
    for the reference unit, each within 1 point. The base revision, with
    about 8% less logic, shares the outlines and sits below. The routed
@@ -462,25 +462,31 @@ Sizes
    The outlines were fixed at RTL freeze from the final revision's placed
    area (the runs of the first full pass: 4,474 um2 for the slice and
    4,684 um2 for the reference unit, SRAMs and taps included). Rows are
-   0.27 um high and sites 0.054 um wide, and each partition has a margin of
-   two rows north and south.
+   0.27 um high and sites 0.054 um wide. Each partition has a margin of two
+   rows north and south, and the top one of two rows on all four sides.
 
    ==================== ================= ============ ============ ========= ===========
    level                die (um)          core (um)    core (um2)   die (um2) utilization
    ==================== ================= ============ ============ ========= ===========
    ``canceller_slice``  174.042 x 52.380  190 rows     8,928        9,116     50.1%
    ``reference_unit``   124.200 x 73.440  268 rows     8,987        9,121     52.1%
-   ``fragaria_sic``     182.042 x 326.970 1,207 rows   58,974       59,522    (aspect 1.80)
+   ``fragaria_sic``     182.088 x 327.510 1,209 rows   59,087       59,637    (aspect 1.799)
    ==================== ================= ============ ============ ========= ===========
 
-   The die's width is the slice's plus the two edge strips. The slice's
-   height then follows from its area at 50%. The top's height is the sum of
-   the north band, four slices, the reference unit, four channels and the
-   south band, and the reference unit's height is chosen so that this sum
-   is 1.8 times the width. Its width follows from its area at 52%, and the
-   column east of it is 48.8 um wide (182.042 less 8 um of strips, 124.2 um
-   and a 1.08 um keep-out), which holds the top's own cells of the final
-   revision at well under half density.
+   The die's width is the slice's plus the two edge strips. The strips are
+   84 M5 tracks wide, so the slices' pins on their centre-facing edges land
+   on the top's tracks, and every partition stands on a whole row at a
+   height that is a whole number of M4 tracks, so the pins on their west
+   and east edges do too, for the mirrored slices as well. The slice's
+   height follows from its area at 50%. The top's height is the sum of the
+   south band (4.080 um), four slices, the reference unit, four channels
+   (8.076 to 8.100 um, whichever meets the track and row grids) and the
+   north band (8.094 um), and the reference unit's height was chosen so
+   that this sum is about 1.8 times the width. The unit's width follows from
+   its area at 52%, and the column east of it is 48.8 um wide, which holds
+   the top's own cells of the final revision (1,636 um2 at placement) at
+   46% density. The first layouts of the final revision on these outlines
+   placed at 50.1% (slice) and 52.1% (reference unit).
 
 Slice
    The slice takes RX in on its west edge and drives RX out on its east
