@@ -56,11 +56,63 @@ Register writes
    handshake is in cycle h shows from cycle h + 2. The frames whose TX strobe
    is in cycle h - 66 or later therefore use the new value.
 
+Coefficient writes
+   A word is taken in the cycle a of its handshake (``coef_valid`` and
+   ``coef_ready`` both 1). The words then have their turns one at a time, in
+   the order in which they were taken. The turn of a word is the first cycle
+   y, from a + 2 on and after the previous word's turn, in which the word is
+   dropped or written.
+
+   * The word is dropped in cycle y when its set is ``SET_IN_USE`` in cycle y,
+     or when a switch is pending in cycle y, the word's set is the requested
+     set and the word was taken after the request's handshake.
+     ``WRITE_DROPPED`` is then set from cycle y + 1.
+   * Otherwise it is written if the SRAMs are not read in cycle y + 2, and
+     waits for a later cycle if they are. A written word is on ``cw_valid``
+     at the slice pins in cycle y + 1 and is written into its SRAM in cycle
+     y + 2.
+
+   With no word ahead of it and no read in the way, a word taken in cycle a
+   is therefore in its SRAM in cycle a + 4. A word is pending from cycle a + 1 until it is done, which is
+   cycle y + 1 for a dropped word and y + 2 for a written one. The SRAMs are
+   read in the following cycles for each accepted TX frame, whose strobe is
+   in cycle t.
+
+   ======== ======================== ==================
+   revision words read ahead         sweep
+   ======== ======================== ==================
+   base     t + 14 to t + 21         t + 22 to t + 37
+   final    t + 14 to t + 23         t + 26 to t + 47
+   ======== ======================== ==================
+
+   With strobes 36 cycles apart and a backlog in the port, the turns that
+   write fall in cycles t to t + 11 of each frame in the base revision, 12
+   words a frame, and in cycles t + 10, t + 11, t + 22 and t + 23 in the
+   final revision, 4 words a frame. Every sweep ends before the next staging
+   start, so no word waits for a running sweep.
+
 Set requests
+   A frame whose TX strobe is accepted in cycle t has its staging start in
+   cycle t + 9. A ``SET_SELECT`` write whose handshake is in cycle h notes
+   every word taken in cycle h or earlier. It is pending from cycle h + 2 and
+   takes effect at the first staging start S, in cycle h + 2 or later, at
+   which none of the words that it noted is pending. That frame is the first
+   to read the new set, and ``SET_IN_USE`` and ``SWITCH_PENDING`` change in
+   cycle S + 1. A later request replaces a pending one from its own cycle
+   h + 2, so a staging start in its cycle h + 1 can still take the earlier
+   request.
+
    ``SET_IN_USE`` is 0 after a core reset. A write of the set already in use
    to ``SET_SELECT`` is a request like any other: it replaces a pending
-   request and sets ``SWITCH_PENDING`` until the next staging start at which
-   the writes that it noted are done, and ``SET_IN_USE`` does not change.
+   request and sets ``SWITCH_PENDING`` until its staging start, and
+   ``SET_IN_USE`` does not change.
+
+Status reads
+   A ``STATUS`` read whose handshake is in cycle h returns the fields as
+   they are in cycle h + 1. ``WRITES_PENDING`` is 1 in a cycle in which a
+   word is pending. A write of 1 to ``WRITE_DROPPED`` whose handshake is in
+   cycle h clears the bit from cycle h + 2, unless a word is dropped in cycle
+   h + 1.
 
 Write and read responses
    ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY after the AXI reset and change
@@ -93,3 +145,7 @@ Core reset
                                                  dropped; every other sample leaves
                                                  four cycles after it entered
    ============================================= ===================================
+
+   Every coefficient word that has not had its turn by cycle f + 1 is lost,
+   which includes the words taken in cycles f and f + 1. The words written
+   before are kept.
