@@ -309,7 +309,6 @@ package fragaria_model;
   class frame_record;
     longint strobe;
     entry_vector_t entries;
-    int switch_tag;
     int count;
     int candidate_set [MAX_CANDIDATES];
     complex_t candidate [MAX_CANDIDATES][CHAINS];
@@ -317,7 +316,6 @@ package fragaria_model;
     function new(longint strobe_cycle, entry_vector_t frame_entries);
       strobe = strobe_cycle;
       entries = frame_entries;
-      switch_tag = -1;
       count = 0;
     endfunction
 
@@ -370,14 +368,6 @@ package fragaria_model;
 
     function int set_of(int index);
       return (candidate_set[index] >= 0) ? candidate_set[index] : -1 - candidate_set[index];
-    endfunction
-
-    function void keep_only_set(int set);
-      for (int i = count - 1; i >= 0; i--) begin
-        if (set_of(i) != set) begin
-          remove(i);
-        end
-      end
     endfunction
   endclass
 

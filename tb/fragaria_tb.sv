@@ -18,12 +18,27 @@ module fragaria_tb;
   localparam int ENABLE_SAMPLE_CYCLE = 68;
   localparam int ENABLE_WRITE_CYCLES = 2;
   localparam int COMMIT_WINDOW = ESTIMATE_DELAY + RX_LATENCY;
-  localparam int STAGING_WINDOW = FRAME_CYCLES;
   localparam int SLOTS = 16;
   localparam int KEPT_FRAMES = 8;
+  localparam int STATUS_HISTORY = 256;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [31:0] IDENT_VALUE = {16'h5343, 8'(LANES), 8'(ORDERS)};
+
+  // coefficient port and set switch: a word's first turn and its SRAM write, the staging
+  // start after the TX strobe, and the request, STATUS sample and drop clear after their handshakes
+  localparam int TURN_DELAY = 2;
+  localparam int WRITE_DELAY = 2;
+  localparam int STAGING_START = 9;
+  localparam int REQUEST_DELAY = 1;
+  localparam int STATUS_DELAY = 1;
+  localparam int CLEAR_DELAY = 1;
+
+  // SRAM reads of a frame, from its TX strobe: the words read ahead, then the sweep
+  localparam int AHEAD_READ_FIRST = 14;
+  localparam int AHEAD_READ_LAST = (ORDERS > 2) ? 23 : 21;
+  localparam int SWEEP_READ_FIRST = (ORDERS > 2) ? 26 : 22;
+  localparam int SWEEP_READ_LAST = (ORDERS > 2) ? 47 : 37;
 
   // reset timing at the ports, in cycles from the first cycle in which core_rst_n is low
   // (fall) or high again (rise), as the interface description gives it
@@ -188,13 +203,16 @@ module fragaria_tb;
   int coef_gap_left;
   longint coef_start_cycle;
   int coef_accepted;
-  longint backpressure_since;
 
-  // a register transfer held until the coefficient word with this count is taken or
-  // certain to be taken in the next cycle; -1 when no transfer waits
+  // a register transfer held until the coefficient word with this count has been taken;
+  // -1 when no transfer waits
   int present_after_word;
   int gate_word;
   longint gate_word_cycle;
+
+  // the queued coefficient words are offered this many cycles after the next register
+  // transfer first presents its address; -1 when they are not held for a transfer
+  int coef_release_offset;
 
   // register interface stimulus
   typedef struct {
@@ -244,36 +262,48 @@ module fragaria_tb;
   frame_record frames [$];
   bit enable;
   int set_select;
-  int set_in_use;
-  bit switch_requested;
-  int switch_old;
-  int switch_new;
-  longint switch_request_cycle;
-  int switch_count;
-  longint switch_latest_old;
-  longint switch_earliest_new;
-  bit switch_pending_unsure;
-  int same_set_frames;
   bit accepted_since_reset;
   longint last_accepted_strobe;
   int frames_accepted;
   int frames_ignored;
 
+  // coefficient port: words waiting for their turn, and those whose turn has come but that
+  // are not yet done
+  typedef struct {
+    longint taken;
+    int chain;
+    int address;
+    logic [47:0] data;
+  } port_word_t;
+
+  port_word_t port_words [$];
+  longint turned_taken [$];
+  longint turned_done [$];
+
+  // set switch and the sticky drop bit, as the registers hold them in the present cycle
+  int set_in_use;
+  bit switch_pending;
+  int switch_target;
+  longint noted_until;
+  bit write_dropped;
+
+  // switch requests and drop clears, by the cycle in which they act
+  longint request_cycles [$];
+  int request_sets [$];
+  longint clear_cycles [$];
+
+  // STATUS fields in each recent cycle
   typedef struct packed {
-    longint accepted;
-    bit drop;
-    logic [2:0] chain;
-    logic [7:0] address;
-  } pending_word_t;
+    longint cycle;
+    logic [2:0] set_in_use;
+    bit switch_pending;
+    bit writes_pending;
+    bit write_dropped;
+  } status_state_t;
 
-  pending_word_t pending_words [$];
+  status_state_t status_history [STATUS_HISTORY];
 
-  // sticky bits: last set (or its window) and last clear window
-  bit drop_seen;
-  longint drop_accepted;
-  longint drop_done;
-  longint drop_clear_first;
-  longint drop_clear_last;
+  // sticky bit of the reference unit: last set and last clear window
   bit overrun_seen;
   longint overrun_cycle;
   longint overrun_clear_first;
@@ -459,21 +489,25 @@ module fragaria_tb;
     frames.delete();
     enable = 0;
     set_select = 0;
-    set_in_use = 0;
-    switch_requested = 0;
-    switch_pending_unsure = 0;
     accepted_since_reset = 0;
-    foreach (pending_words[i]) begin
-      if (!pending_words[i].drop) begin
-        memory.forget(int'(pending_words[i].chain), int'(pending_words[i].address));
-      end
+
+    // a word still waiting may have its turn in the reset's first cycles or be lost
+    foreach (port_words[i]) begin
+      memory.forget(port_words[i].chain, port_words[i].address);
     end
-    pending_words.delete();
+    port_words.delete();
+    turned_taken.delete();
+    turned_done.delete();
+    set_in_use = 0;
+    switch_pending = 0;
+    switch_target = 0;
+    noted_until = -1;
+    write_dropped = 0;
+    request_cycles.delete();
+    request_sets.delete();
+    clear_cycles.delete();
     reference_writes.delete();
     reference_write_cycles.delete();
-    drop_seen = 0;
-    drop_clear_first = -1;
-    drop_clear_last = -1;
     overrun_seen = 0;
     overrun_clear_first = -1;
     overrun_clear_last = -1;
@@ -520,66 +554,32 @@ module fragaria_tb;
     accepted_since_reset = 1;
     last_accepted_strobe = cycle;
     frames_accepted++;
-    if (verbose) begin
-      $display("cycle %0d: frame %0d, set %0d, enable %0d, switch %0d to %0d", cycle, frames_accepted, set_in_use, enable, switch_requested, switch_new);
-    end
     reference.accept_frame(data);
     reference.entries(vector);
     frame = new(cycle, vector);
-    add_frame_option(frame, set_in_use, enable);
-    if (switch_requested) begin
-      frame.switch_tag = switch_count;
-      add_frame_option(frame, switch_new, enable);
-    end
     frames.push_back(frame);
     if (frames.size() > KEPT_FRAMES) begin
       void'(frames.pop_front());
     end
   endfunction
 
-  function automatic void note_switch_order(frame_record frame);
-    bit all_old;
-    bit all_new;
-    if (switch_old == switch_new || frame.switch_tag != switch_count) begin
-      return;
-    end
-    all_old = frame.count > 0;
-    all_new = frame.count > 0;
-    for (int i = 0; i < frame.count; i++) begin
-      if (frame.candidate_set[i] != switch_old) begin
-        all_old = 0;
-      end
-      if (frame.candidate_set[i] != switch_new) begin
-        all_new = 0;
-      end
-    end
-    if (all_old && frame.strobe > switch_latest_old) begin
-      switch_latest_old = frame.strobe;
-    end
-    if (all_new && frame.strobe < switch_earliest_new) begin
-      switch_earliest_new = frame.strobe;
-    end
-    if (switch_latest_old > switch_earliest_new) begin
-      report_error($sformatf("frame at cycle %0d used set %0d after the frame at cycle %0d used set %0d", switch_latest_old, switch_old, switch_earliest_new, switch_new));
-      switch_latest_old = -1;
-    end
-  endfunction
-
-  // which kept frame, if any, the observed output belongs to
+  // which kept frame and which fully known set, if any, the observed output belongs to
   function automatic void explain_mismatch(logic [BUS_BITS-1:0] received, logic [BUS_BITS-1:0] observed);
+    chain_vector_t estimates;
+    bit overflow;
     bit match;
     foreach (frames[i]) begin
-      for (int option = 0; option < frames[i].count; option++) begin
-        match = 1;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          if (stream_of(observed, chain) !== cancel(stream_of(received, chain), frames[i].candidate[option][chain])) begin
-            match = 0;
+      for (int set = 0; set < SET_COUNT; set++) begin
+        if (memory.all_chains_known(set)) begin
+          memory.estimate_all(set, frames[i].entries, estimates, overflow);
+          match = 1;
+          for (int chain = 0; chain < CHAINS; chain++) begin
+            if (stream_of(observed, chain) !== cancel(stream_of(received, chain), estimates[chain])) begin
+              match = 0;
+            end
           end
-        end
-        if (match) begin
-          $display("note: the output matches the frame at cycle %0d with set code %0d", frames[i].strobe, frames[i].candidate_set[option]);
-          if (verbose) begin
-            $display("pairing %0d", slot_input_cycle[cycle % SLOTS] - frames[i].strobe);
+          if (match) begin
+            $display("note: the output matches the frame at cycle %0d with set %0d", frames[i].strobe, set);
           end
         end
       end
@@ -644,7 +644,6 @@ module fragaria_tb;
         frame.remove(i);
       end
     end
-    note_switch_order(frame);
 
     if (measure_samples && enabled_match) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -657,43 +656,22 @@ module fragaria_tb;
     end
   endfunction
 
-  // model: coefficient word accepted at the port
+  // model: coefficient word accepted at the port; one taken as a core reset begins is lost
   function automatic void scoreboard_coef(logic [63:0] word);
-    int chain;
-    int address;
-    int set;
-    bit drop;
-    pending_word_t pending;
-    chain = int'(word[58:57]) * 2 + int'(word[56]);
-    address = int'(word[55:48]);
-    set = address >> 5;
-    drop = 0;
-    if (switch_requested) begin
-      if (set == switch_new) begin
-        drop = 1;
-      end else if (set == switch_old) begin
-        report_error($sformatf("bench: word for set %0d accepted while the switch away from it is pending", set));
-      end
-    end else if (set == set_in_use) begin
-      drop = 1;
-    end
-    if (drop) begin
-      drop_seen = 1;
-      drop_accepted = cycle;
-      drop_done = NEVER;
+    port_word_t taken;
+    taken.taken = cycle;
+    taken.chain = int'(word[58:57]) * 2 + int'(word[56]);
+    taken.address = int'(word[55:48]);
+    taken.data = word[47:0];
+    if (core_reset_window(cycle)) begin
+      memory.forget(taken.chain, taken.address);
     end else begin
-      memory.write(chain, address, word[47:0]);
+      port_words.push_back(taken);
     end
-    pending.accepted = cycle;
-    pending.drop = drop;
-    pending.chain = 3'(chain);
-    pending.address = 8'(address);
-    pending_words.push_back(pending);
   endfunction
 
   // model: a register write has passed both handshakes
   function automatic void scoreboard_write_landed(axi_request_t request, longint landed);
-    int value;
     case (register_kind(request.address))
       KIND_CONTROL: begin
         if (request.data[0] != enable) begin
@@ -707,36 +685,12 @@ module fragaria_tb;
         end
       end
       KIND_SET_SELECT: begin
-        value = int'(request.data[2:0]);
-        if (value == set_in_use) begin
-          if (switch_requested) begin
-            switch_requested = 0;
-          end
-          switch_pending_unsure = 1;
-          same_set_frames = frames_accepted;
-        end else if (!switch_requested || value != switch_new) begin
-          if (!switch_requested) begin
-            switch_old = set_in_use;
-          end
-          switch_requested = 1;
-          switch_new = value;
-          switch_request_cycle = landed;
-          switch_count++;
-          switch_latest_old = -1;
-          switch_earliest_new = NEVER;
-          switch_pending_unsure = 0;
-          foreach (frames[i]) begin
-            if (frames[i].strobe > landed - STAGING_WINDOW) begin
-              frames[i].switch_tag = switch_count;
-              add_frame_option(frames[i], value, enable);
-            end
-          end
-        end
+        request_cycles.push_back(landed + REQUEST_DELAY);
+        request_sets.push_back(int'(request.data[2:0]));
       end
       KIND_STATUS: begin
         if (request.data[8]) begin
-          drop_clear_first = landed;
-          drop_clear_last = NEVER;
+          clear_cycles.push_back(landed + CLEAR_DELAY);
         end
       end
       KIND_REF_STATUS: begin
@@ -768,11 +722,6 @@ module fragaria_tb;
     case (register_kind(request.address))
       KIND_SET_SELECT: begin
         set_select = int'(request.data[2:0]);
-      end
-      KIND_STATUS: begin
-        if (request.data[8]) begin
-          drop_clear_last = cycle;
-        end
       end
       KIND_REF_STATUS: begin
         if (request.data[0]) begin
@@ -815,81 +764,27 @@ module fragaria_tb;
     end
   endfunction
 
+  // STATUS shows the cycle after its read's handshake
   function automatic void check_status(logic [31:0] data, longint read_first);
-    int in_use;
-    bit pending;
-    bit writes;
-    bit dropped;
-    bit staged_since;
-    int accepted_before;
-    in_use = int'(data[2:0]);
-    pending = data[4];
-    writes = data[5];
-    dropped = data[8];
+    status_state_t expected;
+    longint sampled;
+    sampled = read_first + STATUS_DELAY;
+    expected = status_history[sampled % STATUS_HISTORY];
     if ((data & ~32'h0000_0137) != 0) begin
       report_error($sformatf("STATUS reserved bits set: %h", data));
     end
-
-    // set in use and switch
-    if (switch_requested) begin
-      staged_since = accepted_since_reset && last_accepted_strobe > switch_request_cycle - STAGING_WINDOW;
-      if (!staged_since && !(in_use == switch_old && pending)) begin
-        report_error($sformatf("STATUS shows set %0d, switch pending %0d, with no frame since the request for set %0d", in_use, pending, switch_new));
-      end
-      if (in_use == switch_new && !pending) begin
-        set_in_use = switch_new;
-        switch_requested = 0;
-      end else if (in_use == switch_old && pending) begin
-        foreach (frames[i]) begin
-          if (frames[i].strobe + STAGING_WINDOW <= read_first && frames[i].switch_tag == switch_count) begin
-            frames[i].keep_only_set(switch_old);
-          end
-        end
-      end else if (!(in_use == switch_new && pending)) begin
-        report_error($sformatf("STATUS shows set %0d, switch pending %0d, during a switch from %0d to %0d", in_use, pending, switch_old, switch_new));
-      end
-    end else begin
-      if (in_use != set_in_use) begin
-        report_error($sformatf("STATUS SET_IN_USE %0d, expected %0d", in_use, set_in_use));
-      end
-      if (pending && !switch_pending_unsure) begin
-        report_error("STATUS SWITCH_PENDING set with no switch requested");
-      end
-
-      // a request for the set in use is taken at the next staging start with no noted write
-      if (pending && switch_pending_unsure && frames_accepted >= same_set_frames + 2 && pending_words.size() == 0) begin
-        report_error("STATUS SWITCH_PENDING still set two frames after a request for the set in use");
-      end
-      if (!pending) begin
-        switch_pending_unsure = 0;
-      end
+    if (expected.cycle != sampled) begin
+      report_error($sformatf("bench: no STATUS state kept for cycle %0d", sampled));
+      return;
     end
-
-    // writes pending: none accepted leaves it clear, continuous back-pressure keeps it set
-    if (pending_words.size() == 0 && writes) begin
-      report_error("STATUS WRITES_PENDING set with no coefficient write outstanding");
+    if (data[2:0] !== expected.set_in_use || data[4] !== expected.switch_pending) begin
+      report_error($sformatf("STATUS SET_IN_USE %0d, SWITCH_PENDING %0d in cycle %0d, expected %0d, %0d", data[2:0], data[4], sampled, expected.set_in_use, expected.switch_pending));
     end
-    if (backpressure_since <= read_first && !writes) begin
-      report_error($sformatf("STATUS WRITES_PENDING clear while the port holds back since cycle %0d", backpressure_since));
+    if (data[5] !== expected.writes_pending) begin
+      report_error($sformatf("STATUS WRITES_PENDING %0d in cycle %0d, expected %0d", data[5], sampled, expected.writes_pending));
     end
-
-    // sticky write dropped
-    check_sticky("STATUS WRITE_DROPPED", dropped, sticky_expectation(drop_seen, drop_accepted, drop_done, drop_clear_first, drop_clear_last, read_first));
-
-    // a clear WRITES_PENDING means every word accepted before the read is done
-    if (!writes) begin
-      accepted_before = 0;
-      foreach (pending_words[i]) begin
-        if (pending_words[i].accepted < read_first) begin
-          accepted_before++;
-          if (pending_words[i].drop && drop_done == NEVER) begin
-            drop_done = cycle;
-          end
-        end
-      end
-      repeat (accepted_before) begin
-        void'(pending_words.pop_front());
-      end
+    if (data[8] !== expected.write_dropped) begin
+      report_error($sformatf("STATUS WRITE_DROPPED %0d in cycle %0d, expected %0d", data[8], sampled, expected.write_dropped));
     end
   endfunction
 
@@ -982,6 +877,111 @@ module fragaria_tb;
       apply_write(request);
     end else begin
       check_read(request.address, data, first_handshake_cycle);
+    end
+  endfunction
+
+  // model: the coefficient port and the set switch in this cycle
+
+  function automatic bit sram_read_at(longint when);
+    longint offset;
+    foreach (frames[i]) begin
+      offset = when - frames[i].strobe;
+      if ((offset >= AHEAD_READ_FIRST && offset <= AHEAD_READ_LAST) || (offset >= SWEEP_READ_FIRST && offset <= SWEEP_READ_LAST)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit noted_word_pending();
+    if (port_words.size() > 0 && port_words[0].taken <= noted_until) begin
+      return 1;
+    end
+    foreach (turned_taken[i]) begin
+      if (turned_taken[i] <= noted_until && turned_done[i] > cycle) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void step_coefficient_port();
+    port_word_t word;
+    int set;
+    bit dropped;
+    bit switch_now;
+    int next_set_in_use;
+    bit next_switch_pending;
+    status_state_t state;
+
+    // the oldest waiting word has its turn: dropped at once, or written in a free SRAM cycle
+    dropped = 0;
+    if (port_words.size() > 0 && port_words[0].taken + TURN_DELAY <= cycle) begin
+      word = port_words[0];
+      set = word.address >> 5;
+      if (set == set_in_use || (switch_pending && word.taken > noted_until && set == switch_target)) begin
+        dropped = 1;
+        turned_taken.push_back(word.taken);
+        turned_done.push_back(cycle + 1);
+        void'(port_words.pop_front());
+      end else if (!sram_read_at(cycle + WRITE_DELAY)) begin
+        memory.write(word.chain, word.address, word.data);
+        turned_taken.push_back(word.taken);
+        turned_done.push_back(cycle + WRITE_DELAY);
+        void'(port_words.pop_front());
+      end
+    end
+
+    // staging start: a pending switch is taken once no noted word is pending
+    next_set_in_use = set_in_use;
+    next_switch_pending = switch_pending;
+    foreach (frames[i]) begin
+      if (frames[i].strobe + STAGING_START == cycle) begin
+        switch_now = switch_pending && !noted_word_pending();
+        if (switch_now) begin
+          next_set_in_use = switch_target;
+          next_switch_pending = 0;
+        end
+        if (verbose) begin
+          $display("cycle %0d: staging start of the frame at cycle %0d, set %0d, enable %0d", cycle, frames[i].strobe, next_set_in_use, enable);
+        end
+        add_frame_option(frames[i], next_set_in_use, enable);
+      end
+    end
+
+    // STATUS fields as the registers hold them in this cycle
+    state.cycle = cycle;
+    state.set_in_use = 3'(set_in_use);
+    state.switch_pending = switch_pending;
+    state.writes_pending = port_words.size() > 0 && port_words[0].taken < cycle;
+    foreach (turned_done[i]) begin
+      if (turned_done[i] > cycle) begin
+        state.writes_pending = 1;
+      end
+    end
+    state.write_dropped = write_dropped;
+    status_history[cycle % STATUS_HISTORY] = state;
+    while (turned_done.size() > 0 && turned_done[0] <= cycle) begin
+      void'(turned_taken.pop_front());
+      void'(turned_done.pop_front());
+    end
+
+    // registers for the next cycle; a request in this cycle stays pending even if a switch was just taken
+    set_in_use = next_set_in_use;
+    switch_pending = next_switch_pending;
+    if (request_cycles.size() > 0 && request_cycles[0] <= cycle) begin
+      switch_pending = 1;
+      switch_target = request_sets.pop_front();
+      noted_until = cycle - REQUEST_DELAY;
+      void'(request_cycles.pop_front());
+    end
+    if (dropped) begin
+      write_dropped = 1;
+    end else if (clear_cycles.size() > 0 && clear_cycles[0] == cycle) begin
+      write_dropped = 0;
+    end
+    while (clear_cycles.size() > 0 && clear_cycles[0] <= cycle) begin
+      void'(clear_cycles.pop_front());
     end
   endfunction
 
@@ -1083,16 +1083,6 @@ module fragaria_tb;
     end
   endfunction
 
-  // the word before the given one is taken in this cycle, and the port then takes one word a cycle
-  function automatic bit word_taken_by_next_cycle(int count);
-    bit offered;
-    offered = coef_presenting || (coef_words.size() > 0 && coef_gap_left == 0 && cycle >= coef_start_cycle);
-    if (coef_accepted >= count) begin
-      return 1;
-    end
-    return coef_accepted >= count - 2 && offered && coef_ready === 1'b1;
-  endfunction
-
   task automatic step_axi();
     bit handshake;
     if (!axi_rst_n) begin
@@ -1190,7 +1180,7 @@ module fragaria_tb;
     s_axi_araddr = 12'($urandom);
     s_axi_wdata = $urandom;
     s_axi_wstrb = 4'($urandom);
-    if (axi_active && cycle >= present_after && present_after_word >= 0 && word_taken_by_next_cycle(present_after_word)) begin
+    if (axi_active && cycle >= present_after && present_after_word >= 0 && coef_accepted >= present_after_word) begin
       present_after_word = -1;
     end
     if (axi_active && cycle >= present_after && present_after_word < 0) begin
@@ -1225,6 +1215,10 @@ module fragaria_tb;
           s_axi_rready = response_count >= axi_current.response_delay;
           response_count++;
         end
+      end
+      if (coef_release_offset >= 0 && (s_axi_awvalid || s_axi_arvalid)) begin
+        coef_start_cycle = cycle + coef_release_offset;
+        coef_release_offset = -1;
       end
       if (address_wait > 0) begin
         address_wait--;
@@ -1289,13 +1283,6 @@ module fragaria_tb;
     coef_valid = coef_presenting;
     coef_data = coef_presenting ? coef_current : {$urandom, $urandom};
     accepted = coef_presenting && coef_ready === 1'b1;
-    if (coef_presenting && coef_ready === 1'b0 && core_ready_seen && !core_reset_window(cycle)) begin
-      if (backpressure_since == NEVER) begin
-        backpressure_since = cycle;
-      end
-    end else begin
-      backpressure_since = NEVER;
-    end
     if (accepted) begin
       if (core_reset_span(cycle, READY_FALL, READY_RISE)) begin
         report_error("coefficient word accepted during the core reset");
@@ -1359,6 +1346,7 @@ module fragaria_tb;
     step_coef();
     step_tx();
     step_rx();
+    step_coefficient_port();
     if (cycle > watchdog_cycles) begin
       report_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
     end
@@ -1720,7 +1708,7 @@ module fragaria_tb;
     wait_cycles(6 * FRAME_CYCLES);
 
     // words of the requested set, each unlike the word in the SRAM, queued behind a backlog to
-    // another set, with the request made as the last of them is taken, a few cycles before a
+    // another set, with the request made once the last of them is taken, a few cycles before a
     // staging start; the offset before the staging start moves the words against the spare cycles and the strobe phase
     // shifts axi_clk. The switch must wait for every noted word, so the frames after it read
     // the whole new set and no word is dropped.
@@ -1733,7 +1721,6 @@ module fragaria_tb;
         int target;
         longint strobe;
         longint handshake;
-        longint answered;
         target = (set_in_use == 3) ? 7 : 3;
         wait_until_cycle(tx_next - FRAME_CYCLES / 2);
         strobe = tx_next;
@@ -1752,15 +1739,66 @@ module fragaria_tb;
         end
         transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, 0, response, data);
         handshake = first_handshake_cycle;
-        answered = cycle;
         await_switch(target, 100);
-        if (gate_word_cycle >= handshake && gate_word_cycle <= answered) begin
-          report_error($sformatf("bench: the last word to set %0d was taken in cycle %0d, between the request's handshake and its response", target, gate_word_cycle));
+        if (gate_word_cycle > handshake) begin
+          report_error($sformatf("bench: the last word to set %0d was taken in cycle %0d, after the request's handshake in cycle %0d", target, gate_word_cycle, handshake));
         end
         read_register(12'h008, data);
       end
     end
     wait_cycles(6 * FRAME_CYCLES);
+
+    // requests with no word pending, made at every offset to a staging start on both phases
+    // of axi_clk: each is taken at the first staging start two or more cycles after its handshake
+    for (int shift = 0; shift < 2; shift++) begin
+      tx_gaps.push_back(FRAME_CYCLES + 1);
+      wait_cycles(3 * FRAME_CYCLES);
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [1:0] response;
+        logic [31:0] data;
+        int target;
+        target = (set_in_use == 3) ? 7 : 3;
+        transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, tx_next + STAGING_START - 8 + offset, response, data);
+        await_switch(target, 100);
+        wait_cycles(2 * FRAME_CYCLES);
+      end
+    end
+
+    // a word of the requested set taken in the cycle of the request's handshake is noted and
+    // written before the switch, and one taken a cycle later is dropped
+    for (int late = 0; late < 2; late++) begin
+      logic [1:0] response;
+      logic [31:0] data;
+      int target;
+      target = (set_in_use == 3) ? 7 : 3;
+      coef_start_cycle = NEVER;
+      coef_words.push_back(fresh_coefficient_word(random_range(0, CHAINS - 1), target, random_range(0, SET_WORDS - 1)));
+      coef_release_offset = 2 + late;
+      transfer(1, 12'h004, 32'(target), 4'hF, 0, 0, 0, 0, response, data);
+      wait_coef_idle();
+      coef_start_cycle = 0;
+      await_switch(target, 100);
+      read_register(12'h008, data);
+      write_register(12'h008, 32'h0000_0100);
+      wait_cycles(4 * FRAME_CYCLES);
+    end
+
+    // drops of words for the set in use on either side of a write of 1 to WRITE_DROPPED: a drop
+    // in the cycle after its handshake leaves the bit set
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [1:0] response;
+      logic [31:0] data;
+      coef_start_cycle = NEVER;
+      coef_words.push_back(coefficient_word(random_range(0, CHAINS - 1), set_in_use, random_range(0, SET_WORDS - 1), random_coefficient(6), random_coefficient(6)));
+      coef_release_offset = offset;
+      transfer(1, 12'h008, 32'h0000_0100, 4'hF, 0, 0, 0, 0, response, data);
+      wait_coef_idle();
+      coef_start_cycle = 0;
+      wait_cycles(8);
+      read_register(12'h008, data);
+      write_register(12'h008, 32'h0000_0100);
+    end
+    wait_cycles(2 * FRAME_CYCLES);
 
     // a write to the requested set after the request is dropped
     tx_running = 0;
@@ -2304,8 +2342,8 @@ module fragaria_tb;
     coef_gap_left = 0;
     coef_start_cycle = 0;
     coef_accepted = 0;
-    backpressure_since = NEVER;
     present_after_word = -1;
+    coef_release_offset = -1;
     gate_word = -1;
     gate_word_cycle = NEVER;
     axi_active = 0;
@@ -2343,12 +2381,11 @@ module fragaria_tb;
     scan_in = '0;
     reference = new();
     memory = new();
-    enable = 0;
-    set_select = 0;
-    set_in_use = 0;
     frames_accepted = 0;
     frames_ignored = 0;
-    switch_count = 0;
+    for (int i = 0; i < STATUS_HISTORY; i++) begin
+      status_history[i] = '{cycle: -1, default: '0};
+    end
     model_core_reset();
 
     watchdog_cycles = 200000;
