@@ -2,9 +2,10 @@ source flow/common/setup.tcl
 
 read_netlist $results/synth.v
 
-# synthesized area, which sizes the outline: that of this netlist, or the
-# cell area and flop count that SIZING_AREA names (the final revision's, for
-# both revisions)
+# synthesized area: that of this netlist, or the cell area and flop count
+# that SIZING_AREA names (the final revision's, for both revisions); the
+# partitions' outlines are fixed and only print the estimate from it, and
+# the top checks its logic column against it
 set cell_area 0.0
 set macro_area 0.0
 set flops 0

@@ -13,8 +13,8 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 }
 global_placement -timing_driven -density $density
 
-# four chains by location, then room for their wires and buffers; the
-# ports stand on the west edge
+# four chains in bands by location from south to north, then room for
+# their wires and buffers
 set flops [clock_domain_flops core_clk]
 if {[llength $flops] != [llength [get_cells -filter "ref_name =~ SDFH*"]]} {
   error "scan flops off the core clock"
