@@ -201,7 +201,7 @@ picture-$(1): $($(1)_DIR)/final.odb
 # sign-off, one whole run on the machine at a time
 .PHONY: signoff-$(1)
 signoff-$(1): $($(1)_DIR)/final.gds
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -j $(THREADS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
 
 .PHONY: check-gplace-$(1) equivalence-$(1)
 check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
