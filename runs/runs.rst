@@ -65,6 +65,10 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 61  canceller_slice final    routed, pin faults            4,643    31.9   0       9.0  0        14  canceller_slice_floorplan
 62  canceller_slice base     sign-off, 2 fail       21,346 4,561.3  33.1   0       9.6  0        0   canceller_slice_floorplan
 63  canceller_slice final    sign-off, 6 fail       22,243 4,706.1  42.5   0       11.5 0        0   canceller_slice_floorplan
+64  fragaria_sic    base     slack PASS, func ECO   11,366 1,813.3  141.6  0       6.5  0        0   fragaria_sic_closure
+65  fragaria_sic    final    slack PASS, func ECO   13,071 2,165.5  141.8  0       1.1  0        0   fragaria_sic_closure
+66  fragaria_sic    base     slack PASS, both modes 11,496 1,823.7  96.3   0       8.0  0        0   fragaria_sic_closure
+67  fragaria_sic    final    slack PASS, both modes 13,211 2,175.9  141.8  0       4.9  0        0   fragaria_sic_closure
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
