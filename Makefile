@@ -192,7 +192,7 @@ $($(1)_DIR)/$(1).lef: $($(1)_DIR)/stamps/views.sig
 # a small picture of the routed partition for runs/, in 32 colours
 .PHONY: picture-$(1)
 picture-$(1): $($(1)_DIR)/final.odb
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$($(1)_DIR)/final.def PICTURE_PNG=$(abspath $($(1)_DIR)/reports/final.png) \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$($(1)_DIR)/final.def PICTURE_HIDDEN=Nets/Signal PICTURE_PNG=$(abspath $($(1)_DIR)/reports/final.png) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $($(1)_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $($(1)_DIR)/logs/picture.log; exit 1; }
 	@convert $($(1)_DIR)/reports/final.png -colors 32 runs/$(1)$(BUILD_SUFFIX).png

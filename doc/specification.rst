@@ -470,7 +470,7 @@ Sizes
    ==================== ================= ============ ============ ========= ===========
    ``canceller_slice``  174.042 x 52.380  190 rows     8,928        9,116     50.1%
    ``reference_unit``   124.200 x 73.440  268 rows     8,987        9,121     52.1%
-   ``fragaria_sic``     182.088 x 327.510 1,209 rows   59,087       59,637    (aspect 1.799)
+   ``fragaria_sic``     182.088 x 327.510 1,209 rows   59,086       59,636    (aspect 1.799)
    ==================== ================= ============ ============ ========= ===========
 
    The die's width is the slice's plus the two edge strips. The strips are
@@ -483,9 +483,10 @@ Sizes
    (8.076 to 8.100 um, whichever meets the track and row grids) and the
    north band (8.094 um), and the reference unit's height was chosen so
    that this sum is about 1.8 times the width. The unit's width follows from
-   its area at 52%, and the column east of it is 48.8 um wide, which holds
-   the top's own cells of the final revision (1,636 um2 at placement) at
-   46% density. The first layouts of the final revision on these outlines
+   its area at 52%, and the column east of it is 48.8 um wide (3,584 um2),
+   sized to hold the final revision's synthesized top cells with their scan
+   flops (1,636 um2) at under half density. At placement the top's cells
+   take 2,021 um2, part of them in the channels and strips. The first layouts of the final revision on these outlines
    placed at 50.1% (slice) and 52.1% (reference unit).
 
 Slice

@@ -4,13 +4,17 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, SRAMs, pins and the clock tree, without signal wires, the supply
-# grid and fill
+# the supply grid and fill are never drawn; each level hides more by its
+# own setting (PICTURE_HIDDEN)
+set hidden [concat {Nets/Power Nets/Ground Instances/Physical/*} $::env(PICTURE_HIDDEN)]
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 gui::show {
   gui::fit
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 900 $::env(PICTURE_PNG)
+  foreach control $hidden {
+    gui::set_display_controls $control visible false
+  }
+  save_image -width $width $::env(PICTURE_PNG)
 } false

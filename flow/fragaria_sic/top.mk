@@ -97,9 +97,9 @@ PICTURE_WIDTH ?= 1000
 .PHONY: picture-fragaria_sic
 picture-fragaria_sic: $(addprefix $(fragaria_sic_DIR)/reports/,2_floorplan.png 5_place.png final.png)
 
-$(fragaria_sic_DIR)/reports/%.png: $(fragaria_sic_DIR)/%.odb flow/fragaria_sic/picture.tcl
-	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(fragaria_sic_LEFS)" PICTURE_DEF=$(fragaria_sic_DIR)/$*.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/fragaria_sic/picture.tcl \
+$(fragaria_sic_DIR)/reports/%.png: $(fragaria_sic_DIR)/%.odb flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(fragaria_sic_LEFS)" PICTURE_DEF=$(fragaria_sic_DIR)/$*.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_HIDDEN="Misc/Instances/*" \
+	  PICTURE_PNG=$(abspath $@) openroad -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(fragaria_sic_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/picture_$*.log; exit 1; }
 	@echo "wrote $@"
 
