@@ -96,8 +96,8 @@ $(foreach revision,base final,$(foreach level,$(LEVELS),$(eval $(call handoff_ru
 
 # outlines, pins, macro places and supply grids of the two revisions
 $(HANDOFF_ROOT)/revisions.txt: $(foreach revision,base final,$(LEVELS:%=$(HANDOFF_ROOT)/work/$(revision)/%.sig)) \
-  flow/handoff/compare_revisions.py
-	@$(foreach level,$(LEVELS),python3 flow/handoff/compare_revisions.py $(level) \
+  checks/compare_revisions.py
+	@$(foreach level,$(LEVELS),python3 checks/compare_revisions.py $(level) \
 	  $(handoff_$(level)_base_SOURCE)/final.def $(handoff_$(level)_final_SOURCE)/final.def \
 	  $(addprefix --macro ,$($(level)_HANDOFF_MACROS)) >> $@.new || { cat $@.new; rm $@.new; exit 1; };) mv $@.new $@
 	@cat $@

@@ -450,11 +450,16 @@ def main():
     rows = []
     path = guard(lambda: need(arguments.handoff / "revisions.txt", "make handoff"), None)
     for line in path.read_text().splitlines() if path else []:
-        match = re.match(r"(PASS|FAIL) revisions (\S+) (outline|pins|macros|supply grid): (\d+) in the base revision, "
-                         r"(identical|not identical)", line)
+        if line.startswith("revision comparison of"):
+            continue
+        match = re.match(r"(PASS|FAIL|OPEN) revisions/(\S+)/(\w+): (.*)", line)
         if not match:
             fail(f"unexpected line in {path}: {line}")
-        rows.append((f"``{match.group(2)}``", match.group(3), match.group(4), match.group(5)))
+        verdict, level, item, detail = match.groups()
+        count = re.match(r"(\d+) and \d+ (pins|macros)", detail) or re.search(r"with (\d+) (wires and vias)", detail)
+        amount = f"{count.group(1)} {count.group(2)}" if count else "1 outline"
+        result = {"PASS": "identical", "FAIL": "not identical", "OPEN": "not identical, listed as open"}[verdict]
+        rows.append((f"``{level}``", item.replace("_", " "), amount, result))
     for level in LEVELS if path else []:
         if f"``{level}``" not in (row[0] for row in rows):
             guard(lambda: (_ for _ in ()).throw(Missing(f"{path} has no comparison of {level}; make handoff writes it")), None)
