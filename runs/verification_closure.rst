@@ -10,72 +10,101 @@ both revisions. The netlists were those after detailed placement
 Mutants
 -------
 
-The last run before this work left five survivors in the final revision.
-Two of them showed only on outputs that the bench did not judge in every
-cycle, so the interface description now states what those outputs hold and
-the bench checks it.
-
-* ``s_axi_bresp`` stuck at SLVERR's low bit on a read's completion changed
-  BRESP only while BVALID was low. BRESP and RRESP now hold the last response
-  between transfers, OKAY after the AXI reset, and the bench compares them in
-  every ``axi_clk`` cycle. Every run of the bench catches the mutant.
-* Slice 3's RX strobe pipeline without its reset moved only slice 3's
-  ``rx_out_data``, whose strobe is unused at the top, during a core reset.
-  ``rx_out_data`` now changes only with ``rx_out_strobe`` (apart from one
-  stated cycle at the entry of a core reset), and the runs ``core_reset``,
-  ``reset_length`` and ``backpressure`` catch the mutant.
-
-The others cannot change an output.
-
-* The filter's rounding adder with bit 4 of its operand inverted, and the
-  cubic scaler's product with bit 2 stuck at 0, change only bits below the
-  rounding position. The added constant has no bit below bit 9, so no carry
-  leaves those bits and the rounded result is the same for every input.
-* The register bus's discard flag stuck at 0 needs a new register access to
-  reach the core before the interrupted access completes. The access takes 4
-  core cycles from its start, and after an AXI reset the slave needs two
-  ``axi_clk`` edges (4 core cycles) to raise a new request, so the completion
-  always comes first. A bench variant with AXI resets of 1 to 4 cycles in each
-  of 12 positions of a read did not catch it either.
-* The router's wait for the set of a running sweep stuck on for every set
-  (base revision) cannot change an output. A write slot is two cycles after a
-  cycle in which the sequencer does not read, and in the base revision the
-  eight prefetch reads run from the cycle after staging start to the cycle
-  before the sweep starts, so each frame's 24 reads are one unbroken run and
-  no write slot falls inside a sweep. A count over all 11 runs with seeds 1
-  to 3 found no write slot inside a sweep. In the final revision the 12 basis
-  cycles leave two spare cycles inside each sweep, and the run
-  ``backpressure`` catches the mutant there.
-* The switch taken without waiting for the noted writes (base revision)
-  moves only the frame at which the new set takes over. The nine spare cycles
-  before each staging start leave at most two words in the port, so every
-  noted word has left the top by the cycle after the staging start, before
-  the frame's first read. The run ``sets`` now builds that case: words of the
-  requested set, each unlike the word in the SRAM, are still queued behind a
-  backlog when the request lands a cycle before the staging start. The RTL
-  holds the switch for one frame and the mutant takes it, but both frames read
-  the complete new set. The specification does not state the port's latency
-  from a word's acceptance to the slice pins, so a bench that judges by it
-  must accept either frame. The mutant remains a survivor; a stated minimum
-  latency in the interface description would let the bench catch it.
+The figures below are from the sign-off runs ``signoff-verif-base`` and
+``signoff-verif-final`` (``--only design,bench,mutants,coverage``, two
+threads) on commit 7f8c8e0, which includes the slice's change to one position
+register for each chain's coefficient buffer. Every run of the bench passed in both.
 
 ======== ===================== ===================== ======================= =======================
 revision all, before           all, after            control, before         control, after
 ======== ===================== ===================== ======================= =======================
-base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)          17 of 20 (85%)
+base     28 of 30 (93.3%)      28 of 30 (93.3%)      17 of 20 (85%)          18 of 20 (90%)
 final    29 of 30 (96.7%)      29 of 30 (96.7%)      19 of 20 (95%)          19 of 20 (95%)
 ======== ===================== ===================== ======================= =======================
 
-The bars are 85% of all mutants and 70% of the control mutants. The figures
-are from runs of the mutant check on the RTL before and after the change to
-the run ``sets``. In each revision the sign-off rule for idle SRAM pins set
-aside and redrew four of all the mutants and one of the control mutants.
+The bars are 85% of all mutants and 70% of the control mutants. The
+columns before are the runs at commit 70fc9c8. In each revision the sign-off
+rule for idle SRAM pins set aside and redrew four of all the mutants and one
+of the control mutants, and one control mutant was proved equivalent.
+
+Early set switch
+   In the base revision the switch taken without waiting for the noted
+   writes (``~writes_noted`` stuck at 0 in the sequencer) survived, because
+   it moved only the frame at which the new set takes over and the interface
+   description gave no latency from a word's handshake to its SRAM write, so
+   the bench accepted either frame. The interface description now gives the
+   coefficient port's timing to the cycle. A word taken in cycle a is written
+   into its SRAM in cycle a + 4 at the earliest, later behind other words or
+   the frame's SRAM reads, and a request whose handshake is in cycle h takes
+   effect at the first staging start from h + 2 at which none of the words
+   taken up to h is pending. The bench models the port by these rules and
+   judges the frame of every switch exactly, by the RX output of that frame
+   and by ``STATUS``, which it compares with the modelled fields of the cycle
+   after the read's handshake.
+
+   The run ``sets`` keeps its cases, including the words of the requested
+   set still queued behind a backlog when the request lands just before a
+   staging start, and adds three: requests with no word pending at every
+   offset to a staging start on both ``axi_clk`` phases, a word of the
+   requested set taken in the cycle of the request's handshake and one
+   taken a cycle later, and drops on either side of a clear of
+   ``WRITE_DROPPED``. The mutant check now records the early switch (mutant
+   104) as caught by run ``sets`` in the base revision and by run
+   ``backpressure`` in the final revision.
+
+   The bench was first run, in a build folder, on a copy of the RTL in which
+   ``switch_now`` does not wait for the noted writes. Run ``sets`` failed with seeds 1 to 3 in the base revision,
+   and ``workload``, ``sets``, ``fullscale`` and ``backpressure`` failed in
+   the final revision. The base revision's first errors were these.
+
+   ::
+
+      ERROR cycle 5614: STATUS SET_IN_USE 3, SWITCH_PENDING 0 in cycle 5609, expected 7, 1
+      note: the output matches the frame at cycle 5591 with set 3
+      ERROR cycle 5683: rx chain 0, sample in at cycle 5679, frame at cycle 5591: got 9ba16e, expected 978026 (rx 97909a, estimate 001074, 1 options)
+
+   A copy in which the switch waits for every pending word, not only the
+   noted ones, failed run ``sets`` in both revisions, with the switch taken
+   late. The bench does not judge which words a core reset loses. It treats
+   every word still waiting for its turn when the reset begins as unknown in
+   the SRAM.
+
+The other survivors keep their arguments.
+
+* The filter's rounding adder with bit 4 of its operand inverted, and the
+  cubic scaler's product with bit 2 stuck at 0, change only bits below the
+  rounding position. The added constant has no bit below bit 9, so no carry
+  leaves those bits and the rounded result is the same for every input. Both
+  survive in the base revision and the first in the final revision.
+* The register bus's discard flag stuck at 0 (both revisions) needs a new
+  register access to reach the core before the interrupted access completes.
+  The access takes 4 core cycles from its start, and after an AXI reset the
+  slave needs two ``axi_clk`` edges (4 core cycles) to raise a new request,
+  so the completion always comes first. A bench variant with AXI resets of 1
+  to 4 cycles in each of 12 positions of a read did not catch it either.
+* The router's wait for the set of a running sweep stuck on for every set
+  (base revision) cannot change an output. Every sweep ends before the next
+  staging start, so the set of a running sweep is ``SET_IN_USE`` and a word
+  for it is dropped before the wait applies. The stuck wait can only hold
+  back words of other sets, and in the base revision no write turn falls
+  inside a sweep: the SRAMs are read in cycles t + 14 to t + 37 of each
+  frame, so the turns that write fall in cycles t to t + 11, while the sweep
+  runs in the sequencer from t + 18 to t + 33. In the final revision the
+  turns t + 22 and t + 23 fall inside the sweep, and the run ``core_reset``
+  catches the mutant there.
+
+Two survivors of an earlier run, BRESP stuck at SLVERR's low bit on a
+read's completion and slice 3's RX strobe pipeline without its reset, were
+answered then by stating what BRESP, RRESP and ``rx_out_data`` hold between
+transfers and strobes, and the bench checks both in every cycle. Both are in
+the present draw (mutants 30 and 107) and are caught in both revisions.
 
 Coverage
 --------
 
-Lines reach 100% (689 of 689) and branches 98.8% (256 of 259) in both
-revisions, against 90% for each. The three branches not taken are the slave's
+In the same runs lines reach 100% in both revisions (661 of 661 in the
+base, 689 of 689 in the final revision) and branches 98.8% (247 of 250 and
+256 of 259), against 90% for each. The three branches not taken are the slave's
 wait for a valid that a compliant master never withdraws (two) and read data
 zeroed when a completion meets a core reset in the same cycle.
 
@@ -125,3 +154,14 @@ and the ``ENABLE`` sampling to the cycle that the interface description
 gives. Each was checked by moving the bench's figure by one cycle either way
 on a copy: every such copy failed, apart from the one-sided bounds, where
 only the step towards the stricter side fails.
+
+The coefficient port's figures were checked the same way on the RTL of
+commit 7f8c8e0, with every run at seed 1: a word's first turn and its SRAM
+write, the staging start, the request, the ``STATUS`` sample, the clear of
+``WRITE_DROPPED``, the last word that a request notes, and the first and
+last SRAM read of the words read ahead and of the sweep. All 22 copies failed
+in the final revision and 20 in the base revision, each with errors on the
+RX output or on ``STATUS`` fields. The two that pass in the base revision move the last
+read ahead one cycle later or the sweep's first read one cycle earlier. The
+base revision's reads are one unbroken run from t + 14 to t + 37, so neither
+move changes the bench's model.
