@@ -9,7 +9,6 @@ module fragaria_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int RX_LATENCY = 4;
-  localparam int REFERENCE_LATENCY = 8;
   localparam int RX_CUT_CYCLE = 5;
   localparam int REFERENCE_WRITE_CYCLES = 3;
 
@@ -179,7 +178,6 @@ module fragaria_tb;
   int tx_period;
   int tx_gaps [$];
   int tx_mode;
-  longint last_tx_strobe;
 
   // receive stimulus
   bit rx_running;
@@ -250,7 +248,6 @@ module fragaria_tb;
   int axi_finished;
   logic [1:0] result_response [int];
   logic [31:0] result_data [int];
-  bit ref_write_active;
 
   // reference unit register writes, each with the first TX strobe cycle that it applies to
   axi_request_t reference_writes [$];
@@ -799,7 +796,6 @@ module fragaria_tb;
       end
       apply_write('{write: 1, address: address, data: data, strobe: 4'hF, address_delay: 0, data_delay: 0, response_delay: 0, start_cycle: 0});
       unsure_valid = 0;
-      ref_write_active = 0;
       return;
     end
     case (kind)
@@ -1078,9 +1074,6 @@ module fragaria_tb;
     result_response[axi_finished] = response;
     result_data[axi_finished] = data;
     axi_active = 0;
-    if (axi_current.write && axi_current.address >= 12'h100 && !unsure_valid) begin
-      ref_write_active = 0;
-    end
   endfunction
 
   task automatic step_axi();
@@ -1166,9 +1159,6 @@ module fragaria_tb;
       response_seen = 0;
       first_handshake_cycle = NEVER;
       present_after = axi_current.start_cycle;
-      if (axi_current.write && axi_current.address >= 12'h100) begin
-        ref_write_active = 1;
-      end
     end
 
     s_axi_awvalid = 0;
@@ -1308,7 +1298,6 @@ module fragaria_tb;
       strobe = 1;
       data = random_samples(tx_mode);
       tx_next = cycle + ((tx_gaps.size() > 0) ? tx_gaps.pop_front() : tx_period);
-      last_tx_strobe = cycle;
     end
     tx_ref_strobe = strobe;
     tx_ref_data = data;
@@ -2327,7 +2316,6 @@ module fragaria_tb;
     tx_next = 0;
     tx_period = FRAME_CYCLES;
     tx_mode = 0;
-    last_tx_strobe = -FRAME_CYCLES;
     rx_running = 0;
     rx_next = 0;
     rx_period = FRAME_CYCLES;
@@ -2361,7 +2349,6 @@ module fragaria_tb;
     previous_rdata = '0;
     axi_issued = 0;
     axi_finished = 0;
-    ref_write_active = 0;
     tx_ref_strobe = 0;
     tx_ref_data = '0;
     rx_in_strobe = 0;
