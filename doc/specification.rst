@@ -183,8 +183,9 @@ Coefficient memory schedule
    each sweep cycle, and with six lanes also ``PREFETCH_WORDS`` times (8 base,
    10 final) in the cycles after staging start, ahead of the sweep. Every other
    cycle is spare, and a spare cycle can carry one coefficient write to one
-   SRAM of one slice. With four lanes and strobes 36 cycles apart there are 12
-   spare cycles a frame in the base and 4 in the final revision.
+   SRAM of one slice. With strobes 36 cycles apart there are 12 spare cycles
+   a frame in the base and 4 in the final revision, with four lanes and with
+   six.
 
 Coefficient sets
    ``SET_IN_USE`` is the set that the coming sweeps read. A write to
@@ -198,12 +199,16 @@ Coefficient sets
    ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, or the requested set
    of a pending switch when the write was accepted after that request. A write
    to the set of a sweep that is still running after a switch waits until that
-   sweep has ended, so it is not lost. A word accepted before the
-   handshake of the ``SET_SELECT`` write counts as before the request, and
-   one accepted after its write response as after it. For a word in between
-   the order is free. A write is done once it has left the top for the
-   slice's pins or has been dropped. A drop that meets a write of 1 to
-   ``WRITE_DROPPED`` leaves the bit set.
+   sweep has ended, so it is not lost. With six lanes every sweep ends before
+   the next staging start, so no write ever waits so, and the wait serves the
+   four-lane schedule. A word accepted in or before the cycle of the
+   ``SET_SELECT`` write's handshake counts as before the request, and a later
+   one as after it. A write is done once it has left the top for the slice's
+   pins or has been dropped. A drop that meets a write of 1 to
+   ``WRITE_DROPPED`` leaves the bit set. A core reset loses every word that
+   has not been written or dropped by the cycle after the reset reaches the
+   port, and keeps the words written before. The interface description gives
+   these relations to the cycle.
 
    To load set s and switch to it, software writes the set's words to the
    ``coef`` port, writes s to ``SET_SELECT``, and polls ``STATUS`` until
