@@ -141,7 +141,8 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - Every row segment of the top gets tap cells as its end caps, so each
        strip row carries a tap at both ends. The floorplan check counts the
        rows without one.
-     - floorplan check of the top; DRC and LVS in the top's sign-off
+     - final top of run 67: 2,302 row segments, 1,905 of them under 14 um,
+       none without a tap; DRC and LVS in the top's sign-off
    * - R17
      - Partition origins at 4 um from the die edge and at heights that are not
        a multiple of the M4 pitch put about 1,300 partition pins 4 to 40 nm
@@ -150,7 +151,9 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - Each partition origin is placed on the site grid and on the M5 pitch in
        x, and on the row grid in y with the partition's M4 pin tracks on the
        top's, for mirrored slices too; the channels take up the difference.
-     - top floorplan; routing DRC in the top's sign-off
+     - top floorplan (run 67): every partition origin on the M5 pitch in x
+       and the M4 pitch in y, the mirrored slices' pins on the top's M4
+       tracks; routing DRC in the top's sign-off
    * - R18
      - ``rx_in_strobe`` is one block port that feeds four slice pins about
        230 um apart. Its route takes about 90 ps, more than the 20 um that the
