@@ -69,6 +69,12 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 65  fragaria_sic    final    slack PASS, func ECO   13,071 2,165.5  141.8  0       1.1  0        0   fragaria_sic_closure
 66  fragaria_sic    base     slack PASS, both modes 11,496 1,823.7  96.3   0       8.0  0        0   fragaria_sic_closure
 67  fragaria_sic    final    slack PASS, both modes 13,211 2,175.9  141.8  0       4.9  0        0   fragaria_sic_closure
+68  canceller_slice base     sign-off PASS, clean   21,346 3,131.3  33.1   0       9.6  0        0   signoff_record
+69  reference_unit  base     sign-off PASS, clean   11,310 1,783.8  28.6   0       10.8 0        0   signoff_record
+70  fragaria_sic    base     sign-off PASS, clean   11,496 1,823.7  96.3   0       8.0  0        0   signoff_record
+71  canceller_slice final    sign-off PASS, clean   22,243 3,276.1  42.5   0       11.5 0        0   signoff_record
+72  reference_unit  final    sign-off PASS, clean   12,643 1,999.1  38.3   0       10.2 0        0   signoff_record
+73  fragaria_sic    final    sign-off PASS, clean   13,211 2,175.9  141.8  0       4.9  0        0   signoff_record
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
