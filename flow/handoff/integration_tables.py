@@ -232,7 +232,7 @@ def trace_chains(module, chains, partition_lengths):
                 loads[net].append((cell, instance, pin, pins))
 
     # the next scan input, partition chain or scan output behind a net,
-    # through buffers and inverters only
+    # through cells of one input only (buffers, inverters, delay cells)
     def following(net, chain):
         found = []
         queue = [net]
@@ -247,7 +247,7 @@ def trace_chains(module, chains, partition_lengths):
                 elif pin.startswith("scan_in[") and cell in partition_lengths:
                     bit = int(pin[len("scan_in["):-1])
                     found.append(("partition", pins[f"scan_out[{bit}]"][0], partition_lengths[cell][bit][0], instance))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", cell) and pins["Y"][0] not in seen:
+                elif pin == "A" and set(pins) == {"A", "Y"} and pins["Y"][0] not in seen:
                     seen.add(pins["Y"][0])
                     queue.append(pins["Y"][0])
         return found
