@@ -80,9 +80,9 @@ Pins
 Every signal pin is a rectangle on the edge of the outline, on the layer that
 the table gives. Its position is the centre of the rectangle, measured from
 the origin along the edge, as y on the west and east edges and as x on the
-north and south edges. The bits of a bus stand in order and at one pitch
-between the positions given, and a bus that meets several partitions is
-split where it leaves its pitch. The table is generated from the final
+north and south edges. The bits of a bus stand in order between the
+positions given, and a bus that meets several partitions is split where it
+leaves its pitch. The table is generated from the final
 revision's DEF by ``flow/handoff/integration_tables.py``.
 
 .. include:: integration_tables.rst
