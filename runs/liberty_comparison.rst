@@ -1,15 +1,15 @@
 Liberty comparison of the top
 =============================
 
-``make compare-liberty`` times the routed top at SS and FF in the conditions
+``make compare-liberty`` times a routed level at SS and FF in the conditions
 that its timing model is written in, and compares each port's setup, hold and
-clock-to-output with the model's at the same slew (0 ps) and load (4 fF), 1,560
-figures a corner. It ran on the final revision's databases of runs 49, 50 and
-55, kept in ``build/handoff-snapshot`` before the partitions were redrawn, and
-read the parasitics of run 55. The partitions' final databases had already been
-replaced, so the top's model in this run was written with the partitions'
-timing views of runs 49 and 50, the views that the top was routed and signed
-off with, in place of the hand-off's own partition models.
+clock-to-output with the model's at the same slew (0 ps) and load (4 fF). The
+top has 1,560 such figures a corner. It first ran on the final revision's
+databases of runs 49, 50 and 55, kept in ``build/handoff-snapshot`` before the
+partitions were redrawn, with the parasitics of run 55. The partitions' final
+databases had already been replaced, so the top's model in that run was
+written with the partitions' timing views of runs 49 and 50, the views that
+the top was routed and signed off with.
 
 The cause named beforehand, the ``set_driving_cell`` on the clock ports when
 the views are written, does not apply to this model writer. A model written
@@ -30,8 +30,8 @@ the derate left off the model's delays, clock-to-output differs by up to
    clock_to_output_min   259 figures, largest difference   39.4 ps at scan_out[23] (model 793.6, layout 754.1), mean model minus layout +27.6 ps
 
 The chip's STA applies its own derate to a model's delays as to any cell's,
-so the comparison now applies 0.95 and 1.05 to them, and the integration
-notes say so. The second cause is the parasitics. The views stage writes the
+so the comparison applies 0.95 and 1.05 to them, and the integration notes
+say so. The second cause is the parasitics. The views stage writes the
 partitions' and the top's models from the flow's own extraction, which
 sign-off does not use, and that model differs from the layout timed on
 sign-off's parasitics by up to 12.8 ps on the scan inputs into the slices::
@@ -47,7 +47,7 @@ level, in a session for each corner and from constraints without
    PASS compare_liberty FF: largest difference 0.8 ps over 1560 figures
 
 ========================================== ================ ======== ======== ========
-model                                      layout timed on  derate   SS       FF
+model (runs 49, 50 and 55)                 layout timed on  derate   SS       FF
                                                             on model largest  largest
 ========================================== ================ ======== ======== ========
 views stage, clock drivers kept            flow extraction  yes      1.4 ps   0.8 ps
@@ -56,23 +56,47 @@ hand-off                                   sign-off's       no       40.2 ps  22
 hand-off                                   sign-off's       yes      1.4 ps   0.8 ps
 ========================================== ================ ======== ======== ========
 
-Read alone into the open STA, without the constraints' helper, the hand-off's
-netlist, SS parasitics and functional constraints give sign-off's own worst
-slack at SS: 112.62 ps of setup and 36.35 ps of hold for the final top
-(run 55: 112.624 and 36.346 ps), and 34.64 and 27.89 ps for the base slice
-(run 51: 34.636 and 27.891 ps).
-
 The remaining 1.4 ps is on the setup of ``s_axi_awaddr`` into the AXI slave's
 state register, about 1.2 ps on each bit, and was not traced further. With
 20 ps and 30 ps of slew at every input and clock port (``COMPARE_SLEW``, 30 ps
 lying between two of the model's indices), the largest differences were
 1.4 ps at SS and 1.2 ps and 1.5 ps at FF.
 
-The partitions' models were compared the same way (``COMPARE_LEVEL``): the
-base slice of run 51 within 0.7 ps at SS and 0.4 ps at FF, and the base
-reference unit at its new outline (run 59) within 0.4 ps and 0.2 ps.
+Runs 68 to 73
+-------------
 
-Not checked in this run: the base revision's top, whose reference unit views
-were replaced before the comparison; loads other than 4 fF; the typical
-corner; and the shift mode, which the model does not cover. The run is to be
-repeated on the redrawn databases of both revisions.
+The comparison was repeated on the redrawn layouts of both revisions, runs 68
+to 73, which ``make signoff`` built from a clean checkout of 3a7e18f. The
+hand-off (``make handoff`` into ``build/handoff-release``) passed every input
+test, abstract check and revision comparison, and every level's models matched
+their layouts (``COMPARE_LEVEL`` names a partition):
+
+=================== ======== ======== ========
+level               revision SS       FF
+                             largest  largest
+=================== ======== ======== ========
+``fragaria_sic``    base     0.9 ps   0.5 ps
+``fragaria_sic``    final    0.9 ps   0.6 ps
+``canceller_slice`` base     0.8 ps   0.2 ps
+``canceller_slice`` final    0.5 ps   0.3 ps
+``reference_unit``  base     0.4 ps   0.2 ps
+``reference_unit``  final    0.7 ps   0.3 ps
+=================== ======== ======== ========
+
+On the final top the two causes showed again: 35.2 ps at SS and 19.9 ps at FF
+with the derate left off the model's delays, and 9.1 ps and 5.2 ps for the
+views stage's model timed on sign-off's parasitics (``scan_in[22]`` into the
+window's staging register), which matched within 0.9 ps on the flow's own.
+
+Read alone into the open STA, without the constraints' helper, the hand-off's
+netlist, SS parasitics and functional constraints give sign-off's worst hold
+slack at SS exactly (39.42 ps base, 32.07 ps final) and its setup within
+3.4 ps (96.07 against 96.25 ps base, 145.19 against 141.75 ps final). In the
+final revision sign-off's worst setup path is ``rx_in_strobe`` into slice 3,
+whose budget counts from the register nearest the mean arrival, and the
+layout tool that writes the constraints took a neighbouring register of the
+window (``g_stream[2].value[19]`` against sign-off's
+``g_stream[3].value[19]``) as that reference.
+
+Not checked: loads other than 4 fF, the typical corner, and the shift mode,
+which the models do not cover.
