@@ -197,7 +197,10 @@ Port timing
 
 Port budgets count from the mean clock arrival at the macro's registers. In
 the delivered constraints each budget is set against the clock pin of the
-register nearest that mean (``-reference_pin``). Minimum delays are 0. In
+register nearest that mean (``-reference_pin``). The layout tool that writes
+them can take a neighbouring register of the one that sign-off took, so that
+a budget moves by a few picoseconds (3.4 ps on the worst setup path of
+run 73). Minimum delays are 0. In
 functional mode the scan ports carry no data and are timed at a third of
 their clock's cycle. In shift mode every port is timed at 4,000 ps against the
 scan clock.
