@@ -100,3 +100,11 @@ window (``g_stream[2].value[19]`` against sign-off's
 
 Not checked: loads other than 4 fF, the typical corner, and the shift mode,
 which the models do not cover.
+
+Release run
+-----------
+
+On the release run of commit 2d3e8f3 (runs 74 to 79), whose layouts equal
+those of runs 68 to 73, ``make compare-liberty`` gave the top's largest
+difference as 0.9 ps at SS and 0.5 ps at FF in the base revision, and
+0.9 ps and 0.6 ps in the final revision, over 1,560 figures a corner.

@@ -32,3 +32,30 @@ bands of the specification: 177.066 x 337.230 um, 1.90 times as tall as
 wide. The slice became taller than its first cut (50.8 um) because the band
 over its SRAMs needed 12 um for the nets that cross it, which moved the
 aspect from the planned 1.8.
+
+Second floorplan
+----------------
+
+The outlines above missed two targets: the final slice placed at 52.8%
+against 50%, and the die was 1.90 times as tall as wide. The second
+floorplan fixes the outlines as settings of the floorplan scripts instead
+of computing them from the synthesized area, and measures utilization once,
+as the specification now defines it (cells, taps and SRAMs over the core, at
+detailed placement, in the final revision). The slice's SRAMs moved to its
+corners, so the band over them and its 12 um went away, and the slices now
+span the die.
+
+=================== ==================== ========================= ==========
+level               outline (um)         final revision at         base
+                                         placement
+=================== ==================== ========================= ==========
+``canceller_slice`` 174.042 x 52.380     50.1%                     49.1%
+``reference_unit``  124.200 x 73.440     52.1%                     49.9%
+``fragaria_sic``    182.088 x 327.510    1.799 tall to wide
+=================== ==================== ========================= ==========
+
+The figures are those of the floorplan check in the clean ``make signoff``
+runs at commits 3a7e18f and 2d3e8f3; the slice's record is
+``runs/canceller_slice_floorplan.rst``, the reference unit's
+``runs/reference_unit_resize.rst`` and the top's
+``runs/fragaria_sic_outline.rst``.

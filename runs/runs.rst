@@ -75,6 +75,12 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 71  canceller_slice final    sign-off PASS, clean   22,243 3,276.1  42.5   0       11.5 0        0   signoff_record
 72  reference_unit  final    sign-off PASS, clean   12,643 1,999.1  38.3   0       10.2 0        0   signoff_record
 73  fragaria_sic    final    sign-off PASS, clean   13,211 2,175.9  141.8  0       4.9  0        0   signoff_record
+74  canceller_slice base     release PASS           21,346 3,131.3  33.1   0       9.6  0        0   release_1.0
+75  reference_unit  base     release PASS           11,310 1,783.8  28.6   0       10.8 0        0   release_1.0
+76  fragaria_sic    base     release PASS           11,496 1,823.7  96.3   0       8.0  0        0   release_1.0
+77  canceller_slice final    release PASS           22,243 3,276.1  42.5   0       11.5 0        0   release_1.0
+78  reference_unit  final    release PASS           12,643 1,999.1  38.3   0       10.2 0        0   release_1.0
+79  fragaria_sic    final    release PASS           13,211 2,175.9  141.8  0       4.9  0        0   release_1.0
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by

@@ -43,7 +43,7 @@ utilization at placement, base              slice 49.1%, reference unit 49.9%
 top outline                                 182.088 x 327.510 um, 1.799
 channels                                    8.08 to 8.10 um
 SLVT share, final                           2.9% of 114,826 cells
-scan shift                                  24 chains, longest 787 flops
+scan shift                                  24 chains, longest 1,044 flops
 four-state run after reset                  no unknown control output in 444 cycles
 revision comparison                         outlines, pins, macros and grid identical
 =========================================== ======================================

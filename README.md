@@ -8,76 +8,85 @@ a fifth-order basis in the final revision) and subtracts the sum from the
 received sample. It is built in ASAP7 at 1,105.92 MHz as a top level
 (`fragaria_sic`) with one reference unit and four canceller slices as hardened
 partitions, with 12 `fakeram_256x64` SRAMs, and is delivered in two
-revisions, `base` and `final`.
+revisions, `base` and `final`, with the same outline, pins, macro locations
+and power grid.
 
-![Routed top level, base revision](runs/fragaria_sic.png)
+![Routed top level, final revision](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review of the plan is [doc/design_review.rst](doc/design_review.rst). Runs and
-their records are in [runs/](runs/runs.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+review of the plan is [doc/design_review.rst](doc/design_review.rst), and
+chip integration is described in [doc/integration.rst](doc/integration.rst).
+Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Both revisions are signed off: the slice, the reference unit and the top
-each give `SIGNOFF PASS` in a whole run, in the base revision (runs 48, 51
-and 56) and in the final one (runs 49, 50 and 55), and flat timing across
-the hierarchy passes in both. The figures below are sign-off's own unless the run says
-otherwise; slack is the worst over both modes at the slow (SS, 0.63 V,
-100 C, 5% OCV) and fast corners.
+Release 1.0 of both revisions is commit 2d3e8f3, recorded in
+[runs/release_1.0.rst](runs/release_1.0.rst).
+It is signed off: one `make signoff` from a clean checkout
+of commit 2d3e8f3 with `build/` empty, at four threads and with the release
+bars, gave `SIGNOFF PASS` at all three levels in both revisions (runs 74 to
+79) and passed every check of the project's own (40 items, 0 failed). The figures below are
+sign-off's own from that run unless the row says otherwise. Slack is the
+worst over both modes, setup at the slow corner (SS, 0.63 V, 100 C) and hold
+at the fast one, with 5% OCV, 27 ps and 8 ps of uncertainty, and 20 ps more
+between the two clock ports. The outlines were redrawn in this release (the
+slices now span the die with their SRAMs in the corners), so earlier runs'
+figures no longer apply.
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | +34.6, +39.3, +114.6 ps (base); +18.9, +32.9, +112.6 ps (final) | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | +9.1, +10.2, +6.1 ps (base); +8.8, +10.9, +5.2 ps (final) | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
-| flat timing across the hierarchy | no negative slack | base: setup +34.6 ps, hold +5.8 ps; final: setup +18.8 ps, hold +5.2 ps; shift mode met | `make flat-timing`: base at cde3bd1, final on runs 49, 50 and 55 at 692d6d0 | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 55 at 692d6d0, 56 at 07048cf | met |
-| port budgets | 410, 450, 990 ps | sign-off's sdc and slack checks pass | 55 at 692d6d0, 56 at 07048cf | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 55 at 692d6d0, 56 at 07048cf | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 55 at 692d6d0, 56 at 07048cf | met |
-| utilization, slice and reference unit | 50% and 52% | 50.5% and 50.4% at placement; 54.8% and 52.5% routed | CI check at global placement, 6a11ac6; routed in runs 48 and 51 at 8b2ce40 | met at placement |
-| channels between partitions | at most 12 um | 8.08 um | top floorplan, 1104dcc | met |
-| SLVT share | at most 28% of cells | 7.1% of 115,953 cells (final, routed) | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% to 0.12% in the partitions, 0.25% at the top | 48 to 51 at 8b2ce40, 55 at 692d6d0, 56 at 07048cf | met |
-| placed cells | about 116,000 | 115,953 (final, routed) | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
-| outline | about 1.8 times as tall as wide | 177.1 x 337.2 um, 1.90 | 55 at 692d6d0 | open (see below) |
-| identical outlines, pins and macros in both revisions | identical | sign-off's frozen check passes in the final runs | 49, 50 at 8b2ce40, 55 at 692d6d0 | met |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 17/20 (base), 29/30 and 19/20 (final) | `runs/verification_closure.rst`, 70fc9c8 | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 55 at 692d6d0 | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, shifted in simulation | `runs/verification_closure.rst`, cadabcc | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | `make check-four-state`, 6df35ca | met |
-
-The layout pictures of the routed partitions are
-[runs/canceller_slice.png](runs/canceller_slice.png) and
-[runs/reference_unit.png](runs/reference_unit.png).
-
-## RTL freeze
-
-The RTL is frozen at commit ff2795d, after the first full pass of every
-level to GDS and sign-off. The outlines are sized for the final revision:
-the slice is 155.844 x 55.080 um, the reference unit 123.066 x 72.900 um and
-the top 177.066 x 337.230 um. Placed areas, macro areas and the outlines
-that the target utilizations give are in
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +33.1, +28.6, +96.3 ps; final +42.5, +38.3, +141.8 ps | release run, 2d3e8f3 | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.6, +10.8, +8.0 ps; final +11.5, +10.2, +4.9 ps | release run, 2d3e8f3 | met |
+| flat timing across the hierarchy | no negative slack | base: setup +28.6 ps, hold +8.0 ps; final: setup +37.7 ps, hold +4.9 ps; core clock skew 34.0 to 39.4 ps at SS | release run, 2d3e8f3 (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | release run, 2d3e8f3 | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | release run, 2d3e8f3 | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | release run, 2d3e8f3 | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | release run, 2d3e8f3 | met |
+| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 50.1% and 52.1% (base 49.1% and 49.9%); routed, from sign-off's cell area, 52.4% and 53.5% | release run, 2d3e8f3 (floorplan check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | release run, 2d3e8f3 (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | release run, 2d3e8f3 (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | release run, 2d3e8f3 (floorplan check) | met |
+| SLVT share | at most 28% of cells | 2.9% of 114,826 cells (final, routed) | release run, 2d3e8f3 (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% slice, 0.13% reference unit, 0.21% top (base); 0.11%, 0.13% and 0.26% (final) | release run, 2d3e8f3 | met |
+| placed cells | about 116,000 | 114,826 (final, routed) | release run, 2d3e8f3 | met |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | release run, 2d3e8f3 (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | release run, 2d3e8f3 | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | release run, 2d3e8f3 | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, every chain shifted in simulation | release run, 2d3e8f3 (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | release run, 2d3e8f3 (four-state run) | met |
 
 ## Open items
 
-- The slice's core is 5% smaller than its 50% target gives for the final
-  revision at placement (52.8% without taps, 51.5% with them in the
-  floorplan check, whose band is 3 points); the next floorplan revision
-  widens it by about 8 um.
-- The die is 1.90 times as tall as wide against about 1.8, because the band
-  over the slice's SRAMs grew to 12 um for the nets that cross it.
-- Three mutants of the base revision survive (the router's wait for a
-  running sweep, which no input can show in the base schedule; an early set
-  switch that the specification allows at the present port latency; the
-  register bus's discard flag, which the bus latency hides), with the
-  reasons in [runs/verification_closure.rst](runs/verification_closure.rst).
-- One register of the slice's coefficient buffer drives both chains across
-  the SRAMs and is clocked early from a nearer tree net; a copy for each
-  chain in the RTL would remove that.
-- `make signoff` as a whole, from a clean checkout, has not been run in one
-  piece; its stages and sign-off runs were run one by one.
+- Three top stage scripts differ from the common ones only in settings and
+  were not yet made settings of the common flow: placement (whether the
+  scan-enable tree is repaired there), the stream (the partitions' layouts
+  and the cells that may be empty) and the power grid (pin layer, strap
+  layers and the partitions' macro grid). The picture script was merged.
+- The top's hold repair pads 117 (base) and 136 (final) of the 193 RX out
+  ports between the port buffer and the port, although they met hold by at
+  least 28.7 ps before it; the router's option to repair only failing ends
+  cut the top's hold buffers from 1,306 to 292 in a trial and was not taken
+  into this release, as its effect on sign-off's hold is unmeasured.
+- The partitions' timing views that the top's own flow reads come from the
+  flow's extraction and differ from sign-off's parasitics by up to 23 ps
+  (base slice, run 51). Flat timing and the hand-off models, which are
+  written from sign-off's parasitics, do not rest on them.
+- The hand-off Liberty models give clock-to-output without the 5% derate
+  and setup and hold with it; the chip must apply its own derate
+  ([doc/integration.rst](doc/integration.rst)).
+- Survivors of the mutant check with their reasons are in
+  [runs/verification_closure.rst](runs/verification_closure.rst): two
+  rounding bits, the register bus's discard flag and, in the base revision,
+  the router's wait for a running sweep. The bench does not check which
+  coefficient words a core reset loses.
+- The hand-off's own checks (the abstract's M7 bands, stale inputs, the
+  model's derate) were seen to fail on planted faults, but those faults are
+  not kept as test cases.
+- The kit's flow has no metal fill for ASAP7, and `fakeram_256x64` has no
+  layout, so its cells are empty in every GDS.
+- The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
+  requirements' estimates; they bound synthesis from above only.
 
 ## Building
 
@@ -89,10 +98,12 @@ equivalence), their versions and the step each one runs are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the slice's flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off of every level, the floorplan, scan, SLVT, scan-shift and four-state checks with their bad inputs, and sign-off's lock, design, bench, mutant and coverage checks |
+| `make ci` | the test command that CI runs: the slice's flow through detailed placement in both revisions with the floorplan, utilization, scan and revision checks, equivalence of the placed netlist with the RTL, the early sign-off of every level, the SLVT, scan-shift and four-state checks with their bad inputs, and sign-off's lock, design, bench, mutant and coverage checks |
 | `make place-canceller_slice` | one level through placement (also `reference_unit` and `fragaria_sic`) |
-| `make signoff` | every level from the RTL to GDS and hand-off views, every sign-off run, flat timing, the scan shift and the four-state run |
-| `make handoff` | the hand-off views of every level in `build/handoff/` (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode) |
+| `make signoff` | both revisions, base first: every level from the RTL to GDS and views, each level's whole sign-off run, flat timing, scan shift through every chain, the four-state run, the floorplan and SLVT checks, then the revision comparison; one summary line an item in `build/signoff-summary/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | from what `make signoff` built, without rerunning a layout stage: the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF by corner, SDC by mode) |
+| `make compare-liberty` | a level's hand-off Liberty model against its routed layout (`COMPARE_LEVEL`) |
+| `make integration-notes` | the generated tables of [doc/integration.rst](doc/integration.rst) from the build |
 
 `REVISION=final` builds the final revision and `THREADS` sets the thread
 count (4 by default).
