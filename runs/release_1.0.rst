@@ -2,12 +2,14 @@ Release 1.0
 ===========
 
 Release 1.0 of both revisions is commit 2d3e8f3, the commit of the clean
-``make signoff`` below. Later commits change only documents and run records.
+``make signoff`` below. Later commits change the hand-off scripts, the
+documents and the run records, and no input of a layout stage or of a
+sign-off run.
 
 Sign-off run
 ------------
 
-The repository was cloned into an empty folder beside a copy of the locked
+The repository was cloned into an empty folder beside the locked
 limits, with ``build/`` a link to an empty folder, and the whole sign-off was
 run in one piece:
 
