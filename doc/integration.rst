@@ -37,7 +37,7 @@ file                     content
 ``LEVEL.v``              netlist without supply pins, taps, fillers and decaps
 ``LEVEL.pg.v``           netlist with supply pins and every physical cell, for LVS
 ``LEVEL.func.sdc``,      the constraints of each mode as sign-off read them, written
-``LEVEL.shift.sdc``      out on the routed layout at SS, so that they need no helper
+``LEVEL.shift.sdc``      out on the routed layout at SS, so that they source no other file
 ``revisions.txt``        the comparison of the two revisions (see `Revisions`_)
 ======================== ==========================================================
 
