@@ -53,7 +53,7 @@ with 5% OCV and 27 ps and 8 ps of uncertainty.
 
 =============== ======== === ======= ======= ===== ====== ======= ========= ============
 level           revision run setup   hold    IR    power  die     cell area checks
-                                 ps      ps      drop  mW     um2     um2       passed
+                             ps      ps      drop  mW     um2     um2       passed
 =============== ======== === ======= ======= ===== ====== ======= ========= ============
 canceller_slice base     74  +33.1   +9.6    0.11% 18.9   9,116   3,131.3   29
 reference_unit  base     75  +28.6   +10.8   0.13% 27.6   9,121   1,783.8   29
