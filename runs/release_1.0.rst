@@ -47,6 +47,18 @@ revision comparison of a moved SRAM                       fails, as planted
 Sign-off figures
 ----------------
 
+The verdicts of the six runs, as the sign-off command printed them:
+
+::
+
+   SIGNOFF PASS canceller_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS reference_unit-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fragaria_sic-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS canceller_slice-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS reference_unit-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fragaria_sic-final: 31 passed; not applicable: antenna, rebuilt, faults
+
+
 Every level's whole run gave ``SIGNOFF PASS`` in both revisions (runs 74 to
 79). Slack is sign-off's worst over both modes, setup at SS and hold at FF,
 with 5% OCV and 27 ps and 8 ps of uncertainty.

@@ -86,3 +86,10 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
 fan-out before any repair; synthesis' own estimate of the layout met the
 clock in every run above.
+
+Two whole ``make signoff`` runs from a clean checkout are not rows of their
+own, since they cover every level. The first, at 3a7e18f, built every
+layout and passed its project checks, but its six sign-off runs stopped at
+once, because they were given ``--release`` and ``--record`` together; runs
+68 to 73 then recorded the figures on its layouts (``signoff_record``). The
+second, at 2d3e8f3, is the release run, runs 74 to 79 (``release_1.0``).

@@ -36,25 +36,25 @@ figures no longer apply.
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +33.1, +28.6, +96.3 ps; final +42.5, +38.3, +141.8 ps | release run, 2d3e8f3 | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.6, +10.8, +8.0 ps; final +11.5, +10.2, +4.9 ps | release run, 2d3e8f3 | met |
-| flat timing across the hierarchy | no negative slack | base: setup +28.6 ps, hold +8.0 ps; final: setup +37.7 ps, hold +4.9 ps; core clock skew 34.0 to 39.4 ps at SS | release run, 2d3e8f3 (`make flat-timing`) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | release run, 2d3e8f3 | met |
-| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | release run, 2d3e8f3 | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | release run, 2d3e8f3 | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | release run, 2d3e8f3 | met |
-| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 50.1% and 52.1% (base 49.1% and 49.9%); routed, from sign-off's cell area, 52.4% and 53.5% | release run, 2d3e8f3 (floorplan check) | met |
-| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | release run, 2d3e8f3 (floorplan check, sign-off goals) | met |
-| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | release run, 2d3e8f3 (sign-off goals) | met |
-| channels between partitions | at most 12 um | 8.08 to 8.10 um | release run, 2d3e8f3 (floorplan check) | met |
-| SLVT share | at most 28% of cells | 2.9% of 114,826 cells (final, routed) | release run, 2d3e8f3 (SLVT check) | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% slice, 0.13% reference unit, 0.21% top (base); 0.11%, 0.13% and 0.26% (final) | release run, 2d3e8f3 | met |
-| placed cells | about 116,000 | 114,826 (final, routed) | release run, 2d3e8f3 | met |
-| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | release run, 2d3e8f3 (revision comparison) | met |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | release run, 2d3e8f3 | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | release run, 2d3e8f3 | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, every chain shifted in simulation | release run, 2d3e8f3 (scan shift) | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | release run, 2d3e8f3 (four-state run) | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +33.1, +28.6, +96.3 ps; final +42.5, +38.3, +141.8 ps | 74 to 79 at 2d3e8f3 | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.6, +10.8, +8.0 ps; final +11.5, +10.2, +4.9 ps | 74 to 79 at 2d3e8f3 | met |
+| flat timing across the hierarchy | no negative slack | base: setup +28.6 ps, hold +8.0 ps; final: setup +37.7 ps, hold +4.9 ps; core clock skew 34.0 to 39.4 ps at SS | 74 to 79 at 2d3e8f3 (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 74 to 79 at 2d3e8f3 | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 74 to 79 at 2d3e8f3 | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 74 to 79 at 2d3e8f3 | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 74 to 79 at 2d3e8f3 | met |
+| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 50.1% and 52.1% (base 49.1% and 49.9%); routed, from sign-off's cell area, 52.4% and 53.5% | 74 to 79 at 2d3e8f3 (floorplan check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 74 to 79 at 2d3e8f3 (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 74 to 79 at 2d3e8f3 (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | 74 to 79 at 2d3e8f3 (floorplan check) | met |
+| SLVT share | at most 28% of cells | 2.9% of 114,826 cells (final, routed) | 74 to 79 at 2d3e8f3 (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% slice, 0.13% reference unit, 0.21% top (base); 0.11%, 0.13% and 0.26% (final) | 74 to 79 at 2d3e8f3 | met |
+| placed cells | about 116,000 | 114,826 (final, routed) | 74 to 79 at 2d3e8f3 | met |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | 74 to 79 at 2d3e8f3 (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | 74 to 79 at 2d3e8f3 | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 74 to 79 at 2d3e8f3 | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, every chain shifted in simulation | 74 to 79 at 2d3e8f3 (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 74 to 79 at 2d3e8f3 (four-state run) | met |
 
 ## Open items
 
