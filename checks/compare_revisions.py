@@ -103,7 +103,7 @@ def special_wires(statements):
 def pending_rows(level):
     rows = set()
     try:
-        with open("signoff/pending") as listing:
+        with open("tb/pending") as listing:
             for line in listing:
                 words = line.split()
                 if words and words[0].startswith("revisions/"):

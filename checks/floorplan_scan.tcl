@@ -689,11 +689,11 @@ foreach inst $flops {
 record chains/every_flop [expr {$unchained == 0 && [llength $plain_flops] == 0 && [llength $flops] > 0}] \
   "[llength $flops] scan flops, $unchained of them on no chain, [llength $plain_flops] plain flops or latches"
 
-# report; a miss listed in signoff/pending under floorplan_scan/LEVEL/ITEM
+# report; a miss listed in tb/pending under floorplan_scan/LEVEL/ITEM
 # stays open, and a listed row under which nothing fails is an error
 set pending {}
-if {[file exists signoff/pending]} {
-  set listing [open signoff/pending]
+if {[file exists tb/pending]} {
+  set listing [open tb/pending]
   while {[gets $listing line] >= 0} {
     set key [lindex [split [string trim $line]] 0]
     if {[string match floorplan_scan/* $key] && [string match [lindex [split $key /] 1] $level]} {

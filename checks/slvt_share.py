@@ -48,7 +48,7 @@ def count(module, modules, macros, trail=()):
 def pending_rows(level):
     rows = set()
     try:
-        with open("signoff/pending") as listing:
+        with open("tb/pending") as listing:
             for line in listing:
                 words = line.split()
                 if words and words[0].startswith("slvt_share/"):

@@ -148,4 +148,4 @@ INTEGRATION_FLAGS ?=
 integration-notes:
 	@$(if $(INTEGRATION_MADE_BY),,echo "integration-notes: name the runs that made the databases in INTEGRATION_MADE_BY"; exit 1)
 	@python3 flow/handoff/integration_tables.py --handoff $(HANDOFF_ROOT) --source $(HANDOFF_SOURCE) --runs $(HANDOFF_RUNS) \
-	  --made-by "$(INTEGRATION_MADE_BY)" --pending signoff/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)
+	  --made-by "$(INTEGRATION_MADE_BY)" --pending tb/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)

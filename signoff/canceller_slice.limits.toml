@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.027]
 figure = "die_area_um2"
 min = 8870
 max = 9250
+
+# power on the bench's workload at the typical corner, in both revisions:
+# release 1.0 drew 18.9 mW (base) and 20.4 mW (final)
+[[goal]]
+figure = "power_mw"
+max = 19.5

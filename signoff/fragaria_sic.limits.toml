@@ -60,3 +60,9 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 61500
+
+# power of the whole block on the bench's workload at the typical corner,
+# in both revisions: release 1.0 drew 106.8 mW (base) and 113.5 mW (final)
+[[goal]]
+figure = "power_mw"
+max = 100.0

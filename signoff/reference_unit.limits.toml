@@ -28,3 +28,9 @@ uncertainty_ns = [0.008, 0.027]
 figure = "die_area_um2"
 min = 8880
 max = 9250
+
+# power on the bench's workload at the typical corner, in both revisions:
+# release 1.0 drew 27.6 mW (base) and 27.9 mW (final)
+[[goal]]
+figure = "power_mw"
+max = 19.0
