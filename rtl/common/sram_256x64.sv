@@ -10,11 +10,22 @@ module sram_256x64 (
 
   // shifting must never write or read the array
   logic chip_enable;
+  logic ram_clk;
 
   assign chip_enable = enable & ~scan_en;
 
+  // the macro's clock pin draws its internal power on every edge, accessed or
+  // not, so it is clocked only in the cycles of an access; read data then
+  // holds the last word read instead of going unknown
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (chip_enable),
     .we_in   (write),
     .addr_in (addr),
