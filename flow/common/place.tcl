@@ -7,11 +7,19 @@ read_stage $results/4_gplace.odb
 set_dont_use *_ASAP7_75t_SL
 
 # a buffer on every port, which sign-off asks for where a port would meet
-# logic directly; then slew, load and fan-out (scan_en gets its tree here),
-# then setup
+# logic directly; at the top the TX, RX and AXI ports would else meet a
+# partition pin or the logic straight
 buffer_ports -inputs -outputs
+
+# slew, load and fan-out first, then setup; scan_en gets its tree here, as a
+# plain net unless the level keeps its case analysis
+# (PLACE_REPAIR_SCAN_ENABLE=0, the top)
 estimate_parasitics -placement
-repair_limits
+if {[info exists ::env(PLACE_REPAIR_SCAN_ENABLE)] && !$::env(PLACE_REPAIR_SCAN_ENABLE)} {
+  repair_design
+} else {
+  repair_limits
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -136,5 +136,5 @@ foreach row [$block getRows] {
 puts [format "top rows %.0f um2, top cells %.0f um2, utilization %.1f%%" $row_area $cell_area \
   [expr {100.0 * $cell_area / $row_area}]]
 
-source flow/fragaria_sic/pdn.tcl
+source flow/common/pdn.tcl
 source flow/fragaria_sic/pins.tcl

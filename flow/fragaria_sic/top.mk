@@ -5,7 +5,7 @@ fragaria_sic_LIBS ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_SS.lib)
 fragaria_sic_LIBS_TT ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_TT.lib)
 fragaria_sic_LIBS_FF ?= $(foreach name,$(PARTITIONS),$($(name)_DIR)/$(name)_FF.lib)
 fragaria_sic_VIEWS := $(fragaria_sic_LEFS) $(fragaria_sic_LIBS)
-fragaria_sic_FLOORPLAN := flow/common/pins.tcl flow/fragaria_sic/floorplan.tcl flow/fragaria_sic/pdn.tcl flow/fragaria_sic/pins.tcl
+fragaria_sic_FLOORPLAN := flow/common/pins.tcl flow/fragaria_sic/floorplan.tcl flow/common/pdn.tcl flow/fragaria_sic/pins.tcl
 
 # stages of the top's own: $(call top_stage_rules,STAGE,INPUT,OUTPUT,SCRIPTS)
 define top_stage_rules
@@ -41,9 +41,20 @@ endef
 $(eval $(call stage_rules,fragaria_sic,floorplan,synth.v,2_floorplan.odb,$(fragaria_sic_FLOORPLAN) $(fragaria_sic_VIEWS) $(fragaria_sic_final_DIR)/synth_area.txt))
 $(fragaria_sic_DIR)/stamps/floorplan.sig: $(fragaria_sic_LEFS) $(fragaria_sic_final_DIR)/synth.v
 $(fragaria_sic_DIR)/2_floorplan.odb: export SIZING_AREA := $(fragaria_sic_final_DIR)/synth_area.txt
+
+# the grid: supply pins on M7 over M5 and M6 straps, and the partitions'
+# own M5 grid joined from M6, without a halo. Settings of the top's stages
+# are private, so that partitions built on the way keep their own.
+$(fragaria_sic_DIR)/2_floorplan.odb: private export PDN_PIN_LAYER := M7
+$(fragaria_sic_DIR)/2_floorplan.odb: private export PDN_MACRO_LAYERS := M5 M6
+$(fragaria_sic_DIR)/2_floorplan.odb: private export PDN_MACRO_HALO :=
 $(eval $(call stage_rules,fragaria_sic,scan,2_floorplan.odb,3_scan.odb,$(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
-$(eval $(call top_stage_rules,place,4_gplace.odb,5_place.odb,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
+$(eval $(call stage_rules,fragaria_sic,place,4_gplace.odb,5_place.odb,$(fragaria_sic_VIEWS)))
+
+# placement as in the partitions, except that slew and load repair keep
+# scan_en under its case analysis
+$(fragaria_sic_DIR)/5_place.odb: private export PLACE_REPAIR_SCAN_ENABLE := 0
 $(eval $(call top_stage_rules,congestion,5_place.odb,reports/place_routed_slack.txt,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 
 place-fragaria_sic: congestion-fragaria_sic
@@ -61,12 +72,11 @@ fragaria_sic_LAYOUTS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$
 
 finish-fragaria_sic: $(fragaria_sic_DIR)/final.gds
 
-$(fragaria_sic_DIR)/final.gds: $(fragaria_sic_DIR)/final.odb $(fragaria_sic_LAYOUTS) flow/fragaria_sic/gds.py
+$(fragaria_sic_DIR)/final.gds: $(fragaria_sic_DIR)/final.odb $(fragaria_sic_LAYOUTS) flow/common/gds.py
 	@echo "stream of fragaria_sic ($(REVISION))"
-	@klayout -zz -r flow/fragaria_sic/gds.py -rd def_file=$(abspath $(fragaria_sic_DIR)/final.def) \
-	  -rd technology=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(fragaria_sic_LEFS))" \
-	  -rd layouts="$(abspath $(fragaria_sic_LAYOUTS))" -rd output=$(abspath $@) -rd allow_empty= \
+	@klayout -zz -r flow/common/gds.py -rd design=fragaria_sic -rd design_def=$(abspath $(fragaria_sic_DIR)/final.def) \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(fragaria_sic_LEFS))" \
+	  -rd cells="$(abspath $(fragaria_sic_LAYOUTS))" -rd out=$(abspath $@) -rd empty=fakeram_256x64 \
 	  > $(fragaria_sic_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(fragaria_sic_DIR)/logs/gds.log
 
