@@ -291,5 +291,6 @@ ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fra
 
 include flow/fragaria_sic/top.mk
 include checks/checks.mk
+include checks/power.mk
 
 include flow/handoff.mk
