@@ -31,6 +31,7 @@ module reference_unit
   logic                                                 frame_start;
   logic                                                 overrun;
   logic                                                 hold_input;
+  logic                                                 input_load;
   logic                                                 issue_valid;
   logic [2:0]                                           issue_stream;
   logic [7:0]                                           issue_address;
@@ -59,10 +60,14 @@ module reference_unit
     access_wdata <= reg_wdata[TAP_BITS-1:0];
   end
 
-  // the TX register holds an accepted frame while the memories take it
+  // the TX register takes the bus only with a strobe, and holds an accepted
+  // frame while the memories take it; between strobes the bus may change in
+  // every cycle, and the write data and its hold buffers would follow it
+  assign input_load = tx_ref_strobe & ~hold_input;
+
   clock_gate u_input_gate (
     .clk       (core_clk),
-    .enable    (!hold_input),
+    .enable    (input_load),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
   );

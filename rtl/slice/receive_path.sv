@@ -16,6 +16,7 @@ module receive_path
   localparam int PARTS = 4;
 
   logic                             estimate_load;
+  logic                             sample_clk;
   logic                             estimate_clk;
   logic                             difference_clk;
   logic                             crossing_clk;
@@ -28,8 +29,15 @@ module receive_path
   logic [2*COMPLEX_BITS-1:0]        crossing;
   logic [3:1]                       strobe;
 
-  // pin registers
-  always_ff @(posedge clk) begin
+  // pin registers; the sample register takes the bus only with a strobe
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (rx_in_strobe),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample <= rx_in_data;
   end
 

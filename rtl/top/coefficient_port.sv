@@ -3,6 +3,7 @@ module coefficient_port
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
   input  logic                      core_ready_next,
   input  logic [63:0]               coef_data,
   input  logic                      coef_valid,
@@ -51,6 +52,8 @@ module coefficient_port
   logic               head_waits;
   logic               cw_noted;
   logic [4:0]         unused_reserved;
+  logic               port_clk;
+  logic               output_clk;
 
   assign unused_reserved = coef_data[63:59];
 
@@ -67,7 +70,16 @@ module coefficient_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the word registers load only with a word, since coef_data may change in
+  // any cycle without coef_valid
+  clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     port_word <= coef_data[58:0];
   end
 
@@ -121,9 +133,18 @@ module coefficient_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      fifo_word[write_pointer] <= port_word;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (port_valid && write_pointer == 2'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_word[k] <= port_word;
     end
   end
 
@@ -167,7 +188,15 @@ module coefficient_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the slices read cw_ only with cw_valid, so the word changes only with a write
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     cw_chain <= head.chain;
     cw_addr <= head.addr;
     cw_data <= head.data;
