@@ -169,6 +169,44 @@ check-four-state-bad:
 	@! ( $(call run_four_state,build/checks/four_state_bad/files.f,four_state_tb,build/checks/four_state_bad/run.log) ) > /dev/null
 	@grep 'FOUR-STATE FAIL' build/checks/four_state_bad/run.log
 
+# the coefficient memory across core resets, judged by the RX output, in
+# both revisions
+COEFFICIENT_RESET_SOURCES = rtl/fragaria_pkg.sv tb/fragaria_model.sv \
+  $(sort $(wildcard rtl/common/*.sv rtl/reference/*.sv rtl/slice/*.sv rtl/top/*.sv)) \
+  $(sort $(wildcard tb/models/*.sv)) tb/coefficient_reset_tb.sv
+COEFFICIENT_RESET_OUT ?= build/checks/coefficient_reset
+
+# $(call coefficient_reset_list,FOLDER,RTL,REVISION)
+coefficient_reset_list = mkdir -p $(1); printf '%s\n' $($(3)_DEFINES:%=+define+%) \
+  $(patsubst rtl/%,$(2)/%,$(COEFFICIENT_RESET_SOURCES)) > $(1)/files.f
+
+define coefficient_reset_rules
+.PHONY: check-coefficient-reset-$(1) check-coefficient-reset-bad-$(1)
+check-coefficient-reset-$(1):
+	@echo "coefficient memory across core resets ($(1))"
+	@$$(if $$(run_four_state),,echo "FAIL coefficient_reset: tools/tools.mk defines no run_four_state"; exit 1)
+	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/$(1),rtl,$(1))
+	@$$(call run_four_state,$(COEFFICIENT_RESET_OUT)/$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/$(1)/run.log)
+	@grep -E '^(COEFFICIENT-RESET|[0-9]+ experiments)' $(COEFFICIENT_RESET_OUT)/$(1)/run.log
+
+# the RTL with the coefficient port reset from the reference unit's branch, a
+# cycle late, which must fail on the word taken in the reset's first cycle
+check-coefficient-reset-bad-$(1):
+	@echo "coefficient memory across core resets with tests/cases/coefficient_reset_bad ($(1)), which must fail"
+	@$$(if $$(run_four_state),,echo "FAIL coefficient_reset: tools/tools.mk defines no run_four_state"; exit 1)
+	@rm -rf $(COEFFICIENT_RESET_OUT)/bad-$(1) && mkdir -p $(COEFFICIENT_RESET_OUT)/bad-$(1) && cp -r rtl $(COEFFICIENT_RESET_OUT)/bad-$(1)/rtl
+	@patch -s -d $(COEFFICIENT_RESET_OUT)/bad-$(1) -p1 < tests/cases/coefficient_reset_bad/late_port_reset.patch
+	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/bad-$(1),$(COEFFICIENT_RESET_OUT)/bad-$(1)/rtl,$(1))
+	@! ( $$(call run_four_state,$(COEFFICIENT_RESET_OUT)/bad-$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log) ) > /dev/null
+	@grep -q '^experiment 2 (one word taken in f + 0,.*FAILED' $(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log
+	@grep -E '^experiment .*FAILED|COEFFICIENT-RESET FAIL' $(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log
+endef
+$(foreach revision,base final,$(eval $(call coefficient_reset_rules,$(revision))))
+
+.PHONY: check-coefficient-reset check-coefficient-reset-bad
+check-coefficient-reset: check-coefficient-reset-base check-coefficient-reset-final
+check-coefficient-reset-bad: check-coefficient-reset-bad-base check-coefficient-reset-bad-final
+
 # the sign-off command's mutant and coverage checks of the RTL, which CI adds
 # to its bench run
 .PHONY: ci-function
@@ -179,7 +217,7 @@ ci-function:
 # both revisions, whose placed layouts must agree like the routed ones
 .PHONY: ci-checks ci-revisions
 ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice ci-revisions \
-  check-four-state check-four-state-bad check-bad-inputs ci-function
+  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-bad-inputs ci-function
 
 ci-revisions: $(canceller_slice_base_DIR)/5_place.odb
 	@$(MAKE) --no-print-directory REVISION=final place-canceller_slice check-floorplan-canceller_slice
