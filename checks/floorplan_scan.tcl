@@ -680,14 +680,23 @@ set planned_chains [expr {[dict size $chain_clocks] + ([info exists partition_ch
 record chains/count [expr {[llength $chain_ports] == $planned_chains && $own_chains == [dict size $chain_clocks]}] \
   "[llength $chain_ports] scan ports, $own_chains chains of this level, planned $planned_chains and [dict size $chain_clocks]"
 
+# spare flops, named spare_* with their clock pin reached from no clock
+# port, stand outside the chains
 set unchained 0
+set spares 0
 foreach inst $flops {
-  if {![info exists on_chain($inst)]} {
+  if {[info exists on_chain($inst)]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && ($clock eq "NULL" || [clock_port $clock] eq "none")} {
+    incr spares
+  } else {
     incr unchained
   }
 }
-record chains/every_flop [expr {$unchained == 0 && [llength $plain_flops] == 0 && [llength $flops] > 0}] \
-  "[llength $flops] scan flops, $unchained of them on no chain, [llength $plain_flops] plain flops or latches"
+record chains/every_flop [expr {$unchained == 0 && [llength $plain_flops] == 0 && [llength $flops] > $spares}] \
+  "[expr {[llength $flops] - $spares}] scan flops, $unchained of them on no chain, [llength $plain_flops] plain flops or latches, $spares spare flops left out"
 
 # report; a miss listed in tb/pending under floorplan_scan/LEVEL/ITEM
 # stays open, and a listed row under which nothing fails is an error

@@ -8,6 +8,7 @@ from pathlib import Path
 
 CHAIN_LIMIT = 1500
 SHIFT_MARGIN = 200
+SPARE_PREFIX = "spare_"
 CELL_FILES = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020", "SIMPLE_RVT_TT_201020"]
 THRESHOLDS = ["L", "R", "SL"]
 
@@ -50,20 +51,29 @@ def read_ports(netlist, top):
 
 
 def count_scan_flops(top, netlists):
-    """Scan flops of the level, with each partition counted once for each of its instances."""
+    """Scan flops of the level and its spare flops, with each partition counted once for each of its instances."""
     own = {}
+    spare = {}
     instances = {}
     for netlist in netlists:
         text = Path(netlist).read_text()
         for match in re.finditer(r"^module\s+(\w+)(.*?)^endmodule", text, re.M | re.S):
             name, body = match.groups()
-            own[name] = len(re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s", body, re.M))
+            flops = re.findall(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", body, re.M | re.S)
+
+            # a spare flop has the spare prefix and its clock pin on its cluster's tie net
+            spares = [flop for flop, pins in flops
+                      if flop.startswith(SPARE_PREFIX) and re.search(r"\.CLK\(\s*" + SPARE_PREFIX, pins)]
+            own[name] = len(flops) - len(spares)
+            spare[name] = len(spares)
             instances[name] = re.findall(r"^\s*(\w+)\s+\\?[\w\[\]\.]+\s*\(", body, re.M)
     total = own.get(top, 0)
+    spares = spare.get(top, 0)
     for cell in instances.get(top, []):
         if cell != top and cell in own:
             total += own[cell]
-    return total
+            spares += spare[cell]
+    return total, spares
 
 
 def cell_models(folder):
@@ -185,7 +195,7 @@ def main():
         print(f"FAIL scan_shift: {arguments.level} has no scan_in, scan_out or scan_en")
         return 1
     chains = widths["scan_in"]
-    flops = count_scan_flops(arguments.level, arguments.netlists)
+    flops, spares = count_scan_flops(arguments.level, arguments.netlists)
     cycles = CHAIN_LIMIT + SHIFT_MARGIN
     (folder / "scan_shift_tb.sv").write_text(harness(arguments.level, ports, chains, cycles, arguments.seed))
 
@@ -221,7 +231,8 @@ def main():
         print(f"{state} chains/{index}: {detail}")
     passed = total == flops
     failures += not passed
-    print(f"{'PASS' if passed else 'FAIL'} chains/every_flop: {total} flops shifted through {chains} chains, {flops} scan flops in the level")
+    print(f"{'PASS' if passed else 'FAIL'} chains/every_flop: {total} flops shifted through {chains} chains, {flops} scan flops in the level, "
+          f"{spares} spare flops left out")
     print(f"scan shift simulation of {arguments.level}: {'FAIL' if failures else 'PASS'} ({cycles} shift cycles)")
     return 1 if failures else 0
 
