@@ -27,16 +27,14 @@ if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
 }
 
-# shift mode holds scan_en high, which selects every scan input and opens
-# every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # every port faces the top's registers or a block port and takes half the
-# scan cycle, which covers the top's own budget of 4,000 ps and its route
+# scan cycle, which covers the top's own budget of 4,000 ps and its route.
+# scan_en is not held by case analysis, because the tester switches it
+# between shift and capture cycles, so its tree is timed like any input
 set half_cycle 5000
 set_input_delay {*}$scan -max $half_cycle [all_inputs -no_clocks]
 set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]

@@ -23,15 +23,12 @@ if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk axi_clk}]
 }
 
-# shift mode holds scan_en high, which selects every scan input and opens
-# every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# scan chains
+# scan_en is not held by case analysis, because the tester switches it
+# between shift and capture cycles, so its tree is timed like the scan inputs
 set_input_delay {*}$scan -max 4000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
