@@ -152,7 +152,7 @@ $($(1)_DIR)/stamps/floorplan.sig: $($(1)_final_DIR)/synth.v
 $($(1)_DIR)/2_floorplan.odb: export SIZING_AREA := $($(1)_final_DIR)/synth_area.txt
 $(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
 $(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl $(wildcard flow/$(1)/regions.tcl))
-$(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,)
+$(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,flow/common/spares.tcl)
 $(call stage_rules,$(1),cts,5_place.odb,6_cts.odb,tools/tools.mk)
 $(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tcl)
 $(call stage_rules,$(1),route,7_groute.odb,8_route.odb,)

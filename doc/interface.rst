@@ -73,8 +73,11 @@ Coefficient writes
      y + 2.
 
    With no word ahead of it and no read in the way, a word taken in cycle a
-   is therefore in its SRAM in cycle a + 4. A word is pending from cycle a + 1 until it is done, which is
-   cycle y + 1 for a dropped word and y + 2 for a written one. The SRAMs are
+   is therefore in its SRAM in cycle a + 4. A word is pending in cycles a + 1
+   to y when it is dropped and in cycles a + 1 to y + 1 when it is written.
+   ``coef_ready`` is 1 in every cycle in which no word is pending and the
+   core is ready, so an idle port takes a word in the cycle in which it is
+   offered. The SRAMs are
    read in the following cycles for each accepted TX frame, whose strobe is
    in cycle t.
 
@@ -144,8 +147,16 @@ Core reset
    ``rx_in_strobe`` to ``rx_out_strobe``         a sample in cycle f + 1 to r + 3 is
                                                  dropped; every other sample leaves
                                                  four cycles after it entered
+   ``tx_ref_strobe``                             a strobe in cycle r to r + 2 is
+                                                 ignored; the first strobe from cycle
+                                                 r + 3 on is accepted
    ============================================= ===================================
 
    Every coefficient word that has not had its turn by cycle f + 1 is lost,
    which includes the words taken in cycles f and f + 1. The words written
-   before are kept.
+   before are kept. The router works as before the reset in cycles f and
+   f + 1, and the SRAM reads that the read table gives for cycles f + 2 and
+   f + 3 still take place, so a word whose turn would fall in cycle f or
+   f + 1 waits for such a read and is lost. A lost word is not dropped and
+   does not set ``WRITE_DROPPED``. After the reset ``SET_SELECT``,
+   ``SET_IN_USE``, ``SWITCH_PENDING`` and ``WRITE_DROPPED`` read 0.
