@@ -222,16 +222,33 @@ Timing models
 -------------
 
 The models carry setup and hold at every input and the delay from the clock to
-every output, as tables over the slews and the output load. Setup and hold
-include the macro's on-chip variation (5%, and 10% on the SRAMs), while the
-delays to the outputs are nominal and take the chip's own derate like any
-cell's delay. The model is of the functional mode only.
+every output, as tables over the slews and the output load. The model is of
+the functional mode only.
+
+Every arc of a model includes the on-chip variation that sign-off applies
+inside the macro, 5% on cells and wires and 10% on the SRAMs. A setup arc
+takes the late derate on the data path and the early one on the macro's clock
+path, a hold arc the reverse, and the delays to the outputs and through the
+clock tree take the late derate in their latest arc and the early one in
+their earliest. The chip's STA must therefore apply no derate of its own to
+the macro's arcs (``set_timing_derate -cell_delay -early 1.0`` and
+``-late 1.0`` on the library cell ``fragaria_sic``). Its own derate still
+applies to its cells and to its wires up to the macro's pins.
+
+The derate is written into the model rather than left to the chip, because
+a setup or hold arc combines the macro's clock path and data path, which the
+derate moves in opposite directions. No factor on the whole arc gives that
+back, and an STA that derates cell delays leaves check arcs alone. Written
+without the top's own derate, the final revision's top model of release 1.0
+came out lower by up to 38 ps in setup (``s_axi_arvalid``) and 34 ps in hold
+(``scan_in[23]``) at SS.
 
 ``make compare-liberty`` compares each port's setup, hold and
 clock-to-output in the top's model at SS and FF with the routed top timed in
-the same conditions, and fails where they differ by more than 5 ps.
-``COMPARE_LEVEL`` names a partition instead. The run
-that decided the conventions above is recorded in the runs under *Liberty
+the same conditions, derates included, and fails where they differ by more
+than 5 ps. ``COMPARE_LEVEL`` names a partition instead. On the final revision
+of release 1.0 the models of all three levels matched their layouts within
+0.9 ps at SS and 0.6 ps at FF. Earlier runs are recorded under *Liberty
 comparison*.
 
 Revisions

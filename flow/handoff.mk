@@ -32,9 +32,15 @@ reference_unit_HANDOFF_LEF_NOTE := abstract of reference_unit: pins, obstruction
 fragaria_sic_HANDOFF_LEF_NOTE := abstract of fragaria_sic: pins, obstructions on M1 to M7 outside the reserved M7 bands, \
   supply pins on the M7 straps; over the partitions the obstructions rest on their abstracts
 
+# the on-chip variation of every level's constraints, which the delivered
+# models carry on every arc
+HANDOFF_DERATES := 0.95 1.05
+
 # $(call handoff_libraries,LEVEL,REVISION,CORNER)
+# the top reads the partitions' models as written, with nominal delays,
+# because its own constraints derate them like any cell
 handoff_libraries = $(call cell_libs,$(3)) \
-  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(HANDOFF_ROOT)/$(2)/$(name)_$(3).lib),$(MACRO_LIBS))
+  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(HANDOFF_ROOT)/work/$(2)/$(name)_$(3).lib),$(MACRO_LIBS))
 
 # $(call handoff_session,LEVEL,REVISION,SCRIPT,LOG,SETTINGS)
 handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_DATABASE=$(handoff_$(1)_$(2)_SOURCE)/final.odb \
@@ -67,7 +73,7 @@ $(HANDOFF_ROOT)/$(2)/$(1).v $(HANDOFF_ROOT)/$(2)/$(1).pg.v &: $(HANDOFF_ROOT)/wo
   flow/handoff/views.tcl flow/handoff/header.tcl flow/handoff.mk
 	@echo "timing views of $(1) ($(2))"
 	@$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_session,$(1),$(2),flow/handoff/views.tcl,$(1)_$(corner).log,\
-	  HANDOFF_CORNER=$(corner) HANDOFF_SDC=constraints/$(1).func.sdc \
+	  HANDOFF_CORNER=$(corner) HANDOFF_SDC=constraints/$(1).func.sdc HANDOFF_DERATES="$(HANDOFF_DERATES)" \
 	  HANDOFF_PARASITICS=$$(handoff_$(1)_$(2)_RUN)/parasitics/$(corner).spef \
 	  HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(2),$(corner))" \
 	  HANDOFF_LIBERTY_NOTE='$$($(1)_HANDOFF_LIBERTY_NOTE)' HANDOFF_SPEF_NOTE='$$($(1)_HANDOFF_SPEF_NOTE)' \
@@ -108,16 +114,15 @@ handoff: $(handoff_base_VIEWS) $(handoff_final_VIEWS) $(HANDOFF_ROOT)/revisions.
 
 # a level's timing model, the top's unless COMPARE_LEVEL names another,
 # against the routed level at SS and FF, in the conditions that the model is
-# written in; the chip's STA applies the mode's on-chip variation to the
-# model's delays, so the comparison does too
+# written in, derates included. Below the top the partitions enter with the
+# nominal delays that the top's constraints derate.
 COMPARE_LEVEL ?= fragaria_sic
 COMPARE_REVISION ?= $(REVISION)
 COMPARE_MODEL ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)/$(COMPARE_LEVEL)
-COMPARE_PARTITION_VIEWS ?= $(HANDOFF_ROOT)/$(COMPARE_REVISION)
+COMPARE_PARTITION_VIEWS ?= $(HANDOFF_ROOT)/work/$(COMPARE_REVISION)
 COMPARE_PARASITICS ?= $(handoff_$(COMPARE_LEVEL)_$(COMPARE_REVISION)_RUN)/parasitics/CORNER.spef
 COMPARE_OUT ?= $(HANDOFF_ROOT)/compare/$(COMPARE_REVISION)/$(COMPARE_LEVEL)
 compare_macro_libs = $(if $(filter fragaria_sic,$(COMPARE_LEVEL)),$(foreach name,$(PARTITIONS),$(COMPARE_PARTITION_VIEWS)/$(name)_$${corner}.lib),$(MACRO_LIBS))
-COMPARE_DERATES ?= --early-derate 0.95 --late-derate 1.05
 COMPARE_LIMIT ?= 5
 COMPARE_SLEW ?= 0
 
@@ -135,7 +140,7 @@ compare-liberty:
 	    COMPARE_SDC=constraints/$(COMPARE_LEVEL).func.sdc COMPARE_PORTS=$(COMPARE_OUT)/ports_$$corner.tsv; \
 	    $(call run_layout,flow/handoff/compare_liberty.tcl,$(COMPARE_OUT)/layout_$$corner.log) ) || exit 1; \
 	  python3 flow/handoff/compare_liberty.py compare $$model $(COMPARE_OUT)/layout_$$corner.tsv \
-	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner --slew $(COMPARE_SLEW) $(COMPARE_DERATES) --limit $(COMPARE_LIMIT) || failed=1; \
+	    $(COMPARE_OUT)/liberty_$$corner.txt --corner $$corner --slew $(COMPARE_SLEW) --limit $(COMPARE_LIMIT) || failed=1; \
 	done; exit $$failed
 
 # generated tables of the integration notes; INTEGRATION_MADE_BY names the

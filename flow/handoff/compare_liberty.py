@@ -144,7 +144,7 @@ def read_model(path):
 
 # the port's figures that the comparison takes from the model, by the
 # names that the layout's measurement uses
-def model_figures(port, slew, load, early_derate, late_derate):
+def model_figures(port, slew, load):
     figures = {}
     for kind, clock, early, tables in port["arcs"]:
         if kind in ("setup_rising", "hold_rising"):
@@ -155,9 +155,9 @@ def model_figures(port, slew, load, early_derate, late_derate):
             point = {"input_net_transition": slew, "total_output_net_capacitance": load + port["capacitance"]}
             values = [tables[name].at(point) for name in ("cell_rise", "cell_fall") if name in tables]
             if early:
-                figures[("clock_to_output_min", clock)] = min(values) * early_derate
+                figures[("clock_to_output_min", clock)] = min(values)
             else:
-                figures[("clock_to_output_max", clock)] = max(values) * late_derate
+                figures[("clock_to_output_max", clock)] = max(values)
     return figures
 
 
@@ -187,8 +187,7 @@ def compare(arguments):
     rows = []
     unmatched = []
     for name in sorted(model):
-        for (kind, clock), value in sorted(model_figures(model[name], arguments.slew, arguments.load,
-                                                                    arguments.early_derate, arguments.late_derate).items()):
+        for (kind, clock), value in sorted(model_figures(model[name], arguments.slew, arguments.load).items()):
             measured = layout.get((name, kind, clock))
             if measured is None or measured[0] is None:
                 unmatched.append(f"{name} {kind} {clock}: no path in the layout")
@@ -239,8 +238,6 @@ def main():
     check.add_argument("--corner", required=True)
     check.add_argument("--slew", type=float, default=0.0)
     check.add_argument("--load", type=float, default=4.0)
-    check.add_argument("--early-derate", type=float, default=1.0)
-    check.add_argument("--late-derate", type=float, default=1.0)
     check.add_argument("--limit", type=float, default=5.0)
     check.add_argument("--list", type=int, default=20)
     arguments = parser.parse_args()

@@ -31,11 +31,16 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $plain
 
-# timing model
+# the model writer derates the checks and pulse widths alone, so the delays
+# to the outputs and through the clock tree are scaled by the same derates
 write_timing_model -library_name ${design}_$corner $work/${design}_$corner.lib
-write_with_header $work/${design}_$corner.lib $out/${design}_$corner.lib /* \
+lassign $::env(HANDOFF_DERATES) early late
+puts [exec python3 flow/handoff/derate_liberty.py $work/${design}_$corner.lib $work/${design}_$corner.derated.lib \
+  --early $early --late $late]
+write_with_header $work/${design}_$corner.derated.lib $out/${design}_$corner.lib /* \
   [concat [list "timing model of $design at $corner, functional mode, from the routed layout and sign-off's parasitics" \
-    "setup and hold include the block's on-chip variation derates, delays to outputs are nominal"] \
+    "every arc includes the on-chip variation that sign-off applies inside the block, early $early and late $late" \
+    "the chip's STA must not derate this cell's arcs again"] \
     $::env(HANDOFF_LIBERTY_NOTE)]
 
 # netlists, without supplies and physical-only cells, and with both for LVS

@@ -72,9 +72,6 @@ figures no longer apply.
   flow's extraction and differ from sign-off's parasitics by up to 23 ps
   (base slice, run 51). Flat timing and the hand-off models, which are
   written from sign-off's parasitics, do not rest on them.
-- The hand-off Liberty models give clock-to-output without the 5% derate
-  and setup and hold with it; the chip must apply its own derate
-  ([doc/integration.rst](doc/integration.rst)).
 - Survivors of the mutant check with their reasons are in
   [runs/verification_closure.rst](runs/verification_closure.rst): two
   rounding bits, the register bus's discard flag and, in the base revision,
