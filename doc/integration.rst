@@ -25,6 +25,13 @@ missing, when an abstract was written from another database, when a sign-off
 run read another layout, or when the top was routed against other partition
 views than the present ones.
 
+Before it writes any view, ``make handoff`` runs ``make handoff-bad-inputs``,
+which gives each of its own checks an input with a planted fault from
+``tests/cases``: an abstract with M7 shapes in the reserved bands, inputs
+with stale stamps and with a missing parasitics file, and a timing model
+whose delays lack the derate. Each check must fail with exactly the lines
+that its case lists.
+
 ======================== ==========================================================
 file                     content
 ======================== ==========================================================

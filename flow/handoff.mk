@@ -57,7 +57,7 @@ handoff_$(2)_VIEWS += $$(handoff_$(1)_$(2)_VIEWS)
 
 # the databases, abstracts and sign-off runs that make signoff leaves are
 # tested, never built, so that a missing or stale one stops the hand-off
-$(HANDOFF_ROOT)/work/$(2)/$(1).sig: FORCE
+$(HANDOFF_ROOT)/work/$(2)/$(1).sig: FORCE | handoff-bad-inputs
 	@mkdir -p $(HANDOFF_ROOT)/$(2) $(HANDOFF_ROOT)/work/$(2)
 	@python3 flow/handoff/inputs.py $(1) $$(handoff_$(1)_$(2)_SOURCE) $$(handoff_$(1)_$(2)_RUN) \
 	  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),--partition $(name)=$(HANDOFF_SOURCE)/$(name)$(handoff_suffix_$(2)))) \
@@ -111,6 +111,60 @@ $(HANDOFF_ROOT)/revisions.txt: $(foreach revision,base final,$(LEVELS:%=$(HANDOF
 .PHONY: handoff
 handoff: $(handoff_base_VIEWS) $(handoff_final_VIEWS) $(HANDOFF_ROOT)/revisions.txt
 	@echo "hand-off views in $(HANDOFF_ROOT)/base and $(HANDOFF_ROOT)/final"
+
+# the hand-off's checks on inputs with planted faults, which run before any
+# view is written: each check must fail with exactly the FAIL lines that its
+# case lists, FOLDER standing for the scratch folder
+HANDOFF_BAD := $(HANDOFF_ROOT)/bad_inputs
+handoff_cases := tests/cases
+
+# $(call handoff_planted,REPORT,FAILURES)
+handoff_planted = diff <(grep '^FAIL' $(1)) <(sed 's|FOLDER|$(HANDOFF_BAD)|' $(2)) \
+  || { echo "the check did not fail as planted in $(2)"; exit 1; }
+
+# a level's inputs as stand-ins, with the stale stamps and sign-off report of
+# the case: $(call handoff_stand_ins,FOLDER)
+handoff_stand_ins = mkdir -p $(1)/fragaria_sic-final/stamps $(1)/canceller_slice-final $(1)/run/parasitics; \
+  for file in $(addprefix fragaria_sic-final/,final.odb final.def final.gds fragaria_sic.lef) \
+    $(addprefix canceller_slice-final/,canceller_slice.lef $(HANDOFF_CORNERS:%=canceller_slice_%.lib)) \
+    $(HANDOFF_CORNERS:%=run/parasitics/%.spef); do \
+    cp $(handoff_cases)/handoff_inputs_bad/stand_in.txt $(1)/$$file; \
+  done; \
+  cp $(handoff_cases)/handoff_inputs_bad/views.sig $(handoff_cases)/handoff_inputs_bad/finish.sig $(1)/fragaria_sic-final/stamps; \
+  cp $(handoff_cases)/handoff_inputs_bad/report.json $(1)/run; \
+  touch -d 2000-01-01 $(1)/fragaria_sic-final/final.gds
+
+.PHONY: handoff-bad-inputs
+handoff-bad-inputs:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@echo "abstract check of $(handoff_cases)/handoff_lef_bad, with M7 shapes in the reserved bands"
+	@! python3 flow/handoff/check_lef.py fragaria_sic $(handoff_cases)/handoff_lef_bad/fragaria_sic.lef \
+	  $(handoff_cases)/handoff_lef_bad/fragaria_sic.def $(HANDOFF_BAD)/fragaria_sic.lef --top-layer 7 --supply-layer M7 \
+	  --reserved > $(HANDOFF_BAD)/lef.txt
+	@$(call handoff_planted,$(HANDOFF_BAD)/lef.txt,$(handoff_cases)/handoff_lef_bad/failures.txt)
+	@echo "input test of $(handoff_cases)/handoff_inputs_bad, stale and with a missing parasitics file"
+	@$(call handoff_stand_ins,$(HANDOFF_BAD)/stale)
+	@$(call handoff_stand_ins,$(HANDOFF_BAD)/missing)
+	@rm $(HANDOFF_BAD)/missing/run/parasitics/TT.spef
+	@for case in stale missing; do \
+	  ! python3 flow/handoff/inputs.py fragaria_sic $(HANDOFF_BAD)/$$case/fragaria_sic-final $(HANDOFF_BAD)/$$case/run \
+	    --partition canceller_slice=$(HANDOFF_BAD)/$$case/canceller_slice-final --command "make signoff" \
+	    > $(HANDOFF_BAD)/inputs_$$case.txt || exit 1; \
+	  $(call handoff_planted,$(HANDOFF_BAD)/inputs_$$case.txt,$(handoff_cases)/handoff_inputs_bad/failures_$$case.txt); \
+	done
+	@echo "Liberty comparison of $(handoff_cases)/handoff_liberty_bad, whose delays lack the derate"
+	@! python3 flow/handoff/compare_liberty.py compare $(handoff_cases)/handoff_liberty_bad/model_SS.lib \
+	  $(handoff_cases)/handoff_liberty_bad/layout_SS.tsv $(HANDOFF_BAD)/liberty.txt --corner SS > /dev/null
+	@$(call handoff_planted,$(HANDOFF_BAD)/liberty.txt,$(handoff_cases)/handoff_liberty_bad/failures.txt)
+	@grep -q '^clock_to_output_max .* largest difference   20.0 ps' $(HANDOFF_BAD)/liberty.txt
+	@! grep -E '^(setup|hold) .* largest difference +[1-9]' $(HANDOFF_BAD)/liberty.txt
+	@echo "the same model with its delays derated, which must pass"
+	@python3 flow/handoff/derate_liberty.py $(handoff_cases)/handoff_liberty_bad/model_SS.lib $(HANDOFF_BAD)/derated_SS.lib \
+	  --early $(word 1,$(HANDOFF_DERATES)) --late $(word 2,$(HANDOFF_DERATES)) > /dev/null
+	@python3 flow/handoff/compare_liberty.py compare $(HANDOFF_BAD)/derated_SS.lib \
+	  $(handoff_cases)/handoff_liberty_bad/layout_SS.tsv $(HANDOFF_BAD)/liberty_derated.txt --corner SS
+	@grep -h '^FAIL' $(HANDOFF_BAD)/lef.txt $(HANDOFF_BAD)/inputs_*.txt $(HANDOFF_BAD)/liberty.txt
+	@echo "every hand-off check failed its bad input as planted"
 
 # a level's timing model, the top's unless COMPARE_LEVEL names another,
 # against the routed level at SS and FF, in the conditions that the model is

@@ -50,7 +50,8 @@ def main():
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         for path in missing:
-            print(f"handoff: {path} is missing; {arguments.command} builds it, and the hand-off builds nothing")
+            print(f"FAIL handoff_inputs {arguments.level}: {path} is missing; {arguments.command} builds it, "
+                  f"and the hand-off builds nothing")
         return 1
 
     # the abstract and the GDS are of this database
@@ -79,10 +80,10 @@ def main():
                                   f"{arguments.command} routes it again")
 
     for fault in faults:
-        print(f"handoff: {fault}")
+        print(f"FAIL handoff_inputs {arguments.level}: {fault}")
     if faults:
         return 1
-    print(f"handoff: inputs of {arguments.level} in {build} and {run} are one layout, sign-off {report.get('verdict')}")
+    print(f"PASS handoff_inputs {arguments.level}: {build} and {run} are one layout, sign-off {report.get('verdict')}")
     return 0
 
 

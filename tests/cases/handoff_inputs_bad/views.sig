@@ -1,0 +1,2 @@
+604555ecb8c2c39918a6aa071d218810c6cc4dfe21f33e5fe8f4b86e827827bc  build/fragaria_sic-final/final.odb
+make views of an earlier layout
