@@ -157,7 +157,7 @@ partitions' from their own clock pins.
    :end-before: .. end clocks
 
 In shift mode the chip's clock controller sends the scan clock of 10 ns to
-both clock ports, and ``scan_en`` is 1.
+both clock ports. ``scan_en`` is then driven by the tester (see `Scan`_).
 
 Resets
 ------
@@ -195,6 +195,26 @@ slave's, on ``axi_clk``. The SRAMs' chip enables are held off while
 contents are kept. The SRAMs are on no chain. The chain lengths are counted
 along the hand-off netlists (generated).
 
+``scan_en`` is 1 in the shift cycles and 0 in a capture cycle, and both run
+on the scan clock. The shift constraints time it like ``scan_in`` and do not
+hold it constant, so its tree to every scan flop, every clock gate and the
+SRAM chip enables is timed, and so are the other paths into the chip
+enables, which a constant ``scan_en`` would block. The tester must drive
+``scan_en`` at the macro's port within the following window, counted from
+each rising edge of the scan clock at the mean clock arrival of the macro's
+registers. The delivered ``fragaria_sic.shift.sdc`` holds the same budget.
+
+=============== ========== ================== =================
+port            clock      latest change      earliest change
+=============== ========== ================== =================
+``scan_en``     scan_clk   4,000 ps after     0 ps after
+=============== ========== ================== =================
+
+Inside the macro each partition takes ``scan_en`` with half the scan cycle
+(5,000 ps), which covers the 4,000 ps and the top's route to its pin. Timed
+flat from the macro's port on the final revision of release 1.0, ``scan_en``
+has 4,270 ps of setup slack at SS and 91 ps of hold slack at FF.
+
 .. include:: integration_tables.rst
    :start-after: .. scan
    :end-before: .. end scan
@@ -209,8 +229,8 @@ them can take a neighbouring register of the one that sign-off took, so that
 a budget moves by a few picoseconds (3.4 ps on the worst setup path of
 run 73). Minimum delays are 0. In
 functional mode the scan ports carry no data and are timed at a third of
-their clock's cycle. In shift mode every port is timed at 4,000 ps against the
-scan clock.
+their clock's cycle. In shift mode every port is timed against the scan clock
+with the budget given for ``scan_en`` under `Scan`_.
 
 .. include:: integration_tables.rst
    :start-after: .. drivers
@@ -292,8 +312,13 @@ check.
 * The SRAM has no layout in the kit, so DRC and LVS stop at its abstract.
 * The GDS has no metal fill, which the kit's flow does not offer for ASAP7.
 * The static drop assumes that the chip feeds every M7 strap along its length.
-* The timing models are of the functional mode. Shift mode is signed off on
-  the macro's own constraints only.
+* The timing models are of the functional mode and have no arcs at
+  ``scan_en``. Shift mode is signed off on the macro's own constraints only,
+  and the chip times ``scan_en`` against the budget in `Scan`_.
+* The layouts of release 1.0 were built with ``scan_en`` constant in both
+  modes. Timed on its own budget, the final revision's slice misses hold on
+  ``scan_en`` by 4.7 ps at FF, at scan flops behind a clock gate and at an
+  SRAM chip enable, although the flat timing above meets it.
 * Items on sign-off's list of open items when the tables were made
   (generated):
 
