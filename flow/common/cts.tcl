@@ -6,16 +6,40 @@ set block [ord::get_db_block]
 # runs; the platform's average wire has nearly three times its resistance
 set_wire_rc -clock -layer M5
 
-# the builder would put the SRAMs on a tree of their own, clocked well ahead
-# of the flops around them, so they leave the clock while it is built
-set sram_clocks {}
+# each SRAM is clocked through the gate of its wrapper, which opens only in
+# the cycles that access it; the builder would put the gates on a tree of
+# their own, clocked well ahead of the flops around them, so they leave the
+# clock while it is built. The gate is sized up and stands beside the SRAM's
+# clock pin, because the x1 gate of the RTL would give the pin's 25 fF an
+# edge of about 360 ps at the slow corner.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_clocks $pin
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster $gate_master
+
+  # just outside the SRAM on its pin edge; legalizing takes it past the keep-out
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - [$gate_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax]}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend sram_gates $gate $pin
 }
+detailed_placement
 
 # LVT buffers keep the insertion delay near 300 ps, against 400 with RVT,
 # and with it the derated part of every path's clock; the skew bound and
@@ -24,10 +48,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$::env(CTS_ARGS)
 
-# each SRAM then takes its clock from a buffer of its own beside its pin,
-# fed from the net that feeds the nearest leaf of the free-running tree, so
-# that it is clocked with the flops round it; its clock pin loads 25 fF,
-# which would slow a leaf's edge at its flops to 110 ps
+# each SRAM gate then takes its clock from the net that feeds the nearest
+# leaf of the free-running tree, as a leaf of its own, so that the SRAM is
+# clocked with the flops round it; on a leaf's own net its 25 fF would slow
+# that leaf's edge at its flops to 110 ps
 proc free_running {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -59,10 +83,8 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set count 0
-foreach pin $sram_clocks {
-  lassign [$pin getAvgXY] found x y
+foreach {gate pin} $sram_gates {
+  lassign [$gate getLocation] x y
   set nearest {}
   set distance 0
   foreach inst $leaves {
@@ -74,19 +96,12 @@ foreach pin $sram_clocks {
     }
   }
   if {$nearest eq ""} {
-    error "no leaf of the core clock tree for [[$pin getInst] getName]"
+    error "no leaf of the core clock tree for [$gate getName]"
   }
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "sram_clock_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "%s clocked beside the feed of %s, %.1f um away" [[$pin getInst] getName] [$nearest getName] \
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  puts [format "%s clocked beside the feed of %s, %.1f um away" [$gate getName] [$nearest getName] \
     [ord::dbu_to_microns $distance]]
-  incr count
 }
 global_connect
 detailed_placement
@@ -117,4 +132,20 @@ report_worst_slack -max > $reports/cts_slack.txt
 report_tns >> $reports/cts_slack.txt
 report_worst_slack -min >> $reports/cts_slack.txt
 report_design_area > $reports/cts_area.txt
+
+# SRAM gates and the paths at their SRAMs' pins
+set sram_report [open $reports/cts_sram_clock.txt w]
+foreach {gate pin} $sram_gates {
+  lassign [$pin getAvgXY] found x y
+  set gate_box [$gate getBBox]
+  set gap [expr {max([$gate_box xMin] - $x, $x - [$gate_box xMax], 0) + max([$gate_box yMin] - $y, $y - [$gate_box yMax], 0)}]
+  puts $sram_report [format "%s %s: %.2f um from the clock pin of %s" [$gate getName] [[$gate getMaster] getName] \
+    [ord::dbu_to_microns $gap] [[$pin getInst] getName]]
+}
+close $sram_report
+foreach {gate pin} $sram_gates {
+  set sram [[$pin getInst] getName]
+  report_checks -path_delay min_max -to [get_cells $sram] -format full_clock_expanded >> $reports/cts_sram_clock.txt
+  report_checks -path_delay min_max -from [get_cells $sram] -format full_clock_expanded >> $reports/cts_sram_clock.txt
+}
 write_stage 6_cts
