@@ -36,12 +36,13 @@ routed counts in the final revision (12,699 and 14,454), rounded up. The
 block is planned at about 116,000 placed cells, as before.
 
 Every SRAM is ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
-the wrapper ``sram_256x64``. The project's own model of the macro,
-``tb/models/fakeram_256x64.sv``, overwrites on a write, returns unknown read
-data when the chip enable is low and corrupts the whole array on an unknown
-address or write enable. It is the macro's model in every simulation. Clock
-gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``,
-whose test enable is ``scan_en``.
+the wrapper ``sram_256x64``, which also holds the SRAM's clock gate. The
+project's own model of the macro, ``tb/models/fakeram_256x64.sv``,
+overwrites on a write, returns unknown read data after a clock edge with the
+chip enable low and corrupts the whole array on an unknown address or write
+enable. It is the macro's model in every simulation. Clock gates are
+``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``, whose test
+enable is ``scan_en``.
 
 Number formats
 --------------
@@ -258,6 +259,39 @@ reset          minimum length    what it does alone
                                  access that it started and discards its result
 ============== ================= ==============================================
 
+Clock gating
+------------
+
+Many registers that load only in some cycles, and every SRAM, are clocked
+through a clock gate whose enable is the load condition. The clock pin of
+``fakeram_256x64`` draws its internal power on every edge, whether the macro
+is accessed or not, so ``sram_256x64`` clocks the macro through a gate of
+its own that is open exactly in the cycles in which the chip enable is 1.
+
+======================== =============================================== ===================================
+SRAM                     gate open in the cycles of                      cycles a frame
+======================== =============================================== ===================================
+slice SRAM A and B       each read of the set's words (read-ahead and     24 base, 32 final, plus one for
+                         sweep) and each coefficient write to that SRAM   each coefficient write to it
+reference unit SRAM j    the frame's write and the reads of streams 2j    3
+                         and 2j+1
+======================== =============================================== ===================================
+
+Between accesses the macro sees no clock edge, so its read data holds the
+last word read instead of going unknown. Every register that takes read
+data (the slice's coefficient slots and the reference unit's delayed
+sample) loads it only in the cycle after a read, so no result depends on
+the read data between accesses. After shifting the read data is unknown
+until the next read.
+
+The SRAM gate is placed beside the SRAM's clock pin and takes its clock from
+the net that feeds the nearest leaf buffer of the clock tree, so the SRAM is
+clocked close to the registers that launch into it and capture from it. The
+clock tree stage sizes the gate to ``ICGx8DC_ASAP7_75t_L``, because the
+pin's 25 fF would give the x1 gate an edge of about 360 ps at the slow
+corner. The sized gate gives an edge of about 35 ps and a delay of about
+40 ps there.
+
 Scan
 ----
 
@@ -273,8 +307,9 @@ bits of ``scan_in`` and ``scan_out``    chains
 23                                      top, ``axi_clk``
 ======================================= ==================
 
-In shift mode ``scan_en`` is 1. SRAM chip enables are forced off while
-``scan_en`` is 1, so shifting never writes the memories.
+In shift mode ``scan_en`` is 1, which opens every clock gate, the SRAM
+gates included. SRAM chip enables are forced off while ``scan_en`` is 1, so
+shifting never reads or writes the memories.
 
 Partition ports
 ---------------
