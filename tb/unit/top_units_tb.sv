@@ -188,6 +188,7 @@ module top_units_tb;
   coefficient_port u_coefficient (
     .clk             (core_clk),
     .reset_n         (top_reset_n),
+    .scan_en         (scan_en),
     .core_ready_next (core_ready_next),
     .coef_data       (coef_data),
     .coef_valid      (coef_valid),
