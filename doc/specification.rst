@@ -277,6 +277,15 @@ reference unit SRAM j    the frame's write and the reads of streams 2j    3
                          and 2j+1
 ======================== =============================================== ===================================
 
+Registers at an input bus load only with the bus's strobe or handshake,
+because the bus may change in every cycle between strobes: the reference
+unit's TX frame register (with ``tx_ref_strobe`` while no frame is held), each
+slice's RX sample register (with ``rx_in_strobe``), and the coefficient
+port's word register (with the ``coef_valid`` and ``coef_ready`` handshake).
+The coefficient port's FIFO entries load only when a word is written into
+them, and its ``cw_`` registers only when a word is issued, since the slices
+read ``cw_`` only with ``cw_valid``.
+
 Between accesses the macro sees no clock edge, so its read data holds the
 last word read instead of going unknown. Every register that takes read
 data (the slice's coefficient slots and the reference unit's delayed
@@ -307,9 +316,12 @@ bits of ``scan_in`` and ``scan_out``    chains
 23                                      top, ``axi_clk``
 ======================================= ==================
 
-In shift mode ``scan_en`` is 1, which opens every clock gate, the SRAM
-gates included. SRAM chip enables are forced off while ``scan_en`` is 1, so
-shifting never reads or writes the memories.
+While the tester shifts, ``scan_en`` is 1, which opens every clock gate,
+the SRAM gates included, and it is 0 in the capture cycles between. SRAM
+chip enables are forced off while ``scan_en`` is 1, so shifting never reads
+or writes the memories. The shift mode's constraints time ``scan_en`` against
+the scan clock with the mode's port budget, so its tree to every scan flop,
+clock gate and SRAM chip enable is checked for setup and hold.
 
 Partition ports
 ---------------
