@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 read_stage $results/4_gplace.odb
+source flow/common/spares.tcl
 
 # SLVT is limited to 28% of the cells, and free repair here raised the
 # slice's share to 33%; barred, the repair trades SLVT for LVT cells and

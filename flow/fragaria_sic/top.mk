@@ -50,11 +50,13 @@ $(fragaria_sic_DIR)/2_floorplan.odb: private export PDN_MACRO_LAYERS := M5 M6
 $(fragaria_sic_DIR)/2_floorplan.odb: private export PDN_MACRO_HALO :=
 $(eval $(call stage_rules,fragaria_sic,scan,2_floorplan.odb,3_scan.odb,$(fragaria_sic_VIEWS)))
 $(eval $(call top_stage_rules,gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
-$(eval $(call stage_rules,fragaria_sic,place,4_gplace.odb,5_place.odb,$(fragaria_sic_VIEWS)))
+$(eval $(call stage_rules,fragaria_sic,place,4_gplace.odb,5_place.odb,flow/common/spares.tcl $(fragaria_sic_VIEWS)))
 
 # placement as in the partitions, except that slew and load repair keep
-# scan_en under its case analysis
+# scan_en under its case analysis, and that the spare cells stay 8 um clear
+# of the core's edge, out of the port strips and the north and south bands
 $(fragaria_sic_DIR)/5_place.odb: private export PLACE_REPAIR_SCAN_ENABLE := 0
+$(fragaria_sic_DIR)/5_place.odb: private export SPARE_EDGE_MARGIN := 8.0
 $(eval $(call top_stage_rules,congestion,5_place.odb,reports/place_routed_slack.txt,flow/fragaria_sic/estimates.tcl $(fragaria_sic_VIEWS)))
 
 place-fragaria_sic: congestion-fragaria_sic
