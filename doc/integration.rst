@@ -219,6 +219,31 @@ has 4,270 ps of setup slack at SS and 91 ps of hold slack at FF.
    :start-after: .. scan
    :end-before: .. end scan
 
+Spare cells
+-----------
+
+Every level carries spare cells for a change of function in metal alone.
+Spare cell I of cluster C is named ``spare_C_I``, and the tie cell
+``spare_C_tie`` drives the net ``spare_C_low``. Every input of a cluster,
+the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, is tied low, and the
+outputs are open. The figures are those of the final revision.
+
+=================== ======== =========== ========== ============================================
+level               clusters spare cells spare flops where
+=================== ======== =========== ========== ============================================
+canceller_slice     16       192         32         evenly over the core, 2 um clear of its edge
+reference_unit      9        108         18         evenly over the core, 2 um clear of its edge
+fragaria_sic (own)  9        108         18         channels between partitions and the column
+                                                    east of the reference unit
+whole block         82       984         164        four slices, the reference unit and the top
+=================== ======== =========== ========== ============================================
+
+Cell I of every cluster is, in order, ``INVx1``, two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and two
+``SDFHx1``, all of the ``_ASAP7_75t_R`` library. The base revision has 15
+clusters in the slice and 8 in the reference unit. The spare flops are on no
+scan chain.
+
 Port timing
 -----------
 

@@ -577,6 +577,34 @@ Metal layers
    block's abstract has no obstruction on M7 inside the bands, so the chip's
    buses can be routed there.
 
+Spare cells
+   Every level carries spare cells, so that a small change of function after
+   the base layers are made can be done in metal alone. They are added after
+   global placement in clusters of twelve RVT cells: one INVx1 and two INVx2
+   (two inverters in series make a buffer), two NAND2x1, two NOR2x1, one
+   AO22x1 (with an inverter, a 2:1 multiplexer), one AOI21x1, one OAI21x1 and
+   two SDFHx1 scan flops. Each cluster has a TIELOx1 cell of its own, which
+   holds every input of the cluster low, the flops' clock, scan enable, scan
+   input and data pins included. Outputs are left unconnected. A level gets
+   one spare cell for about every hundred of its own cells at global
+   placement (its cell count divided by 1,200, rounded, gives the clusters).
+   In the final revision that is 16 clusters (192 cells) in the slice, 9
+   (108) in the reference unit and 9 (108) in the top, and in the base
+   revision 15 (180) in the slice and 8 (96) in the reference unit. The
+   clusters are spread evenly over the free rows of a partition's core, at
+   least 2 um from its edge. At the top they stand only in the channels
+   between the partitions and in the column east of the reference unit, at
+   least 8 um from the core's edge, so the port strips and the north and
+   south bands stay free. Spare cell I of cluster C is named spare_C_I, with
+   I from 0 to 11 in the order above, and the tie cell spare_C_tie drives
+   the net spare_C_low. The gates, the tie cells and their nets are
+   dont_touch, so repair and sizing leave them alone. The spare flops are
+   not, because the clock tree builder stops at a dont_touch flop. Their
+   tied clock pin keeps them off the clock tree, and they are on no scan
+   chain, which the scan checks report as spare flops left out. The spares
+   count in utilization (a cluster with its tie is 1.64 um2, 0.3 points of
+   the slice's core) and their leakage counts in power.
+
 The project's floorplan check measures utilization, the aspect, the channels,
 the M7 bands, the SRAMs' places and orientations and the pin sides on the
 placed layouts, and a comparison of the two revisions' final layouts checks
