@@ -174,20 +174,37 @@ $($(1)_DIR)/final.gds: $($(1)_DIR)/final.odb flow/common/gds.py
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
 	  -rd empty=fakeram_256x64 > $($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $($(1)_DIR)/logs/gds.log; exit 1; }
 
-# abstract and timing views for the top from the routed design, each
-# corner in a session of its own
+# sign-off's parasitics of the routed design, from its extraction alone,
+# so that the top times each partition by the wires that sign-off sees
+.PHONY: parasitics-$(1)
+parasitics-$(1): $($(1)_DIR)/signoff-parasitics/parasitics/SS.spef
+
+$($(1)_DIR)/stamps/parasitics.sig: $($(1)_DIR)/final.odb FORCE
+	@$$(call signature,$($(1)_DIR)/final.def signoff/$(1).toml signoff/$(1).limits.toml signoff/revisions/$(REVISION).toml,$$(shell $(SIGNOFF) --version))
+
+$(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: $($(1)_DIR)/stamps/parasitics.sig
+	@echo "parasitics of $(1) ($(REVISION))"
+	@$(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -D build=$($(1)_DIR) -j $(THREADS) --only parasitics \
+	  --out $($(1)_DIR)/signoff-parasitics > $($(1)_DIR)/logs/parasitics.log 2>&1 || { tail -20 $($(1)_DIR)/logs/parasitics.log; exit 1; }
+
+# abstract and timing views for the top from the routed design and those
+# parasitics, each corner in a session of its own
 .PHONY: views-$(1) abstract-$(1)
 views-$(1): $($(1)_DIR)/$(1).lef
 abstract-$(1): views-$(1)
 
-$($(1)_DIR)/stamps/views.sig: $($(1)_DIR)/final.odb FORCE
-	@$$(call signature,$($(1)_DIR)/final.odb $($(1)_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
+$($(1)_DIR)/stamps/views.sig: $($(1)_DIR)/final.odb $(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) FORCE
+	@$$(call signature,$($(1)_DIR)/final.odb $(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) \
+	  $($(1)_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
 
 $($(1)_DIR)/$(1).lef: $($(1)_DIR)/stamps/views.sig
 	@echo "views of $(1) ($(REVISION))"
-	@$(call level_env,$(1)) CORNER=FF $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_FF.log)
-	@$(call level_env,$(1)) CORNER=TT $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_TT.log)
-	@$(call level_env,$(1)) CORNER=SS $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_SS.log)
+	@$(call level_env,$(1)) CORNER=FF VIEW_PARASITICS=$($(1)_DIR)/signoff-parasitics/parasitics/FF.spef \
+	  $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_FF.log)
+	@$(call level_env,$(1)) CORNER=TT VIEW_PARASITICS=$($(1)_DIR)/signoff-parasitics/parasitics/TT.spef \
+	  $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_TT.log)
+	@$(call level_env,$(1)) CORNER=SS VIEW_PARASITICS=$($(1)_DIR)/signoff-parasitics/parasitics/SS.spef \
+	  $$(call run_layout,flow/common/abstract.tcl,$($(1)_DIR)/logs/abstract_SS.log)
 
 # a small picture of the routed partition for runs/, in 32 colours
 .PHONY: picture-$(1)

@@ -5,9 +5,14 @@ source flow/common/setup.tcl
 set timing_view 1
 set clock_tree_built 1
 read_stage $results/final.odb
-extract_routed views_$::env(CORNER)
 
+# sign-off's parasitics of this corner, so that the top reads the partition
+# as sign-off times it; they are read again after the constraints, whose
+# port budgets and loads change what the timer holds of them
 set corner $::env(CORNER)
+read_spef $::env(VIEW_PARASITICS)
+read_sdc $::env(SDC_FILE)
+read_spef $::env(VIEW_PARASITICS)
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 
 # copies a LEF with the supply pins cut down to their M5 shapes: the top
