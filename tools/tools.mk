@@ -11,6 +11,10 @@ SYNTH_EFFORT ?= medium
 # is met at the slow one
 export CTS_ARGS := -max_skew 25 -max_sink_slew 50
 
+# hold repair pads only the ends under its margin; by default it also pads
+# ends that meet the margin narrowly
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 EQUIV_BUDGET_S ?= 1800
 
 # $(call run_synthesis,LOG)
