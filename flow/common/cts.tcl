@@ -120,6 +120,13 @@ repair_limits
 repair_timing -setup
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
+
+# scan_en is no constant in shift mode, where its tree to every scan flop,
+# clock gate and SRAM chip enable is timed against the scan clock; its hold
+# is repaired under those constraints, and the functional ones are read again
+read_sdc constraints/$design.shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC_FILE)
 detailed_placement
 check_placement -verbose
 

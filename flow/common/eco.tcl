@@ -7,6 +7,9 @@ extract_routed 8_route
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set electrical [limit_violations]
+read_sdc constraints/$design.shift.sdc
+set hold_slack [expr {min($hold_slack, [sta::worst_slack -min])}]
+read_sdc $::env(SDC_FILE)
 read_spef $results/8_route.spef
 puts [format "routed design: setup %.1f ps, hold %.1f ps, %d slew and load violations" \
   $setup_slack $hold_slack $electrical]
@@ -26,6 +29,9 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
   repair_limits
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+  read_sdc constraints/$design.shift.sdc
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(SDC_FILE)
   detailed_placement
 
   set touched {}

@@ -32,6 +32,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
+read_sdc constraints/$design.shift.sdc
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 check_placement -verbose
