@@ -9,14 +9,20 @@ report_slack eco_before
 remove_fillers
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# only the ends under the margin get buffers (HOLD_REPAIR_ARGS). Padding
+# the ends that met it narrowly put buffers on most RX out ports, whose
+# hold the timer here reads 22 ps under sign-off's figure. The margin of
+# 8 ps covers the ends where it reads up to 4 ps over sign-off's, inputs
+# and paths from core_clk to axi_clk
+repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 
 # shift mode times the functional inputs from the mean arrival of every
 # register, some 8 ps ahead of the AXI slave's own, so its hold is repaired
 # as well; the shift constraints replace the functional ones until these
 # are read again
 read_sdc constraints/$design.shift.sdc
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental
