@@ -153,10 +153,10 @@ $($(1)_DIR)/2_floorplan.odb: export SIZING_AREA := $($(1)_final_DIR)/synth_area.
 $(call stage_rules,$(1),scan,2_floorplan.odb,3_scan.odb,)
 $(call stage_rules,$(1),gplace,3_scan.odb,4_gplace.odb,flow/common/scan_chains.tcl $(wildcard flow/$(1)/regions.tcl))
 $(call stage_rules,$(1),place,4_gplace.odb,5_place.odb,flow/common/spares.tcl)
-$(call stage_rules,$(1),cts,5_place.odb,6_cts.odb,tools/tools.mk)
-$(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tcl)
+$(call stage_rules,$(1),cts,5_place.odb,6_cts.odb,tools/tools.mk constraints/$(1).shift.sdc)
+$(call stage_rules,$(1),groute,6_cts.odb,7_groute.odb,flow/common/useful_skew.tcl constraints/$(1).shift.sdc)
 $(call stage_rules,$(1),route,7_groute.odb,8_route.odb,)
-$(call stage_rules,$(1),eco,8_route.odb,9_eco.odb,)
+$(call stage_rules,$(1),eco,8_route.odb,9_eco.odb,constraints/$(1).shift.sdc)
 $(call stage_rules,$(1),finish,9_eco.odb,final.odb,)
 # every timed stage from global placement on sees both corners; set on the
 # later stages alone, it reached the earlier ones only when make built them on
@@ -266,6 +266,7 @@ define revision_items
 +@$(call signoff_item,$(1),flat_timing_bad,$(1):layout/fragaria_sic,check-flat-timing-bad)
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/$(level),check-scan-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
 +@$(call signoff_item,$(1),four_state,,check-four-state)
++@$(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1))
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/$(level),check-slvt-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
 endef

@@ -125,6 +125,7 @@ repair_timing -hold -hold_margin $hold_margin
 # clock gate and SRAM chip enable is timed against the scan clock; its hold
 # is repaired under those constraints, and the functional ones are read again
 read_sdc constraints/$design.shift.sdc
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $::env(SDC_FILE)
 detailed_placement

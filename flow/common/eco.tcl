@@ -8,6 +8,7 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set electrical [limit_violations]
 read_sdc constraints/$design.shift.sdc
+unset_case_analysis [get_ports scan_en]
 set hold_slack [expr {min($hold_slack, [sta::worst_slack -min])}]
 read_sdc $::env(SDC_FILE)
 read_spef $results/8_route.spef
@@ -30,6 +31,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
   read_sdc constraints/$design.shift.sdc
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   read_sdc $::env(SDC_FILE)
   detailed_placement

@@ -33,6 +33,7 @@ repair_timing -setup -setup_margin $setup_margin
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
 read_sdc constraints/$design.shift.sdc
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $::env(SDC_FILE)
 detailed_placement

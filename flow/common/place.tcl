@@ -19,6 +19,11 @@ estimate_parasitics -placement
 if {[info exists ::env(PLACE_REPAIR_SCAN_ENABLE)] && !$::env(PLACE_REPAIR_SCAN_ENABLE)} {
   repair_design
 } else {
+  # buffer_ports leaves out scan_en, which the constraints hold constant, and
+  # the tree that repair then builds can leave a flop on the port itself
+  set scan_enable_buffer [insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+  set_dont_touch $scan_enable_buffer
   repair_limits
 }
 detailed_placement

@@ -64,7 +64,7 @@ place-fragaria_sic: congestion-fragaria_sic
 fragaria_sic_TREE_VIEWS := $(fragaria_sic_VIEWS) $(fragaria_sic_LIBS_TT) $(fragaria_sic_LIBS_FF)
 $(eval $(call tree_stage_rules,cts,5_place.odb,6_cts.odb,))
 $(eval $(call tree_stage_rules,route,6_cts.odb,7_route.odb,))
-$(eval $(call tree_stage_rules,eco,7_route.odb,8_eco.odb,constraints/fragaria_sic.shift.sdc))
+$(eval $(call tree_stage_rules,eco,7_route.odb,8_eco.odb,constraints/fragaria_sic.shift.sdc tools/tools.mk))
 $(eval $(call tree_stage_rules,finish,8_eco.odb,final.odb,))
 
 # the stream: the routed top with the layouts of the cells and of the
