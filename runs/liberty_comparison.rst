@@ -108,3 +108,26 @@ On the release run of commit 2d3e8f3 (runs 74 to 79), whose layouts equal
 those of runs 68 to 73, ``make compare-liberty`` gave the top's largest
 difference as 0.9 ps at SS and 0.5 ps at FF in the base revision, and
 0.9 ps and 0.6 ps in the final revision, over 1,560 figures a corner.
+
+One derate on every arc
+-----------------------
+
+The hand-off models now carry sign-off's on-chip variation on every arc: the
+model writer derates the checks and pulse widths only, so the delays to the
+outputs and through the clock tree are scaled by 0.95 (early) and 1.05 (late)
+after it, and the chip applies no derate of its own to the macro. A derate
+that the chip would apply to a whole check arc cannot give back the clock
+and data paths that it moves in opposite directions, and left nominal the
+top's model read up to 38 ps less setup and 34 ps less hold at SS. The
+comparison now takes each model as it stands. On release 1.0's final
+layouts, rebuilt from its commit, it gave:
+
+=================== ======== ======== ==================================
+level               SS       FF       models as the tool writes them (SS)
+=================== ======== ======== ==================================
+``canceller_slice`` 0.5 ps   0.3 ps   20.4 ps
+``reference_unit``  0.7 ps   0.3 ps   21.2 ps
+``fragaria_sic``    0.9 ps   0.6 ps   35.2 ps
+=================== ======== ======== ==================================
+
+The base revision was not compared in this run.

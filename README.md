@@ -58,32 +58,33 @@ figures no longer apply.
 
 ## Open items
 
-- Three top stage scripts differ from the common ones only in settings and
-  were not yet made settings of the common flow: placement (whether the
-  scan-enable tree is repaired there), the stream (the partitions' layouts
-  and the cells that may be empty) and the power grid (pin layer, strap
-  layers and the partitions' macro grid). The picture script was merged.
-- The top's hold repair pads 117 (base) and 136 (final) of the 193 RX out
-  ports between the port buffer and the port, although they met hold by at
-  least 28.7 ps before it; the router's option to repair only failing ends
-  cut the top's hold buffers from 1,306 to 292 in a trial and was not taken
-  into this release, as its effect on sign-off's hold is unmeasured.
-- The partitions' timing views that the top's own flow reads come from the
-  flow's extraction and differ from sign-off's parasitics by up to 23 ps
-  (base slice, run 51). Flat timing and the hand-off models, which are
-  written from sign-off's parasitics, do not rest on them.
+- Release 1.1 (power goals, spare cells, the items below marked closed) is
+  not yet declared: its figures are recorded from one `make signoff` of the
+  commit named in [runs/power_breakdown.rst](runs/power_breakdown.rst), and
+  the release run from a clean checkout is still to be made. The table above
+  is release 1.0's.
 - Survivors of the mutant check with their reasons are in
   [runs/verification_closure.rst](runs/verification_closure.rst): two
   rounding bits, the register bus's discard flag and, in the base revision,
-  the router's wait for a running sweep. The bench does not check which
-  coefficient words a core reset loses.
-- The hand-off's own checks (the abstract's M7 bands, stale inputs, the
-  model's derate) were seen to fail on planted faults, but those faults are
-  not kept as test cases.
+  the router's wait for a running sweep.
+- The coefficient reset bench (`make check-coefficient-reset`) leaves two
+  cases open: a word whose set is the set in use, or a requested set, with
+  its turn in the reset's first two cycles, and resets longer than the
+  minimum or from a random start state.
+- The unit benches in `tb/unit` are run by hand only; neither CI nor
+  `make signoff` runs them.
 - The kit's flow has no metal fill for ASAP7, and `fakeram_256x64` has no
   layout, so its cells are empty in every GDS.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
   requirements' estimates; they bound synthesis from above only.
+
+Closed since release 1.0: the top's placement, stream and power grid are
+settings of the common scripts; the top's hold repair pads only the ends
+that miss; the partitions' views for the top are written from sign-off's
+parasitics; every arc of the hand-off Liberty carries sign-off's derate; the
+hand-off checks' planted faults are kept as cases that `make handoff` runs;
+`scan_en` is timed in shift mode; a bench of its own checks which
+coefficient words a core reset loses.
 
 ## Building
 
