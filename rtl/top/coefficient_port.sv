@@ -133,8 +133,10 @@ module coefficient_port
     end
   end
 
+  // one register per entry, each on its own gated clock
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+    logic  entry_clk;
+    word_t held;
 
     clock_gate u_entry_gate (
       .clk       (clk),
@@ -144,8 +146,10 @@ module coefficient_port
     );
 
     always_ff @(posedge entry_clk) begin
-      fifo_word[k] <= port_word;
+      held <= port_word;
     end
+
+    assign fifo_word[k] = held;
   end
 
   // router drops a word for a set that is or will be read, else writes it in a free slot
