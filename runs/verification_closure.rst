@@ -27,6 +27,21 @@ columns before are the runs at commit 70fc9c8. In each revision the sign-off
 rule for idle SRAM pins set aside and redrew four of all the mutants and one
 of the control mutants, and one control mutant was proved equivalent.
 
+After the power changes
+   The clock gates in front of the SRAMs and on the input and coefficient
+   port registers moved the draw. On commit f8230a1 (runs ``--only
+   bench,mutants,coverage``, four threads) the base revision caught 28 of 30
+   and 18 of 20 control mutants, and the final revision 29 of 30 and 19 of
+   20, with the same survivors as before. Four of all the mutants and one
+   control mutant were set aside and redrawn in each revision: scan enable
+   stuck at 0 on a clock gate, an SRAM enable held during reset, and one
+   address bit of a delay line SRAM inverted at every access. On the commit
+   before, the coefficient port's FIFO entries were elements of one array
+   with four gated write clocks, which synthesis of the RTL kept as a memory
+   that the mutant check's prover cannot model. Nothing was set aside there,
+   the base revision caught 24 of 30, and the check failed. The entries are
+   now separate registers.
+
 Early set switch
    In the base revision the switch taken without waiting for the noted
    writes (``~writes_noted`` stuck at 0 in the sequencer) survived, because
