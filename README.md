@@ -105,3 +105,8 @@ equivalence), their versions and the step each one runs are listed in
 
 `REVISION=final` builds the final revision and `THREADS` sets the thread
 count (4 by default).
+
+Release 1.0 is rebuilt from its own commit: `git checkout 2d3e8f3`, then
+`make signoff THREADS=4` with `build/` empty, and `make handoff`. Its limits
+are those of that commit, without the power goals, and its list of open
+items is `signoff/pending`.
