@@ -267,6 +267,7 @@ define revision_items
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/$(level),check-scan-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
 +@$(call signoff_item,$(1),four_state,,check-four-state)
 +@$(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1))
++@$(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1))
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
 +@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/$(level),check-slvt-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
 endef

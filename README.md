@@ -71,8 +71,6 @@ figures no longer apply.
   cases open: a word whose set is the set in use, or a requested set, with
   its turn in the reset's first two cycles, and resets longer than the
   minimum or from a random start state.
-- The unit benches in `tb/unit` are run by hand only; neither CI nor
-  `make signoff` runs them.
 - The kit's flow has no metal fill for ASAP7, and `fakeram_256x64` has no
   layout, so its cells are empty in every GDS.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
@@ -84,7 +82,8 @@ that miss; the partitions' views for the top are written from sign-off's
 parasitics; every arc of the hand-off Liberty carries sign-off's derate; the
 hand-off checks' planted faults are kept as cases that `make handoff` runs;
 `scan_en` is timed in shift mode; a bench of its own checks which
-coefficient words a core reset loses.
+coefficient words a core reset loses; CI and `make signoff` run the unit
+benches in `tb/unit`.
 
 ## Building
 
