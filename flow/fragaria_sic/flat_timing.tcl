@@ -75,11 +75,32 @@ foreach clock [all_clocks] {
     $name $mode $corner [llength $arrivals] [expr {$latest - $earliest}] $earliest $mean $latest]
 }
 
+# spare flops stand on no clock: they are named spare_* and their clock
+# pin is tied low, and they are counted apart
 set registers [all_registers -clock_pins -edge_triggered]
-set unclocked [expr {[llength $registers] - [dict size $reached]}]
+set unclocked 0
+set spares 0
+foreach pin $registers {
+  if {[dict exists $reached [get_full_name $pin]]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set tied 0
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {$tied && [string match spare_* [get_name $cell]]} {
+    incr spares
+  } else {
+    incr unclocked
+  }
+}
 if {$unclocked > 0 || [llength $registers] == 0} {
   lappend clock_lines "FAIL clocks $mode $corner: $unclocked of [llength $registers] registers reached by no rising clock edge"
 }
+lappend clock_lines "clocks $mode $corner: $spares spare flops with their clock tied low left out"
 
 # no path at all fails too, and so does a clock that could not be measured
 set verdict PASS
