@@ -11,7 +11,9 @@ power-breakdown:
 	  for level in $(LEVELS); do \
 	    echo "$$level"; echo "$$level" | tr '[:print:]' '~'; echo; \
 	    python3 checks/power_breakdown.py $$level $(SIGNOFF_RUNS)/$$level$(BUILD_SUFFIX) $(POWER_BUILD)/$$level$(BUILD_SUFFIX)/final.v \
-	      $(foreach name,$(PARTITIONS),--lef $(POWER_BUILD)/$(name)$(BUILD_SUFFIX)/$(name).lef) || exit 1; echo; \
+	      $(foreach name,$(PARTITIONS),--lef $(POWER_BUILD)/$(name)$(BUILD_SUFFIX)/$(name).lef) \
+	      $$([ $$level = fragaria_sic ] && echo "--partition-run u_slice[0-3]=$(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX) \
+	        --partition-run u_reference=$(SIGNOFF_RUNS)/reference_unit$(BUILD_SUFFIX)") || exit 1; echo; \
 	  done; } > $(POWER_TABLES).new
 	@mv $(POWER_TABLES).new $(POWER_TABLES)
 	@echo "wrote $(POWER_TABLES)"

@@ -263,7 +263,11 @@ def main():
     print()
     print("   * - kind (sign-off's groups)")
     print("     - mW")
-    for key, text in (("macro_power_mw", f"SRAMs ({sram_count}, with {arguments.macro_mw:g} mW each from the limits)"),
+    if partitions:
+        macro_text = "partitions, each at its own run's figure"
+    else:
+        macro_text = f"SRAMs ({sram_count}, with {arguments.macro_mw:g} mW each from the limits)"
+    for key, text in (("macro_power_mw", macro_text),
                       ("clock_power_mw", "clock network (tree buffers and clock gates)"),
                       ("sequential_power_mw", "registers (with their clock pins)"),
                       ("combinational_power_mw", "combinational logic"),
