@@ -95,3 +95,78 @@ Setup repair adds 1,167 buffers in each slice, 0.71 mW of them in the MAC
 lanes, most on the operand registers' fanout to the multipliers (0.20 mW) and
 the coefficient buffers' position registers. The slice's clock tree takes
 1.41 mW in 359 buffers.
+
+Changes
+-------
+
+Every change below has a cause in the breakdown above, and all went into one
+build (commit 584c23f).
+
+SRAM clock gates
+   Each SRAM is clocked through a clock gate of its own that is open exactly
+   in the cycles of an access (specification, Clock gating). The clock tree
+   stage sizes the gate to ``ICGx8DC_ASAP7_75t_L``, places it 2.6 um from the
+   SRAM's clock pin and feeds it from the net that feeds the nearest leaf
+   buffer, as the SRAM's own clock buffer was fed before. After the tree, on
+   placement parasitics, the SRAM pins came 4 to 34 ps (slice) and 10 to
+   30 ps (reference unit) after the mean arrival of the registers that launch
+   into them and capture from them at SS, against -4 to +27 ps with the
+   buffer, and every SRAM path kept over 240 ps of setup and 16 ps of hold.
+
+Input registers
+   The reference unit's TX frame register, each slice's RX sample register
+   and the coefficient port's word register load only with their strobe or
+   handshake. The coefficient port's four FIFO entries load only when written
+   and its ``cw_`` registers only when a word is issued.
+
+Hold repair of the top
+   The top's ECO pads only the ends that miss its margin
+   (runs/top_hold_and_views.rst): 360 hold buffers in place of 1,274 in the
+   final revision, none of them on an RX out port.
+
+Tried and not kept
+   The router's power recovery after the clock tree's setup repair
+   (``repair_timing -recover_power``) took its own result back on the final
+   slice ("it saved no area, or it cost slack") and left the design as it
+   was; the 0.1 mW between the two builds is the spread of the flow's other
+   steps. Gating the slice's ``op_`` and ``cw_`` pin registers would save
+   under 0.1 mW each, since their inputs hold between sweeps and writes, and
+   was not done.
+
+After the changes
+-----------------
+
+The figures below are sign-off's from the whole runs of one ``make signoff``
+at commit 584c23f with ``--record`` (runs 90 to 95), every one of them
+``SIGNOFF PASS``. The goals are the specification's: at most 19.5 mW for the
+slice, 19.0 mW for the reference unit and 100.0 mW for the block, in both
+revisions.
+
+=================== ======== ============= ========= ======
+level               revision release 1.0   584c23f   goal
+=================== ======== ============= ========= ======
+``canceller_slice`` base     18.9          16.34     19.5
+``canceller_slice`` final    20.4          19.05     19.5
+``reference_unit``  base     27.6          15.76     19.0
+``reference_unit``  final    27.9          15.97     19.0
+``fragaria_sic``    base     106.8         83.85     100.0
+``fragaria_sic``    final    113.5         95.57     100.0
+=================== ======== ============= ========= ======
+
+The release 1.0 column is the release record's (runs 74 to 79). In the final
+revision the reference unit's SRAMs fell from 24.46 to 13.48 mW and the
+slice's from 12.34 to 11.40 mW, and the top's own logic from 4.09 to
+3.40 mW, of which the coefficient port's registers gave 0.5 mW. The slice's
+final revision meets its goal by 0.45 mW; its SRAMs are read in 32 of 36
+cycles, so the gates save little there, and its MAC lanes (3.6 mW), clock
+tree (1.2 mW) and repair buffers (1.0 mW) are what remains to work on.
+
+Base revision
+~~~~~~~~~~~~~
+
+.. include:: power_tables_1.1-base.rst
+
+Final revision
+~~~~~~~~~~~~~~
+
+.. include:: power_tables_1.1-final.rst

@@ -81,6 +81,22 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 77  canceller_slice final    release PASS           22,243 3,276.1  42.5   0       11.5 0        0   release_1.0
 78  reference_unit  final    release PASS           12,643 1,999.1  38.3   0       10.2 0        0   release_1.0
 79  fragaria_sic    final    release PASS           13,211 2,175.9  141.8  0       4.9  0        0   release_1.0
+80  canceller_slice final    power, release 1.0                                                      power_breakdown
+81  reference_unit  final    power, release 1.0                                                      power_breakdown
+82  fragaria_sic    final    power, release 1.0                                                      power_breakdown
+83  canceller_slice final    power, SRAM gates                                                       power_breakdown
+84  reference_unit  final    power, SRAM gates                                                       power_breakdown
+85  canceller_slice final    timing FAIL, scan_en                   38.6   0       -46              scan_enable_timing
+86  canceller_slice final    power, recovery                                                         power_breakdown
+87  canceller_slice final    timing PASS, scan_en                   35.7   0       7.0               scan_enable_timing
+88  reference_unit  final    timing PASS, scan_en                   39.6   0       10.5              scan_enable_timing
+89  fragaria_sic    base     flat timing PASS                       90.2   0       6.3               scan_enable_timing
+90  canceller_slice base     sign-off PASS, record  21,707 3,189.7  39.2   0       12.1 0        0   signoff_record_1.1
+91  reference_unit  base     sign-off PASS, record  11,484 1,810.7  32.5   0       11.6 0        0   signoff_record_1.1
+92  fragaria_sic    base     sign-off PASS, record  10,248 1,713.7  90.2   0       6.3  0        0   signoff_record_1.1
+93  canceller_slice final    sign-off PASS, record  22,343 3,281.2  35.7   0       7.0  0        0   signoff_record_1.1
+94  reference_unit  final    sign-off PASS, record  13,274 2,073.3  39.6   0       10.5 0        0   signoff_record_1.1
+95  fragaria_sic    final    sign-off PASS, record  12,599 2,121.0  93.7   0       7.6  0        0   signoff_record_1.1
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -93,3 +109,12 @@ layout and passed its project checks, but its six sign-off runs stopped at
 once, because they were given ``--release`` and ``--record`` together; runs
 68 to 73 then recorded the figures on its layouts (``signoff_record``). The
 second, at 2d3e8f3, is the release run, runs 74 to 79 (``release_1.0``).
+
+Two more whole ``make signoff`` runs are not rows of their own. The one at
+a2cb270 was stopped while the base revision's sign-off ran, since CI had
+shown the mutant check failing there (runs/verification_closure.rst). The
+one at f8230a1 built both revisions and passed every level's sign-off run in
+the base revision, and failed only its flat timing
+(runs/scan_enable_timing.rst); it was stopped in the final revision once the
+cause was found. Runs 90 to 95 are the whole runs of the next one, at
+584c23f, which reused those layouts where their inputs had not changed.
