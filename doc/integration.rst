@@ -134,6 +134,15 @@ counts 3 mW for each SRAM. The measured figures are the following
    :start-after: .. drop
    :end-before: .. end drop
 
+Power is sign-off's figure on the bench's workload at the typical corner,
+with each SRAM counted at its Liberty power plus 3 mW. The top's figure is
+the whole block's, with each partition counted at the figure of its own run
+(generated).
+
+.. include:: integration_tables.rst
+   :start-after: .. power
+   :end-before: .. end power
+
 Clocks
 ------
 
@@ -241,7 +250,7 @@ whole block         82       984         164        four slices, the reference u
 Cell I of every cluster is, in order, ``INVx1``, two ``INVx2``, two
 ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and two
 ``SDFHx1``, all of the ``_ASAP7_75t_R`` library. The base revision has 15
-clusters in the slice and 8 in the reference unit. The spare flops are on no
+clusters in the slice, 8 in the reference unit and 7 at the top. The spare flops are on no
 scan chain.
 
 Port timing

@@ -590,7 +590,8 @@ Spare cells
    placement (its cell count divided by 1,200, rounded, gives the clusters).
    In the final revision that is 16 clusters (192 cells) in the slice, 9
    (108) in the reference unit and 9 (108) in the top, and in the base
-   revision 15 (180) in the slice and 8 (96) in the reference unit. The
+   revision 15 (180) in the slice, 8 (96) in the reference unit and 7 (84) in
+   the top. The
    clusters are spread evenly over the free rows of a partition's core, at
    least 2 um from its edge. At the top they stand only in the channels
    between the partitions and in the column east of the reference unit, at

@@ -378,6 +378,7 @@ def main():
     # static drop and clock arrivals from the sign-off runs
     drop_rows = []
     clock_rows = []
+    power_rows = []
     runs = []
     for level in LEVELS:
         for revision, suffix in REVISIONS:
@@ -385,6 +386,7 @@ def main():
             clocks = ("core_clk", "axi_clk") if level == "fragaria_sic" else ("core_clk",)
             if data is None:
                 drop_rows.append((f"``{level}``", revision, f"{DROP_SHARE[level]}%", "missing", "missing"))
+                power_rows.append((f"``{level}``", revision, "missing"))
                 clock_rows += [(f"``{level}``", revision, f"``{clock}``", "missing", "missing", "missing") for clock in clocks]
                 continue
             figures = data.get("figures", {})
@@ -393,12 +395,16 @@ def main():
                 fail(f"the sign-off run of {level}{suffix} gives no static drop")
             drop_rows.append((f"``{level}``", revision, f"{DROP_SHARE[level]}%", f"{figures['ir_drop_pct']:.2f}%",
                               f"{figures.get('ir_drop_mv', float('nan')):.2f}"))
+            if "power_mw" not in figures:
+                fail(f"the sign-off run of {level}{suffix} gives no power")
+            power_rows.append((f"``{level}``", revision, f"{figures['power_mw']:.2f}"))
             for clock in clocks:
                 values = [figures.get(f"clock_arrival_{clock}_func_{corner}_ns") for corner in CORNERS]
                 if None in values:
                     fail(f"the sign-off run of {level}{suffix} gives no arrival of {clock} at every corner")
                 clock_rows.append((f"``{level}``", revision, f"``{clock}``", *(f"{value * 1000:.1f}" for value in values)))
     section("drop", table(("level", "revision", "share of 2%", "measured", "mV"), drop_rows))
+    section("power", table(("level", "revision", "mW"), power_rows))
     section("clocks", table(("level", "revision", "clock", "SS ps", "TT ps", "FF ps"), clock_rows))
 
     # scan chains
