@@ -11,7 +11,7 @@ partitions, with 12 `fakeram_256x64` SRAMs, and is delivered in two
 revisions, `base` and `final`, with the same outline, pins, macro locations
 and power grid.
 
-![Routed top level, final revision](runs/fragaria_sic.png)
+![Routed top level, final revision, release 1.0](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -22,47 +22,60 @@ Runs and their records are in [runs/](runs/runs.rst).
 ## Status
 
 Release 1.0 of both revisions is commit 2d3e8f3, recorded in
-[runs/release_1.0.rst](runs/release_1.0.rst).
-It is signed off: one `make signoff` from a clean checkout
-of commit 2d3e8f3 with `build/` empty, at four threads and with the release
-bars, gave `SIGNOFF PASS` at all three levels in both revisions (runs 74 to
-79) and passed every check of the project's own (40 items, 0 failed). The figures below are
-sign-off's own from that run unless the row says otherwise. Slack is the
-worst over both modes, setup at the slow corner (SS, 0.63 V, 100 C) and hold
-at the fast one, with 5% OCV, 27 ps and 8 ps of uncertainty, and 20 ps more
-between the two clock ports. The outlines were redrawn in this release (the
-slices now span the die with their SRAMs in the corners), so earlier runs'
-figures no longer apply.
+[runs/release_1.0.rst](runs/release_1.0.rst), and is signed off: one
+`make signoff` from a clean checkout with the release bars gave
+`SIGNOFF PASS` at all three levels in both revisions (runs 74 to 79).
+
+The work toward release 1.1 (power goals, SRAM clock gates, spare cells,
+`scan_en` timed in shift mode, the top's hold repair, one derate rule in the
+hand-off models) is at commit 584c23f. One `make signoff` of that commit
+with `--record` gave `SIGNOFF PASS` at all three levels in both revisions
+and passed all 44 of its items (runs 90 to 95,
+[runs/signoff_record_1.1.rst](runs/signoff_record_1.1.rst)); its `build/`
+was not empty and the release bars were not applied, so release 1.1 is not
+yet declared. The figures below are sign-off's own from runs 90 to 95
+unless the row says otherwise. Slack is the worst over both modes, setup at
+the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV,
+27 ps and 8 ps of uncertainty, and 20 ps more between the two clock ports.
+Power is at the typical corner on the bench's workload
+([runs/power_breakdown.rst](runs/power_breakdown.rst)).
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +33.1, +28.6, +96.3 ps; final +42.5, +38.3, +141.8 ps | 74 to 79 at 2d3e8f3 | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.6, +10.8, +8.0 ps; final +11.5, +10.2, +4.9 ps | 74 to 79 at 2d3e8f3 | met |
-| flat timing across the hierarchy | no negative slack | base: setup +28.6 ps, hold +8.0 ps; final: setup +37.7 ps, hold +4.9 ps; core clock skew 34.0 to 39.4 ps at SS | 74 to 79 at 2d3e8f3 (`make flat-timing`) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above | 74 to 79 at 2d3e8f3 | met |
-| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 74 to 79 at 2d3e8f3 | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 74 to 79 at 2d3e8f3 | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 74 to 79 at 2d3e8f3 | met |
-| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 50.1% and 52.1% (base 49.1% and 49.9%); routed, from sign-off's cell area, 52.4% and 53.5% | 74 to 79 at 2d3e8f3 (floorplan check) | met |
-| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 74 to 79 at 2d3e8f3 (floorplan check, sign-off goals) | met |
-| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 74 to 79 at 2d3e8f3 (sign-off goals) | met |
-| channels between partitions | at most 12 um | 8.08 to 8.10 um | 74 to 79 at 2d3e8f3 (floorplan check) | met |
-| SLVT share | at most 28% of cells | 2.9% of 114,826 cells (final, routed) | 74 to 79 at 2d3e8f3 (SLVT check) | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.11% slice, 0.13% reference unit, 0.21% top (base); 0.11%, 0.13% and 0.26% (final) | 74 to 79 at 2d3e8f3 | met |
-| placed cells | about 116,000 | 114,826 (final, routed) | 74 to 79 at 2d3e8f3 | met |
-| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | 74 to 79 at 2d3e8f3 (revision comparison) | met |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | 74 to 79 at 2d3e8f3 | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 74 to 79 at 2d3e8f3 | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, longest 1,044 flops, every chain shifted in simulation | 74 to 79 at 2d3e8f3 (scan shift) | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 74 to 79 at 2d3e8f3 (four-state run) | met |
+| power (slice, reference unit, block) | at most 19.5, 19.0 and 100.0 mW | base 16.34, 15.76, 83.85 mW; final 19.05, 15.97, 95.57 mW (release 1.0: 18.9, 27.6, 106.8 and 20.4, 27.9, 113.5 mW, runs 74 to 79) | 90 to 95 at 584c23f | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +39.2, +32.5, +90.2 ps; final +35.7, +39.6, +93.7 ps | 90 to 95 at 584c23f | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +12.1, +11.6, +6.3 ps; final +7.0, +10.5, +7.6 ps | 90 to 95 at 584c23f | met |
+| flat timing across the hierarchy | no negative slack | base: setup +27.3 ps, hold +4.1 ps; final: setup +35.6 ps, hold +1.3 ps (shift mode, FF); core clock skew 37.2 and 41.1 ps at SS | 90 to 95 at 584c23f (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | 90 to 95 at 584c23f | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 90 to 95 at 584c23f | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 90 to 95 at 584c23f | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 90 to 95 at 584c23f | met |
+| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 49.2% and 52.6% (base 48.8% and 50.0%) | 90 to 95 at 584c23f (floorplan check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 90 to 95 at 584c23f (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 90 to 95 at 584c23f (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | 90 to 95 at 584c23f (floorplan check) | met |
+| SLVT share | at most 28% of cells | 3.3% of 115,245 cells (final, routed) | 90 to 95 at 584c23f (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.09% slice, 0.10% reference unit, 0.16% top (base); 0.10%, 0.11% and 0.15% (final) | 90 to 95 at 584c23f | met |
+| placed cells | about 116,000 | 115,245 (final, routed, 984 spare cells included) | 90 to 95 at 584c23f | met |
+| spare cells | about 1% of each level's cells | 192 in each slice, 108 in the reference unit, 108 at the top (final) | 90 to 95 at 584c23f | met |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | 90 to 95 at 584c23f (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | 90 to 95 at 584c23f | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 90 to 95 at 584c23f | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation, spare flops left out | 90 to 95 at 584c23f (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 90 to 95 at 584c23f (four-state run) | met |
+
+The picture above is release 1.0's final top.
 
 ## Open items
 
-- Release 1.1 (power goals, spare cells, the items below marked closed) is
-  not yet declared: its figures are recorded from one `make signoff` of the
-  commit named in [runs/power_breakdown.rst](runs/power_breakdown.rst), and
-  the release run from a clean checkout is still to be made. The table above
-  is release 1.0's.
+- Release 1.1 is not yet declared: the release run (one `make signoff`
+  from a clean checkout with `SIGNOFF_FLAGS=--release`) and `make handoff`
+  from it are still to be made.
+- The final slice meets its power goal by 0.45 mW, and flat timing's
+  shift-mode hold at FF by 1.3 ps (final revision), so a change to the
+  slice's flow can move either figure across its limit.
+- The slice's final-revision utilization at placement is 49.2%, 0.2 points
+  inside its band.
 - Survivors of the mutant check with their reasons are in
   [runs/verification_closure.rst](runs/verification_closure.rst): two
   rounding bits, the register bus's discard flag and, in the base revision,
@@ -98,7 +111,9 @@ equivalence), their versions and the step each one runs are listed in
 | `make ci` | the test command that CI runs: the slice's flow through detailed placement in both revisions with the floorplan, utilization, scan and revision checks, equivalence of the placed netlist with the RTL, the early sign-off of every level, the SLVT, scan-shift and four-state checks with their bad inputs, and sign-off's lock, design, bench, mutant and coverage checks |
 | `make place-canceller_slice` | one level through placement (also `reference_unit` and `fragaria_sic`) |
 | `make signoff` | both revisions, base first: every level from the RTL to GDS and views, each level's whole sign-off run, flat timing, scan shift through every chain, the four-state run, the floorplan and SLVT checks, then the revision comparison; one summary line an item in `build/signoff-summary/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | from what `make signoff` built, without rerunning a layout stage: the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF by corner, SDC by mode) |
+| `make handoff` | from what `make signoff` built, without rerunning a layout stage, after its own checks' planted faults (`make handoff-bad-inputs`): the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF by corner, SDC by mode) |
+| `make power-breakdown` | power of every level by kind and by unit from the sign-off runs, for [runs/power_breakdown.rst](runs/power_breakdown.rst) |
+| `make check-coefficient-reset`, `make check-units` | the coefficient reset bench and the unit benches, both revisions |
 | `make compare-liberty` | a level's hand-off Liberty model against its routed layout (`COMPARE_LEVEL`) |
 | `make integration-notes` | the generated tables of [doc/integration.rst](doc/integration.rst) from the build |
 
