@@ -11,7 +11,7 @@ partitions, with 12 `fakeram_256x64` SRAMs, and is delivered in two
 revisions, `base` and `final`, with the same outline, pins, macro locations
 and power grid.
 
-![Routed top level, final revision, release 1.0](runs/fragaria_sic.png)
+![Routed top level, final revision, run 95](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -64,7 +64,7 @@ Power is at the typical corner on the bench's workload
 | scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation, spare flops left out | 90 to 95 at 584c23f (scan shift) | met |
 | four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 90 to 95 at 584c23f (four-state run) | met |
 
-The picture above is release 1.0's final top.
+The picture is the final revision's routed top of run 95.
 
 ## Open items
 
