@@ -19,8 +19,9 @@ repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 
 # shift mode times the functional inputs from the mean arrival of every
 # register, some 8 ps ahead of the AXI slave's own, so its hold is repaired
-# as well; the shift constraints replace the functional ones until these
-# are read again
+# as well; the shift constraints are read over the functional ones, whose
+# case analysis on scan_en stays (its tree here meets hold with room), until
+# the functional ones are read again
 read_sdc constraints/$design.shift.sdc
 
 # flat timing takes the mean arrival over the partitions' registers as well,
