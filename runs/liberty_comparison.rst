@@ -131,3 +131,14 @@ level               SS       FF       models as the tool writes them (SS)
 =================== ======== ======== ==================================
 
 The base revision was not compared in this run.
+
+Release 1.1
+-----------
+
+On the release run of commit 0c0250a (runs 96 to 101), ``make
+compare-liberty`` compared every level's hand-off model, with the derate on
+every arc, against its routed layout in both revisions. The largest
+differences were 0.8, 0.8 and 1.0 ps at SS and 0.4, 0.2 and 0.6 ps at FF for
+the slice, the reference unit and the top in the base revision, and 0.9, 0.8
+and 1.4 ps at SS and 0.2, 0.3 and 0.8 ps at FF in the final revision, over
+502, 602 and 1,560 figures a corner.

@@ -138,9 +138,10 @@ After the changes
 
 The figures below are sign-off's from the whole runs of one ``make signoff``
 at commit 584c23f with ``--record`` (runs 90 to 95), every one of them
-``SIGNOFF PASS``. The goals are the specification's: at most 19.5 mW for the
-slice, 19.0 mW for the reference unit and 100.0 mW for the block, in both
-revisions.
+``SIGNOFF PASS``. The release run of release 1.1 (runs 96 to 101, commit
+0c0250a, from an empty ``build/``) gave the same power at every level. The
+goals are the specification's: at most 19.5 mW for the slice, 19.0 mW for the
+reference unit and 100.0 mW for the block, in both revisions.
 
 =================== ======== ============= ========= ======
 level               revision release 1.0   584c23f   goal

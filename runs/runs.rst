@@ -97,6 +97,12 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 93  canceller_slice final    sign-off PASS, record  22,343 3,281.2  35.7   0       7.0  0        0   signoff_record_1.1
 94  reference_unit  final    sign-off PASS, record  13,274 2,073.3  39.6   0       10.5 0        0   signoff_record_1.1
 95  fragaria_sic    final    sign-off PASS, record  12,599 2,121.0  93.7   0       7.6  0        0   signoff_record_1.1
+96  canceller_slice base     release PASS           21,707 3,189.7  39.2   0       12.1 0        0   release_1.1
+97  reference_unit  base     release PASS           11,484 1,810.7  32.5   0       11.6 0        0   release_1.1
+98  fragaria_sic    base     release PASS           10,248 1,713.7  90.2   0       6.3  0        0   release_1.1
+99  canceller_slice final    release PASS           22,343 3,281.2  35.7   0       7.0  0        0   release_1.1
+100 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.1
+101 fragaria_sic    final    release PASS           12,599 2,121.0  93.7   0       7.6  0        0   release_1.1
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -118,3 +124,8 @@ the base revision, and failed only its flat timing
 (runs/scan_enable_timing.rst); it was stopped in the final revision once the
 cause was found. Runs 90 to 95 are the whole runs of the next one, at
 584c23f, which reused those layouts where their inputs had not changed.
+
+Runs 96 to 101 are the whole runs of the release run of release 1.1, one
+``make signoff`` of 0c0250a from a clean checkout with ``--release``
+(``release_1.1``). Every figure that sign-off records equals that of runs 90
+to 95.

@@ -11,7 +11,7 @@ partitions, with 12 `fakeram_256x64` SRAMs, and is delivered in two
 revisions, `base` and `final`, with the same outline, pins, macro locations
 and power grid.
 
-![Routed top level, final revision, run 95](runs/fragaria_sic.png)
+![Routed top level, final revision, run 101](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -21,56 +21,50 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.0 of both revisions is commit 2d3e8f3, recorded in
-[runs/release_1.0.rst](runs/release_1.0.rst), and is signed off: one
+Release 1.1 of both revisions is commit 0c0250a, recorded in
+[runs/release_1.1.rst](runs/release_1.1.rst), and is signed off: one
 `make signoff` from a clean checkout with the release bars gave
-`SIGNOFF PASS` at all three levels in both revisions (runs 74 to 79).
+`SIGNOFF PASS` at all three levels in both revisions and passed all 44 of
+its items (runs 96 to 101). It meets the power goals of every level, has
+spare cells in every level, times `scan_en` in shift mode, and its hand-off
+models carry one derate on every arc. Release 1.0 is commit 2d3e8f3
+([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-The work toward release 1.1 (power goals, SRAM clock gates, spare cells,
-`scan_en` timed in shift mode, the top's hold repair, one derate rule in the
-hand-off models) is at commit 584c23f. One `make signoff` of that commit
-with `--record` gave `SIGNOFF PASS` at all three levels in both revisions
-and passed all 44 of its items (runs 90 to 95,
-[runs/signoff_record_1.1.rst](runs/signoff_record_1.1.rst)); its `build/`
-was not empty and the release bars were not applied, so release 1.1 is not
-yet declared. The figures below are sign-off's own from runs 90 to 95
-unless the row says otherwise. Slack is the worst over both modes, setup at
-the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV,
-27 ps and 8 ps of uncertainty, and 20 ps more between the two clock ports.
-Power is at the typical corner on the bench's workload
-([runs/power_breakdown.rst](runs/power_breakdown.rst)).
+The figures below are sign-off's own from runs 96 to 101 unless the row says
+otherwise; they equal the recorded figures of runs 90 to 95 at 584c23f.
+Slack is the worst over both modes, setup at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast one, with 5% OCV, 27 ps and 8 ps of uncertainty,
+and 20 ps more between the two clock ports. Power is at the typical corner
+on the bench's workload ([runs/power_breakdown.rst](runs/power_breakdown.rst)).
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| power (slice, reference unit, block) | at most 19.5, 19.0 and 100.0 mW | base 16.34, 15.76, 83.85 mW; final 19.05, 15.97, 95.57 mW (release 1.0: 18.9, 27.6, 106.8 and 20.4, 27.9, 113.5 mW, runs 74 to 79) | 90 to 95 at 584c23f | met |
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +39.2, +32.5, +90.2 ps; final +35.7, +39.6, +93.7 ps | 90 to 95 at 584c23f | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | base +12.1, +11.6, +6.3 ps; final +7.0, +10.5, +7.6 ps | 90 to 95 at 584c23f | met |
-| flat timing across the hierarchy | no negative slack | base: setup +27.3 ps, hold +4.1 ps; final: setup +35.6 ps, hold +1.3 ps (shift mode, FF); core clock skew 37.2 and 41.1 ps at SS | 90 to 95 at 584c23f (`make flat-timing`) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | 90 to 95 at 584c23f | met |
-| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 90 to 95 at 584c23f | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 90 to 95 at 584c23f | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 90 to 95 at 584c23f | met |
-| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 49.2% and 52.6% (base 48.8% and 50.0%) | 90 to 95 at 584c23f (floorplan check) | met |
-| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 90 to 95 at 584c23f (floorplan check, sign-off goals) | met |
-| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 90 to 95 at 584c23f (sign-off goals) | met |
-| channels between partitions | at most 12 um | 8.08 to 8.10 um | 90 to 95 at 584c23f (floorplan check) | met |
-| SLVT share | at most 28% of cells | 3.3% of 115,245 cells (final, routed) | 90 to 95 at 584c23f (SLVT check) | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.09% slice, 0.10% reference unit, 0.16% top (base); 0.10%, 0.11% and 0.15% (final) | 90 to 95 at 584c23f | met |
-| placed cells | about 116,000 | 115,245 (final, routed, 984 spare cells included) | 90 to 95 at 584c23f | met |
-| spare cells | about 1% of each level's cells | 192 in each slice, 108 in the reference unit, 108 at the top (final) | 90 to 95 at 584c23f | met |
-| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | 90 to 95 at 584c23f (revision comparison) | met |
-| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | 90 to 95 at 584c23f | met |
-| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 90 to 95 at 584c23f | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation, spare flops left out | 90 to 95 at 584c23f (scan shift) | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 90 to 95 at 584c23f (four-state run) | met |
+| power (slice, reference unit, block) | at most 19.5, 19.0 and 100.0 mW | base 16.34, 15.76, 83.85 mW; final 19.05, 15.97, 95.57 mW (before, release 1.0: base 18.9, 27.6, 106.8 mW; final 20.4, 27.9, 113.5 mW, runs 74 to 79 at 2d3e8f3) | 96 to 101 at 0c0250a | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +39.2, +32.5, +90.2 ps; final +35.7, +39.6, +93.7 ps | 96 to 101 at 0c0250a | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +12.1, +11.6, +6.3 ps; final +7.0, +10.5, +7.6 ps | 96 to 101 at 0c0250a | met |
+| flat timing across the hierarchy | no negative slack | base: setup +27.3 ps, hold +4.1 ps; final: setup +35.6 ps, hold +1.3 ps (shift mode, FF); core clock skew 37.2 and 41.1 ps at SS | 96 to 101 at 0c0250a (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | 96 to 101 at 0c0250a | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 96 to 101 at 0c0250a | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 96 to 101 at 0c0250a | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 96 to 101 at 0c0250a | met |
+| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 49.2% and 52.6% (base 48.8% and 50.0%) | 96 to 101 at 0c0250a (floorplan check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 96 to 101 at 0c0250a (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 96 to 101 at 0c0250a (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | 96 to 101 at 0c0250a (floorplan check) | met |
+| SLVT share | at most 28% of cells | 3.3% of 115,245 cells (final, routed) | 96 to 101 at 0c0250a (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.09% slice, 0.10% reference unit, 0.16% top (base); 0.10%, 0.11% and 0.15% (final) | 96 to 101 at 0c0250a | met |
+| placed cells | about 116,000 | 115,245 (final, routed, 984 spare cells included) | 96 to 101 at 0c0250a | met |
+| spare cells | about 1% of each level's cells | 192 in each slice, 108 in the reference unit, 108 at the top (final) | 96 to 101 at 0c0250a | met |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level; the final runs' frozen check passes | 96 to 101 at 0c0250a (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | 28/30 and 18/20 (base), 29/30 and 19/20 (final) | 96 to 101 at 0c0250a | met |
+| coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | 96 to 101 at 0c0250a | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation, spare flops left out | 96 to 101 at 0c0250a (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions | 96 to 101 at 0c0250a (four-state run) | met |
 
-The picture is the final revision's routed top of run 95.
+The picture is the final revision's routed top of run 101.
 
 ## Open items
 
-- Release 1.1 is not yet declared: the release run (one `make signoff`
-  from a clean checkout with `SIGNOFF_FLAGS=--release`) and `make handoff`
-  from it are still to be made.
 - The final slice meets its power goal by 0.45 mW, and flat timing's
   shift-mode hold at FF by 1.3 ps (final revision), so a change to the
   slice's flow can move either figure across its limit.
@@ -89,7 +83,7 @@ The picture is the final revision's routed top of run 95.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
   requirements' estimates; they bound synthesis from above only.
 
-Closed since release 1.0: the top's placement, stream and power grid are
+Closed in release 1.1: the top's placement, stream and power grid are
 settings of the common scripts; the top's hold repair pads only the ends
 that miss; the partitions' views for the top are written from sign-off's
 parasitics; every arc of the hand-off Liberty carries sign-off's derate; the
