@@ -71,7 +71,7 @@ FOUR_STATE_SOURCES = rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/r
   $(sort $(wildcard tb/models/*.sv)) tb/four_state_tb.sv
 
 # $(call four_state_list,FOLDER,RTL)
-four_state_list = mkdir -p $(1); printf '%s\n' $(RTL_DEFINES:%=+define+%) $(patsubst rtl/%,$(2)/%,$(FOUR_STATE_SOURCES)) > $(1)/files.f
+four_state_list = mkdir -p $(1); printf '%s\n' $(RTL_DEFINES:%=+define+%) +incdir+tb $(patsubst rtl/%,$(2)/%,$(FOUR_STATE_SOURCES)) > $(1)/files.f
 
 .PHONY: check-four-state
 check-four-state:
@@ -177,7 +177,7 @@ COEFFICIENT_RESET_SOURCES = rtl/fragaria_pkg.sv tb/fragaria_model.sv \
 COEFFICIENT_RESET_OUT ?= build/checks/coefficient_reset
 
 # $(call coefficient_reset_list,FOLDER,RTL,REVISION)
-coefficient_reset_list = mkdir -p $(1); printf '%s\n' $($(3)_DEFINES:%=+define+%) \
+coefficient_reset_list = mkdir -p $(1); printf '%s\n' $($(3)_DEFINES:%=+define+%) +incdir+tb \
   $(patsubst rtl/%,$(2)/%,$(COEFFICIENT_RESET_SOURCES)) > $(1)/files.f
 
 define coefficient_reset_rules
