@@ -20,7 +20,7 @@ one piece with four threads:
 
    make signoff THREADS=4 SIGNOFF_FLAGS=--release
 
-It started at 21:37 and wrote its last line at 23:35 (1 hour and 58
+It started at 21:37 and wrote its last line at 23:35 (1 hour and 57
 minutes), ``make signoff: 44 passed, 0 failed``. Every level was built from
 the RTL to GDS and views in each revision, and every whole sign-off run
 applied the release bars (``signoff run --release``), under which nothing may
