@@ -176,8 +176,11 @@ COEFFICIENT_RESET_SOURCES = rtl/fragaria_pkg.sv tb/fragaria_model.sv \
   $(sort $(wildcard tb/models/*.sv)) tb/coefficient_reset_tb.sv
 COEFFICIENT_RESET_OUT ?= build/checks/coefficient_reset
 
-# $(call coefficient_reset_list,FOLDER,RTL,REVISION)
-coefficient_reset_list = mkdir -p $(1); printf '%s\n' $($(3)_DEFINES:%=+define+%) +incdir+tb \
+COEFFICIENT_RESET_LONG ?= 40
+COEFFICIENT_RESET_SEEDS ?= 1 2 3
+
+# $(call coefficient_reset_list,FOLDER,RTL,REVISION[,DEFINES])
+coefficient_reset_list = mkdir -p $(1); printf '%s\n' $($(3)_DEFINES:%=+define+%) $(4:%=+define+%) +incdir+tb \
   $(patsubst rtl/%,$(2)/%,$(COEFFICIENT_RESET_SOURCES)) > $(1)/files.f
 
 define coefficient_reset_rules
@@ -185,9 +188,19 @@ define coefficient_reset_rules
 check-coefficient-reset-$(1):
 	@echo "coefficient memory across core resets ($(1))"
 	@$$(if $$(run_four_state),,echo "FAIL coefficient_reset: tools/tools.mk defines no run_four_state"; exit 1)
+	@$$(if $$(run_random_start),,echo "FAIL coefficient_reset: tools/tools.mk defines no run_random_start"; exit 1)
 	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/$(1),rtl,$(1))
 	@$$(call run_four_state,$(COEFFICIENT_RESET_OUT)/$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/$(1)/run.log)
 	@grep -E '^(COEFFICIENT-RESET|[0-9]+ experiments)' $(COEFFICIENT_RESET_OUT)/$(1)/run.log
+	@echo "the same with every core reset $(COEFFICIENT_RESET_LONG) cycles long"
+	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/$(1)-long,rtl,$(1),CORE_RESET_LENGTH=$(COEFFICIENT_RESET_LONG))
+	@$$(call run_four_state,$(COEFFICIENT_RESET_OUT)/$(1)-long/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/$(1)-long/run.log)
+	@grep -E '^COEFFICIENT-RESET' $(COEFFICIENT_RESET_OUT)/$(1)-long/run.log
+	@for seed in $(COEFFICIENT_RESET_SEEDS); do \
+	  echo "the same from a random start state, seed $$$$seed"; \
+	  $$(call run_random_start,$(COEFFICIENT_RESET_OUT)/$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/$(1)/random-$$$$seed.log,$$$$seed,fragaria_sic); \
+	  grep -E '^COEFFICIENT-RESET' $(COEFFICIENT_RESET_OUT)/$(1)/random-$$$$seed.log || exit 1; \
+	done
 
 # the RTL with the coefficient port reset from the reference unit's branch, a
 # cycle late, which must fail on the word taken in the reset's first cycle

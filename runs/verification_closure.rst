@@ -180,3 +180,29 @@ RX output or on ``STATUS`` fields. The two that pass in the base revision move t
 read ahead one cycle later or the sweep's first read one cycle earlier. The
 base revision's reads are one unbroken run from t + 14 to t + 37, so neither
 move changes the bench's model.
+
+Coefficient reset bench
+-----------------------
+
+``tb/coefficient_reset_tb.sv`` (``make check-coefficient-reset``) resets the
+core while coefficient words are on their way to the SRAMs and judges which
+words survive by the RX output and ``STATUS``. It ran at the minimum reset of
+16 cycles from unknown register contents in the release run of release 1.1.
+Since then each revision also runs it with every core reset 40 cycles long,
+longer than a frame, and from three random start states (seeds 1 to 3 of
+the simulator's two-state mode on the top). All five runs of each revision
+pass their 43 experiments.
+
+The first random-start runs failed once, at seed 2, before any reset had
+taken effect::
+
+   ERROR cycle 0: read data without a read
+
+RVALID came up 1 from the random state and was sampled at the first
+``axi_clk`` edge, before the synchronous reset had cleared it. The interface
+description counts the power-up reset's entry cycles two cycles late,
+because the registers start unknown, so the bench now ignores the AXI
+responses in those first two core cycles, and every other check stands. Without that change the same run still fails,
+which shows that the random start reaches the design. Still open is a word
+whose set is the set in use or a requested set with its turn in the reset's
+first two cycles.

@@ -6,7 +6,12 @@ module coefficient_reset_tb;
   import fragaria_model::*;
 
   localparam int BUS_BITS = STREAMS * COMPLEX_BITS;
+  // the specification's minimum unless the run asks for a longer reset
+`ifdef CORE_RESET_LENGTH
+  localparam int CORE_RESET_CYCLES = `CORE_RESET_LENGTH;
+`else
   localparam int CORE_RESET_CYCLES = 16;
+`endif
   localparam int POWER_UP_DELAY = 2;
 
   // port behaviour around a core reset, counted from its first low cycle f and first high cycle r
@@ -677,7 +682,8 @@ module coefficient_reset_tb;
           status_due = when + 1;
         end
       end
-      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+      // from a random start the AXI outputs are valid only from the power-up reset's second edge
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && !(first_reset && when < POWER_UP_DELAY)) begin
         axi_read_t read;
         if (reads.size() == 0) begin
           report_error("read data without a read");
@@ -720,7 +726,7 @@ module coefficient_reset_tb;
         address_handshakes++;
         apply_write(aw_address, w_data, (aw_cycle > w_cycle) ? aw_cycle : w_cycle);
       end
-      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && !(first_reset && when < POWER_UP_DELAY)) begin
         if (s_axi_bresp !== 2'b00) begin
           report_error($sformatf("write answered %b", s_axi_bresp));
         end
@@ -1206,7 +1212,7 @@ module coefficient_reset_tb;
     $display("experiments with open words whose RX output matched each outcome: %s %0d, %s %0d, %s %0d",
              hypothesis_name(2), matched[2], hypothesis_name(1), matched[1], hypothesis_name(0), matched[0]);
     if (error_count == 0) begin
-      $display("COEFFICIENT-RESET PASS: %0d experiments in %0d cycles", experiment, cycle);
+      $display("COEFFICIENT-RESET PASS: %0d experiments in %0d cycles, resets of %0d cycles", experiment, cycle, CORE_RESET_CYCLES);
     end else begin
       $error("COEFFICIENT-RESET FAIL: %0d errors", error_count);
     end

@@ -74,10 +74,11 @@ The picture is the final revision's routed top of run 101.
   [runs/verification_closure.rst](runs/verification_closure.rst): two
   rounding bits, the register bus's discard flag and, in the base revision,
   the router's wait for a running sweep.
-- The coefficient reset bench (`make check-coefficient-reset`) leaves two
-  cases open: a word whose set is the set in use, or a requested set, with
-  its turn in the reset's first two cycles, and resets longer than the
-  minimum or from a random start state.
+- The coefficient reset bench (`make check-coefficient-reset`) leaves one
+  case open: a word whose set is the set in use, or a requested set, with
+  its turn in the reset's first two cycles. Its runs with 40-cycle resets
+  and from random start states were added after the release run
+  ([runs/verification_closure.rst](runs/verification_closure.rst)).
 - The kit's flow has no metal fill for ASAP7, and `fakeram_256x64` has no
   layout, so its cells are empty in every GDS.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
