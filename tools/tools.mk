@@ -26,8 +26,8 @@ run_layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(
 # $(call run_four_state,FILE_LIST,TOP,LOG)
 run_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
-# $(call run_random_start,FILE_LIST,TOP,LOG,SEED,MODULE): MODULE's registers and
-# memories start from random values of SEED in place of unknowns
+# $(call run_random_start,FILE_LIST,TOP,LOG,SEED,MODULE): MODULE in two states,
+# its start values drawn at random from SEED
 run_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --two-state=random:$(4) --two-state-module $(5) > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
 
