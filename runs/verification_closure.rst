@@ -202,7 +202,9 @@ RVALID came up 1 from the random state and was sampled at the first
 ``axi_clk`` edge, before the synchronous reset had cleared it. The interface
 description counts the power-up reset's entry cycles two cycles late,
 because the registers start unknown, so the bench now ignores the AXI
-responses in those first two core cycles, and every other check stands. Without that change the same run still fails,
+responses in those first two core cycles, and every other check stands. In
+the runs from unknown contents this changes nothing, since RVALID and BVALID
+are unknown there until the reset clears them, and only a 1 is checked. Without that change the same run still fails,
 which shows that the random start reaches the design. Still open is a word
 whose set is the set in use or a requested set with its turn in the reset's
 first two cycles.
