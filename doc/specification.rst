@@ -591,9 +591,8 @@ Spare cells
    In the final revision that is 16 clusters (192 cells) in the slice, 9
    (108) in the reference unit and 9 (108) in the top, and in the base
    revision 15 (180) in the slice, 8 (96) in the reference unit and 7 (84) in
-   the top. The
-   clusters are spread evenly over the free rows of a partition's core, at
-   least 2 um from its edge. At the top they stand only in the channels
+   the top. The clusters are spread evenly over the free rows of a
+   partition's core, at least 2 um from its edge. At the top they stand only in the channels
    between the partitions and in the column east of the reference unit, at
    least 8 um from the core's edge, so the port strips and the north and
    south bands stay free. Spare cell I of cluster C is named spare_C_I, with
