@@ -313,3 +313,4 @@ include checks/checks.mk
 include checks/power.mk
 
 include flow/handoff.mk
+include eco/eco.mk
