@@ -143,20 +143,29 @@ check-revisions-bad:
 	@grep '^FAIL' build/checks/revisions_bad/report.txt
 
 # flat timing with a clock taken away, whose registers must show as reached
-# by no clock, and with the setup uncertainty raised by a whole cycle
+# by no clock, with the setup uncertainty raised by a whole cycle, and in
+# shift mode with the reference of the inputs that the top's ECO takes early
+# moved 50 ps earlier, past its margin and their hold slack
+FLAT_BAD_OUT ?= build/checks/flat_bad$(BUILD_SUFFIX)
 .PHONY: check-flat-timing-bad
 check-flat-timing-bad:
-	@echo "flat timing of fragaria_sic with axi_clk removed and with 904 ps more uncertainty, which must fail"
-	@mkdir -p build/checks/flat_bad$(BUILD_SUFFIX)
+	@echo "flat timing of fragaria_sic with axi_clk removed, with 904 ps more uncertainty and with the ECO's early inputs 50 ps earlier, which must fail"
+	@mkdir -p $(FLAT_BAD_OUT)
 	@for knob in FLAT_REMOVE_CLOCK=axi_clk FLAT_TIGHTEN=904; do \
-	  report=build/checks/flat_bad$(BUILD_SUFFIX)/$${knob%%=*}.txt; rm -f $$report; \
+	  report=$(FLAT_BAD_OUT)/$${knob%%=*}.txt; rm -f $$report; \
 	  ! ( export $$knob FLAT_MODE=func CORNER=SS FLAT_REPORT=$$report FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
 	    FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) FLAT_REFERENCE_OUT=$(FLAT_REFERENCE_OUT) SRAM_LIB_FILES="$(MACRO_LIBS)"; \
 	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$${report%.txt}.log) ) > /dev/null || exit 1; \
 	done
-	@grep -q '^FAIL clocks func SS: [1-9][0-9]* of [0-9]* registers reached by no' build/checks/flat_bad$(BUILD_SUFFIX)/FLAT_REMOVE_CLOCK.txt
-	@grep -q '^FAIL flat func SS: setup wns -' build/checks/flat_bad$(BUILD_SUFFIX)/FLAT_TIGHTEN.txt
-	@grep -h '^FAIL' build/checks/flat_bad$(BUILD_SUFFIX)/*.txt
+	@grep -q '^FAIL clocks func SS: [1-9][0-9]* of [0-9]* registers reached by no' $(FLAT_BAD_OUT)/FLAT_REMOVE_CLOCK.txt
+	@report=$(FLAT_BAD_OUT)/FLAT_REFERENCE_EARLY.txt; rm -f $$report; \
+	  ! ( export FLAT_REFERENCE_EARLY=50 FLAT_MODE=shift CORNER=FF FLAT_REPORT=$$report FLAT_TOP_OUT=$(FLAT_TOP_OUT) \
+	    FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) FLAT_REFERENCE_OUT=$(FLAT_REFERENCE_OUT) SRAM_LIB_FILES="$(MACRO_LIBS)"; \
+	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$${report%.txt}.log) ) > /dev/null
+	@grep -q '^FAIL flat func SS: setup wns -' $(FLAT_BAD_OUT)/FLAT_TIGHTEN.txt
+	@grep -q '^FAIL margin shift FF: .* need [0-9.]* ps against [0-9.]* ps taken .*, hold wns -' \
+	  $(FLAT_BAD_OUT)/FLAT_REFERENCE_EARLY.txt
+	@grep -h '^FAIL' $(FLAT_BAD_OUT)/*.txt
 
 # the four-state check on the RTL with a flop left without reset, which must fail
 .PHONY: check-four-state-bad

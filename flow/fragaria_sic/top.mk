@@ -128,21 +128,23 @@ signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria
 
 # flat timing of the whole block from the final netlists and parasitics
 # that each level's whole sign-off run wrote, in both modes at the slow and
-# the fast corner; FLAT_TIGHTEN=PS raises the setup uncertainty, to see the
-# check fail
+# the fast corner; in shift mode it also measures the hold margin that the
+# top's ECO takes on the AXI and coefficient inputs. FLAT_TIGHTEN=PS raises
+# the setup uncertainty, to see the check fail
 FLAT_TIGHTEN ?= 0
+FLAT_OUT ?= $(fragaria_sic_DIR)
 FLAT_TOP_OUT ?= $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
 FLAT_SLICE_OUT ?= $(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)
 FLAT_REFERENCE_OUT ?= $(SIGNOFF_RUNS)/reference_unit$(BUILD_SUFFIX)
 .PHONY: flat-timing
 flat-timing:
-	@mkdir -p $(fragaria_sic_DIR)/reports $(fragaria_sic_DIR)/logs
+	@mkdir -p $(FLAT_OUT)/reports $(FLAT_OUT)/logs
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	  report=$(fragaria_sic_DIR)/reports/flat_$${mode}_$$corner.txt; rm -f $$report; \
+	  report=$(FLAT_OUT)/reports/flat_$${mode}_$$corner.txt; rm -f $$report; \
 	  ( export FLAT_MODE=$$mode CORNER=$$corner FLAT_REPORT=$$report FLAT_TIGHTEN=$(FLAT_TIGHTEN) \
 	    FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_SLICE_OUT=$(FLAT_SLICE_OUT) FLAT_REFERENCE_OUT=$(FLAT_REFERENCE_OUT) \
 	    SRAM_LIB_FILES="$(MACRO_LIBS)"; \
-	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$(fragaria_sic_DIR)/logs/flat_$${mode}_$$corner.log) ) \
+	    $(call run_layout,flow/fragaria_sic/flat_timing.tcl,$(FLAT_OUT)/logs/flat_$${mode}_$$corner.log) ) \
 	    > /dev/null || failed=1; \
 	  cat $$report 2>/dev/null || echo "FAIL flat $$mode $$corner: no result"; \
 	done; done; exit $$failed
