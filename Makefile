@@ -314,3 +314,4 @@ include checks/power.mk
 
 include flow/handoff.mk
 include eco/eco.mk
+include checks/metal.mk
