@@ -474,6 +474,34 @@ at 4,000 ps against ``scan_clk``. In functional mode the scan ports carry no
 data and are timed at a third of their clock's cycle (300 ps, and 600 ps for
 ``scan_in[23]`` and ``scan_out[23]`` on ``axi_clk``).
 
+The top is repaired alone with the partitions as timing models, so its
+budgets count from the register nearest the mean over the top's own
+registers. Flat timing of the whole block takes the register nearest the
+mean over every register of the hierarchy, which the partitions bring
+earlier, and picks it before the parasitics are read. The top's hold repair
+in shift mode therefore takes ``s_axi_*`` and ``coef_*`` 15 ps earlier than
+their budget. The margin needed is the early clock arrival at the top's
+reference register less that at flat timing's, and ``make flat-timing``
+reports it at each corner in shift mode and fails if it exceeds 15 ps while
+those inputs miss hold. The top's session picks its register for both
+corners at once and flat timing for its one corner, so the table also gives
+the margin at the register that the top's session picked. The registers that
+capture these inputs are clocked about 40 ps after flat timing's reference
+at FF, but that is the ordinary hold check and applies to both timings
+alike. The figures are from flat timing at commit 07b7862 on the sign-off
+outputs of release 1.1 (runs 96 to 101, commit 0c0250a), in ps, with each
+register's arrival taken midway between early and late for the means.
+
+======== ====== ========= ========= ======= ============== ============
+revision corner mean, all mean, top margin  margin at the  hold slack
+                registers registers needed  top's register of the inputs
+======== ====== ========= ========= ======= ============== ============
+base     FF     226.9     232.6     12.1    9.8            13.4
+base     SS     367.7     377.0     11.2    10.8           42.5
+final    FF     224.2     231.3     10.1    9.3            14.3
+final    SS     367.3     377.6     11.3    9.7            51.2
+======== ====== ========= ========= ======= ============== ============
+
 A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
 chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
 63 down. The AXI4-Lite port has 12-bit addresses and 32-bit data, with

@@ -24,11 +24,10 @@ repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 # the functional ones are read again
 read_sdc constraints/$design.shift.sdc
 
-# flat timing takes the mean arrival over the partitions' registers as well,
-# which at the fast corner lies some 40 ps ahead of the AXI slave's and the
-# coefficient port's gated registers; there the AXI inputs missed hold by up
-# to 2.8 ps and coef_data met it by 0.5 ps, so both are repaired here as if
-# they came 15 ps earlier
+# flat timing launches these inputs from the register nearest the mean arrival
+# over the whole hierarchy, picked before its parasitics are read, which in
+# release 1.1 is 10 to 12 ps ahead of the top's own at both corners, so they
+# are repaired as if they came 15 ps earlier (make flat-timing measures it)
 set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports -filter "direction == input" {s_axi_* coef_*}]
 repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 read_sdc $::env(SDC_FILE)
