@@ -315,3 +315,4 @@ include checks/power.mk
 include flow/handoff.mk
 include eco/eco.mk
 include checks/metal.mk
+include checks/power_estimate.mk

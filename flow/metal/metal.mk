@@ -1,0 +1,134 @@
+# release 1.2: the change in metal alone on release 1.1's routed databases
+# of the slice and the top, in folders of their own (LEVEL-metal, or
+# LEVEL-final-metal), each with the files that sign-off and the top read.
+# METAL_FROM names the build that holds release 1.1's databases.
+METAL_FROM ?= build
+METAL_LEVELS := canceller_slice fragaria_sic
+
+# the router draws every touched net anew, here on M1 to M4 (M2 to M4
+# between pins); on M2 and M3 alone it had to move a neighbour's M5 wire in
+# the slice's RX columns. The layers from V4 up stay as released, except in
+# the final slice, where the RX out registers' data nets of chain a, and so
+# the nets that the change touches, run on M5.
+METAL_LAYERS := M2-M4
+METAL_HELD_canceller_slice_base := V4 M5
+METAL_HELD_canceller_slice_final :=
+METAL_HELD_fragaria_sic_base := V4 M5 V5 M6 V6 M7
+METAL_HELD_fragaria_sic_final := V4 M5 V5 M6 V6 M7
+METAL_TOP_LAYER_canceller_slice := M5
+METAL_TOP_LAYER_fragaria_sic := M7
+
+$(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_DIR := build/$(level)$(BUILD_SUFFIX)-metal))
+$(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_START := $(METAL_FROM)/$(level)$(BUILD_SUFFIX)/final.odb))
+
+# the top is timed with the changed slice's views and the released
+# reference unit's
+METAL_VIEWS_fragaria_sic := $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef \
+  $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/canceller_slice_$(corner).lib $(reference_unit_DIR)/reference_unit_$(corner).lib)
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private ADDITIONAL_LEFS := \
+  $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES := \
+  $(canceller_slice_metal_DIR)/canceller_slice_SS.lib $(reference_unit_DIR)/reference_unit_SS.lib
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES_TT := \
+  $(canceller_slice_metal_DIR)/canceller_slice_TT.lib $(reference_unit_DIR)/reference_unit_TT.lib
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES_FF := \
+  $(canceller_slice_metal_DIR)/canceller_slice_FF.lib $(reference_unit_DIR)/reference_unit_FF.lib
+
+# $(call metal_env,LEVEL)
+metal_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports \
+  SDC_FILE=$($(1)_SDC) REVISION=$(REVISION) METAL_START=$($(1)_metal_START) METAL_LAYERS=$(METAL_LAYERS) \
+  METAL_TOP_LAYER=$(METAL_TOP_LAYER_$(1)) METAL_HELD="$(METAL_HELD_$(1)_$(REVISION))" TIMING_CORNERS="SS FF"
+
+# the change, the final database, DEF and netlist: $(call metal_rules,LEVEL)
+define metal_rules
+.PHONY: metal-$(1)
+metal-$(1): $($(1)_metal_DIR)/final.odb
+
+$($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(METAL_VIEWS_$(1)) FORCE
+	@$$(call signature,$($(1)_metal_START) $($(1)_SDC) flow/common/setup.tcl $(wildcard flow/$(1)/setup.tcl) flow/metal/eco.tcl \
+	  flow/metal/spares.tcl flow/$(1)/metal_change.tcl $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)_$(REVISION)) $(layout_version))
+
+$($(1)_metal_DIR)/final.odb: $($(1)_metal_DIR)/stamps/metal.sig
+	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
+	@echo "metal change of $(1) ($(REVISION))"
+	@$(call metal_env,$(1)) $$(call run_layout,flow/metal/eco.tcl,$($(1)_metal_DIR)/logs/metal.log)
+	@grep '^metal change:' $($(1)_metal_DIR)/logs/metal.log | tail -3
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
+
+# the synthesized patched RTL, which the changed netlist is proved equal to
+$(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_COMMON) $($(level)_RTL))))
+
+define metal_synthesis_rules
+$($(1)_metal_DIR)/stamps/synth.sig: $(ECO_SRC)/applied FORCE
+	@$$(call signature,$(ECO_SRC)/applied $(ECO_PATCHES) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
+
+$($(1)_metal_DIR)/synth.v: $($(1)_metal_DIR)/stamps/synth.sig
+	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
+	@echo "synthesis of the patched $(1) ($(REVISION))"
+	@DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports SDC_FILE=$($(1)_SDC) \
+	  RTL_FILES="$($(1)_metal_RTL)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	  RESET_INPUTS="$($(1)_RESETS)" $$(call run_synthesis,$($(1)_metal_DIR)/logs/1_synth.log)
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_synthesis_rules,$(level))))
+
+# the slice's stream, sign-off's parasitics and the views for the top
+$(canceller_slice_metal_DIR)/final.gds: $(canceller_slice_metal_DIR)/final.odb flow/common/gds.py
+	@echo "GDS of the changed canceller_slice ($(REVISION))"
+	@klayout -zz -r flow/common/gds.py -rd design=canceller_slice -rd design_def=$(canceller_slice_metal_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd empty=fakeram_256x64 > $(canceller_slice_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(canceller_slice_metal_DIR)/logs/gds.log; exit 1; }
+
+$(canceller_slice_metal_DIR)/stamps/parasitics.sig: $(canceller_slice_metal_DIR)/final.odb FORCE
+	@$(call signature,$(canceller_slice_metal_DIR)/final.def signoff/canceller_slice-metal.toml signoff/canceller_slice.limits.toml signoff/metal/canceller_slice-$(REVISION).toml,$(shell $(SIGNOFF) --version))
+
+$(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: \
+  $(canceller_slice_metal_DIR)/stamps/parasitics.sig $(canceller_slice_metal_DIR)/synth.v $(ECO_SRC)/applied
+	@echo "parasitics of the changed canceller_slice ($(REVISION))"
+	@$(SIGNOFF) run signoff/canceller_slice-metal.toml $(signoff_revision) -j $(THREADS) --only parasitics \
+	  --out $(canceller_slice_metal_DIR)/signoff-parasitics > $(canceller_slice_metal_DIR)/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(canceller_slice_metal_DIR)/logs/parasitics.log; exit 1; }
+
+$(canceller_slice_metal_DIR)/stamps/views.sig: $(canceller_slice_metal_DIR)/final.odb \
+  $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/signoff-parasitics/parasitics/$(corner).spef) FORCE
+	@$(call signature,$(canceller_slice_metal_DIR)/final.odb $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/signoff-parasitics/parasitics/$(corner).spef) \
+	  $(canceller_slice_SDC) flow/common/setup.tcl flow/common/abstract.tcl,$(layout_version))
+
+$(canceller_slice_metal_DIR)/canceller_slice.lef $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/canceller_slice_$(corner).lib) &: \
+  $(canceller_slice_metal_DIR)/stamps/views.sig
+	@echo "views of the changed canceller_slice ($(REVISION))"
+	@for corner in FF TT SS; do \
+	  $(call metal_env,canceller_slice) CORNER=$$corner VIEW_PARASITICS=$(canceller_slice_metal_DIR)/signoff-parasitics/parasitics/$$corner.spef \
+	    $(call run_layout,flow/common/abstract.tcl,$(canceller_slice_metal_DIR)/logs/abstract_$$corner.log) || exit 1; \
+	done
+
+# the top's stream and views
+fragaria_sic_metal_LAYOUTS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(canceller_slice_metal_DIR)/final.gds $(reference_unit_DIR)/final.gds
+
+$(fragaria_sic_metal_DIR)/final.gds: $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_LAYOUTS) flow/common/gds.py
+	@echo "stream of the changed fragaria_sic ($(REVISION))"
+	@klayout -zz -r flow/common/gds.py -rd design=fragaria_sic -rd design_def=$(abspath $(fragaria_sic_metal_DIR)/final.def) \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef)" \
+	  -rd cells="$(abspath $(fragaria_sic_metal_LAYOUTS))" -rd out=$(abspath $@) -rd empty=fakeram_256x64 \
+	  > $(fragaria_sic_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_metal_DIR)/logs/gds.log; exit 1; }
+
+$(fragaria_sic_metal_DIR)/fragaria_sic.lef: $(fragaria_sic_metal_DIR)/final.odb flow/fragaria_sic/views.tcl
+	@echo "views of the changed fragaria_sic ($(REVISION))"
+	@for corner in FF TT SS; do \
+	  $(call metal_env,fragaria_sic) CORNER=$$corner $(call run_layout,flow/fragaria_sic/views.tcl,$(fragaria_sic_metal_DIR)/logs/views_$$corner.log) || exit 1; \
+	done
+
+.PHONY: finish-metal-canceller_slice finish-metal-fragaria_sic
+finish-metal-canceller_slice: $(canceller_slice_metal_DIR)/final.gds $(canceller_slice_metal_DIR)/canceller_slice.lef
+finish-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.gds $(fragaria_sic_metal_DIR)/fragaria_sic.lef $(fragaria_sic_metal_DIR)/synth.v
+
+# sign-off of the changed levels, one whole run at a time
+.PHONY: signoff-metal-canceller_slice signoff-metal-fragaria_sic
+signoff-metal-canceller_slice: finish-metal-canceller_slice $(canceller_slice_metal_DIR)/synth.v
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/canceller_slice-metal.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/canceller_slice-metal$(BUILD_SUFFIX)
+
+signoff-metal-fragaria_sic: finish-metal-fragaria_sic
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic-metal.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_RUNS)/fragaria_sic-metal$(BUILD_SUFFIX)
