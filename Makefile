@@ -314,5 +314,6 @@ include checks/power.mk
 
 include flow/handoff.mk
 include eco/eco.mk
+include flow/metal/metal.mk
 include checks/metal.mk
 include checks/power_estimate.mk
