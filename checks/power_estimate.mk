@@ -23,14 +23,12 @@ $(POWER_ESTIMATE_DIR)/designs/$(1)$(2).json: designs/$(1)$(2).json tb/power_esti
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $$< $$@
 endef
 
-# each scratch configuration is the level's own with the scratch description;
-# the top also reads the partitions' views and runs from POWER_ESTIMATE_BUILD
-# and counts each partition at its estimate
+# each scratch configuration is the level's own with the scratch description,
+# and the top's counts each partition at its estimate
 define power_estimate_config
 $(POWER_ESTIMATE_DIR)/config/$(1)$(2).toml: signoff/$(1).toml $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))
 	@mkdir -p $$(@D)
-	@sed -e 's|^design = "designs/|design = "$(POWER_ESTIMATE_DIR)/designs/|' \
-	  -e 's|^report = "build/signoff-runs/|report = "$(POWER_ESTIMATE_BUILD)/signoff-runs/|' $$< > $$@.new
+	@sed -e 's|^design = "designs/|design = "$(POWER_ESTIMATE_DIR)/designs/|' $$< > $$@.new
 	@grep -q '^design = "$(POWER_ESTIMATE_DIR)/designs/' $$@.new || { echo "$$<: no design line to replace"; exit 1; }
 	@$(if $(filter fragaria_sic,$(1)),{ echo; echo "[power]"; \
 	  $(foreach name,$(PARTITIONS),echo "macro_mw.$(name) = $$$$($(call power_figure,$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))" &&) true; } >> $$@.new)
@@ -40,7 +38,8 @@ endef
 power_figure = python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["figures"]["power_mw"], 4))' $(1)
 
 power_estimate_paths = -D build=$(POWER_ESTIMATE_BUILD)/$(1)$(2) -D base_build=$(POWER_ESTIMATE_BUILD)/$(1) \
-  $(if $(filter fragaria_sic,$(1)),-D slice=$(POWER_ESTIMATE_BUILD)/canceller_slice$(2) -D reference=$(POWER_ESTIMATE_BUILD)/reference_unit$(2))
+  $(if $(filter fragaria_sic,$(1)),-D slice=$(POWER_ESTIMATE_BUILD)/canceller_slice$(2) -D reference=$(POWER_ESTIMATE_BUILD)/reference_unit$(2) \
+    -D slice_run=$(POWER_ESTIMATE_BUILD)/signoff-runs/canceller_slice$(2) -D reference_run=$(POWER_ESTIMATE_BUILD)/signoff-runs/reference_unit$(2))
 
 # one --only power run a level and revision, under the machine's sign-off lock
 define power_estimate_run
