@@ -108,7 +108,33 @@ check-metal-bench-bad: eco-sources
 	    $(METAL_OUT)/metal-bad/$(fault)/$(revision)/metal.log;))
 	@echo "the testbench failed every planted fault in both revisions"
 
-check-metal: check-metal-bench-base check-metal-bench-final check-metal-bench-bad check-metal-coefficient-reset-base \
-  check-metal-coefficient-reset-final check-metal-units-base check-metal-units-final
+# the unit bench of the changed unit on each fault's copy, in both revisions
+METAL_UNIT_chain_b_q_kept := slice
+METAL_UNIT_metal_revision_zero := top_units
+
+# $(call metal_unit_bad,FAULT,BENCH,REVISION): the bench must run and fail its checks
+metal_unit_bad = echo "$(2) unit bench with tests/cases/metal_faults/$(1).patch ($(3)), which must fail"; \
+  mkdir -p $(METAL_OUT)/metal-bad/$(1)/$(2)-$(3) && printf '%s\n' $($(3)_DEFINES:%=+define+%) \
+    $(patsubst rtl/%,$(METAL_OUT)/metal-bad/$(1)/$(ECO_SRC)/rtl/%,rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv $(unit_$(2)_RTL) tb/models/*.sv))) \
+    $(METAL_OUT)/metal-bad/$(1)/$(ECO_SRC)/tb/unit/$(2)_tb.sv > $(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/files.f \
+    && $(call metal_tb,$(METAL_OUT)/metal-bad/$(1)/$(2)-$(3),$(METAL_OUT)/metal-bad/$(1)/$(ECO_SRC)) || exit 1; \
+  ! ( $(call run_four_state,$(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/files.f,$(2)_tb,$(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/run.log) ) > /dev/null \
+    || { echo "the $(2) unit bench missed $(1) ($(3))"; exit 1; }; \
+  grep -q -E '$(METAL_UNIT_FAILURE_$(2))' $(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/run.log \
+    || { echo "the $(2) unit bench did not fail on its checks with $(1) ($(3))"; tail -3 $(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/run.log; exit 1; }; \
+  grep -m 1 -E '$(METAL_UNIT_FAILURE_$(2))' $(METAL_OUT)/metal-bad/$(1)/$(2)-$(3)/run.log;
+
+# what each unit bench prints when a check fails
+METAL_UNIT_FAILURE_slice := rx_out_data [0-9a-f]+, expected
+METAL_UNIT_FAILURE_top_units := top_units_tb: error in cycle [0-9]+: read 008 gave 0000
+
+.PHONY: check-metal-units-bad
+check-metal-units-bad: check-metal-bench-bad
+	@$(foreach fault,$(METAL_FAULTS),$(if $(METAL_UNIT_$(fault)),,echo "checks/metal.mk names no unit bench for $(fault)"; exit 1;) \
+	  $(foreach revision,base final,$(call metal_unit_bad,$(fault),$(METAL_UNIT_$(fault)),$(revision))))
+	@echo "the unit benches failed every planted fault in both revisions"
+
+check-metal: check-metal-bench-base check-metal-bench-final check-metal-bench-bad check-metal-units-bad \
+  check-metal-coefficient-reset-base check-metal-coefficient-reset-final check-metal-units-base check-metal-units-final
 	@$(MAKE) --no-print-directory REVISION=base check-metal-four-state
 	@$(MAKE) --no-print-directory REVISION=final check-metal-four-state
