@@ -233,11 +233,13 @@ equivalence-$(1): $($(1)_DIR)/5_place.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
-# sign-off of both revisions, base first, since the final revision is
-# signed off against the base's routed layout as its frozen start. Every
-# item runs in a make of its own and adds one line to the summary, and an
-# item whose layout failed is not run and counts as failed. The partitions'
-# layouts run side by side, each with THREADS threads.
+# sign-off of release 1.2 in both revisions: release 1.1's layouts, the
+# change in metal alone on the slice and the top, and the sign-off runs and
+# checks of what release 1.2 ships (the changed slice and top, the released
+# reference unit). The revisions' layouts run side by side, each with
+# THREADS threads; partition sign-off runs go two at a time and the top's
+# alone. Every item runs in a make of its own and adds one line to the
+# summary; an item whose layout failed is not run and counts as failed.
 SIGNOFF_SUMMARY_DIR := build/signoff-summary
 SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
 
@@ -256,28 +258,57 @@ signoff_item = log=$(SIGNOFF_SUMMARY_DIR)/$(1)-$(subst /,-,$(2)).log; \
   else line="FAIL $(1) $(2): see $$log"; fi; \
   echo "$$line" >> $(SIGNOFF_SUMMARY); echo "$$line"
 
-# the items of one revision: $(call revision_items,REVISION)
-define revision_items
-+@( $(call signoff_item,$(1),layout/canceller_slice,,finish-canceller_slice views-canceller_slice) ) & \
-  ( $(call signoff_item,$(1),layout/reference_unit,,finish-reference_unit views-reference_unit) ) & wait
-+@$(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic views-fragaria_sic)
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),signoff/$(level),$(1):layout/$(level),signoff-$(level));)
-+@$(call signoff_item,$(1),flat_timing,$(1):layout/fragaria_sic,flat-timing)
-+@$(call signoff_item,$(1),flat_timing_bad,$(1):layout/fragaria_sic,check-flat-timing-bad)
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/$(level),check-scan-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
-+@$(call signoff_item,$(1),four_state,,check-four-state)
-+@$(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1))
-+@$(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1))
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/$(level),check-slvt-$(level),CHECK_STAGE=final CHECK_PARTITION_STAGE=final);)
+# what release 1.2 ships: $(call shipped,LEVEL,REVISION) is the folder of
+# a level's layout
+revision_suffix = $(if $(filter final,$(1)),-final)
+shipped = build/$(1)$(call revision_suffix,$(2))$(if $(filter reference_unit,$(1)),,-metal)
+
+# the checks of one revision read the shipped layouts, netlists and sign-off
+# runs; only variables that no rule's target is made of are set here
+shipped_netlists = canceller_slice_CHECK_NETLISTS=$(call shipped,canceller_slice,$(1))/final.v \
+  fragaria_sic_CHECK_NETLISTS="$(foreach level,$(LEVELS),$(call shipped,$(level),$(1))/final.v)" \
+  reference_unit_CHECK_NETLISTS=$(call shipped,reference_unit,$(1))/final.v
+shipped_runs = FLAT_OUT=$(call shipped,fragaria_sic,$(1)) FLAT_BAD_OUT=build/checks/flat_bad$(call revision_suffix,$(1))-metal \
+  FLAT_SLICE_OUT=$(SIGNOFF_RUNS)/canceller_slice$(call revision_suffix,$(1))-metal \
+  FLAT_TOP_OUT=$(SIGNOFF_RUNS)/fragaria_sic$(call revision_suffix,$(1))-metal
+
+# the layouts of one revision: $(call revision_layouts,REVISION)
+define revision_layouts
+( $(call signoff_item,$(1),layout/canceller_slice,,finish-canceller_slice views-canceller_slice) ) & \
+  ( $(call signoff_item,$(1),layout/reference_unit,,finish-reference_unit views-reference_unit) ) & wait; \
+  $(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic); \
+  $(call signoff_item,$(1),metal/canceller_slice,$(1):layout/canceller_slice,finish-metal-canceller_slice); \
+  $(call signoff_item,$(1),metal/fragaria_sic,$(1):layout/fragaria_sic $(1):metal/canceller_slice $(1):layout/reference_unit,finish-metal-fragaria_sic)
+endef
+
+# the own checks of one revision: $(call revision_checks,REVISION)
+define revision_checks
++@$(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing,$(call shipped_runs,$(1)))
++@$(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad,$(call shipped_runs,$(1)))
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):metal/fragaria_sic,check-scan-$(level),$(call shipped_netlists,$(1)));)
++@$(call signoff_item,$(1),four_state,,check-metal-four-state)
++@$(call signoff_item,$(1),coefficient_reset,,check-metal-coefficient-reset-$(1))
++@$(call signoff_item,$(1),units,,check-metal-units-$(1))
++@$(call signoff_item,$(1),bench,,check-metal-bench-$(1))
++@$(foreach level,$(PARTITIONS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
++@$(call signoff_item,$(1),floorplan/fragaria_sic,$(1):metal/fragaria_sic,check-floorplan-metal-fragaria_sic)
++@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):metal/fragaria_sic,check-slvt-$(level),$(call shipped_netlists,$(1)));)
 endef
 
 .PHONY: signoff
 signoff:
 	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
-	$(call revision_items,base)
-	$(call revision_items,final)
-	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:layout/$(level) final:layout/$(level),check-revisions-$(level));)
+	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
+	+@( $(call signoff_item,base,signoff/reference_unit,base:layout/reference_unit,signoff-reference_unit) ) & \
+	  ( $(call signoff_item,final,signoff/reference_unit,final:layout/reference_unit,signoff-reference_unit) ) & wait
+	+@( $(call signoff_item,base,signoff/canceller_slice,base:metal/canceller_slice,signoff-metal-canceller_slice) ) & \
+	  ( $(call signoff_item,final,signoff/canceller_slice,final:metal/canceller_slice,signoff-metal-canceller_slice) ) & wait
+	+@$(foreach revision,base final,$(call signoff_item,$(revision),signoff/fragaria_sic,$(revision):metal/fragaria_sic,signoff-metal-fragaria_sic);)
+	$(call revision_checks,base)
+	$(call revision_checks,final)
+	+@$(call signoff_item,final,metal_bench_bad,,check-metal-bench-bad)
+	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:metal/fragaria_sic final:metal/fragaria_sic,check-revisions-$(level),\
+	  $(level)_base_DIR=$(call shipped,$(level),base) $(level)_final_DIR=$(call shipped,$(level),final));)
 	+@$(call signoff_item,final,revisions_bad,base:layout/canceller_slice,check-revisions-bad)
 	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
 	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)

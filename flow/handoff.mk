@@ -7,6 +7,12 @@ HANDOFF_MODES := func shift
 handoff_suffix_base :=
 handoff_suffix_final := -final
 
+# release 1.2 ships the slice and the top as changed in metal, in folders
+# and sign-off runs of their own, and the reference unit as released
+handoff_change_canceller_slice := -metal
+handoff_change_reference_unit :=
+handoff_change_fragaria_sic := -metal
+
 # routing layers and supply pin layer of each level
 canceller_slice_HANDOFF_LAYERS := 5
 reference_unit_HANDOFF_LAYERS := 5
@@ -49,8 +55,8 @@ handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_DATABASE=$(handoff_$(1)_$(2)_SOURCE
 
 # one level in one revision: $(call handoff_rules,LEVEL,REVISION)
 define handoff_rules
-handoff_$(1)_$(2)_SOURCE := $(HANDOFF_SOURCE)/$(1)$(handoff_suffix_$(2))
-handoff_$(1)_$(2)_RUN := $(HANDOFF_RUNS)/$(1)$(handoff_suffix_$(2))
+handoff_$(1)_$(2)_SOURCE := $(HANDOFF_SOURCE)/$(1)$(handoff_suffix_$(2))$(handoff_change_$(1))
+handoff_$(1)_$(2)_RUN := $(HANDOFF_RUNS)/$(1)$(handoff_suffix_$(2))$(handoff_change_$(1))
 handoff_$(1)_$(2)_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_ROOT)/$(2)/$(1)_$(corner).,lib spef)) \
   $(addprefix $(HANDOFF_ROOT)/$(2)/$(1),.v .pg.v .lef .gds $(HANDOFF_MODES:%=.%.sdc))
 handoff_$(2)_VIEWS += $$(handoff_$(1)_$(2)_VIEWS)
@@ -60,8 +66,8 @@ handoff_$(2)_VIEWS += $$(handoff_$(1)_$(2)_VIEWS)
 $(HANDOFF_ROOT)/work/$(2)/$(1).sig: FORCE | handoff-bad-inputs
 	@mkdir -p $(HANDOFF_ROOT)/$(2) $(HANDOFF_ROOT)/work/$(2)
 	@python3 flow/handoff/inputs.py $(1) $$(handoff_$(1)_$(2)_SOURCE) $$(handoff_$(1)_$(2)_RUN) \
-	  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),--partition $(name)=$(HANDOFF_SOURCE)/$(name)$(handoff_suffix_$(2)))) \
-	  --command "make signoff REVISION=$(2)"
+	  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),--partition $(name)=$(HANDOFF_SOURCE)/$(name)$(handoff_suffix_$(2))$(handoff_change_$(name)))) \
+	  $(if $(handoff_change_$(1)),--routed-stamp metal.sig) --command "make signoff"
 	@$$(call signature,$$(addprefix $$(handoff_$(1)_$(2)_SOURCE)/,final.odb final.def final.gds $(1).lef) \
 	  $$(foreach corner,$(HANDOFF_CORNERS),$$(handoff_$(1)_$(2)_RUN)/parasitics/$$(corner).spef) \
 	  $(HANDOFF_MODES:%=constraints/$(1).%.sdc),$(layout_version))
@@ -207,4 +213,5 @@ INTEGRATION_FLAGS ?=
 integration-notes:
 	@$(if $(INTEGRATION_MADE_BY),,echo "integration-notes: name the runs that made the databases in INTEGRATION_MADE_BY"; exit 1)
 	@python3 flow/handoff/integration_tables.py --handoff $(HANDOFF_ROOT) --source $(HANDOFF_SOURCE) --runs $(HANDOFF_RUNS) \
+	  $(foreach level,$(LEVELS),$(if $(handoff_change_$(level)),--change $(level)=$(handoff_change_$(level)))) \
 	  --made-by "$(INTEGRATION_MADE_BY)" --pending tb/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)

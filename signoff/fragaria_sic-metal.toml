@@ -8,7 +8,7 @@ released = "build/fragaria_sic$suffix"
 build = "build/fragaria_sic$suffix-metal"
 slice = "build/canceller_slice$suffix-metal"
 reference = "build/reference_unit$suffix"
-slice_run = "build/signoff-runs/canceller_slice-metal$suffix"
+slice_run = "build/signoff-runs/canceller_slice$suffix-metal"
 reference_run = "build/signoff-runs/reference_unit$suffix"
 
 [files]

@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--partition", action="append", default=[], metavar="NAME=FOLDER",
                         help="a partition of the level and its build folder")
     parser.add_argument("--command", default="make signoff")
+    parser.add_argument("--routed-stamp", default="finish.sig",
+                        help="the stamp of the stage that wrote a top's final.odb, which lists the partitions' views")
     arguments = parser.parse_args()
 
     build = Path(arguments.build)
@@ -72,7 +74,7 @@ def main():
 
     # a top was routed against the partitions' present views
     if partitions:
-        routed = recorded(build / "stamps/finish.sig")
+        routed = recorded(build / "stamps" / arguments.routed_stamp)
         for name, folder in partitions.items():
             for view in [f"{name}.lef"] + [f"{name}_{corner}.lib" for corner in CORNERS]:
                 if routed.get(view) != digest(Path(folder) / view):

@@ -37,21 +37,21 @@ $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: 
 # $(call metal_env,LEVEL)
 metal_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports \
   SDC_FILE=$($(1)_SDC) REVISION=$(REVISION) METAL_START=$($(1)_metal_START) METAL_LAYERS=$(METAL_LAYERS) \
-  METAL_TOP_LAYER=$(METAL_TOP_LAYER_$(1)) METAL_HELD="$(METAL_HELD_$(1)_$(REVISION))" TIMING_CORNERS="SS FF"
+  METAL_TOP_LAYER=$(METAL_TOP_LAYER_$(1)) METAL_HELD="$(METAL_HELD_$(1)_$(REVISION))"
 
 # the change, the final database, DEF and netlist: $(call metal_rules,LEVEL)
 define metal_rules
 .PHONY: metal-$(1)
 metal-$(1): $($(1)_metal_DIR)/final.odb
 
-$($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(METAL_VIEWS_$(1)) FORCE
+$($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(filter %.lef,$(METAL_VIEWS_$(1))) FORCE
 	@$$(call signature,$($(1)_metal_START) $($(1)_SDC) flow/common/setup.tcl $(wildcard flow/$(1)/setup.tcl) flow/metal/eco.tcl \
 	  flow/metal/spares.tcl flow/$(1)/metal_change.tcl $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)_$(REVISION)) $(layout_version))
 
 $($(1)_metal_DIR)/final.odb: $($(1)_metal_DIR)/stamps/metal.sig
 	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
 	@echo "metal change of $(1) ($(REVISION))"
-	@$(call metal_env,$(1)) $$(call run_layout,flow/metal/eco.tcl,$($(1)_metal_DIR)/logs/metal.log)
+	@$(call metal_env,$(1)) TIMING_CORNERS="SS FF" $$(call run_layout,flow/metal/eco.tcl,$($(1)_metal_DIR)/logs/metal.log)
 	@grep '^metal change:' $($(1)_metal_DIR)/logs/metal.log | tail -3
 endef
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
@@ -113,7 +113,11 @@ $(fragaria_sic_metal_DIR)/final.gds: $(fragaria_sic_metal_DIR)/final.odb $(fraga
 	  -rd cells="$(abspath $(fragaria_sic_metal_LAYOUTS))" -rd out=$(abspath $@) -rd empty=fakeram_256x64 \
 	  > $(fragaria_sic_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_metal_DIR)/logs/gds.log; exit 1; }
 
-$(fragaria_sic_metal_DIR)/fragaria_sic.lef: $(fragaria_sic_metal_DIR)/final.odb flow/fragaria_sic/views.tcl
+$(fragaria_sic_metal_DIR)/stamps/views.sig: $(fragaria_sic_metal_DIR)/final.odb FORCE
+	@$(call signature,$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_SDC) flow/fragaria_sic/setup.tcl flow/fragaria_sic/views.tcl \
+	  $(METAL_VIEWS_fragaria_sic),$(layout_version))
+
+$(fragaria_sic_metal_DIR)/fragaria_sic.lef: $(fragaria_sic_metal_DIR)/stamps/views.sig
 	@echo "views of the changed fragaria_sic ($(REVISION))"
 	@for corner in FF TT SS; do \
 	  $(call metal_env,fragaria_sic) CORNER=$$corner $(call run_layout,flow/fragaria_sic/views.tcl,$(fragaria_sic_metal_DIR)/logs/views_$$corner.log) || exit 1; \
@@ -127,8 +131,18 @@ finish-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.gds $(fragaria_sic_me
 .PHONY: signoff-metal-canceller_slice signoff-metal-fragaria_sic
 signoff-metal-canceller_slice: finish-metal-canceller_slice $(canceller_slice_metal_DIR)/synth.v
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/canceller_slice-metal.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_RUNS)/canceller_slice-metal$(BUILD_SUFFIX)
+	  --out $(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)-metal
 
 signoff-metal-fragaria_sic: finish-metal-fragaria_sic
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic-metal.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_RUNS)/fragaria_sic-metal$(BUILD_SUFFIX)
+	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)-metal
+
+# the floorplan check of the changed top with its abstract
+.PHONY: check-floorplan-metal-fragaria_sic
+check-floorplan-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef
+	@echo "floorplan and scan check of the changed fragaria_sic ($(REVISION))"
+	@rm -f $(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt
+	@CHECK_LEVEL=fragaria_sic CHECK_REVISION=$(REVISION) CHECK_LAYOUT=$(fragaria_sic_metal_DIR)/final.odb \
+	  CHECK_ABSTRACT=$(fragaria_sic_metal_DIR)/fragaria_sic.lef CHECK_REPORT=$(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt \
+	  $(call run_layout,checks/floorplan_scan.tcl,$(fragaria_sic_metal_DIR)/logs/floorplan_scan.log)
+	@grep -E -v '^PASS (keep_out|pins|layers|macros|chains|m7_bands)\b' $(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt
