@@ -6,7 +6,9 @@ through it: pin and area counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second reading of the plan added the cases R11 to R15, and a
 reading of the floorplan of the second pass (slices spanning the die, SRAMs in
-the slice's corners, 1.8 tall to wide) added R16 to R19. Each fault
+the slice's corners, 1.8 tall to wide) added R16 to R19. The plan of release
+1.2, a change in metal alone, was read the same way with the released
+design's documents, RTL and spare cell script, and added R20 to R22. Each fault
 below has a fix in the specification or the design and a bench run (the top
 bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
 
@@ -170,3 +172,46 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - The table states the top's margins on four sides, the die height's
        rounding to whole rows and the aspect as built.
      - specification, Floorplan
+   * - R20
+     - Release 1.2 as first planned gave the metal revision a register of
+       its own at 0x010. Answering that address needs the AXI slave's read
+       decode, from ``s_axi_araddr`` in the north band, where the top has no
+       spare cell within about 56 um; the detour adds about 150 ps at SS
+       against 75.2 ps (base) and 88.6 ps (final) of setup slack on the AXI
+       inputs, and no cell may be added or resized to recover it.
+     - high
+     - ``METAL_REVISION`` is a read-only field of ``STATUS`` (bits 15:12),
+       formed in the core's register block in front of the existing register
+       of bit 12 of the completed read data; the AXI slave is unchanged.
+     - ``+test=metal`` of the release 1.2 bench and every ``STATUS`` read
+       in its other runs, on RTL and the changed netlists; the sign-off runs
+       of the changed top at SS and FF
+   * - R21
+     - A detector of 0x800 is a function of twelve inputs of about eleven
+       gates, six of them NOR-like; a spare cluster has two NOR2 and one
+       AOI21, so each detector spans two clusters, and the four take 44 of
+       the base slice's 150 gates (15 clusters), up to about 45 um from each
+       part.
+     - medium
+     - The spares are budgeted by type and by reach: each part takes the
+       pair of whole clusters nearest its crossing registers, and the
+       detector sits in front of bit 0 of the RX out register, whose stage
+       has over 600 ps of setup slack at SS.
+     - the change's sign-off runs of the slice in both revisions, with the
+       paths through the new gates; the runs ``metal`` and ``fullscale`` of
+       the release 1.2 bench and the slice unit bench at exactly -2048 and
+       below on every part
+   * - R22
+     - The final revision's configuration already holds a ``[frozen]``
+       table against the base revision's layout, and sign-off refuses a
+       second one, so the change cannot be judged against release 1.1 there.
+     - low
+     - Each changed level and revision has a configuration of its own for
+       the change, with one ``[frozen]`` table against release 1.1's layout
+       of that revision (base layers, placement, clock tree, ports, pins, pin
+       order and outline kept, with the unchanged layers listed) and goals of
+       zero cells added, removed, moved and resized; the revision comparison
+       holds the two revisions' outlines, pins, macros and grid equal.
+     - the change's sign-off runs of each level and revision; the revision
+       comparison on the changed layouts
+

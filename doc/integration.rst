@@ -253,7 +253,8 @@ Cell I of every cluster is, in order, ``INVx1``, two ``INVx2``, two
 ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and two
 ``SDFHx1``, all of the ``_ASAP7_75t_R`` library. The base revision has 15
 clusters in the slice, 8 in the reference unit and 7 at the top. The spare flops are on no
-scan chain.
+scan chain. Release 1.2 used some of the slice's and the top's spare gates
+(see `Release 1.2`_); the table counts them as they were in release 1.1.
 
 Port timing
 -----------
@@ -332,6 +333,42 @@ two revisions' routed DEFs of every level (generated).
 .. include:: integration_tables.rst
    :start-after: .. revisions
    :end-before: .. end revisions
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with two changes made in metal alone, in both
+revisions. The chip sees them at the ports and registers:
+
+* I and Q of ``rx_out_data`` lie in -2047..2047. A sample that release 1.1
+  sent out as -2048 leaves as -2047, in the same cycle, and every other
+  sample is unchanged. A stage after the block that negates or conjugates a
+  sample no longer meets a value without a negation.
+* ``STATUS`` bits 15:12 read ``METAL_REVISION``, 1 in release 1.2. Release
+  1.1 reads 0 there, so software can tell the two apart.
+
+The outline, pins, macro locations, power grid, placement of every cell,
+clock tree and scan chains are release 1.1's, and so are the timing
+arcs at the ports apart from the RX out data of the slices, whose registers
+gained a gate on bit 0 of each part. The masks that change are listed below.
+The reference unit is release 1.1's in every layer.
+
+================================ =================================== ==========================
+level                            base revision                       final revision
+================================ =================================== ==========================
+``canceller_slice``              M1 to M4, V1 to V3                  M1 to M5, V1 to V4
+``fragaria_sic`` (own)           M1 to M4, V1 to V3                  M1 to M4, V1 to V3
+``reference_unit``               none                                none
+================================ =================================== ==========================
+
+The change used 47 (base) and 44 (final) of each slice's spare gates and one
+of the top's, and no spare flop. The specification's section on release 1.2
+lists them by type and cluster with the gates left.
+
+Release 1.1 stays buildable from its commit, 0c0250a: check it out into a
+clean folder and run ``make signoff`` there. The release 1.2 flow builds
+release 1.1's databases first, from the same scripts, and changes them in
+its own folders (``build/LEVEL-metal`` and ``build/LEVEL-final-metal``).
 
 What is not signed off
 ----------------------

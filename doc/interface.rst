@@ -15,7 +15,8 @@ address     register           type fields
                                     switch; reads the last value written, reset 0
 0x008       STATUS             RO,  [2:0] SET_IN_USE, [4] SWITCH_PENDING,
                                W1C  [5] WRITES_PENDING, [8] WRITE_DROPPED
-                                    (sticky, write 1 to clear)
+                                    (sticky, write 1 to clear),
+                                    [15:12] METAL_REVISION, 1 (read only)
 0x00C       IDENT              RO   [7:0] ORDERS (2 base, 3 final),
                                     [15:8] LANES, [31:16] 0x5343
 0x100+4t    DELAY[t], t=0..7   RW   [7:0] integer delay of TX stream t, reset 0
@@ -24,6 +25,10 @@ address     register           type fields
 0x200+16t   TAP[t][j],         RW   [11:0] tap j of stream t, signed with 10
 +4j         j=0..3                  fraction bits; reset 0x400 for j = 0, else 0
 =========== ================== ==== ===========================================
+
+``METAL_REVISION`` counts the changes made in metal alone since release 1.1:
+it reads 1 in release 1.2 and 0 in release 1.1, whose bits 15:12 of
+``STATUS`` were reserved. A write to ``STATUS`` leaves it unchanged.
 
 Registers from 0x100 up live in the reference unit and are reached over the
 register bus. The slave answers SLVERR, and changes nothing, for an address
@@ -126,7 +131,10 @@ Write and read responses
 RX output
    ``rx_out_data`` changes only in a cycle in which ``rx_out_strobe`` is 1, with
    one exception: a sample that a core reset cuts in the last stage changes it
-   in cycle f + 5 without a strobe (f is defined below).
+   in cycle f + 5 without a strobe (f is defined below). I and Q of every
+   sample lie in -2047..2047. A difference of -2048 or less leaves as -2047,
+   in the same cycle as any other sample, and so does an RX in of -2048 while
+   ``ENABLE`` is 0. Release 1.1 let -2048 leave.
 
 Core reset
    Let f be the first cycle in which ``core_rst_n`` is low at the port and r
