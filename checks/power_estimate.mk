@@ -14,7 +14,7 @@ power_estimate_suffix = $(if $(filter final,$(1)),-final)
 # names, so each scratch description is the level's own with the estimate
 # bench in place of the sign-off bench
 define power_estimate_design
-$(POWER_ESTIMATE_DIR)/designs/$(1)$(2).json: designs/$(1)$(2).json tb/power_estimate_tb.sv
+$(POWER_ESTIMATE_DIR)/designs/$(1)$(2).json: designs/$(1)$(2).json tb/power_estimate_tb.sv checks/power_estimate.mk
 	@mkdir -p $$(@D)
 	@python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); bench = design["bench"]; \
@@ -23,15 +23,16 @@ $(POWER_ESTIMATE_DIR)/designs/$(1)$(2).json: designs/$(1)$(2).json tb/power_esti
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $$< $$@
 endef
 
-# each scratch configuration is the level's own with the scratch description,
-# and the top's counts each partition at its estimate
+# each scratch configuration is the level's own with the scratch description.
+# Power is counted only over the frames in which every chain is busy, which
+# the bench prints, and the top counts each partition at its estimate
 define power_estimate_config
-$(POWER_ESTIMATE_DIR)/config/$(1)$(2).toml: signoff/$(1).toml $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))
+$(POWER_ESTIMATE_DIR)/config/$(1)$(2).toml: signoff/$(1).toml checks/power_estimate.mk $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))
 	@mkdir -p $$(@D)
 	@sed -e 's|^design = "designs/|design = "$(POWER_ESTIMATE_DIR)/designs/|' $$< > $$@.new
 	@grep -q '^design = "$(POWER_ESTIMATE_DIR)/designs/' $$@.new || { echo "$$<: no design line to replace"; exit 1; }
-	@$(if $(filter fragaria_sic,$(1)),{ echo; echo "[power]"; \
-	  $(foreach name,$(PARTITIONS),echo "macro_mw.$(name) = $$$$($(call power_figure,$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))" &&) true; } >> $$@.new)
+	@{ echo; echo "[power]"; echo 'from_ns = "busy_from_ns"'; echo 'to_ns = "busy_to_ns"'; \
+	  $(if $(filter fragaria_sic,$(1)),$(foreach name,$(PARTITIONS),echo "macro_mw.$(name) = $$$$($(call power_figure,$(POWER_ESTIMATE_DIR)/$(name)$(2)/report.json))" &&)) true; } >> $$@.new
 	@mv $$@.new $$@
 endef
 
@@ -44,7 +45,8 @@ power_estimate_paths = -D build=$(POWER_ESTIMATE_BUILD)/$(1)$(2) -D base_build=$
 # one --only power run a level and revision, under the machine's sign-off lock
 define power_estimate_run
 $(POWER_ESTIMATE_DIR)/stamps/$(1)$(2).sig: $(POWER_ESTIMATE_DIR)/designs/$(1)$(2).json $(POWER_ESTIMATE_DIR)/config/$(1)$(2).toml FORCE
-	@$$(call signature,$$(filter-out FORCE,$$^) tb/power_estimate_tb.sv $(POWER_ESTIMATE_BUILD)/$(1)$(2)/final.def,$(call power_estimate_paths,$(1),$(2)))
+	@$$(call signature,$$(filter-out FORCE,$$^) tb/power_estimate_tb.sv signoff/$(1).limits.toml signoff/revisions/$(3).toml \
+	  $(wildcard signoff/common/$(1).toml) $(POWER_ESTIMATE_BUILD)/$(1)$(2)/final.def,$(call power_estimate_paths,$(1),$(2)))
 
 $(POWER_ESTIMATE_DIR)/$(1)$(2)/report.json: $(POWER_ESTIMATE_DIR)/stamps/$(1)$(2).sig
 	@mkdir -p $(POWER_ESTIMATE_DIR)/logs

@@ -13,6 +13,10 @@ module power_estimate_tb;
   // rx out must follow each rx in strobe within this many cycles
   localparam int OUTPUT_TIMEOUT = 2 * FRAME_CYCLES;
 
+  // every stream's history is valid from this frame on, since delays reach 40
+  // frames back and the filter three more; power is counted from here
+  localparam int BUSY_FRAME = 48;
+
   // share of cancelled samples that must differ from their input
   localparam int CHANGED_PERCENT = 90;
 
@@ -42,6 +46,8 @@ module power_estimate_tb;
   longint last_out;
   logic [BUS_BITS-1:0] rx_sent [$];
   longint rx_sent_cycle [$];
+  realtime busy_from;
+  realtime busy_to;
 
   // cancelled samples, counted once cancellation is enabled
   bit counting;
@@ -64,6 +70,12 @@ module power_estimate_tb;
   function automatic void finish_run();
     $display("%0d TX frames, %0d RX samples in, %0d out, %0d of %0d cancelled samples changed", tx_frames, rx_samples, out_samples, changed_samples, counted_samples);
     $display("FIGURE frames %0d", tx_frames);
+    if (busy_from > 0 && busy_to > busy_from) begin
+      $display("FIGURE busy_from_ns %0.3f", busy_from);
+      $display("FIGURE busy_to_ns %0.3f", busy_to);
+    end else begin
+      report_error("no frame with every chain busy");
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -101,6 +113,9 @@ module power_estimate_tb;
       tx_ref_strobe = 1;
       tx_next = cycle + FRAME_CYCLES;
       tx_frames++;
+      if (tx_frames == BUSY_FRAME) begin
+        busy_from = $realtime;
+      end
     end
     if (traffic && cycle >= rx_next) begin
       rx_data = full_scale_bus();
@@ -270,6 +285,8 @@ module power_estimate_tb;
     counting = 0;
     counted_samples = 0;
     changed_samples = 0;
+    busy_from = 0;
+    busy_to = 0;
     watchdog_cycles = 64'(frames + 200) * FRAME_CYCLES + 20000;
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -321,6 +338,8 @@ module power_estimate_tb;
     wait_writes_done();
     switch_to(2);
     wait (tx_frames >= frames);
+    repeat (FRAME_CYCLES - 1) @(negedge core_clk);
+    busy_to = $realtime;
     traffic = 0;
     repeat (ESTIMATE_DELAY + RX_LATENCY + 2 * FRAME_CYCLES) @(negedge core_clk);
 
