@@ -27,6 +27,34 @@ canceller_slice-final,setup_slack_ns,0.035712
 canceller_slice-final,synth_cells,17562
 canceller_slice-final,timed_endpoints,16223
 canceller_slice-final,wire_length_um,113545
+canceller_slice-metal-base,bench_latency_cycles,4
+canceller_slice-metal-base,bench_sample_cycles,36
+canceller_slice-metal-base,cell_area_um2,3189.71
+canceller_slice-metal-base,core_area_um2,8928.35
+canceller_slice-metal-base,die_area_um2,9116.32
+canceller_slice-metal-base,excepted_endpoints,0
+canceller_slice-metal-base,exceptions,1
+canceller_slice-metal-base,hold_slack_ns,0.012089
+canceller_slice-metal-base,period_ns,0.9042
+canceller_slice-metal-base,power_mw,16.3483
+canceller_slice-metal-base,setup_slack_ns,0.039079
+canceller_slice-metal-base,synth_cells,17402
+canceller_slice-metal-base,timed_endpoints,15221
+canceller_slice-metal-base,wire_length_um,110650
+canceller_slice-metal-final,bench_latency_cycles,4
+canceller_slice-metal-final,bench_sample_cycles,36
+canceller_slice-metal-final,cell_area_um2,3281.16
+canceller_slice-metal-final,core_area_um2,8928.35
+canceller_slice-metal-final,die_area_um2,9116.32
+canceller_slice-metal-final,excepted_endpoints,0
+canceller_slice-metal-final,exceptions,1
+canceller_slice-metal-final,hold_slack_ns,0.006529
+canceller_slice-metal-final,period_ns,0.9042
+canceller_slice-metal-final,power_mw,19.0692
+canceller_slice-metal-final,setup_slack_ns,0.035712
+canceller_slice-metal-final,synth_cells,17548
+canceller_slice-metal-final,timed_endpoints,16223
+canceller_slice-metal-final,wire_length_um,115707
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
 fragaria_sic-base,cell_area_um2,1713.7
