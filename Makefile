@@ -236,9 +236,9 @@ $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 # sign-off of release 1.2 in both revisions: release 1.1's layouts, the
 # change in metal alone on the slice and the top, and the sign-off runs and
 # checks of what release 1.2 ships (the changed slice and top, the released
-# reference unit). The revisions' layouts run side by side, each with
-# THREADS threads; partition sign-off runs go two at a time and the top's
-# alone. Every item runs in a make of its own and adds one line to the
+# reference unit). In each revision the partitions' layouts run side by
+# side, each with THREADS threads; partition sign-off runs go two at a time
+# and the top's alone. Every item runs in a make of its own and adds one line to the
 # summary; an item whose layout failed is not run and counts as failed.
 SIGNOFF_SUMMARY_DIR := build/signoff-summary
 SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
@@ -265,12 +265,16 @@ shipped = build/$(1)$(call revision_suffix,$(2))$(if $(filter reference_unit,$(1
 
 # the checks of one revision read the shipped layouts, netlists and sign-off
 # runs; only variables that no rule's target is made of are set here
-shipped_netlists = canceller_slice_CHECK_NETLISTS=$(call shipped,canceller_slice,$(1))/final.v \
-  fragaria_sic_CHECK_NETLISTS="$(foreach level,$(LEVELS),$(call shipped,$(level),$(1))/final.v)" \
+shipped_netlists = CHECK_STAGE=final canceller_slice_CHECK_NETLISTS=$(call shipped,canceller_slice,$(1))/final.v \
+  fragaria_sic_CHECK_NETLISTS="$(foreach level,fragaria_sic $(PARTITIONS),$(call shipped,$(level),$(1))/final.v)" \
   reference_unit_CHECK_NETLISTS=$(call shipped,reference_unit,$(1))/final.v
 shipped_runs = FLAT_OUT=$(call shipped,fragaria_sic,$(1)) FLAT_BAD_OUT=build/checks/flat_bad$(call revision_suffix,$(1))-metal \
   FLAT_SLICE_OUT=$(SIGNOFF_RUNS)/canceller_slice$(call revision_suffix,$(1))-metal \
   FLAT_TOP_OUT=$(SIGNOFF_RUNS)/fragaria_sic$(call revision_suffix,$(1))-metal
+
+# a partition's whole sign-off run takes about 4 GB, so the two revisions'
+# runs go side by side, each under a lock of its own
+partition_lock = SIGNOFF_LOCK=$(basename $(SIGNOFF_LOCK))-$(1).lock
 
 # the layouts of one revision: $(call revision_layouts,REVISION)
 define revision_layouts
@@ -298,11 +302,12 @@ endef
 .PHONY: signoff
 signoff:
 	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
-	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
-	+@( $(call signoff_item,base,signoff/reference_unit,base:layout/reference_unit,signoff-reference_unit) ) & \
-	  ( $(call signoff_item,final,signoff/reference_unit,final:layout/reference_unit,signoff-reference_unit) ) & wait
-	+@( $(call signoff_item,base,signoff/canceller_slice,base:metal/canceller_slice,signoff-metal-canceller_slice) ) & \
-	  ( $(call signoff_item,final,signoff/canceller_slice,final:metal/canceller_slice,signoff-metal-canceller_slice) ) & wait
+	+@$(call revision_layouts,base)
+	+@$(call revision_layouts,final)
+	+@( $(call signoff_item,base,signoff/reference_unit,base:layout/reference_unit,signoff-reference_unit,$(call partition_lock,base)) ) & \
+	  ( $(call signoff_item,final,signoff/reference_unit,final:layout/reference_unit,signoff-reference_unit,$(call partition_lock,final)) ) & wait
+	+@( $(call signoff_item,base,signoff/canceller_slice,base:metal/canceller_slice,signoff-metal-canceller_slice,$(call partition_lock,base)) ) & \
+	  ( $(call signoff_item,final,signoff/canceller_slice,final:metal/canceller_slice,signoff-metal-canceller_slice,$(call partition_lock,final)) ) & wait
 	+@$(foreach revision,base final,$(call signoff_item,$(revision),signoff/fragaria_sic,$(revision):metal/fragaria_sic,signoff-metal-fragaria_sic);)
 	$(call revision_checks,base)
 	$(call revision_checks,final)
@@ -319,7 +324,11 @@ signoff:
 # sign-off's lock, design and bench checks
 
 .PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early
-ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff
+ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-metal ci-signoff
+
+# release 1.2's benches on the patched sources, and their planted faults
+.PHONY: ci-metal
+ci-metal: check-metal
 
 # the flow's tools, which tools/tools.mk names, come with the machine
 ci-tools:
@@ -327,8 +336,9 @@ ci-tools:
 	  command -v $$tool > /dev/null || { echo "CI needs $$tool on PATH"; exit 1; }; \
 	done
 
-ci-signoff:
+ci-signoff: eco-sources
 	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only lock,design,bench
+	$(SIGNOFF) run signoff/fragaria_sic-metal.toml $(signoff_revision) -j $(THREADS) --only design,bench --out build/signoff/fragaria_sic-metal
 
 ci-flow: check-gplace-canceller_slice place-canceller_slice
 

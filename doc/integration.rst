@@ -361,8 +361,8 @@ level                            base revision                       final revis
 ``reference_unit``               none                                none
 ================================ =================================== ==========================
 
-The change used 47 (base) and 44 (final) of each slice's spare gates and one
-of the top's, and no spare flop. The specification's section on release 1.2
+The change used 47 (base) and 44 (final) of each slice's spare gates and
+three of the top's, and no spare flop. The specification's section on release 1.2
 lists them by type and cluster with the gates left.
 
 Release 1.1 stays buildable from its commit, 0c0250a: check it out into a

@@ -684,8 +684,11 @@ has 150 ps.
 
 At the top, bit 12 of the register of the completed read data is ORed,
 in a spare AO22, with the decode of a local ``STATUS`` read, which the same
-register block already forms for bit 8 (``WRITE_DROPPED``). The AXI slave
-and its address decode are unchanged.
+register block already forms for bit 8 (``WRITE_DROPPED``). The nearest
+spare cluster lies about 70 um from that register, so two spare INVx2 of
+the same cluster drive the way back; the AO22 alone left the final
+revision's path 11 ps of setup slack at SS in the flow's own timing, and
+with them 60 ps. The AXI slave and its address decode are unchanged.
 
 The touched nets, new and old, are drawn again on M1 to M4. In the base
 slice and in the top every layer from V4 up is release 1.1's. In the final
@@ -700,9 +703,9 @@ level and revision                  layers changed gates     used      left
                                     V1 to V3
 ``canceller_slice``, final          M1 to M5,      160       44        116, and 32 flops
                                     V1 to V4
-``fragaria_sic`` (own), base        M1 to M4,      70        1         69, and 14 flops
+``fragaria_sic`` (own), base        M1 to M4,      70        3         67, and 14 flops
                                     V1 to V3
-``fragaria_sic`` (own), final       M1 to M4,      90        1         89, and 18 flops
+``fragaria_sic`` (own), final       M1 to M4,      90        3         87, and 18 flops
                                     V1 to V3
 ``reference_unit``, both            none           80 or 90  0         all
 =================================== ============== ========= ========= ==============================
@@ -710,5 +713,6 @@ level and revision                  layers changed gates     used      left
 The base slice uses 4 AO22, 8 AOI21 (as NOR2), 7 inverters, 11 NAND2, 16
 NOR2 and 1 OAI21 (as NAND2) on clusters 0, 1, 5, 7, 10, 11, 12 and 13; the
 final slice the same without the 3 inverters of the inverted inputs, on
-clusters 0, 1, 3, 5, 10, 11, 12 and 15. The top uses one AO22 of cluster 3.
+clusters 0, 1, 3, 5, 10, 11, 12 and 15. The top uses an AO22 and two INVx2
+of cluster 3.
 

@@ -31,3 +31,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the change's own checks, each seen to fail on a planted fault of the
+# patched sources that make eco-sources writes
+[[fault]]
+patch = "tests/cases/metal_faults/chain_b_q_kept.patch"
+fails = "bench:run/test=metal"
+
+[[fault]]
+patch = "tests/cases/metal_faults/metal_revision_zero.patch"
+fails = "bench:run/test=metal"

@@ -15,10 +15,16 @@ if {![string match AND3* [[$decode getMaster] getName]]} {
   error "metal change: the STATUS read decode is not an AND3"
 }
 
-# bit 12 or a local read of STATUS
+# bit 12 or a local read of STATUS. The nearest cluster lies some 70 um
+# away, so two of its INVx2 drive the way back to the register, which the
+# AO22x1 alone took over 200 ps to do at SS.
 set near [metal_centre [list $register [$decode getName]]]
-set clusters [metal_clusters $near {ao22 1}]
-set bit_12 [metal_new_net metal_revision_bit_12]
+set cluster [lindex [metal_clusters $near {ao22 1 inv2 2}] 0]
+set bit_12_low [metal_new_net metal_revision_bit_12_low]
 set held_data [metal_pin_net $register D]
-metal_gate ao22 [list $status_read $status_read $held_data $held_data] $bit_12 $near [lindex $clusters 0]
+metal_gate ao22 [list $status_read $status_read $held_data $held_data] $bit_12_low $near $cluster
+set bit_12_inverted [metal_new_net metal_revision_bit_12_inverted]
+metal_gate inv2 [list $bit_12_low] $bit_12_inverted $near $cluster
+set bit_12 [metal_new_net metal_revision_bit_12]
+metal_gate inv2 [list $bit_12_inverted] $bit_12 $near $cluster
 metal_rewire $register D $bit_12

@@ -118,6 +118,8 @@ report_worst_slack -max > $reports/metal_slack.txt
 report_tns -max >> $reports/metal_slack.txt
 report_worst_slack -min >> $reports/metal_slack.txt
 report_tns -min >> $reports/metal_slack.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/metal_worst_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/metal_worst_hold.txt
 set through [lmap name $metal_used {get_pins $name/Y}]
 report_checks -path_delay max -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_setup.txt
 report_checks -path_delay min -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_hold.txt

@@ -12,6 +12,7 @@ set metal_touched {}
 # joined a NAND2
 set metal_forms {
   inv   {INVx1 {A} INVx2 {A}}
+  inv2  {INVx2 {A}}
   nor2  {NOR2x1 {A B} AOI21x1 {{A1 A2} B}}
   nand2 {NAND2x1 {A B} OAI21x1 {{A1 A2} B}}
   ao22  {AO22x1 {A1 A2 B1 B2}}
