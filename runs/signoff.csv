@@ -83,6 +83,20 @@ fragaria_sic-final,setup_slack_ns,0.093652
 fragaria_sic-final,synth_cells,7652
 fragaria_sic-final,timed_endpoints,18671
 fragaria_sic-final,wire_length_um,136642
+fragaria_sic-metal-base,bench_latency_cycles,4
+fragaria_sic-metal-base,bench_sample_cycles,36
+fragaria_sic-metal-base,cell_area_um2,1713.7
+fragaria_sic-metal-base,core_area_um2,59086.4
+fragaria_sic-metal-base,die_area_um2,59635.6
+fragaria_sic-metal-base,excepted_endpoints,0
+fragaria_sic-metal-base,exceptions,1
+fragaria_sic-metal-base,hold_slack_ns,0.006262
+fragaria_sic-metal-base,period_ns,0.9042
+fragaria_sic-metal-base,power_mw,2.74019
+fragaria_sic-metal-base,setup_slack_ns,0.091222
+fragaria_sic-metal-base,synth_cells,6064
+fragaria_sic-metal-base,timed_endpoints,15321
+fragaria_sic-metal-base,wire_length_um,118789
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1810.69

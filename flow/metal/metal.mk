@@ -146,3 +146,22 @@ check-floorplan-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.odb $(fragar
 	  CHECK_ABSTRACT=$(fragaria_sic_metal_DIR)/fragaria_sic.lef CHECK_REPORT=$(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt \
 	  $(call run_layout,checks/floorplan_scan.tcl,$(fragaria_sic_metal_DIR)/logs/floorplan_scan.log)
 	@grep -E -v '^PASS (keep_out|pins|layers|macros|chains|m7_bands)\b' $(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt
+
+# pictures: the routed change of a level, its new and touched nets
+# highlighted, and the routed top as in release 1.1's pictures
+.PHONY: picture-metal-canceller_slice picture-metal-fragaria_sic
+picture-metal-canceller_slice: $(canceller_slice_metal_DIR)/final.odb
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(canceller_slice_metal_DIR)/final.def \
+	  PICTURE_NETS=$(canceller_slice_metal_DIR)/reports/metal_nets.txt PICTURE_PNG=$(abspath $(canceller_slice_metal_DIR)/reports/change.png) \
+	  openroad -no_init -no_splash -exit flow/metal/picture.tcl > $(canceller_slice_metal_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(canceller_slice_metal_DIR)/logs/picture.log; exit 1; }
+	@convert $(canceller_slice_metal_DIR)/reports/change.png -colors 32 runs/canceller_slice$(BUILD_SUFFIX)-metal.png
+	@echo "wrote runs/canceller_slice$(BUILD_SUFFIX)-metal.png"
+
+picture-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.odb
+	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS="$(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef" \
+	  PICTURE_DEF=$(fragaria_sic_metal_DIR)/final.def PICTURE_WIDTH=1000 PICTURE_HIDDEN="Misc/Instances/*" \
+	  PICTURE_PNG=$(abspath $(fragaria_sic_metal_DIR)/reports/final.png) openroad -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(fragaria_sic_metal_DIR)/logs/picture.log 2>&1 || { tail -20 $(fragaria_sic_metal_DIR)/logs/picture.log; exit 1; }
+	@convert $(fragaria_sic_metal_DIR)/reports/final.png -colors 32 runs/fragaria_sic.png
+	@echo "wrote runs/fragaria_sic.png"
