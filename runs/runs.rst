@@ -103,6 +103,10 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 99  canceller_slice final    release PASS           22,343 3,281.2  35.7   0       7.0  0        0   release_1.1
 100 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.1
 101 fragaria_sic    final    release PASS           12,599 2,121.0  93.7   0       7.6  0        0   release_1.1
+102 canceller_slice base     metal, PASS, record    21,707 3,189.7  39.1   0       12.1 0        0   metal_change
+103 canceller_slice final    metal, PASS, record    22,343 3,281.2  35.7   0       6.5  0        0   metal_change
+104 fragaria_sic    base     metal, record          10,248 1,713.7  91.2   0       6.3  0        0   metal_change
+105 fragaria_sic    final    metal, record          12,599 2,121.0  62.5   0       7.6  0        0   metal_change
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -129,3 +133,9 @@ Runs 96 to 101 are the whole runs of the release run of release 1.1, one
 ``make signoff`` of 0c0250a from a clean checkout with ``--release``
 (``release_1.1``). Every figure that sign-off records equals that of runs 90
 to 95.
+
+Runs 102 to 105 are the whole sign-off runs of release 1.2's change in metal
+on the layouts of runs 96 to 101, with ``--record`` (``metal_change``). The
+two runs of the top failed only the levels check, which judges where the
+partitions' GDS came from in that build.
+

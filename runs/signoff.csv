@@ -97,6 +97,20 @@ fragaria_sic-metal-base,setup_slack_ns,0.091222
 fragaria_sic-metal-base,synth_cells,6064
 fragaria_sic-metal-base,timed_endpoints,15321
 fragaria_sic-metal-base,wire_length_um,118789
+fragaria_sic-metal-final,bench_latency_cycles,4
+fragaria_sic-metal-final,bench_sample_cycles,36
+fragaria_sic-metal-final,cell_area_um2,2121.03
+fragaria_sic-metal-final,core_area_um2,59086.4
+fragaria_sic-metal-final,die_area_um2,59635.6
+fragaria_sic-metal-final,excepted_endpoints,0
+fragaria_sic-metal-final,exceptions,1
+fragaria_sic-metal-final,hold_slack_ns,0.007572
+fragaria_sic-metal-final,period_ns,0.9042
+fragaria_sic-metal-final,power_mw,3.39314
+fragaria_sic-metal-final,setup_slack_ns,0.062485
+fragaria_sic-metal-final,synth_cells,7641
+fragaria_sic-metal-final,timed_endpoints,18671
+fragaria_sic-metal-final,wire_length_um,136940
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1810.69
