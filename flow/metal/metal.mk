@@ -25,13 +25,13 @@ $(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_START := $(METAL_FROM)/$(l
 # reference unit's
 METAL_VIEWS_fragaria_sic := $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef \
   $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/canceller_slice_$(corner).lib $(reference_unit_DIR)/reference_unit_$(corner).lib)
-$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private ADDITIONAL_LEFS := \
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private ADDITIONAL_LEFS := \
   $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef
-$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES := \
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES := \
   $(canceller_slice_metal_DIR)/canceller_slice_SS.lib $(reference_unit_DIR)/reference_unit_SS.lib
-$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES_TT := \
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES_TT := \
   $(canceller_slice_metal_DIR)/canceller_slice_TT.lib $(reference_unit_DIR)/reference_unit_TT.lib
-$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef: private MACRO_LIB_FILES_FF := \
+$(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES_FF := \
   $(canceller_slice_metal_DIR)/canceller_slice_FF.lib $(reference_unit_DIR)/reference_unit_FF.lib
 
 # $(call metal_env,LEVEL)
@@ -165,3 +165,16 @@ picture-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.odb
 	  > $(fragaria_sic_metal_DIR)/logs/picture.log 2>&1 || { tail -20 $(fragaria_sic_metal_DIR)/logs/picture.log; exit 1; }
 	@convert $(fragaria_sic_metal_DIR)/reports/final.png -colors 32 runs/fragaria_sic.png
 	@echo "wrote runs/fragaria_sic.png"
+
+# paths through the change on sign-off's parasitics: $(call metal_paths_rules,LEVEL,RUN)
+define metal_paths_rules
+.PHONY: paths-metal-$(1)
+paths-metal-$(1): $($(1)_metal_DIR)/final.odb
+	@for corner in SS FF; do \
+	  $(call metal_env,$(1)) CORNER=$$$$corner PATHS_PARASITICS=$(2)/parasitics/$$$$corner.spef \
+	    $(call run_layout,flow/metal/paths.tcl,$($(1)_metal_DIR)/logs/paths_$$$$corner.log) || exit 1; \
+	  grep -m 1 'slack' $($(1)_metal_DIR)/reports/metal_paths_$$$$corner.txt; \
+	done
+endef
+$(eval $(call metal_paths_rules,canceller_slice,$(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)-metal))
+$(eval $(call metal_paths_rules,fragaria_sic,$(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)-metal))
