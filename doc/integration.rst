@@ -143,6 +143,43 @@ the whole block's, with each partition counted at the figure of its own run
    :start-after: .. power
    :end-before: .. end power
 
+Power with full-scale coefficients (estimate)
+---------------------------------------------
+
+The power above is measured on the bench's workload, whose coefficients stay
+below 2^7 in magnitude against 2^11 at full scale. A channel that needs large
+coefficients switches more of each slice's multipliers and accumulators, so
+the table below estimates every level's power with full-scale coefficients
+and every chain busy. These figures are estimates for planning the chip's
+supply and are not sign-off figures. The power goals of the specification
+apply to the bench's workload alone.
+
+The estimate has a testbench of its own (``tb/power_estimate_tb.sv``), which
+drives the top as the sign-off bench does. It loads two coefficient sets in
+which every word holds random coefficients over the whole 12-bit range of I
+and Q. In every frame it sends full-scale random TX references on all eight
+streams and RX samples on all eight chains, with cancellation enabled, for
+400 frames. Set 1 is in use for the first half of the run, and set 2, loaded
+in the spare cycles, for the second. Sign-off's power check measures it as it
+measures the workload: on the routed netlist with extracted parasitics, at
+the typical corner, with each SRAM at its Liberty power plus 3 mW. Power is
+averaged over frames 48 to 400, in which every stream's delayed history is
+valid and every chain is busy, while the workload's figures average its whole
+run. The block counts each partition at its estimate (generated).
+
+.. include:: ../runs/power_estimate_table.rst
+
+The table was made by ``make power-estimate`` at commit 72d87af on release 1.1's
+routed databases and sign-off runs (commit 0c0250a, runs 96 to 101).
+With full-scale coefficients the final revision's slice draws 21.43 mW,
+1.93 mW above the goal that it meets on the workload, and the final block
+105.51 mW against 100 mW. The base revision draws 17.84 mW a slice and
+90.00 mW for the block, within its goals. Most of the rise is in each slice's
+multipliers and accumulators, whose combinational power grows by 31% (base)
+and 44% (final). The SRAMs, the clock trees, the reference unit and the top's
+own logic change little. A chip that plans for large coefficients should
+budget about 22 mW a slice and 106 mW a block in the final revision.
+
 Clocks
 ------
 
