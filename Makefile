@@ -79,10 +79,12 @@ level_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/rep
   SDC_FILE=$($(1)_SDC) REVISION=$(REVISION)
 
 # $(call signature,FILES,WORDS) rewrites $@ only when the content changes,
-# so that a stage reruns on a change of its inputs and never on a date alone
+# so that a stage reruns on a change of its inputs and never on a date alone;
+# the scratch file is the shell's own, since makes of both revisions can
+# test a shared stamp at once
 signature = mkdir -p $(@D); \
-  { sha256sum $(1); echo '$(2)'; } > $@.new; \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+  { sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 .PHONY: FORCE help
 FORCE:
@@ -236,9 +238,9 @@ $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 # sign-off of release 1.2 in both revisions: release 1.1's layouts, the
 # change in metal alone on the slice and the top, and the sign-off runs and
 # checks of what release 1.2 ships (the changed slice and top, the released
-# reference unit). In each revision the partitions' layouts run side by
-# side, each with THREADS threads; partition sign-off runs go two at a time
-# and the top's alone. Every item runs in a make of its own and adds one line to the
+# reference unit). The two revisions run side by side at every step, and in
+# each the partitions' layouts and sign-off runs too, each with THREADS
+# threads. Every item runs in a make of its own and adds one line to the
 # summary; an item whose layout failed is not run and counts as failed.
 SIGNOFF_SUMMARY_DIR := build/signoff-summary
 SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
@@ -272,9 +274,10 @@ shipped_runs = FLAT_OUT=$(call shipped,fragaria_sic,$(1)) FLAT_BAD_OUT=build/che
   FLAT_SLICE_OUT=$(SIGNOFF_RUNS)/canceller_slice$(call revision_suffix,$(1))-metal \
   FLAT_TOP_OUT=$(SIGNOFF_RUNS)/fragaria_sic$(call revision_suffix,$(1))-metal
 
-# a partition's whole sign-off run takes about 4 GB, so the two revisions'
-# runs go side by side, each under a lock of its own
-partition_lock = SIGNOFF_LOCK=$(basename $(SIGNOFF_LOCK))-$(1).lock
+# a whole sign-off run of a level here takes at most about 5 GB, so the
+# runs of both revisions go side by side, each under a lock of its own:
+# $(call run_lock,REVISION,LEVEL)
+run_lock = SIGNOFF_LOCK=$(basename $(SIGNOFF_LOCK))-$(2)-$(1).lock
 
 # the layouts of one revision: $(call revision_layouts,REVISION)
 define revision_layouts
@@ -287,30 +290,35 @@ endef
 
 # the own checks of one revision: $(call revision_checks,REVISION)
 define revision_checks
-+@$(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing,$(call shipped_runs,$(1)))
-+@$(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad,$(call shipped_runs,$(1)))
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):metal/fragaria_sic,check-scan-$(level),$(call shipped_netlists,$(1)));)
-+@$(call signoff_item,$(1),four_state,,check-metal-four-state)
-+@$(call signoff_item,$(1),coefficient_reset,,check-metal-coefficient-reset-$(1))
-+@$(call signoff_item,$(1),units,,check-metal-units-$(1))
-+@$(call signoff_item,$(1),bench,,check-metal-bench-$(1))
-+@$(foreach level,$(PARTITIONS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));)
-+@$(call signoff_item,$(1),floorplan/fragaria_sic,$(1):metal/fragaria_sic,check-floorplan-metal-fragaria_sic)
-+@$(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):metal/fragaria_sic,check-slvt-$(level),$(call shipped_netlists,$(1)));)
+$(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing,$(call shipped_runs,$(1))); \
+  $(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad,$(call shipped_runs,$(1))); \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):metal/fragaria_sic,check-scan-$(level),$(call shipped_netlists,$(1)));) \
+  $(call signoff_item,$(1),four_state,,check-metal-four-state); \
+  $(call signoff_item,$(1),coefficient_reset,,check-metal-coefficient-reset-$(1)); \
+  $(call signoff_item,$(1),units,,check-metal-units-$(1)); \
+  $(call signoff_item,$(1),bench,,check-metal-bench-$(1)); \
+  $(foreach level,$(PARTITIONS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
+  $(call signoff_item,$(1),floorplan/fragaria_sic,$(1):metal/fragaria_sic,check-floorplan-metal-fragaria_sic); \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):metal/fragaria_sic,check-slvt-$(level),$(call shipped_netlists,$(1)));)
+endef
+
+# the whole sign-off runs of one revision, the partitions' side by side, each
+# under a lock of its own: $(call revision_signoffs,REVISION)
+define revision_signoffs
+( $(call signoff_item,$(1),signoff/reference_unit,$(1):layout/reference_unit,signoff-reference_unit,$(call run_lock,$(1),reference_unit)) ) & \
+  ( $(call signoff_item,$(1),signoff/canceller_slice,$(1):metal/canceller_slice,signoff-metal-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
+  $(call signoff_item,$(1),signoff/fragaria_sic,$(1):metal/fragaria_sic,signoff-metal-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
 endef
 
 .PHONY: signoff
 signoff:
 	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
-	+@$(call revision_layouts,base)
-	+@$(call revision_layouts,final)
-	+@( $(call signoff_item,base,signoff/reference_unit,base:layout/reference_unit,signoff-reference_unit,$(call partition_lock,base)) ) & \
-	  ( $(call signoff_item,final,signoff/reference_unit,final:layout/reference_unit,signoff-reference_unit,$(call partition_lock,final)) ) & wait
-	+@( $(call signoff_item,base,signoff/canceller_slice,base:metal/canceller_slice,signoff-metal-canceller_slice,$(call partition_lock,base)) ) & \
-	  ( $(call signoff_item,final,signoff/canceller_slice,final:metal/canceller_slice,signoff-metal-canceller_slice,$(call partition_lock,final)) ) & wait
-	+@$(foreach revision,base final,$(call signoff_item,$(revision),signoff/fragaria_sic,$(revision):metal/fragaria_sic,signoff-metal-fragaria_sic);)
-	$(call revision_checks,base)
-	$(call revision_checks,final)
+	+@$(MAKE) --no-print-directory eco-sources
+	+@( $(MAKE) --no-print-directory REVISION=base $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/base-synthesis.log 2>&1 ) & \
+	  ( $(MAKE) --no-print-directory REVISION=final $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/final-synthesis.log 2>&1 ) & wait
+	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
+	+@( $(call revision_signoffs,base) ) & ( $(call revision_signoffs,final) ) & wait
+	+@( $(call revision_checks,base) ) & ( $(call revision_checks,final) ) & wait
 	+@$(call signoff_item,final,metal_bench_bad,,check-metal-bench-bad)
 	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:metal/fragaria_sic final:metal/fragaria_sic,check-revisions-$(level),\
 	  $(level)_base_DIR=$(call shipped,$(level),base) $(level)_final_DIR=$(call shipped,$(level),final));)
