@@ -78,8 +78,8 @@ run level           revision verdict      setup ps   hold ps  power   nets     s
 === =============== ======== ============ ========== ======== ======= ======== ===========
 102 canceller_slice base     PASS         +39.1      +12.1    16.35   103      47
 103 canceller_slice final    PASS         +35.7      +6.5     19.07   100      44
-104 fragaria_sic    base     FAIL: levels +91.2      +6.3     2.74    6        3
-105 fragaria_sic    final    FAIL: levels +62.5      +7.6     3.39    6        3
+104 fragaria_sic    base     FAIL: levels +91.2      +6.3     (2.74)  6        3
+105 fragaria_sic    final    FAIL: levels +62.5      +7.6     (3.39)  6        3
 === =============== ======== ============ ========== ======== ======= ======== ===========
 
 Release 1.1 (runs 96 to 101) had +39.2 and +12.1 ps (base slice), +35.7 and
@@ -100,3 +100,11 @@ this build while its sign-off run was release 1.1's. Every other check
 passed, the frozen check with no cell changed and every layer from V4 up as
 released, and their figures are recorded. The release run builds and judges every level
 once in order.
+
+With the levels check failing, those two runs counted the top's own cells
+alone in their power (in brackets above) and recorded that. A first release
+run of 519119a found it: every check of both tops passed but the record
+check, which read 83.89 and 95.64 mW of block power against the recorded
+2.74 and 3.39 mW. ``signoff run --only power --record`` on that run's
+layouts wrote the block's power for both tops into ``runs/signoff.csv``.
+

@@ -92,7 +92,7 @@ fragaria_sic-metal-base,excepted_endpoints,0
 fragaria_sic-metal-base,exceptions,1
 fragaria_sic-metal-base,hold_slack_ns,0.006262
 fragaria_sic-metal-base,period_ns,0.9042
-fragaria_sic-metal-base,power_mw,2.74019
+fragaria_sic-metal-base,power_mw,83.8926
 fragaria_sic-metal-base,setup_slack_ns,0.091222
 fragaria_sic-metal-base,synth_cells,6064
 fragaria_sic-metal-base,timed_endpoints,15321
@@ -106,7 +106,7 @@ fragaria_sic-metal-final,excepted_endpoints,0
 fragaria_sic-metal-final,exceptions,1
 fragaria_sic-metal-final,hold_slack_ns,0.007572
 fragaria_sic-metal-final,period_ns,0.9042
-fragaria_sic-metal-final,power_mw,3.39314
+fragaria_sic-metal-final,power_mw,95.6362
 fragaria_sic-metal-final,setup_slack_ns,0.062485
 fragaria_sic-metal-final,synth_cells,7641
 fragaria_sic-metal-final,timed_endpoints,18671
