@@ -257,11 +257,11 @@ port            clock      latest change      earliest change
 =============== ========== ================== =================
 
 Inside the macro each partition takes ``scan_en`` with half the scan cycle
-(5,000 ps), which covers the 4,000 ps and the top's route to its pin. In
-release 1.1 sign-off times ``scan_en`` in the shift mode of every level. Its
-worst setup slack at SS is 4,050 ps (base reference unit, at a clock gate's test
-enable), and its hold slack at FF is at least the level's worst in shift
-mode, 6.3 ps or more (runs 96 to 101).
+(5,000 ps), which covers the 4,000 ps and the top's route to its pin.
+Sign-off times ``scan_en`` in the shift mode of every level. In release 1.2
+its worst setup slack at SS is 4,050 ps (base reference unit, at a clock
+gate's test enable), and its hold slack at FF is at least the level's worst
+in shift mode, 6.3 ps or more (runs 106 to 111).
 
 .. include:: integration_tables.rst
    :start-after: .. scan
@@ -348,9 +348,9 @@ came out lower by up to 38 ps in setup (``s_axi_arvalid``) and 34 ps in hold
 clock-to-output in the top's model at SS and FF with the routed top timed in
 the same conditions, derates included, and fails where they differ by more
 than 5 ps. ``COMPARE_LEVEL`` names a partition instead. On the layouts of
-release 1.1 (runs 96 to 101) the models of all three levels matched within
-1.4 ps at SS and 0.8 ps at FF in both revisions. Earlier runs are recorded
-under *Liberty comparison*.
+release 1.2 (runs 106 to 111) the models of all three levels matched within
+1.4 ps at SS and 0.8 ps at FF in both revisions, as on release 1.1's. Earlier
+runs are recorded under *Liberty comparison*.
 
 Revisions
 ---------

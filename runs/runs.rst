@@ -107,6 +107,12 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 103 canceller_slice final    metal, PASS, record    22,343 3,281.2  35.7   0       6.5  0        0   metal_change
 104 fragaria_sic    base     metal, record          10,248 1,713.7  91.2   0       6.3  0        0   metal_change
 105 fragaria_sic    final    metal, record          12,599 2,121.0  62.5   0       7.6  0        0   metal_change
+106 canceller_slice base     release PASS, metal    21,707 3,189.7  39.1   0       12.1 0        0   release_1.2
+107 reference_unit  base     release PASS           11,484 1,810.7  32.5   0       11.6 0        0   release_1.2
+108 fragaria_sic    base     release PASS, metal    10,248 1,713.7  91.2   0       6.3  0        0   release_1.2
+109 canceller_slice final    release PASS, metal    22,343 3,281.2  35.7   0       6.5  0        0   release_1.2
+110 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.2
+111 fragaria_sic    final    release PASS, metal    12,599 2,121.0  62.5   0       7.6  0        0   release_1.2
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -138,4 +144,10 @@ Runs 102 to 105 are the whole sign-off runs of release 1.2's change in metal
 on the layouts of runs 96 to 101, with ``--record`` (``metal_change``). The
 two runs of the top failed only the levels check, which judges where the
 partitions' GDS came from in that build.
+
+Runs 106 to 111 are the whole runs of the release run of release 1.2, one
+``make signoff`` of ab430c5 from a clean checkout with ``--release``
+(``release_1.2``); every figure equals its record. A first release run, of
+519119a, passed every whole run but the record check of both tops and is
+described in ``metal_change``.
 

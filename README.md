@@ -11,7 +11,7 @@ partitions, with 12 `fakeram_256x64` SRAMs, and is delivered in two
 revisions, `base` and `final`, with the same outline, pins, macro locations
 and power grid.
 
-![Routed top level, final revision, run 101](runs/fragaria_sic.png)
+![Routed top level of release 1.2, final revision, run 111](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -21,26 +21,25 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.2 of both revisions changes release 1.1 in metal alone: RX out
-saturates symmetrically to -2047..2047, and `STATUS` reads a field
+Release 1.2 of both revisions is commit ab430c5, recorded in
+[runs/release_1.2.rst](runs/release_1.2.rst), and is signed off: one `make
+signoff` from a clean checkout with the release bars gave `SIGNOFF PASS` at
+all three levels in both revisions and passed all 51 of its items (runs 106
+to 111), in 1 hour and 11 minutes. It changes release 1.1 in metal alone: RX
+out saturates symmetrically to -2047..2047, and `STATUS` reads a field
 `METAL_REVISION` of 1 in bits 15:12. Every cell, the clock tree and the scan
-chains are release 1.1's; spare gates take the new logic and the touched
-nets are drawn again on M1 to M4 (M1 to M5 in the final slice). The change
-and what it costs are in the specification's section Release 1.2 and in
-[runs/metal_change.rst](runs/metal_change.rst). Release 1.2 is not yet
-declared: its release run, one clean `make signoff` with the release bars at
-ab430c5, was under way when this was written. The figures below are those of
-a first release run, of 519119a. Its whole sign-off runs all passed but the
-record check of both tops, which had recorded the top's own power in place
-of the block's; it was stopped during its own checks, and flat timing was
-run on its layouts by hand.
+chains are release 1.1's, which sign-off's frozen check confirmed with no
+cell added, removed, moved or resized; spare gates take the new logic, and
+the touched nets are drawn again on M1 to M4 (M1 to M5 in the final slice).
+The change and what it costs are in the specification's section Release 1.2
+and in [runs/metal_change.rst](runs/metal_change.rst).
 
 Release 1.1 of both revisions is commit 0c0250a
 ([runs/release_1.1.rst](runs/release_1.1.rst)), signed off by runs 96 to
 101, and release 1.0 is commit 2d3e8f3
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-The figures below are sign-off's own from the first release run of 519119a (its whole runs of the changed slice, the reference unit and the changed top of each revision) unless the row says
+The figures below are sign-off's own from runs 106 to 111 unless the row says
 otherwise. Slack is the worst over both modes, setup at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with 5% OCV, 27 ps and 8 ps of
 uncertainty, and 20 ps more between the two clock ports. Power is at the
@@ -50,29 +49,31 @@ notes add an estimate with full-scale coefficients.
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| power (slice, reference unit, block) | at most 19.5, 19.0 and 100.0 mW | base 16.35, 15.76, 83.89 mW; final 19.07, 15.97, 95.64 mW (release 1.1: base 16.34, 15.76, 83.85; final 19.05, 15.97, 95.57 mW) | first release run, 519119a | met |
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +39.1, +32.5, +91.2 ps; final +35.7, +39.6, +62.5 ps (release 1.1: final top +93.7 ps) | first release run, 519119a | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | base +12.1, +11.6, +6.3 ps; final +6.5, +10.5, +7.6 ps | first release run, 519119a | met |
-| flat timing across the hierarchy | no negative slack | base: setup +27.3 ps, hold +4.1 ps; final: setup +35.6 ps, hold +1.3 ps (shift mode, FF), as in release 1.1; core clock skew 37.0 and 41.1 ps at SS; the margin that the top's ECO takes on `s_axi_*` and `coef_*` (15 ps) against a need of 9.9 to 10.6 ps | first release run, 519119a (`make flat-timing`) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | first release run, 519119a | met |
-| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | first release run, 519119a | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | first release run, 519119a | met |
-| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | first release run, 519119a | met |
-| change in metal alone | no cell added, removed, moved or resized | none in the changed slice and top of both revisions (frozen check); 103 nets drawn again in each slice, 6 in each top; V4 and above as released except in the final slice | first release run, 519119a | met |
-| RX out range and `METAL_REVISION` | -2047..2047; field reads 1 | bench run `metal` and every `STATUS` read, on RTL and the changed netlists, both revisions; planted faults fail it | first release run, 519119a | met |
-| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 49.2% and 52.6% (base 48.8% and 50.0%), as in release 1.1 | first release run, 519119a (floorplan check) | met |
-| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | first release run, 519119a (floorplan check, sign-off goals) | met |
-| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | first release run, 519119a (sign-off goals) | met |
-| channels between partitions | at most 12 um | 8.08 to 8.10 um | first release run, 519119a (floorplan check) | met |
-| SLVT share | at most 28% of cells | 3.3% of 115,245 cells (final, routed) | first release run, 519119a (SLVT check) | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.09% slice, 0.10% reference unit, 0.16% top (base); 0.10%, 0.11% and 0.15% (final) | first release run, 519119a | met |
-| placed cells | about 116,000 | 115,245 (final, routed, spare cells included), as in release 1.1 | first release run, 519119a | met |
-| identical outlines, pins, macros and grid in both revisions | identical | identical at every level on the changed layouts | first release run, 519119a (revision comparison) | met |
-| mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (base), 29/30 and 19/20 (final); final slice 29/30 and 20/20; every other level 30/30 and 20/20 | first release run, 519119a | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation on the changed netlists, spare flops left out | first release run, 519119a (scan shift) | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions, patched RTL | first release run, 519119a (four-state run) | met |
+| power (slice, reference unit, block) | at most 19.5, 19.0 and 100.0 mW | base 16.35, 15.76, 83.89 mW; final 19.07, 15.97, 95.64 mW (release 1.1: base 16.34, 15.76, 83.85; final 19.05, 15.97, 95.57 mW) | 106 to 111 at ab430c5 | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +39.1, +32.5, +91.2 ps; final +35.7, +39.6, +62.5 ps (release 1.1: final top +93.7 ps) | 106 to 111 at ab430c5 | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +12.1, +11.6, +6.3 ps; final +6.5, +10.5, +7.6 ps | 106 to 111 at ab430c5 | met |
+| flat timing across the hierarchy | no negative slack | base: setup +27.3 ps, hold +4.1 ps; final: setup +35.6 ps, hold +1.3 ps (shift mode, FF), as in release 1.1; core clock skew 37.0 and 41.1 ps at SS; the margin that the top's ECO takes on `s_axi_*` and `coef_*` (15 ps) against a need of 9.9 to 10.6 ps | 106 to 111 at ab430c5 (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | 106 to 111 at ab430c5 | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 106 to 111 at ab430c5 | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench) | 106 to 111 at ab430c5 | met |
+| sample rate on all eight chains | 36 cycles a sample | 36 cycles (bench) | 106 to 111 at ab430c5 | met |
+| change in metal alone | no cell added, removed, moved or resized | none in the changed slice and top of both revisions (frozen check); 103 nets drawn again in each slice, 6 in each top; V4 and above as released except in the final slice | 106 to 111 at ab430c5 | met |
+| RX out range and `METAL_REVISION` | -2047..2047; field reads 1 | bench run `metal` and every `STATUS` read, on RTL and the changed netlists, both revisions; planted faults fail it | 106 to 111 at ab430c5 | met |
+| utilization at placement, final revision | slice 50%, reference unit 52%, within 1 point | 49.2% and 52.6% (base 48.8% and 50.0%), as in release 1.1 | 106 to 111 at ab430c5 (floorplan check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2 | 106 to 111 at ab430c5 (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 106 to 111 at ab430c5 (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | 106 to 111 at ab430c5 (floorplan check) | met |
+| SLVT share | at most 28% of cells | 3.3% of 115,245 cells (final, routed) | 106 to 111 at ab430c5 (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | 0.09% slice, 0.10% reference unit, 0.16% top (base); 0.10%, 0.11% and 0.15% (final) | 106 to 111 at ab430c5 | met |
+| placed cells | about 116,000 | 115,245 (final, routed, spare cells included), as in release 1.1 | 106 to 111 at ab430c5 | met |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level on the changed layouts | 106 to 111 at ab430c5 (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20 (base), 29/30 and 19/20 (final); final slice 29/30 and 20/20; every other level 30/30 and 20/20 | 106 to 111 at ab430c5 | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation on the changed netlists, spare flops left out | 106 to 111 at ab430c5 (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions, patched RTL | 106 to 111 at ab430c5 (four-state run) | met |
 
-The picture is the final revision's routed top of release 1.1 (run 101); release 1.2 changes only its metal. [runs/canceller_slice-metal.png](runs/canceller_slice-metal.png) shows the base slice with the nets of the change highlighted.
+The picture is the final revision's routed top of run 111.
+[runs/canceller_slice-metal.png](runs/canceller_slice-metal.png) shows the
+base slice of run 106 with the nets of the change highlighted.
 
 ## Open items
 
