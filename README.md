@@ -103,6 +103,12 @@ base slice of run 106 with the nets of the change highlighted.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
   requirements' estimates; they bound synthesis from above only.
 
+Closed in release 1.2: the 15 ps by which the top's shift-mode hold repair
+takes the AXI and coefficient inputs early is derived beside the constraint
+and measured by flat timing in every run (9.9 to 10.6 ps needed in runs 106
+to 111); chip integration has an estimate of every level's power with
+full-scale coefficients and every chain busy (`make power-estimate`).
+
 ## Building
 
 The project needs the machine's EDA tools and the sign-off command
