@@ -28,8 +28,9 @@ It started at 04:41 and wrote its last line at 05:52 (1 hour and 11 minutes),
 synthesis of all levels, the layouts (in each revision the two partitions
 side by side), the whole sign-off runs (in each revision the reference unit
 and the changed slice side by side, then the changed top) and the project's
-checks. A whole sign-off run of a level took at most about 5 GB here, so
-six ran on the machine's 47 GB without a shared lock; release 1.1's run,
+checks. The largest process of a whole sign-off run held under 5 GB in the
+runs watched during development, so up to four ran at once on the
+machine's 47 GB without a shared lock; release 1.1's run,
 one level at a time, took 1 hour and 57 minutes.
 
 Every whole sign-off run applied the release bars (``signoff run
