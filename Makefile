@@ -235,13 +235,12 @@ equivalence-$(1): $($(1)_DIR)/5_place.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
-# sign-off of release 1.2 in both revisions: release 1.1's layouts, the
-# change in metal alone on the slice and the top, and the sign-off runs and
-# checks of what release 1.2 ships (the changed slice and top, the released
-# reference unit). The two revisions run side by side at every step, and in
-# each the partitions' layouts and sign-off runs too, each with THREADS
-# threads. Every item runs in a make of its own and adds one line to the
-# summary; an item whose layout failed is not run and counts as failed.
+# sign-off of both revisions: every level laid out from the RTL to GDS, its
+# whole sign-off run, its full-scale power run and the project's own checks.
+# The two revisions run side by side at every step, and in each the
+# partitions' layouts and sign-off runs too, each with THREADS threads. Every
+# item runs in a make of its own and adds one line to the summary; an item
+# whose layout failed is not run and counts as failed.
 SIGNOFF_SUMMARY_DIR := build/signoff-summary
 SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
 
@@ -260,68 +259,51 @@ signoff_item = log=$(SIGNOFF_SUMMARY_DIR)/$(1)-$(subst /,-,$(2)).log; \
   else line="FAIL $(1) $(2): see $$log"; fi; \
   echo "$$line" >> $(SIGNOFF_SUMMARY); echo "$$line"
 
-# what release 1.2 ships: $(call shipped,LEVEL,REVISION) is the folder of
-# a level's layout
-revision_suffix = $(if $(filter final,$(1)),-final)
-shipped = build/$(1)$(call revision_suffix,$(2))$(if $(filter reference_unit,$(1)),,-metal)
-
-# the checks of one revision read the shipped layouts, netlists and sign-off
-# runs; only variables that no rule's target is made of are set here
-shipped_netlists = CHECK_STAGE=final canceller_slice_CHECK_NETLISTS=$(call shipped,canceller_slice,$(1))/final.v \
-  fragaria_sic_CHECK_NETLISTS="$(foreach level,fragaria_sic $(PARTITIONS),$(call shipped,$(level),$(1))/final.v)" \
-  reference_unit_CHECK_NETLISTS=$(call shipped,reference_unit,$(1))/final.v
-shipped_runs = FLAT_OUT=$(call shipped,fragaria_sic,$(1)) FLAT_BAD_OUT=build/checks/flat_bad$(call revision_suffix,$(1))-metal \
-  FLAT_SLICE_OUT=$(SIGNOFF_RUNS)/canceller_slice$(call revision_suffix,$(1))-metal \
-  FLAT_TOP_OUT=$(SIGNOFF_RUNS)/fragaria_sic$(call revision_suffix,$(1))-metal
-
 # a whole sign-off run of a level here takes at most about 5 GB, so the
 # runs of both revisions go side by side, each under a lock of its own:
 # $(call run_lock,REVISION,LEVEL)
 run_lock = SIGNOFF_LOCK=$(basename $(SIGNOFF_LOCK))-$(2)-$(1).lock
 
+# the scan and SLVT checks read the routed netlists
+final_netlists = CHECK_STAGE=final CHECK_PARTITION_STAGE=final
+
 # the layouts of one revision: $(call revision_layouts,REVISION)
 define revision_layouts
 ( $(call signoff_item,$(1),layout/canceller_slice,,finish-canceller_slice views-canceller_slice) ) & \
   ( $(call signoff_item,$(1),layout/reference_unit,,finish-reference_unit views-reference_unit) ) & wait; \
-  $(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic); \
-  $(call signoff_item,$(1),metal/canceller_slice,$(1):layout/canceller_slice,finish-metal-canceller_slice); \
-  $(call signoff_item,$(1),metal/fragaria_sic,$(1):layout/fragaria_sic $(1):metal/canceller_slice $(1):layout/reference_unit,finish-metal-fragaria_sic)
-endef
-
-# the own checks of one revision: $(call revision_checks,REVISION)
-define revision_checks
-$(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing,$(call shipped_runs,$(1))); \
-  $(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad,$(call shipped_runs,$(1))); \
-  $(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):metal/fragaria_sic,check-scan-$(level),$(call shipped_netlists,$(1)));) \
-  $(call signoff_item,$(1),four_state,,check-metal-four-state); \
-  $(call signoff_item,$(1),coefficient_reset,,check-metal-coefficient-reset-$(1)); \
-  $(call signoff_item,$(1),units,,check-metal-units-$(1)); \
-  $(call signoff_item,$(1),bench,,check-metal-bench-$(1)); \
-  $(foreach level,$(PARTITIONS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
-  $(call signoff_item,$(1),floorplan/fragaria_sic,$(1):metal/fragaria_sic,check-floorplan-metal-fragaria_sic); \
-  $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):metal/fragaria_sic,check-slvt-$(level),$(call shipped_netlists,$(1)));)
+  $(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic views-fragaria_sic)
 endef
 
 # the whole sign-off runs of one revision, the partitions' side by side, each
 # under a lock of its own: $(call revision_signoffs,REVISION)
 define revision_signoffs
 ( $(call signoff_item,$(1),signoff/reference_unit,$(1):layout/reference_unit,signoff-reference_unit,$(call run_lock,$(1),reference_unit)) ) & \
-  ( $(call signoff_item,$(1),signoff/canceller_slice,$(1):metal/canceller_slice,signoff-metal-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
-  $(call signoff_item,$(1),signoff/fragaria_sic,$(1):metal/fragaria_sic,signoff-metal-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
+  ( $(call signoff_item,$(1),signoff/canceller_slice,$(1):layout/canceller_slice,signoff-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
+  $(call signoff_item,$(1),signoff/fragaria_sic,$(1):layout/fragaria_sic,signoff-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
+endef
+
+# the own checks of one revision: $(call revision_checks,REVISION)
+define revision_checks
+$(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing); \
+  $(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad); \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/fragaria_sic,check-scan-$(level),$(final_netlists));) \
+  $(call signoff_item,$(1),four_state,,check-four-state); \
+  $(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1)); \
+  $(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1)); \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/fragaria_sic,check-slvt-$(level),$(final_netlists));)
 endef
 
 .PHONY: signoff
 signoff:
 	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
-	+@$(MAKE) --no-print-directory eco-sources
 	+@( $(MAKE) --no-print-directory REVISION=base $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/base-synthesis.log 2>&1 ) & \
 	  ( $(MAKE) --no-print-directory REVISION=final $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/final-synthesis.log 2>&1 ) & wait
 	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
 	+@( $(call revision_signoffs,base) ) & ( $(call revision_signoffs,final) ) & wait
 	+@( $(call revision_checks,base) ) & ( $(call revision_checks,final) ) & wait
-	+@$(call signoff_item,final,metal_bench_bad,,check-metal-bench-bad)
-	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:metal/fragaria_sic final:metal/fragaria_sic,check-revisions-$(level),\
-	  $(level)_base_DIR=$(call shipped,$(level),base) $(level)_final_DIR=$(call shipped,$(level),final));)
+	+@$(call signoff_item,final,bench_faults,,check-bench-faults)
+	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:layout/$(level) final:layout/$(level),check-revisions-$(level));)
 	+@$(call signoff_item,final,revisions_bad,base:layout/canceller_slice,check-revisions-bad)
 	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
 	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
@@ -332,11 +314,7 @@ signoff:
 # sign-off's lock, design and bench checks
 
 .PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early
-ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-metal ci-signoff
-
-# release 1.2's benches on the patched sources, and their planted faults
-.PHONY: ci-metal
-ci-metal: check-metal
+ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff
 
 # the flow's tools, which tools/tools.mk names, come with the machine
 ci-tools:
@@ -344,9 +322,8 @@ ci-tools:
 	  command -v $$tool > /dev/null || { echo "CI needs $$tool on PATH"; exit 1; }; \
 	done
 
-ci-signoff: eco-sources
+ci-signoff:
 	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only lock,design,bench
-	$(SIGNOFF) run signoff/fragaria_sic-metal.toml $(signoff_revision) -j $(THREADS) --only design,bench --out build/signoff/fragaria_sic-metal
 
 ci-flow: check-gplace-canceller_slice place-canceller_slice
 
@@ -362,7 +339,6 @@ include checks/checks.mk
 include checks/power.mk
 
 include flow/handoff.mk
-include eco/eco.mk
 include flow/metal/metal.mk
-include checks/metal.mk
+include checks/bench_faults.mk
 include checks/power_estimate.mk

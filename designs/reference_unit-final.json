@@ -47,7 +47,8 @@
       "+test=overrun",
       "+test=fullscale",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=metal"
     ]
   },
   "spec": "doc/specification.rst",

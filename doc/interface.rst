@@ -26,9 +26,11 @@ address     register           type fields
 +4j         j=0..3                  fraction bits; reset 0x400 for j = 0, else 0
 =========== ================== ==== ===========================================
 
-``METAL_REVISION`` counts the changes made in metal alone since release 1.1:
-it reads 1 in release 1.2 and 0 in release 1.1, whose bits 15:12 of
-``STATUS`` were reserved. A write to ``STATUS`` leaves it unchanged.
+``METAL_REVISION`` counts the changes of function made in metal alone since
+release 1.1. It reads 1 from release 1.2 on (release 1.3 carries release
+1.2's function in full layers and reads 1 too), and 0 in release 1.1, whose
+bits 15:12 of ``STATUS`` were reserved. A later change in metal alone reads
+2. A write to ``STATUS`` leaves it unchanged.
 
 Registers from 0x100 up live in the reference unit and are reached over the
 register bus. The slave answers SLVERR, and changes nothing, for an address

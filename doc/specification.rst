@@ -145,8 +145,9 @@ Subtraction
    that an RX in of -2048 leaves as -2047. Release 1.1 used ``sat12`` here,
    so -2048 could leave; that value has no 12-bit negation, and a following
    stage that conjugates or negates a sample turns it into itself. The slice
-   still subtracts and saturates with ``sat12``, and the output register sets
-   bit 0 of a part whose crossing register holds 0x800 (see Release 1.2).
+   still subtracts and saturates with ``sat12``, and the RX out register
+   takes bit 0 of each part ORed with a detector of 0x800 in the crossing
+   register, so the output changes in the same cycle as in release 1.1.
 
 Frame schedule
 --------------
@@ -654,65 +655,20 @@ are the block's supply pins. Static IR drop is at most 2% per rail, counting
 3 mW per SRAM, shared as 0.8% inside a partition and 1.2% in the top grid,
 because the drops of the two levels add.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 changes two behaviours of release 1.1 in metal alone, on release
-1.1's routed slice and top, in both revisions. Every cell keeps its master,
-place and orientation, the clock tree and the scan chains are unchanged, and
-the reference unit is release 1.1's.
+Release 1.2 changed two behaviours of release 1.1 in metal alone, on release
+1.1's routed slice and top: RX out saturates with ``sym12`` (see
+Subtraction), and ``STATUS`` bits 15:12 hold ``METAL_REVISION``. Its spare
+gates, nets and layers are recorded with its release (commit ab430c5).
 
-=================== ================================================ =========================
-change              function                                          where
-=================== ================================================ =========================
-RX out saturation   ``rx_out = sym12(rx_in - est)``, in the same      slice, RX out register
-                    cycle as before (four cycles after RX in)
-``METAL_REVISION``  ``STATUS`` bits 15:12 read 1 (0 in release 1.1)   top, register block
-=================== ================================================ =========================
-
-In each of the four parts of a slice's RX path (I and Q of chains a and b),
-a detector of twelve inputs reads the crossing register's bits at the RX
-out register's data pins and sets bit 0 of that register when bit 11 is 1
-and bits 10 to 1 are 0. It is a NOR2, NAND2, NOR2, NAND2 tree over bits 1
-to 10, an inverter and an AO22 with bit 11 and bit 0, eleven gates on two
-spare clusters chosen as the nearest pair to the part's crossing
-registers. A bit whose data net has wire on a layer that the change keeps is
-taken inverted from the crossing register's ``QN`` through a spare inverter.
-The crossing and RX out registers have over 600 ps of setup slack at SS,
-which the detector's wires and gates can take, where the subtract stage
-has 150 ps.
-
-At the top, bit 12 of the register of the completed read data is ORed,
-in a spare AO22, with the decode of a local ``STATUS`` read, which the same
-register block already forms for bit 8 (``WRITE_DROPPED``). The nearest
-spare cluster lies about 70 um from that register, so two spare INVx2 of
-the same cluster drive the way back; the AO22 alone left the final
-revision's path 11 ps of setup slack at SS in the flow's own timing, and
-with them 60 ps. The AXI slave and its address decode are unchanged.
-
-The touched nets, new and old, are drawn again on M1 to M4. In the base
-slice and in the top every layer from V4 up is release 1.1's. In the final
-slice the RX out data nets of chain a, which the detector must read, run on
-M5, so the final slice's change reaches M5 as well. The table counts the
-spare gates of each level, flops aside, before the change.
-
-=================================== ============== ========= ========= ==============================
-level and revision                  layers changed gates     used      left
-=================================== ============== ========= ========= ==============================
-``canceller_slice``, base           M1 to M4,      150       47        103, and 30 flops
-                                    V1 to V3
-``canceller_slice``, final          M1 to M5,      160       44        116, and 32 flops
-                                    V1 to V4
-``fragaria_sic`` (own), base        M1 to M4,      70        3         67, and 14 flops
-                                    V1 to V3
-``fragaria_sic`` (own), final       M1 to M4,      90        3         87, and 18 flops
-                                    V1 to V3
-``reference_unit``, both            none           80 or 90  0         all
-=================================== ============== ========= ========= ==============================
-
-The base slice uses 4 AO22, 8 AOI21 (as NOR2), 7 inverters, 11 NAND2, 16
-NOR2 and 1 OAI21 (as NAND2) on clusters 0, 1, 5, 7, 10, 11, 12 and 13; the
-final slice the same without the 3 inverters of the inverted inputs, on
-clusters 0, 1, 3, 5, 10, 11, 12 and 15. The top uses an AO22 and two INVx2
-of cluster 3.
-
+Release 1.3 is a full-layer revision of both revisions. Its function is
+release 1.2's, exactly: both changes stand in the RTL, every level is laid
+out again from the RTL, and the outline, pins, pin order, macro places and
+orientations, power grid and channel widths of every level are release
+1.2's. ``METAL_REVISION`` counts the changes of function made in metal alone
+since release 1.1. It reads 1 from release 1.2 on, release 1.3 included,
+whose function is release 1.2's. A change in metal alone on release 1.3's
+routed databases reads 2, and a later full-layer revision keeps the count of
+the function that it carries.

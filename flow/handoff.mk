@@ -7,11 +7,11 @@ HANDOFF_MODES := func shift
 handoff_suffix_base :=
 handoff_suffix_final := -final
 
-# release 1.2 ships the slice and the top as changed in metal, in folders
-# and sign-off runs of their own, and the reference unit as released
-handoff_change_canceller_slice := -metal
+# a level shipped as changed in metal is read from its folders and sign-off
+# run with the suffix -metal; every level is laid out in full in this release
+handoff_change_canceller_slice :=
 handoff_change_reference_unit :=
-handoff_change_fragaria_sic := -metal
+handoff_change_fragaria_sic :=
 
 # routing layers and supply pin layer of each level
 canceller_slice_HANDOFF_LAYERS := 5

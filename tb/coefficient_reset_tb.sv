@@ -541,6 +541,7 @@ module coefficient_reset_tb;
     value[4] = request_active && when >= request_cycle + 2;
     value[5] = writes_pending(when);
     value[8] = write_dropped;
+    value[15:12] = METAL_REVISION;
     return value;
   endfunction
 
@@ -695,9 +696,9 @@ module coefficient_reset_tb;
             last_status = s_axi_rdata;
             status_checks++;
             if (s_axi_rdata !== status_expected) begin
-              report_error($sformatf("STATUS read with handshake in cycle %0d gave %h, expected %h (set %0d, switch pending %0d, writes pending %0d, dropped %0d)",
+              report_error($sformatf("STATUS read with handshake in cycle %0d gave %h, expected %h (set %0d, switch pending %0d, writes pending %0d, dropped %0d, metal revision %0d)",
                                      read.handshake, s_axi_rdata, status_expected, status_expected[2:0], status_expected[4],
-                                     status_expected[5], status_expected[8]));
+                                     status_expected[5], status_expected[8], status_expected[15:12]));
             end
           end else if (read.address == IDENT) begin
             if (s_axi_rdata !== ident_value()) begin

@@ -7,6 +7,10 @@ package fragaria_model;
   localparam int CHAINS = 8;
   localparam int SET_COUNT = 8;
 
+  // STATUS[15:12], the count of metal-only changes since release 1.1
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [31:0] STATUS_FIELDS = 32'h0000_F137;
+
   typedef logic [COMPLEX_BITS-1:0] complex_t;
   typedef complex_t entry_vector_t [ENTRIES];
   typedef complex_t chain_vector_t [CHAINS];
@@ -19,6 +23,17 @@ package fragaria_model;
     end
     if (value < -2048) begin
       return -2048;
+    end
+    return int'(value);
+  endfunction
+
+  // RX out leaves -2048 out, so that every output has a negation
+  function automatic int sat_symmetric(longint value);
+    if (value > 2047) begin
+      return 2047;
+    end
+    if (value < -2047) begin
+      return -2047;
     end
     return int'(value);
   endfunction
@@ -101,8 +116,8 @@ package fragaria_model;
   function automatic complex_t cancel(complex_t received, complex_t estimate);
     int out_i;
     int out_q;
-    out_i = sat12(longint'(real_part(received)) - real_part(estimate));
-    out_q = sat12(longint'(imag_part(received)) - imag_part(estimate));
+    out_i = sat_symmetric(longint'(real_part(received)) - real_part(estimate));
+    out_q = sat_symmetric(longint'(imag_part(received)) - imag_part(estimate));
     return pack(out_i, out_q);
   endfunction
 

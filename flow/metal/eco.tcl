@@ -1,5 +1,5 @@
-# a change in metal alone on a released routed database: the level's
-# metal_change.tcl maps the new logic onto spare gates, and the router
+# a change in metal alone on a released routed database: the change script
+# (METAL_CHANGE) maps the new logic onto spare gates, and the router
 # draws only the nets that it touched, on the layers of METAL_LAYERS,
 # leaving the layers of METAL_HELD as they are
 if {$::env(DESIGN_NAME) eq "fragaria_sic"} {
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-source flow/$design/metal_change.tcl
+source $::env(METAL_CHANGE)
 
 # the router draws every touched net anew, so none may have wire on a held
 # layer, and all take the change's layers
@@ -103,6 +103,11 @@ close $summary
 set summary [open $reports/metal_nets.txt w]
 puts $summary [join $touched \n]
 close $summary
+
+# the saved database leaves every net free for a later change
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # the final database, DEF and netlist, as the finish stage writes them
 write_db $results/final.odb

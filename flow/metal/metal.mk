@@ -1,20 +1,22 @@
-# release 1.2: the change in metal alone on release 1.1's routed databases
-# of the slice and the top, in folders of their own (LEVEL-metal, or
-# LEVEL-final-metal), each with the files that sign-off and the top read.
-# METAL_FROM names the build that holds release 1.1's databases.
+# a change in metal alone on the routed databases of the slice and the top,
+# in folders of their own (LEVEL-metal, or LEVEL-final-metal), each with the
+# files that sign-off and the top read. METAL_FROM names the build that holds
+# the released databases. A change brings each level's change script
+# (METAL_CHANGE_LEVEL, which maps the new logic onto spare gates), the
+# changed RTL under METAL_RTL_ROOT, and its sign-off configurations
+# signoff/LEVEL-metal.toml; release 1.2's change is the example (commit ab430c5).
 METAL_FROM ?= build
+METAL_RTL_ROOT ?= .
 METAL_LEVELS := canceller_slice fragaria_sic
+$(foreach level,$(METAL_LEVELS),$(eval METAL_CHANGE_$(level) ?= flow/$(level)/metal_change.tcl))
 
-# the router draws every touched net anew, here on M1 to M4 (M2 to M4
-# between pins); on M2 and M3 alone it had to move a neighbour's M5 wire in
-# the slice's RX columns. The layers from V4 up stay as released, except in
-# the final slice, where the RX out registers' data nets of chain a, and so
-# the nets that the change touches, run on M5.
+# the router draws every touched net anew, on M2 to M4 between pins; the
+# layers from V4 up stay as released. A net of the change that already runs
+# on a held layer stops the change, and then its level's held layers are
+# narrowed for that change alone
 METAL_LAYERS := M2-M4
-METAL_HELD_canceller_slice_base := V4 M5
-METAL_HELD_canceller_slice_final :=
-METAL_HELD_fragaria_sic_base := V4 M5 V5 M6 V6 M7
-METAL_HELD_fragaria_sic_final := V4 M5 V5 M6 V6 M7
+METAL_HELD_canceller_slice := V4 M5
+METAL_HELD_fragaria_sic := V4 M5 V5 M6 V6 M7
 METAL_TOP_LAYER_canceller_slice := M5
 METAL_TOP_LAYER_fragaria_sic := M7
 
@@ -37,16 +39,16 @@ $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef p
 # $(call metal_env,LEVEL)
 metal_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports \
   SDC_FILE=$($(1)_SDC) REVISION=$(REVISION) METAL_START=$($(1)_metal_START) METAL_LAYERS=$(METAL_LAYERS) \
-  METAL_TOP_LAYER=$(METAL_TOP_LAYER_$(1)) METAL_HELD="$(METAL_HELD_$(1)_$(REVISION))"
+  METAL_TOP_LAYER=$(METAL_TOP_LAYER_$(1)) METAL_HELD="$(METAL_HELD_$(1))" METAL_CHANGE=$(METAL_CHANGE_$(1))
 
 # the change, the final database, DEF and netlist: $(call metal_rules,LEVEL)
 define metal_rules
 .PHONY: metal-$(1)
 metal-$(1): $($(1)_metal_DIR)/final.odb
 
-$($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(filter %.lef,$(METAL_VIEWS_$(1))) FORCE
+$($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(METAL_CHANGE_$(1)) $(filter %.lef,$(METAL_VIEWS_$(1))) FORCE
 	@$$(call signature,$($(1)_metal_START) $($(1)_SDC) flow/common/setup.tcl $(wildcard flow/$(1)/setup.tcl) flow/metal/eco.tcl \
-	  flow/metal/spares.tcl flow/$(1)/metal_change.tcl $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)_$(REVISION)) $(layout_version))
+	  flow/metal/spares.tcl $(METAL_CHANGE_$(1)) $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)) $(layout_version))
 
 $($(1)_metal_DIR)/final.odb: $($(1)_metal_DIR)/stamps/metal.sig
 	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
@@ -56,16 +58,16 @@ $($(1)_metal_DIR)/final.odb: $($(1)_metal_DIR)/stamps/metal.sig
 endef
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_rules,$(level))))
 
-# the synthesized patched RTL, which the changed netlist is proved equal to
-$(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_COMMON) $($(level)_RTL))))
+# the synthesized changed RTL, which the changed netlist is proved equal to
+$(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_RTL := $(addprefix $(METAL_RTL_ROOT)/,$(RTL_COMMON) $($(level)_RTL))))
 
 define metal_synthesis_rules
-$($(1)_metal_DIR)/stamps/synth.sig: $(ECO_SRC)/applied FORCE
-	@$$(call signature,$(ECO_SRC)/applied $(ECO_PATCHES) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
+$($(1)_metal_DIR)/stamps/synth.sig: FORCE
+	@$$(call signature,$($(1)_metal_RTL) $($(1)_SDC) tools/synth.tcl $(LIB_FILES) $(MACRO_LIBS),$(RTL_DEFINES) $($(1)_BLACKBOXES) $($(1)_RESETS) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(synthesis_version))
 
 $($(1)_metal_DIR)/synth.v: $($(1)_metal_DIR)/stamps/synth.sig
 	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
-	@echo "synthesis of the patched $(1) ($(REVISION))"
+	@echo "synthesis of the changed $(1) ($(REVISION))"
 	@DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports SDC_FILE=$($(1)_SDC) \
 	  RTL_FILES="$($(1)_metal_RTL)" RTL_DEFINES="$(RTL_DEFINES)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  RESET_INPUTS="$($(1)_RESETS)" $$(call run_synthesis,$($(1)_metal_DIR)/logs/1_synth.log)
@@ -80,10 +82,10 @@ $(canceller_slice_metal_DIR)/final.gds: $(canceller_slice_metal_DIR)/final.odb f
 	  -rd empty=fakeram_256x64 > $(canceller_slice_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(canceller_slice_metal_DIR)/logs/gds.log; exit 1; }
 
 $(canceller_slice_metal_DIR)/stamps/parasitics.sig: $(canceller_slice_metal_DIR)/final.odb FORCE
-	@$(call signature,$(canceller_slice_metal_DIR)/final.def signoff/canceller_slice-metal.toml signoff/canceller_slice.limits.toml signoff/metal/canceller_slice-$(REVISION).toml,$(shell $(SIGNOFF) --version))
+	@$(call signature,$(canceller_slice_metal_DIR)/final.def signoff/canceller_slice-metal.toml signoff/canceller_slice.limits.toml $(wildcard signoff/metal/canceller_slice-$(REVISION).toml),$(shell $(SIGNOFF) --version))
 
 $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: \
-  $(canceller_slice_metal_DIR)/stamps/parasitics.sig $(canceller_slice_metal_DIR)/synth.v $(ECO_SRC)/applied
+  $(canceller_slice_metal_DIR)/stamps/parasitics.sig $(canceller_slice_metal_DIR)/synth.v
 	@echo "parasitics of the changed canceller_slice ($(REVISION))"
 	@$(SIGNOFF) run signoff/canceller_slice-metal.toml $(signoff_revision) -j $(THREADS) --only parasitics \
 	  --out $(canceller_slice_metal_DIR)/signoff-parasitics > $(canceller_slice_metal_DIR)/logs/parasitics.log 2>&1 \
@@ -148,7 +150,7 @@ check-floorplan-metal-fragaria_sic: $(fragaria_sic_metal_DIR)/final.odb $(fragar
 	@grep -E -v '^PASS (keep_out|pins|layers|macros|chains|m7_bands)\b' $(fragaria_sic_metal_DIR)/reports/floorplan_scan.txt
 
 # pictures: the routed change of a level, its new and touched nets
-# highlighted, and the routed top as in release 1.1's pictures
+# highlighted, and the routed top as in the top's own picture
 .PHONY: picture-metal-canceller_slice picture-metal-fragaria_sic
 picture-metal-canceller_slice: $(canceller_slice_metal_DIR)/final.odb
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(canceller_slice_metal_DIR)/final.def \

@@ -27,6 +27,7 @@ module receive_path
   logic [2*COMPLEX_BITS-1:0]        difference_next;
   logic [2*COMPLEX_BITS-1:0]        difference;
   logic [2*COMPLEX_BITS-1:0]        crossing;
+  logic [2*COMPLEX_BITS-1:0]        symmetric;
   logic [3:1]                       strobe;
 
   // pin registers; the sample register takes the bus only with a strobe
@@ -115,8 +116,19 @@ module receive_path
     .gated_clk (output_clk)
   );
 
+  // symmetric saturation: the most negative value leaves one step higher,
+  // so that every output has a negation
+  for (genvar part = 0; part < PARTS; part++) begin : g_symmetric
+    logic [SAMPLE_BITS-1:0] value;
+    logic                   most_negative;
+
+    assign value = crossing[SAMPLE_BITS*part +: SAMPLE_BITS];
+    assign most_negative = value[SAMPLE_BITS-1:1] == {1'b1, {(SAMPLE_BITS-2){1'b0}}};
+    assign symmetric[SAMPLE_BITS*part +: SAMPLE_BITS] = {value[SAMPLE_BITS-1:1], value[0] | most_negative};
+  end
+
   always_ff @(posedge output_clk) begin
-    rx_out_data <= crossing;
+    rx_out_data <= symmetric;
   end
 
 endmodule

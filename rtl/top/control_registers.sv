@@ -31,6 +31,9 @@ module control_registers
   localparam logic [1:0] STATUS = 2'd2;
   localparam logic [1:0] IDENT = 2'd3;
 
+  // count of metal-only changes since release 1.1
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+
   logic        take;
   logic        take_local;
   logic        take_bus;
@@ -78,7 +81,7 @@ module control_registers
     case (request_address[1:0])
       CONTROL:    local_rdata = {31'd0, enable};
       SET_SELECT: local_rdata = {29'd0, set_select};
-      STATUS:     local_rdata = {23'd0, write_dropped, 2'd0, writes_pending, switch_pending, 1'b0, set_in_use};
+      STATUS:     local_rdata = {16'd0, METAL_REVISION, 3'd0, write_dropped, 2'd0, writes_pending, switch_pending, 1'b0, set_in_use};
       IDENT:      local_rdata = {16'h5343, 8'(LANES), 8'(ORDERS)};
     endcase
   end

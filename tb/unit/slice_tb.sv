@@ -9,6 +9,15 @@ module slice_tb;
   localparam int COMMIT_SPACING = (LANES == 4) ? 6 : 7;
   localparam int RX_LATENCY = 4;
 
+  // RX out parts by the difference from the estimate: -2048, -2049, below -2049, above 2047, and
+  // an RX in of -2048 against a zero estimate
+  localparam int EDGE_CLASSES = 5;
+  localparam int EDGE_AT_MINIMUM = 0;
+  localparam int EDGE_BELOW = 1;
+  localparam int EDGE_FAR_BELOW = 2;
+  localparam int EDGE_ABOVE = 3;
+  localparam int EDGE_ZERO_ESTIMATE = 4;
+
   // set 7 holds coefficients of exactly one half, so that its sums often end
   // in exactly half an LSB and the rounding is seen
   localparam int HALF_SET = 7;
@@ -69,6 +78,7 @@ module slice_tb;
   int          saturated_estimates;
   int          saturated_samples;
   int          halfway_sums;
+  int          edge_count [4][EDGE_CLASSES];
 
   canceller_slice dut (.*);
 
@@ -84,6 +94,17 @@ module slice_tb;
     end
     if (value < -2048) begin
       return 12'h800;
+    end
+    return value[11:0];
+  endfunction
+
+  // RX out is symmetric, so that every output has a negation
+  function automatic logic [11:0] sat_output(longint value);
+    if (value > 2047) begin
+      return 12'h7ff;
+    end
+    if (value < -2047) begin
+      return 12'h801;
     end
     return value[11:0];
   endfunction
@@ -123,6 +144,36 @@ module slice_tb;
     return {estimate_i, estimate_q};
   endfunction
 
+  // RX in for one part whose difference from the estimate falls in the class, or the
+  // random part where the estimate rules the class out
+  function automatic logic [11:0] edge_part(int class_index, int estimate, logic [11:0] random_part);
+    case (class_index)
+      EDGE_AT_MINIMUM: begin
+        if (estimate >= 0) begin
+          return 12'(estimate - 2048);
+        end
+      end
+      EDGE_BELOW: begin
+        if (estimate >= 1) begin
+          return 12'(estimate - 2049);
+        end
+      end
+      EDGE_FAR_BELOW: begin
+        if (estimate >= 2) begin
+          return 12'h800;
+        end
+      end
+      EDGE_ABOVE: begin
+        if (estimate <= -1) begin
+          return 12'h7ff;
+        end
+      end
+      default: begin
+      end
+    endcase
+    return random_part;
+  endfunction
+
   function automatic stimulus_t idle(logic rst_n);
     stimulus_t s;
     s = '0;
@@ -160,6 +211,7 @@ module slice_tb;
     int          spacing;
     int          final_reset;
     bit          saturated;
+    int          aimed;
     logic [23:0] entry [];
     logic [23:0] coefficient [];
     logic [47:0] sweep_hold;
@@ -265,6 +317,18 @@ module slice_tb;
         estimate_in_cycle[i] = estimate_in_cycle[i - 1];
       end
     end
+
+    // every other RX sample aimed at a difference of -2048, -2049, below or above full scale
+    aimed = 0;
+    for (int i = RESET_CYCLES; i < total_cycles - 1; i++) begin
+      if (plan[i].rx_in_strobe && $urandom_range(1) == 1) begin
+        for (int part = 0; part < 4; part++) begin
+          plan[i].rx_in_data[12*part +: 12] = edge_part((aimed + part) % 4, signed12(estimate_in_cycle[i+1][12*part +: 12]),
+                                                        plan[i].rx_in_data[12*part +: 12]);
+        end
+        aimed++;
+      end
+    end
   endtask
 
   task automatic check_cycle(int t);
@@ -296,8 +360,13 @@ module slice_tb;
 
     for (int part = 0; part < 4; part++) begin
       difference = longint'(signed12(plan[u].rx_in_data[12*part +: 12])) - longint'(signed12(estimate_in_cycle[u+1][12*part +: 12]));
-      expected[12*part +: 12] = sat12(difference);
+      expected[12*part +: 12] = sat_output(difference);
       saturated_samples += int'(difference != longint'(signed12(expected[12*part +: 12])));
+      edge_count[part][EDGE_AT_MINIMUM] += int'(difference == -2048);
+      edge_count[part][EDGE_BELOW] += int'(difference == -2049);
+      edge_count[part][EDGE_FAR_BELOW] += int'(difference < -2049);
+      edge_count[part][EDGE_ABOVE] += int'(difference > 2047);
+      edge_count[part][EDGE_ZERO_ESTIMATE] += int'(estimate_in_cycle[u+1][12*part +: 12] == 12'h0 && plan[u].rx_in_data[12*part +: 12] == 12'h800);
     end
     sample_checks++;
     if (rx_out_data !== expected) begin
@@ -354,6 +423,19 @@ module slice_tb;
              LANES, ORDERS, seed, FRAMES, commits_new, commits_old, commits_zero, saturated_estimates, halfway_sums);
     $display("slice_tb: %0d strobe checks, %0d sample checks (%0d saturated parts), %0d errors",
              strobe_checks, sample_checks, saturated_samples, errors);
+
+    // each part of both chains must have met every class
+    for (int part = 0; part < 4; part++) begin
+      $display("slice_tb: chain %s %s: %0d at -2048, %0d at -2049, %0d below -2049, %0d above 2047, %0d at RX in -2048 with a zero estimate",
+               (part < 2) ? "a" : "b", (part % 2 == 0) ? "Q" : "I", edge_count[part][EDGE_AT_MINIMUM], edge_count[part][EDGE_BELOW],
+               edge_count[part][EDGE_FAR_BELOW], edge_count[part][EDGE_ABOVE], edge_count[part][EDGE_ZERO_ESTIMATE]);
+      for (int group = 0; group < EDGE_CLASSES; group++) begin
+        if (edge_count[part][group] == 0) begin
+          errors++;
+          $error("slice_tb: chain %s %s never met edge class %0d", (part < 2) ? "a" : "b", (part % 2 == 0) ? "Q" : "I", group);
+        end
+      end
+    end
     if (errors != 0 || sample_checks < FRAMES || commits_new == 0 || commits_old == 0 || commits_zero == 0 || halfway_sums == 0) begin
       $fatal(1, "slice_tb: FAIL");
     end

@@ -17,6 +17,9 @@ module top_units_tb;
   localparam logic [11:0] REF_STATUS = 12'h120;
   localparam logic [11:0] TAP = 12'h200;
 
+  // STATUS[15:12], METAL_REVISION, reads 1 since the first metal-only change
+  localparam logic [31:0] METAL_REVISION_FIELD = 32'h0000_1000;
+
   // clocks with coincident rising edges, axi at half the core rate
   logic core_clk = 1'b1;
   logic axi_clk = 1'b0;
@@ -768,7 +771,9 @@ module top_units_tb;
     expect_read(12'h280, 32'h0, SLVERR);
     expect_write(CONTROL, 32'hFFFF_FFFE, 4'hF, OKAY);
     expect_read(CONTROL, 32'h0, OKAY);
-    expect_read(STATUS, 32'h0, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+    expect_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
 
     // register bus
     expect_write(DELAY + 12'h8, 32'hABCD_0055, 4'hF, OKAY);
@@ -793,7 +798,7 @@ module top_units_tb;
       check(memory[k % 4][k % 2][{3'(2 + k / SET_WORDS), 5'(k % SET_WORDS)}] == 48'(k * 48'h10001 + 1),
             $sformatf("coefficient word %0d not in memory", k));
     end
-    expect_read(STATUS, 32'h0, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
 
     // a write to the set in use is dropped; write one to clear
     writes_before = write_count;
@@ -801,9 +806,11 @@ module top_units_tb;
     coef_valid = 1'b0;
     wait_writes_done();
     check(write_count == writes_before, "write to the set in use was not dropped");
-    expect_read(STATUS, 32'h100, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h100, OKAY);
+    expect_write(STATUS, 32'h0000_F000, 4'hF, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h100, OKAY);
     expect_write(STATUS, 32'h100, 4'hF, OKAY);
-    expect_read(STATUS, 32'h0, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
 
     // set switch while words for the new set are queued; later words for it are dropped
     while (!op_first) begin
@@ -832,7 +839,7 @@ module top_units_tb;
     end
     check(write_count == writes_before + 4, "words accepted after the request were written");
     wait_core(2 * FRAME_CYCLES);
-    expect_read(STATUS, 32'h101, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h101, OKAY);
     expect_read(SET_SELECT, 32'h1, OKAY);
     wait_core(2 * FRAME_CYCLES);
     check(sweep_read_set == 1, "sweeps do not read the new set");
@@ -846,7 +853,7 @@ module top_units_tb;
     coef_valid = 1'b0;
     wait_writes_done();
     check(write_count == writes_before + SET_WORDS, "refill of the old set lost words");
-    expect_read(STATUS, 32'h1, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h1, OKAY);
 
     // a later request replaces a pending one
     while (!op_first) begin
@@ -866,7 +873,7 @@ module top_units_tb;
     join
     wait_writes_done();
     wait_core(2 * FRAME_CYCLES);
-    expect_read(STATUS, 32'h4, OKAY);
+    expect_read(STATUS, METAL_REVISION_FIELD | 32'h4, OKAY);
 
     // register bus access cut by an axi reset at each cycle of the transfer
     register_latency = 20;
@@ -915,7 +922,7 @@ module top_units_tb;
       join
       restart_frames();
       expect_read(DELAY + 12'h1C, 32'h0, OKAY);
-      expect_read(STATUS, 32'h0, OKAY);
+      expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
     end
 
     // a response that is already valid survives a core reset

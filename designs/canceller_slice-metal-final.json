@@ -1,74 +1,0 @@
-{
-  "top": "canceller_slice",
-  "files": [
-    "build/eco/src/rtl/fragaria_pkg.sv",
-    "build/eco/src/rtl/common/*.sv",
-    "build/eco/src/rtl/slice/*.sv"
-  ],
-  "inc": [],
-  "defines": [
-    "FRAGARIA_FINAL"
-  ],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.9042,
-      "target_ns": 0.9042
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "fragaria_tb",
-    "files": [
-      "build/eco/src/rtl/reference/*.sv",
-      "build/eco/src/rtl/top/*.sv",
-      "build/eco/src/tb/fragaria_model.sv",
-      "build/eco/src/tb/fragaria_tb.sv"
-    ],
-    "instance": "dut.u_slice0",
-    "inc": [],
-    "defines": [
-      "FRAGARIA_FINAL"
-    ],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=sets",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=reset_length",
-      "+test=history",
-      "+test=phase",
-      "+test=overrun",
-      "+test=fullscale",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=metal"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/fragaria_model.sv",
-  "macros": [
-    {
-      "name": "fakeram_256x64",
-      "model": "tb/models/fakeram_256x64.sv"
-    }
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/canceller_slice.func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

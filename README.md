@@ -21,6 +21,13 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
+Release 1.3 is in progress: a full-layer revision of both revisions, made
+to meet every power goal at full-scale traffic. Its function is release
+1.2's, which the RTL, the model and the benches now carry in place of the
+patches of release 1.2, and every level is laid out again from the RTL with
+release 1.2's outline, pins, macros and power grid. Until its release run,
+the figures below are release 1.2's.
+
 Release 1.2 of both revisions is commit ab430c5, recorded in
 [runs/release_1.2.rst](runs/release_1.2.rst), and is signed off: one `make
 signoff` from a clean checkout with the release bars gave `SIGNOFF PASS` at
@@ -119,10 +126,10 @@ equivalence), their versions and the step each one runs are listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: the slice's flow through detailed placement in both revisions with the floorplan, utilization, scan and revision checks, equivalence of the placed netlist with the RTL, the early sign-off of every level, the SLVT, scan-shift and four-state checks with their bad inputs, release 1.2's benches on the patched sources with their planted faults, and sign-off's lock, design, bench, mutant and coverage checks (of release 1.1 and, design and bench, of release 1.2) |
+| `make ci` | the test command that CI runs: the slice's flow through detailed placement in both revisions with the floorplan, utilization, scan and revision checks, equivalence of the placed netlist with the RTL, the early sign-off of every level, the SLVT, scan-shift and four-state checks with their bad inputs, the unit and coefficient reset benches, the planted faults of the symmetric saturation and of `METAL_REVISION`, and sign-off's lock, design, bench, mutant and coverage checks |
 | `make place-canceller_slice` | one level through placement (also `reference_unit` and `fragaria_sic`) |
-| `make signoff` | release 1.2 in both revisions side by side: every level from the RTL to GDS as in release 1.1, the change in metal on the slice and the top (`build/LEVEL-metal`, `build/LEVEL-final-metal`) with their views, the whole sign-off run of what ships (the changed slice and top, the reference unit), flat timing, scan shift through every chain, the four-state, coefficient reset, unit and release 1.2 benches, the floorplan and SLVT checks, then the revision comparison; one summary line an item in `build/signoff-summary/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | from what `make signoff` built, without rerunning a layout stage, after its own checks' planted faults (`make handoff-bad-inputs`): the hand-off views of what release 1.2 ships (the changed slice and top, the reference unit) in both revisions, in `build/handoff/base` and `build/handoff/final` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF by corner, SDC by mode) |
+| `make signoff` | both revisions side by side: every level from the RTL to GDS with its views, its whole sign-off run, flat timing, scan shift through every chain, the four-state, coefficient reset and unit benches, the floorplan and SLVT checks, the planted bench faults, then the revision comparison; one summary line an item in `build/signoff-summary/summary.txt`. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | from what `make signoff` built, without rerunning a layout stage, after its own checks' planted faults (`make handoff-bad-inputs`): the hand-off views of every level in both revisions, in `build/handoff/base` and `build/handoff/final` (GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF by corner, SDC by mode) |
 | `make power-breakdown` | power of every level by kind and by unit from the sign-off runs, for [runs/power_breakdown.rst](runs/power_breakdown.rst) |
 | `make check-coefficient-reset`, `make check-units` | the coefficient reset bench and the unit benches, both revisions |
 | `make compare-liberty` | a level's hand-off Liberty model against its routed layout (`COMPARE_LEVEL`) |
@@ -131,12 +138,15 @@ equivalence), their versions and the step each one runs are listed in
 `REVISION=final` builds the final revision and `THREADS` sets the thread
 count (4 by default).
 
-Release 1.1 is rebuilt from its own commit: `git checkout 0c0250a`, then
-`make signoff THREADS=4` with `build/` empty, and `make handoff`; the
-release 1.2 flow builds the same release 1.1 databases on the way. The
-release 1.2 change itself is `eco/*.patch` (RTL, model and benches, applied
-to a copy by `make eco-sources`) and `flow/metal/` with each changed level's
-`metal_change.tcl`.
+Release 1.2 is rebuilt from its own commit: `git checkout ab430c5`, then
+`make signoff THREADS=4` with `build/` empty, and `make handoff`. Release
+1.1 is rebuilt the same way from 0c0250a. The locked bench and model have
+since moved to release 1.2's function, which the RTL now carries, so an
+earlier release rebuilt from its commit fails sign-off's lock item (its
+bench and model differ from the locked ones) and matches its record in
+everything else. Release 1.2's change in metal is `eco/*.patch` and each
+changed level's `metal_change.tcl` at that commit; `flow/metal/` keeps the
+scripts for a next change in metal on this release's routed databases.
 
 Release 1.0 is rebuilt from its own commit: `git checkout 2d3e8f3`, then
 `make signoff THREADS=4` with `build/` empty, and `make handoff`. Its limits
