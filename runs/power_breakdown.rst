@@ -171,3 +171,86 @@ Final revision
 ~~~~~~~~~~~~~~
 
 .. include:: power_tables_1.1-final.rst
+
+Full-scale traffic
+------------------
+
+The figures in this section come from release 1.1's layouts (commit 0c0250a)
+and the estimate testbench, with full-scale coefficients, full-scale TX and
+RX samples and every chain busy (Power with full-scale coefficients,
+Testbench and Method). Each level's full-scale run is printed beside the
+same layout's release run on the bench's workload (runs 96 to 101, called
+the locked workload in the tables). The tables were made by
+``make power-breakdown`` with ``POWER_RUNS`` at the runs of
+``make power-estimate``, ``POWER_COMPARE_RUNS`` at the release run's
+sign-off runs, ``POWER_NETLIST=run`` and ``POWER_BUFFERS=yes``. The buffer
+tables follow each hold and repair buffer's output through further buffers
+and inverters to the pins that it reaches, and class the buffer by the class
+of most of those pins. They will be renewed on release 1.3's full-scale
+runs.
+
+The final revision's slice takes 21.43 mW. By sign-off's groups, the SRAMs
+take 11.70 mW, combinational logic 5.19 mW, registers with their clock pins
+3.19 mW and the clock network 1.36 mW. By unit, the SRAMs take 11.73 mW and
+the MAC lanes and multipliers 5.15 mW. The clock tree buffers follow with
+1.27 mW, then the repair buffers with 1.20 mW, the coefficient buffers with
+0.62 mW, the operand registers with 0.50 mW and the accumulators with
+0.47 mW. Every other unit takes less than 0.2 mW. Note that the unit table's
+repair buffer row also holds 1,057 logic cells (0.28 mW) whose fanout
+reaches mostly repair buffers, since a cell is charged to the row that its
+fanout reaches. The buffer tables count the 1,276 buffers alone (0.93 mW).
+
+From the locked workload to full scale the final slice grows by 2.38 mW.
+Combinational logic gives 1.59 mW of it, registers 0.44 mW, the SRAMs
+0.30 mW and the clock network 0.05 mW. By unit, the MAC lanes and
+multipliers grow from 3.62 to 5.15 mW, the repair buffers from 0.98 to
+1.20 mW, the accumulators from 0.34 to 0.47 mW and the operand registers
+from 0.44 to 0.50 mW. The bench's workload has small coefficients and TX
+frames of varying amplitude, so both the coefficients and the operands
+switch more at full scale. The base revision's slice grows from 16.34 to
+17.84 mW in the same way, with 0.97 mW of combinational logic and 0.27 mW of
+registers. The reference unit grows by 0.24 mW and the top's own logic by
+0.16 mW.
+
+The final slice has 1,916 hold buffers, which take 0.179 mW at full scale.
+1,302 of them reach only SI pins of scan flops, so only shift mode needs
+them, and they take 0.081 mW in functional mode (0.065 mW on the locked
+workload), because each follows the output of the flop before it in the
+chain. Another 238 hold buffers serve the data pins of the operand
+registers (0.072 mW), most of them at the ``op_data`` input pins, and 60
+serve the RX path registers (0.016 mW). The SRAM address, write data and
+enable pins have 139 hold buffers and the coefficient write registers 166,
+together about 0.01 mW. In the base revision 1,074 of the 1,743 hold
+buffers reach only SI pins and take 0.049 mW.
+
+The final slice's 1,276 repair buffers take 0.927 mW. By endpoint, 1,002
+of them (0.883 mW) feed the logic into the multiplier partial product
+registers, which is the multiplier arrays and the coefficient
+multiplexers. The scan enable tree has 154 (no power in functional mode),
+and the remaining 120 buffers on the slot selection logic, clock gate
+enables, SRAM pins and other registers take 0.044 mW. By driver, the logic
+from the coefficient buffers into the partial product registers drives 550
+of them (0.374 mW), the operand registers 263 (0.361 mW), the slot selection
+registers of the coefficient buffers 198 (0.162 mW) and the SRAM address
+logic 3 (0.012 mW). The base slice's 1,090 repair buffers take 0.603 mW,
+with the same three drivers first.
+
+About two thirds of the final slice's power does not depend on the
+coefficients. The SRAMs, clock tree, coefficient buffers, hold and port
+buffers, coefficient write registers, RX path and sweep control take
+14.11 mW at full scale against 13.68 mW on the locked workload, and most
+of that difference is the SRAMs' internal power (0.30 mW). The SRAM clock
+pins and accesses, the clock tree and the registers that load once a frame
+are set by the frame schedule. The MAC lanes, accumulators, repair buffers
+and operand registers carry the rest, and they give 1.94 of the 2.38 mW
+that the slice grows by.
+
+Base revision, full scale
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: power_tables_full_scale-base.rst
+
+Final revision, full scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: power_tables_full_scale-final.rst
