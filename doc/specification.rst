@@ -193,7 +193,9 @@ Coefficient memory schedule
    cycle is spare, and a spare cycle can carry one coefficient write to one
    SRAM of one slice. With strobes 36 cycles apart there are 12 spare cycles
    a frame in the base and 4 in the final revision, with four lanes and with
-   six.
+   six. A six-lane slice serves the reads of its kept words from its
+   coefficient buffer and leaves its SRAMs idle in those cycles (see Slice
+   datapath), which changes nothing in this schedule.
 
 Coefficient sets
    ``SET_IN_USE`` is the set that the coming sweeps read. A write to
@@ -278,8 +280,9 @@ its own that is open exactly in the cycles in which the chip enable is 1.
 ======================== =============================================== ===================================
 SRAM                     gate open in the cycles of                      cycles a frame
 ======================== =============================================== ===================================
-slice SRAM A and B       each read of the set's words (read-ahead and     24 base, 32 final, plus one for
-                         sweep) and each coefficient write to that SRAM   each coefficient write to it
+slice SRAM A and B       each read that the slice makes (read-ahead and   24 base, 32 final, plus one for
+                         sweep, but not a kept word of the kept set) and  each coefficient write to it; 17
+                         each coefficient write to that SRAM              and 23 while the set is unchanged
 reference unit SRAM j    the frame's write and the reads of streams 2j    3
                          and 2j+1
 ======================== =============================================== ===================================
@@ -287,8 +290,10 @@ reference unit SRAM j    the frame's write and the reads of streams 2j    3
 Registers at an input bus load only with the bus's strobe or handshake,
 because the bus may change in every cycle between strobes: the reference
 unit's TX frame register (with ``tx_ref_strobe`` while no frame is held), each
-slice's RX sample register (with ``rx_in_strobe``), and the coefficient
-port's word register (with the ``coef_valid`` and ``coef_ready`` handshake).
+slice's RX sample register (with ``rx_in_strobe``), each slice's operand and
+coefficient write pin registers (with ``op_valid`` and ``cw_valid``), and the
+coefficient port's word register (with the ``coef_valid`` and ``coef_ready``
+handshake).
 The coefficient port's FIFO entries load only when a word is written into
 them, and its ``cw_`` registers only when a word is issued, since the slices
 read ``cw_`` only with ``cw_valid``.
@@ -307,6 +312,44 @@ clock tree stage sizes the gate to ``ICGx8DC_ASAP7_75t_L``, because the
 pin's 25 fF would give the x1 gate an edge of about 360 ps at the slow
 corner. The sized gate gives an edge of about 35 ps and a delay of about
 40 ps there.
+
+Slice datapath
+--------------
+
+A six-lane slice registers the three operands of a sweep cycle at its pins,
+holds them one more stage, and multiplies them in the next cycle with the
+sweep cycle's three coefficients from each chain's coefficient buffer. Each
+complex multiplier splits the operand's I and Q into a signed upper part
+(bits 11:6) and an unsigned lower part (bits 5:0). Its first stage registers
+four sums in 19 bits each, ``aI*bI_hi - aQ*bQ_hi``, ``aI*bI_lo - aQ*bQ_lo``,
+``aI*bQ_hi + aQ*bI_hi`` and ``aI*bQ_lo + aQ*bI_lo``, where ``a`` is the
+coefficient and ``b`` the operand. Its second stage registers
+``pI = (sum_hi << 6) + sum_lo`` and ``pQ`` alike, in 25 bits, exactly as
+the products above.
+
+Coefficient buffer
+   Each chain's buffer has ``KEPT_WORDS`` slots for words 0 to
+   ``KEPT_WORDS - 1`` of a set, the kept words, and ``STREAM_SLOTS`` slots
+   that the other words of a sweep take in turn (word w in slot
+   ``KEPT_WORDS + (w - KEPT_WORDS) mod STREAM_SLOTS``). ``KEPT_WORDS`` is
+   ``PREFETCH_WORDS - 1`` (7 base, 9 final), and ``STREAM_SLOTS`` is
+   ``PREFETCH_WORDS + 2 - (KEPT_WORDS + 1) / 3`` (8 base, 9 final), the
+   fewest in which no word is replaced before its last use. A slot loads
+   only in the cycle after the read that fills it.
+
+   The kept slots hold the words of one set, the kept set, which is valid
+   once the reads of words 0 to ``KEPT_WORDS - 1`` of one frame all came from
+   the SRAMs with no coefficient write to that set in between. While it is
+   valid, a read of a kept word of the kept set leaves both SRAMs idle and
+   the sweep takes the word from its slot. A read of word 0 of another set,
+   or while the kept set is not valid, starts a refill. A coefficient write
+   to the kept set, to either SRAM, and a core reset make it not valid.
+   Because the router never writes the set in use or the coming set, a
+   valid kept set holds exactly what the SRAMs hold at the same addresses.
+   While the set in use stays the same, each SRAM is therefore read 17
+   times a frame in the base and 23 times in the final revision, in place
+   of 24 and 32. Shifting loads every register, the kept set's flag
+   included, so functional operation starts again with a core reset.
 
 Scan
 ----
@@ -426,20 +469,21 @@ Canceller slice
    the sweep cycles that need them; with four lanes word i is read in sweep
    cycle i, in the same cycle as its operands at the pins.
 
-   With six lanes word ``PREFETCH_WORDS + i`` is read in sweep cycle i. In
-   the final revision sweep cycle 20 already needs word 31, which is read in
-   sweep cycle 21, so a six-lane slice takes its operands one cycle later
-   than a four-lane slice. Its read-ahead buffer holds ``PREFETCH_WORDS + 2``
-   words, so the first read of a sweep must not come before the cycle after
-   the last sweep cycle of the previous sweep. The slice's cycle relations
+   With six lanes word ``PREFETCH_WORDS + i`` is read ``OPERAND_LAG`` (2)
+   cycles before sweep cycle i reaches the pins. In the final revision sweep
+   cycle 20 already needs word 31, which is read for sweep cycle 21, so the
+   top sends a six-lane slice its operands two cycles after the reads, and
+   the slice holds them one stage where a four-lane slice holds them two. The
+   first read of a sweep must not come before the cycle after the last sweep
+   cycle of the previous sweep reached the pins. The slice's cycle relations
    at its pins are the following.
 
    =================================================== ========== ==============
    relation                                            four lanes six lanes
    =================================================== ========== ==============
-   ``op_read`` in cycle P, the word serves operands in P to R - 1 P - 1 to R - 2
-   ``op_last`` in cycle c1, hold registers valid from  c1 + 7     c1 + 8
-   smallest distance from ``op_last`` to ``op_commit`` 6          7
+   ``op_read`` in cycle P, the word serves operands in P to R - 1 P + 1 to R
+   ``op_last`` in cycle c1, hold registers valid from  c1 + 7     c1 + 6
+   smallest distance from ``op_last`` to ``op_commit`` 6          5
    ``op_commit`` in cycle c, ``rx_in`` cancelled from  c + 1      c + 1
    ``rx_in`` in cycle u, ``rx_out`` in                 u + 4      u + 4
    =================================================== ========== ==============

@@ -27,13 +27,16 @@ module canceller_slice
   localparam int OPERAND_BITS = OPERANDS * COMPLEX_BITS;
   localparam int WORD_BITS = 2 * COMPLEX_BITS;
 
-  // the multipliers take their inputs in this stage; six lanes wait a cycle
-  // longer, because the last word of a sweep is read after its first use
-  localparam int MULTIPLY_STAGE = (OPERANDS == 2) ? 3 : 4;
+  // the multipliers take their inputs in this stage; six lanes would wait a
+  // cycle longer, because the last word of a sweep is read after its first
+  // use, but their operands arrive OPERAND_LAG cycles after the reads
+  localparam int MULTIPLY_STAGE = ((OPERANDS == 2) ? 3 : 4) - OPERAND_LAG;
   localparam int SUM_STAGE = MULTIPLY_STAGE + 2;
 
   logic                      core_rst_n_q;
 
+  logic                      operand_pin_clk;
+  logic                      write_pin_clk;
   logic [OPERAND_BITS-1:0]   op_data_q;
   logic [7:0]                op_raddr_q;
   logic                      op_commit_q;
@@ -51,6 +54,8 @@ module canceller_slice
 
   logic [OPERAND_BITS-1:0]   operand [1:MULTIPLY_STAGE];
 
+  logic                      ram_read;
+  logic                      read_kept;
   logic                      ram_a_enable;
   logic                      ram_a_write;
   logic                      ram_b_enable;
@@ -79,9 +84,31 @@ module canceller_slice
   end
 
   always_ff @(posedge core_clk) begin
-    op_data_q <= op_data[OPERAND_BITS-1:0];
     op_raddr_q <= op_raddr;
     op_enable_q <= op_enable;
+  end
+
+  // the operand and write registers load only with their valid, since the
+  // buses hold or change freely in between
+  clock_gate u_operand_pin_gate (
+    .clk       (core_clk),
+    .enable    (op_valid),
+    .scan_en   (scan_en),
+    .gated_clk (operand_pin_clk)
+  );
+
+  always_ff @(posedge operand_pin_clk) begin
+    op_data_q <= op_data[OPERAND_BITS-1:0];
+  end
+
+  clock_gate u_write_pin_gate (
+    .clk       (core_clk),
+    .enable    (cw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_pin_clk)
+  );
+
+  always_ff @(posedge write_pin_clk) begin
     cw_chain_q <= cw_chain;
     cw_addr_q <= cw_addr;
     cw_data_q <= cw_data;
@@ -126,11 +153,14 @@ module canceller_slice
     assign operand[stage] = held;
   end
 
-  // coefficient memories; reads and writes never meet in one cycle
+  // coefficient memories; reads and writes never meet in one cycle. A read
+  // that the coefficient buffer can serve from its kept words leaves both
+  // memories idle
   assign ram_a_write = cw_valid_q & ~cw_chain_q;
   assign ram_b_write = cw_valid_q & cw_chain_q;
-  assign ram_a_enable = op_read_q | ram_a_write;
-  assign ram_b_enable = op_read_q | ram_b_write;
+  assign ram_read = op_read_q & ~read_kept;
+  assign ram_a_enable = ram_read | ram_a_write;
+  assign ram_b_enable = ram_read | ram_b_write;
   assign ram_address = op_read_q ? op_raddr_q : cw_addr_q;
   assign ram_wdata = {16'b0, cw_data_q};
 
@@ -157,6 +187,8 @@ module canceller_slice
   // coefficients for the multipliers
   if (OPERANDS == 2) begin : g_direct
     logic read_done;
+
+    assign read_kept = 1'b0;
     logic coefficient_clk;
 
     // word i comes with sweep cycle i, so a register of the read data is enough
@@ -180,17 +212,55 @@ module canceller_slice
       coefficients_b <= ram_b_rdata[WORD_BITS-1:0];
     end
   end else begin : g_buffered
-    localparam int SLOTS = PREFETCH_WORDS + 2;
+    localparam int SLOTS = KEPT_WORDS + STREAM_SLOTS;
 
+    logic [4:0]       word_index;
+    logic [2:0]       word_set;
+    logic             kept_word;
+    logic             kept_valid;
+    logic [2:0]       kept_set;
+    logic             kept_clean;
     logic [SLOTS-1:0] word_slot;
 
-    // a word's slot is its index within the set, modulo the buffer size
+    assign word_index = op_raddr_q[4:0];
+    assign word_set = op_raddr_q[7:5];
+    assign kept_word = word_index < 5'(KEPT_WORDS);
+
+    // the read-ahead words of a set stay in their slots while the set is
+    // read again; a refill starts at word 0 of another set and counts once
+    // all its words arrived with no write to that set in between
+    assign read_kept = op_read_q & kept_word & kept_valid & (kept_set == word_set);
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n_q) begin
+        kept_valid <= 1'b0;
+        kept_set <= 3'd0;
+        kept_clean <= 1'b0;
+      end else if (cw_valid_q && cw_addr_q[7:5] == kept_set) begin
+        kept_valid <= 1'b0;
+        kept_clean <= 1'b0;
+      end else if (op_read_q && kept_word && !read_kept) begin
+        if (word_index == 5'd0) begin
+          kept_valid <= 1'b0;
+          kept_set <= word_set;
+          kept_clean <= 1'b1;
+        end else if (word_index == 5'(KEPT_WORDS - 1)) begin
+          kept_valid <= kept_clean;
+        end
+      end
+    end
+
+    // kept words have a slot each; the others share the stream slots in turn
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_q) begin
         word_slot <= '0;
       end else begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-          word_slot[slot] <= op_read_q && (int'(op_raddr_q[4:0]) % SLOTS == slot);
+          if (slot < KEPT_WORDS) begin
+            word_slot[slot] <= ram_read && int'(word_index) == slot;
+          end else begin
+            word_slot[slot] <= ram_read && !kept_word && (int'(word_index) - KEPT_WORDS) % STREAM_SLOTS == slot - KEPT_WORDS;
+          end
         end
       end
     end

@@ -1,7 +1,7 @@
 module coefficient_buffer
   import fragaria_pkg::*;
 #(
-  parameter int SLOTS = PREFETCH_WORDS + 2
+  parameter int SLOTS = KEPT_WORDS + STREAM_SLOTS
 ) (
   input  logic                             clk,
   input  logic                             scan_en,
@@ -13,6 +13,7 @@ module coefficient_buffer
 );
 
   logic [SLOTS-1:0]          position;
+  logic [SLOTS-1:0]          following;
   logic                      position_odd;
   logic [2*COMPLEX_BITS-1:0] slot_word [SLOTS];
   logic [2*COMPLEX_BITS-1:0] first_word;
@@ -39,28 +40,37 @@ module coefficient_buffer
 
   // slot and half of the first coefficient of the sweep cycle in the
   // multiply stage; each chain's buffer keeps its own copy, because a shared
-  // one could not reach the multiplexers of both chains in one cycle
+  // one could not reach the multiplexers of both chains in one cycle. The
+  // position passes the kept slots once a sweep and then goes round the
+  // stream slots
+  function automatic logic [SLOTS-1:0] next_slot(input logic [SLOTS-1:0] at);
+    next_slot = {at[SLOTS-2:0], 1'b0};
+    next_slot[KEPT_WORDS] = next_slot[KEPT_WORDS] | at[SLOTS-1];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (sweep_start) begin
       position <= SLOTS'(1);
       position_odd <= 1'b0;
     end else if (sweep_advance) begin
       if (position_odd) begin
-        position <= {position[SLOTS-3:0], position[SLOTS-1:SLOTS-2]};
+        position <= next_slot(next_slot(position));
       end else begin
-        position <= {position[SLOTS-2:0], position[SLOTS-1]};
+        position <= next_slot(position);
       end
       position_odd <= ~position_odd;
     end
   end
 
   // the sweep cycle's three coefficients lie in the slot at position and the next
+  assign following = next_slot(position);
+
   always_comb begin
     first_word = '0;
     second_word = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       first_word = first_word | ({(2*COMPLEX_BITS){position[slot]}} & slot_word[slot]);
-      second_word = second_word | ({(2*COMPLEX_BITS){position[(slot+SLOTS-1)%SLOTS]}} & slot_word[slot]);
+      second_word = second_word | ({(2*COMPLEX_BITS){following[slot]}} & slot_word[slot]);
     end
   end
 

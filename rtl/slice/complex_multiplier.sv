@@ -19,14 +19,10 @@ module complex_multiplier (
   logic               partial_clk;
   logic               product_clk;
 
-  logic signed [17:0] partial_ii_high;
-  logic signed [17:0] partial_ii_low;
-  logic signed [17:0] partial_qq_high;
-  logic signed [17:0] partial_qq_low;
-  logic signed [17:0] partial_iq_high;
-  logic signed [17:0] partial_iq_low;
-  logic signed [17:0] partial_qi_high;
-  logic signed [17:0] partial_qi_low;
+  logic signed [18:0] partial_i_high;
+  logic signed [18:0] partial_i_low;
+  logic signed [18:0] partial_q_high;
+  logic signed [18:0] partial_q_low;
 
   // split each operand into a signed upper and an unsigned lower half, so
   // that each stage holds about half the depth of a 12 x 12 multiplier
@@ -51,22 +47,18 @@ module complex_multiplier (
     .gated_clk (product_clk)
   );
 
-  // partial products
+  // partial products, summed by half
   always_ff @(posedge partial_clk) begin
-    partial_ii_high <= 18'(coefficient_i) * 18'(operand_i_high);
-    partial_ii_low <= 18'(coefficient_i) * 18'(operand_i_low);
-    partial_qq_high <= 18'(coefficient_q) * 18'(operand_q_high);
-    partial_qq_low <= 18'(coefficient_q) * 18'(operand_q_low);
-    partial_iq_high <= 18'(coefficient_i) * 18'(operand_q_high);
-    partial_iq_low <= 18'(coefficient_i) * 18'(operand_q_low);
-    partial_qi_high <= 18'(coefficient_q) * 18'(operand_i_high);
-    partial_qi_low <= 18'(coefficient_q) * 18'(operand_i_low);
+    partial_i_high <= 19'(coefficient_i) * 19'(operand_i_high) - 19'(coefficient_q) * 19'(operand_q_high);
+    partial_i_low <= 19'(coefficient_i) * 19'(operand_i_low) - 19'(coefficient_q) * 19'(operand_q_low);
+    partial_q_high <= 19'(coefficient_i) * 19'(operand_q_high) + 19'(coefficient_q) * 19'(operand_i_high);
+    partial_q_low <= 19'(coefficient_i) * 19'(operand_q_low) + 19'(coefficient_q) * 19'(operand_i_low);
   end
 
   // combine halves and form the complex product
   always_ff @(posedge product_clk) begin
-    product_i <= ((25'(partial_ii_high) - 25'(partial_qq_high)) <<< 6) + 25'(partial_ii_low) - 25'(partial_qq_low);
-    product_q <= ((25'(partial_iq_high) + 25'(partial_qi_high)) <<< 6) + 25'(partial_iq_low) + 25'(partial_qi_low);
+    product_i <= (25'(partial_i_high) <<< 6) + 25'(partial_i_low);
+    product_q <= (25'(partial_q_high) <<< 6) + 25'(partial_q_low);
   end
 
 endmodule

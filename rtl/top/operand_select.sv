@@ -38,6 +38,10 @@ module operand_select
     logic       enable;
   } control_t;
 
+  logic [4:0]              lagged_index [OPERAND_LAG+1];
+  logic                    lagged_active [OPERAND_LAG+1];
+  logic                    lagged_first [OPERAND_LAG+1];
+  logic                    lagged_last [OPERAND_LAG+1];
   logic [COMPLEX_BITS-1:0] entry [PADDED_ENTRIES];
   logic [COMPLEX_BITS-1:0] group_operand [OPERANDS][GROUPS];
   logic [COMPLEX_BITS-1:0] selected_operand [OPERANDS];
@@ -56,15 +60,39 @@ module operand_select
     end
   end
 
+  // the operands follow the reads by OPERAND_LAG cycles
+  assign lagged_index[0] = select_index;
+  assign lagged_active[0] = sweep_active;
+  assign lagged_first[0] = sweep_first;
+  assign lagged_last[0] = sweep_last;
+
+  for (genvar stage = 1; stage <= OPERAND_LAG; stage++) begin : g_lag
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        lagged_active[stage] <= 1'b0;
+        lagged_first[stage] <= 1'b0;
+        lagged_last[stage] <= 1'b0;
+      end else begin
+        lagged_active[stage] <= lagged_active[stage-1];
+        lagged_first[stage] <= lagged_first[stage-1];
+        lagged_last[stage] <= lagged_last[stage-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lagged_index[stage] <= lagged_index[stage-1];
+    end
+  end
+
   // first level, eight to one within each group
   always_ff @(posedge clk) begin
     for (int j = 0; j < OPERANDS; j++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(select_index[2:0])) + j];
+        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(lagged_index[OPERAND_LAG][2:0])) + j];
       end
     end
 
-    group_select <= select_index[4:3];
+    group_select <= lagged_index[OPERAND_LAG][4:3];
   end
 
   // second level, one group of each operand
@@ -95,9 +123,9 @@ module operand_select
 
   // sweep control follows the operands through the same stages
   assign control_next = '{
-    valid:  sweep_active,
-    first:  sweep_first,
-    last:   sweep_last,
+    valid:  lagged_active[OPERAND_LAG],
+    first:  lagged_first[OPERAND_LAG],
+    last:   lagged_last[OPERAND_LAG],
     read:   read,
     raddr:  read_address,
     commit: commit,

@@ -257,11 +257,11 @@ module slice_tb;
       end
       for (int i = 0; i < SWEEP_CYCLES; i++) begin
         t = start + frame * FRAME_CYCLES + SWEEP_START + i;
-        plan[t].op_valid = 1'b1;
-        plan[t].op_first = (i == 0);
-        plan[t].op_last = (i == SWEEP_CYCLES - 1);
+        plan[t + OPERAND_LAG].op_valid = 1'b1;
+        plan[t + OPERAND_LAG].op_first = (i == 0);
+        plan[t + OPERAND_LAG].op_last = (i == SWEEP_CYCLES - 1);
         for (int j = 0; j < OPERANDS; j++) begin
-          plan[t].op_data[24*j +: 24] = entry[OPERANDS*i + j];
+          plan[t + OPERAND_LAG].op_data[24*j +: 24] = entry[OPERANDS*i + j];
         end
         read_word(t, set, PREFETCH_WORDS + i);
       end

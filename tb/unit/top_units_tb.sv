@@ -422,31 +422,47 @@ module top_units_tb;
     end
   end
 
+  // the operands follow the reads by OPERAND_LAG cycles, so the schedule is
+  // checked with the reads of that many cycles before
+  logic       read_history [OPERAND_LAG+1];
+  logic [7:0] raddr_history [OPERAND_LAG+1];
+  logic       read_lagged;
+  logic [7:0] raddr_lagged;
+
   always @(posedge core_clk) begin
+    read_history[0] = op_read && top_reset_n;
+    raddr_history[0] = op_raddr;
+    read_lagged = read_history[OPERAND_LAG];
+    raddr_lagged = raddr_history[OPERAND_LAG];
+    for (int stage = OPERAND_LAG; stage > 0; stage--) begin
+      read_history[stage] = read_history[stage-1];
+      raddr_history[stage] = raddr_history[stage-1];
+    end
+
     if (top_reset_n) begin
       check(!(op_read && cw_valid != 4'd0), "op_read and cw_valid in one cycle");
       check($onehot0(cw_valid), "cw_valid to more than one slice");
     end
 
     // reads ahead of a sweep come after the previous sweep, in word order
-    if (op_read && !op_valid && top_reset_n) begin
+    if (read_lagged && !op_valid && top_reset_n) begin
       check(sweep_cycle >= SWEEP_CYCLES || sweeps == 0, "read ahead before the previous sweep ended");
-      check(int'(op_raddr[4:0]) == prefetch_count, "read-ahead word out of order");
+      check(int'(raddr_lagged[4:0]) == prefetch_count, "read-ahead word out of order");
       if (prefetch_count == 0) begin
-        prefetch_set = int'(op_raddr[7:5]);
+        prefetch_set = int'(raddr_lagged[7:5]);
       end
-      check(int'(op_raddr[7:5]) == prefetch_set, "read-ahead set changed");
+      check(int'(raddr_lagged[7:5]) == prefetch_set, "read-ahead set changed");
       prefetch_count++;
     end
 
     if (op_valid && top_reset_n) begin
       if (op_first) begin
         check(prefetch_count == PREFETCH_WORDS, "sweep without its read-ahead words");
-        check(PREFETCH_WORDS == 0 || int'(op_raddr[7:5]) == prefetch_set, "sweep reads another set than its read-ahead");
+        check(PREFETCH_WORDS == 0 || int'(raddr_lagged[7:5]) == prefetch_set, "sweep reads another set than its read-ahead");
         prefetch_count = 0;
         sweep_cycle = 0;
         sweeps <= sweeps + 1;
-        sweep_read_set = int'(op_raddr[7:5]);
+        sweep_read_set = int'(raddr_lagged[7:5]);
         window_frame[2] = window_frame[1];
         window_frame[1] = window_frame[0];
         window_frame[0] = frame_ids.size() > 0 ? frame_ids.pop_front() : -1;
@@ -460,8 +476,9 @@ module top_units_tb;
       operand_checks <= operand_checks + 1;
       check(op_first == (sweep_cycle == 0), "op_first out of place");
       check(op_last == (sweep_cycle == SWEEP_CYCLES - 1), "op_last out of place");
-      check(!op_read || int'(op_raddr[4:0]) == sweep_cycle + PREFETCH_WORDS, "read word out of order");
-      check(!op_read || int'(op_raddr[7:5]) == sweep_read_set, "read set changed within a sweep");
+      check(read_lagged, "sweep cycle without its read");
+      check(!read_lagged || int'(raddr_lagged[4:0]) == sweep_cycle + PREFETCH_WORDS, "read word out of order");
+      check(!read_lagged || int'(raddr_lagged[7:5]) == sweep_read_set, "read set changed within a sweep");
       sweep_cycle++;
     end
 
@@ -812,8 +829,9 @@ module top_units_tb;
     expect_write(STATUS, 32'h100, 4'hF, OKAY);
     expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
 
-    // set switch while words for the new set are queued; later words for it are dropped
-    while (!op_first) begin
+    // set switch while words for the new set are queued; later words for it are dropped.
+    // The sequencer's sweep start sets the pace, since op_first follows it by OPERAND_LAG
+    while (!u_sequencer.sweep_first) begin
       wait_core(1);
     end
     writes_before = write_count;
@@ -856,7 +874,7 @@ module top_units_tb;
     expect_read(STATUS, METAL_REVISION_FIELD | 32'h1, OKAY);
 
     // a later request replaces a pending one
-    while (!op_first) begin
+    while (!u_sequencer.sweep_first) begin
       wait_core(1);
     end
     fork
