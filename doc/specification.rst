@@ -281,8 +281,8 @@ its own that is open exactly in the cycles in which the chip enable is 1.
 SRAM                     gate open in the cycles of                      cycles a frame
 ======================== =============================================== ===================================
 slice SRAM A and B       each read that the slice makes (read-ahead and   24 base, 32 final, plus one for
-                         sweep, but not a kept word of the kept set) and  each coefficient write to it; 17
-                         each coefficient write to that SRAM              and 23 while the set is unchanged
+                         sweep, but not a kept word of the kept set) and  each coefficient write to it; 8
+                         each coefficient write to that SRAM              and 16 while the set is unchanged
 reference unit SRAM j    the frame's write and the reads of streams 2j    3
                          and 2j+1
 ======================== =============================================== ===================================
@@ -316,9 +316,10 @@ corner. The sized gate gives an edge of about 35 ps and a delay of about
 Slice datapath
 --------------
 
-A six-lane slice registers the three operands of a sweep cycle at its pins,
-holds them one more stage, and multiplies them in the next cycle with the
-sweep cycle's three coefficients from each chain's coefficient buffer. Each
+A six-lane slice registers the three operands of a sweep cycle at its pins
+and multiplies them in the next cycle with the sweep cycle's three
+coefficients from each chain's coefficient buffer, which selects them from
+its slots and registers them in the cycle before. Each
 complex multiplier splits the operand's I and Q into a signed upper part
 (bits 11:6) and an unsigned lower part (bits 5:0). Its first stage registers
 four sums in 19 bits each, ``aI*bI_hi - aQ*bQ_hi``, ``aI*bI_lo - aQ*bQ_lo``,
@@ -331,9 +332,10 @@ Coefficient buffer
    Each chain's buffer has ``KEPT_WORDS`` slots for words 0 to
    ``KEPT_WORDS - 1`` of a set, the kept words, and ``STREAM_SLOTS`` slots
    that the other words of a sweep take in turn (word w in slot
-   ``KEPT_WORDS + (w - KEPT_WORDS) mod STREAM_SLOTS``). ``KEPT_WORDS`` is
-   ``PREFETCH_WORDS - 1`` (7 base, 9 final), and ``STREAM_SLOTS`` is
-   ``PREFETCH_WORDS + 2 - (KEPT_WORDS + 1) / 3`` (8 base, 9 final), the
+   ``KEPT_WORDS + (w - KEPT_WORDS) mod STREAM_SLOTS``). ``KEPT_WORDS`` is 16
+   in both revisions, as many as the final slice's utilization band leaves
+   room for, and ``STREAM_SLOTS`` is
+   ``PREFETCH_WORDS + 2 - (KEPT_WORDS + 1) / 3`` (5 base, 7 final), the
    fewest in which no word is replaced before its last use. A slot loads
    only in the cycle after the read that fills it.
 
@@ -343,12 +345,16 @@ Coefficient buffer
    valid, a read of a kept word of the kept set leaves both SRAMs idle and
    the sweep takes the word from its slot. A read of word 0 of another set,
    or while the kept set is not valid, starts a refill. A coefficient write
-   to the kept set, to either SRAM, and a core reset make it not valid.
+   to the kept set, to either SRAM, a read of another kept word of another
+   set (which the sequencer never makes) and a core reset make it not valid.
    Because the router never writes the set in use or the coming set, a
    valid kept set holds exactly what the SRAMs hold at the same addresses.
-   While the set in use stays the same, each SRAM is therefore read 17
-   times a frame in the base and 23 times in the final revision, in place
-   of 24 and 32. Shifting loads every register, the kept set's flag
+   While the set in use stays the same, each SRAM is therefore read 8 times
+   a frame in the base and 16 times in the final revision, in place of 24
+   and 32. A frame that starts another set reads all of them, which costs a
+   final slice about 2.6 mW for that frame, so a set switch in every frame
+   gives about the power of a slice without kept words (see the integration
+   notes). Shifting loads every register, the kept set's flag
    included, so functional operation starts again with a core reset.
 
 Scan
@@ -453,7 +459,8 @@ Canceller slice
    ``op_valid``              in    a sweep cycle; operands on ``op_data``
    ``op_first``              in    first sweep cycle (clears the sums)
    ``op_last``               in    last sweep cycle (rounds into hold)
-   ``op_data[71:0]``         in    operand j in bits 24j+23 to 24j
+   ``op_data[71:0]``         in    operand j in bits 24j+23 to 24j, with six
+                                   lanes two cycles after its ``op_valid``
    ``op_read``               in    read one coefficient word in each SRAM
    ``op_raddr[7:0]``         in    its address ``{set, word}``
    ``op_commit``             in    load the estimate registers
@@ -470,10 +477,14 @@ Canceller slice
    cycle i, in the same cycle as its operands at the pins.
 
    With six lanes word ``PREFETCH_WORDS + i`` is read ``OPERAND_LAG`` (2)
-   cycles before sweep cycle i reaches the pins. In the final revision sweep
-   cycle 20 already needs word 31, which is read for sweep cycle 21, so the
-   top sends a six-lane slice its operands two cycles after the reads, and
-   the slice holds them one stage where a four-lane slice holds them two. The
+   cycles before sweep cycle i reaches the pins (``op_valid``), and the
+   cycle's operands follow ``op_valid`` by ``DATA_DELAY`` (2) cycles. In the
+   final revision sweep cycle 20 already needs word 31, which is read for
+   sweep cycle 21, and a six-lane slice selects its coefficients a stage
+   ahead of the multipliers, so the top sends it its sweep cycles two cycles
+   after the reads and the operands two cycles later still. The slice
+   multiplies the operands straight from its pin register, where a four-lane
+   slice holds them two stages. The
    first read of a sweep must not come before the cycle after the last sweep
    cycle of the previous sweep reached the pins. The slice's cycle relations
    at its pins are the following.
@@ -482,15 +493,16 @@ Canceller slice
    relation                                            four lanes six lanes
    =================================================== ========== ==============
    ``op_read`` in cycle P, the word serves operands in P to R - 1 P + 1 to R
-   ``op_last`` in cycle c1, hold registers valid from  c1 + 7     c1 + 6
-   smallest distance from ``op_last`` to ``op_commit`` 6          5
+   ``op_last`` in cycle c1, hold registers valid from  c1 + 7     c1 + 7
+   smallest distance from ``op_last`` to ``op_commit`` 6          6
    ``op_commit`` in cycle c, ``rx_in`` cancelled from  c + 1      c + 1
    ``rx_in`` in cycle u, ``rx_out`` in                 u + 4      u + 4
    =================================================== ========== ==============
 
-   With four lanes R is the cycle of the next ``op_read``. With six lanes it
-   is the cycle in which word w + ``PREFETCH_WORDS`` + 2 is read, w being the
-   word read in cycle P. Like the reference unit, the slice registers
+   With four lanes R is the cycle of the next ``op_read``. With six lanes,
+   for a word w that takes a stream slot, it is the cycle in which word
+   w + ``STREAM_SLOTS`` is read, and a kept word serves until the next refill
+   (see Slice datapath). Like the reference unit, the slice registers
    ``core_rst_n`` at its pin.
 
 Block ports

@@ -27,15 +27,19 @@ package fragaria_pkg;
   localparam int SET_WORDS = ENTRIES / 2;
   localparam int PREFETCH_WORDS = SET_WORDS - SWEEP_CYCLES;
 
-  // a slice keeps the first read-ahead words of the set in use; the other
-  // words take turns in the stream slots, which a sweep frees at a word and
-  // a half a cycle while the reads arrive at one a cycle
-  localparam int KEPT_WORDS = (PREFETCH_WORDS > 0) ? PREFETCH_WORDS - 1 : 0;
+  // a slice keeps the first words of the set in use, as many as the final
+  // slice's utilization band leaves room for; the other words take turns in
+  // the stream slots, which a sweep frees at a word and a half a cycle while
+  // the reads arrive at one a cycle
+  localparam int KEPT_WORDS = (PREFETCH_WORDS > 0) ? 16 : 0;
   localparam int STREAM_SLOTS = (PREFETCH_WORDS > 0) ? PREFETCH_WORDS + 2 - (KEPT_WORDS + 1) / 3 : 0;
 
-  // with six lanes the operands leave the top this many cycles after the
-  // reads of their coefficients, so that a slice holds them for fewer stages
+  // with six lanes a sweep cycle leaves the top this many cycles after the
+  // reads of its coefficients, and its operands two cycles later still,
+  // while a slice selects their coefficients, so that it multiplies them
+  // straight from its pin register
   localparam int OPERAND_LAG = (OPERANDS == 2) ? 0 : 2;
+  localparam int DATA_DELAY = (OPERANDS == 2) ? 0 : 2;
   localparam int BASIS_CYCLES = (STREAMS * ORDERS) / 2;
 
   // frame timing

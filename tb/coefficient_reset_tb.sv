@@ -193,6 +193,13 @@ module coefficient_reset_tb;
   int open_experiments;
   int matched [HYPOTHESES];
 
+  // slice SRAM reads around a core reset that meets a valid kept set
+  int kept_phase;
+  int slice_reads [4];
+  int slice_hits [4];
+  int slice_hits_before [4];
+  int kept_rx_checks;
+
   // clocks: axi_clk rises on every other core_clk rising edge
   initial begin
     core_clk = 0;
@@ -531,6 +538,10 @@ module coefficient_reset_tb;
     end
     surviving &= agreeing;
     rx_checks++;
+    if (kept_phase == 2 && frame_index >= 0 && frames[frame_index].set == 0 && frames[frame_index].enable
+        && frames[frame_index].epoch == epoch && rx_out_data !== sample.data) begin
+      kept_rx_checks++;
+    end
   endfunction
 
   // status fields in one cycle
@@ -786,6 +797,30 @@ module coefficient_reset_tb;
       $error("COEFFICIENT-RESET FAIL: still running after %0d cycles, %0d errors", CYCLE_LIMIT, error_count);
       $finish;
     end
+  end
+
+  // a read that the kept set serves leaves both SRAMs of the slice idle; the first frame after
+  // a core reset must read every word from the SRAMs
+  function automatic void watch_slice(int slice, logic read, logic [7:0] address, logic enable_a, logic enable_b);
+    if (kept_phase == 0 || read !== 1'b1) begin
+      return;
+    end
+    if (kept_phase == 2 && slice_reads[slice] < SET_WORDS) begin
+      slice_reads[slice]++;
+      if (enable_a !== 1'b1 || enable_b !== 1'b1) begin
+        report_error($sformatf("slice %0d read word %0d of set %0d with SRAM enables (B, A) %b%b in its first frame after the core reset, expected 11",
+                               slice, address[4:0], address[7:5], enable_b, enable_a));
+      end
+    end else if (enable_a === 1'b0 && enable_b === 1'b0) begin
+      slice_hits[slice]++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    watch_slice(0, dut.u_slice0.op_read_q, dut.u_slice0.op_raddr_q, dut.u_slice0.u_ram_a.enable, dut.u_slice0.u_ram_b.enable);
+    watch_slice(1, dut.u_slice1.op_read_q, dut.u_slice1.op_raddr_q, dut.u_slice1.u_ram_a.enable, dut.u_slice1.u_ram_b.enable);
+    watch_slice(2, dut.u_slice2.op_read_q, dut.u_slice2.op_raddr_q, dut.u_slice2.u_ram_a.enable, dut.u_slice2.u_ram_b.enable);
+    watch_slice(3, dut.u_slice3.op_read_q, dut.u_slice3.op_raddr_q, dut.u_slice3.u_ram_a.enable, dut.u_slice3.u_ram_b.enable);
   end
 
   // drivers, one step in every cycle
@@ -1111,6 +1146,64 @@ module coefficient_reset_tb;
     noted.delete();
   endtask
 
+  // set 0 loaded while another set is in use, switched in until every slice serves its kept words,
+  // then a core reset in mid-sweep; set 0 is in use again after the reset
+  task automatic kept_set_across_reset();
+    longint first_strobe;
+    longint fall;
+    longint rise;
+
+    tx_running = 0;
+    for (int word = 0; word < SET_WORDS; word++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        queue_word(coefficient_word(chain, word, {pack(16 + word, -8 - chain), pack(8 + chain, 24 - word)}), -1);
+      end
+    end
+    wait_coef_idle();
+    words.delete();
+    live.delete();
+
+    tx_running = 1;
+    axi_write(CONTROL, 1);
+    switch_to(0);
+    first_strobe = next_grid(cycle + 1);
+    wait_until(first_strobe + 4 * FRAME_CYCLES);
+    kept_phase = 1;
+    fall = first_strobe + 4 * FRAME_CYCLES + (SWEEP_FIRST + SWEEP_LAST) / 2;
+    rise = fall + CORE_RESET_CYCLES;
+    wait_until(fall - 1);
+    tx_quiet = 1;
+    wait_until(fall);
+    core_rst_n = 0;
+    slice_hits_before = slice_hits;
+    wait_until(rise);
+    core_rst_n = 1;
+    kept_phase = 2;
+    slice_reads = '{default: 0};
+    slice_hits = '{default: 0};
+    wait_until(rise + READY_RISE - 1);
+    tx_quiet = 0;
+    axi_write(CONTROL, 1);
+    wait_axi_idle();
+    wait_until(rise + 10 * FRAME_CYCLES);
+
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("kept set, slice %0d: %0d reads served by the kept set in the frame of the core reset, %0d of %0d words read from the SRAMs in the first frame after it, %0d served by the kept set later",
+               slice, slice_hits_before[slice], slice_reads[slice], SET_WORDS, slice_hits[slice]);
+      if (slice_hits_before[slice] == 0) begin
+        report_error($sformatf("slice %0d served no read by the kept set in the frame of the core reset", slice));
+      end
+      if (slice_reads[slice] < SET_WORDS) begin
+        report_error($sformatf("slice %0d made %0d reads after the core reset, fewer than a frame's %0d", slice, slice_reads[slice], SET_WORDS));
+      end
+    end
+    $display("kept set: %0d RX samples with a nonzero estimate checked against set 0 after the core reset", kept_rx_checks);
+    if (kept_rx_checks < INFORMATIVE_SAMPLES) begin
+      report_error("set 0 was not read back through the RX output after the core reset");
+    end
+    kept_phase = 0;
+  endtask
+
   initial begin
     int single_phase;
 
@@ -1142,6 +1235,8 @@ module coefficient_reset_tb;
     axi_state = 0;
     experiment = 0;
     observing = 0;
+    kept_phase = 0;
+    kept_rx_checks = 0;
 
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -1207,6 +1302,8 @@ module coefficient_reset_tb;
     for (int phase = 0; phase < FRAME_CYCLES; phase++) begin
       run_experiment(KIND_BACKLOG, phase, 0);
     end
+
+    kept_set_across_reset();
 
     $display("%0d experiments, %0d words: %0d kept, %0d lost, %0d open in %0d experiments; %0d RX samples and %0d STATUS reads checked",
              experiment, total_words, total_kept, total_lost, total_open, open_experiments, rx_checks, status_checks);

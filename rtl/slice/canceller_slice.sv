@@ -27,10 +27,11 @@ module canceller_slice
   localparam int OPERAND_BITS = OPERANDS * COMPLEX_BITS;
   localparam int WORD_BITS = 2 * COMPLEX_BITS;
 
-  // the multipliers take their inputs in this stage; six lanes would wait a
-  // cycle longer, because the last word of a sweep is read after its first
-  // use, but their operands arrive OPERAND_LAG cycles after the reads
-  localparam int MULTIPLY_STAGE = ((OPERANDS == 2) ? 3 : 4) - OPERAND_LAG;
+  // the multipliers take their inputs in this stage; six lanes would wait
+  // two cycles longer, because the last word of a sweep is read after its
+  // first use and their coefficients are selected in a stage of their own,
+  // but their sweep cycles arrive OPERAND_LAG cycles after the reads
+  localparam int MULTIPLY_STAGE = ((OPERANDS == 2) ? 3 : 5) - OPERAND_LAG;
   localparam int SUM_STAGE = MULTIPLY_STAGE + 2;
 
   logic                      core_rst_n_q;
@@ -52,7 +53,8 @@ module canceller_slice
   logic [SUM_STAGE+1:1]      sweep_end;
   logic                      op_read_q;
 
-  logic [OPERAND_BITS-1:0]   operand [1:MULTIPLY_STAGE];
+  logic                      operand_load;
+  logic [OPERAND_BITS-1:0]   operand [DATA_DELAY+1:MULTIPLY_STAGE];
 
   logic                      ram_read;
   logic                      read_kept;
@@ -89,10 +91,17 @@ module canceller_slice
   end
 
   // the operand and write registers load only with their valid, since the
-  // buses hold or change freely in between
+  // buses hold or change freely in between; op_data follows op_valid by
+  // DATA_DELAY cycles
+  if (DATA_DELAY > 0) begin : g_data_late
+    assign operand_load = sweep_valid[DATA_DELAY];
+  end else begin : g_data_with_valid
+    assign operand_load = op_valid;
+  end
+
   clock_gate u_operand_pin_gate (
     .clk       (core_clk),
-    .enable    (op_valid),
+    .enable    (operand_load),
     .scan_en   (scan_en),
     .gated_clk (operand_pin_clk)
   );
@@ -133,9 +142,9 @@ module canceller_slice
   end
 
   // operands wait for the coefficients
-  assign operand[1] = op_data_q;
+  assign operand[DATA_DELAY+1] = op_data_q;
 
-  for (genvar stage = 2; stage <= MULTIPLY_STAGE; stage++) begin : g_operand
+  for (genvar stage = DATA_DELAY + 2; stage <= MULTIPLY_STAGE; stage++) begin : g_operand
     logic                    stage_clk;
     logic [OPERAND_BITS-1:0] held;
 
@@ -228,7 +237,9 @@ module canceller_slice
 
     // the read-ahead words of a set stay in their slots while the set is
     // read again; a refill starts at word 0 of another set and counts once
-    // all its words arrived with no write to that set in between
+    // all its words arrived with no write to that set in between. A kept
+    // word read from another set's refill spoils the kept set, since it
+    // takes that word's slot
     assign read_kept = op_read_q & kept_word & kept_valid & (kept_set == word_set);
 
     always_ff @(posedge core_clk) begin
@@ -244,6 +255,9 @@ module canceller_slice
           kept_valid <= 1'b0;
           kept_set <= word_set;
           kept_clean <= 1'b1;
+        end else if (word_set != kept_set) begin
+          kept_valid <= 1'b0;
+          kept_clean <= 1'b0;
         end else if (word_index == 5'(KEPT_WORDS - 1)) begin
           kept_valid <= kept_clean;
         end
@@ -272,8 +286,8 @@ module canceller_slice
       .scan_en       (scan_en),
       .word_slot     (word_slot),
       .word          (ram_a_rdata[WORD_BITS-1:0]),
-      .sweep_start   (sweep_start[MULTIPLY_STAGE-1]),
-      .sweep_advance (sweep_valid[MULTIPLY_STAGE]),
+      .sweep_start   (sweep_start[MULTIPLY_STAGE-2]),
+      .sweep_advance (sweep_valid[MULTIPLY_STAGE-1]),
       .coefficients  (coefficients_a)
     );
 
@@ -284,8 +298,8 @@ module canceller_slice
       .scan_en       (scan_en),
       .word_slot     (word_slot),
       .word          (ram_b_rdata[WORD_BITS-1:0]),
-      .sweep_start   (sweep_start[MULTIPLY_STAGE-1]),
-      .sweep_advance (sweep_valid[MULTIPLY_STAGE]),
+      .sweep_start   (sweep_start[MULTIPLY_STAGE-2]),
+      .sweep_advance (sweep_valid[MULTIPLY_STAGE-1]),
       .coefficients  (coefficients_b)
     );
   end

@@ -12,8 +12,11 @@ module coefficient_buffer
   output logic [MAX_OPERANDS*COMPLEX_BITS-1:0] coefficients
 );
 
+  logic                      position_clk;
   logic [SLOTS-1:0]          position;
   logic [SLOTS-1:0]          following;
+  logic [MAX_OPERANDS*COMPLEX_BITS-1:0] selected;
+  logic                      coefficient_clk;
   logic                      position_odd;
   logic [2*COMPLEX_BITS-1:0] slot_word [SLOTS];
   logic [2*COMPLEX_BITS-1:0] first_word;
@@ -48,11 +51,20 @@ module coefficient_buffer
     next_slot[KEPT_WORDS] = next_slot[KEPT_WORDS] | at[SLOTS-1];
   endfunction
 
-  always_ff @(posedge clk) begin
+  // the position is clocked through a gate like the partial product
+  // registers that it feeds, so both sit at the same depth of the tree
+  clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (sweep_start | sweep_advance),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (sweep_start) begin
       position <= SLOTS'(1);
       position_odd <= 1'b0;
-    end else if (sweep_advance) begin
+    end else begin
       if (position_odd) begin
         position <= next_slot(next_slot(position));
       end else begin
@@ -76,10 +88,23 @@ module coefficient_buffer
 
   always_comb begin
     if (position_odd) begin
-      coefficients = {second_word, first_word[2*COMPLEX_BITS-1:COMPLEX_BITS]};
+      selected = {second_word, first_word[2*COMPLEX_BITS-1:COMPLEX_BITS]};
     end else begin
-      coefficients = {second_word[COMPLEX_BITS-1:0], first_word};
+      selected = {second_word[COMPLEX_BITS-1:0], first_word};
     end
+  end
+
+  // the multipliers start from a register, and the selection has a stage
+  // of its own
+  clock_gate u_coefficient_gate (
+    .clk       (clk),
+    .enable    (sweep_advance),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficients <= selected;
   end
 
 endmodule

@@ -38,7 +38,7 @@ module operand_select
     logic       enable;
   } control_t;
 
-  logic [4:0]              lagged_index [OPERAND_LAG+1];
+  logic [4:0]              lagged_index [OPERAND_LAG+DATA_DELAY+1];
   logic                    lagged_active [OPERAND_LAG+1];
   logic                    lagged_first [OPERAND_LAG+1];
   logic                    lagged_last [OPERAND_LAG+1];
@@ -60,7 +60,8 @@ module operand_select
     end
   end
 
-  // the operands follow the reads by OPERAND_LAG cycles
+  // a sweep cycle follows its reads by OPERAND_LAG cycles, and its
+  // operands follow it by DATA_DELAY more
   assign lagged_index[0] = select_index;
   assign lagged_active[0] = sweep_active;
   assign lagged_first[0] = sweep_first;
@@ -78,7 +79,9 @@ module operand_select
         lagged_last[stage] <= lagged_last[stage-1];
       end
     end
+  end
 
+  for (genvar stage = 1; stage <= OPERAND_LAG + DATA_DELAY; stage++) begin : g_index_lag
     always_ff @(posedge clk) begin
       lagged_index[stage] <= lagged_index[stage-1];
     end
@@ -88,11 +91,11 @@ module operand_select
   always_ff @(posedge clk) begin
     for (int j = 0; j < OPERANDS; j++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(lagged_index[OPERAND_LAG][2:0])) + j];
+        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(lagged_index[OPERAND_LAG+DATA_DELAY][2:0])) + j];
       end
     end
 
-    group_select <= lagged_index[OPERAND_LAG][4:3];
+    group_select <= lagged_index[OPERAND_LAG+DATA_DELAY][4:3];
   end
 
   // second level, one group of each operand

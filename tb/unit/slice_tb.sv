@@ -3,11 +3,33 @@
 module slice_tb;
   import fragaria_pkg::*;
 
+  // random frames after the directed ones; a run can ask for fewer, or for none of either
+`ifdef SLICE_RANDOM_FRAMES
+  localparam int FRAMES = `SLICE_RANDOM_FRAMES;
+`else
   localparam int FRAMES = 60;
+`endif
+`ifdef SLICE_DIRECTED
+  localparam bit DIRECTED = `SLICE_DIRECTED;
+`else
+  localparam bit DIRECTED = 1;
+`endif
+
   localparam int RESET_CYCLES = 16;
   localparam int SWEEP_START = FRAME_CYCLES - SWEEP_CYCLES;
-  localparam int COMMIT_SPACING = (LANES == 4) ? 6 : 7;
+  localparam int COMMIT_SPACING = (LANES == 4) ? 6 : 8;
   localparam int RX_LATENCY = 4;
+
+  // cycles from a sweep cycle at the pins to its multipliers, and from op_last to the hold registers
+  localparam int MULTIPLY_DELAY = ((LANES == 4) ? 3 : 5) - OPERAND_LAG;
+  localparam int HOLD_DELAY = 7;
+
+  // what a cycle does to the kept set
+  localparam int KEPT_NONE = 0;
+  localparam int KEPT_REFILLED = 1;
+  localparam int KEPT_WRITE = 2;
+  localparam int KEPT_WRITE_IN_REFILL = 3;
+  localparam int KEPT_RESET = 4;
 
   // RX out parts by the difference from the estimate: -2048, -2049, below -2049, above 2047, and
   // an RX in of -2048 against a zero estimate
@@ -40,6 +62,17 @@ module slice_tb;
     logic        rx_in_strobe;
     logic [47:0] rx_in_data;
   } stimulus_t;
+
+  typedef struct {
+    bit active;
+    bit directed;
+    int set;
+    int write_before;
+    int write_after;
+    int write_address;
+    int reset_at;
+    int reset_end;
+  } frame_plan_t;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n;
@@ -79,6 +112,29 @@ module slice_tb;
   int          saturated_samples;
   int          halfway_sums;
   int          edge_count [4][EDGE_CLASSES];
+
+  // sweep and SRAM expectations by cycle
+  logic [143:0] coefficient_due [int];
+  int           coefficient_entry [int];
+  int           coefficient_set [int];
+  logic [47:0]  hold_due [int];
+  bit           read_q [];
+  bit           write_q [];
+  bit           kept_read [];
+  bit           refill_start [];
+  int           kept_change [];
+  logic [1:0]   enable_due [];
+
+  int          enable_checks;
+  int          coefficient_checks;
+  int          hold_checks;
+  int          kept_reads;
+  int          memory_reads;
+  int          refills;
+  int          refills_done;
+  int          write_invalidations;
+  int          refill_invalidations;
+  int          reset_invalidations;
 
   canceller_slice dut (.*);
 
@@ -201,24 +257,126 @@ module slice_tb;
     frame_words[1][word] = memory[1][plan[t].op_raddr];
   endtask
 
+  function automatic frame_plan_t frame_of(int set);
+    frame_plan_t frame;
+    frame.active = 1'b1;
+    frame.directed = 1'b1;
+    frame.set = set;
+    frame.write_before = -1;
+    frame.write_after = -1;
+    frame.write_address = 0;
+    frame.reset_at = -1;
+    frame.reset_end = 0;
+    return frame;
+  endfunction
+
+  // frames aimed at the kept words; set 7 is left out because all its words are equal
+  task automatic directed_frames(ref frame_plan_t frames [$]);
+    int          first;
+    int          second;
+    int          reset_set;
+    frame_plan_t frame;
+
+    first = $urandom_range(6, 1);
+    second = (first + $urandom_range(4, 0)) % 6 + 1;
+
+    // a core reset makes set 0 the kept set, not valid; the frames around the resets read set 0,
+    // so that a reset which left it valid would serve reads
+    reset_set = 0;
+
+    // one set: a refill, then hits, also across a write to another set
+    frames.push_back(frame_of(first));
+    frames.push_back(frame_of(first));
+    frame = frame_of(first);
+    frame.write_before = second * 32 + $urandom_range(KEPT_WORDS - 1);
+    frames.push_back(frame);
+
+    // a write to the kept set between two of its frames
+    frame = frame_of(first);
+    frame.write_before = first * 32 + $urandom_range(KEPT_WORDS - 1);
+    frames.push_back(frame);
+    frames.push_back(frame_of(first));
+
+    // another set, while the first is rewritten, then the first again
+    frames.push_back(frame_of(second));
+    frame = frame_of(second);
+    frame.write_before = first * 32 + $urandom_range(KEPT_WORDS - 1);
+    frames.push_back(frame);
+    frames.push_back(frame_of(first));
+    frames.push_back(frame_of(first));
+
+    // a write to the kept set after three of its hits
+    frame = frame_of(first);
+    frame.write_after = 3;
+    frame.write_address = first * 32 + $urandom_range(2);
+    frames.push_back(frame);
+    frames.push_back(frame_of(first));
+
+    // a write to the set in refill, after its word was read
+    frame = frame_of(reset_set);
+    frame.write_after = 4;
+    frame.write_address = reset_set * 32 + $urandom_range(3);
+    frames.push_back(frame);
+    frames.push_back(frame_of(reset_set));
+    frames.push_back(frame_of(reset_set));
+
+    // a core reset in mid-sweep while the kept set is valid; the slot after it stays idle, and the
+    // reset ends in the cycle before the next frame, so the slice takes that frame's first read in
+    // its first cycle out of reset
+    frame = frame_of(reset_set);
+    frame.reset_at = SWEEP_START + SWEEP_CYCLES / 2;
+    frame.reset_end = 2 * FRAME_CYCLES - 1;
+    frames.push_back(frame);
+    frame = frame_of(reset_set);
+    frame.active = 1'b0;
+    frames.push_back(frame);
+    frames.push_back(frame_of(reset_set));
+    frames.push_back(frame_of(reset_set));
+
+    // a core reset in mid-refill, after four reads and after the previous
+    // frame's sums reached the hold registers
+    frame = frame_of(second);
+    frame.reset_at = OPERAND_LAG + 4;
+    frame.reset_end = FRAME_CYCLES - 1;
+    frames.push_back(frame);
+    frames.push_back(frame_of(second));
+    frames.push_back(frame_of(second));
+  endtask
+
   task automatic build_plan();
     int          start;
+    int          base;
     int          t;
     int          set;
+    int          previous_set;
     int          shift;
     int          reads;
+    int          cycle;
+    int          cut;
     int          commit;
     int          spacing;
     int          final_reset;
     bit          saturated;
+    bit          previous_ready;
     int          aimed;
+    frame_plan_t frames [$];
+    frame_plan_t frame;
     logic [23:0] entry [];
     logic [23:0] coefficient [];
     logic [47:0] sweep_hold;
     logic [47:0] previous_hold;
     logic [47:0] committed [int];
 
-    total_cycles = RESET_CYCLES + 512 + 8 + FRAMES * FRAME_CYCLES + 64 + RESET_CYCLES + 64;
+    if (DIRECTED) begin
+      directed_frames(frames);
+    end
+    for (int frame_index = 0; frame_index < FRAMES; frame_index++) begin
+      frame = frame_of(0);
+      frame.directed = 1'b0;
+      frames.push_back(frame);
+    end
+
+    total_cycles = RESET_CYCLES + 512 + 8 + frames.size() * FRAME_CYCLES + 64 + RESET_CYCLES + 64;
     plan = new[total_cycles];
     estimate_in_cycle = new[total_cycles];
     for (int i = 0; i < total_cycles; i++) begin
@@ -239,31 +397,100 @@ module slice_tb;
     entry = new[MAX_OPERANDS * SWEEP_CYCLES];
     coefficient = new[ENTRIES];
     previous_hold = 'x;
-    for (int frame = 0; frame < FRAMES; frame++) begin
-      set = ($urandom_range(3) == 0) ? HALF_SET : $urandom_range(7);
-      shift = (set == HALF_SET) ? $urandom_range(9, 4) : $urandom_range(9);
+    previous_ready = 1'b0;
+    previous_set = -1;
+    for (int frame_index = 0; frame_index < frames.size(); frame_index++) begin
+      frame = frames[frame_index];
+      base = start + frame_index * FRAME_CYCLES;
+      if (!frame.active) begin
+        previous_ready = 1'b0;
+        continue;
+      end
+
+      if (frame.directed) begin
+        set = frame.set;
+        shift = $urandom_range(9);
+      end else begin
+        if (previous_set >= 0 && $urandom_range(1) == 1) begin
+          set = previous_set;
+        end else begin
+          set = ($urandom_range(3) == 0) ? HALF_SET : $urandom_range(7);
+        end
+        shift = (set == HALF_SET) ? $urandom_range(9, 4) : $urandom_range(9);
+      end
+      previous_set = set;
+
+      // a frame cut by a core reset places nothing from that cycle on
+      cut = (frame.reset_at >= 0) ? frame.reset_at : 2 * FRAME_CYCLES;
+
+      // the first read ahead waits for the previous sweep's last operands at the pins
       reads = 0;
-      for (int cycle = 0; cycle < SWEEP_START; cycle++) begin
-        t = start + frame * FRAME_CYCLES + cycle;
-        if (reads < PREFETCH_WORDS && ($urandom_range(SWEEP_START - cycle - 1) < PREFETCH_WORDS - reads)) begin
-          read_word(t, set, reads);
-          reads++;
-        end else if ($urandom_range(1) == 1) begin
-          write_word(t, $urandom_range(1), $urandom_range(255));
+      if (frame.directed) begin
+        cycle = previous_ready ? OPERAND_LAG : 0;
+        if (frame.write_before >= 0) begin
+          write_word(base, $urandom_range(1), frame.write_before);
+          cycle = (cycle > 0) ? cycle : 1;
+        end
+        while (reads < PREFETCH_WORDS && cycle < cut) begin
+          if (reads == frame.write_after) begin
+            write_word(base + cycle, $urandom_range(1), frame.write_address);
+            frame.write_after = -1;
+          end else begin
+            read_word(base + cycle, set, reads);
+            reads++;
+          end
+          cycle++;
+        end
+      end else begin
+        for (cycle = 0; cycle < SWEEP_START; cycle++) begin
+          t = base + cycle;
+          if (cycle >= OPERAND_LAG && reads < PREFETCH_WORDS && ($urandom_range(SWEEP_START - cycle - 1) < PREFETCH_WORDS - reads)) begin
+            read_word(t, set, reads);
+            reads++;
+          end else if ($urandom_range(1) == 1) begin
+            write_word(t, $urandom_range(1), $urandom_range(255));
+          end
         end
       end
       for (int e = 0; e < MAX_OPERANDS * SWEEP_CYCLES; e++) begin
         entry[e] = (e < ENTRIES) ? random_sample(shift) : '0;
       end
       for (int i = 0; i < SWEEP_CYCLES; i++) begin
-        t = start + frame * FRAME_CYCLES + SWEEP_START + i;
-        plan[t + OPERAND_LAG].op_valid = 1'b1;
-        plan[t + OPERAND_LAG].op_first = (i == 0);
-        plan[t + OPERAND_LAG].op_last = (i == SWEEP_CYCLES - 1);
-        for (int j = 0; j < OPERANDS; j++) begin
-          plan[t + OPERAND_LAG].op_data[24*j +: 24] = entry[OPERANDS*i + j];
+        t = base + SWEEP_START + i;
+        if (SWEEP_START + i + OPERAND_LAG < cut) begin
+          plan[t + OPERAND_LAG].op_valid = 1'b1;
+          plan[t + OPERAND_LAG].op_first = (i == 0);
+          plan[t + OPERAND_LAG].op_last = (i == SWEEP_CYCLES - 1);
+          for (int j = 0; j < OPERANDS; j++) begin
+            plan[t + OPERAND_LAG + DATA_DELAY].op_data[24*j +: 24] = entry[OPERANDS*i + j];
+          end
         end
-        read_word(t, set, PREFETCH_WORDS + i);
+        if (SWEEP_START + i < cut) begin
+          read_word(t, set, PREFETCH_WORDS + i);
+        end
+      end
+
+      if (frame.reset_at >= 0) begin
+        for (int i = base + frame.reset_at; i < base + frame.reset_end; i++) begin
+          plan[i].rst_n = 1'b0;
+        end
+        previous_ready = 1'b0;
+        continue;
+      end
+
+      // what the multipliers and the hold registers must see
+      for (int i = 0; i < SWEEP_CYCLES; i++) begin
+        t = base + SWEEP_START + i + OPERAND_LAG + MULTIPLY_DELAY;
+        coefficient_entry[t] = OPERANDS * i;
+        coefficient_set[t] = set;
+        coefficient_due[t] = 'x;
+        for (int chain = 0; chain < 2; chain++) begin
+          for (int j = 0; j < OPERANDS; j++) begin
+            if (OPERANDS * i + j < ENTRIES) begin
+              coefficient_due[t][72*chain + 24*j +: 24] = frame_words[chain][(OPERANDS*i + j)/2][24*((OPERANDS*i + j)%2) +: 24];
+            end
+          end
+        end
       end
       for (int chain = 0; chain < 2; chain++) begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -272,10 +499,12 @@ module slice_tb;
         sweep_hold[24*chain +: 24] = chain_estimate(coefficient, entry, saturated);
         saturated_estimates += int'(saturated);
       end
+      t = base + SWEEP_START + SWEEP_CYCLES - 1;
+      hold_due[t + OPERAND_LAG + HOLD_DELAY] = sweep_hold;
 
       // commit one cycle early now and then: the previous sweep's result must load
       spacing = COMMIT_SPACING + $urandom_range(3);
-      if (frame > 0 && $urandom_range(3) == 0) begin
+      if (previous_ready && $urandom_range(3) == 0) begin
         spacing = COMMIT_SPACING - 1;
       end
       commit = t + spacing;
@@ -294,6 +523,7 @@ module slice_tb;
       plan[commit].rx_in_strobe = 1'b1;
       plan[commit + 1].rx_in_strobe = 1'b1;
       previous_hold = sweep_hold;
+      previous_ready = 1'b1;
     end
 
     // random RX strobes everywhere, a reset near the end
@@ -327,6 +557,131 @@ module slice_tb;
                                                         plan[i].rx_in_data[12*part +: 12]);
         end
         aimed++;
+      end
+    end
+  endtask
+
+  // the kept set as the specification defines it, and the SRAM enables that follow, cycle by
+  // cycle; the slice registers core_rst_n, op_read and cw_valid at its pins
+  task automatic plan_kept_words();
+    bit valid;
+    int kept_set;
+    bit clean;
+    int word;
+    bit in_reset;
+
+    read_q = new[total_cycles];
+    write_q = new[total_cycles];
+    kept_read = new[total_cycles];
+    refill_start = new[total_cycles];
+    kept_change = new[total_cycles];
+    enable_due = new[total_cycles];
+
+    valid = 1'b0;
+    kept_set = 0;
+    clean = 1'b0;
+    for (int k = 0; k < total_cycles; k++) begin
+      kept_change[k] = KEPT_NONE;
+      if (k < 2) begin
+        continue;
+      end
+      in_reset = !plan[k-2].rst_n;
+      read_q[k] = !in_reset && plan[k-1].op_read;
+      write_q[k] = !in_reset && plan[k-1].cw_valid;
+
+      // the edge that ends cycle k - 1
+      if (in_reset) begin
+        if (valid || clean) begin
+          kept_change[k] = KEPT_RESET;
+        end
+        valid = 1'b0;
+        kept_set = 0;
+        clean = 1'b0;
+      end else if (write_q[k-1] && int'(plan[k-2].cw_addr[7:5]) == kept_set) begin
+        if (valid) begin
+          kept_change[k] = KEPT_WRITE;
+        end else if (clean) begin
+          kept_change[k] = KEPT_WRITE_IN_REFILL;
+        end
+        valid = 1'b0;
+        clean = 1'b0;
+      end else if (read_q[k-1] && !kept_read[k-1] && int'(plan[k-2].op_raddr[4:0]) < KEPT_WORDS) begin
+        word = int'(plan[k-2].op_raddr[4:0]);
+        if (word == 0) begin
+          valid = 1'b0;
+          kept_set = int'(plan[k-2].op_raddr[7:5]);
+          clean = 1'b1;
+        end else if (word == KEPT_WORDS - 1) begin
+          valid = clean;
+          kept_change[k] = clean ? KEPT_REFILLED : KEPT_NONE;
+        end
+      end
+
+      // cycle k
+      word = int'(plan[k-1].op_raddr[4:0]);
+      kept_read[k] = read_q[k] && word < KEPT_WORDS && valid && int'(plan[k-1].op_raddr[7:5]) == kept_set;
+      refill_start[k] = read_q[k] && word == 0 && !kept_read[k];
+      enable_due[k][0] = (read_q[k] && !kept_read[k]) || (write_q[k] && !plan[k-1].cw_chain);
+      enable_due[k][1] = (read_q[k] && !kept_read[k]) || (write_q[k] && plan[k-1].cw_chain);
+    end
+  endtask
+
+  function automatic string access_in(int t);
+    if (read_q[t]) begin
+      return $sformatf("read of word %0d of set %0d %s", plan[t-1].op_raddr[4:0], plan[t-1].op_raddr[7:5],
+                       kept_read[t] ? "served by the kept set" : "from the SRAMs");
+    end
+    if (write_q[t]) begin
+      return $sformatf("write of SRAM %s at %h", plan[t-1].cw_chain ? "B" : "A", plan[t-1].cw_addr);
+    end
+    return "idle cycle";
+  endfunction
+
+  // SRAM enables, the coefficients at the multipliers and the hold registers
+  task automatic check_sweep(int t);
+    logic [143:0] seen;
+    logic [1:0]   enable_seen;
+    int           e;
+
+    if (t >= 2) begin
+      enable_seen = {dut.u_ram_b.enable, dut.u_ram_a.enable};
+      enable_checks++;
+      if (enable_seen !== enable_due[t]) begin
+        errors++;
+        $error("cycle %0d: SRAM enables (B, A) %b, expected %b on the %s", t, enable_seen, enable_due[t], access_in(t));
+      end else begin
+        kept_reads += int'(kept_read[t]);
+        memory_reads += int'(read_q[t] && !kept_read[t]);
+        refills += int'(refill_start[t]);
+        refills_done += int'(kept_change[t] == KEPT_REFILLED);
+        write_invalidations += int'(kept_change[t] == KEPT_WRITE);
+        refill_invalidations += int'(kept_change[t] == KEPT_WRITE_IN_REFILL);
+        reset_invalidations += int'(kept_change[t] == KEPT_RESET);
+      end
+    end
+
+    if (coefficient_due.exists(t)) begin
+      seen = {dut.coefficients_b[71:0], dut.coefficients_a[71:0]};
+      for (int chain = 0; chain < 2; chain++) begin
+        for (int j = 0; j < OPERANDS; j++) begin
+          e = coefficient_entry[t] + j;
+          if (e < ENTRIES) begin
+            coefficient_checks++;
+            if (seen[72*chain + 24*j +: 24] !== coefficient_due[t][72*chain + 24*j +: 24]) begin
+              errors++;
+              $error("cycle %0d: chain %s multiplies entry %0d by %h, but word %0d of set %0d gave %h when it was read",
+                     t, chain ? "b" : "a", e, seen[72*chain + 24*j +: 24], e / 2, coefficient_set[t], coefficient_due[t][72*chain + 24*j +: 24]);
+            end
+          end
+        end
+      end
+    end
+
+    if (hold_due.exists(t)) begin
+      hold_checks++;
+      if ({dut.hold_b, dut.hold_a} !== hold_due[t]) begin
+        errors++;
+        $error("cycle %0d: hold registers %h, expected estimates %h", t, {dut.hold_b, dut.hold_a}, hold_due[t]);
       end
     end
   endtask
@@ -394,10 +749,12 @@ module slice_tb;
     rx_in_data = '0;
 
     build_plan();
+    plan_kept_words();
 
     for (int t = 0; t < total_cycles; t++) begin
       @(negedge core_clk);
       check_cycle(t);
+      check_sweep(t);
       if (scan_out !== 4'b0) begin
         errors++;
         $error("cycle %0d: scan_out %b", t, scan_out);
@@ -424,6 +781,37 @@ module slice_tb;
     $display("slice_tb: %0d strobe checks, %0d sample checks (%0d saturated parts), %0d errors",
              strobe_checks, sample_checks, saturated_samples, errors);
 
+    // the model's memories against the SRAMs' own
+    for (int address = 0; address < 256; address++) begin
+      if (dut.u_ram_a.u_ram.mem[address] !== {16'b0, memory[0][address]} || dut.u_ram_b.u_ram.mem[address] !== {16'b0, memory[1][address]}) begin
+        errors++;
+        $error("slice_tb: SRAM words at %h are %h and %h (A, B), the model's %h and %h", address, dut.u_ram_a.u_ram.mem[address],
+               dut.u_ram_b.u_ram.mem[address], memory[0][address], memory[1][address]);
+      end
+    end
+
+    // the kept words, each case seen at least once
+    $display("slice_tb: %0d SRAM enable checks, %0d coefficient checks, %0d hold checks",
+             enable_checks, coefficient_checks, hold_checks);
+    $display("slice_tb: KEPT_WORDS %0d: %0d reads served by the kept set, %0d from the SRAMs, %0d refills (%0d completed), %0d invalidations by write (%0d more in mid-refill), %0d by core reset",
+             KEPT_WORDS, kept_reads, memory_reads, refills, refills_done, write_invalidations, refill_invalidations, reset_invalidations);
+    if (kept_reads == 0) begin
+      errors++;
+      $error("slice_tb: no read was served by the kept set");
+    end
+    if (refills_done == 0) begin
+      errors++;
+      $error("slice_tb: no refill of the kept set completed");
+    end
+    if (write_invalidations == 0) begin
+      errors++;
+      $error("slice_tb: no write invalidated the kept set");
+    end
+    if (DIRECTED && (refill_invalidations == 0 || reset_invalidations == 0)) begin
+      errors++;
+      $error("slice_tb: no write in mid-refill or no core reset met the kept set");
+    end
+
     // each part of both chains must have met every class
     for (int part = 0; part < 4; part++) begin
       $display("slice_tb: chain %s %s: %0d at -2048, %0d at -2049, %0d below -2049, %0d above 2047, %0d at RX in -2048 with a zero estimate",
@@ -436,7 +824,7 @@ module slice_tb;
         end
       end
     end
-    if (errors != 0 || sample_checks < FRAMES || commits_new == 0 || commits_old == 0 || commits_zero == 0 || halfway_sums == 0) begin
+    if (errors != 0 || sample_checks < FRAMES || coefficient_checks == 0 || hold_checks == 0 || commits_new == 0 || commits_old == 0 || commits_zero == 0 || halfway_sums == 0) begin
       $fatal(1, "slice_tb: FAIL");
     end
     $display("slice_tb: PASS");

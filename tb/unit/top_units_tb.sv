@@ -429,7 +429,13 @@ module top_units_tb;
   logic       read_lagged;
   logic [7:0] raddr_lagged;
 
+  // and the operands follow their sweep cycle by DATA_DELAY cycles
+  logic                                 data_due [DATA_DELAY+1];
+  int                                   data_cycle [DATA_DELAY+1];
+  logic [MAX_OPERANDS*COMPLEX_BITS-1:0] data_expected [DATA_DELAY+1];
+
   always @(posedge core_clk) begin
+    data_due[0] = 1'b0;
     read_history[0] = op_read && top_reset_n;
     raddr_history[0] = op_raddr;
     read_lagged = read_history[OPERAND_LAG];
@@ -445,8 +451,12 @@ module top_units_tb;
     end
 
     // reads ahead of a sweep come after the previous sweep, in word order
-    if (read_lagged && !op_valid && top_reset_n) begin
+    // the first read ahead comes after the previous sweep's last cycle reached the pins
+    if (op_read && op_raddr[4:0] == 5'd0 && top_reset_n) begin
       check(sweep_cycle >= SWEEP_CYCLES || sweeps == 0, "read ahead before the previous sweep ended");
+    end
+
+    if (read_lagged && !op_valid && top_reset_n) begin
       check(int'(raddr_lagged[4:0]) == prefetch_count, "read-ahead word out of order");
       if (prefetch_count == 0) begin
         prefetch_set = int'(raddr_lagged[7:5]);
@@ -467,19 +477,31 @@ module top_units_tb;
         window_frame[1] = window_frame[0];
         window_frame[0] = frame_ids.size() > 0 ? frame_ids.pop_front() : -1;
       end
+      data_due[0] = 1'b1;
+      data_cycle[0] = sweep_cycle;
       for (int j = 0; j < MAX_OPERANDS; j++) begin
-        logic [COMPLEX_BITS-1:0] expected;
-        expected = (j < OPERANDS) ? expected_entry(OPERANDS * sweep_cycle + j) : '0;
-        check(op_data[COMPLEX_BITS*j +: COMPLEX_BITS] === expected,
-              $sformatf("sweep cycle %0d operand %0d is %h, expected %h", sweep_cycle, j, op_data[COMPLEX_BITS*j +: COMPLEX_BITS], expected));
+        data_expected[0][COMPLEX_BITS*j +: COMPLEX_BITS] = (j < OPERANDS) ? expected_entry(OPERANDS * sweep_cycle + j) : '0;
       end
-      operand_checks <= operand_checks + 1;
       check(op_first == (sweep_cycle == 0), "op_first out of place");
       check(op_last == (sweep_cycle == SWEEP_CYCLES - 1), "op_last out of place");
       check(read_lagged, "sweep cycle without its read");
       check(!read_lagged || int'(raddr_lagged[4:0]) == sweep_cycle + PREFETCH_WORDS, "read word out of order");
       check(!read_lagged || int'(raddr_lagged[7:5]) == sweep_read_set, "read set changed within a sweep");
       sweep_cycle++;
+    end
+
+    if (data_due[DATA_DELAY] && top_reset_n) begin
+      for (int j = 0; j < MAX_OPERANDS; j++) begin
+        check(op_data[COMPLEX_BITS*j +: COMPLEX_BITS] === data_expected[DATA_DELAY][COMPLEX_BITS*j +: COMPLEX_BITS],
+              $sformatf("sweep cycle %0d operand %0d is %h, expected %h", data_cycle[DATA_DELAY], j,
+                        op_data[COMPLEX_BITS*j +: COMPLEX_BITS], data_expected[DATA_DELAY][COMPLEX_BITS*j +: COMPLEX_BITS]));
+      end
+      operand_checks <= operand_checks + 1;
+    end
+    for (int stage = DATA_DELAY; stage > 0; stage--) begin
+      data_due[stage] = data_due[stage-1];
+      data_cycle[stage] = data_cycle[stage-1];
+      data_expected[stage] = data_expected[stage-1];
     end
 
     if (op_commit && top_reset_n) begin
