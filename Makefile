@@ -236,7 +236,8 @@ endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
 # sign-off of both revisions: every level laid out from the RTL to GDS, its
-# whole sign-off run, its full-scale power run and the project's own checks.
+# whole sign-off run, its power on the full-scale workload and the project's
+# own checks, the footprint of release 1.2 among them.
 # The two revisions run side by side at every step, and in each the
 # partitions' layouts and sign-off runs too, each with THREADS threads. Every
 # item runs in a make of its own and adds one line to the summary; an item
@@ -282,6 +283,15 @@ define revision_signoffs
   $(call signoff_item,$(1),signoff/fragaria_sic,$(1):layout/fragaria_sic,signoff-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
 endef
 
+# each level's power on the full-scale workload, judged by sign-off's power
+# and goals checks against the locked goals; the top counts the partitions'
+# full-scale figures: $(call revision_full_scale,REVISION)
+define revision_full_scale
+( $(call signoff_item,$(1),full_scale/reference_unit,$(1):layout/reference_unit,full-scale-reference_unit,$(call run_lock,$(1),reference_unit)) ) & \
+  ( $(call signoff_item,$(1),full_scale/canceller_slice,$(1):layout/canceller_slice,full-scale-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
+  $(call signoff_item,$(1),full_scale/fragaria_sic,$(1):layout/fragaria_sic $(1):full_scale/reference_unit $(1):full_scale/canceller_slice,full-scale-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
+endef
+
 # the own checks of one revision: $(call revision_checks,REVISION)
 define revision_checks
 $(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing); \
@@ -291,6 +301,7 @@ $(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing); \
   $(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1)); \
   $(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1)); \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),footprint/$(level),$(1):layout/fragaria_sic,check-footprint-$(level));) \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/fragaria_sic,check-slvt-$(level),$(final_netlists));)
 endef
 
@@ -301,10 +312,15 @@ signoff:
 	  ( $(MAKE) --no-print-directory REVISION=final $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/final-synthesis.log 2>&1 ) & wait
 	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
 	+@( $(call revision_signoffs,base) ) & ( $(call revision_signoffs,final) ) & wait
+	+@( $(call revision_full_scale,base) ) & ( $(call revision_full_scale,final) ) & wait
 	+@( $(call revision_checks,base) ) & ( $(call revision_checks,final) ) & wait
 	+@$(call signoff_item,final,bench_faults,,check-bench-faults)
+	+@$(call signoff_item,final,kept_words_faults,,check-kept-words-bad)
+	+@$(call signoff_item,final,full_scale_bench_bad,,check-full-scale-bench-bad)
+	+@$(call signoff_item,final,full_scale_table,base:full_scale/fragaria_sic final:full_scale/fragaria_sic,full-scale-table)
 	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:layout/$(level) final:layout/$(level),check-revisions-$(level));)
 	+@$(call signoff_item,final,revisions_bad,base:layout/canceller_slice,check-revisions-bad)
+	+@$(call signoff_item,final,footprint_bad,base:layout/canceller_slice,check-footprint-bad)
 	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
 	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -336,9 +352,11 @@ ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fra
 
 include flow/fragaria_sic/top.mk
 include checks/checks.mk
+include checks/footprint.mk
 include checks/power.mk
 
 include flow/handoff.mk
 include flow/metal/metal.mk
 include checks/bench_faults.mk
-include checks/power_estimate.mk
+include checks/kept_words.mk
+include checks/full_scale.mk

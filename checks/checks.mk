@@ -260,7 +260,8 @@ ci-function:
 # both revisions, whose placed layouts must agree like the routed ones
 .PHONY: ci-checks ci-revisions
 ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice ci-revisions \
-  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults check-bad-inputs \
+  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults \
+  check-kept-words-bad check-full-scale-designs check-full-scale-bench-bad check-bad-inputs \
   ci-function
 
 ci-revisions: $(canceller_slice_base_DIR)/5_place.odb

@@ -1,11 +1,13 @@
 `timescale 1ns/1ps
 
-module power_estimate_tb;
+module full_scale_tb;
 
   import fragaria_pkg::*;
 
   localparam int BUS_BITS = STREAMS * COMPLEX_BITS;
   localparam int CHAINS = STREAMS;
+  localparam int SLICES = CHAINS / 2;
+  localparam int SETS = 8;
   localparam int RESET_CYCLES = 32;
   localparam int RX_PHASE = 17;
   localparam int RX_LATENCY = 4;
@@ -14,11 +16,22 @@ module power_estimate_tb;
   localparam int OUTPUT_TIMEOUT = 2 * FRAME_CYCLES;
 
   // every stream's history is valid from this frame on, since delays reach 40
-  // frames back and the filter three more; power is counted from here
+  // frames back and the filter three more, so power is counted from here
   localparam int BUSY_FRAME = 48;
 
   // share of cancelled samples that must differ from their input
   localparam int CHANGED_PERCENT = 90;
+
+  // every frame reads each word of the set in use once, and each other cycle
+  // of the frame can write one word
+  localparam int SPARE_CYCLES = FRAME_CYCLES - SET_WORDS;
+
+  // the sweeps read set 1 and the writer fills sets 2 to 7 in turn. Set 0 is in
+  // use until the switch and set 1 is the requested set, so neither is written
+  localparam int READ_SET = 1;
+  localparam int FIRST_SPARE_SET = 2;
+  localparam int SPARE_SETS = SETS - FIRST_SPARE_SET;
+  localparam int LOAD_WORDS = CHAINS * SET_WORDS;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] SET_SELECT = 12'h004;
@@ -49,6 +62,22 @@ module power_estimate_tb;
   realtime busy_from;
   realtime busy_to;
 
+  // strobes seen at the ports
+  bit watching;
+  longint last_tx_strobe;
+  longint last_rx_strobe;
+
+  // coefficient writer and the words that the port accepts
+  bit writing;
+  bit offer_taken;
+  int write_index;
+  int accepted_words;
+  int frame_words;
+  int seen_frames;
+  int fewest_words;
+  int most_words;
+  int judged_frames;
+
   // cancelled samples, counted once cancellation is enabled
   bit counting;
   int counted_samples;
@@ -62,6 +91,24 @@ module power_estimate_tb;
     return bus;
   endfunction
 
+  // the writer's words: every word of set 1, then sets 2 to 7 over and over.
+  // Slices take turns, so every slice is written in every frame
+  function automatic logic [63:0] coefficient_word(int index);
+    logic [1:0] slice;
+    logic side;
+    int word;
+    int set;
+    slice = 2'(index % SLICES);
+    side = 1'((index / SLICES) % 2);
+    word = (index / CHAINS) % SET_WORDS;
+    if (index < LOAD_WORDS) begin
+      set = READ_SET;
+    end else begin
+      set = FIRST_SPARE_SET + ((index - LOAD_WORDS) / LOAD_WORDS) % SPARE_SETS;
+    end
+    return {5'b0, slice, side, 3'(set), 5'(word), 24'($urandom), 24'($urandom)};
+  endfunction
+
   function automatic void report_error(string message);
     $display("ERROR cycle %0d: %s", cycle, message);
     error_count++;
@@ -69,6 +116,7 @@ module power_estimate_tb;
 
   function automatic void finish_run();
     $display("%0d TX frames, %0d RX samples in, %0d out, %0d of %0d cancelled samples changed", tx_frames, rx_samples, out_samples, changed_samples, counted_samples);
+    $display("%0d coefficient words accepted, %0d to %0d a frame over %0d busy frames, %0d spare cycles a frame", accepted_words, fewest_words, most_words, judged_frames, SPARE_CYCLES);
     $display("FIGURE frames %0d", tx_frames);
     if (busy_from > 0 && busy_to > busy_from) begin
       $display("FIGURE busy_from_ns %0.3f", busy_from);
@@ -82,6 +130,28 @@ module power_estimate_tb;
       $display("BENCH FAIL (%0d errors)", error_count);
     end
     $finish;
+  endfunction
+
+  // words accepted in one frame: once the port's FIFO is full, each spare
+  // cycle writes a word and frees room for the next
+  function automatic void judge_frame(int frame);
+    if (frame < BUSY_FRAME || frame > frames) begin
+      return;
+    end
+    judged_frames++;
+    if (frame_words < fewest_words) begin
+      fewest_words = frame_words;
+    end
+    if (frame_words > most_words) begin
+      most_words = frame_words;
+    end
+    if (frame_words == 0) begin
+      report_error($sformatf("coefficient writes stopped: frame %0d accepted no word", frame));
+      finish_run();
+    end else if (frame_words < SPARE_CYCLES) begin
+      report_error($sformatf("frame %0d accepted %0d coefficient words against %0d spare cycles", frame, frame_words, SPARE_CYCLES));
+      finish_run();
+    end
   endfunction
 
   // clocks: axi_clk rises on every other core_clk rising edge
@@ -100,8 +170,8 @@ module power_estimate_tb;
     end
   end
 
-  // TX and RX strobes every frame, with full-scale samples on every stream and chain;
-  // the data lines carry random values between strobes, as in the workload run
+  // TX and RX strobes every frame, with full-scale samples on every stream and
+  // chain. The data lines carry random values between strobes, as in the workload run
   always @(negedge core_clk) begin
     logic [BUS_BITS-1:0] rx_data;
     cycle++;
@@ -129,6 +199,52 @@ module power_estimate_tb;
     if (cycle > watchdog_cycles) begin
       report_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
       finish_run();
+    end
+  end
+
+  // coefficient writer: a word is offered in every cycle, so the port takes
+  // one whenever its FIFO has room. coef_ready read here is the value that the
+  // next rising edge samples
+  always @(negedge core_clk) begin
+    if (offer_taken) begin
+      write_index++;
+      coef_data = coefficient_word(write_index);
+    end
+    coef_valid = writing;
+    offer_taken = writing && coef_ready === 1'b1;
+  end
+
+  // ports as the rising edge samples them: strobes must keep coming while
+  // traffic runs, and the words accepted are counted for each frame
+  always @(posedge core_clk) begin
+    if (watching) begin
+      if (tx_ref_strobe === 1'b1) begin
+        last_tx_strobe = cycle;
+      end else if (tx_ref_strobe !== 1'b0) begin
+        report_error("TX strobe driven unknown");
+      end
+      if (rx_in_strobe === 1'b1) begin
+        last_rx_strobe = cycle;
+      end else if (rx_in_strobe !== 1'b0) begin
+        report_error("RX in strobe driven unknown");
+      end
+      if (cycle - last_tx_strobe > FRAME_CYCLES) begin
+        report_error($sformatf("TX strobes stopped: the last was driven in cycle %0d", last_tx_strobe));
+        finish_run();
+      end
+      if (cycle - last_rx_strobe > FRAME_CYCLES) begin
+        report_error($sformatf("RX in strobes stopped: the last was driven in cycle %0d", last_rx_strobe));
+        finish_run();
+      end
+    end
+    if (core_rst_n && tx_ref_strobe === 1'b1) begin
+      judge_frame(seen_frames);
+      seen_frames++;
+      frame_words = 0;
+    end
+    if (core_rst_n && coef_valid === 1'b1 && coef_ready === 1'b1) begin
+      accepted_words++;
+      frame_words++;
     end
   end
 
@@ -160,7 +276,7 @@ module power_estimate_tb;
     end
   end
 
-  // register access; the slave takes a write with its address and data together
+  // register access, where the slave takes a write only with its address and data together
   task automatic axi_write(logic [11:0] address, logic [31:0] data);
     @(negedge core_clk iff !axi_clk);
     s_axi_awaddr = address;
@@ -206,47 +322,13 @@ module power_estimate_tb;
     s_axi_rready = 0;
   endtask
 
-  // every word of a set, both coefficients random over the whole 12-bit range of I and Q
-  task automatic load_set(int set);
-    logic [1:0] slice;
-    logic side;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      slice = 2'(chain >> 1);
-      side = chain[0];
-      for (int word = 0; word < SET_WORDS; word++) begin
-        coef_data = {5'b0, slice, side, 3'(set), 5'(word), 24'($urandom), 24'($urandom)};
-        coef_valid = 1;
-        while (coef_ready !== 1'b1) begin
-          @(negedge core_clk);
-        end
-        @(negedge core_clk);
-      end
-    end
-    coef_valid = 0;
-  endtask
-
-  task automatic wait_writes_done();
-    logic [31:0] status;
-    for (int poll = 0; poll < 400; poll++) begin
-      axi_read(STATUS, status);
-      if (!status[5]) begin
-        return;
-      end
-      repeat (16) @(negedge core_clk);
-    end
-    report_error("WRITES_PENDING never cleared");
-    finish_run();
-  endtask
-
+  // the switch waits for the words of set 1, which were all taken before it
   task automatic switch_to(int set);
     logic [31:0] status;
     axi_write(SET_SELECT, 32'(set));
     for (int poll = 0; poll < 400; poll++) begin
       axi_read(STATUS, status);
       if (!status[4] && int'(status[2:0]) == set) begin
-        if (status[8]) begin
-          report_error($sformatf("WRITE_DROPPED set after loading set %0d", set));
-        end
         return;
       end
       repeat (16) @(negedge core_clk);
@@ -282,6 +364,16 @@ module power_estimate_tb;
     rx_samples = 0;
     out_samples = 0;
     last_out = 0;
+    watching = 0;
+    writing = 0;
+    offer_taken = 0;
+    write_index = 0;
+    accepted_words = 0;
+    frame_words = 0;
+    seen_frames = 0;
+    fewest_words = FRAME_CYCLES;
+    most_words = 0;
+    judged_frames = 0;
     counting = 0;
     counted_samples = 0;
     changed_samples = 0;
@@ -295,7 +387,7 @@ module power_estimate_tb;
     rx_in_strobe = 0;
     rx_in_data = '0;
     coef_valid = 0;
-    coef_data = '0;
+    coef_data = coefficient_word(0);
     s_axi_awaddr = '0;
     s_axi_awvalid = 0;
     s_axi_wdata = '0;
@@ -307,7 +399,7 @@ module power_estimate_tb;
     s_axi_rready = 0;
     scan_en = 0;
     scan_in = '0;
-    $display("run power estimate, seed %0d, ORDERS %0d, LANES %0d, %0d frames, period %0.4f ns", seed, ORDERS, LANES, frames, period_ns);
+    $display("run full scale, seed %0d, ORDERS %0d, LANES %0d, %0d frames, period %0.4f ns", seed, ORDERS, LANES, frames, period_ns);
 
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1;
@@ -317,30 +409,33 @@ module power_estimate_tb;
       report_error($sformatf("IDENT reads %h", data));
     end
 
-    // set 1 before traffic, then frames on every stream and chain with cancellation on
+    // set 1 first, then the spare sets for the rest of the run
     configure_reference();
-    load_set(1);
-    wait_writes_done();
+    writing = 1;
+    wait (accepted_words >= LOAD_WORDS);
+
+    // frames on every stream and chain, set 1 in use and cancellation on
+    @(negedge core_clk);
     tx_next = cycle + 2;
     rx_next = cycle + 2 + RX_PHASE;
     last_out = cycle;
+    last_tx_strobe = cycle + 2;
+    last_rx_strobe = cycle + 2 + RX_PHASE;
     traffic = 1;
-    switch_to(1);
+    watching = 1;
+    switch_to(READ_SET);
     axi_write(CONTROL, 32'h1);
 
     // cancelled samples are judged from the first frame that the enable reaches
     repeat (4 * FRAME_CYCLES) @(negedge core_clk);
     counting = 1;
-    wait (tx_frames >= frames / 2);
-
-    // set 2 loads in the spare cycles and takes over mid-traffic
-    load_set(2);
-    wait_writes_done();
-    switch_to(2);
     wait (tx_frames >= frames);
     repeat (FRAME_CYCLES - 1) @(negedge core_clk);
     busy_to = $realtime;
+    judge_frame(seen_frames);
+    watching = 0;
     traffic = 0;
+    writing = 0;
     repeat (ESTIMATE_DELAY + RX_LATENCY + 2 * FRAME_CYCLES) @(negedge core_clk);
 
     if (rx_sent.size() != 0) begin
@@ -350,6 +445,21 @@ module power_estimate_tb;
       report_error($sformatf("only %0d cancelled samples counted", counted_samples));
     end else if (100 * changed_samples < CHANGED_PERCENT * counted_samples) begin
       report_error($sformatf("cancellation changed only %0d of %0d samples", changed_samples, counted_samples));
+    end
+    if (write_index != accepted_words) begin
+      report_error($sformatf("the writer moved on %0d times, the port accepted %0d words", write_index, accepted_words));
+    end
+    if (judged_frames != frames - BUSY_FRAME + 1) begin
+      report_error($sformatf("coefficient writes judged in %0d frames of %0d", judged_frames, frames - BUSY_FRAME + 1));
+    end
+
+    // no word was dropped, and the sweeps still read set 1
+    axi_read(STATUS, data);
+    if (data[8]) begin
+      report_error("WRITE_DROPPED set: a coefficient word was dropped");
+    end
+    if (int'(data[2:0]) != READ_SET || data[4] || data[5]) begin
+      report_error($sformatf("STATUS reads %h after the writes, expected set %0d in use and nothing pending", data, READ_SET));
     end
     finish_run();
   end
