@@ -302,7 +302,8 @@ $(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing); \
   $(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1)); \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),footprint/$(level),$(1):layout/fragaria_sic,check-footprint-$(level));) \
-  $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/fragaria_sic,check-slvt-$(level),$(final_netlists));)
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/fragaria_sic,check-slvt-$(level),$(final_netlists));) \
+  $(call signoff_item,$(1),metal_ready,$(1):layout/canceller_slice,check-metal-ready)
 endef
 
 .PHONY: signoff

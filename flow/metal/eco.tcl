@@ -36,14 +36,14 @@ global_route -end_incremental
 
 # the router may move wires of other nets to make way: every net that the
 # change does not touch is held as it is
-set held 0
+set held {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [lsearch -exact -sorted $touched [$net getName]] < 0} {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [lsearch -exact -sorted $touched [$net getName]] < 0} {
     $net setDoNotTouch 1
-    incr held
+    lappend held $net
   }
 }
-puts "metal change: $held nets held"
+puts "metal change: [llength $held] nets held"
 
 # the router may still move a held wire to make way; a route that moved
 # one is taken back and drawn again from the next seed of the router
@@ -104,8 +104,8 @@ set summary [open $reports/metal_nets.txt w]
 puts $summary [join $touched \n]
 close $summary
 
-# the saved database leaves every net free for a later change
-foreach net [$block getNets] {
+# the saved database leaves the held nets free for a later change
+foreach net $held {
   $net setDoNotTouch 0
 }
 
@@ -125,6 +125,9 @@ report_worst_slack -min >> $reports/metal_slack.txt
 report_tns -min >> $reports/metal_slack.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/metal_worst_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/metal_worst_hold.txt
+# a change that uses no spare gate has no path of its own
 set through [lmap name $metal_used {get_pins $name/Y}]
-report_checks -path_delay max -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_setup.txt
-report_checks -path_delay min -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_hold.txt
+if {[llength $through] > 0} {
+  report_checks -path_delay max -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_setup.txt
+  report_checks -path_delay min -through $through -group_path_count 8 -format full_clock_expanded > $reports/metal_hold.txt
+}

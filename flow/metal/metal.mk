@@ -180,3 +180,12 @@ paths-metal-$(1): $($(1)_metal_DIR)/final.odb
 endef
 $(eval $(call metal_paths_rules,canceller_slice,$(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)-metal))
 $(eval $(call metal_paths_rules,fragaria_sic,$(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)-metal))
+
+# the change scripts on this release's routed slice with a change that maps
+# nothing: the script must route, keep every cell and held layer, and leave
+# the database's dont_touch nets as it found them
+.PHONY: check-metal-ready
+check-metal-ready: $(canceller_slice_DIR)/final.odb
+	@$(MAKE) --no-print-directory METAL_FROM=$(METAL_FROM) METAL_CHANGE_canceller_slice=tests/cases/metal_empty_change.tcl \
+	  canceller_slice_metal_DIR=build/checks/metal_ready$(BUILD_SUFFIX) metal-canceller_slice
+	@grep '^metal change: 0 spare gates used, 0 nets routed' build/checks/metal_ready$(BUILD_SUFFIX)/logs/metal.log
