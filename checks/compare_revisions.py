@@ -243,6 +243,16 @@ def power_grid(statements, vias, units):
     return grid
 
 
+def spares(statements):
+    """Count of the spare cells and their ties by master."""
+    found = Counter()
+    for statement in statements:
+        words = statement.split()
+        if len(words) >= 3 and words[0] == "-" and re.fullmatch(r"spare_\d+_(\d+|tie)", words[1]):
+            found[words[2]] += 1
+    return dict(sorted(found.items()))
+
+
 def footprint(design, masters, partitions):
     """What the chip's floorplan depends on in one layout."""
     numbers = [int(word) for word in re.findall(r"-?\d+", design["outline"])]
@@ -253,6 +263,7 @@ def footprint(design, masters, partitions):
         "pins": {name: pin_words(name, statement) for name, statement in sorted(pins(design["pins"]).items())},
         "pin_order": pin_order(design["pins"], numbers) if len(numbers) == 4 else {},
         "macros": {name: list(place) for name, place in sorted(macros(design["components"], masters).items())},
+        "spares": spares(design["components"]),
     }
     if partitions:
         found["channels"] = channels(design["components"], partitions, design["units"])
@@ -329,6 +340,13 @@ def compare_record(record, layout):
     detail = (f"{len(record.get('macros', {}))} macros in the record and {len(layout['macros'])} in the layout, "
               f"{len(found)} differ in name, master, location or orientation")
     results.append(("macros", same, detail + "".join(f"; {line}" for line in found[:5])))
+
+    # spare cells, the same mix and count as released
+    found = differences(record.get("spares", {}), layout["spares"], labels, str)
+    same = not found and len(layout["spares"]) > 0
+    detail = (f"{sum(layout['spares'].values())} spare cells and ties in the layout, "
+              f"{sum(record.get('spares', {}).values())} in the record, {len(found)} masters differ in count")
+    results.append(("spares", same, detail + "".join(f"; {line}" for line in found[:5])))
 
     # channels between partitions
     if "channels" in record or "channels" in layout:

@@ -676,10 +676,12 @@ Spare cells
    AO22x1 (with an inverter, a 2:1 multiplexer), one AOI21x1, one OAI21x1 and
    two SDFHx1 scan flops. Each cluster has a TIELOx1 cell of its own, which
    holds every input of the cluster low, the flops' clock, scan enable, scan
-   input and data pins included. Outputs are left unconnected. A level gets
-   one spare cell for about every hundred of its own cells at global
-   placement (its cell count divided by 1,200, rounded, gives the clusters).
-   In the final revision that is 16 clusters (192 cells) in the slice, 9
+   input and data pins included. Outputs are left unconnected. Release 1.1
+   gave a level one spare cell for about every hundred of its own cells at
+   global placement (its cell count divided by 1,200, rounded, gave the
+   clusters), and every later release keeps those counts, so that a change
+   in metal finds the same spares; the footprint check counts them against
+   release 1.2's. In the final revision that is 16 clusters (192 cells) in the slice, 9
    (108) in the reference unit and 9 (108) in the top, and in the base
    revision 15 (180) in the slice, 8 (96) in the reference unit and 7 (84) in
    the top. The clusters are spread evenly over the free rows of a
@@ -719,11 +721,15 @@ Release 1.2 changed two behaviours of release 1.1 in metal alone, on release
 Subtraction), and ``STATUS`` bits 15:12 hold ``METAL_REVISION``. Its spare
 gates, nets and layers are recorded with its release (commit ab430c5).
 
-Release 1.3 is a full-layer revision of both revisions. Its function is
+Release 1.3 is a full-layer revision of both revisions, made so that every
+level meets its power goal on a full-scale workload too. Its function is
 release 1.2's, exactly: both changes stand in the RTL, every level is laid
 out again from the RTL, and the outline, pins, pin order, macro places and
 orientations, power grid and channel widths of every level are release
-1.2's. ``METAL_REVISION`` counts the changes of function made in metal alone
+1.2's. Inside the slice, the multipliers register paired partial products,
+the coefficients are registered after their selection and the first 16 words
+of the set in use are kept (see Slice datapath), and the top sends the
+operands later to match (see Partition ports). ``METAL_REVISION`` counts the changes of function made in metal alone
 since release 1.1. It reads 1 from release 1.2 on, release 1.3 included,
 whose function is release 1.2's. A change in metal alone on release 1.3's
 routed databases reads 2, and a later full-layer revision keeps the count of

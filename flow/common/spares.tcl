@@ -11,7 +11,9 @@ foreach name {INVx1 INVx2 INVx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 AOI21x1 OAI
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
-# about one spare for every hundred of the level's own cells
+# the clusters of release 1.1, about one spare for every hundred of the
+# level's own cells then, kept as they were so that a change in metal finds
+# the same spares in every release
 set own_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -19,7 +21,12 @@ foreach inst [$block getInsts] {
     incr own_cells
   }
 }
-set clusters [expr {max(1, round(0.01 * $own_cells / [llength $spare_masters]))}]
+set released_clusters {
+  canceller_slice {base 15 final 16}
+  reference_unit {base 8 final 9}
+  fragaria_sic {base 7 final 9}
+}
+set clusters [dict get $released_clusters $design $::env(REVISION)]
 
 # free spots on a 2.16 um grid along the rows, clear of blockages and of the
 # core's edge by SPARE_EDGE_MARGIN; the top's margin keeps the clusters out
