@@ -38,10 +38,12 @@ module operand_select
     logic       enable;
   } control_t;
 
-  logic [4:0]              lagged_index [OPERAND_LAG+DATA_DELAY+1];
-  logic                    lagged_active [OPERAND_LAG+1];
-  logic                    lagged_first [OPERAND_LAG+1];
-  logic                    lagged_last [OPERAND_LAG+1];
+  localparam int INDEX_BITS = 5 * (OPERAND_LAG + DATA_DELAY);
+
+  logic [4:0]              lagged_index;
+  logic                    lagged_active;
+  logic                    lagged_first;
+  logic                    lagged_last;
   logic [COMPLEX_BITS-1:0] entry [PADDED_ENTRIES];
   logic [COMPLEX_BITS-1:0] group_operand [OPERANDS][GROUPS];
   logic [COMPLEX_BITS-1:0] selected_operand [OPERANDS];
@@ -61,41 +63,55 @@ module operand_select
   end
 
   // a sweep cycle follows its reads by OPERAND_LAG cycles, and its
-  // operands follow it by DATA_DELAY more
-  assign lagged_index[0] = select_index;
-  assign lagged_active[0] = sweep_active;
-  assign lagged_first[0] = sweep_first;
-  assign lagged_last[0] = sweep_last;
+  // operands follow it by DATA_DELAY more; the stages are packed vectors,
+  // so that their registers keep their names through synthesis
+  if (OPERAND_LAG > 0) begin : g_control_lag
+    logic [OPERAND_LAG-1:0] active_stages;
+    logic [OPERAND_LAG-1:0] first_stages;
+    logic [OPERAND_LAG-1:0] last_stages;
 
-  for (genvar stage = 1; stage <= OPERAND_LAG; stage++) begin : g_lag
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        lagged_active[stage] <= 1'b0;
-        lagged_first[stage] <= 1'b0;
-        lagged_last[stage] <= 1'b0;
+        active_stages <= '0;
+        first_stages <= '0;
+        last_stages <= '0;
       end else begin
-        lagged_active[stage] <= lagged_active[stage-1];
-        lagged_first[stage] <= lagged_first[stage-1];
-        lagged_last[stage] <= lagged_last[stage-1];
+        active_stages <= OPERAND_LAG'({active_stages, sweep_active});
+        first_stages <= OPERAND_LAG'({first_stages, sweep_first});
+        last_stages <= OPERAND_LAG'({last_stages, sweep_last});
       end
     end
+
+    assign lagged_active = active_stages[OPERAND_LAG-1];
+    assign lagged_first = first_stages[OPERAND_LAG-1];
+    assign lagged_last = last_stages[OPERAND_LAG-1];
+  end else begin : g_control_now
+    assign lagged_active = sweep_active;
+    assign lagged_first = sweep_first;
+    assign lagged_last = sweep_last;
   end
 
-  for (genvar stage = 1; stage <= OPERAND_LAG + DATA_DELAY; stage++) begin : g_index_lag
+  if (INDEX_BITS > 0) begin : g_index_lag
+    logic [INDEX_BITS-1:0] index_stages;
+
     always_ff @(posedge clk) begin
-      lagged_index[stage] <= lagged_index[stage-1];
+      index_stages <= INDEX_BITS'({index_stages, select_index});
     end
+
+    assign lagged_index = index_stages[INDEX_BITS-1 -: 5];
+  end else begin : g_index_now
+    assign lagged_index = select_index;
   end
 
   // first level, eight to one within each group
   always_ff @(posedge clk) begin
     for (int j = 0; j < OPERANDS; j++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(lagged_index[OPERAND_LAG+DATA_DELAY][2:0])) + j];
+        group_operand[j][g] <= entry[OPERANDS * (8 * g + int'(lagged_index[2:0])) + j];
       end
     end
 
-    group_select <= lagged_index[OPERAND_LAG+DATA_DELAY][4:3];
+    group_select <= lagged_index[4:3];
   end
 
   // second level, one group of each operand
@@ -126,9 +142,9 @@ module operand_select
 
   // sweep control follows the operands through the same stages
   assign control_next = '{
-    valid:  lagged_active[OPERAND_LAG],
-    first:  lagged_first[OPERAND_LAG],
-    last:   lagged_last[OPERAND_LAG],
+    valid:  lagged_active,
+    first:  lagged_first,
+    last:   lagged_last,
     read:   read,
     raddr:  read_address,
     commit: commit,
