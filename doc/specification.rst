@@ -290,10 +290,8 @@ reference unit SRAM j    the frame's write and the reads of streams 2j    3
 Registers at an input bus load only with the bus's strobe or handshake,
 because the bus may change in every cycle between strobes: the reference
 unit's TX frame register (with ``tx_ref_strobe`` while no frame is held), each
-slice's RX sample register (with ``rx_in_strobe``), each slice's operand and
-coefficient write pin registers (with ``op_valid`` and ``cw_valid``), and the
-coefficient port's word register (with the ``coef_valid`` and ``coef_ready``
-handshake).
+slice's RX sample register (with ``rx_in_strobe``), and the coefficient
+port's word register (with the ``coef_valid`` and ``coef_ready`` handshake).
 The coefficient port's FIFO entries load only when a word is written into
 them, and its ``cw_`` registers only when a word is issued, since the slices
 read ``cw_`` only with ``cw_valid``.

@@ -36,8 +36,6 @@ module canceller_slice
 
   logic                      core_rst_n_q;
 
-  logic                      operand_pin_clk;
-  logic                      write_pin_clk;
   logic [OPERAND_BITS-1:0]   op_data_q;
   logic [7:0]                op_raddr_q;
   logic                      op_commit_q;
@@ -53,7 +51,6 @@ module canceller_slice
   logic [SUM_STAGE+1:1]      sweep_end;
   logic                      op_read_q;
 
-  logic                      operand_load;
   logic [OPERAND_BITS-1:0]   operand [DATA_DELAY+1:MULTIPLY_STAGE];
 
   logic                      ram_read;
@@ -86,38 +83,9 @@ module canceller_slice
   end
 
   always_ff @(posedge core_clk) begin
+    op_data_q <= op_data[OPERAND_BITS-1:0];
     op_raddr_q <= op_raddr;
     op_enable_q <= op_enable;
-  end
-
-  // the operand and write registers load only with their valid, since the
-  // buses hold or change freely in between; op_data follows op_valid by
-  // DATA_DELAY cycles
-  if (DATA_DELAY > 0) begin : g_data_late
-    assign operand_load = sweep_valid[DATA_DELAY];
-  end else begin : g_data_with_valid
-    assign operand_load = op_valid;
-  end
-
-  clock_gate u_operand_pin_gate (
-    .clk       (core_clk),
-    .enable    (operand_load),
-    .scan_en   (scan_en),
-    .gated_clk (operand_pin_clk)
-  );
-
-  always_ff @(posedge operand_pin_clk) begin
-    op_data_q <= op_data[OPERAND_BITS-1:0];
-  end
-
-  clock_gate u_write_pin_gate (
-    .clk       (core_clk),
-    .enable    (cw_valid),
-    .scan_en   (scan_en),
-    .gated_clk (write_pin_clk)
-  );
-
-  always_ff @(posedge write_pin_clk) begin
     cw_chain_q <= cw_chain;
     cw_addr_q <= cw_addr;
     cw_data_q <= cw_data;
