@@ -1,32 +1,32 @@
 name,figure,value
 canceller_slice-base,bench_latency_cycles,4
 canceller_slice-base,bench_sample_cycles,36
-canceller_slice-base,cell_area_um2,3189.71
+canceller_slice-base,cell_area_um2,3152.95
 canceller_slice-base,core_area_um2,8928.35
 canceller_slice-base,die_area_um2,9116.32
 canceller_slice-base,excepted_endpoints,0
 canceller_slice-base,exceptions,1
-canceller_slice-base,hold_slack_ns,0.012089
+canceller_slice-base,hold_slack_ns,0.009262
 canceller_slice-base,period_ns,0.9042
-canceller_slice-base,power_mw,16.3407
-canceller_slice-base,setup_slack_ns,0.039232
-canceller_slice-base,synth_cells,17361
-canceller_slice-base,timed_endpoints,15221
-canceller_slice-base,wire_length_um,108749
+canceller_slice-base,power_mw,12.7527
+canceller_slice-base,setup_slack_ns,0.041935
+canceller_slice-base,synth_cells,15559
+canceller_slice-base,timed_endpoints,18345
+canceller_slice-base,wire_length_um,129797
 canceller_slice-final,bench_latency_cycles,4
 canceller_slice-final,bench_sample_cycles,36
-canceller_slice-final,cell_area_um2,3281.16
+canceller_slice-final,cell_area_um2,3356.27
 canceller_slice-final,core_area_um2,8928.35
 canceller_slice-final,die_area_um2,9116.32
 canceller_slice-final,excepted_endpoints,0
 canceller_slice-final,exceptions,1
-canceller_slice-final,hold_slack_ns,0.007031
+canceller_slice-final,hold_slack_ns,0.006166
 canceller_slice-final,period_ns,0.9042
-canceller_slice-final,power_mw,19.052
-canceller_slice-final,setup_slack_ns,0.035712
-canceller_slice-final,synth_cells,17562
-canceller_slice-final,timed_endpoints,16223
-canceller_slice-final,wire_length_um,113545
+canceller_slice-final,power_mw,15.3832
+canceller_slice-final,setup_slack_ns,0.038826
+canceller_slice-final,synth_cells,16489
+canceller_slice-final,timed_endpoints,19347
+canceller_slice-final,wire_length_um,135636
 canceller_slice-metal-base,bench_latency_cycles,4
 canceller_slice-metal-base,bench_sample_cycles,36
 canceller_slice-metal-base,cell_area_um2,3189.71
@@ -57,32 +57,32 @@ canceller_slice-metal-final,timed_endpoints,16223
 canceller_slice-metal-final,wire_length_um,115707
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
-fragaria_sic-base,cell_area_um2,1713.7
+fragaria_sic-base,cell_area_um2,1729.76
 fragaria_sic-base,core_area_um2,59086.4
 fragaria_sic-base,die_area_um2,59635.6
 fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,1
-fragaria_sic-base,hold_slack_ns,0.006263
+fragaria_sic-base,hold_slack_ns,0.006262
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,83.8539
-fragaria_sic-base,setup_slack_ns,0.090159
-fragaria_sic-base,synth_cells,6089
-fragaria_sic-base,timed_endpoints,15321
-fragaria_sic-base,wire_length_um,118485
+fragaria_sic-base,power_mw,69.6355
+fragaria_sic-base,setup_slack_ns,0.086471
+fragaria_sic-base,synth_cells,6112
+fragaria_sic-base,timed_endpoints,15451
+fragaria_sic-base,wire_length_um,118544
 fragaria_sic-final,bench_latency_cycles,4
 fragaria_sic-final,bench_sample_cycles,36
-fragaria_sic-final,cell_area_um2,2121.03
+fragaria_sic-final,cell_area_um2,2166.66
 fragaria_sic-final,core_area_um2,59086.4
 fragaria_sic-final,die_area_um2,59635.6
 fragaria_sic-final,excepted_endpoints,0
 fragaria_sic-final,exceptions,1
-fragaria_sic-final,hold_slack_ns,0.007572
+fragaria_sic-final,hold_slack_ns,0.00612
 fragaria_sic-final,period_ns,0.9042
-fragaria_sic-final,power_mw,95.5728
-fragaria_sic-final,setup_slack_ns,0.093652
-fragaria_sic-final,synth_cells,7652
-fragaria_sic-final,timed_endpoints,18671
-fragaria_sic-final,wire_length_um,136642
+fragaria_sic-final,power_mw,80.9747
+fragaria_sic-final,setup_slack_ns,0.079524
+fragaria_sic-final,synth_cells,7695
+fragaria_sic-final,timed_endpoints,18801
+fragaria_sic-final,wire_length_um,140469
 fragaria_sic-metal-base,bench_latency_cycles,4
 fragaria_sic-metal-base,bench_sample_cycles,36
 fragaria_sic-metal-base,cell_area_um2,1713.7
@@ -120,7 +120,7 @@ reference_unit-base,excepted_endpoints,0
 reference_unit-base,exceptions,1
 reference_unit-base,hold_slack_ns,0.011557
 reference_unit-base,period_ns,0.9042
-reference_unit-base,power_mw,15.7593
+reference_unit-base,power_mw,15.7699
 reference_unit-base,setup_slack_ns,0.032484
 reference_unit-base,synth_cells,9150
 reference_unit-base,timed_endpoints,12184
@@ -134,7 +134,7 @@ reference_unit-final,excepted_endpoints,0
 reference_unit-final,exceptions,1
 reference_unit-final,hold_slack_ns,0.010496
 reference_unit-final,period_ns,0.9042
-reference_unit-final,power_mw,15.9663
+reference_unit-final,power_mw,15.9734
 reference_unit-final,setup_slack_ns,0.039623
 reference_unit-final,synth_cells,10444
 reference_unit-final,timed_endpoints,13390
