@@ -14,7 +14,16 @@ repair_timing -setup
 # the ends that met it narrowly put buffers on most RX out ports, whose
 # hold the timer here reads 22 ps under sign-off's figure. The margin of
 # 8 ps covers the ends where it reads up to 4 ps over sign-off's, inputs
-# and paths from core_clk to axi_clk
+# and paths from core_clk to axi_clk.
+# Flat timing launches the inputs from the register nearest the mean arrival
+# over the whole hierarchy. Since release 1.3 the slices' gated coefficient
+# slots sit early in their trees and put that register 20 to 30 ps ahead of
+# the top's own, so every data input is repaired as if it came 35 ps
+# earlier (make flat-timing measures the need in shift mode)
+set core_inputs [get_ports -filter "direction == input" {tx_ref_* rx_in_* coef_* core_rst_n scan_in[20] scan_in[21] scan_in[22]}]
+set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n scan_in[23]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -35 $core_inputs
+set_input_delay {*}[at_mean_arrival axi_clk] -min -35 $axi_inputs
 repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 
 # shift mode times the functional inputs from the mean arrival of every
@@ -26,9 +35,9 @@ read_sdc constraints/$design.shift.sdc
 
 # flat timing launches these inputs from the register nearest the mean arrival
 # over the whole hierarchy, picked before its parasitics are read, which in
-# release 1.1 is 10 to 12 ps ahead of the top's own at both corners, so they
-# are repaired as if they came 15 ps earlier (make flat-timing measures it)
-set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports -filter "direction == input" {s_axi_* coef_*}]
+# release 1.3 is up to 29 ps ahead of the top's own (10 to 12 ps in release
+# 1.1), so they are repaired as if they came 35 ps earlier
+set_input_delay {*}[at_mean_arrival scan_clk] -min -35 [get_ports -filter "direction == input" {s_axi_* coef_* core_rst_n scan_in*}]
 repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
 read_sdc $::env(SDC_FILE)
 detailed_placement
