@@ -57,32 +57,32 @@ canceller_slice-metal-final,timed_endpoints,16223
 canceller_slice-metal-final,wire_length_um,115707
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
-fragaria_sic-base,cell_area_um2,1729.76
+fragaria_sic-base,cell_area_um2,1790.79
 fragaria_sic-base,core_area_um2,59086.4
 fragaria_sic-base,die_area_um2,59635.6
 fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,1
-fragaria_sic-base,hold_slack_ns,0.006262
+fragaria_sic-base,hold_slack_ns,0.006188
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,69.6355
-fragaria_sic-base,setup_slack_ns,0.086471
+fragaria_sic-base,power_mw,69.9238
+fragaria_sic-base,setup_slack_ns,0.069712
 fragaria_sic-base,synth_cells,6112
 fragaria_sic-base,timed_endpoints,15451
-fragaria_sic-base,wire_length_um,118544
+fragaria_sic-base,wire_length_um,118882
 fragaria_sic-final,bench_latency_cycles,4
 fragaria_sic-final,bench_sample_cycles,36
-fragaria_sic-final,cell_area_um2,2166.66
+fragaria_sic-final,cell_area_um2,2201.61
 fragaria_sic-final,core_area_um2,59086.4
 fragaria_sic-final,die_area_um2,59635.6
 fragaria_sic-final,excepted_endpoints,0
 fragaria_sic-final,exceptions,1
-fragaria_sic-final,hold_slack_ns,0.00612
+fragaria_sic-final,hold_slack_ns,0.006121
 fragaria_sic-final,period_ns,0.9042
-fragaria_sic-final,power_mw,80.9747
-fragaria_sic-final,setup_slack_ns,0.079524
+fragaria_sic-final,power_mw,81.1222
+fragaria_sic-final,setup_slack_ns,0.052744
 fragaria_sic-final,synth_cells,7695
 fragaria_sic-final,timed_endpoints,18801
-fragaria_sic-final,wire_length_um,140469
+fragaria_sic-final,wire_length_um,140711
 fragaria_sic-metal-base,bench_latency_cycles,4
 fragaria_sic-metal-base,bench_sample_cycles,36
 fragaria_sic-metal-base,cell_area_um2,1713.7
