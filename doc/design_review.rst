@@ -8,7 +8,10 @@ hazards. A second reading of the plan added the cases R11 to R15, and a
 reading of the floorplan of the second pass (slices spanning the die, SRAMs in
 the slice's corners, 1.8 tall to wide) added R16 to R19. The plan of release
 1.2, a change in metal alone, was read the same way with the released
-design's documents, RTL and spare cell script, and added R20 to R22. Each fault
+design's documents, RTL and spare cell script, and added R20 to R22. The plan
+of release 1.3, a full-layer revision made for power, was read first as a
+plan (R23 to R27) and then, with its RTL, unit benches and trial layouts,
+by a reader who had no part in it (R28 to R34). Each fault
 below has a fix in the specification or the design and a bench run (the top
 bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
 
@@ -214,4 +217,128 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
        holds the two revisions' outlines, pins, macros and grid equal.
      - the change's sign-off runs of each level and revision; the revision
        comparison on the changed layouts
-
+   * - R23
+     - The plan shared the block's 100 mW among the levels at full scale,
+       for example 20.0 mW a slice. A slice's configuration includes its
+       locked limits, whose 19.5 mW goal holds on any workload that it
+       simulates, so the final slice fails at 21.4 mW and the top's levels
+       check with it. The reference unit and the top hardly depend on the
+       coefficients, so the cut is the final slice's 1.93 mW and not the
+       block's 5.5 mW spread over every level.
+     - high
+     - The full-scale targets are the locked goals on the full-scale
+       workload (slice 19.5, reference unit 19.0, block 100.0 mW) in both
+       revisions, and the changes are made in the slice.
+     - the full-scale power items of ``make signoff`` for every level and
+       revision
+   * - R24
+     - The lock moved to release 1.2's bench and model before the project
+       did. The RTL alone fails the old bench (``STATUS`` bits 15:12 read 1),
+       the bench alone fails release 1.1's RTL, and the release 1.2 patches
+       kept after the fold no longer apply, so every partial step fails.
+     - high
+     - One commit applies the RTL and unit bench patches in place, takes the
+       bench and model from the lock and retires the patches and the targets
+       that applied them. An earlier release rebuilt from its commit fails
+       the lock item alone (README).
+     - CI's lock, design and bench checks on that commit; the release run
+   * - R25
+     - Sign-off takes its power workload from the configured bench, whose
+       runs are the locked bench's. Its ``fullscale`` run spends most frames
+       on sparse sets, so averaged over a whole run release 1.1's final block
+       reads about 99.8 mW and passes, against 105.51 mW over busy frames.
+       Coefficient writes in every spare cycle add about 0.33 mW a slice.
+     - medium
+     - A bench of the project's own (``tb/full_scale_tb.sv``) with a
+       coefficient word in every spare cycle, whose busy span the power
+       check's window names, and which fails when strobes or writes stop.
+     - the full-scale configurations of every level;
+       ``check-full-scale-bench-bad``
+   * - R26
+     - The final slice places at 49.2% in a band of 49% to 51%, so it may
+       lose about 18 um2 of placed area. Removing a fifth of the repair
+       buffers, or one 49-bit register stage, fails the floorplan check
+       with the outline fixed and padding forbidden.
+     - medium
+     - Every change that removes area is judged at placement, and area that
+       the slice's power changes free is spent on kept coefficient words,
+       which save power.
+     - the floorplan check at placement in both revisions
+   * - R27
+     - A new placement restitches all 24 scan chains, a new tree moves the
+       396.8 ps insertion delay and every arc of the hand-off models moves,
+       so patterns and timing closed on release 1.2 are stale.
+     - low
+     - The claim of no change is limited to function, ports and registers;
+       the hand-off lists new netlists, scan chain order and timing views,
+       and the integration notes say that patterns are regenerated and the
+       block is timed again.
+     - ``make handoff``; the integration notes
+   * - R28
+     - The figures quoted for the kept words (19.34 mW at 50.2%) came from a
+       trial with 8 kept words and no pin-register gates, while the RTL
+       under review kept 9; its own trial placed at 50.9%, and a variant
+       with one more clock gate a buffer at 51.4%, so the band's margin was
+       smaller than the spread between builds.
+     - high
+     - The coefficients are registered after their selection, which relieved
+       the multiply stage and took the slice to 46.3%, and the kept words
+       were then sized to the middle of the band (16 words: 49.9% final,
+       49.0% base in trial layouts). The figures quoted are those of the
+       committed configuration.
+     - the floorplan check at placement and the full-scale power run of the
+       same layout, both revisions
+   * - R29
+     - The 18-way coefficient multiplexer fed the paired partial products
+       in one stage. The slice's SLVT share rose from 4.8% to 22% and, in a
+       later trial, 28.1%, over the 28% limit, and setup slack fell to
+       8.75 ps in the flow.
+     - medium
+     - The selected coefficients are registered (one more stage, operands
+       two cycles after their ``op_valid``), which gave 2.4% SLVT and
+       +31.6 ps in the flow.
+     - sign-off timing of the slice at SS and FF; the SLVT check
+   * - R30
+     - The power figures assume that the set in use stays the same. A
+       switch in every frame makes every frame refill the kept words, so
+       each SRAM is read 32 times a frame again.
+     - medium
+     - The specification and the integration notes state the condition and
+       give the figure for a switch in every frame (about the power of a
+       slice without kept words).
+     - the integration notes' power table
+   * - R31
+     - The slice checked only reads of words 0 and ``KEPT_WORDS - 1`` of a
+       refill. A read of kept word 3 of set 5 between frames of kept set 2
+       loads slot 3 with set 5's word while set 2 stays valid, and the next
+       frame of set 2 uses the wrong word with the SRAMs idle. The sequencer
+       never reads so.
+     - low
+     - A kept word read from another set's SRAM words makes the kept set not
+       valid.
+     - the slice unit bench's directed frames
+   * - R32
+     - No bench observed the kept words: write invalidation removed, the
+       clean flag removed, the reset of the valid flag removed and the hits
+       turned off all passed the slice unit bench, and at block level they
+       are redundant with the router and the refill.
+     - medium
+     - The slice unit bench drives every kept-word case and checks the SRAM
+       enables cycle by cycle and the coefficients at the multipliers; six
+       planted faults of the kept words must fail it.
+     - ``check-kept-words-bad``; sign-off's mutant check
+   * - R33
+     - The specification defined R, the cycle until which a word serves, by
+       the old 12-slot buffer (word w + ``PREFETCH_WORDS`` + 2).
+     - low
+     - R is the read of word w + ``STREAM_SLOTS`` for a stream word, and a
+       kept word serves until the next refill.
+     - specification, Partition ports
+   * - R34
+     - The top's unit bench compared the reads delayed by the operand lag
+       against ``op_valid``, so it accepted a read ahead up to two cycles
+       before the bound that the specification states.
+     - low
+     - The first read ahead is checked undelayed against the last
+       ``op_valid`` of the previous sweep.
+     - the top unit bench

@@ -143,42 +143,35 @@ the whole block's, with each partition counted at the figure of its own run
    :start-after: .. power
    :end-before: .. end power
 
-Power with full-scale coefficients (estimate)
----------------------------------------------
+Power at full-scale traffic
+---------------------------
 
-The power above is measured on the bench's workload, whose coefficients stay
-below 2^7 in magnitude against 2^11 at full scale. A channel that needs large
-coefficients switches more of each slice's multipliers and accumulators, so
-the table below estimates every level's power with full-scale coefficients
-and every chain busy. These figures are estimates for planning the chip's
-supply and are not sign-off figures. The power goals of the specification
-apply to the bench's workload alone.
+The power goals hold on two workloads. The bench's workload keeps its
+coefficients below 2^7 of 2^11, so every level is also measured on a
+full-scale workload of the project's own (``tb/full_scale_tb.sv``):
+full-scale random coefficients in every word that a sweep reads, full-scale
+random TX references on all eight streams and RX samples on all eight chains
+in every frame, cancellation enabled, and a coefficient word written to an
+idle set in every spare cycle. Sign-off's power check measures it on the
+routed netlist with extracted parasitics at the typical corner, with each
+SRAM at its Liberty power plus 3 mW, over frames 48 to 400, in which every
+chain is busy and writes flow. The block counts each partition at its own
+full-scale figure. ``make signoff`` judges every level in both revisions
+against the locked goals on this workload too (generated).
 
-The estimate has a testbench of its own (``tb/power_estimate_tb.sv``), which
-drives the top as the sign-off bench does. It loads two coefficient sets in
-which every word holds random coefficients over the whole 12-bit range of I
-and Q. In every frame it sends full-scale random TX references on all eight
-streams and RX samples on all eight chains, with cancellation enabled, for
-400 frames. Set 1 is in use for the first half of the run, and set 2, loaded
-in the spare cycles, for the second. Sign-off's power check measures it as it
-measures the workload: on the routed netlist with extracted parasitics, at
-the typical corner, with each SRAM at its Liberty power plus 3 mW. Power is
-averaged over frames 48 to 400, in which every stream's delayed history is
-valid and every chain is busy, while the workload's figures average its whole
-run. The block counts each partition at its estimate (generated).
+.. include:: ../runs/full_scale_table.rst
 
-.. include:: ../runs/power_estimate_table.rst
-
-The table was made by ``make power-estimate`` at commit 72d87af on release 1.1's
-routed databases and sign-off runs (commit 0c0250a, runs 96 to 101).
-With full-scale coefficients the final revision's slice draws 21.43 mW,
-1.93 mW above the goal that it meets on the workload, and the final block
-105.51 mW against 100 mW. The base revision draws 17.84 mW a slice and
-90.00 mW for the block, within its goals. Most of the rise is in each slice's
-multipliers and accumulators, whose combinational power grows by 31% (base)
-and 44% (final). The SRAMs, the clock trees, the reference unit and the top's
-own logic change little. A chip that plans for large coefficients should
-budget about 22 mW a slice and 106 mW a block in the final revision.
+Release 1.3 meets the goals at full scale because each slice keeps the
+first 16 coefficient words of the set in use and serves their reads without
+its SRAMs while the set stays the same (specification, Slice datapath). A
+frame that starts another set reads all of its words, which costs a final
+slice about 2.6 mW in that frame. A chip that switches sets in every frame
+should budget each final slice at about 2.6 mW and the block at about
+10.6 mW more than the table gives, which takes the final slice about 0.5 mW
+over its goal and the block to about its goal. That case is an estimate from
+the SRAM model's charge for the reads that the kept words save, not a
+sign-off figure. Software that switches sets as the specification
+describes, after loading a set over many frames, sees the table's figures.
 
 Clocks
 ------
@@ -276,15 +269,15 @@ Spare cell I of cluster C is named ``spare_C_I``, and the tie cell
 the flops' ``CLK``, ``SE``, ``SI`` and ``D`` included, is tied low, and the
 outputs are open. The figures are those of the final revision.
 
-=================== ======== =========== ========== ============================================
-level               clusters spare cells spare flops where
-=================== ======== =========== ========== ============================================
-canceller_slice     16       192         32         evenly over the core, 2 um clear of its edge
-reference_unit      9        108         18         evenly over the core, 2 um clear of its edge
-fragaria_sic (own)  9        108         18         channels between partitions and the column
-                                                    east of the reference unit
-whole block         82       984         164        four slices, the reference unit and the top
-=================== ======== =========== ========== ============================================
+=================== ======== =========== =========== ============================================
+level               clusters spare cells spare flops  where
+=================== ======== =========== =========== ============================================
+canceller_slice     16       192         32          evenly over the core, 2 um clear of its edge
+reference_unit      9        108         18          evenly over the core, 2 um clear of its edge
+fragaria_sic (own)  9        108         18          channels between partitions and the column
+                                                     east of the reference unit
+whole block         82       984         164         four slices, the reference unit and the top
+=================== ======== =========== =========== ============================================
 
 Cell I of every cluster is, in order, ``INVx1``, two ``INVx2``, two
 ``NAND2x1``, two ``NOR2x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1`` and two
@@ -370,6 +363,31 @@ two revisions' routed DEFs of every level (generated).
 .. include:: integration_tables.rst
    :start-after: .. revisions
    :end-before: .. end revisions
+
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer revision of both revisions, made for power. Its
+function is release 1.2's: ports, registers, coefficient word format, the
+36-cycle frame and the four-cycle RX latency are unchanged, and software sees
+no difference, ``METAL_REVISION`` included. Every level was laid out again
+from the RTL within release 1.2's outline, pins, pin order, macro places and
+orientations, power grid and channel widths, which ``make signoff`` checks
+against a committed record of release 1.2's layouts. The chip does see a new
+layout:
+
+* new netlists and GDS of every level;
+* a new scan chain order in every chain, so scan patterns are regenerated;
+* a new clock tree in every level, with its own insertion delay (see
+  `Timing models`_);
+* new timing views at every corner, so the block is timed again in the chip.
+
+Inside the slice, each multiplier registers four sums of partial products in
+place of eight products, the coefficients are registered after their
+selection, and the first 16 words of the set in use stay in the coefficient
+buffer. The top sends the slices' sweep cycles two cycles after the reads of
+their coefficients and their operands two cycles later still. These change
+the partition ports' cycle relations inside the block only.
 
 Release 1.2
 -----------

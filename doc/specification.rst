@@ -22,7 +22,7 @@ level               kind               instances                       planned c
 =================== ================== =============================== ============= =====
 ``fragaria_sic``    top                1                               14,500 own    0
 ``reference_unit``  hardened partition ``u_reference``                 13,000        4
-``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    22,000 each   2 each
+``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    20,300 each   2 each
 =================== ================== =============================== ============= =====
 
 The planned sizes were first 10,000, 18,000 and 22,000 cells, about 116,000
@@ -33,7 +33,13 @@ the final revision. The reference unit came out smaller than its estimate and
 the top's own logic, with the broadcast, port and scan-enable buffers, larger,
 every unit at full function. Their planned sizes were corrected to their
 routed counts in the final revision (12,699 and 14,454), rounded up. The
-block is planned at about 116,000 placed cells, as before.
+block was planned at about 116,000 placed cells. Release 1.3's power changes
+took about 2,100 cells out of each final slice (registers of the paired
+partial products and the operand stages, and the repair and SLVT cells that
+the relieved multiply stage no longer needs), so the slice's planned size is
+its routed count of 20,255, rounded, and the block's about 108,000 (107,778
+routed in the final revision, with the top's 13,484 and the reference unit's
+13,274).
 
 Every SRAM is ``fakeram_256x64`` (single port, 256 words of 64 bits) behind
 the wrapper ``sram_256x64``, which also holds the SRAM's clock gate. The

@@ -52,10 +52,11 @@ What ran
 
 ::
 
-   make power-estimate POWER_ESTIMATE_BUILD=/var/cache/fragaria/rel11/main/build
+   make power-estimate POWER_ESTIMATE_BUILD=BUILD
 
-ran with the testbench and target of commit 72d87af on release 1.1's
-databases and sign-off runs (commit 0c0250a, runs 96 to 101). The table names
+ran, with BUILD the build folder of release 1.1's release run, with the
+testbench and target of commit 72d87af on release 1.1's databases and
+sign-off runs (commit 0c0250a, runs 96 to 101). The table names
 1f54523, the commit when it was written, at which neither had changed. Each
 run held the machine's sign-off lock, with four threads and its own folder
 under ``build/power-estimate/``. Every run
@@ -125,3 +126,7 @@ nor the fast corner was. Glitch power is not counted, as in sign-off. The
 SRAMs are counted at their Liberty power plus 3 mW, a typical-only model, so
 every figure here is an estimate twice over. Release 1.2's changed slice and
 top were not measured.
+
+Release 1.3 retired this estimate: every level is now judged on a full-scale
+workload of the project's own by sign-off's power and goals checks in
+``make signoff`` (integration notes, Power at full-scale traffic).

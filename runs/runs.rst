@@ -113,6 +113,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 109 canceller_slice final    release PASS, metal    22,343 3,281.2  35.7   0       6.5  0        0   release_1.2
 110 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.2
 111 fragaria_sic    final    release PASS, metal    12,599 2,121.0  62.5   0       7.6  0        0   release_1.2
+112 canceller_slice base     whole, --record        18,987 3,153.0  41.9   0       9.3  0        0   slice_power
+113 canceller_slice final    whole, --record        20,255 3,356.3  38.8   0       6.2  0        0   slice_power
+114 reference_unit  base     whole, --record        11,484 1,810.7  32.5   0       11.6 0        0   slice_power
+115 reference_unit  final    whole, --record        13,274 2,073.3  39.6   0       10.5 0        0   slice_power
+116 fragaria_sic    base     whole, --record        11,078 1,790.8  69.7   0       6.2  0        0   slice_power
+117 fragaria_sic    final    whole, --record        13,484 2,201.6  52.7   0       6.1  0        0   slice_power
+118 canceller_slice base     release PASS           18,987 3,153.0  41.9   0       9.3  0        0   release_1.3
+119 canceller_slice final    release PASS           20,255 3,356.3  38.8   0       6.2  0        0   release_1.3
+120 reference_unit  base     release PASS           11,484 1,810.7  32.5   0       11.6 0        0   release_1.3
+121 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.3
+122 fragaria_sic    base     release PASS           11,078 1,790.8  69.7   0       6.2  0        0   release_1.3
+123 fragaria_sic    final    release PASS           13,484 2,201.6  52.7   0       6.1  0        0   release_1.3
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -151,3 +163,11 @@ Runs 106 to 111 are the whole runs of the release run of release 1.2, one
 519119a, passed every whole run but the record check of both tops and is
 described in ``metal_change``.
 
+
+Runs 112 to 117 recorded the figures of release 1.3's layouts with
+``--record``: the partitions' four runs and a first pair of top runs came
+from one ``make signoff`` of 14e226d from a clean checkout, which was stopped
+after them; the tops' rows were then recorded again (runs 116 and 117) at
+2f96f50, after the top's ECO took a larger hold margin on its inputs
+(``slice_power``). Runs 118 to 123 are the whole runs of the release run of
+release 1.3 (``release_1.3``).

@@ -208,3 +208,28 @@ are unknown there until the reset clears them, and only a 1 is checked. Without 
 which shows that the random start reaches the design. Still open is a word
 whose set is the set in use or a requested set with its turn in the reset's
 first two cycles.
+
+Release 1.3's kept coefficient words
+------------------------------------
+
+In release 1.3's release run (runs 118 and 119) the slice's mutant check
+passed its bars with 27 of 30 and 16 of 20 in control logic (base) and 28 of
+30 and 16 of 20 (final), where release 1.2's slice had lost at most one.
+Every survivor lies in the kept-word logic of ``canceller_slice.sv``:
+
+::
+
+   read_kept stuck at 0 in '~read_kept', in the logic of ram_read
+   core_rst_n_q inverted in 'if (!core_rst_n_q) begin', in the logic of g_buffered.kept_clean
+   the value after 'end else if (cw_valid_q && cw_addr_q[7:5] == kept_set) begin' stuck at 0, in the logic of g_buffered.kept_valid
+
+The first turns the saving off and leaves the function as it was. The
+others remove the guards against a write to the kept set and a refill that
+a write spoils, which the router makes redundant at the block's ports: it
+never writes the set in use or the coming one, and a frame that starts
+another set refills the kept words. The block bench therefore cannot tell
+them apart from the design. The slice unit bench drives the slice's pins
+directly, checks every SRAM enable and every coefficient at the multipliers,
+and fails on each of these faults, planted by ``make check-kept-words-bad``;
+sign-off counts such a bench for mutants only outside a release
+(``[[extra_bench]]``), so the release figures above stand as they are.
