@@ -254,3 +254,27 @@ Final revision, full scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: power_tables_full_scale-final.rst
+
+Release 1.3 at full scale
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's release run measured every level on the full-scale bench
+(``tb/full_scale_tb.sv``, runs ``LEVEL-full-scale``). The final slice draws
+17.37 mW there, against 21.43 mW for release 1.1's layouts on the estimate
+bench: the SRAMs take 9.11 mW in place of 11.70, since 16 of each SRAM's 32
+reads a frame are served by the kept words; combinational logic 4.52 mW in
+place of 5.19, registers 2.56 mW in place of 3.19 and the clock network
+1.18 mW in place of 1.36, since the paired partial products, the fewer
+operand stages and the registered coefficients took out registers, repair
+buffers and SLVT cells. The tables below are ``make power-breakdown`` on
+those runs, beside the same layouts on the bench's workload.
+
+Base revision, release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_1.3-full_scale-base.rst
+
+Final revision, release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_1.3-full_scale-final.rst
