@@ -89,6 +89,15 @@ final slice falls from 19.07 to 15.38 mW and the final block from 95.64 to
 81.12 mW. The changes, their trials and the faults that the first sign-off
 runs found are in ``slice_power``.
 
+Continuous integration
+----------------------
+
+CI (``.ci/run`` with an empty home folder, from a clean clone of 98eb55b,
+which differs from the release commit in documents alone) passed in 12.0
+minutes with nothing else running on the machine; beside a whole ``make
+signoff`` it had taken 17.6 minutes at 12b7842. The aim is 20 minutes, so
+nothing was trimmed.
+
 Not checked
 -----------
 

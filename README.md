@@ -114,8 +114,8 @@ The picture is the final revision's routed top of run 123.
 Closed in release 1.3: the final slice and block meet their power goals with
 full-scale coefficients and every chain busy; the final slice's metal change
 that reached M5 and the final top's setup loss of release 1.2 are gone with
-the full-layer revision; CI took 17.6 minutes beside a whole `make signoff`
-(20 aimed at), and is measured alone in the release record.
+the full-layer revision; CI takes 12.0 minutes alone from a clean clone
+(17.6 beside a whole `make signoff`), under the 20 aimed at.
 
 ## Building
 
