@@ -164,6 +164,17 @@ Runs 106 to 111 are the whole runs of the release run of release 1.2, one
 described in ``metal_change``.
 
 
+Two more whole ``make signoff`` runs of release 1.3's work are not rows of
+their own. The one at 12b7842, in the development build, passed every layout
+and the reference unit's runs; the slices failed only the record check,
+whose figures the changes had moved, and the tops failed the rtl check on
+the operand select's lag registers and with it the levels and record
+checks; flat timing at FF then missed input hold by up to 7.3 ps (func) and
+14.5 ps (shift). The first run with ``--record``, at 0930cb4, failed the
+base slice's clocks check (port skew 46.9 ps against 45.2 ps, from the gated
+pin registers) and was stopped. Both are described in ``slice_power``, with
+the fixes that followed.
+
 Runs 112 to 117 recorded the figures of release 1.3's layouts with
 ``--record``: the partitions' four runs and a first pair of top runs came
 from one ``make signoff`` of 14e226d from a clean checkout, which was stopped
