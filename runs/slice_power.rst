@@ -65,7 +65,7 @@ of the set, which the area does not allow. With the set in use switched in
 every frame every word is read again, which puts back about 2.6 mW a final
 slice; the integration notes give that case.
 
-The first sign-off runs of the committed RTL found two faults that the
+The first sign-off runs of the committed RTL found three faults that the
 trials did not show. At the top, sign-off's rtl check could not pair the
 operand select's lag registers, which were arrays of stages, with their
 netlist names, and left 77 registers and 288 slice inputs unproved; packed
@@ -77,6 +77,22 @@ so that ``sweep_end[1]`` arrived 46.9 ps after it, against 45.2 ps allowed::
 
 Those pin registers are clocked without a gate again, as in release 1.2,
 which gives back about 0.1 mW of the saving.
+
+Flat timing then missed hold at FF on the top's inputs, by up to 7.3 ps in
+functional and 14.5 ps in shift mode (``scan_in[20]``, ``core_rst_n``,
+``coef_data``, and ``rx_in_data`` into slice 2 in the base revision). Flat
+timing launches the inputs from the register nearest the mean clock arrival
+over the whole hierarchy, and the slices' gated coefficient slots, early in
+their trees, had put that register 29 ps ahead of the top's own (10 to 12 ps
+before)::
+
+   FAIL margin shift FF: s_axi_* coef_* need 29.0 ps against 15 ps taken in the top's ECO, hold wns -5.5 ps on them
+
+The top's ECO now repairs every data input as if it came 35 ps earlier in
+both modes, and flat timing passes with +6.2 ps of hold at FF; the final
+top's flow setup slack fell from +79.5 to +52.7 ps with about 1,200 more
+hold buffers. A narrower set of inputs would have cost less; it was left for
+a later release.
 
 The release run's full-scale figures, on the full-scale bench, are in
 runs/full_scale_table.rst and the README.
