@@ -222,6 +222,13 @@ check-coefficient-reset-bad-$(1):
 	@! ( $$(call run_four_state,$(COEFFICIENT_RESET_OUT)/bad-$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log) ) > /dev/null
 	@grep -q '^experiment 2 (one word taken in f + 0,.*FAILED' $(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log
 	@grep -E '^experiment .*FAILED|COEFFICIENT-RESET FAIL' $(COEFFICIENT_RESET_OUT)/bad-$(1)/run.log
+	@echo "the same with tests/cases/coefficient_reset_bad/drop_masked_in_reset.patch, which writes the words that a reset's first two cycles should drop"
+	@rm -rf $(COEFFICIENT_RESET_OUT)/drop-$(1) && mkdir -p $(COEFFICIENT_RESET_OUT)/drop-$(1) && cp -r rtl $(COEFFICIENT_RESET_OUT)/drop-$(1)/rtl
+	@patch -s -d $(COEFFICIENT_RESET_OUT)/drop-$(1) -p1 < tests/cases/coefficient_reset_bad/drop_masked_in_reset.patch
+	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/drop-$(1),$(COEFFICIENT_RESET_OUT)/drop-$(1)/rtl,$(1))
+	@! ( $$(call run_four_state,$(COEFFICIENT_RESET_OUT)/drop-$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log) ) > /dev/null
+	@test $$$$(grep -c '^experiment .*its turn in f + [01],.*FAILED' $(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log) -eq 4
+	@grep -E '^experiment .*FAILED' $(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log
 endef
 $(foreach revision,base final,$(eval $(call coefficient_reset_rules,$(revision))))
 

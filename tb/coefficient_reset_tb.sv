@@ -23,13 +23,26 @@ module coefficient_reset_tb;
   localparam int RX_DROP_LAST = 3;
   localparam int RX_LATENCY = 4;
 
-  // frame schedule, counted from an accepted TX strobe
+  // frame schedule, counted from an accepted TX strobe, for 36-cycle frames and the 24-cycle
+  // frames of the 46.08 MS/s variant, which reads no words ahead and reads nothing in every
+  // fourth sweep cycle from the first on
+  localparam bit SHORT_FRAME = (FRAME_CYCLES == 24);
+  localparam bit SCHEDULE_KNOWN = SHORT_FRAME || FRAME_CYCLES == 36;
   localparam int STAGING_DELAY = 9;
-  localparam int ENABLE_SAMPLE = 68;
+  localparam int ENABLE_SAMPLE = SHORT_FRAME ? 58 : 68;
+  localparam int ENABLE_LEAD = 4;
   localparam int READ_AHEAD_FIRST = 14;
-  localparam int READ_AHEAD_LAST = (ORDERS > 2) ? 23 : 21;
+  localparam int READ_AHEAD_WORDS = SHORT_FRAME ? 0 : ((ORDERS > 2) ? 10 : 8);
   localparam int SWEEP_FIRST = (ORDERS > 2) ? 26 : 22;
-  localparam int SWEEP_LAST = (ORDERS > 2) ? 47 : 37;
+  localparam int SWEEP_LENGTH = (ORDERS > 2) ? 22 : 16;
+  localparam int SWEEP_LAST = SWEEP_FIRST + SWEEP_LENGTH - 1;
+  localparam int SWEEP_IDLE_PERIOD = SHORT_FRAME ? 4 : 0;
+  localparam int FRAMES_READING = SWEEP_LAST / FRAME_CYCLES + 1;
+
+  // a word for the set of a running sweep waits in these cycles; with 36-cycle frames no switch
+  // can take effect before they end, so the word is dropped instead and never waits
+  localparam int SWEEP_HOLD_FIRST = (ORDERS > 2) ? 22 : 18;
+  localparam int SWEEP_HOLD_LAST = (ORDERS > 2) ? 45 : 35;
 
   // register map
   localparam logic [11:0] CONTROL = 12'h000;
@@ -60,8 +73,14 @@ module coefficient_reset_tb;
   localparam int FATE_LOST = 3;
   localparam int FATE_OPEN = 4;
 
+  localparam int DROP_NONE = 0;
+  localparam int DROP_IN_USE = 1;
+  localparam int DROP_REQUESTED = 2;
+
   localparam int KIND_SINGLE = 0;
   localparam int KIND_BACKLOG = 1;
+  localparam int KIND_IN_USE = 2;
+  localparam int KIND_REQUESTED = 3;
 
   localparam longint NEVER = longint'(1) << 40;
   localparam longint CYCLE_LIMIT = 300000;
@@ -77,6 +96,7 @@ module coefficient_reset_tb;
     int address;
     logic [47:0] data;
     int fate;
+    int drop;
   } word_record_t;
 
   typedef struct {
@@ -187,6 +207,7 @@ module coefficient_reset_tb;
   int clear_chain [SET_COUNT][$];
   int clear_address [SET_COUNT][$];
   int total_kept;
+  int total_dropped;
   int total_lost;
   int total_open;
   int total_words;
@@ -283,7 +304,13 @@ module coefficient_reset_tb;
   function automatic bit frame_reads(longint strobe, longint when);
     longint offset;
     offset = when - strobe;
-    return (offset >= READ_AHEAD_FIRST && offset <= READ_AHEAD_LAST) || (offset >= SWEEP_FIRST && offset <= SWEEP_LAST);
+    if (offset >= READ_AHEAD_FIRST && offset < READ_AHEAD_FIRST + READ_AHEAD_WORDS) begin
+      return 1;
+    end
+    if (offset < SWEEP_FIRST || offset > SWEEP_LAST) begin
+      return 0;
+    end
+    return SWEEP_IDLE_PERIOD == 0 || (offset - SWEEP_FIRST) % SWEEP_IDLE_PERIOD != 0;
   endfunction
 
   function automatic bit table_read(longint when);
@@ -296,7 +323,7 @@ module coefficient_reset_tb;
   endfunction
 
   function automatic bit grid_read(int offset);
-    for (int k = -2; k <= 0; k++) begin
+    for (int k = -FRAMES_READING; k <= 0; k++) begin
       if (frame_reads(longint'(FRAME_CYCLES * k), longint'(offset))) begin
         return 1;
       end
@@ -304,14 +331,31 @@ module coefficient_reset_tb;
     return 0;
   endfunction
 
+  function automatic bit sweep_holds(word_record_t word, longint when);
+    foreach (frames[k]) begin
+      if (frames[k].epoch == epoch && frames[k].set == (word.address >> 5)
+          && when >= frames[k].strobe + SWEEP_HOLD_FIRST && when <= frames[k].strobe + SWEEP_HOLD_LAST) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // drop rule of the router
-  function automatic bit dropped_at(word_record_t word, longint when);
+  function automatic int drop_rule(word_record_t word, longint when);
     int set;
     set = word.address >> 5;
     if (set == set_in_use) begin
-      return 1;
+      return DROP_IN_USE;
     end
-    return request_active && when >= request_cycle + 2 && set == requested_set && word.taken > request_cycle;
+    if (request_active && when >= request_cycle + 2 && set == requested_set && word.taken > request_cycle) begin
+      return DROP_REQUESTED;
+    end
+    return DROP_NONE;
+  endfunction
+
+  function automatic bit dropped_at(word_record_t word, longint when);
+    return drop_rule(word, when) != DROP_NONE;
   endfunction
 
   function automatic bit word_pending(int index, longint when);
@@ -353,12 +397,13 @@ module coefficient_reset_tb;
       return;
     end
     if (dropped_at(words[index], when)) begin
+      words[index].drop = drop_rule(words[index], when);
       words[index].turn = when;
       words[index].done = when + 1;
       words[index].fate = FATE_DROPPED;
       write_dropped = 1;
       void'(waiting.pop_front());
-    end else if (!table_read(when + 2)) begin
+    end else if (!table_read(when + 2) && !sweep_holds(words[index], when)) begin
       words[index].turn = when;
       words[index].done = when + 2;
       words[index].fate = FATE_WRITTEN;
@@ -367,13 +412,23 @@ module coefficient_reset_tb;
     end
   endfunction
 
-  // the words that have their turn in f or f + 1 are kept, every other queued word is lost
+  // the words that have their turn in f or f + 1 are written or dropped, every other queued word
+  // is lost
   function automatic void resolve_reset(longint fall);
     int kept [$];
+    int dropped [$];
+    longint turn_at [$];
+    int dropped_rule [$];
     int kept_count;
     kept.delete();
+    dropped.delete();
+    turn_at.delete();
+    dropped_rule.delete();
     foreach (waiting[k]) begin
       kept.push_back(0);
+      dropped.push_back(0);
+      turn_at.push_back(-1);
+      dropped_rule.push_back(DROP_NONE);
     end
     for (int h = 0; h < HYPOTHESES; h++) begin
       int position;
@@ -381,9 +436,13 @@ module coefficient_reset_tb;
       for (longint when = fall; when <= fall + 1; when++) begin
         if (position < waiting.size() && words[waiting[position]].taken + 2 <= when) begin
           if (dropped_at(words[waiting[position]], when)) begin
+            dropped[position] |= 1 << h;
+            turn_at[position] = when;
+            dropped_rule[position] = drop_rule(words[waiting[position]], when);
             position++;
-          end else if (!(table_read(when + 2) && when + 2 < fall + 2 + h)) begin
+          end else if (!sweep_holds(words[waiting[position]], when) && !(table_read(when + 2) && when + 2 < fall + 2 + h)) begin
             kept[position] |= 1 << h;
+            turn_at[position] = when;
             memory[h].write(words[waiting[position]].chain, words[waiting[position]].address, words[waiting[position]].data);
             position++;
           end
@@ -391,6 +450,7 @@ module coefficient_reset_tb;
       end
     end
 
+    // a word dropped under one outcome and lost under another is written under neither
     foreach (waiting[k]) begin
       int index;
       index = waiting[k];
@@ -398,6 +458,12 @@ module coefficient_reset_tb;
       words[index].done = fall + 2;
       if (kept_count == HYPOTHESES) begin
         words[index].fate = FATE_WRITTEN;
+        words[index].turn = turn_at[k];
+      end else if ($countones(dropped[k]) == HYPOTHESES) begin
+        words[index].fate = FATE_DROPPED;
+        words[index].turn = turn_at[k];
+        words[index].drop = dropped_rule[k];
+        words[index].done = turn_at[k] + 1;
       end else if (kept_count == 0) begin
         words[index].fate = FATE_LOST;
       end else begin
@@ -643,6 +709,7 @@ module coefficient_reset_tb;
       word.address = int'(coef_data[55:48]);
       word.data = coef_data[47:0];
       word.fate = FATE_WAITING;
+      word.drop = DROP_NONE;
       words.push_back(word);
       live.push_back(words.size() - 1);
       if (in_reset || when < reset_rise + READY_RISE) begin
@@ -977,6 +1044,16 @@ module coefficient_reset_tb;
     report_error($sformatf("the switch to set %0d never showed in STATUS", set));
   endtask
 
+  // a request that stays pending while no frame is accepted
+  task automatic request_switch(int set);
+    axi_write(SET_SELECT, set);
+    axi_read(STATUS);
+    wait_axi_idle();
+    if (last_status[4] !== 1'b1 || last_status[2:0] == 3'(set)) begin
+      report_error($sformatf("STATUS reads %h after the request of set %0d, expected a pending switch", last_status, set));
+    end
+  endtask
+
   function automatic longint next_grid(longint after);
     longint when;
     when = after + 1;
@@ -987,14 +1064,20 @@ module coefficient_reset_tb;
   endfunction
 
   // one experiment: words in flight, a core reset of minimum length at cycle f, then the set is
-  // switched in and read back through the RX output
+  // switched in and read back through the RX output; offset places f after the lone word of
+  // KIND_SINGLE, or after the strobe for KIND_BACKLOG, and gives the turn of the lone word, counted
+  // from f, for KIND_IN_USE and KIND_REQUESTED
 
   task automatic run_experiment(int kind, int offset, int single_phase);
     longint first_strobe;
+    longint counted_from;
     longint fall;
     longint rise;
     longint taken_word;
+    int status_reads;
+    logic [31:0] status_after_reset;
     int kept;
+    int dropped;
     int lost;
     int open_count;
     int taken_count;
@@ -1020,21 +1103,48 @@ module coefficient_reset_tb;
     wait_coef_idle();
     set_trusted[experiment_set] = 1;
 
+    // the set is switched in, or requested while the frames stop, so that no staging start can
+    // take the request before the reset
+    if (kind == KIND_IN_USE) begin
+      tx_running = 1;
+      switch_to(experiment_set);
+    end else if (kind == KIND_REQUESTED) begin
+      wait_until(last_accepted + STAGING_DELAY + 1);
+      request_switch(experiment_set);
+    end
+
     // frames again, and the reset placed against them
+    counted_from = cycle + 1;
     first_strobe = next_grid(cycle + 1);
-    tx_running = 1;
-    if (kind == KIND_SINGLE) begin
-      taken_word = first_strobe + LEAD_FRAMES * FRAME_CYCLES + single_phase;
-      fall = taken_word + offset;
-      label = $sformatf("one word taken in f %s %0d", offset > 0 ? "-" : "+", offset > 0 ? offset : -offset);
-      wait_until(taken_word - 1);
-      queue_word(experiment_word(next_word_index), next_word_index);
-      next_word_index++;
-    end else begin
+    tx_running = (kind != KIND_REQUESTED);
+    if (kind == KIND_BACKLOG) begin
       fall = first_strobe + LEAD_FRAMES * FRAME_CYCLES + offset;
       label = $sformatf("backlog, f %0d cycles after a TX strobe", offset);
       wait_until(fall - BACKLOG_LEAD - 1);
       coef_backlog = 1;
+    end else begin
+      if (kind == KIND_REQUESTED) begin
+        taken_word = cycle + 2;
+      end else begin
+        taken_word = first_strobe + LEAD_FRAMES * FRAME_CYCLES + single_phase;
+      end
+      case (kind)
+        KIND_IN_USE: begin
+          fall = taken_word + 2 - offset;
+          label = $sformatf("one word for SET_IN_USE taken in f - %0d, its turn in f + %0d", 2 - offset, offset);
+        end
+        KIND_REQUESTED: begin
+          fall = taken_word + 2 - offset;
+          label = $sformatf("one word for the requested set taken in f - %0d, its turn in f + %0d", 2 - offset, offset);
+        end
+        default: begin
+          fall = taken_word + offset;
+          label = $sformatf("one word taken in f %s %0d", offset > 0 ? "-" : "+", offset > 0 ? offset : -offset);
+        end
+      endcase
+      wait_until(taken_word - 1);
+      queue_word(experiment_word(next_word_index), next_word_index);
+      next_word_index++;
     end
     rise = fall + CORE_RESET_CYCLES;
 
@@ -1050,13 +1160,19 @@ module coefficient_reset_tb;
     coef_backlog = 0;
 
     wait_until(rise - 4);
+    status_reads = status_checks;
     axi_read(STATUS);
     wait_until(rise);
     core_rst_n = 1;
     wait_until(rise + READY_RISE - 1);
     tx_quiet = 0;
+    tx_running = 1;
 
     wait_axi_idle();
+    status_after_reset = last_status;
+    if (status_checks != status_reads + 1) begin
+      report_error($sformatf("experiment %0d: the STATUS read across the reset was not answered", experiment));
+    end
     wait_until(rise + READY_RISE + 1);
     if (post_reset_taken != rise + READY_RISE) begin
       report_error($sformatf("the word waiting at the port was taken in r + %0d, expected r + %0d", post_reset_taken - rise, READY_RISE));
@@ -1076,11 +1192,12 @@ module coefficient_reset_tb;
     observing = 0;
 
     kept = 0;
+    dropped = 0;
     lost = 0;
     open_count = 0;
     taken_count = 0;
     foreach (words[k]) begin
-      if (words[k].index >= 0 && (words[k].address >> 5) == experiment_set && words[k].taken >= first_strobe) begin
+      if (words[k].index >= 0 && (words[k].address >> 5) == experiment_set && words[k].taken >= counted_from) begin
         taken_count++;
         case (words[k].fate)
           FATE_WRITTEN: begin
@@ -1088,6 +1205,7 @@ module coefficient_reset_tb;
               kept++;
             end
           end
+          FATE_DROPPED: dropped++;
           FATE_LOST: lost++;
           FATE_OPEN: open_count++;
           default: ;
@@ -1096,14 +1214,27 @@ module coefficient_reset_tb;
         clear_address[experiment_set].push_back(words[k].address);
       end
     end
-    if (kind == KIND_SINGLE) begin
+    if (kind != KIND_BACKLOG) begin
       foreach (words[k]) begin
         if (words[k].index == 0 && words[k].taken != taken_word) begin
           report_error($sformatf("the idle port took the word presented in cycle %0d in cycle %0d", taken_word, words[k].taken));
         end
       end
     end
+
+    // the lone word must meet the case that the experiment is for, in the bench's own schedule
+    if (kind == KIND_IN_USE || kind == KIND_REQUESTED) begin
+      foreach (words[k]) begin
+        if (words[k].index == 0 && (words[k].fate != FATE_DROPPED || words[k].turn != fall + offset
+                                    || words[k].drop != ((kind == KIND_IN_USE) ? DROP_IN_USE : DROP_REQUESTED))) begin
+          report_error($sformatf("experiment %0d: the word for set %0d is %s (rule %0d) with its turn in f + %0d, expected dropped in f + %0d by rule %0d",
+                                 experiment, experiment_set, fate_name(words[k].fate), words[k].drop, words[k].turn - fall, offset,
+                                 (kind == KIND_IN_USE) ? DROP_IN_USE : DROP_REQUESTED));
+        end
+      end
+    end
     total_kept += kept;
+    total_dropped += dropped;
     total_lost += lost;
     total_open += open_count;
     total_words += taken_count;
@@ -1117,11 +1248,11 @@ module coefficient_reset_tb;
       end
     end
     if (mismatches > 0) begin
-      $display("experiment %0d (%s, f = cycle %0d): %0d words, %0d kept, %0d lost, %0d open; FAILED, %0d RX samples match no allowed outcome",
-               experiment, label, fall, taken_count, kept, lost, open_count, mismatches);
+      $display("experiment %0d (%s, f = cycle %0d): %0d words, %0d kept, %0d dropped, %0d lost, %0d open; FAILED, %0d RX samples match no allowed outcome",
+               experiment, label, fall, taken_count, kept, dropped, lost, open_count, mismatches);
     end else begin
-      $display("experiment %0d (%s, f = cycle %0d): %0d words, %0d kept, %0d lost, %0d open, post-reset word in r + %0d; outcomes matched: %s%s%s",
-               experiment, label, fall, taken_count, kept, lost, open_count, post_reset_taken - rise,
+      $display("experiment %0d (%s, f = cycle %0d): %0d words, %0d kept, %0d dropped, %0d lost, %0d open, post-reset word in r + %0d, WRITE_DROPPED %b after the reset; outcomes matched: %s%s%s",
+               experiment, label, fall, taken_count, kept, dropped, lost, open_count, post_reset_taken - rise, status_after_reset[8],
                surviving[2] ? "[reads as scheduled] " : "", surviving[1] ? "[reads end before f + 3] " : "",
                surviving[0] ? "[reads end before f + 2]" : "");
     end
@@ -1206,6 +1337,12 @@ module coefficient_reset_tb;
 
   initial begin
     int single_phase;
+
+    // the schedule above is given for 36- and 24-cycle frames only
+    if (!SCHEDULE_KNOWN || ENABLE_SAMPLE != ESTIMATE_DELAY - ENABLE_LEAD) begin
+      $error("COEFFICIENT-RESET FAIL: no frame schedule for %0d-cycle frames with an estimate delay of %0d", FRAME_CYCLES, ESTIMATE_DELAY);
+      $finish;
+    end
 
     cycle = 0;
     error_count = 0;
@@ -1303,10 +1440,19 @@ module coefficient_reset_tb;
       run_experiment(KIND_BACKLOG, phase, 0);
     end
 
+    // a lone word for the set in use, then for the requested set of a pending switch, with its
+    // turn in f or f + 1, where the router still drops it
+    for (int turn = 0; turn <= 1; turn++) begin
+      run_experiment(KIND_IN_USE, turn, single_phase);
+    end
+    for (int turn = 0; turn <= 1; turn++) begin
+      run_experiment(KIND_REQUESTED, turn, single_phase);
+    end
+
     kept_set_across_reset();
 
-    $display("%0d experiments, %0d words: %0d kept, %0d lost, %0d open in %0d experiments; %0d RX samples and %0d STATUS reads checked",
-             experiment, total_words, total_kept, total_lost, total_open, open_experiments, rx_checks, status_checks);
+    $display("%0d experiments, %0d words: %0d kept, %0d dropped, %0d lost, %0d open in %0d experiments; %0d RX samples and %0d STATUS reads checked",
+             experiment, total_words, total_kept, total_dropped, total_lost, total_open, open_experiments, rx_checks, status_checks);
     $display("experiments with open words whose RX output matched each outcome: %s %0d, %s %0d, %s %0d",
              hypothesis_name(2), matched[2], hypothesis_name(1), matched[1], hypothesis_name(0), matched[0]);
     if (error_count == 0) begin
