@@ -1,5 +1,6 @@
 THREADS ?= 4
 REVISION ?= base
+VARIANT ?= 30
 
 PARTITIONS := canceller_slice reference_unit
 LEVELS := $(PARTITIONS) fragaria_sic
@@ -7,19 +8,32 @@ LEVELS := $(PARTITIONS) fragaria_sic
 include tools/tools.mk
 
 SHELL := bash
+empty :=
+space := $(empty) $(empty)
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# the sample rate's variant (30.72 or 46.08 MS/s) names its build folders and
+# configurations, and the revision follows it
+ifeq ($(VARIANT),30)
+VARIANT_SUFFIX :=
+VARIANT_DEFINES :=
+else ifeq ($(VARIANT),46)
+VARIANT_SUFFIX := _46
+VARIANT_DEFINES := FRAGARIA_46
+else
+$(error VARIANT must be 30 or 46)
+endif
 ifeq ($(REVISION),base)
-BUILD_SUFFIX :=
+BUILD_SUFFIX := $(VARIANT_SUFFIX)
 else ifeq ($(REVISION),final)
-BUILD_SUFFIX := -final
+BUILD_SUFFIX := $(VARIANT_SUFFIX)-final
 else
 $(error REVISION must be base or final)
 endif
-base_DEFINES :=
-final_DEFINES := FRAGARIA_FINAL
+base_DEFINES := $(VARIANT_DEFINES)
+final_DEFINES := $(VARIANT_DEFINES) FRAGARIA_FINAL
 RTL_DEFINES := $($(REVISION)_DEFINES)
 
 # platform and libraries
@@ -27,7 +41,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# the 46.08 MS/s variant's slices hold fakeram7_128x64 beside the reference
+# unit's fakeram_256x64
+MACROS := fakeram_256x64 $(if $(VARIANT_SUFFIX),fakeram7_128x64)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 VOLTAGE_THRESHOLDS := LVT RVT SLVT
 
 # $(call cell_libs,CORNER) with CORNER one of SS, TT, FF
@@ -38,8 +55,8 @@ cell_libs = $(foreach vt,$(VOLTAGE_THRESHOLDS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
-# the SRAM has a typical view only, which serves every corner
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+# the SRAMs have a typical view only, which serves every corner
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 
 # fractional drive strengths crowd the pins; DFFHQx4 has no scan twin;
 # scan flops and clock gates come only from the scan stage and the RTL
@@ -60,8 +77,9 @@ RTL_COMMON := rtl/fragaria_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 
 $(foreach level,$(LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
 $(foreach level,$(LEVELS),$(eval $(level)_DIR := build/$(level)$(BUILD_SUFFIX)))
-$(foreach level,$(LEVELS),$(eval $(level)_base_DIR := build/$(level)))
-$(foreach level,$(LEVELS),$(eval $(level)_final_DIR := build/$(level)-final))
+$(foreach level,$(LEVELS),$(eval $(level)_base_DIR := build/$(level)$(VARIANT_SUFFIX)))
+$(foreach level,$(LEVELS),$(eval $(level)_final_DIR := build/$(level)$(VARIANT_SUFFIX)-final))
+$(foreach level,$(LEVELS),$(eval $(level)_CONFIG := signoff/$(level)$(VARIANT_SUFFIX).toml))
 
 # settings of every stage, exported to the tools
 export PLATFORM_DIR TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_EFFORT
@@ -76,7 +94,7 @@ export TMPDIR := /tmp
 
 # $(call level_env,LEVEL)
 level_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_DIR) REPORTS_DIR=$($(1)_DIR)/reports \
-  SDC_FILE=$($(1)_SDC) REVISION=$(REVISION)
+  SDC_FILE=$($(1)_SDC) REVISION=$(REVISION) VARIANT=$(VARIANT)
 
 # $(call signature,FILES,WORDS) rewrites $@ only when the content changes,
 # so that a stage reruns on a change of its inputs and never on a date alone;
@@ -174,7 +192,7 @@ $($(1)_DIR)/final.gds: $($(1)_DIR)/final.odb flow/common/gds.py
 	@echo "GDS of $(1) ($(REVISION))"
 	@klayout -zz -r flow/common/gds.py -rd design=$(1) -rd design_def=$($(1)_DIR)/final.def -rd out=$$@ \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
-	  -rd empty=fakeram_256x64 > $($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $($(1)_DIR)/logs/gds.log; exit 1; }
+	  -rd empty='$(subst $(space),|,$(strip $(MACROS)))' > $($(1)_DIR)/logs/gds.log 2>&1 || { tail -20 $($(1)_DIR)/logs/gds.log; exit 1; }
 
 # sign-off's parasitics of the routed design, from its extraction alone,
 # so that the top times each partition by the wires that sign-off sees
@@ -182,11 +200,11 @@ $($(1)_DIR)/final.gds: $($(1)_DIR)/final.odb flow/common/gds.py
 parasitics-$(1): $($(1)_DIR)/signoff-parasitics/parasitics/SS.spef
 
 $($(1)_DIR)/stamps/parasitics.sig: $($(1)_DIR)/final.odb FORCE
-	@$$(call signature,$($(1)_DIR)/final.def signoff/$(1).toml signoff/$(1).limits.toml signoff/revisions/$(REVISION).toml,$$(shell $(SIGNOFF) --version))
+	@$$(call signature,$($(1)_DIR)/final.def $($(1)_CONFIG) $($(1)_CONFIG:.toml=.limits.toml) signoff/revisions/$(REVISION).toml,$$(shell $(SIGNOFF) --version))
 
 $(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: $($(1)_DIR)/stamps/parasitics.sig
 	@echo "parasitics of $(1) ($(REVISION))"
-	@$(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -D build=$($(1)_DIR) -j $(THREADS) --only parasitics \
+	@$(SIGNOFF) run $($(1)_CONFIG) $(signoff_revision) -D build=$($(1)_DIR) -j $(THREADS) --only parasitics \
 	  --out $($(1)_DIR)/signoff-parasitics > $($(1)_DIR)/logs/parasitics.log 2>&1 || { tail -20 $($(1)_DIR)/logs/parasitics.log; exit 1; }
 
 # abstract and timing views for the top from the routed design and those
@@ -220,7 +238,7 @@ picture-$(1): $($(1)_DIR)/final.odb
 # sign-off, one whole run on the machine at a time
 .PHONY: signoff-$(1)
 signoff-$(1): $($(1)_DIR)/final.gds
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $($(1)_CONFIG) $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
 
 .PHONY: check-gplace-$(1) equivalence-$(1)
 check-gplace-$(1): $($(1)_DIR)/4_gplace.odb
@@ -235,49 +253,56 @@ equivalence-$(1): $($(1)_DIR)/5_place.odb
 endef
 $(foreach name,$(PARTITIONS),$(eval $(call partition_rules,$(name))))
 
-# sign-off of both revisions: every level laid out from the RTL to GDS, its
-# whole sign-off run, its power on the full-scale workload and the project's
-# own checks, the footprint of release 1.2 among them.
-# The two revisions run side by side at every step, and in each the
-# partitions' layouts and sign-off runs too, each with THREADS threads. Every
-# item runs in a make of its own and adds one line to the summary; an item
-# whose layout failed is not run and counts as failed.
+# sign-off of both variants in both revisions: every level laid out from the
+# RTL to GDS, its whole sign-off run, its power on the full-scale workload and
+# the project's own checks, the footprint of release 1.3 among them.
+# A run is named VARIANT-REVISION (30-base, 30-final, 46-base, 46-final). The
+# two revisions of a variant run side by side at every step, and in each the
+# partitions' layouts and sign-off runs too, each with THREADS threads; the
+# 46.08 MS/s variant follows the 30.72 MS/s one at each step. Every item runs
+# in a make of its own and adds one line to the summary; an item whose layout
+# failed is not run and counts as failed.
 SIGNOFF_SUMMARY_DIR := build/signoff-summary
 SIGNOFF_SUMMARY := $(SIGNOFF_SUMMARY_DIR)/summary.txt
+SIGNOFF_VARIANTS := 30 46
 
 # each item's output goes to its log, except in a dry run (make -n)
 signoff_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
-# $(call signoff_item,REVISION,ITEM,NEEDED,GOALS[,VARIABLES]); NEEDED lists
-# items as REVISION:ITEM
+# a run's variant and revision
+run_variant = $(firstword $(subst -, ,$(1)))
+run_revision = $(lastword $(subst -, ,$(1)))
+
+# $(call signoff_item,RUN,ITEM,NEEDED,GOALS[,VARIABLES]); NEEDED lists
+# items as RUN:ITEM
 signoff_item = log=$(SIGNOFF_SUMMARY_DIR)/$(1)-$(subst /,-,$(2)).log; \
   blocked=""; for need in $(3); do \
     grep -q "^FAIL $${need/:/ }\( \|:\|$$\)" $(SIGNOFF_SUMMARY) && blocked="$$blocked $${need/:/ }"; \
   done; \
   if [ -n "$$blocked" ]; then line="FAIL $(1) $(2): not run, as$$blocked failed"; \
-  elif $(MAKE) --no-print-directory REVISION=$(1) THREADS=$(THREADS) $(5) $(4) \
+  elif $(MAKE) --no-print-directory VARIANT=$(call run_variant,$(1)) REVISION=$(call run_revision,$(1)) THREADS=$(THREADS) $(5) $(4) \
     $(if $(signoff_dry_run),,> $$log 2>&1); then line="PASS $(1) $(2)"; \
   else line="FAIL $(1) $(2): see $$log"; fi; \
   echo "$$line" >> $(SIGNOFF_SUMMARY); echo "$$line"
 
 # a whole sign-off run of a level here takes at most about 5 GB, so the
 # runs of both revisions go side by side, each under a lock of its own:
-# $(call run_lock,REVISION,LEVEL)
+# $(call run_lock,RUN,LEVEL)
 run_lock = SIGNOFF_LOCK=$(basename $(SIGNOFF_LOCK))-$(2)-$(1).lock
 
 # the scan and SLVT checks read the routed netlists
 final_netlists = CHECK_STAGE=final CHECK_PARTITION_STAGE=final
 
-# the layouts of one revision: $(call revision_layouts,REVISION)
-define revision_layouts
+# the layouts of one run: $(call run_layouts,RUN)
+define run_layouts
 ( $(call signoff_item,$(1),layout/canceller_slice,,finish-canceller_slice views-canceller_slice) ) & \
   ( $(call signoff_item,$(1),layout/reference_unit,,finish-reference_unit views-reference_unit) ) & wait; \
   $(call signoff_item,$(1),layout/fragaria_sic,$(1):layout/canceller_slice $(1):layout/reference_unit,finish-fragaria_sic views-fragaria_sic)
 endef
 
-# the whole sign-off runs of one revision, the partitions' side by side, each
-# under a lock of its own: $(call revision_signoffs,REVISION)
-define revision_signoffs
+# the whole sign-off runs of one run, the partitions' side by side, each
+# under a lock of its own: $(call run_signoffs,RUN)
+define run_signoffs
 ( $(call signoff_item,$(1),signoff/reference_unit,$(1):layout/reference_unit,signoff-reference_unit,$(call run_lock,$(1),reference_unit)) ) & \
   ( $(call signoff_item,$(1),signoff/canceller_slice,$(1):layout/canceller_slice,signoff-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
   $(call signoff_item,$(1),signoff/fragaria_sic,$(1):layout/fragaria_sic,signoff-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
@@ -285,43 +310,56 @@ endef
 
 # each level's power on the full-scale workload, judged by sign-off's power
 # and goals checks against the locked goals; the top counts the partitions'
-# full-scale figures: $(call revision_full_scale,REVISION)
-define revision_full_scale
+# full-scale figures: $(call run_full_scale,RUN)
+define run_full_scale
 ( $(call signoff_item,$(1),full_scale/reference_unit,$(1):layout/reference_unit,full-scale-reference_unit,$(call run_lock,$(1),reference_unit)) ) & \
   ( $(call signoff_item,$(1),full_scale/canceller_slice,$(1):layout/canceller_slice,full-scale-canceller_slice,$(call run_lock,$(1),canceller_slice)) ) & wait; \
   $(call signoff_item,$(1),full_scale/fragaria_sic,$(1):layout/fragaria_sic $(1):full_scale/reference_unit $(1):full_scale/canceller_slice,full-scale-fragaria_sic,$(call run_lock,$(1),fragaria_sic))
 endef
 
-# the own checks of one revision: $(call revision_checks,REVISION)
-define revision_checks
+# the own checks of one run: $(call run_checks,RUN)
+define run_checks
 $(call signoff_item,$(1),flat_timing,$(1):signoff/fragaria_sic,flat-timing); \
   $(call signoff_item,$(1),flat_timing_bad,$(1):signoff/fragaria_sic,check-flat-timing-bad); \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),scan/$(level),$(1):layout/fragaria_sic,check-scan-$(level),$(final_netlists));) \
   $(call signoff_item,$(1),four_state,,check-four-state); \
-  $(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(1)); \
-  $(call signoff_item,$(1),units,,check-unit-slice-$(1) check-unit-reference-$(1) check-unit-top_units-$(1)); \
+  $(call signoff_item,$(1),coefficient_reset,,check-coefficient-reset-$(call run_revision,$(1))); \
+  $(call signoff_item,$(1),units,,$(foreach bench,slice reference top_units,check-unit-$(bench)-$(call run_revision,$(1)))); \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),floorplan/$(level),$(1):layout/$(level),check-floorplan-$(level));) \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),footprint/$(level),$(1):layout/fragaria_sic,check-footprint-$(level));) \
   $(foreach level,$(LEVELS),$(call signoff_item,$(1),slvt/$(level),$(1):layout/fragaria_sic,check-slvt-$(level),$(final_netlists));) \
-  $(call signoff_item,$(1),metal_ready,$(1):layout/canceller_slice,check-metal-ready)
+  $(call signoff_item,$(1),metal_ready,$(1):layout/canceller_slice,check-metal-ready); \
+  $(call signoff_item,$(1),metal_ready_top,$(1):layout/fragaria_sic,check-metal-ready-top)
 endef
+
+# the items of a variant that compare or test both of its revisions:
+# $(call variant_items,VARIANT)
+define variant_items
+$(call signoff_item,$(1)-final,full_scale_table,$(1)-base:full_scale/fragaria_sic $(1)-final:full_scale/fragaria_sic,full-scale-table); \
+  $(foreach level,$(LEVELS),$(call signoff_item,$(1)-final,revisions/$(level),$(1)-base:layout/$(level) $(1)-final:layout/$(level),check-revisions-$(level));)
+endef
+
+# one step for every run, the revisions of a variant side by side:
+# $(call each_run,STEP)
+each_run = $(foreach variant,$(SIGNOFF_VARIANTS),( $(call $(1),$(variant)-base) ) & ( $(call $(1),$(variant)-final) ) & wait;)
 
 .PHONY: signoff
 signoff:
 	+@rm -f $(SIGNOFF_SUMMARY) && mkdir -p $(SIGNOFF_SUMMARY_DIR) && touch $(SIGNOFF_SUMMARY)
-	+@( $(MAKE) --no-print-directory REVISION=base $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/base-synthesis.log 2>&1 ) & \
-	  ( $(MAKE) --no-print-directory REVISION=final $(addprefix synth-,$(LEVELS)) > $(SIGNOFF_SUMMARY_DIR)/final-synthesis.log 2>&1 ) & wait
-	+@( $(call revision_layouts,base) ) & ( $(call revision_layouts,final) ) & wait
-	+@( $(call revision_signoffs,base) ) & ( $(call revision_signoffs,final) ) & wait
-	+@( $(call revision_full_scale,base) ) & ( $(call revision_full_scale,final) ) & wait
-	+@( $(call revision_checks,base) ) & ( $(call revision_checks,final) ) & wait
-	+@$(call signoff_item,final,bench_faults,,check-bench-faults)
-	+@$(call signoff_item,final,kept_words_faults,,check-kept-words-bad)
-	+@$(call signoff_item,final,full_scale_bench_bad,,check-full-scale-bench-bad)
-	+@$(call signoff_item,final,full_scale_table,base:full_scale/fragaria_sic final:full_scale/fragaria_sic,full-scale-table)
-	+@$(foreach level,$(LEVELS),$(call signoff_item,final,revisions/$(level),base:layout/$(level) final:layout/$(level),check-revisions-$(level));)
-	+@$(call signoff_item,final,revisions_bad,base:layout/canceller_slice,check-revisions-bad)
-	+@$(call signoff_item,final,footprint_bad,base:layout/canceller_slice,check-footprint-bad)
+	+@$(foreach variant,$(SIGNOFF_VARIANTS),$(foreach revision,base final,\
+	  ( $(MAKE) --no-print-directory VARIANT=$(variant) REVISION=$(revision) $(addprefix synth-,$(LEVELS)) \
+	    > $(SIGNOFF_SUMMARY_DIR)/$(variant)-$(revision)-synthesis.log 2>&1 ) &)) wait
+	+@$(call each_run,run_layouts)
+	+@$(call each_run,run_signoffs)
+	+@$(call each_run,run_full_scale)
+	+@$(call each_run,run_checks)
+	+@$(foreach variant,$(SIGNOFF_VARIANTS),$(call variant_items,$(variant));)
+	+@$(call signoff_item,30-final,bench_faults,,check-bench-faults)
+	+@$(call signoff_item,30-final,kept_words_faults,,check-kept-words-bad)
+	+@$(call signoff_item,30-final,full_scale_bench_bad,,check-full-scale-bench-bad)
+	+@$(call signoff_item,30-final,revisions_bad,30-base:layout/canceller_slice,check-revisions-bad)
+	+@$(call signoff_item,30-final,footprint_bad,30-base:layout/canceller_slice,check-footprint-bad)
+	+@$(call signoff_item,30-final,metal_ready_bad,30-final:layout/fragaria_sic,check-metal-ready-bad)
 	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
 	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
@@ -340,16 +378,16 @@ ci-tools:
 	done
 
 ci-signoff:
-	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only lock,design,bench
+	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --only lock,design,bench
 
 ci-flow: check-gplace-canceller_slice place-canceller_slice
 
 ci-equivalence: equivalence-canceller_slice
 
 ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v
-	$(SIGNOFF) run signoff/canceller_slice.toml $(signoff_revision) -j $(THREADS) --early $(canceller_slice_DIR)/5_place.def
-	$(SIGNOFF) run signoff/reference_unit.toml $(signoff_revision) -j $(THREADS) --early $(reference_unit_DIR)/synth.v
-	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --early $(fragaria_sic_DIR)/synth.v
+	$(SIGNOFF) run $(canceller_slice_CONFIG) $(signoff_revision) -j $(THREADS) --early $(canceller_slice_DIR)/5_place.def
+	$(SIGNOFF) run $(reference_unit_CONFIG) $(signoff_revision) -j $(THREADS) --early $(reference_unit_DIR)/synth.v
+	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --early $(fragaria_sic_DIR)/synth.v
 
 include flow/fragaria_sic/top.mk
 include checks/checks.mk

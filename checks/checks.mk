@@ -30,7 +30,7 @@ check-floorplan-$(1): $($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb $($(1)_FLOORPLAN_A
 	@grep -E -v '^PASS (keep_out|pins|layers|macros|chains|m7_bands)\b' $($(1)_DIR)/reports/floorplan_scan.txt
 
 check-slvt-$(1): $($(1)_CHECK_NETLISTS)
-	@python3 checks/slvt_share.py $(1) $($(1)_CHECK_NETLISTS) --macro fakeram_256x64
+	@python3 checks/slvt_share.py $(1) $($(1)_CHECK_NETLISTS) $(MACROS:%=--macro %)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
@@ -43,7 +43,7 @@ define scan_rules
 .PHONY: check-scan-$(1)
 check-scan-$(1): $($(1)_CHECK_NETLISTS)
 	@echo "scan shift simulation of $(1) at $(CHECK_STAGE)"
-	@python3 checks/scan_shift.py $(1) $($(1)_CHECK_NETLISTS) --model tb/models/fakeram_256x64.sv \
+	@python3 checks/scan_shift.py $(1) $($(1)_CHECK_NETLISTS) $(MACROS:%=--model tb/models/%.sv) \
 	  --out build/checks/scan/$(1)$(BUILD_SUFFIX) --threads $(THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
@@ -51,7 +51,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # both revisions' layouts of a level compared: outline, pins, macros and
 # power grid must be the same
 REVISIONS_STAGE ?= final
-REVISION_MACROS := fakeram_256x64 $(PARTITIONS)
+REVISION_MACROS := $(MACROS) $(PARTITIONS)
 
 .PHONY: check-revisions
 check-revisions: $(addprefix check-revisions-,$(LEVELS))
@@ -183,7 +183,7 @@ check-four-state-bad:
 COEFFICIENT_RESET_SOURCES = rtl/fragaria_pkg.sv tb/fragaria_model.sv \
   $(sort $(wildcard rtl/common/*.sv rtl/reference/*.sv rtl/slice/*.sv rtl/top/*.sv)) \
   $(sort $(wildcard tb/models/*.sv)) tb/coefficient_reset_tb.sv
-COEFFICIENT_RESET_OUT ?= build/checks/coefficient_reset
+COEFFICIENT_RESET_OUT ?= build/checks/coefficient_reset$(VARIANT_SUFFIX)
 
 COEFFICIENT_RESET_LONG ?= 40
 COEFFICIENT_RESET_SEEDS ?= 1 2 3
@@ -237,7 +237,7 @@ check-coefficient-reset: check-coefficient-reset-base check-coefficient-reset-fi
 check-coefficient-reset-bad: check-coefficient-reset-bad-base check-coefficient-reset-bad-final
 
 # the unit benches of each level's own units, in both revisions
-UNIT_OUT := build/checks/units
+UNIT_OUT := build/checks/units$(VARIANT_SUFFIX)
 unit_slice_RTL = rtl/slice/*.sv
 unit_reference_RTL = rtl/reference/*.sv
 unit_top_units_RTL = rtl/top/*.sv
@@ -261,7 +261,7 @@ check-units: $(foreach bench,slice reference top_units,$(foreach revision,base f
 # to its bench run
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) --only mutants,coverage --out build/signoff/function
+	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --only mutants,coverage --out build/signoff/function$(BUILD_SUFFIX)
 
 # continuous integration: the main partition as far as it is placed, in
 # both revisions, whose placed layouts must agree like the routed ones

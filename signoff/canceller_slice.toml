@@ -1,4 +1,4 @@
-include = ["signoff/canceller_slice.limits.toml", "signoff/common/canceller_slice.toml", "signoff/revisions/$revision.toml"]
+include = ["signoff/canceller_slice.limits.toml", "signoff/common/canceller_slice.toml", "signoff/common/sram_256x64.toml", "signoff/revisions/$revision.toml"]
 name = "canceller_slice-$revision"
 design = "designs/canceller_slice$suffix.json"
 

@@ -1,4 +1,4 @@
-include = ["signoff/fragaria_sic.limits.toml", "signoff/common/fragaria_sic.toml", "signoff/revisions/$revision.toml"]
+include = ["signoff/fragaria_sic.limits.toml", "signoff/common/fragaria_sic.toml", "signoff/common/sram_256x64.toml", "signoff/revisions/$revision.toml"]
 name = "fragaria_sic-$revision"
 design = "designs/fragaria_sic$suffix.json"
 

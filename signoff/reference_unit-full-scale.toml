@@ -1,4 +1,4 @@
-include = ["signoff/reference_unit.limits.toml", "signoff/common/reference_unit.toml", "signoff/revisions/$revision.toml"]
+include = ["signoff/reference_unit.limits.toml", "signoff/common/reference_unit.toml", "signoff/common/sram_256x64.toml", "signoff/revisions/$revision.toml"]
 name = "reference_unit-full-scale-$revision"
 design = "designs/reference_unit-full-scale$suffix.json"
 

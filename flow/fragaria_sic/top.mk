@@ -78,7 +78,7 @@ $(fragaria_sic_DIR)/final.gds: $(fragaria_sic_DIR)/final.odb $(fragaria_sic_LAYO
 	@echo "stream of fragaria_sic ($(REVISION))"
 	@klayout -zz -r flow/common/gds.py -rd design=fragaria_sic -rd design_def=$(abspath $(fragaria_sic_DIR)/final.def) \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(fragaria_sic_LEFS))" \
-	  -rd cells="$(abspath $(fragaria_sic_LAYOUTS))" -rd out=$(abspath $@) -rd empty=fakeram_256x64 \
+	  -rd cells="$(abspath $(fragaria_sic_LAYOUTS))" -rd out=$(abspath $@) -rd empty='$(subst $(space),|,$(strip $(MACROS)))' \
 	  > $(fragaria_sic_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_DIR)/logs/gds.log; exit 1; }
 	@tail -1 $(fragaria_sic_DIR)/logs/gds.log
 
@@ -123,7 +123,7 @@ SIGNOFF_LOCK ?= /tmp/fragaria-signoff.lock
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-fragaria_sic
 signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria_sic.lef
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/fragaria_sic.toml $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
 
 # flat timing of the whole block from the final netlists and parasitics

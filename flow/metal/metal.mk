@@ -24,17 +24,20 @@ $(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_DIR := build/$(level)$(BUI
 $(foreach level,$(METAL_LEVELS),$(eval $(level)_metal_START := $(METAL_FROM)/$(level)$(BUILD_SUFFIX)/final.odb))
 
 # the top is timed with the changed slice's views and the released
-# reference unit's
-METAL_VIEWS_fragaria_sic := $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef \
-  $(foreach corner,SS TT FF,$(canceller_slice_metal_DIR)/canceller_slice_$(corner).lib $(reference_unit_DIR)/reference_unit_$(corner).lib)
+# reference unit's; the readiness check below takes both from the build
+# that holds the released top
+METAL_SLICE_VIEWS ?= $(canceller_slice_metal_DIR)
+METAL_REFERENCE_VIEWS ?= $(reference_unit_DIR)
+METAL_VIEWS_fragaria_sic := $(METAL_SLICE_VIEWS)/canceller_slice.lef $(METAL_REFERENCE_VIEWS)/reference_unit.lef \
+  $(foreach corner,SS TT FF,$(METAL_SLICE_VIEWS)/canceller_slice_$(corner).lib $(METAL_REFERENCE_VIEWS)/reference_unit_$(corner).lib)
 $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private ADDITIONAL_LEFS := \
-  $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef
+  $(METAL_SLICE_VIEWS)/canceller_slice.lef $(METAL_REFERENCE_VIEWS)/reference_unit.lef
 $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES := \
-  $(canceller_slice_metal_DIR)/canceller_slice_SS.lib $(reference_unit_DIR)/reference_unit_SS.lib
+  $(METAL_SLICE_VIEWS)/canceller_slice_SS.lib $(METAL_REFERENCE_VIEWS)/reference_unit_SS.lib
 $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES_TT := \
-  $(canceller_slice_metal_DIR)/canceller_slice_TT.lib $(reference_unit_DIR)/reference_unit_TT.lib
+  $(METAL_SLICE_VIEWS)/canceller_slice_TT.lib $(METAL_REFERENCE_VIEWS)/reference_unit_TT.lib
 $(fragaria_sic_metal_DIR)/final.odb $(fragaria_sic_metal_DIR)/fragaria_sic.lef paths-metal-fragaria_sic: private MACRO_LIB_FILES_FF := \
-  $(canceller_slice_metal_DIR)/canceller_slice_FF.lib $(reference_unit_DIR)/reference_unit_FF.lib
+  $(METAL_SLICE_VIEWS)/canceller_slice_FF.lib $(METAL_REFERENCE_VIEWS)/reference_unit_FF.lib
 
 # $(call metal_env,LEVEL)
 metal_env = DESIGN_NAME=$(1) RESULTS_DIR=$($(1)_metal_DIR) REPORTS_DIR=$($(1)_metal_DIR)/reports \
@@ -48,7 +51,7 @@ metal-$(1): $($(1)_metal_DIR)/final.odb
 
 $($(1)_metal_DIR)/stamps/metal.sig: $($(1)_metal_START) $(METAL_CHANGE_$(1)) $(filter %.lef,$(METAL_VIEWS_$(1))) FORCE
 	@$$(call signature,$($(1)_metal_START) $($(1)_SDC) flow/common/setup.tcl $(wildcard flow/$(1)/setup.tcl) flow/metal/eco.tcl \
-	  flow/metal/spares.tcl $(METAL_CHANGE_$(1)) $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)) $(layout_version))
+	  flow/metal/spares.tcl $(wildcard flow/$(1)/estimates.tcl) $(METAL_CHANGE_$(1)) $(METAL_VIEWS_$(1)),$(METAL_LAYERS) $(METAL_HELD_$(1)) $(layout_version))
 
 $($(1)_metal_DIR)/final.odb: $($(1)_metal_DIR)/stamps/metal.sig
 	@mkdir -p $($(1)_metal_DIR)/reports $($(1)_metal_DIR)/logs
@@ -79,7 +82,7 @@ $(canceller_slice_metal_DIR)/final.gds: $(canceller_slice_metal_DIR)/final.odb f
 	@echo "GDS of the changed canceller_slice ($(REVISION))"
 	@klayout -zz -r flow/common/gds.py -rd design=canceller_slice -rd design_def=$(canceller_slice_metal_DIR)/final.def -rd out=$@ \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
-	  -rd empty=fakeram_256x64 > $(canceller_slice_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(canceller_slice_metal_DIR)/logs/gds.log; exit 1; }
+	  -rd empty='$(subst $(space),|,$(strip $(MACROS)))' > $(canceller_slice_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(canceller_slice_metal_DIR)/logs/gds.log; exit 1; }
 
 $(canceller_slice_metal_DIR)/stamps/parasitics.sig: $(canceller_slice_metal_DIR)/final.odb FORCE
 	@$(call signature,$(canceller_slice_metal_DIR)/final.def signoff/canceller_slice-metal.toml signoff/canceller_slice.limits.toml $(wildcard signoff/metal/canceller_slice-$(REVISION).toml),$(shell $(SIGNOFF) --version))
@@ -112,7 +115,7 @@ $(fragaria_sic_metal_DIR)/final.gds: $(fragaria_sic_metal_DIR)/final.odb $(fraga
 	@echo "stream of the changed fragaria_sic ($(REVISION))"
 	@klayout -zz -r flow/common/gds.py -rd design=fragaria_sic -rd design_def=$(abspath $(fragaria_sic_metal_DIR)/final.def) \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(canceller_slice_metal_DIR)/canceller_slice.lef $(reference_unit_DIR)/reference_unit.lef)" \
-	  -rd cells="$(abspath $(fragaria_sic_metal_LAYOUTS))" -rd out=$(abspath $@) -rd empty=fakeram_256x64 \
+	  -rd cells="$(abspath $(fragaria_sic_metal_LAYOUTS))" -rd out=$(abspath $@) -rd empty='$(subst $(space),|,$(strip $(MACROS)))' \
 	  > $(fragaria_sic_metal_DIR)/logs/gds.log 2>&1 || { tail -20 $(fragaria_sic_metal_DIR)/logs/gds.log; exit 1; }
 
 $(fragaria_sic_metal_DIR)/stamps/views.sig: $(fragaria_sic_metal_DIR)/final.odb FORCE
@@ -181,11 +184,33 @@ endef
 $(eval $(call metal_paths_rules,canceller_slice,$(SIGNOFF_RUNS)/canceller_slice$(BUILD_SUFFIX)-metal))
 $(eval $(call metal_paths_rules,fragaria_sic,$(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)-metal))
 
-# the change scripts on this release's routed slice with a change that maps
-# nothing: the script must route, keep every cell and held layer, and leave
-# the database's dont_touch nets as it found them
-.PHONY: check-metal-ready
-check-metal-ready: $(canceller_slice_DIR)/final.odb
-	@$(MAKE) --no-print-directory METAL_FROM=$(METAL_FROM) METAL_CHANGE_canceller_slice=tests/cases/metal_empty_change.tcl \
-	  canceller_slice_metal_DIR=build/checks/metal_ready$(BUILD_SUFFIX) metal-canceller_slice
-	@grep '^metal change: 0 spare gates used, 0 nets routed' build/checks/metal_ready$(BUILD_SUFFIX)/logs/metal.log
+# the change scripts on this release's routed slice and top with a change
+# that maps nothing: the script must route, keep every cell and held layer,
+# and leave the database's dont_touch nets as it found them. The top is timed
+# with the partitions' views of the build that holds it.
+METAL_READY_CHANGE ?= tests/cases/metal_empty_change.tcl
+metal_ready_slice_DIR := build/checks/metal_ready$(BUILD_SUFFIX)
+metal_ready_top_DIR := build/checks/metal_ready_top$(BUILD_SUFFIX)
+
+.PHONY: check-metal-ready check-metal-ready-top
+check-metal-ready: $(canceller_slice_metal_START)
+	@$(MAKE) --no-print-directory METAL_FROM=$(METAL_FROM) METAL_CHANGE_canceller_slice=$(METAL_READY_CHANGE) \
+	  canceller_slice_metal_DIR=$(metal_ready_slice_DIR) metal-canceller_slice
+	@grep -x 'metal change: 0 spare gates used, 0 nets routed' $(metal_ready_slice_DIR)/logs/metal.log
+
+check-metal-ready-top: $(fragaria_sic_metal_START) $(METAL_FROM)/canceller_slice$(BUILD_SUFFIX)/canceller_slice.lef \
+  $(METAL_FROM)/reference_unit$(BUILD_SUFFIX)/reference_unit.lef
+	@$(MAKE) --no-print-directory METAL_FROM=$(METAL_FROM) METAL_CHANGE_fragaria_sic=$(METAL_READY_CHANGE) \
+	  METAL_SLICE_VIEWS=$(METAL_FROM)/canceller_slice$(BUILD_SUFFIX) METAL_REFERENCE_VIEWS=$(METAL_FROM)/reference_unit$(BUILD_SUFFIX) \
+	  fragaria_sic_metal_DIR=$(metal_ready_top_DIR) metal-fragaria_sic
+	@grep -x 'metal change: 0 spare gates used, 0 nets routed' $(metal_ready_top_DIR)/logs/metal.log
+
+# the top's check with a change that maps one inverter, which must fail on
+# that count
+.PHONY: check-metal-ready-bad
+check-metal-ready-bad: $(fragaria_sic_metal_START) $(METAL_FROM)/canceller_slice$(BUILD_SUFFIX)/canceller_slice.lef \
+  $(METAL_FROM)/reference_unit$(BUILD_SUFFIX)/reference_unit.lef
+	@echo "readiness check of the routed top with a change that maps one gate, which must fail"
+	@! $(MAKE) --no-print-directory METAL_FROM=$(METAL_FROM) METAL_READY_CHANGE=tests/cases/metal_one_gate_change.tcl \
+	  metal_ready_top_DIR=build/checks/metal_ready_bad$(BUILD_SUFFIX) check-metal-ready-top > /dev/null 2>&1
+	@grep -x 'metal change: 1 spare gates used, 2 nets routed' build/checks/metal_ready_bad$(BUILD_SUFFIX)/logs/metal.log

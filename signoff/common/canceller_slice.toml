@@ -50,10 +50,6 @@ sdc = ["constraints/canceller_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/canceller_slice.shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -36,10 +36,6 @@ name = "shift"
 sdc = ["constraints/fragaria_sic.shift.sdc"]
 
 [[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-[[macro]]
 name = "canceller_slice"
 lef = "$slice/canceller_slice.lef"
 gds = "$slice/final.gds"

@@ -45,10 +45,6 @@ sdc = ["constraints/reference_unit.func.sdc"]
 name = "shift"
 sdc = ["constraints/reference_unit.shift.sdc"]
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,13 @@
+include = ["signoff/reference_unit_46.limits.toml", "signoff/common/reference_unit.toml", "signoff/common/sram_256x64.toml", "signoff/revisions/$revision.toml"]
+name = "reference_unit_46-$revision"
+design = "designs/reference_unit_46$suffix.json"
+
+[vars]
+revision = "base"
+base_build = "build/reference_unit_46"
+build = "build/reference_unit_46$suffix"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
