@@ -11,7 +11,12 @@ the slice's corners, 1.8 tall to wide) added R16 to R19. The plan of release
 design's documents, RTL and spare cell script, and added R20 to R22. The plan
 of release 1.3, a full-layer revision made for power, was read first as a
 plan (R23 to R27) and then, with its RTL, unit benches and trial layouts,
-by a reader who had no part in it (R28 to R34). Each fault
+by a reader who had no part in it (R28 to R34). The plan of release 2.0,
+a 46.08 MS/s variant with banked coefficient memories, was read twice
+before its RTL: a first reading of the plan found R35 to R38, and a reader
+who had no part in it then read the specification and interface as
+written, with the RTL plan, the released RTL, the locked bench and the SRAM
+views, and found R39 to R47. Each fault
 below has a fix in the specification or the design and a bench run (the top
 bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
 
@@ -342,3 +347,135 @@ bench ``fragaria_tb``, by its ``+test`` name) or a flow run that covers it.
      - The first read ahead is checked undelayed against the last
        ``op_valid`` of the previous sweep.
      - the top unit bench
+   * - R35
+     - At 24 cycles a frame the select read the window four cycles after
+       each sweep cycle while the window shifted at the sweep's start. A
+       final-revision sweep runs from t + 22 to t + 43, the select reads
+       until t + 47, and the next frame's shift takes effect at t + 46, so
+       sweep cycles 20 and 21 read the next frame's entries 60 to 63.
+     - high
+     - At 46.08 MS/s the window shifts in the cycle before the select reads
+       the first operands of a sweep, so it holds a frame's entries for the
+       select's 22 reads within the 24 cycles between shifts
+       (specification, Frame schedule).
+     - the variant's bench in the final revision with nonzero coefficients
+       on entries 60 to 63 of every chain
+   * - R36
+     - A switch takes effect at a staging start, which at 24 cycles comes
+       before the previous sweep ends (staging start t + 33, the sweep's
+       reads until t + 47), so a write to the old set waits for that sweep,
+       and the sentences that said no word waits with six lanes were wrong
+       for the variant.
+     - medium
+     - The wait is specified to the cycle for both variants (interface,
+       Coefficient writes) and modelled by the variant's bench.
+     - the variant's bench: a set switch followed at once by writes to the
+       old set, with ``STATUS`` read in every cycle around them
+   * - R37
+     - The four ``fakeram7_128x64`` take 1,444.6 um2 against 1,404.5 um2,
+       0.45 point of the final slice's band, and the final slice was
+       estimated at about 28.7 mW at full scale, 12 mW of it the SRAMs'
+       fixed share.
+     - medium
+     - The pair reads' buffer was costed first (4 stream slots against 7,
+       about 1.2 points less), and the variant's final slice was laid out
+       and its full-scale power run at 24 cycles before the RTL was
+       finished.
+     - the variant's trial layouts (floorplan check at placement) and
+       sign-off's power and goals checks on both workloads
+   * - R38
+     - The hold windows were counted at ``op_commit``, not at the load; at
+       24 cycles they are 45 to 68 (base) and 55 to 78 (final) as load
+       cycles, so ``ESTIMATE_DELAY`` must lie in 55 to 68, the same in both
+       revisions.
+     - low
+     - ``ESTIMATE_DELAY`` is 62 at 46.08 MS/s, with ``ENABLE`` sampled at
+       58; the windows are stated as load cycles for every variant.
+     - the variant's bench at every RX phase in both revisions
+   * - R39
+     - The footprint check knew only ``fakeram_256x64`` and found no macro in
+       the variant's slice, its grid digest covered the area over the SRAMs,
+       and the slice's floorplan placed the RX pins from the SRAM's height,
+       so the stacked banks would move them 1.2 um north; nothing held the
+       variant's pins to the released ones.
+     - medium
+     - The RX pins are placed from ``fakeram_256x64``'s height in both
+       variants; the variant is held to release 1.3's footprint in all but
+       the slice's SRAMs and to a record of its own for those.
+     - ``check-footprint-LEVEL`` in both variants; ``check-footprint-bad``
+       with a pin moved by one track and an SRAM moved
+   * - R40
+     - The kept-pair logic is redundant at block level at 24 cycles too: a
+       refill that completes at word 15, which a pair read never names,
+       never makes the kept set valid and costs about 4 mW a slice while
+       every function run passes, and a write to bank 1 that does not clear
+       the kept set is never seen.
+     - medium
+     - The slice unit bench covers the variant, checking the four bank
+       enables cycle by cycle and the coefficients at the multipliers, and
+       the planted kept-word faults have versions for pair reads.
+     - the unit benches in the variant; ``check-kept-words-bad`` in both
+       variants
+   * - R41
+     - The locked bench holds constants of the 36-cycle frame: ``ENABLE``'s
+       sampling cycle, a read table of contiguous ranges, the writes a frame
+       (``FRAME_CYCLES - SET_WORDS`` is 0 and -8 at 24), overrun gaps that
+       never probe 23 and 24, and a router model without the wait. Only one
+       turn needs the wait's extra cycle: after a switch at t + 33 in the
+       final revision, an old-set word whose turn would be t + 44 lands at
+       t + 46, before the last read at t + 47.
+     - medium
+     - The variant's bench is a patch that takes every frame-dependent
+       number from the specification, models the wait and places a word at
+       that turn.
+     - the variant's bench runs ``sets``, ``overrun`` and ``registers`` in
+       both revisions
+   * - R42
+     - The specification said that a shift at the sweep's start would let
+       the last four sweep cycles read the next frame; only the last two
+       (entries 60 to 63) do.
+     - low
+     - Corrected.
+     - specification, Frame schedule
+   * - R43
+     - The RTL plan's wait covered two cycles past the sweep and a new
+       four-stage shift pipeline; the read table already blocks the second
+       cycle, and the select's own stage gives the shift.
+     - low
+     - The sweep holds its set one cycle past its end, and the window
+       shifts on the select's stage, at 46.08 MS/s only.
+     - the top unit bench; sign-off's mutant check
+   * - R44
+     - Applying the delayed shift and the wider wait in both variants would
+       change the 30.72 MS/s variant's logic for nothing at its pins.
+     - low
+     - Both are generated at 46.08 MS/s only; the 30.72 MS/s variant keeps
+       release 1.3's logic, with one bank and ``SAMPLE_RATE`` a constant 0.
+     - the locked bench on the 30.72 MS/s variant; the release record's
+       comparison with release 1.3
+   * - R45
+     - Figures not yet given for the variant: a frame that switches sets
+       costs about 4.0 mW a slice at 24 cycles (not 2.6), so a switch in
+       every frame puts the final slice near 32.5 mW; 256 samples of delay
+       are 5.56 us at 46.08 MS/s; the pairing of TX and RX frames depends on
+       the phase (three frames back below 14 cycles, else two).
+     - low
+     - The specification and the integration notes give them, and the
+       switch rate is measured.
+     - the set switch power runs; the integration notes
+   * - R46
+     - The utilization estimate counted the SRAMs (+0.45 point) but not the
+       three stream slots a chain that the final revision loses (7 to 4),
+       about 1.2 points, which puts the final slice near 49.5%.
+     - low
+     - The specification derives the estimate, and the kept words are sized
+       from the trial layout's figure.
+     - the floorplan check at placement in both revisions of the variant
+   * - R47
+     - CI's time was not planned for the variant; running both variants
+       after each other would take about 24 minutes.
+     - low
+     - CI runs the variant's lock, design, bench, mutants, coverage and
+       early sign-off, and its slice's flow through placement where the time
+       allows, and is measured alone.
+     - CI

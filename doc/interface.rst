@@ -16,7 +16,9 @@ address     register           type fields
 0x008       STATUS             RO,  [2:0] SET_IN_USE, [4] SWITCH_PENDING,
                                W1C  [5] WRITES_PENDING, [8] WRITE_DROPPED
                                     (sticky, write 1 to clear),
-                                    [15:12] METAL_REVISION, 1 (read only)
+                                    [15:12] METAL_REVISION, 1 (read only),
+                                    [17:16] SAMPLE_RATE (read only): 0 for
+                                    30.72 MS/s, 1 for 46.08 MS/s
 0x00C       IDENT              RO   [7:0] ORDERS (2 base, 3 final),
                                     [15:8] LANES, [31:16] 0x5343
 0x100+4t    DELAY[t], t=0..7   RW   [7:0] integer delay of TX stream t, reset 0
@@ -31,6 +33,13 @@ release 1.1. It reads 1 from release 1.2 on (release 1.3 carries release
 1.2's function in full layers and reads 1 too), and 0 in release 1.1, whose
 bits 15:12 of ``STATUS`` were reserved. A later change in metal alone reads
 2. A write to ``STATUS`` leaves it unchanged.
+
+``SAMPLE_RATE`` tells the two variants apart: 0 for the 30.72 MS/s variant
+(36 cycles a frame), whose bits 17:16 were reserved and read 0 before
+release 2.0, and 1 for the 46.08 MS/s variant (24 cycles a frame). Values 2
+and 3 are not used. The timing below that depends on the frame is given for
+both variants, and every relation that does not name a variant holds in
+both.
 
 Registers from 0x100 up live in the reference unit and are reached over the
 register bus. The slave answers SLVERR, and changes nothing, for an address
@@ -58,10 +67,11 @@ in which the address (and, for a write, the data) handshake completes.
 Register writes
    A ``DELAY`` or ``TAP`` write whose handshake is in cycle h applies to every
    frame whose TX strobe is in cycle h + 3 or later, and to none before.
-   ``ENABLE`` is sampled for each frame 68 cycles after its TX strobe, four
-   cycles ahead of the frame's estimate load, and a ``CONTROL`` write whose
-   handshake is in cycle h shows from cycle h + 2. The frames whose TX strobe
-   is in cycle h - 66 or later therefore use the new value.
+   ``ENABLE`` is sampled for each frame 68 cycles (46.08 MS/s: 58) after its
+   TX strobe, four cycles ahead of the frame's estimate load, and a
+   ``CONTROL`` write whose handshake is in cycle h shows from cycle h + 2.
+   The frames whose TX strobe is in cycle h - 66 (46.08 MS/s: h - 56) or
+   later therefore use the new value.
 
 Coefficient writes
    A word is taken in the cycle a of its handshake (``coef_valid`` and
@@ -74,10 +84,10 @@ Coefficient writes
      or when a switch is pending in cycle y, the word's set is the requested
      set and the word was taken after the request's handshake.
      ``WRITE_DROPPED`` is then set from cycle y + 1.
-   * Otherwise it is written if the SRAMs are not read in cycle y + 2, and
-     waits for a later cycle if they are. A written word is on ``cw_valid``
-     at the slice pins in cycle y + 1 and is written into its SRAM in cycle
-     y + 2.
+   * Otherwise it is written if the SRAMs are not read in cycle y + 2 and
+     the word does not wait for a sweep (below), and it waits for a later
+     cycle if either holds. A written word is on ``cw_valid`` at the slice
+     pins in cycle y + 1 and is written into its SRAM in cycle y + 2.
 
    With no word ahead of it and no read in the way, a word taken in cycle a
    is therefore in its SRAM in cycle a + 4. A word is pending in cycles a + 1
@@ -88,18 +98,47 @@ Coefficient writes
    read in the following cycles for each accepted TX frame, whose strobe is
    in cycle t.
 
-   ======== ======================== ==================
-   revision words read ahead         sweep
-   ======== ======================== ==================
-   base     t + 14 to t + 21         t + 22 to t + 37
-   final    t + 14 to t + 23         t + 26 to t + 47
-   ======== ======================== ==================
+   ========== ======== ================ ===================================
+   variant    revision words read ahead sweep
+   ========== ======== ================ ===================================
+   30.72 MS/s base     t + 14 to t + 21 t + 22 to t + 37
+   30.72 MS/s final    t + 14 to t + 23 t + 26 to t + 47
+   46.08 MS/s base     none             t + 22 + i for i = 1 to 15,
+                                        i mod 4 not 0 (12 pair reads)
+   46.08 MS/s final    none             t + 26 + i for i = 1 to 21,
+                                        i mod 4 not 0 (16 pair reads)
+   ========== ======== ================ ===================================
+
+   The sweep of frame t holds the frame's set, and a word of that set waits
+   in every cycle y from the first cycle in the table below up to the
+   cycle in which y + 2 comes after the sweep's last read. The word's turn
+   is then the first later cycle that meets the other rules.
+
+   ========== ======== ==========================
+   variant    revision a word of the sweep's set
+                       waits in cycles
+   ========== ======== ==========================
+   30.72 MS/s base     t + 18 to t + 35
+   30.72 MS/s final    t + 22 to t + 45
+   46.08 MS/s base     t + 18 to t + 35
+   46.08 MS/s final    t + 22 to t + 45
+   ========== ======== ==========================
+
+   A word of the sweep's set is dropped while that set is ``SET_IN_USE``, so
+   it can wait only after a switch to another set has taken effect at a
+   staging start inside these cycles. At 30.72 MS/s the next staging start
+   is in cycle t + 45, after every wait has ended, so no word waits for a
+   sweep. At 46.08 MS/s it is in cycle t + 33, and a word for the old set
+   whose turn would come in cycles t + 34 to t + 35 (base) or t + 34 to
+   t + 45 (final) waits.
 
    With strobes 36 cycles apart and a backlog in the port, the turns that
    write fall in cycles t to t + 11 of each frame in the base revision, 12
    words a frame, and in cycles t + 10, t + 11, t + 22 and t + 23 in the
-   final revision, 4 words a frame. Every sweep ends before the next staging
-   start, so no word waits for a running sweep.
+   final revision, 4 words a frame. With strobes 24 cycles apart they fall
+   in cycles t, t + 4, t + 8 and t + 12 to t + 20 in the base revision, 12
+   words a frame, and in cycles t, t + 4, t + 8, t + 12, t + 16, t + 20,
+   t + 22 and t + 23 in the final revision, 8 words a frame.
 
 Set requests
    A frame whose TX strobe is accepted in cycle t has its staging start in

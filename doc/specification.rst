@@ -6,13 +6,34 @@ chains of one 8T8R subarray. For every TX-RX pair it evaluates a memory
 polynomial of the delayed transmit reference, sums it over the eight TX
 chains and subtracts the sum from the received sample. The block runs on one
 core clock of 1,105.92 MHz, 36 times the sample rate of 30.72 MS/s, so a
-sample frame has exactly 36 core cycles. The baseband chip carries four
-copies.
+sample frame has exactly 36 core cycles (24 cycles at 46.08 MS/s in the
+variant for wider channels). The baseband chip carries four copies.
 
 Two revisions are delivered from one RTL. The base revision has the linear
 and the cubic basis. The final revision adds a fifth-order basis and is
 selected by the define ``FRAGARIA_FINAL``. Both have the same ports, tag
 fields, address ranges, outlines, pins and macro locations.
+
+Each revision comes in two variants, which differ in their sample rate,
+with the frame schedule that follows from it, and in the slice's
+coefficient memories. The variant is chosen when the RTL is built, and each
+has its own netlists and layouts of every level.
+
+======= ================= =========== ================ ========================== ===========
+variant define            sample rate ``FRAME_CYCLES`` slice SRAMs                block SRAMs
+======= ================= =========== ================ ========================== ===========
+``30``  (none)            30.72 MS/s  36               2 ``fakeram_256x64``       12
+``46``  ``FRAGARIA_46``   46.08 MS/s  24               4 ``fakeram7_128x64``      20
+======= ================= =========== ================ ========================== ===========
+
+Both variants have the same levels, instance names, clocks, modes, ports,
+registers and coefficient word format, and the same outlines, pins, pin
+order, channels and power grid outside the slice's SRAMs, so the 46.08 MS/s
+variant stands in the chip's floorplan where the 30.72 MS/s variant stands.
+Software reads the variant from ``STATUS.SAMPLE_RATE``. Where this
+specification gives a cycle count without naming a variant, it holds for
+both. The sections below describe the 30.72 MS/s variant first, and the
+46.08 MS/s variant's own schedule is given beside it.
 
 Levels
 ------
@@ -24,6 +45,8 @@ level               kind               instances                       planned c
 ``reference_unit``  hardened partition ``u_reference``                 13,000        4
 ``canceller_slice`` hardened partition ``u_slice0`` to ``u_slice3``    20,300 each   2 each
 =================== ================== =============================== ============= =====
+
+The slice of the 46.08 MS/s variant holds four SRAMs.
 
 The planned sizes were first 10,000, 18,000 and 22,000 cells, about 116,000
 in all. The first synthesis gave 9,270 cells a slice with four lanes and
@@ -46,7 +69,13 @@ the wrapper ``sram_256x64``, which also holds the SRAM's clock gate. The
 project's own model of the macro, ``tb/models/fakeram_256x64.sv``,
 overwrites on a write, returns unknown read data after a clock edge with the
 chip enable low and corrupts the whole array on an unknown address or write
-enable. It is the macro's model in every simulation. Clock gates are
+enable. It is the macro's model in every simulation. The 46.08 MS/s
+variant's slice SRAMs are ``fakeram7_128x64`` (single port, 128 words of 64
+bits, 16.72 x 21.6 um, the same pins but one address bit fewer and the same
+clock energy as ``fakeram_256x64``) behind the wrapper ``sram_128x64``,
+whose model
+``tb/models/fakeram7_128x64.sv`` behaves alike; the platform ships an empty
+stub as the macro's model. Clock gates are
 ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``clock_gate``, whose test
 enable is ``scan_en``.
 
@@ -109,7 +138,8 @@ Valid history
    accepted frame.
 
 TX strobe spacing
-   A TX strobe less than 36 cycles after the last accepted one is ignored:
+   A TX strobe less than ``FRAME_CYCLES`` cycles (36, or 24 at 46.08 MS/s)
+   after the last accepted one is ignored:
    its frame is not written or processed, and the sticky ``TX_OVERRUN`` bit is
    set. The first strobe after reset is always accepted.
 
@@ -166,42 +196,88 @@ their tags, over ``BASIS_CYCLES`` cycles (8 base, 12 final). Stream t's
 two streams a cycle.
 
 The sequencer fixes the set of the coming sweep when the frame's first basis
-sample arrives (staging start), shifts the window and starts the sweep when
-the staging buffer holds the whole frame, and broadcasts the operands of
-each sweep cycle to all slices. A sweep has ``SWEEP_CYCLES`` cycles (24 base
-and 32 final with four lanes; 16 and 22 with six). Sweep cycle i carries
-entries ``OPERANDS*i`` to ``OPERANDS*i + OPERANDS - 1`` as operands 0 to
-``OPERANDS-1`` (entries past E are zero).
+sample arrives (staging start), starts the sweep when the staging buffer
+holds the whole frame, and broadcasts the operands of each sweep cycle to all
+slices. A sweep has ``SWEEP_CYCLES`` cycles (24 base and 32 final with four
+lanes; 16 and 22 with six). Sweep cycle i carries entries ``OPERANDS*i`` to
+``OPERANDS*i + OPERANDS - 1`` as operands 0 to ``OPERANDS-1`` (entries past
+E are zero).
+
+The operand select reads the window ``OPERAND_LAG + DATA_DELAY`` cycles (4
+with six lanes) after the sweep cycle that it serves, and a frame's entries
+must stand in the window until the select has read the last of them. At
+30.72 MS/s the window shifts in the cycle in which the sweep starts, and the
+select's last read of a frame, 4 cycles after its last sweep cycle, comes
+at least 10 cycles before the next shift. At 46.08 MS/s the window shifts
+four cycles later, in the cycle before the select reads the first operands
+of the sweep, so it holds a frame's entries from the select's first read
+for one frame period, until the next frame's shift, and the select reads
+them for 22 of those 24 cycles in the final revision. A shift at the
+sweep's start would there let the last two sweep cycles of a final-revision
+frame (entries 60 to 63) read the next frame's entries. The staging buffer
+is read by the shift and written again by the next frame's first basis
+pair 8 cycles later in the final revision and 12 in the base at 46.08 MS/s
+(24 and 28 at 30.72 MS/s).
 
 At the end of a sweep each slice rounds its two sums into hold registers. The
 estimate registers load from the hold registers at one fixed cycle after the
-TX strobe, the same in both revisions. An RX sample at the ``rx_in`` port in
-cycle u is cancelled with the estimate of the latest accepted TX frame whose
-strobe was at the port in a cycle ``t <= u - 72`` (``ESTIMATE_DELAY``), and
-leaves ``rx_out`` in cycle u + 4. With strobes 36 cycles apart, an RX sample
-is therefore cancelled with TX frames that are 2 or 3 frames older, depending
+TX strobe, ``ESTIMATE_DELAY``, the same in both revisions: 72 at 30.72 MS/s
+and 62 at 46.08 MS/s. An RX sample at the ``rx_in`` port in cycle u is
+cancelled with the estimate of the latest accepted TX frame whose strobe was
+at the port in a cycle ``t <= u - ESTIMATE_DELAY``, and leaves ``rx_out`` in
+cycle u + 4. With strobes ``FRAME_CYCLES`` apart, an RX sample is
+therefore cancelled with TX frames that are 2 or 3 frames older, depending
 on the phase between the two strobes; the smallest cancellation delay is two
-samples, and the delay registers and taps must account for the rest. An RX
-sample that meets the estimate register's write uses the estimate that the
-rule above gives.
+samples in both variants, and the delay registers and taps must account for
+the rest. An RX sample that meets the estimate register's write
+uses the estimate that the rule above gives. ``ENABLE`` is sampled for a
+frame four cycles before its load, in cycle ``ESTIMATE_DELAY - 4`` after
+the strobe.
 
 A hold register keeps a frame's sum from the end of its sweep until the end of
 the next frame's sweep, so the estimate load must fall in that window in both
-revisions. With six lanes a frame's hold register is valid from cycle 44 to 79
-after its strobe in the base and from 54 to 89 in the final revision (four
-lanes: 52 to 87 and 64 to 99). The load at cycle 72 lies inside all four
-windows with at least 7 cycles to spare.
+revisions. Counted as the cycle of the load (``ESTIMATE_DELAY``, one cycle
+after ``op_commit`` at the slice pins) after the frame's strobe, the
+windows are the following.
+
+=============== ========= ========== ========== ==========
+lanes           variant   base       final      load
+=============== ========= ========== ========== ==========
+six             30        45 to 80   55 to 90   72
+six             46        45 to 68   55 to 78   62
+four            30        53 to 88   65 to 100  72
+=============== ========= ========== ========== ==========
+
+The load lies inside every window with at least 6 cycles to spare. At 24
+cycles a frame only 55 to 68 lie in both revisions' windows, and 62 is near
+its middle. The 46.08 MS/s variant has six lanes only, because four lanes
+would need 32 sweep cycles in the final revision.
 
 Coefficient memory schedule
-   The sequencer alone decides every SRAM access. A slice SRAM is read once in
-   each sweep cycle, and with six lanes also ``PREFETCH_WORDS`` times (8 base,
-   10 final) in the cycles after staging start, ahead of the sweep. Every other
-   cycle is spare, and a spare cycle can carry one coefficient write to one
-   SRAM of one slice. With strobes 36 cycles apart there are 12 spare cycles
-   a frame in the base and 4 in the final revision, with four lanes and with
-   six. A six-lane slice serves the reads of its kept words from its
-   coefficient buffer and leaves its SRAMs idle in those cycles (see Slice
-   datapath), which changes nothing in this schedule.
+   The sequencer alone decides every SRAM access. At 30.72 MS/s a slice SRAM
+   is read once in each sweep cycle, and with six lanes also
+   ``PREFETCH_WORDS`` times (8 base, 10 final) in the cycles after staging
+   start, ahead of the sweep. Every other cycle is spare, and a spare cycle
+   can carry one coefficient write to one SRAM of one slice. With strobes 36
+   cycles apart there are 12 spare cycles a frame in the base and 4 in the
+   final revision, with four lanes and with six.
+
+   At 46.08 MS/s each chain's set lies in two banks, the even words in bank
+   0 and the odd words in bank 1, and a read fetches a word pair, words 2p
+   and 2p + 1, from both banks of both chains at once. A sweep reads its
+   ``SET_WORDS / 2`` pairs (12 base, 16 final) in order, pair p in sweep
+   cycle ``p + p / 3 + 1`` (integer division), which is every sweep cycle i
+   with i mod 4 not 0. A sweep cycle uses a word and a half of each chain,
+   so pair p is first needed in sweep cycle ``p + p / 3`` and the read
+   comes one cycle after it, which the slice's selection stage allows (see
+   Partition ports). There are no reads ahead of the sweep. The sweep cycles
+   with i mod 4 equal to 0 and the cycles between sweeps are spare: with
+   strobes 24 cycles apart, 12 a frame in the base and 8 in the final
+   revision. A coefficient write goes to one bank of one chain of one slice.
+
+   A six-lane slice serves the reads of its kept words from its coefficient
+   buffer and leaves its SRAMs idle in those cycles (see Slice datapath),
+   which changes nothing in this schedule.
 
 Coefficient sets
    ``SET_IN_USE`` is the set that the coming sweeps read. A write to
@@ -214,10 +290,15 @@ Coefficient sets
    The router drops a coefficient write, and sets the sticky
    ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, or the requested set
    of a pending switch when the write was accepted after that request. A write
-   to the set of a sweep that is still running after a switch waits until that
-   sweep has ended, so it is not lost. With six lanes every sweep ends before
-   the next staging start, so no write ever waits so, and the wait serves the
-   four-lane schedule. A word accepted in or before the cycle of the
+   to the set of a sweep that is still running after a switch waits until
+   that sweep's last SRAM read is made, so it is neither lost nor read by
+   that sweep. At 30.72 MS/s with six lanes every sweep ends before the next
+   staging start, so no write ever waits so, and the wait serves the
+   four-lane schedule. At 46.08 MS/s a switch takes effect at a staging start
+   that comes before the previous sweep has ended (final revision: staging
+   start 33 cycles after a frame's strobe, while that frame's pair reads reach
+   the SRAMs until cycle 47), so a word for the old set that comes soon
+   after a switch waits for those reads. A word accepted in or before the cycle of the
    ``SET_SELECT`` write's handshake counts as before the request, and a later
    one as after it. A write is done once it has left the top for the slice's
    pins or has been dropped. A drop that meets a write of 1 to
@@ -279,16 +360,20 @@ Clock gating
 
 Many registers that load only in some cycles, and every SRAM, are clocked
 through a clock gate whose enable is the load condition. The clock pin of
-``fakeram_256x64`` draws its internal power on every edge, whether the macro
-is accessed or not, so ``sram_256x64`` clocks the macro through a gate of
-its own that is open exactly in the cycles in which the chip enable is 1.
+``fakeram_256x64`` (and ``fakeram7_128x64``) draws its internal power on
+every edge, whether the macro is accessed or not, so ``sram_256x64`` and
+``sram_128x64`` clock the macro through a gate of their own that is open
+exactly in the cycles in which the chip enable is 1.
 
 ======================== =============================================== ===================================
 SRAM                     gate open in the cycles of                      cycles a frame
 ======================== =============================================== ===================================
 slice SRAM A and B       each read that the slice makes (read-ahead and   24 base, 32 final, plus one for
-                         sweep, but not a kept word of the kept set) and  each coefficient write to it; 8
+(30.72 MS/s)             sweep, but not a kept word of the kept set) and  each coefficient write to it; 8
                          each coefficient write to that SRAM              and 16 while the set is unchanged
+slice bank 0 and 1 of    each pair read that the slice makes (but not a   12 base, 16 final, plus one for
+chain a and b            kept pair of the kept set) and each coefficient  each coefficient write to it; 4
+(46.08 MS/s)             write to that bank                               and 8 while the set is unchanged
 reference unit SRAM j    the frame's write and the reads of streams 2j    3
                          and 2j+1
 ======================== =============================================== ===================================
@@ -343,6 +428,15 @@ Coefficient buffer
    fewest in which no word is replaced before its last use. A slot loads
    only in the cycle after the read that fills it.
 
+   At 46.08 MS/s a read fills two slots of each chain's buffer, the even
+   word's from bank 0 and the odd word's from bank 1. ``KEPT_WORDS`` is 16
+   there too, and ``STREAM_SLOTS`` is 4 in both revisions: pair p is read
+   one cycle after its first use (see Coefficient memory schedule), pair
+   p + 2 is read in sweep cycle ``p + p / 3 + 3`` or later and takes p's
+   stream slots no earlier than the cycle after p's last use, in sweep
+   cycle ``p + p / 3 + 1``, has been selected. Both numbers are multiples of
+   two, so every slot holds words of one bank.
+
    The kept slots hold the words of one set, the kept set, which is valid
    once the reads of words 0 to ``KEPT_WORDS - 1`` of one frame all came from
    the SRAMs with no coefficient write to that set in between. While it is
@@ -351,14 +445,15 @@ Coefficient buffer
    or while the kept set is not valid, starts a refill. A coefficient write
    to the kept set, to either SRAM, a read of another kept word of another
    set (which the sequencer never makes) and a core reset make it not valid.
-   Because the router never writes the set in use or the coming set, a
-   valid kept set holds exactly what the SRAMs hold at the same addresses.
-   While the set in use stays the same, each SRAM is therefore read 8 times
-   a frame in the base and 16 times in the final revision, in place of 24
-   and 32. A frame that starts another set reads all of them, which costs a
-   final slice about 2.6 mW for that frame, so a set switch in every frame
-   gives about the power of a slice without kept words (see the integration
-   notes). Shifting loads every register, the kept set's flag
+   Because every write to the kept set makes it not valid, a valid kept set
+   holds exactly what the SRAMs hold at the same addresses. While the set in
+   use stays the same, each SRAM is therefore read 8 times a frame in the
+   base and 16 times in the final revision, in place of 24 and 32, and at
+   46.08 MS/s each bank 4 and 8 times in place of 12 and 16. A frame that
+   starts another set reads all of them, which costs a
+   final slice about 2.6 mW for that frame (about 4.0 mW at 46.08 MS/s,
+   where a frame is shorter), so a set switch in every frame gives about
+   the power of a slice without kept words (see the integration notes). Shifting loads every register, the kept set's flag
    included, so functional operation starts again with a core reset.
 
 Scan
@@ -466,12 +561,15 @@ Canceller slice
    ``op_data[71:0]``         in    operand j in bits 24j+23 to 24j, with six
                                    lanes two cycles after its ``op_valid``
    ``op_read``               in    read one coefficient word in each SRAM
-   ``op_raddr[7:0]``         in    its address ``{set, word}``
+                                   (46.08 MS/s: a word pair in each bank)
+   ``op_raddr[7:0]``         in    its address ``{set, word}`` (word even at
+                                   46.08 MS/s)
    ``op_commit``             in    load the estimate registers
    ``op_enable``             in    with ``op_commit``: 0 loads zero
    ``cw_valid``              in    write one coefficient word
-   ``cw_chain``              in    0 SRAM A, 1 SRAM B
-   ``cw_addr[7:0]``          in    word address ``{set, word}``
+   ``cw_chain``              in    0 SRAM A, 1 SRAM B (chain a or b)
+   ``cw_addr[7:0]``          in    word address ``{set, word}``; at
+                                   46.08 MS/s bit 0 selects the bank
    ``cw_data[47:0]``         in    two coefficients
    ========================= ===== ============================================
 
@@ -484,7 +582,9 @@ Canceller slice
    cycles before sweep cycle i reaches the pins (``op_valid``), and the
    cycle's operands follow ``op_valid`` by ``DATA_DELAY`` (2) cycles. In the
    final revision sweep cycle 20 already needs word 31, which is read for
-   sweep cycle 21, and a six-lane slice selects its coefficients a stage
+   sweep cycle 21, and at 46.08 MS/s pair p, words 2p and 2p + 1, is read
+   for sweep cycle ``p + p / 3 + 1`` and first used one sweep cycle
+   earlier. A six-lane slice selects its coefficients a stage
    ahead of the multipliers, so the top sends it its sweep cycles two cycles
    after the reads and the operands two cycles later still. The slice
    multiplies the operands straight from its pin register, where a four-lane
@@ -505,8 +605,11 @@ Canceller slice
 
    With four lanes R is the cycle of the next ``op_read``. With six lanes,
    for a word w that takes a stream slot, it is the cycle in which word
-   w + ``STREAM_SLOTS`` is read, and a kept word serves until the next refill
-   (see Slice datapath). Like the reference unit, the slice registers
+   w + ``STREAM_SLOTS`` is read (at 46.08 MS/s, the pair that holds it), and
+   a kept word serves until the next refill (see Slice datapath). At
+   46.08 MS/s an ``op_read`` reads address ``{set, word[4:1]}`` of both banks
+   of both chains, and a ``cw_valid`` writes that address of bank
+   ``cw_addr[0]`` of chain ``cw_chain``. Like the reference unit, the slice registers
    ``core_rst_n`` at its pin.
 
 Block ports
@@ -655,6 +758,23 @@ Slice
    over them for about 290 crossing nets, which made the slice taller and
    the die 1.90 times as tall as wide.
 
+   At 46.08 MS/s each chain's two banks stand one above the other in that
+   chain's corner, with the orientation of the SRAM that they replace, bank 0
+   flush with the edge and bank 1 on top of it. The pair is 43.2 um tall,
+   1.2 um more than ``fakeram_256x64``, and both are 16.72 um wide, so the
+   rows lose about 45 um2 (1.2 um of the SRAM and its keep-outs' width in
+   each corner) and the outline, pins and pin order stay those of the
+   30.72 MS/s variant. The RX pins are placed from the height of
+   ``fakeram_256x64`` in both variants. The lowest of them, 2.2 um above the
+   single SRAM, then stand 1.0 um above bank 1, inside its 2 um keep-out for
+   rows but clear of its M1 to M4 obstruction, so their wires leave the
+   edge over the free track band above the bank. The four SRAMs take
+   1,444.6 um2 against 1,404.5 um2, 0.45 point of the slice's core, and the
+   coefficient buffer has three stream slots fewer a chain in the final
+   revision (4 against 7), 288 scan flops or about 1.2 points, so the final
+   slice was estimated at about 49.5% before its first layout
+   (50.3 + 0.45 - 1.2).
+
 Reference unit
    The reference unit places its four SRAMs unrotated along its south edge
    as two back-to-back pairs (R0 and MY), with their pins facing west and
@@ -738,3 +858,23 @@ since release 1.1. It reads 1 from release 1.2 on, release 1.3 included,
 whose function is release 1.2's. A change in metal alone on release 1.3's
 routed databases reads 2, and a later full-layer revision keeps the count of
 the function that it carries.
+
+Release 2.0 adds the 46.08 MS/s variant of both revisions, for a radio with
+wider channels. The lanes and operands of release 1.3 already carry 24
+cycles a frame; the coefficient memory did not, since a final-revision set
+of 32 words could not be read from one single-port SRAM in 24 cycles and a
+base-revision set would leave no cycle for a write. The variant therefore
+splits each chain's sets into two banks read as word pairs (see Frame
+schedule), and its slice holds four SRAMs in the corners where the
+30.72 MS/s variant holds two. Its power goals keep the 30.72 MS/s variant's
+energy per sample for everything but the SRAMs, which sign-off counts at a
+fixed 3 mW each: 32.25 mW a slice, 22.5 mW for the reference unit and
+156.0 mW for the block, on the bench's workload and on the full-scale
+workload.
+
+The 30.72 MS/s variant keeps release 1.3's function, ports, registers and
+footprint. It shares the RTL changes that the variant needed, which do not
+change what is seen at its pins: the window shifts when the select starts a
+sweep, the coefficient buffer's slots take their word by bank, and
+``STATUS.SAMPLE_RATE`` reads 0 where release 1.3 read a reserved 0. Its
+netlists and layouts are new. ``METAL_REVISION`` reads 1 in both variants.
