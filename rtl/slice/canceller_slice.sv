@@ -55,14 +55,16 @@ module canceller_slice
 
   logic                      ram_read;
   logic                      read_kept;
-  logic                      ram_a_enable;
-  logic                      ram_a_write;
-  logic                      ram_b_enable;
-  logic                      ram_b_write;
+  logic [BANKS-1:0]          ram_a_enable;
+  logic [BANKS-1:0]          ram_a_write;
+  logic [BANKS-1:0]          ram_b_enable;
+  logic [BANKS-1:0]          ram_b_write;
   logic [7:0]                ram_address;
   logic [63:0]               ram_wdata;
-  logic [63:0]               ram_a_rdata;
-  logic [63:0]               ram_b_rdata;
+  logic [BANKS-1:0][63:0]    ram_a_rdata;
+  logic [BANKS-1:0][63:0]    ram_b_rdata;
+  logic [BANKS-1:0][WORD_BITS-1:0] words_a;
+  logic [BANKS-1:0][WORD_BITS-1:0] words_b;
 
   logic [OPERAND_BITS-1:0]   coefficients_a;
   logic [OPERAND_BITS-1:0]   coefficients_b;
@@ -131,35 +133,88 @@ module canceller_slice
   end
 
   // coefficient memories; reads and writes never meet in one cycle. A read
-  // that the coefficient buffer can serve from its kept words leaves both
+  // that the coefficient buffer can serve from its kept words leaves the
   // memories idle
-  assign ram_a_write = cw_valid_q & ~cw_chain_q;
-  assign ram_b_write = cw_valid_q & cw_chain_q;
   assign ram_read = op_read_q & ~read_kept;
-  assign ram_a_enable = ram_read | ram_a_write;
-  assign ram_b_enable = ram_read | ram_b_write;
   assign ram_address = op_read_q ? op_raddr_q : cw_addr_q;
   assign ram_wdata = {16'b0, cw_data_q};
 
+  // a write goes to one bank of one chain, even words to bank 0
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic bank_selected;
+
+    assign bank_selected = (BANKS == 1) || (cw_addr_q[0] == 1'(bank));
+    assign ram_a_write[bank] = cw_valid_q & ~cw_chain_q & bank_selected;
+    assign ram_b_write[bank] = cw_valid_q & cw_chain_q & bank_selected;
+    assign ram_a_enable[bank] = ram_read | ram_a_write[bank];
+    assign ram_b_enable[bank] = ram_read | ram_b_write[bank];
+    assign words_a[bank] = ram_a_rdata[bank][WORD_BITS-1:0];
+    assign words_b[bank] = ram_b_rdata[bank][WORD_BITS-1:0];
+  end
+
+  // the variant decides the macros, so their instance names carry no
+  // generate scope
+`ifdef FRAGARIA_46
+  sram_128x64 u_ram_a0 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_a_enable[0]),
+    .write   (ram_a_write[0]),
+    .addr    (ram_address[7:1]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_a_rdata[0])
+  );
+
+  sram_128x64 u_ram_a1 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_a_enable[1]),
+    .write   (ram_a_write[1]),
+    .addr    (ram_address[7:1]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_a_rdata[1])
+  );
+
+  sram_128x64 u_ram_b0 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_b_enable[0]),
+    .write   (ram_b_write[0]),
+    .addr    (ram_address[7:1]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_b_rdata[0])
+  );
+
+  sram_128x64 u_ram_b1 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .enable  (ram_b_enable[1]),
+    .write   (ram_b_write[1]),
+    .addr    (ram_address[7:1]),
+    .wdata   (ram_wdata),
+    .rdata   (ram_b_rdata[1])
+  );
+`else
   sram_256x64 u_ram_a (
     .clk     (core_clk),
     .scan_en (scan_en),
-    .enable  (ram_a_enable),
-    .write   (ram_a_write),
+    .enable  (ram_a_enable[0]),
+    .write   (ram_a_write[0]),
     .addr    (ram_address),
     .wdata   (ram_wdata),
-    .rdata   (ram_a_rdata)
+    .rdata   (ram_a_rdata[0])
   );
 
   sram_256x64 u_ram_b (
     .clk     (core_clk),
     .scan_en (scan_en),
-    .enable  (ram_b_enable),
-    .write   (ram_b_write),
+    .enable  (ram_b_enable[0]),
+    .write   (ram_b_write[0]),
     .addr    (ram_address),
     .wdata   (ram_wdata),
-    .rdata   (ram_b_rdata)
+    .rdata   (ram_b_rdata[0])
   );
+`endif
 
   // coefficients for the multipliers
   if (OPERANDS == 2) begin : g_direct
@@ -185,8 +240,8 @@ module canceller_slice
     );
 
     always_ff @(posedge coefficient_clk) begin
-      coefficients_a <= ram_a_rdata[WORD_BITS-1:0];
-      coefficients_b <= ram_b_rdata[WORD_BITS-1:0];
+      coefficients_a <= words_a[0];
+      coefficients_b <= words_b[0];
     end
   end else begin : g_buffered
     localparam int SLOTS = KEPT_WORDS + STREAM_SLOTS;
@@ -203,11 +258,11 @@ module canceller_slice
     assign word_set = op_raddr_q[7:5];
     assign kept_word = word_index < 5'(KEPT_WORDS);
 
-    // the read-ahead words of a set stay in their slots while the set is
-    // read again; a refill starts at word 0 of another set and counts once
-    // all its words arrived with no write to that set in between. A kept
+    // the kept words of a set stay in their slots while the set is read
+    // again; a refill starts at word 0 of another set and counts once all
+    // its kept words arrived with no write to that set in between. A kept
     // word read from another set's refill spoils the kept set, since it
-    // takes that word's slot
+    // takes that word's slot. With two banks a read brings a word pair
     assign read_kept = op_read_q & kept_word & kept_valid & (kept_set == word_set);
 
     always_ff @(posedge core_clk) begin
@@ -226,22 +281,24 @@ module canceller_slice
         end else if (word_set != kept_set) begin
           kept_valid <= 1'b0;
           kept_clean <= 1'b0;
-        end else if (word_index == 5'(KEPT_WORDS - 1)) begin
+        end else if (word_index == 5'(KEPT_WORDS - BANKS)) begin
           kept_valid <= kept_clean;
         end
       end
     end
 
-    // kept words have a slot each; the others share the stream slots in turn
+    // kept words have a slot each; the others share the stream slots in
+    // turn. A read fills the slots of all the words that it brings
     always_ff @(posedge core_clk) begin
       if (!core_rst_n_q) begin
         word_slot <= '0;
       end else begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (slot < KEPT_WORDS) begin
-            word_slot[slot] <= ram_read && int'(word_index) == slot;
+            word_slot[slot] <= ram_read && int'(word_index) / BANKS == slot / BANKS;
           end else begin
-            word_slot[slot] <= ram_read && !kept_word && (int'(word_index) - KEPT_WORDS) % STREAM_SLOTS == slot - KEPT_WORDS;
+            word_slot[slot] <= ram_read && !kept_word
+                               && ((int'(word_index) - KEPT_WORDS) % STREAM_SLOTS) / BANKS == (slot - KEPT_WORDS) / BANKS;
           end
         end
       end
@@ -253,7 +310,7 @@ module canceller_slice
       .clk           (core_clk),
       .scan_en       (scan_en),
       .word_slot     (word_slot),
-      .word          (ram_a_rdata[WORD_BITS-1:0]),
+      .words         (words_a),
       .sweep_start   (sweep_start[MULTIPLY_STAGE-2]),
       .sweep_advance (sweep_valid[MULTIPLY_STAGE-1]),
       .coefficients  (coefficients_a)
@@ -265,7 +322,7 @@ module canceller_slice
       .clk           (core_clk),
       .scan_en       (scan_en),
       .word_slot     (word_slot),
-      .word          (ram_b_rdata[WORD_BITS-1:0]),
+      .words         (words_b),
       .sweep_start   (sweep_start[MULTIPLY_STAGE-2]),
       .sweep_advance (sweep_valid[MULTIPLY_STAGE-1]),
       .coefficients  (coefficients_b)

@@ -6,7 +6,7 @@ module coefficient_buffer
   input  logic                             clk,
   input  logic                             scan_en,
   input  logic [SLOTS-1:0]                 word_slot,
-  input  logic [2*COMPLEX_BITS-1:0]        word,
+  input  logic [BANKS-1:0][2*COMPLEX_BITS-1:0] words,
   input  logic                             sweep_start,
   input  logic                             sweep_advance,
   output logic [MAX_OPERANDS*COMPLEX_BITS-1:0] coefficients
@@ -22,7 +22,8 @@ module coefficient_buffer
   logic [2*COMPLEX_BITS-1:0] first_word;
   logic [2*COMPLEX_BITS-1:0] second_word;
 
-  // one word per slot, loaded only when its read returns
+  // one word per slot, loaded only when its read returns; with two banks
+  // the even slots hold even words and the odd slots odd words
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                      slot_clk;
     logic [2*COMPLEX_BITS-1:0] held;
@@ -35,7 +36,7 @@ module coefficient_buffer
     );
 
     always_ff @(posedge slot_clk) begin
-      held <= word;
+      held <= words[slot % BANKS];
     end
 
     assign slot_word[slot] = held;

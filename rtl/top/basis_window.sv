@@ -9,7 +9,7 @@ module basis_window
   input  logic                              basis_last,
   input  logic [9:0]                        basis_tag,
   input  logic [2*COMPLEX_BITS-1:0]         basis_data,
-  input  logic                              sweep_start,
+  input  logic                              shift,
   output logic                              sample_valid,
   output logic                              sample_last,
   output logic [ENTRIES*COMPLEX_BITS-1:0]   window
@@ -70,7 +70,7 @@ module basis_window
   end
 
   // history banks, one per order and tap, in the specification's entry order
-  assign shift_enable = sweep_start | ~reset_n;
+  assign shift_enable = shift | ~reset_n;
 
   for (genvar order = 0; order < ORDERS; order++) begin : g_order
     localparam int TAPS = (order < 2) ? 3 : 2;

@@ -10,7 +10,7 @@ module coefficient_port
   output logic                      coef_ready,
   input  logic                      grant,
   input  logic [2:0]                set_in_use,
-  input  logic                      sweep_active,
+  input  logic                      sweep_reading,
   input  logic [2:0]                sweep_set,
   input  logic                      switch_pending,
   input  logic [2:0]                requested_set,
@@ -153,8 +153,8 @@ module coefficient_port
   end
 
   // router drops a word for a set that is or will be read, else writes it in a free slot
-  // a word for the set of a sweep that is still running after a switch waits for
-  // that sweep to end, so the old set can be refilled as soon as the switch is seen
+  // a word for the set of a sweep that is still reading after a switch waits for
+  // its last read, so the old set can be refilled as soon as the switch is seen
   assign head = fifo_word[read_pointer];
   assign head_valid = occupied[read_pointer];
   assign head_noted = noted[read_pointer];
@@ -174,7 +174,7 @@ module coefficient_port
     end
   end
 
-  assign head_waits = sweep_active & (head_set == sweep_set);
+  assign head_waits = sweep_reading & (head_set == sweep_set);
   assign issue = head_valid & ~write_drop & ~head_waits & grant;
   assign pop = issue | write_drop;
 

@@ -33,6 +33,7 @@ module control_registers
 
   // count of metal-only changes since release 1.1
   localparam logic [3:0] METAL_REVISION = 4'd1;
+  localparam logic [1:0] SAMPLE_RATE = (FRAME_CYCLES == 24) ? 2'd1 : 2'd0;
 
   logic        take;
   logic        take_local;
@@ -81,7 +82,7 @@ module control_registers
     case (request_address[1:0])
       CONTROL:    local_rdata = {31'd0, enable};
       SET_SELECT: local_rdata = {29'd0, set_select};
-      STATUS:     local_rdata = {16'd0, METAL_REVISION, 3'd0, write_dropped, 2'd0, writes_pending, switch_pending, 1'b0, set_in_use};
+      STATUS:     local_rdata = {14'd0, SAMPLE_RATE, METAL_REVISION, 3'd0, write_dropped, 2'd0, writes_pending, switch_pending, 1'b0, set_in_use};
       IDENT:      local_rdata = {16'h5343, 8'(LANES), 8'(ORDERS)};
     endcase
   end

@@ -51,7 +51,10 @@ module fragaria_sic
   logic [ENTRIES*COMPLEX_BITS-1:0]      window;
 
   logic                                 sweep_start;
+  logic                                 select_start;
+  logic                                 window_shift;
   logic                                 sweep_active;
+  logic                                 sweep_reading;
   logic [4:0]                           select_index;
   logic [2:0]                           sweep_set;
   logic                                 sweep_first;
@@ -234,6 +237,12 @@ module fragaria_sic
   assign unused_scan_in = scan_in[23:20];
 
   // window and operand broadcast
+  // the select reads the window OPERAND_LAG + DATA_DELAY cycles after each
+  // sweep cycle; at 24 cycles a frame a shift at the sweep's start would
+  // hand the last two cycles of a final-revision sweep the next frame's
+  // entries, so there the window shifts when the select starts
+  assign window_shift = (BANKS > 1) ? select_start : sweep_start;
+
   basis_window u_window (
     .clk          (core_clk),
     .reset_n      (top_reset_n),
@@ -243,7 +252,7 @@ module fragaria_sic
     .basis_last   (basis_last),
     .basis_tag    (basis_tag),
     .basis_data   (basis_data),
-    .sweep_start  (sweep_start),
+    .shift        (window_shift),
     .sample_valid (sample_valid),
     .sample_last  (sample_last),
     .window       (window)
@@ -260,6 +269,7 @@ module fragaria_sic
     .writes_noted   (writes_noted),
     .sweep_start    (sweep_start),
     .sweep_active   (sweep_active),
+    .sweep_reading  (sweep_reading),
     .select_index   (select_index),
     .sweep_set      (sweep_set),
     .sweep_first    (sweep_first),
@@ -292,7 +302,8 @@ module fragaria_sic
     .op_raddr      (op_raddr),
     .op_commit     (op_commit),
     .op_enable     (op_enable),
-    .write_slot    (write_slot)
+    .write_slot    (write_slot),
+    .select_start  (select_start)
   );
 
   // coefficient writes
@@ -306,7 +317,7 @@ module fragaria_sic
     .coef_ready      (coef_ready),
     .grant           (write_slot),
     .set_in_use      (set_in_use),
-    .sweep_active    (sweep_active),
+    .sweep_reading   (sweep_reading),
     .sweep_set       (sweep_set),
     .switch_pending  (switch_pending),
     .requested_set   (set_select),

@@ -20,7 +20,8 @@ module operand_select
   output logic [7:0]                            op_raddr,
   output logic                                  op_commit,
   output logic                                  op_enable,
-  output logic                                  write_slot
+  output logic                                  write_slot,
+  output logic                                  select_start
 );
 
   // sweep cycle i selects candidate i of every operand, in groups of eight
@@ -177,5 +178,8 @@ module operand_select
 
   // the router may use a slot that no read takes
   assign write_slot = ~control_second.read;
+
+  // the cycle before the select reads the first operands of a sweep
+  assign select_start = control_first.first;
 
 endmodule

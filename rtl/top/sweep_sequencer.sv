@@ -11,6 +11,7 @@ module sweep_sequencer
   input  logic       writes_noted,
   output logic       sweep_start,
   output logic       sweep_active,
+  output logic       sweep_reading,
   output logic [4:0] select_index,
   output logic [2:0] sweep_set,
   output logic       sweep_first,
@@ -121,6 +122,27 @@ module sweep_sequencer
   assign sweep_first = sweep_active & (sweep_index == 5'd0);
   assign sweep_last = sweep_active & (sweep_index == 5'(SWEEP_CYCLES - 1));
 
+  // at 24 cycles a frame the next staging start, and with it a switch, comes
+  // before the sweep ends; a sweep's last read reaches the SRAMs two cycles
+  // after a coefficient write issued in the same cycle would, so the sweep
+  // holds its set for the writes a cycle beyond its end, and the read table
+  // blocks the cycle after that
+  if (BANKS > 1) begin : g_sweep_tail
+    logic sweep_tail;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        sweep_tail <= 1'b0;
+      end else begin
+        sweep_tail <= sweep_last;
+      end
+    end
+
+    assign sweep_reading = sweep_active | sweep_tail;
+  end else begin : g_sweep_only
+    assign sweep_reading = sweep_active;
+  end
+
   // coefficient reads, with six lanes the first words ahead of the sweep
   if (PREFETCH_WORDS > 0) begin : g_prefetch
     always_ff @(posedge clk) begin
@@ -143,13 +165,23 @@ module sweep_sequencer
     assign prefetch_word = 5'd0;
   end
 
-  assign read = prefetch_active | sweep_active;
+  if (BANKS > 1) begin : g_pairs
+    logic [4:0] pair;
 
-  always_comb begin
-    if (prefetch_active) begin
-      read_address = {frame_set, prefetch_word};
-    end else begin
-      read_address = {sweep_set, sweep_index + 5'(PREFETCH_WORDS)};
+    // a word pair in every sweep cycle but each fourth, one cycle after its
+    // first use, which the slice's selection stage allows
+    assign pair = sweep_index - 5'd1 - {2'd0, sweep_index[4:2]};
+    assign read = sweep_active & (sweep_index[1:0] != 2'd0);
+    assign read_address = {sweep_set, pair[3:0], 1'b0};
+  end else begin : g_words
+    assign read = prefetch_active | sweep_active;
+
+    always_comb begin
+      if (prefetch_active) begin
+        read_address = {frame_set, prefetch_word};
+      end else begin
+        read_address = {sweep_set, sweep_index + 5'(PREFETCH_WORDS)};
+      end
     end
   end
 

@@ -68,7 +68,10 @@ module top_units_tb;
   logic [ENTRIES*COMPLEX_BITS-1:0]      window;
 
   logic                                 sweep_start;
+  logic                                 select_start;
+  logic                                 window_shift;
   logic                                 sweep_active;
+  logic                                 sweep_reading;
   logic [4:0]                           select_index;
   logic [2:0]                           sweep_set;
   logic                                 sweep_first;
@@ -127,6 +130,8 @@ module top_units_tb;
     .core_ready_next   (core_ready_next)
   );
 
+  assign window_shift = (BANKS > 1) ? select_start : sweep_start;
+
   basis_window u_window (
     .clk          (core_clk),
     .reset_n      (top_reset_n),
@@ -136,7 +141,7 @@ module top_units_tb;
     .basis_last   (basis_last),
     .basis_tag    (basis_tag),
     .basis_data   (basis_data),
-    .sweep_start  (sweep_start),
+    .shift        (window_shift),
     .sample_valid (sample_valid),
     .sample_last  (sample_last),
     .window       (window)
@@ -153,6 +158,7 @@ module top_units_tb;
     .writes_noted   (writes_noted),
     .sweep_start    (sweep_start),
     .sweep_active   (sweep_active),
+    .sweep_reading  (sweep_reading),
     .select_index   (select_index),
     .sweep_set      (sweep_set),
     .sweep_first    (sweep_first),
@@ -185,7 +191,8 @@ module top_units_tb;
     .op_raddr      (op_raddr),
     .op_commit     (op_commit),
     .op_enable     (op_enable),
-    .write_slot    (write_slot)
+    .write_slot    (write_slot),
+    .select_start  (select_start)
   );
 
   coefficient_port u_coefficient (
@@ -198,7 +205,7 @@ module top_units_tb;
     .coef_ready      (coef_ready),
     .grant           (write_slot),
     .set_in_use      (set_in_use),
-    .sweep_active    (sweep_active),
+    .sweep_reading   (sweep_reading),
     .sweep_set       (sweep_set),
     .switch_pending  (switch_pending),
     .requested_set   (set_select),
