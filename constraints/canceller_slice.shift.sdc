@@ -12,8 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM has only a typical timing view, so its delays take twice the derate
-set sram [get_lib_cells */fakeram_256x64]
+# the SRAMs of either variant have only a typical timing view, so their
+# delays take twice the derate
+set sram [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -early 0.90 $sram
 set_timing_derate -cell_delay -late 1.10 $sram
 

@@ -1,11 +1,11 @@
-# hand-off views of both revisions
-HANDOFF_ROOT ?= build/handoff
+# hand-off views of both revisions of one variant
+HANDOFF_ROOT ?= build/handoff$(VARIANT_SUFFIX)
 HANDOFF_SOURCE ?= build
 HANDOFF_RUNS ?= $(SIGNOFF_RUNS)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-handoff_suffix_base :=
-handoff_suffix_final := -final
+handoff_suffix_base := $(VARIANT_SUFFIX)
+handoff_suffix_final := $(VARIANT_SUFFIX)-final
 
 # a level shipped as changed in metal is read from its folders and sign-off
 # run with the suffix -metal; every level is laid out in full in this release
@@ -17,19 +17,19 @@ handoff_change_fragaria_sic :=
 canceller_slice_HANDOFF_LAYERS := 5
 reference_unit_HANDOFF_LAYERS := 5
 fragaria_sic_HANDOFF_LAYERS := 7
-canceller_slice_HANDOFF_MACROS := fakeram_256x64
+canceller_slice_HANDOFF_MACROS := $(if $(VARIANT_SUFFIX),fakeram7_128x64,fakeram_256x64)
 reference_unit_HANDOFF_MACROS := fakeram_256x64
 fragaria_sic_HANDOFF_MACROS := $(PARTITIONS)
 fragaria_sic_HANDOFF_LEF_CHECKS := --reserved
 
 # header lines of the views that rest on the SRAM's typical view or on the
 # partitions' abstracts, as Tcl lists
-sram_note := {the SRAM fakeram_256x64 has a typical view only, which serves every corner with a 10% derate}
+sram_note = {the SRAM $(1) has a typical view only, which serves every corner with a 10% derate}
 partition_note := {the partitions canceller_slice and reference_unit enter as their own hand-off views}
 estimate_note := {every timing figure in this file is therefore an estimate}
-$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_LIBERTY_NOTE := $(sram_note) $(estimate_note)))
-$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_NETLIST_NOTE := {the SRAMs are instances of the macro fakeram_256x64}))
-fragaria_sic_HANDOFF_LIBERTY_NOTE := $(partition_note) $(sram_note) $(estimate_note)
+$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_LIBERTY_NOTE := $(call sram_note,$($(name)_HANDOFF_MACROS)) $(estimate_note)))
+$(foreach name,$(PARTITIONS),$(eval $(name)_HANDOFF_NETLIST_NOTE := {the SRAMs are instances of the macro $($(name)_HANDOFF_MACROS)}))
+fragaria_sic_HANDOFF_LIBERTY_NOTE := $(partition_note) $(foreach macro,$(MACROS),$(call sram_note,$(macro))) $(estimate_note)
 fragaria_sic_HANDOFF_SPEF_NOTE := {the partitions are abstracts here, so couplings to their own wires are missing} \
   {and every figure in this file is an estimate}
 fragaria_sic_HANDOFF_NETLIST_NOTE := {the partitions are instances, and their netlists are delivered beside this one}

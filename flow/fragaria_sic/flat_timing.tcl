@@ -22,7 +22,7 @@ read_sdc constraints/fragaria_sic.$mode.sdc
 
 # the SRAMs have a typical view only, so their delays take twice the
 # derate, as inside the partitions
-set sram [get_lib_cells */fakeram_256x64]
+set sram [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -early 0.90 $sram
 set_timing_derate -cell_delay -late 1.10 $sram
 
