@@ -648,29 +648,32 @@ The top is repaired alone with the partitions as timing models, so its
 budgets count from the register nearest the mean over the top's own
 registers. Flat timing of the whole block takes the register nearest the
 mean over every register of the hierarchy, which the partitions bring
-earlier, and picks it before the parasitics are read. The top's hold repair
-in shift mode therefore takes ``s_axi_*`` and ``coef_*`` 15 ps earlier than
-their budget. The margin needed is the early clock arrival at the top's
-reference register less that at flat timing's, and ``make flat-timing``
-reports it at each corner in shift mode and fails if it exceeds 15 ps while
-those inputs miss hold. The top's session picks its register for both
-corners at once and flat timing for its one corner, so the table also gives
-the margin at the register that the top's session picked. The registers that
-capture these inputs are clocked about 40 ps after flat timing's reference
-at FF, but that is the ordinary hold check and applies to both timings
-alike. The figures are from flat timing at commit 07b7862 on the sign-off
-outputs of release 1.1 (runs 96 to 101, commit 0c0250a), in ps, with each
-register's arrival taken midway between early and late for the means.
+earlier, and picks it before the parasitics are read. The slices' gated
+coefficient slots sit early in their clock trees, so in the final revision
+that register lies about 22 ps (``core_clk``) and 29 ps (``scan_clk``) ahead
+of the top's at FF, and about 11 ps in the base. The top's hold repair
+therefore takes each class of inputs earlier than its budget by a margin of
+its own in each mode, the need that flat timing measured on release 1.3's
+final layouts less the repair's 8 ps hold margin, plus 5 ps.
 
-======== ====== ========= ========= ======= ============== ============
-revision corner mean, all mean, top margin  margin at the  hold slack
-                registers registers needed  top's register of the inputs
-======== ====== ========= ========= ======= ============== ============
-base     FF     226.9     232.6     12.1    9.8            13.4
-base     SS     367.7     377.0     11.2    10.8           42.5
-final    FF     224.2     231.3     10.1    9.3            14.3
-final    SS     367.3     377.6     11.3    9.7            51.2
-======== ====== ========= ========= ======= ============== ============
+=========================== ========== =========== ============
+inputs                      clock      margin, ps  margin, ps
+                            (func)     func        shift
+=========================== ========== =========== ============
+``tx_ref_*``                core_clk   18          24
+``rx_in_*``                 core_clk   18          25
+``coef_*``                  core_clk   24          31
+``core_rst_n``              core_clk   22          28
+``scan_in[22:0]``           core_clk   20          27
+``s_axi_*``                 axi_clk    0           27
+``axi_rst_n``               axi_clk    1           28
+``scan_in[23]``             axi_clk    0           26
+=========================== ========== =========== ============
+
+``make flat-timing`` reports each class's need against its margin plus the
+hold margin at each corner in both modes, and fails where a class misses
+hold with a need above that. The derivation and the figures before and
+after are in the run record of the input hold margin.
 
 A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
 chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit

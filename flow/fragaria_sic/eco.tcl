@@ -15,30 +15,46 @@ repair_timing -setup
 # hold the timer here reads 22 ps under sign-off's figure. The margin of
 # 8 ps covers the ends where it reads up to 4 ps over sign-off's, inputs
 # and paths from core_clk to axi_clk.
-# Flat timing launches the inputs from the register nearest the mean arrival
-# over the whole hierarchy. Since release 1.3 the slices' gated coefficient
-# slots sit early in their trees and put that register 20 to 30 ps ahead of
-# the top's own, so every data input is repaired as if it came 35 ps
-# earlier (make flat-timing measures the need in shift mode)
-set core_inputs [get_ports -filter "direction == input" {tx_ref_* rx_in_* coef_* core_rst_n scan_in[20] scan_in[21] scan_in[22]}]
-set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n scan_in[23]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -35 $core_inputs
-set_input_delay {*}[at_mean_arrival axi_clk] -min -35 $axi_inputs
-repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
+set hold_margin 8
 
-# shift mode times the functional inputs from the mean arrival of every
-# register, some 8 ps ahead of the AXI slave's own, so its hold is repaired
-# as well; the shift constraints are read over the functional ones, whose
-# case analysis on scan_en stays (its tree here meets hold with room), until
-# the functional ones are read again
+# input hold margins in ps, by class: ports, functional clock, margin in
+# functional and in shift mode. Flat timing launches the inputs from the
+# register nearest the mean arrival over the whole hierarchy, which the
+# slices' gated coefficient slots put about 30 ps ahead of the top's own at
+# FF. Each margin is the largest gap over the class's ports between the hold
+# slack read here and flat timing's on release 1.3's final layouts, less the
+# hold margin, plus 5 ps.
+set input_margins {
+  tx_ref_*                                                     core_clk 18 24
+  rx_in_*                                                      core_clk 18 25
+  coef_*                                                       core_clk 24 31
+  core_rst_n                                                   core_clk 22 28
+  {scan_in[?] scan_in[1?] scan_in[20] scan_in[21] scan_in[22]} core_clk 20 27
+  s_axi_*                                                      axi_clk  0  27
+  axi_rst_n                                                    axi_clk  1  28
+  scan_in[23]                                                  axi_clk  0  26
+}
+
+set references [dict create core_clk [at_mean_arrival core_clk] axi_clk [at_mean_arrival axi_clk]]
+foreach {patterns clock functional shift} $input_margins {
+  if {$functional > 0} {
+    set_input_delay {*}[dict get $references $clock] -min -$functional [get_ports -filter "direction == input" $patterns]
+  }
+}
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
+
+# shift mode times every input from the mean arrival of every register, so
+# its hold is repaired as well; the shift constraints are read over the
+# functional ones, whose case analysis on scan_en stays (its tree here meets
+# hold with room), until the functional ones are read again
 read_sdc constraints/$design.shift.sdc
-
-# flat timing launches these inputs from the register nearest the mean arrival
-# over the whole hierarchy, picked before its parasitics are read, which in
-# release 1.3 is up to 29 ps ahead of the top's own (10 to 12 ps in release
-# 1.1), so they are repaired as if they came 35 ps earlier
-set_input_delay {*}[at_mean_arrival scan_clk] -min -35 [get_ports -filter "direction == input" {s_axi_* coef_* core_rst_n scan_in*}]
-repair_timing -hold -hold_margin 8 {*}$::env(HOLD_REPAIR_ARGS)
+set reference [at_mean_arrival scan_clk]
+foreach {patterns clock functional shift} $input_margins {
+  if {$shift > 0} {
+    set_input_delay {*}$reference -min -$shift [get_ports -filter "direction == input" $patterns]
+  }
+}
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental

@@ -35,32 +35,48 @@ if {[info exists ::env(FLAT_REMOVE_CLOCK)] && $::env(FLAT_REMOVE_CLOCK) ne ""} {
   delete_clock [get_clocks $::env(FLAT_REMOVE_CLOCK)]
 }
 
-# in shift mode the top's ECO repairs hold with some inputs taken earlier
-# than the constraints say; its own line gives the inputs and the margin
+# the top's ECO repairs hold with each class of inputs taken earlier than
+# the constraints say, by its own margin in each mode; its table gives the
+# classes and the margins, and its hold margin comes on top
 set margin_errors {}
-if {$mode eq "shift"} {
-  set eco [open flow/fragaria_sic/eco.tcl]
-  set margin_found [regexp -all -inline -line \
-    {^set_input_delay \{\*\}\[at_mean_arrival scan_clk\] -min (-?[0-9.]+) \[get_ports -filter "direction == input" \{([^\}]+)\}\]$} \
-    [read $eco]]
-  close $eco
-  if {[llength $margin_found] != 3} {
-    lappend margin_errors "the top's ECO holds [expr {[llength $margin_found] / 3}] early input delays in shift mode, not one"
-  } else {
-    lassign $margin_found -> margin_delay margin_patterns
-    set margin_taken [expr {-$margin_delay}]
-    set margin_ports [get_ports -filter "direction == input" $margin_patterns]
+set eco [open flow/fragaria_sic/eco.tcl]
+set eco_text [read $eco]
+close $eco
+set margin_classes {}
+if {![regexp -line {^set hold_margin ([0-9.]+)$} $eco_text -> hold_margin]} {
+  lappend margin_errors "the top's ECO sets no hold margin"
+}
+if {![regexp {\nset input_margins \{\n(.*?)\n\}\n} $eco_text -> margin_table] || [catch {llength $margin_table}] || [llength $margin_table] % 4 != 0} {
+  lappend margin_errors "the top's ECO holds no table of input margins"
+} else {
+  set references [dict create]
+  foreach {clock variable} {core_clk core axi_clk axi scan_clk scan} {
+    if {[info exists ::$variable]} {
+      dict set references $clock [set ::$variable]
+    }
   }
-  if {![info exists ::scan] || [lindex $::scan 2] ne "-reference_pin"} {
-    lappend margin_errors "the shift constraints set no reference pin for the input delays"
+  foreach {patterns functional_clock functional shift} $margin_table {
+    set clock [expr {$mode eq "func" ? $functional_clock : "scan_clk"}]
+    set taken [expr {$mode eq "func" ? $functional : $shift}]
+    set ports [get_ports -filter "direction == input" $patterns]
+    if {![string is double -strict $taken] || [llength $ports] == 0} {
+      lappend margin_errors "the ECO's row for $patterns gives no ports or no margin"
+    } elseif {![dict exists $references $clock] || [lindex [dict get $references $clock] 2] ne "-reference_pin"} {
+      lappend margin_errors "the $mode constraints set no reference pin for $clock"
+    } else {
+      lappend margin_classes [list $patterns $clock $taken $ports]
+    }
   }
 }
 
 # check of the margin measure: a reference this much earlier must make it fail
 set reference_early 0
-if {[info exists ::env(FLAT_REFERENCE_EARLY)] && $::env(FLAT_REFERENCE_EARLY) > 0 && [info exists margin_ports] && [info exists ::scan]} {
+if {[info exists ::env(FLAT_REFERENCE_EARLY)] && $::env(FLAT_REFERENCE_EARLY) > 0 && [llength $margin_errors] == 0} {
   set reference_early $::env(FLAT_REFERENCE_EARLY)
-  set_input_delay {*}$::scan -min [expr {-$reference_early}] $margin_ports
+  foreach class $margin_classes {
+    lassign $class patterns clock taken ports
+    set_input_delay {*}[dict get $references $clock] -min [expr {-$reference_early}] $ports
+  }
 }
 
 # extracted parasitics of every level, each partition's at each instance
@@ -130,33 +146,35 @@ if {$unclocked > 0 || [llength $registers] == 0} {
 }
 lappend clock_lines "clocks $mode $corner: $spares spare flops with their clock tied low left out"
 
-# hold margin of the early inputs: flat timing launches them from the
-# register nearest the mean clock arrival over the whole hierarchy, which
-# the constraints chose before the parasitics were read, and the top's ECO
-# from the one nearest the mean over the top's own registers, with the
-# partitions as timing views. The ECO picks its register at both corners at
-# once and this session at its own, which can move the figure by some 3 ps.
-set margin_lines {}
-if {$mode eq "shift" && [llength $margin_errors] == 0} {
-  set scan_clock [get_clocks scan_clk]
-  set edge [sta::time_sta_ui [lindex [$scan_clock waveform] 0]]
+# hold margin of the inputs: flat timing launches them from the register
+# nearest the mean clock arrival over the whole hierarchy, which the
+# constraints chose before the parasitics were read, and the top's ECO from
+# the one nearest the mean over the top's own registers, with the partitions
+# as timing views. The need of a clock is the early arrival at the top's
+# register less that at flat timing's. The ECO picks its register at both
+# corners at once and this session at its own, which can move the figure by
+# some 3 ps.
+proc margin_need {clock} {
+  upvar #0 mode mode corner corner references references reference_early reference_early
+  set clock_object [get_clocks -quiet $clock]
+  if {$clock_object eq ""} {
+    error "$clock is no clock of the $mode constraints"
+  }
+  set edge [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
   set partition_prefixes [lmap inst [get_cells -filter "ref_name == canceller_slice || ref_name == reference_unit"] {
     string cat [get_full_name $inst] /
   }]
   set hierarchy_middles {}
   set top_arrivals [dict create]
-  set register_late [dict create]
-  foreach pin [all_registers -rise_clock $scan_clock -clock_pins -edge_triggered] {
+  foreach pin [all_registers -rise_clock $clock_object -clock_pins -edge_triggered] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
       continue
     }
     set middle [expr {($early + $late) / 2 - $edge}]
-    set early [expr {$early - $edge}]
     lappend hierarchy_middles $middle
     set name [get_full_name $pin]
-    dict set register_late [get_full_name [get_cells -of_objects $pin]] [expr {$late - $edge}]
     set inside 0
     foreach prefix $partition_prefixes {
       if {[string first $prefix $name] == 0} {
@@ -164,21 +182,19 @@ if {$mode eq "shift" && [llength $margin_errors] == 0} {
       }
     }
     if {!$inside} {
-      dict set top_arrivals $name [list $middle $early]
+      dict set top_arrivals $name [list $middle [expr {$early - $edge}]]
     }
   }
 
   # the hierarchy's mean must be the one that the constraints compute
   set hierarchy_mean [expr {[tcl::mathop::+ 0.0 {*}$hierarchy_middles] / max(1, [llength $hierarchy_middles])}]
-  set constraints_mean [mean_clock_arrival scan_clk]
+  set constraints_mean [mean_clock_arrival $clock]
   if {[dict size $top_arrivals] == 0 || abs($hierarchy_mean - $constraints_mean) > 0.05} {
-    lappend margin_errors [format "mean arrival %.2f ps over %d registers against %.2f ps from the constraints, %d of the top's own" \
-      $hierarchy_mean [llength $hierarchy_middles] $constraints_mean [dict size $top_arrivals]]
+    error [format "%s: mean arrival %.2f ps over %d registers against %.2f ps from the constraints, %d of the top's own" \
+      $clock $hierarchy_mean [llength $hierarchy_middles] $constraints_mean [dict size $top_arrivals]]
   }
-}
-if {$mode eq "shift" && [llength $margin_errors] == 0} {
+
   set top_mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pair [dict values $top_arrivals] {lindex $pair 0}]] / [dict size $top_arrivals]}]
-  set top_reference {}
   set nearest 1e9
   dict for {name pair} $top_arrivals {
     if {abs([lindex $pair 0] - $top_mean) < $nearest} {
@@ -187,43 +203,77 @@ if {$mode eq "shift" && [llength $margin_errors] == 0} {
       lassign $pair top_middle top_early
     }
   }
-  set flat_reference [lindex $::scan 3]
+  set flat_reference [lindex [dict get $references $clock] 3]
   set flat_early [expr {[get_property $flat_reference arrival_min_rise] - $edge}]
   set flat_middle [expr {([get_property $flat_reference arrival_min_rise] + [get_property $flat_reference arrival_max_rise]) / 2 - $edge}]
-  set margin_need [expr {$top_early - $flat_early + $reference_early}]
+  set lines [list \
+    [format "margin %s %s: %s top alone, reference %s at %.1f ps early, %.1f ps middle, mean %.1f ps over %d registers" \
+      $mode $corner $clock $top_reference $top_early $top_middle $top_mean [dict size $top_arrivals]] \
+    [format "margin %s %s: %s hierarchy, reference %s at %.1f ps early, %.1f ps middle, mean %.1f ps over %d registers" \
+      $mode $corner $clock [get_full_name $flat_reference] $flat_early $flat_middle $hierarchy_mean [llength $hierarchy_middles]]]
+  return [list [expr {$top_early - $flat_early + $reference_early}] $lines]
+}
 
+set margin_lines {}
+set needs [dict create]
+foreach class $margin_classes {
+  lassign $class patterns clock taken ports
+  if {[llength $margin_errors] == 0 && ![dict exists $needs $clock]} {
+    if {[catch {margin_need $clock} result]} {
+      lappend margin_errors $result
+    } else {
+      lassign $result need lines
+      dict set needs $clock $need
+      lappend margin_lines {*}$lines
+    }
+  }
+}
+if {$reference_early > 0} {
+  lappend margin_lines [format "margin %s %s: references taken %s ps earlier to check the check" $mode $corner $reference_early]
+}
+
+# each class against its need, with the registers that capture it
+set register_late [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $late] && abs($late) < 1e9} {
+    dict set register_late [get_full_name [get_cells -of_objects $pin]] $late
+  }
+}
+foreach class $margin_classes {
+  lassign $class patterns clock taken ports
+  if {[llength $margin_errors] > 0} {
+    break
+  }
+
+  # the fanout walk stops at the partitions' pins, so the ends come from
+  # the hold paths, one for each end
+  set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
   set capture_late {}
   set gates 0
-  foreach endpoint [get_fanout -from $margin_ports -endpoints_only] {
-    set cell [get_full_name [get_cells -of_objects $endpoint]]
+  set input_hold 1e30
+  foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+    set input_hold [expr {min($input_hold, [get_property $path_end slack])}]
+    set cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
     if {[dict exists $register_late $cell]} {
-      lappend capture_late [dict get $register_late $cell]
+      lappend capture_late [expr {[dict get $register_late $cell] - $edge}]
     } else {
       incr gates
     }
   }
-
-  set input_ends [find_timing_paths -from $margin_ports -path_delay min -group_path_count 1]
-  report_checks -from $margin_ports -path_delay min -format full_clock_expanded >> $report_file.paths
-  if {[llength $input_ends] == 0 || [llength $capture_late] == 0} {
-    lappend margin_errors "no hold path from $margin_patterns"
-  } else {
-    set input_hold [get_property [lindex $input_ends 0] slack]
-    set verdict_word [expr {$margin_need > $margin_taken && $input_hold < 0 ? "FAIL margin" : "margin"}]
-    lappend margin_lines [format "%s %s %s: %s need %.1f ps against %s ps taken in the top's ECO, hold wns %.1f ps on them" \
-      $verdict_word $mode $corner $margin_patterns $margin_need $margin_taken $input_hold]
-    if {$reference_early > 0} {
-      lappend margin_lines [format "margin %s %s: reference taken %s ps earlier to check the check" $mode $corner $reference_early]
-    }
-    lappend margin_lines [format "margin %s %s: top alone, reference %s at %.1f ps early, %.1f ps middle, mean %.1f ps over %d registers" \
-      $mode $corner $top_reference $top_early $top_middle $top_mean [dict size $top_arrivals]]
-    lappend margin_lines [format "margin %s %s: hierarchy, reference %s at %.1f ps early, %.1f ps middle, mean %.1f ps over %d registers" \
-      $mode $corner [get_full_name $flat_reference] $flat_early $flat_middle $hierarchy_mean [llength $hierarchy_middles]]
-    lappend margin_lines [format "margin %s %s: %d registers capture them, clocked at %.1f, %.1f, %.1f ps late (earliest, mean, latest), and %d clock %s" \
-      $mode $corner [llength $capture_late] [tcl::mathfunc::min {*}$capture_late] \
-      [expr {[tcl::mathop::+ {*}$capture_late] / [llength $capture_late]}] [tcl::mathfunc::max {*}$capture_late] \
-      $gates [expr {$gates == 1 ? "gate" : "gates"}]]
+  report_checks -from $ports -path_delay min -format full_clock_expanded >> $report_file.paths
+  if {[llength $capture_late] == 0} {
+    lappend margin_errors "no hold path from $patterns"
+    continue
   }
+  set need [dict get $needs $clock]
+  set verdict_word [expr {$need > $taken + $hold_margin && $input_hold < 0 ? "FAIL margin" : "margin"}]
+  lappend margin_lines [format "%s %s %s: %s need %.1f ps against %s ps taken in the top's ECO (%s ps margin, %s ps hold margin), hold wns %.1f ps on them" \
+    $verdict_word $mode $corner $patterns $need [expr {$taken + $hold_margin}] $taken $hold_margin $input_hold]
+  lappend margin_lines [format "margin %s %s: %s captured by %d registers, clocked at %.1f, %.1f, %.1f ps late (earliest, mean, latest), and %d clock %s" \
+    $mode $corner $patterns [llength $capture_late] [tcl::mathfunc::min {*}$capture_late] \
+    [expr {[tcl::mathop::+ {*}$capture_late] / [llength $capture_late]}] [tcl::mathfunc::max {*}$capture_late] \
+    $gates [expr {$gates == 1 ? "gate" : "gates"}]]
 }
 foreach error $margin_errors {
   lappend margin_lines "FAIL margin $mode $corner: $error"

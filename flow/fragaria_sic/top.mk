@@ -128,8 +128,8 @@ signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria
 
 # flat timing of the whole block from the final netlists and parasitics
 # that each level's whole sign-off run wrote, in both modes at the slow and
-# the fast corner; in shift mode it also measures the hold margin that the
-# top's ECO takes on the AXI and coefficient inputs. FLAT_TIGHTEN=PS raises
+# the fast corner; in both modes it also measures each input class's need
+# against the hold margin that the top's ECO takes for it. FLAT_TIGHTEN=PS raises
 # the setup uncertainty, to see the check fail
 FLAT_TIGHTEN ?= 0
 FLAT_OUT ?= $(fragaria_sic_DIR)
