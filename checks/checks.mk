@@ -228,6 +228,7 @@ check-coefficient-reset-bad-$(1):
 	@$$(call coefficient_reset_list,$(COEFFICIENT_RESET_OUT)/drop-$(1),$(COEFFICIENT_RESET_OUT)/drop-$(1)/rtl,$(1))
 	@! ( $$(call run_four_state,$(COEFFICIENT_RESET_OUT)/drop-$(1)/files.f,coefficient_reset_tb,$(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log) ) > /dev/null
 	@test $$$$(grep -c '^experiment .*its turn in f + [01],.*FAILED' $(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log) -eq 4
+	@test $$$$(grep -c '^experiment .*FAILED' $(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log) -eq 4
 	@grep -E '^experiment .*FAILED' $(COEFFICIENT_RESET_OUT)/drop-$(1)/run.log
 endef
 $(foreach revision,base final,$(eval $(call coefficient_reset_rules,$(revision))))

@@ -97,6 +97,7 @@ module coefficient_reset_tb;
     logic [47:0] data;
     int fate;
     int drop;
+    bit writable;
   } word_record_t;
 
   typedef struct {
@@ -331,14 +332,32 @@ module coefficient_reset_tb;
     return 0;
   endfunction
 
-  function automatic bit sweep_holds(word_record_t word, longint when);
+  function automatic bit sweep_holds(int set, longint when);
     foreach (frames[k]) begin
-      if (frames[k].epoch == epoch && frames[k].set == (word.address >> 5)
+      if (frames[k].epoch == epoch && frames[k].set == set
           && when >= frames[k].strobe + SWEEP_HOLD_FIRST && when <= frames[k].strobe + SWEEP_HOLD_LAST) begin
         return 1;
       end
     end
     return 0;
+  endfunction
+
+  // a turn in which a word of the set would be written if the router did not drop it
+  function automatic bit turn_open(int set, longint when);
+    return !table_read(when + 2) && !sweep_holds(set, when);
+  endfunction
+
+  // the same on the frame grid, for the set that every sweep reads
+  function automatic bit grid_turn_open(int offset);
+    for (int k = -FRAMES_READING; k <= 0; k++) begin
+      if (frame_reads(longint'(FRAME_CYCLES * k), longint'(offset + 2))) begin
+        return 0;
+      end
+      if (offset - FRAME_CYCLES * k >= SWEEP_HOLD_FIRST && offset - FRAME_CYCLES * k <= SWEEP_HOLD_LAST) begin
+        return 0;
+      end
+    end
+    return 1;
   endfunction
 
   // drop rule of the router
@@ -403,7 +422,7 @@ module coefficient_reset_tb;
       words[index].fate = FATE_DROPPED;
       write_dropped = 1;
       void'(waiting.pop_front());
-    end else if (!table_read(when + 2) && !sweep_holds(words[index], when)) begin
+    end else if (!table_read(when + 2) && !sweep_holds(words[index].address >> 5, when)) begin
       words[index].turn = when;
       words[index].done = when + 2;
       words[index].fate = FATE_WRITTEN;
@@ -419,16 +438,19 @@ module coefficient_reset_tb;
     int dropped [$];
     longint turn_at [$];
     int dropped_rule [$];
+    bit dropped_open [$];
     int kept_count;
     kept.delete();
     dropped.delete();
     turn_at.delete();
     dropped_rule.delete();
+    dropped_open.delete();
     foreach (waiting[k]) begin
       kept.push_back(0);
       dropped.push_back(0);
       turn_at.push_back(-1);
       dropped_rule.push_back(DROP_NONE);
+      dropped_open.push_back(0);
     end
     for (int h = 0; h < HYPOTHESES; h++) begin
       int position;
@@ -439,8 +461,9 @@ module coefficient_reset_tb;
             dropped[position] |= 1 << h;
             turn_at[position] = when;
             dropped_rule[position] = drop_rule(words[waiting[position]], when);
+            dropped_open[position] = turn_open(words[waiting[position]].address >> 5, when);
             position++;
-          end else if (!sweep_holds(words[waiting[position]], when) && !(table_read(when + 2) && when + 2 < fall + 2 + h)) begin
+          end else if (!sweep_holds(words[waiting[position]].address >> 5, when) && !(table_read(when + 2) && when + 2 < fall + 2 + h)) begin
             kept[position] |= 1 << h;
             turn_at[position] = when;
             memory[h].write(words[waiting[position]].chain, words[waiting[position]].address, words[waiting[position]].data);
@@ -463,6 +486,7 @@ module coefficient_reset_tb;
         words[index].fate = FATE_DROPPED;
         words[index].turn = turn_at[k];
         words[index].drop = dropped_rule[k];
+        words[index].writable = dropped_open[k];
         words[index].done = turn_at[k] + 1;
       end else if (kept_count == 0) begin
         words[index].fate = FATE_LOST;
@@ -619,6 +643,7 @@ module coefficient_reset_tb;
     value[5] = writes_pending(when);
     value[8] = write_dropped;
     value[15:12] = METAL_REVISION;
+    value[17:16] = (FRAME_CYCLES == 24) ? 2'd1 : 2'd0;
     return value;
   endfunction
 
@@ -710,6 +735,7 @@ module coefficient_reset_tb;
       word.data = coef_data[47:0];
       word.fate = FATE_WAITING;
       word.drop = DROP_NONE;
+      word.writable = 0;
       words.push_back(word);
       live.push_back(words.size() - 1);
       if (in_reset || when < reset_rise + READY_RISE) begin
@@ -868,26 +894,27 @@ module coefficient_reset_tb;
 
   // a read that the kept set serves leaves both SRAMs of the slice idle; the first frame after
   // a core reset must read every word from the SRAMs
-  function automatic void watch_slice(int slice, logic read, logic [7:0] address, logic enable_a, logic enable_b);
+  // with two banks a read brings a word pair and enables both banks of a chain
+  function automatic void watch_slice(int slice, logic read, logic [7:0] address, logic [BANKS-1:0] enable_a, logic [BANKS-1:0] enable_b);
     if (kept_phase == 0 || read !== 1'b1) begin
       return;
     end
-    if (kept_phase == 2 && slice_reads[slice] < SET_WORDS) begin
+    if (kept_phase == 2 && slice_reads[slice] < SET_WORDS / BANKS) begin
       slice_reads[slice]++;
-      if (enable_a !== 1'b1 || enable_b !== 1'b1) begin
-        report_error($sformatf("slice %0d read word %0d of set %0d with SRAM enables (B, A) %b%b in its first frame after the core reset, expected 11",
-                               slice, address[4:0], address[7:5], enable_b, enable_a));
+      if (enable_a !== '1 || enable_b !== '1) begin
+        report_error($sformatf("slice %0d read word %0d of set %0d with SRAM enables (B, A) %b%b in its first frame after the core reset, expected %b",
+                               slice, address[4:0], address[7:5], enable_b, enable_a, {(2 * BANKS){1'b1}}));
       end
-    end else if (enable_a === 1'b0 && enable_b === 1'b0) begin
+    end else if (enable_a === '0 && enable_b === '0) begin
       slice_hits[slice]++;
     end
   endfunction
 
   always @(posedge core_clk) begin
-    watch_slice(0, dut.u_slice0.op_read_q, dut.u_slice0.op_raddr_q, dut.u_slice0.u_ram_a.enable, dut.u_slice0.u_ram_b.enable);
-    watch_slice(1, dut.u_slice1.op_read_q, dut.u_slice1.op_raddr_q, dut.u_slice1.u_ram_a.enable, dut.u_slice1.u_ram_b.enable);
-    watch_slice(2, dut.u_slice2.op_read_q, dut.u_slice2.op_raddr_q, dut.u_slice2.u_ram_a.enable, dut.u_slice2.u_ram_b.enable);
-    watch_slice(3, dut.u_slice3.op_read_q, dut.u_slice3.op_raddr_q, dut.u_slice3.u_ram_a.enable, dut.u_slice3.u_ram_b.enable);
+    watch_slice(0, dut.u_slice0.op_read_q, dut.u_slice0.op_raddr_q, dut.u_slice0.ram_a_enable, dut.u_slice0.ram_b_enable);
+    watch_slice(1, dut.u_slice1.op_read_q, dut.u_slice1.op_raddr_q, dut.u_slice1.ram_a_enable, dut.u_slice1.ram_b_enable);
+    watch_slice(2, dut.u_slice2.op_read_q, dut.u_slice2.op_raddr_q, dut.u_slice2.ram_a_enable, dut.u_slice2.ram_b_enable);
+    watch_slice(3, dut.u_slice3.op_read_q, dut.u_slice3.op_raddr_q, dut.u_slice3.ram_a_enable, dut.u_slice3.ram_b_enable);
   end
 
   // drivers, one step in every cycle
@@ -1066,9 +1093,11 @@ module coefficient_reset_tb;
   // one experiment: words in flight, a core reset of minimum length at cycle f, then the set is
   // switched in and read back through the RX output; offset places f after the lone word of
   // KIND_SINGLE, or after the strobe for KIND_BACKLOG, and gives the turn of the lone word, counted
-  // from f, for KIND_IN_USE and KIND_REQUESTED
+  // from f, for KIND_IN_USE and KIND_REQUESTED; phase places the lone word after a TX strobe, and
+  // a phase of FRAME_CYCLES or more sends the word for SET_IN_USE after the last frame
 
-  task automatic run_experiment(int kind, int offset, int single_phase);
+  task automatic run_experiment(int kind, int offset, int phase);
+    bit between_frames;
     longint first_strobe;
     longint counted_from;
     longint fall;
@@ -1105,33 +1134,46 @@ module coefficient_reset_tb;
 
     // the set is switched in, or requested while the frames stop, so that no staging start can
     // take the request before the reset
+    between_frames = (kind == KIND_REQUESTED) || (kind == KIND_IN_USE && phase >= FRAME_CYCLES);
     if (kind == KIND_IN_USE) begin
       tx_running = 1;
       switch_to(experiment_set);
-    end else if (kind == KIND_REQUESTED) begin
+      if (between_frames) begin
+        // the strobe of this cycle may already be on the port
+        tx_running = 0;
+        tick();
+      end
+    end
+    if (between_frames) begin
       wait_until(last_accepted + STAGING_DELAY + 1);
+    end
+    if (kind == KIND_REQUESTED) begin
       request_switch(experiment_set);
     end
 
     // frames again, and the reset placed against them
     counted_from = cycle + 1;
     first_strobe = next_grid(cycle + 1);
-    tx_running = (kind != KIND_REQUESTED);
+    tx_running = !between_frames;
     if (kind == KIND_BACKLOG) begin
       fall = first_strobe + LEAD_FRAMES * FRAME_CYCLES + offset;
       label = $sformatf("backlog, f %0d cycles after a TX strobe", offset);
       wait_until(fall - BACKLOG_LEAD - 1);
       coef_backlog = 1;
     end else begin
-      if (kind == KIND_REQUESTED) begin
+      if (between_frames) begin
         taken_word = cycle + 2;
+        while (!turn_open(experiment_set, taken_word + 2)) begin
+          taken_word++;
+        end
       end else begin
-        taken_word = first_strobe + LEAD_FRAMES * FRAME_CYCLES + single_phase;
+        taken_word = first_strobe + LEAD_FRAMES * FRAME_CYCLES + phase;
       end
       case (kind)
         KIND_IN_USE: begin
           fall = taken_word + 2 - offset;
-          label = $sformatf("one word for SET_IN_USE taken in f - %0d, its turn in f + %0d", 2 - offset, offset);
+          label = $sformatf("one word for SET_IN_USE taken in f - %0d%s, its turn in f + %0d", 2 - offset,
+                            between_frames ? " after the last frame" : "", offset);
         end
         KIND_REQUESTED: begin
           fall = taken_word + 2 - offset;
@@ -1231,6 +1273,10 @@ module coefficient_reset_tb;
                                  experiment, experiment_set, fate_name(words[k].fate), words[k].drop, words[k].turn - fall, offset,
                                  (kind == KIND_IN_USE) ? DROP_IN_USE : DROP_REQUESTED));
         end
+        if (words[k].index == 0 && words[k].fate == FATE_DROPPED && !words[k].writable) begin
+          report_error($sformatf("experiment %0d: in the turn of the word for set %0d (f + %0d) a read or a sweep of the set would hold it, so a router that failed to drop it would lose it in the reset and the RX output could not tell",
+                                 experiment, experiment_set, words[k].turn - fall));
+        end
       end
     end
     total_kept += kept;
@@ -1319,13 +1365,13 @@ module coefficient_reset_tb;
     wait_until(rise + 10 * FRAME_CYCLES);
 
     for (int slice = 0; slice < 4; slice++) begin
-      $display("kept set, slice %0d: %0d reads served by the kept set in the frame of the core reset, %0d of %0d words read from the SRAMs in the first frame after it, %0d served by the kept set later",
-               slice, slice_hits_before[slice], slice_reads[slice], SET_WORDS, slice_hits[slice]);
+      $display("kept set, slice %0d: %0d reads served by the kept set in the frame of the core reset, %0d of %0d reads from the SRAMs in the first frame after it, %0d served by the kept set later",
+               slice, slice_hits_before[slice], slice_reads[slice], SET_WORDS / BANKS, slice_hits[slice]);
       if (slice_hits_before[slice] == 0) begin
         report_error($sformatf("slice %0d served no read by the kept set in the frame of the core reset", slice));
       end
-      if (slice_reads[slice] < SET_WORDS) begin
-        report_error($sformatf("slice %0d made %0d reads after the core reset, fewer than a frame's %0d", slice, slice_reads[slice], SET_WORDS));
+      if (slice_reads[slice] < SET_WORDS / BANKS) begin
+        report_error($sformatf("slice %0d made %0d reads after the core reset, fewer than a frame's %0d", slice, slice_reads[slice], SET_WORDS / BANKS));
       end
     end
     $display("kept set: %0d RX samples with a nonzero estimate checked against set 0 after the core reset", kept_rx_checks);
@@ -1337,6 +1383,7 @@ module coefficient_reset_tb;
 
   initial begin
     int single_phase;
+    int in_use_phase;
 
     // the schedule above is given for 36- and 24-cycle frames only
     if (!SCHEDULE_KNOWN || ENABLE_SAMPLE != ESTIMATE_DELAY - ENABLE_LEAD) begin
@@ -1442,8 +1489,15 @@ module coefficient_reset_tb;
 
     // a lone word for the set in use, then for the requested set of a pending switch, with its
     // turn in f or f + 1, where the router still drops it
+    // the turn must be one that writes, since a word held by a read or by its set's sweep is lost
+    // in the reset and looks like a dropped one; with 24-cycle frames the sweeps of the final
+    // revision hold the set in use in every cycle, so the word then follows the last frame
+    in_use_phase = 0;
+    while (in_use_phase < FRAME_CYCLES && !grid_turn_open(in_use_phase + 2)) begin
+      in_use_phase++;
+    end
     for (int turn = 0; turn <= 1; turn++) begin
-      run_experiment(KIND_IN_USE, turn, single_phase);
+      run_experiment(KIND_IN_USE, turn, in_use_phase);
     end
     for (int turn = 0; turn <= 1; turn++) begin
       run_experiment(KIND_REQUESTED, turn, single_phase);
