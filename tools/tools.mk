@@ -23,12 +23,15 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); ex
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
+# simulations run on a pinned number of threads, several side by side
+SIM_THREADS ?= 2
+
 # $(call run_four_state,FILE_LIST,TOP,LOG)
-run_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+run_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # $(call run_random_start,FILE_LIST,TOP,LOG,SEED,MODULE): MODULE in two states,
 # its start values drawn at random from SEED
-run_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --two-state=random:$(4) --two-state-module $(5) > $(3) 2>&1 \
+run_random_start = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(SIM_THREADS) --two-state=random:$(4) --two-state-module $(5) > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
 
 # $(call run_equivalence,LEVEL,NETLIST,FOLDER)
