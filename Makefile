@@ -81,6 +81,10 @@ $(foreach level,$(LEVELS),$(eval $(level)_base_DIR := build/$(level)$(VARIANT_SU
 $(foreach level,$(LEVELS),$(eval $(level)_final_DIR := build/$(level)$(VARIANT_SUFFIX)-final))
 $(foreach level,$(LEVELS),$(eval $(level)_CONFIG := signoff/$(level)$(VARIANT_SUFFIX).toml))
 
+# the 46.08 MS/s variant's designs name the testbench and model patched from
+# the locked ones, which every sign-off run of that variant needs first
+BENCH_SOURCES := $(if $(VARIANT_SUFFIX),bench-variant-sources)
+
 # settings of every stage, exported to the tools
 export PLATFORM_DIR TECH_LEF SC_LEF DONT_USE_CELLS SYNTH_EFFORT
 export ADDITIONAL_LEFS := $(MACRO_LEFS)
@@ -202,7 +206,7 @@ parasitics-$(1): $($(1)_DIR)/signoff-parasitics/parasitics/SS.spef
 $($(1)_DIR)/stamps/parasitics.sig: $($(1)_DIR)/final.odb FORCE
 	@$$(call signature,$($(1)_DIR)/final.def $($(1)_CONFIG) $($(1)_CONFIG:.toml=.limits.toml) signoff/revisions/$(REVISION).toml,$$(shell $(SIGNOFF) --version))
 
-$(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: $($(1)_DIR)/stamps/parasitics.sig
+$(foreach corner,SS TT FF,$($(1)_DIR)/signoff-parasitics/parasitics/$(corner).spef) &: $($(1)_DIR)/stamps/parasitics.sig | $(BENCH_SOURCES)
 	@echo "parasitics of $(1) ($(REVISION))"
 	@$(SIGNOFF) run $($(1)_CONFIG) $(signoff_revision) -D build=$($(1)_DIR) -j $(THREADS) --only parasitics \
 	  --out $($(1)_DIR)/signoff-parasitics > $($(1)_DIR)/logs/parasitics.log 2>&1 || { tail -20 $($(1)_DIR)/logs/parasitics.log; exit 1; }
@@ -237,7 +241,7 @@ picture-$(1): $($(1)_DIR)/final.odb
 
 # sign-off, one whole run on the machine at a time
 .PHONY: signoff-$(1)
-signoff-$(1): $($(1)_DIR)/final.gds
+signoff-$(1): $($(1)_DIR)/final.gds | $(BENCH_SOURCES)
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $($(1)_CONFIG) $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-runs/$(1)$(BUILD_SUFFIX)
 
 .PHONY: check-gplace-$(1) equivalence-$(1)
@@ -354,6 +358,7 @@ signoff:
 	+@$(call each_run,run_full_scale)
 	+@$(call each_run,run_checks)
 	+@$(foreach variant,$(SIGNOFF_VARIANTS),$(call variant_items,$(variant));)
+	+@$(call signoff_item,30-final,bench_variant,,check-bench-variant)
 	+@$(call signoff_item,30-final,bench_faults,,check-bench-faults)
 	+@$(call signoff_item,30-final,kept_words_faults,,check-kept-words-bad)
 	+@$(call signoff_item,30-final,full_scale_bench_bad,,check-full-scale-bench-bad)
@@ -377,14 +382,14 @@ ci-tools:
 	  command -v $$tool > /dev/null || { echo "CI needs $$tool on PATH"; exit 1; }; \
 	done
 
-ci-signoff:
+ci-signoff: | $(BENCH_SOURCES)
 	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --only lock,design,bench
 
 ci-flow: check-gplace-canceller_slice place-canceller_slice
 
 ci-equivalence: equivalence-canceller_slice
 
-ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v
+ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v | $(BENCH_SOURCES)
 	$(SIGNOFF) run $(canceller_slice_CONFIG) $(signoff_revision) -j $(THREADS) --early $(canceller_slice_DIR)/5_place.def
 	$(SIGNOFF) run $(reference_unit_CONFIG) $(signoff_revision) -j $(THREADS) --early $(reference_unit_DIR)/synth.v
 	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --early $(fragaria_sic_DIR)/synth.v
@@ -399,3 +404,4 @@ include flow/metal/metal.mk
 include checks/bench_faults.mk
 include checks/kept_words.mk
 include checks/full_scale.mk
+include checks/bench_variant.mk

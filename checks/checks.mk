@@ -261,7 +261,7 @@ check-units: $(foreach bench,slice reference top_units,$(foreach revision,base f
 # the sign-off command's mutant and coverage checks of the RTL, which CI adds
 # to its bench run
 .PHONY: ci-function
-ci-function:
+ci-function: | $(BENCH_SOURCES)
 	$(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) --only mutants,coverage --out build/signoff/function$(BUILD_SUFFIX)
 
 # continuous integration: the main partition as far as it is placed, in

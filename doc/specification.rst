@@ -876,8 +876,9 @@ fixed 3 mW each: 32.25 mW a slice, 22.5 mW for the reference unit and
 workload.
 
 The 30.72 MS/s variant keeps release 1.3's function, ports, registers and
-footprint. It shares the RTL changes that the variant needed, which do not
-change what is seen at its pins: the window shifts when the select starts a
-sweep, the coefficient buffer's slots take their word by bank, and
-``STATUS.SAMPLE_RATE`` reads 0 where release 1.3 read a reserved 0. Its
-netlists and layouts are new. ``METAL_REVISION`` reads 1 in both variants.
+footprint, and its RTL elaborates to release 1.3's logic: one bank, the
+window shift at the sweep's start, the router's wait on the sweep alone and
+``STATUS.SAMPLE_RATE`` a constant 0 where release 1.3 read a reserved 0.
+Its layouts are new all the same, because the top's hold repair now takes
+a margin for each class of inputs. ``METAL_REVISION`` reads 1 in both
+variants.

@@ -122,7 +122,7 @@ SIGNOFF_RUNS ?= build/signoff-runs
 SIGNOFF_LOCK ?= /tmp/fragaria-signoff.lock
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-fragaria_sic
-signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria_sic.lef
+signoff-fragaria_sic: $(fragaria_sic_DIR)/final.gds $(fragaria_sic_DIR)/fragaria_sic.lef | $(BENCH_SOURCES)
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(fragaria_sic_CONFIG) $(signoff_revision) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_RUNS)/fragaria_sic$(BUILD_SUFFIX)
 
