@@ -371,10 +371,16 @@ signoff:
 # continuous integration: the main partition through detailed placement in
 # both revisions and its equivalence, the early sign-off run of every
 # level, the floorplan, scan and revision checks of checks/checks.mk, and
-# sign-off's lock, design and bench checks
+# sign-off's lock, design and bench checks; then the 46.08 MS/s variant's
+# sign-off lock, design, bench, mutant and coverage checks, its benches and
+# the early sign-off run of every level from its synthesized netlist
 
-.PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early
-ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff
+.PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early ci-early-synthesis ci-variant
+ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff ci-variant
+
+ci-variant:
+	@$(MAKE) --no-print-directory VARIANT=46 REVISION=final ci-signoff ci-function ci-early-synthesis check-units \
+	  check-coefficient-reset check-four-state
 
 # the flow's tools, which tools/tools.mk names, come with the machine
 ci-tools:
@@ -388,6 +394,13 @@ ci-signoff: | $(BENCH_SOURCES)
 ci-flow: check-gplace-canceller_slice place-canceller_slice
 
 ci-equivalence: equivalence-canceller_slice
+
+# the three levels' early runs side by side, each with its own log
+ci-early-synthesis: $(foreach level,$(LEVELS),$($(level)_DIR)/synth.v) | $(BENCH_SOURCES)
+	@$(foreach level,$(LEVELS),( $(SIGNOFF) run $($(level)_CONFIG) $(signoff_revision) -j $(THREADS) --early $($(level)_DIR)/synth.v \
+	  > $($(level)_DIR)/logs/early.log 2>&1; echo $$? > $($(level)_DIR)/logs/early.status ) &) wait
+	@status=0; for level in $(LEVELS); do dir=build/$${level}$(BUILD_SUFFIX); grep '^SIGNOFF' $$dir/logs/early.log || echo "FAIL $$level: no verdict"; \
+	  [ "$$(cat $$dir/logs/early.status)" = 0 ] || { tail -n 20 $$dir/logs/early.log; status=1; }; done; exit $$status
 
 ci-early: $(canceller_slice_DIR)/5_place.odb $(reference_unit_DIR)/synth.v $(fragaria_sic_DIR)/synth.v | $(BENCH_SOURCES)
 	$(SIGNOFF) run $(canceller_slice_CONFIG) $(signoff_revision) -j $(THREADS) --early $(canceller_slice_DIR)/5_place.def

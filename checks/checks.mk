@@ -237,8 +237,11 @@ $(foreach revision,base final,$(eval $(call coefficient_reset_rules,$(revision))
 check-coefficient-reset: check-coefficient-reset-base check-coefficient-reset-final
 check-coefficient-reset-bad: check-coefficient-reset-bad-base check-coefficient-reset-bad-final
 
-# the unit benches of each level's own units, in both revisions
-UNIT_OUT := build/checks/units$(VARIANT_SUFFIX)
+# the unit benches of each level's own units, in both revisions of the
+# variant, each variant in a folder of its own
+UNIT_OUT ?= build/checks/units
+UNIT_FOLDER = $(UNIT_OUT)$(VARIANT_SUFFIX)
+UNIT_BENCHES := slice reference top_units
 unit_slice_RTL = rtl/slice/*.sv
 unit_reference_RTL = rtl/reference/*.sv
 unit_top_units_RTL = rtl/top/*.sv
@@ -247,16 +250,18 @@ unit_top_units_RTL = rtl/top/*.sv
 define unit_rules
 .PHONY: check-unit-$(1)-$(2)
 check-unit-$(1)-$(2):
-	@mkdir -p $(UNIT_OUT)/$(1)-$(2)
+	@$$(if $$(run_four_state),,echo "FAIL units: tools/tools.mk defines no run_four_state"; exit 1)
+	@mkdir -p $(UNIT_FOLDER)/$(1)-$(2)
 	@printf '%s\n' $$($(2)_DEFINES:%=+define+%) rtl/fragaria_pkg.sv $$(sort $$(wildcard rtl/common/*.sv $$(unit_$(1)_RTL) tb/models/*.sv)) \
-	  tb/unit/$(1)_tb.sv > $(UNIT_OUT)/$(1)-$(2)/files.f
-	@$$(call run_four_state,$(UNIT_OUT)/$(1)-$(2)/files.f,$(1)_tb,$(UNIT_OUT)/$(1)-$(2)/run.log)
-	@grep '^$(1)_tb: PASS' $(UNIT_OUT)/$(1)-$(2)/run.log
+	  tb/unit/$(1)_tb.sv > $(UNIT_FOLDER)/$(1)-$(2)/files.f
+	@$$(call run_four_state,$(UNIT_FOLDER)/$(1)-$(2)/files.f,$(1)_tb,$(UNIT_FOLDER)/$(1)-$(2)/run.log)
+	@echo "$(1)_tb, variant $(VARIANT), $(2): $$$$(tail -n 1 $(UNIT_FOLDER)/$(1)-$(2)/run.log)"
+	@grep -q '^$(1)_tb: PASS' $(UNIT_FOLDER)/$(1)-$(2)/run.log
 endef
-$(foreach bench,slice reference top_units,$(foreach revision,base final,$(eval $(call unit_rules,$(bench),$(revision)))))
+$(foreach bench,$(UNIT_BENCHES),$(foreach revision,base final,$(eval $(call unit_rules,$(bench),$(revision)))))
 
 .PHONY: check-units
-check-units: $(foreach bench,slice reference top_units,$(foreach revision,base final,check-unit-$(bench)-$(revision)))
+check-units: $(foreach bench,$(UNIT_BENCHES),$(foreach revision,base final,check-unit-$(bench)-$(revision)))
 
 # the sign-off command's mutant and coverage checks of the RTL, which CI adds
 # to its bench run
@@ -268,7 +273,7 @@ ci-function: | $(BENCH_SOURCES)
 # both revisions, whose placed layouts must agree like the routed ones
 .PHONY: ci-checks ci-revisions
 ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice ci-revisions \
-  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults \
+  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults check-bench-variant \
   check-kept-words-bad check-full-scale-designs check-full-scale-bench-bad check-bad-inputs \
   ci-function
 

@@ -6,6 +6,13 @@ module reference_tb;
   import fragaria_pkg::*;
 
   localparam int LATENCY = 8;
+
+  // TX strobes less than a frame apart are ignored
+`ifdef FRAGARIA_46
+  localparam int FRAME = 24;
+`else
+  localparam int FRAME = 36;
+`endif
   localparam int REGISTER_LATENCY = 2;
   localparam int MAX_FRAMES = 4096;
   localparam logic [7:0] DELAY_ADDRESS = 8'h40;
@@ -98,7 +105,7 @@ module reference_tb;
   int          reads_checked;
   int          frames_accepted;
   int          strobes_ignored;
-  int          strobe_gap_list [] = '{35, 1, 36, 37, 35, 36, 36, 2, 34, 40, 36};
+  int          strobe_gap_list [] = '{FRAME - 1, 1, FRAME, FRAME + 1, FRAME - 1, FRAME, FRAME, 2, FRAME - 2, FRAME + 4, FRAME};
 
   // full scale, and powers that end exactly at a rounding step
   logic [23:0] directed_samples [] = '{
@@ -362,7 +369,7 @@ module reference_tb;
       read_value = access.write ? 16'd0 : model_read(access.address);
       expected_read[cycle + REGISTER_LATENCY] = read_value;
     end
-    if (strobe_now && any_accepted && cycle - last_accepted < FRAME_CYCLES) begin
+    if (strobe_now && any_accepted && cycle - last_accepted < FRAME) begin
       strobes_ignored++;
       if (access_now && access.write) begin
         model_write(access.address, access.data);
@@ -508,11 +515,11 @@ module reference_tb;
     plan_reads();
     wait_idle();
 
-    // delays at both ends and bypassed, random taps, strobes 36 and more apart
+    // delays at both ends and bypassed, random taps, strobes a frame and more apart
     delays = '{0, 0, 255, 1, 0, 17, 2, 128};
     plan_delays(delays);
     plan_random_taps();
-    last = plan_frames(300, 36, 40);
+    last = plan_frames(300, FRAME, FRAME + 4);
     wait_idle();
     plan_reads();
     wait_idle();
@@ -521,15 +528,16 @@ module reference_tb;
     plan_mild_taps(1'b1);
     wait_idle();
     data_style = 4;
-    last = plan_frames(60, 36, 36);
+    last = plan_frames(60, FRAME, FRAME);
     wait_idle();
     plan_mild_taps(1'b0);
     wait_idle();
     data_style = 0;
-    last = plan_frames(100, 36, 38);
+    last = plan_frames(100, FRAME, FRAME + 2);
     wait_idle();
 
-    // strobes 35, 36 and 37 apart, also counted from the last accepted one
+    // strobes a cycle less than a frame apart, a frame and a cycle more, also counted from the
+    // last accepted one
     at = plan_start();
     foreach (strobe_gap_list[n]) begin
       plan_strobe(at);
@@ -556,16 +564,16 @@ module reference_tb;
     for (int offset = -2; offset <= 2; offset++) begin
       at = plan_start() + 4;
       for (int n = 0; n < 6; n++) begin
-        plan_strobe(at + 36 * n);
+        plan_strobe(at + FRAME * n);
       end
-      at = plan_access(at + 36 + offset, 1'b1, DELAY_ADDRESS + 8'd3, 16'($urandom_range(0, 3)));
-      at = plan_access(at + 36, 1'b1, TAP_ADDRESS + 8'($urandom_range(0, 31)), 16'($urandom()));
+      at = plan_access(at + FRAME + offset, 1'b1, DELAY_ADDRESS + 8'd3, 16'($urandom_range(0, 3)));
+      at = plan_access(at + FRAME, 1'b1, TAP_ADDRESS + 8'($urandom_range(0, 31)), 16'($urandom()));
       wait_idle();
     end
 
     // traffic at full rate with delay and tap writes and reads landing anywhere in a frame
     at = plan_start();
-    last = plan_frames(400, 36, 36);
+    last = plan_frames(400, FRAME, FRAME);
     while (at < last) begin
       int choice;
       at += int'($urandom_range(3, 400));
@@ -582,7 +590,7 @@ module reference_tb;
 
     // reset in mid-traffic, then delay 255 from the first frame after it,
     // with extreme samples for saturation
-    last = plan_frames(20, 36, 36);
+    last = plan_frames(20, FRAME, FRAME);
     repeat (300) @(posedge clk);
     reset_cycles = 16;
     strobe_at.delete();
@@ -593,10 +601,10 @@ module reference_tb;
     delays = '{255, 255, 255, 0, 3, 255, 254, 1};
     plan_delays(delays);
     plan_random_taps();
-    last = plan_frames(270, 36, 36);
+    last = plan_frames(270, FRAME, FRAME);
     wait_idle();
     data_style = 1;
-    last = plan_frames(8, 36, 36);
+    last = plan_frames(8, FRAME, FRAME);
     wait_idle();
     data_style = 0;
 

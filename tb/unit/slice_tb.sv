@@ -24,6 +24,20 @@ module slice_tb;
   localparam int MULTIPLY_DELAY = ((LANES == 4) ? 3 : 5) - OPERAND_LAG;
   localparam int HOLD_DELAY = 7;
 
+  // at 46.08 MS/s each chain's set lies in two banks, even words in bank 0, and a read
+  // brings a word pair from all four banks; there are no reads ahead of the sweep
+`ifdef FRAGARIA_46
+  localparam int WORDS_PER_READ = 2;
+`else
+  localparam int WORDS_PER_READ = 1;
+`endif
+  localparam int ENABLE_BITS = 2 * WORDS_PER_READ;
+
+  // offset of a frame's first read when no sweep ran before it, and of the cycle after its
+  // fourth read when the previous frame ran
+  localparam int FIRST_READ = (WORDS_PER_READ == 1) ? 0 : SWEEP_START + 1;
+  localparam int AFTER_FOURTH_READ = (WORDS_PER_READ == 1) ? OPERAND_LAG + 4 : SWEEP_START + 6;
+
   // what a cycle does to the kept set
   localparam int KEPT_NONE = 0;
   localparam int KEPT_REFILLED = 1;
@@ -123,9 +137,10 @@ module slice_tb;
   bit           kept_read [];
   bit           refill_start [];
   int           kept_change [];
-  logic [1:0]   enable_due [];
+  logic [3:0]   enable_due [];
 
   int          enable_checks;
+  int          address_checks;
   int          coefficient_checks;
   int          hold_checks;
   int          kept_reads;
@@ -133,6 +148,7 @@ module slice_tb;
   int          refills;
   int          refills_done;
   int          write_invalidations;
+  int          bank_invalidations [2];
   int          refill_invalidations;
   int          reset_invalidations;
 
@@ -250,12 +266,29 @@ module slice_tb;
     memory[chain][address] = plan[t].cw_data;
   endtask
 
+  // a read brings word and, at 46.08 MS/s, word + 1 of both chains
   task automatic read_word(int t, int set, int word);
     plan[t].op_read = 1'b1;
     plan[t].op_raddr = {set[2:0], word[4:0]};
-    frame_words[0][word] = memory[0][plan[t].op_raddr];
-    frame_words[1][word] = memory[1][plan[t].op_raddr];
+    for (int k = 0; k < WORDS_PER_READ; k++) begin
+      frame_words[0][word + k] = memory[0][plan[t].op_raddr + k];
+      frame_words[1][word + k] = memory[1][plan[t].op_raddr + k];
+    end
   endtask
+
+  // the first word read for sweep cycle i, or -1 in a spare sweep cycle; at 46.08 MS/s
+  // pair p is read in sweep cycle p + p / 3 + 1
+  function automatic int word_read_in(int i);
+    if (WORDS_PER_READ == 1) begin
+      return PREFETCH_WORDS + i;
+    end
+    for (int pair = 0; pair < SET_WORDS / 2; pair++) begin
+      if (pair + pair / 3 + 1 == i) begin
+        return 2 * pair;
+      end
+    end
+    return -1;
+  endfunction
 
   function automatic frame_plan_t frame_of(int set);
     frame_plan_t frame;
@@ -291,11 +324,17 @@ module slice_tb;
     frame.write_before = second * 32 + $urandom_range(KEPT_WORDS - 1);
     frames.push_back(frame);
 
-    // a write to the kept set between two of its frames
-    frame = frame_of(first);
-    frame.write_before = first * 32 + $urandom_range(KEPT_WORDS - 1);
-    frames.push_back(frame);
-    frames.push_back(frame_of(first));
+    // a write to the kept set between two of its frames, at 46.08 MS/s once to each bank
+    for (int bank = 0; bank < WORDS_PER_READ; bank++) begin
+      frame = frame_of(first);
+      if (WORDS_PER_READ == 1) begin
+        frame.write_before = first * 32 + $urandom_range(KEPT_WORDS - 1);
+      end else begin
+        frame.write_before = first * 32 + 2 * $urandom_range(KEPT_WORDS / 2 - 1) + bank;
+      end
+      frames.push_back(frame);
+      frames.push_back(frame_of(first));
+    end
 
     // another set, while the first is rewritten, then the first again
     frames.push_back(frame_of(second));
@@ -308,24 +347,24 @@ module slice_tb;
     // a write to the kept set after three of its hits
     frame = frame_of(first);
     frame.write_after = 3;
-    frame.write_address = first * 32 + $urandom_range(2);
+    frame.write_address = first * 32 + $urandom_range(3 * WORDS_PER_READ - 1);
     frames.push_back(frame);
     frames.push_back(frame_of(first));
 
     // a write to the set in refill, after its word was read
     frame = frame_of(reset_set);
     frame.write_after = 4;
-    frame.write_address = reset_set * 32 + $urandom_range(3);
+    frame.write_address = reset_set * 32 + $urandom_range(4 * WORDS_PER_READ - 1);
     frames.push_back(frame);
     frames.push_back(frame_of(reset_set));
     frames.push_back(frame_of(reset_set));
 
     // a core reset in mid-sweep while the kept set is valid; the slot after it stays idle, and the
-    // reset ends in the cycle before the next frame, so the slice takes that frame's first read in
+    // reset ends in the cycle before the next frame's first read, so the slice takes that read in
     // its first cycle out of reset
     frame = frame_of(reset_set);
     frame.reset_at = SWEEP_START + SWEEP_CYCLES / 2;
-    frame.reset_end = 2 * FRAME_CYCLES - 1;
+    frame.reset_end = 2 * FRAME_CYCLES - 1 + FIRST_READ;
     frames.push_back(frame);
     frame = frame_of(reset_set);
     frame.active = 1'b0;
@@ -336,8 +375,8 @@ module slice_tb;
     // a core reset in mid-refill, after four reads and after the previous
     // frame's sums reached the hold registers
     frame = frame_of(second);
-    frame.reset_at = OPERAND_LAG + 4;
-    frame.reset_end = FRAME_CYCLES - 1;
+    frame.reset_at = AFTER_FOURTH_READ;
+    frame.reset_end = FRAME_CYCLES - 1 + FIRST_READ;
     frames.push_back(frame);
     frames.push_back(frame_of(second));
     frames.push_back(frame_of(second));
@@ -351,6 +390,7 @@ module slice_tb;
     int          previous_set;
     int          shift;
     int          reads;
+    int          word;
     int          cycle;
     int          cut;
     int          commit;
@@ -466,7 +506,16 @@ module slice_tb;
           end
         end
         if (SWEEP_START + i < cut) begin
-          read_word(t, set, PREFETCH_WORDS + i);
+          word = word_read_in(i);
+          if (word >= 0) begin
+            read_word(t, set, word);
+            reads++;
+          end else if (frame.directed && frame.write_after >= 0 && reads >= frame.write_after) begin
+            write_word(t, $urandom_range(1), frame.write_address);
+            frame.write_after = -1;
+          end else if (!frame.directed && $urandom_range(1) == 1) begin
+            write_word(t, $urandom_range(1), $urandom_range(255));
+          end
         end
       end
 
@@ -562,13 +611,17 @@ module slice_tb;
   endtask
 
   // the kept set as the specification defines it, and the SRAM enables that follow, cycle by
-  // cycle; the slice registers core_rst_n, op_read and cw_valid at its pins
+  // cycle; the slice registers core_rst_n, op_read and cw_valid at its pins. A refill counts
+  // once every kept word has come from the SRAMs since its word 0
   task automatic plan_kept_words();
-    bit valid;
-    int kept_set;
-    bit clean;
-    int word;
-    bit in_reset;
+    bit          valid;
+    int          kept_set;
+    bit          clean;
+    logic [31:0] arrived;
+    int          word;
+    int          set;
+    int          bank;
+    bit          in_reset;
 
     read_q = new[total_cycles];
     write_q = new[total_cycles];
@@ -580,6 +633,7 @@ module slice_tb;
     valid = 1'b0;
     kept_set = 0;
     clean = 1'b0;
+    arrived = '0;
     for (int k = 0; k < total_cycles; k++) begin
       kept_change[k] = KEPT_NONE;
       if (k < 2) begin
@@ -607,56 +661,121 @@ module slice_tb;
         clean = 1'b0;
       end else if (read_q[k-1] && !kept_read[k-1] && int'(plan[k-2].op_raddr[4:0]) < KEPT_WORDS) begin
         word = int'(plan[k-2].op_raddr[4:0]);
+        set = int'(plan[k-2].op_raddr[7:5]);
         if (word == 0) begin
           valid = 1'b0;
-          kept_set = int'(plan[k-2].op_raddr[7:5]);
+          kept_set = set;
           clean = 1'b1;
-        end else if (word == KEPT_WORDS - 1) begin
-          valid = clean;
-          kept_change[k] = clean ? KEPT_REFILLED : KEPT_NONE;
+          arrived = '0;
+        end else if (set != kept_set) begin
+          valid = 1'b0;
+          clean = 1'b0;
+        end
+        if (set == kept_set) begin
+          for (int n = 0; n < WORDS_PER_READ; n++) begin
+            arrived[word + n] = 1'b1;
+          end
+          if (!valid && arrived[KEPT_WORDS-1:0] == '1) begin
+            valid = clean;
+            kept_change[k] = clean ? KEPT_REFILLED : KEPT_NONE;
+          end
         end
       end
 
-      // cycle k
+      // cycle k: a read from the SRAMs enables every bank of both chains, a write one bank of one chain
       word = int'(plan[k-1].op_raddr[4:0]);
       kept_read[k] = read_q[k] && word < KEPT_WORDS && valid && int'(plan[k-1].op_raddr[7:5]) == kept_set;
       refill_start[k] = read_q[k] && word == 0 && !kept_read[k];
-      enable_due[k][0] = (read_q[k] && !kept_read[k]) || (write_q[k] && !plan[k-1].cw_chain);
-      enable_due[k][1] = (read_q[k] && !kept_read[k]) || (write_q[k] && plan[k-1].cw_chain);
+      enable_due[k] = '0;
+      for (int chain = 0; chain < 2; chain++) begin
+        for (bank = 0; bank < WORDS_PER_READ; bank++) begin
+          enable_due[k][WORDS_PER_READ * chain + bank] = (read_q[k] && !kept_read[k])
+            || (write_q[k] && int'(plan[k-1].cw_chain) == chain && int'(plan[k-1].cw_addr) % WORDS_PER_READ == bank);
+        end
+      end
     end
   endtask
 
   function automatic string access_in(int t);
-    if (read_q[t]) begin
-      return $sformatf("read of word %0d of set %0d %s", plan[t-1].op_raddr[4:0], plan[t-1].op_raddr[7:5],
-                       kept_read[t] ? "served by the kept set" : "from the SRAMs");
+    string served;
+    served = kept_read[t] ? "served by the kept set" : "from the SRAMs";
+    if (read_q[t] && WORDS_PER_READ == 1) begin
+      return $sformatf("read of word %0d of set %0d %s", plan[t-1].op_raddr[4:0], plan[t-1].op_raddr[7:5], served);
     end
-    if (write_q[t]) begin
+    if (read_q[t]) begin
+      return $sformatf("read of words %0d and %0d of set %0d %s", plan[t-1].op_raddr[4:0], plan[t-1].op_raddr[4:0] + 5'd1,
+                       plan[t-1].op_raddr[7:5], served);
+    end
+    if (write_q[t] && WORDS_PER_READ == 1) begin
       return $sformatf("write of SRAM %s at %h", plan[t-1].cw_chain ? "B" : "A", plan[t-1].cw_addr);
     end
+    if (write_q[t]) begin
+      return $sformatf("write of SRAM %s bank %0d at %h", plan[t-1].cw_chain ? "B" : "A", plan[t-1].cw_addr[0], plan[t-1].cw_addr);
+    end
     return "idle cycle";
+  endfunction
+
+  // enables and banks as printed, chain b first
+  function automatic string enable_text(logic [3:0] value);
+    return (ENABLE_BITS == 2) ? $sformatf("%b", value[1:0]) : $sformatf("%b", value);
+  endfunction
+
+  function automatic string bank_name(int index);
+    if (WORDS_PER_READ == 1) begin
+      return (index == 0) ? "A" : "B";
+    end
+    return $sformatf("%s%0d", (index < 2) ? "A" : "B", index % 2);
   endfunction
 
   // SRAM enables, the coefficients at the multipliers and the hold registers
   task automatic check_sweep(int t);
     logic [143:0] seen;
-    logic [1:0]   enable_seen;
+    logic [3:0]   enable_seen;
+    logic [7:0]   address_seen [4];
+    logic [3:0]   write_seen;
+    logic [7:0]   address_due;
     int           e;
 
+`ifdef FRAGARIA_46
+    enable_seen = {dut.u_ram_b1.enable, dut.u_ram_b0.enable, dut.u_ram_a1.enable, dut.u_ram_a0.enable};
+    write_seen = {dut.u_ram_b1.write, dut.u_ram_b0.write, dut.u_ram_a1.write, dut.u_ram_a0.write};
+    address_seen = '{8'(dut.u_ram_a0.addr), 8'(dut.u_ram_a1.addr), 8'(dut.u_ram_b0.addr), 8'(dut.u_ram_b1.addr)};
+`else
+    enable_seen = {2'b00, dut.u_ram_b.enable, dut.u_ram_a.enable};
+    write_seen = {2'b00, dut.u_ram_b.write, dut.u_ram_a.write};
+    address_seen = '{dut.u_ram_a.addr, dut.u_ram_b.addr, 8'd0, 8'd0};
+`endif
+
     if (t >= 2) begin
-      enable_seen = {dut.u_ram_b.enable, dut.u_ram_a.enable};
       enable_checks++;
       if (enable_seen !== enable_due[t]) begin
         errors++;
-        $error("cycle %0d: SRAM enables (B, A) %b, expected %b on the %s", t, enable_seen, enable_due[t], access_in(t));
+        $error("cycle %0d: SRAM enables %s %s, expected %s on the %s", t, (ENABLE_BITS == 2) ? "(B, A)" : "(B1, B0, A1, A0)",
+               enable_text(enable_seen), enable_text(enable_due[t]), access_in(t));
       end else begin
         kept_reads += int'(kept_read[t]);
         memory_reads += int'(read_q[t] && !kept_read[t]);
         refills += int'(refill_start[t]);
         refills_done += int'(kept_change[t] == KEPT_REFILLED);
         write_invalidations += int'(kept_change[t] == KEPT_WRITE);
+        bank_invalidations[int'(plan[t-2].cw_addr) % WORDS_PER_READ] += int'(kept_change[t] == KEPT_WRITE);
         refill_invalidations += int'(kept_change[t] == KEPT_WRITE_IN_REFILL);
         reset_invalidations += int'(kept_change[t] == KEPT_RESET);
+      end
+
+      // a read addresses row {set, word} of every bank, {set, word[4:1]} with two banks, and a write the
+      // row of its word in its own bank
+      address_due = read_q[t] ? plan[t-1].op_raddr : plan[t-1].cw_addr;
+      address_due = address_due / WORDS_PER_READ;
+      for (int index = 0; index < ENABLE_BITS; index++) begin
+        if (enable_due[t][index] && enable_seen[index] === 1'b1) begin
+          address_checks++;
+          if (address_seen[index] !== address_due || write_seen[index] !== write_q[t]) begin
+            errors++;
+            $error("cycle %0d: SRAM %s at row %h with write %b, expected row %h with write %b on the %s", t, bank_name(index),
+                   address_seen[index], write_seen[index], address_due, write_q[t], access_in(t));
+          end
+        end
       end
     end
 
@@ -783,16 +902,25 @@ module slice_tb;
 
     // the model's memories against the SRAMs' own
     for (int address = 0; address < 256; address++) begin
-      if (dut.u_ram_a.u_ram.mem[address] !== {16'b0, memory[0][address]} || dut.u_ram_b.u_ram.mem[address] !== {16'b0, memory[1][address]}) begin
+      logic [63:0] stored_a;
+      logic [63:0] stored_b;
+`ifdef FRAGARIA_46
+      stored_a = address[0] ? dut.u_ram_a1.u_ram.mem[address / 2] : dut.u_ram_a0.u_ram.mem[address / 2];
+      stored_b = address[0] ? dut.u_ram_b1.u_ram.mem[address / 2] : dut.u_ram_b0.u_ram.mem[address / 2];
+`else
+      stored_a = dut.u_ram_a.u_ram.mem[address];
+      stored_b = dut.u_ram_b.u_ram.mem[address];
+`endif
+      if (stored_a !== {16'b0, memory[0][address]} || stored_b !== {16'b0, memory[1][address]}) begin
         errors++;
-        $error("slice_tb: SRAM words at %h are %h and %h (A, B), the model's %h and %h", address, dut.u_ram_a.u_ram.mem[address],
-               dut.u_ram_b.u_ram.mem[address], memory[0][address], memory[1][address]);
+        $error("slice_tb: SRAM words at %h are %h and %h (A, B), the model's %h and %h", address, stored_a, stored_b,
+               memory[0][address], memory[1][address]);
       end
     end
 
     // the kept words, each case seen at least once
-    $display("slice_tb: %0d SRAM enable checks, %0d coefficient checks, %0d hold checks",
-             enable_checks, coefficient_checks, hold_checks);
+    $display("slice_tb: %0d SRAM enable checks, %0d address checks, %0d coefficient checks, %0d hold checks",
+             enable_checks, address_checks, coefficient_checks, hold_checks);
     $display("slice_tb: KEPT_WORDS %0d: %0d reads served by the kept set, %0d from the SRAMs, %0d refills (%0d completed), %0d invalidations by write (%0d more in mid-refill), %0d by core reset",
              KEPT_WORDS, kept_reads, memory_reads, refills, refills_done, write_invalidations, refill_invalidations, reset_invalidations);
     if (kept_reads == 0) begin
@@ -810,6 +938,13 @@ module slice_tb;
     if (DIRECTED && (refill_invalidations == 0 || reset_invalidations == 0)) begin
       errors++;
       $error("slice_tb: no write in mid-refill or no core reset met the kept set");
+    end
+    if (WORDS_PER_READ > 1) begin
+      $display("slice_tb: invalidations by a write to bank 0: %0d, to bank 1: %0d", bank_invalidations[0], bank_invalidations[1]);
+      if (bank_invalidations[0] == 0 || bank_invalidations[1] == 0) begin
+        errors++;
+        $error("slice_tb: no write to one of the banks invalidated the kept set");
+      end
     end
 
     // each part of both chains must have met every class

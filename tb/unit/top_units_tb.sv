@@ -17,8 +17,56 @@ module top_units_tb;
   localparam logic [11:0] REF_STATUS = 12'h120;
   localparam logic [11:0] TAP = 12'h200;
 
-  // STATUS[15:12], METAL_REVISION, reads 1 since the first metal-only change
-  localparam logic [31:0] METAL_REVISION_FIELD = 32'h0000_1000;
+  // the variant's and revision's figures, from the specification and the interface description
+`ifdef FRAGARIA_46
+  localparam int SPEC_FRAME_CYCLES = 24;
+  localparam int SPEC_ESTIMATE_DELAY = 62;
+  localparam int SAMPLE_RATE = 1;
+  localparam bit PAIR_READS = 1'b1;
+`else
+  localparam int SPEC_FRAME_CYCLES = 36;
+  localparam int SPEC_ESTIMATE_DELAY = 72;
+  localparam int SAMPLE_RATE = 0;
+  localparam bit PAIR_READS = 1'b0;
+`endif
+`ifdef FRAGARIA_FINAL
+  localparam int SPEC_SWEEP_CYCLES = 22;
+  localparam int SPEC_SET_WORDS = 32;
+  localparam int SPEC_READ_AHEAD = 10;
+  localparam int SWEEP_READ = 26;
+  localparam int WAIT_FIRST = 22;
+  localparam int WAIT_LAST = 45;
+  localparam int SHIFT_LEAD = PAIR_READS ? 8 : 24;
+`else
+  localparam int SPEC_SWEEP_CYCLES = 16;
+  localparam int SPEC_SET_WORDS = 24;
+  localparam int SPEC_READ_AHEAD = 8;
+  localparam int SWEEP_READ = 22;
+  localparam int WAIT_FIRST = 18;
+  localparam int WAIT_LAST = 35;
+  localparam int SHIFT_LEAD = PAIR_READS ? 12 : 28;
+`endif
+
+  // cycles counted from a frame's TX strobe: the first basis pair at the reference unit's pins, the
+  // staging start, the first read ahead and sweep cycle 0's read at the SRAMs (one cycle after
+  // op_read at the slice pins), the ENABLE sample and the window shift. The window shifts
+  // SHIFT_LEAD cycles before the next frame's staging start writes the staging buffer again
+  localparam int SPEC_REFERENCE_LATENCY = 8;
+  localparam int STAGING_START = 9;
+  localparam int AHEAD_READ = 14;
+  localparam int READ_AHEAD = PAIR_READS ? 0 : SPEC_READ_AHEAD;
+  localparam int SPEC_OPERAND_LAG = 2;
+  localparam int SPEC_DATA_DELAY = 2;
+  localparam int ENABLE_SAMPLE = SPEC_ESTIMATE_DELAY - 4;
+  localparam int SHIFT_CYCLE = SPEC_FRAME_CYCLES + STAGING_START - SHIFT_LEAD;
+
+  // a switch's staging start is SPEC_FRAME_CYCLES + STAGING_START after the strobe of the frame whose
+  // sweep still runs; the offsets run three cycles past that sweep's waits
+  localparam int WAIT_OFFSETS = (WAIT_LAST + 3 - SPEC_FRAME_CYCLES - STAGING_START > 3)
+                                ? WAIT_LAST + 3 - SPEC_FRAME_CYCLES - STAGING_START : 3;
+
+  // read-only fields of STATUS: METAL_REVISION, 1 since the first metal-only change, and SAMPLE_RATE
+  localparam logic [31:0] STATUS_FIXED = {14'd0, 2'(SAMPLE_RATE), 4'd1, 12'd0};
 
   // clocks with coincident rising edges, axi at half the core rate
   logic core_clk = 1'b1;
@@ -334,12 +382,348 @@ module top_units_tb;
     end
   end
 
+  // the first word that sweep cycle i reads, or -1 in a spare sweep cycle; at 46.08 MS/s pair p
+  // is read in sweep cycle p + p / 3 + 1
+  function automatic int sweep_word(input int i);
+    if (!PAIR_READS) begin
+      return READ_AHEAD + i;
+    end
+    for (int pair = 0; pair < SPEC_SET_WORDS / 2; pair++) begin
+      if (pair + pair / 3 + 1 == i) begin
+        return 2 * pair;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the schedule of each frame that the source sends while the model runs, by cycle at the top's
+  // partition pins: reads, sweep cycles, commits, window shifts and staging starts
+  bit          model_on;
+  int          frame_strobe [$];
+  int          frame_set [int];
+  int          read_due [int];
+  int          read_frame [int];
+  int          sweep_due [int];
+  int          commit_due [int];
+  int          shift_due [int];
+  int          staging_due [int];
+  int          schedule_checks;
+
+  function automatic void record_frame(input int t);
+    int frame;
+    int word;
+
+    frame = frame_strobe.size();
+    frame_strobe.push_back(t);
+    staging_due[t + STAGING_START] = frame;
+    for (int k = 0; k < READ_AHEAD; k++) begin
+      read_due[t + AHEAD_READ - 1 + k] = k;
+      read_frame[t + AHEAD_READ - 1 + k] = frame;
+    end
+    for (int i = 0; i < SPEC_SWEEP_CYCLES; i++) begin
+      word = sweep_word(i);
+      if (word >= 0) begin
+        read_due[t + SWEEP_READ - 1 + i] = word;
+        read_frame[t + SWEEP_READ - 1 + i] = frame;
+      end
+      sweep_due[t + SWEEP_READ - 1 + SPEC_OPERAND_LAG + i] = i;
+    end
+    commit_due[t + SPEC_ESTIMATE_DELAY - 1] = frame;
+    shift_due[t + SHIFT_CYCLE] = frame;
+  endfunction
+
+  // a word of a running sweep's set waits for the sweep's last read
+  function automatic bit sweep_holds(input int set, input int y);
+    for (int frame = frame_strobe.size() - 1; frame >= 0 && frame >= frame_strobe.size() - 4; frame--) begin
+      if (frame_set.exists(frame) && frame_set[frame] == set
+          && y >= frame_strobe[frame] + WAIT_FIRST && y <= frame_strobe[frame] + WAIT_LAST) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the coefficient port as the interface describes it: each word has its turn, in the order
+  // taken, in the first cycle y from two cycles after it was taken in which it is dropped or
+  // written; the turn's outcome, SET_IN_USE, SWITCH_PENDING, WRITES_PENDING and WRITE_DROPPED
+  // follow cycle by cycle
+  typedef struct {
+    int          id;
+    int          taken;
+    logic [63:0] word;
+  } taken_word_t;
+
+  taken_word_t word_queue [$];
+  taken_word_t cw_due [int];
+  int          word_taken_at [int];
+  int          words_taken;
+  int          last_turn;
+  int          last_turn_id;
+  bit          last_written;
+  int          model_set_in_use;
+  bit          model_pending;
+  int          model_requested;
+  int          request_handshake;
+  int          noted_last;
+  bit          model_dropped;
+  int          model_enable;
+  int          enable_history [int];
+  logic [31:0] status_history [int];
+  logic [ENTRIES*COMPLEX_BITS-1:0] previous_window;
+  bit          previous_reset_n;
+
+  // what the model saw: turns by outcome, waits for a sweep (with a read in the way too, or
+  // alone), switches, and ENABLE writes just in time for a frame's sample and just too late
+  int          turns_written;
+  int          turns_dropped;
+  int          sweep_waits;
+  int          sweep_only_waits;
+  int          writes_in_sweep;
+  int          switches;
+  int          enable_just_in_time;
+  int          enable_just_late;
+
+  // register writes by their handshake cycle, and the reads still to be answered
+  int          control_at [int];
+  int          request_at [int];
+  bit          clear_at [int];
+  bit          read_is_status [$];
+  int          read_handshake [$];
+  int          last_request_handshake;
+  int          status_checks;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && s_axi_wstrb == 4'hF) begin
+      if (s_axi_awaddr == CONTROL) begin
+        control_at[cycle] = int'(s_axi_wdata[0]);
+      end
+      if (s_axi_awaddr == SET_SELECT) begin
+        request_at[cycle] = int'(s_axi_wdata[2:0]);
+        last_request_handshake = cycle;
+      end
+      if (s_axi_awaddr == STATUS && s_axi_wdata[8]) begin
+        clear_at[cycle] = 1'b1;
+      end
+    end
+
+    if (!axi_rst_n) begin
+      read_is_status.delete();
+      read_handshake.delete();
+    end else begin
+      if (s_axi_rvalid && s_axi_rready && read_handshake.size() > 0) begin
+        int  handshake;
+        bit  is_status;
+        handshake = read_handshake.pop_front();
+        is_status = read_is_status.pop_front();
+        if (is_status && s_axi_rresp == OKAY && status_history.exists(handshake + 1)) begin
+          status_checks++;
+          check(s_axi_rdata == status_history[handshake + 1],
+                $sformatf("STATUS read with its handshake in cycle %0d gave %h, expected %h", handshake, s_axi_rdata,
+                          status_history[handshake + 1]));
+        end
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_handshake.push_back(cycle);
+        read_is_status.push_back(s_axi_araddr == STATUS);
+      end
+    end
+  end
+
+  // the schedule starts afresh whenever the model starts
+  function automatic void schedule_reset();
+    frame_strobe.delete();
+    frame_set.delete();
+    read_due.delete();
+    read_frame.delete();
+    sweep_due.delete();
+    commit_due.delete();
+    shift_due.delete();
+    staging_due.delete();
+  endfunction
+
+  always @(posedge core_clk) begin
+    int          c;
+    int          set;
+    int          frame;
+    taken_word_t head;
+    bit          dropped;
+    bit          written;
+    bit          wait_read;
+    bit          wait_sweep;
+    bit          pending;
+    bit          noted_pending;
+    bit          switch_now;
+    int          t;
+
+    c = cycle;
+
+    // ENABLE shows two cycles after the CONTROL write's handshake; a core reset clears it
+    if (!core_rst_n) begin
+      model_enable = 0;
+    end else if (control_at.exists(c - 1)) begin
+      model_enable = control_at[c - 1];
+    end
+    enable_history[c + 1] = model_enable;
+
+    // a core reset ends the model until the bench starts it again, loses every word and clears
+    // the switch and the drop flag
+    if (!core_rst_n && previous_reset_n) begin
+      model_on = 1'b0;
+    end
+    previous_reset_n = core_rst_n;
+    if (!core_rst_n) begin
+      word_queue.delete();
+      cw_due.delete();
+      last_turn = -10;
+      last_written = 1'b0;
+      model_set_in_use = 0;
+      model_pending = 1'b0;
+      model_dropped = 1'b0;
+      noted_last = -1;
+    end
+    check(model_on || !request_at.exists(c - 1), "the bench wrote SET_SELECT while the model is off");
+    check(model_on || !(coef_valid && coef_ready), "the bench offered a coefficient word while the model is off");
+
+    dropped = 1'b0;
+    written = 1'b0;
+    if (model_on) begin
+      // the turn of cycle c
+      if (word_queue.size() > 0 && word_queue[0].taken + 2 <= c) begin
+        head = word_queue[0];
+        set = int'(head.word[55:53]);
+        if (set == model_set_in_use || (model_pending && set == model_requested && head.taken > request_handshake)) begin
+          dropped = 1'b1;
+        end else begin
+          wait_read = read_due.exists(c + 1);
+          wait_sweep = sweep_holds(set, c);
+          written = !wait_read && !wait_sweep;
+          sweep_waits += int'(wait_sweep);
+          sweep_only_waits += int'(wait_sweep && !wait_read);
+        end
+        if (dropped || written) begin
+          void'(word_queue.pop_front());
+          last_turn = c;
+          last_turn_id = head.id;
+          last_written = written;
+        end
+        if (written) begin
+          cw_due[c + 1] = head;
+          turns_written++;
+        end
+        turns_dropped += int'(dropped);
+      end
+
+      // pending words: from the cycle after the word was taken to its turn, and one cycle
+      // longer when it is written
+      pending = 1'b0;
+      noted_pending = 1'b0;
+      foreach (word_queue[k]) begin
+        if (word_queue[k].taken < c) begin
+          pending = 1'b1;
+          noted_pending |= (word_queue[k].id <= noted_last);
+        end
+      end
+      if (last_turn == c || (last_turn == c - 1 && last_written)) begin
+        pending = 1'b1;
+        noted_pending |= (last_turn_id <= noted_last);
+      end
+      status_history[c] = STATUS_FIXED | {23'd0, model_dropped, 2'd0, pending, model_pending, 1'b0, 3'(model_set_in_use)};
+
+      // a staging start takes a pending switch once none of its noted words is pending
+      switch_now = 1'b0;
+      if (staging_due.exists(c)) begin
+        frame = staging_due[c];
+        switch_now = model_pending && !noted_pending;
+        frame_set[frame] = switch_now ? model_requested : model_set_in_use;
+      end
+
+      // the state of cycle c + 1
+      if (switch_now) begin
+        model_set_in_use = model_requested;
+        model_pending = 1'b0;
+        switches++;
+      end
+      if (request_at.exists(c - 1)) begin
+        model_pending = 1'b1;
+        model_requested = request_at[c - 1];
+        request_handshake = c - 1;
+        noted_last = words_taken - 1;
+      end
+
+      // a word taken in cycle c
+      if (coef_valid && coef_ready) begin
+        word_queue.push_back('{id: words_taken, taken: c, word: coef_data});
+        word_taken_at[words_taken] = c;
+        words_taken++;
+      end
+
+      // the writes at the slice pins
+      if (cw_due.exists(c)) begin
+        head = cw_due[c];
+        check(cw_valid == 4'(1 << head.word[58:57]) && cw_chain == head.word[56] && cw_addr == head.word[55:48] && cw_data == head.word[47:0],
+              $sformatf("cw_valid %b chain %b address %h data %h, expected the word %h taken in cycle %0d", cw_valid, cw_chain, cw_addr,
+                        cw_data, head.word, head.taken));
+        cw_due.delete(c);
+        writes_in_sweep += int'(read_due.exists(c - 1) && read_due.exists(c + 1));
+      end else begin
+        check(cw_valid == 4'd0, $sformatf("cw_valid %b, but no word had its turn in cycle %0d", cw_valid, c - 1));
+      end
+
+      // reads, sweep cycles and commits at the pins, from the frame schedule
+      schedule_checks++;
+      if (read_due.exists(c)) begin
+        frame = read_frame[c];
+        check(op_read && op_raddr == {3'(frame_set[frame]), 5'(read_due[c])},
+              $sformatf("op_read %b at %h, expected word %0d of set %0d for the frame of cycle %0d", op_read, op_raddr, read_due[c],
+                        frame_set[frame], frame_strobe[frame]));
+      end else begin
+        check(!op_read, $sformatf("op_read at %h, where no frame reads", op_raddr));
+      end
+      if (sweep_due.exists(c)) begin
+        check(op_valid && op_first == (sweep_due[c] == 0) && op_last == (sweep_due[c] == SPEC_SWEEP_CYCLES - 1),
+              $sformatf("op_valid %b first %b last %b, expected sweep cycle %0d", op_valid, op_first, op_last, sweep_due[c]));
+      end else begin
+        check(!op_valid, "op_valid outside the sweeps");
+      end
+      if (commit_due.exists(c)) begin
+        frame = commit_due[c];
+        t = frame_strobe[frame];
+        check(op_commit && op_enable == enable_history[t + ENABLE_SAMPLE],
+              $sformatf("op_commit %b op_enable %b, expected the commit of the frame of cycle %0d with ENABLE %0d as in cycle %0d", op_commit,
+                        op_enable, t, enable_history[t + ENABLE_SAMPLE], t + ENABLE_SAMPLE));
+        enable_just_in_time += int'(control_at.exists(t + ENABLE_SAMPLE - 2) && enable_history[t + ENABLE_SAMPLE] != enable_history[t + ENABLE_SAMPLE - 1]);
+        enable_just_late += int'(control_at.exists(t + ENABLE_SAMPLE - 1) && enable_history[t + ENABLE_SAMPLE + 1] != enable_history[t + ENABLE_SAMPLE]);
+      end else begin
+        check(!op_commit, "op_commit where no frame commits");
+      end
+
+      // the window loads only in the shift cycles
+      check((window !== previous_window) == shift_due.exists(c - 1),
+            $sformatf("window %s in the cycle after cycle %0d, where %s", (window !== previous_window) ? "changed" : "unchanged", c - 1,
+                      shift_due.exists(c - 1) ? "it shifts" : "it holds"));
+    end
+    previous_window = window;
+
+    // WRITE_DROPPED from the cycle after a drop, cleared two cycles after a write of 1
+    if (dropped) begin
+      model_dropped = 1'b1;
+    end else if (clear_at.exists(c - 1)) begin
+      model_dropped = 1'b0;
+    end
+  end
+
+  // the model starts with no word pending and no frame in flight
+  task automatic start_model();
+    check(word_queue.size() == 0 && !writes_pending, "the model starts with words pending");
+    schedule_reset();
+    model_on = 1'b1;
+  endtask
+
   // basis source: one frame every FRAME_CYCLES, the pairs of the specification's order
   logic        frames_on;
   int          frame_id;
   int          frame_phase;
   int          frames_sent;
-  int          first_basis_cycle [$];
 
   function automatic logic [COMPLEX_BITS-1:0] basis_value(input int frame, input int order, input int stream);
     return {12'(frame), 4'(order), 4'(stream), 4'hA};
@@ -371,7 +755,9 @@ module top_units_tb;
         end
 
         if (pair == 0) begin
-          first_basis_cycle.push_back(cycle + 1);
+          if (model_on && core_ready) begin
+            record_frame(cycle + 1 - SPEC_REFERENCE_LATENCY);
+          end
         end
 
         if (pair == BASIS_CYCLES - 1) begin
@@ -457,13 +843,14 @@ module top_units_tb;
       check($onehot0(cw_valid), "cw_valid to more than one slice");
     end
 
-    // reads ahead of a sweep come after the previous sweep, in word order
-    // the first read ahead comes after the previous sweep's last cycle reached the pins
+    // the first read of a sweep comes after the previous sweep's last cycle reached the pins
     if (op_read && op_raddr[4:0] == 5'd0 && top_reset_n) begin
-      check(sweep_cycle >= SWEEP_CYCLES || sweeps == 0, "read ahead before the previous sweep ended");
+      check(sweep_cycle >= SWEEP_CYCLES || sweeps == 0, "first read of a sweep before the previous sweep ended");
     end
 
+    // reads ahead of a sweep in word order; at 46.08 MS/s there are none
     if (read_lagged && !op_valid && top_reset_n) begin
+      check(READ_AHEAD > 0, "read outside a sweep cycle");
       check(int'(raddr_lagged[4:0]) == prefetch_count, "read-ahead word out of order");
       if (prefetch_count == 0) begin
         prefetch_set = int'(raddr_lagged[7:5]);
@@ -474,12 +861,11 @@ module top_units_tb;
 
     if (op_valid && top_reset_n) begin
       if (op_first) begin
-        check(prefetch_count == PREFETCH_WORDS, "sweep without its read-ahead words");
-        check(PREFETCH_WORDS == 0 || int'(raddr_lagged[7:5]) == prefetch_set, "sweep reads another set than its read-ahead");
+        check(prefetch_count == READ_AHEAD, "sweep without its read-ahead words");
+        check(READ_AHEAD == 0 || int'(raddr_lagged[7:5]) == prefetch_set, "sweep reads another set than its read-ahead");
         prefetch_count = 0;
         sweep_cycle = 0;
         sweeps <= sweeps + 1;
-        sweep_read_set = int'(raddr_lagged[7:5]);
         window_frame[2] = window_frame[1];
         window_frame[1] = window_frame[0];
         window_frame[0] = frame_ids.size() > 0 ? frame_ids.pop_front() : -1;
@@ -491,8 +877,15 @@ module top_units_tb;
       end
       check(op_first == (sweep_cycle == 0), "op_first out of place");
       check(op_last == (sweep_cycle == SWEEP_CYCLES - 1), "op_last out of place");
-      check(read_lagged, "sweep cycle without its read");
-      check(!read_lagged || int'(raddr_lagged[4:0]) == sweep_cycle + PREFETCH_WORDS, "read word out of order");
+      if (sweep_word(sweep_cycle) < 0) begin
+        check(!read_lagged, "read in a spare sweep cycle");
+      end else begin
+        check(read_lagged, "sweep cycle without its read");
+        check(!read_lagged || int'(raddr_lagged[4:0]) == sweep_word(sweep_cycle), "read word out of order");
+        if (sweep_cycle == 0 || (PAIR_READS && sweep_cycle == 1)) begin
+          sweep_read_set = int'(raddr_lagged[7:5]);
+        end
+      end
       check(!read_lagged || int'(raddr_lagged[7:5]) == sweep_read_set, "read set changed within a sweep");
       sweep_cycle++;
     end
@@ -511,15 +904,9 @@ module top_units_tb;
       data_expected[stage] = data_expected[stage-1];
     end
 
+    // the commit's cycle and ENABLE are checked against the frame schedule below
     if (op_commit && top_reset_n) begin
-      int expected_cycle;
       commits <= commits + 1;
-      if (first_basis_cycle.size() > 0) begin
-        expected_cycle = first_basis_cycle.pop_front() - u_sequencer.REFERENCE_LATENCY
-                         + ESTIMATE_DELAY - u_sequencer.SLICE_COMMIT_TO_USE;
-        check(cycle == expected_cycle, $sformatf("op_commit in cycle %0d, expected %0d", cycle, expected_cycle));
-      end
-      check(op_enable == enable, "op_enable differs from CONTROL.ENABLE");
     end
 
     for (int s = 0; s < 4; s++) begin
@@ -716,11 +1103,43 @@ module top_units_tb;
 
   task automatic restart_frames();
     frames_on = 1'b0;
+    model_on = 1'b0;
     frame_ids.delete();
-    first_basis_cycle.delete();
     window_frame = '{-1, -1, -1};
     prefetch_count = 0;
     sweep_cycle = SWEEP_CYCLES;
+  endtask
+
+  // the source stops after a whole frame, and the frames leave the pipeline; the window keeps
+  // the last ones
+  task automatic stop_frames();
+    while (!(basis_valid && basis_last)) begin
+      wait_core(1);
+    end
+    frames_on = 1'b0;
+    model_on = 1'b0;
+    wait_core(4 * SPEC_FRAME_CYCLES);
+    check(frame_ids.size() == 0 && sweep_cycle == SWEEP_CYCLES, "frames left in the pipeline");
+  endtask
+
+  // frames start again once the previous ones have left the pipeline, a given number of core
+  // cycles after an axi_clk edge
+  task automatic start_frames(input int phase);
+    wait_core(4 * SPEC_FRAME_CYCLES);
+    @(posedge axi_clk);
+    #1;
+    wait_core(phase);
+    start_model();
+    frames_on = 1'b1;
+  endtask
+
+  task automatic wait_frame();
+    int known;
+
+    known = frame_strobe.size();
+    while (frame_strobe.size() == known) begin
+      wait_core(1);
+    end
   endtask
 
   // a hang fails too
@@ -740,6 +1159,13 @@ module top_units_tb;
   int          read_latency;
   int          write_latency;
   int          bus_read_latency;
+  int          first_word;
+  int          noted;
+  int          old_set;
+  int          new_set;
+  int          switch_start;
+  int          taken;
+  bit          enable_value;
 
   initial begin
     cycle = 0;
@@ -782,6 +1208,7 @@ module top_units_tb;
     #1;
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
+    start_model();
     release_cycle = cycle;
     coef_valid = 1'b1;
     coef_data = coefficient_word(0, 0, 3, 0, 48'h1);
@@ -817,9 +1244,9 @@ module top_units_tb;
     expect_read(12'h280, 32'h0, SLVERR);
     expect_write(CONTROL, 32'hFFFF_FFFE, 4'hF, OKAY);
     expect_read(CONTROL, 32'h0, OKAY);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h0, OKAY);
     expect_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h0, OKAY);
 
     // register bus
     expect_write(DELAY + 12'h8, 32'hABCD_0055, 4'hF, OKAY);
@@ -844,7 +1271,7 @@ module top_units_tb;
       check(memory[k % 4][k % 2][{3'(2 + k / SET_WORDS), 5'(k % SET_WORDS)}] == 48'(k * 48'h10001 + 1),
             $sformatf("coefficient word %0d not in memory", k));
     end
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h0, OKAY);
 
     // a write to the set in use is dropped; write one to clear
     writes_before = write_count;
@@ -852,11 +1279,11 @@ module top_units_tb;
     coef_valid = 1'b0;
     wait_writes_done();
     check(write_count == writes_before, "write to the set in use was not dropped");
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h100, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h100, OKAY);
     expect_write(STATUS, 32'h0000_F000, 4'hF, OKAY);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h100, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h100, OKAY);
     expect_write(STATUS, 32'h100, 4'hF, OKAY);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h0, OKAY);
 
     // set switch while words for the new set are queued; later words for it are dropped.
     // The sequencer's sweep start sets the pace, since op_first follows it by OPERAND_LAG
@@ -864,9 +1291,10 @@ module top_units_tb;
       wait_core(1);
     end
     writes_before = write_count;
+    first_word = words_taken;
     fork
       begin
-        for (int k = 0; k < 6; k++) begin
+        for (int k = 0; k < 12; k++) begin
           coef_push(coefficient_word(k % 4, 0, 1, k, 48'(48'h100 + k)));
         end
         coef_valid = 1'b0;
@@ -881,12 +1309,19 @@ module top_units_tb;
       end
     join
     wait_writes_done();
-    for (int k = 0; k < 4; k++) begin
+
+    // the words taken in or before the request's handshake are written, the later ones dropped
+    noted = 0;
+    for (int k = 0; k < 12; k++) begin
+      noted += int'(word_taken_at[first_word + k] <= last_request_handshake);
+    end
+    for (int k = 0; k < noted; k++) begin
       check(memory[k % 4][0][{3'd1, 5'(k)}] == 48'(48'h100 + k), $sformatf("queued word %0d for the new set lost", k));
     end
-    check(write_count == writes_before + 4, "words accepted after the request were written");
+    check(noted > 0 && noted < 12, $sformatf("%0d of the 12 words taken before the request", noted));
+    check(write_count == writes_before + noted, "words accepted after the request were written");
     wait_core(2 * FRAME_CYCLES);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h101, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h101, OKAY);
     expect_read(SET_SELECT, 32'h1, OKAY);
     wait_core(2 * FRAME_CYCLES);
     check(sweep_read_set == 1, "sweeps do not read the new set");
@@ -900,7 +1335,7 @@ module top_units_tb;
     coef_valid = 1'b0;
     wait_writes_done();
     check(write_count == writes_before + SET_WORDS, "refill of the old set lost words");
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h1, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h1, OKAY);
 
     // a later request replaces a pending one
     while (!u_sequencer.sweep_first) begin
@@ -920,7 +1355,57 @@ module top_units_tb;
     join
     wait_writes_done();
     wait_core(2 * FRAME_CYCLES);
-    expect_read(STATUS, METAL_REVISION_FIELD | 32'h4, OKAY);
+    expect_read(STATUS, STATUS_FIXED | 32'h4, OKAY);
+
+    // a word for the set of a sweep that still runs after a switch, with its first turn in each
+    // cycle from the staging start that takes the switch to three cycles past the sweep's waits;
+    // each request comes just after a staging start, so the next one takes it
+    for (int offset = 0; offset <= WAIT_OFFSETS; offset++) begin
+      old_set = model_set_in_use;
+      new_set = (old_set == 5) ? 6 : 5;
+      wait_frame();
+      wait_core(2);
+      expect_write(SET_SELECT, new_set, 4'hF, OKAY);
+      switch_start = frame_strobe[frame_strobe.size() - 1] + STAGING_START;
+      while (switch_start < last_request_handshake + 2) begin
+        switch_start += SPEC_FRAME_CYCLES;
+      end
+      taken = switch_start + offset - 2;
+      check(taken > cycle, $sformatf("the word for cycle %0d comes too late", taken));
+      while (cycle < taken) begin
+        wait_core(1);
+      end
+      coef_data = coefficient_word($urandom_range(3), $urandom_range(1), old_set, $urandom_range(SPEC_SET_WORDS - 1), 48'($urandom));
+      coef_valid = 1'b1;
+      check(coef_ready, "coefficient port not ready for the old set's word");
+      wait_core(1);
+      coef_valid = 1'b0;
+      axi_read(STATUS, status, response, latency);
+      wait_writes_done();
+      wait_core(SPEC_FRAME_CYCLES);
+      check(model_set_in_use == new_set, $sformatf("the switch to set %0d was not taken", new_set));
+    end
+
+    // a burst of words for the old set from the cycle after the switch: the first waits for the
+    // sweep and the others queue behind it
+    old_set = model_set_in_use;
+    new_set = (old_set == 5) ? 6 : 5;
+    wait_frame();
+    wait_core(2);
+    expect_write(SET_SELECT, new_set, 4'hF, OKAY);
+    switch_start = frame_strobe[frame_strobe.size() - 1] + STAGING_START;
+    while (switch_start < last_request_handshake + 2) begin
+      switch_start += SPEC_FRAME_CYCLES;
+    end
+    while (cycle < switch_start - 1) begin
+      wait_core(1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      coef_push(coefficient_word(k % 4, k % 2, old_set, k, 48'($urandom)));
+    end
+    coef_valid = 1'b0;
+    wait_writes_done();
+    expect_write(STATUS, 32'h100, 4'hF, OKAY);
 
     // register bus access cut by an axi reset at each cycle of the transfer
     register_latency = 20;
@@ -969,7 +1454,7 @@ module top_units_tb;
       join
       restart_frames();
       expect_read(DELAY + 12'h1C, 32'h0, OKAY);
-      expect_read(STATUS, METAL_REVISION_FIELD | 32'h0, OKAY);
+      expect_read(STATUS, STATUS_FIXED | 32'h0, OKAY);
     end
 
     // a response that is already valid survives a core reset
@@ -1014,8 +1499,42 @@ module top_units_tb;
     expect_read(CONTROL, 32'h1, OKAY);
 
     // operands and commits after the resets
-    frames_on = 1'b1;
+    start_frames(0);
     wait_core(6 * FRAME_CYCLES);
+
+    // ENABLE as sampled for each frame: CONTROL writes toggle it with their handshakes in every
+    // cycle of a frame, with the frames started at both phases of axi_clk
+    enable_value = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      stop_frames();
+      start_frames(phase);
+      wait_core(2 * SPEC_FRAME_CYCLES);
+      for (int delay = 0; delay < SPEC_FRAME_CYCLES; delay++) begin
+        wait_frame();
+        wait_core(delay);
+        enable_value = ~enable_value;
+        axi_write(CONTROL, {31'd0, enable_value}, 4'hF, response, latency);
+      end
+    end
+    wait_core(4 * SPEC_FRAME_CYCLES);
+
+    // each case of the schedule seen at least once; at 46.08 MS/s words wait for a running sweep's
+    // set, in the final revision also with no read in the way
+    if (schedule_checks == 0 || status_checks == 0 || turns_written == 0 || turns_dropped == 0 || switches == 0) begin
+      errors++;
+      $display("top_units_tb: error: a part of the model saw nothing");
+    end
+    if (PAIR_READS && (sweep_waits == 0 || writes_in_sweep == 0 || (SPEC_SET_WORDS == 32 && sweep_only_waits == 0))) begin
+      errors++;
+      $display("top_units_tb: error: no word waited for a running sweep, or no word was written inside a sweep");
+    end
+    if (enable_just_in_time == 0 || enable_just_late == 0) begin
+      errors++;
+      $display("top_units_tb: error: no CONTROL write met a frame's ENABLE sample at its edge");
+    end
+    check(FRAME_CYCLES == SPEC_FRAME_CYCLES && ESTIMATE_DELAY == SPEC_ESTIMATE_DELAY && SWEEP_CYCLES == SPEC_SWEEP_CYCLES
+          && SET_WORDS == SPEC_SET_WORDS && OPERAND_LAG == SPEC_OPERAND_LAG && DATA_DELAY == SPEC_DATA_DELAY,
+          "the package's frame figures differ from the specification's");
 
     $display("top_units_tb: LANES %0d ORDERS %0d: core ready %0d cycles after release, commit delay %0d",
              LANES, ORDERS, ready_cycle, u_sequencer.COMMIT_DELAY);
@@ -1023,6 +1542,11 @@ module top_units_tb;
              read_latency, write_latency, bus_read_latency, BUS_LATENCY);
     $display("top_units_tb: %0d sweeps, %0d operand cycles, %0d commits, %0d coefficient writes, %0d bus accesses, %0d checks, %0d errors",
              sweeps, operand_checks, commits, write_count, bus_accesses, checks, errors);
+    $display("top_units_tb: frame schedule checked in %0d cycles, %0d STATUS reads checked; turns: %0d written (%0d inside a sweep), %0d dropped, %0d switches",
+             schedule_checks, status_checks, turns_written, writes_in_sweep, turns_dropped, switches);
+    $display("top_units_tb: turns held by a running sweep's set: %0d, %0d of them with no read in the way; ENABLE writes just in time %0d, just too late %0d",
+             sweep_waits, sweep_only_waits, enable_just_in_time, enable_just_late);
+
     if (errors != 0 || sweeps < 20 || commits < 20 || operand_checks < 20 * SWEEP_CYCLES) begin
       $fatal(1, "top_units_tb: FAIL");
     end
