@@ -4,10 +4,15 @@ Fragaria-SIC integration notes
 Fragaria-SIC is delivered to the baseband chip as one hard macro,
 ``fragaria_sic``, in ASAP7. The chip places four copies. The macro holds the
 top's own logic and five hardened partitions (``u_reference`` and
-``u_slice0`` to ``u_slice3``) with their twelve SRAMs. It is delivered in two
+``u_slice0`` to ``u_slice3``) with their SRAMs. It is delivered in two
 revisions, ``base`` and ``final``, which share the outline, the pins, the
 macro locations and the power grid, so that either can be placed in the same
-spot of the chip.
+spot of the chip, and each revision in two variants: 30.72 MS/s (36 core
+cycles a frame, twelve ``fakeram_256x64``) and 46.08 MS/s (24 core cycles a
+frame, four ``fakeram_256x64`` in the reference unit and sixteen
+``fakeram7_128x64`` in the slices). The variants share the outline, the
+pins, the pin order, the channels and the power grid outside the slices'
+SRAMs, so either stands in the same spot too (see `Release 2.0`_).
 
 The tables marked as generated are written by ``make integration-notes``
 into ``integration_tables.rst`` from the hand-off views and the sign-off runs
@@ -363,6 +368,49 @@ two revisions' routed DEFs of every level (generated).
 .. include:: integration_tables.rst
    :start-after: .. revisions
    :end-before: .. end revisions
+
+Release 2.0
+-----------
+
+Release 2.0 adds the 46.08 MS/s variant of both revisions for radios with
+wider channels. The chip sees the following at its pins.
+
+* The core clock stays 1,105.92 MHz and ``axi_clk`` half of it; a sample
+  frame is 24 core cycles, so TX strobes and RX strobes come every 24
+  cycles, and a TX strobe less than 24 cycles after the last accepted one
+  is an overrun.
+* ``STATUS.SAMPLE_RATE`` (bits 17:16) reads 1; the 30.72 MS/s variant reads
+  0 there, as release 1.3 did. Software that serves both tells them apart
+  by this field.
+* The RX latency stays four cycles. The estimate of a TX frame is used from
+  62 cycles after its strobe (72 at 30.72 MS/s), so an RX sample is
+  cancelled with the TX frame three frames back when the latest TX strobe
+  came less than 14 cycles before it, and two frames back otherwise; the
+  smallest cancellation delay is two samples, as at 30.72 MS/s. The
+  integer delay's 256 samples span 5.56 us (8.33 us at 30.72 MS/s).
+* ``ENABLE`` is sampled 58 cycles after a frame's strobe (68 at
+  30.72 MS/s). A ``CONTROL`` write whose handshake is in cycle h applies to
+  frames whose strobe is in cycle h - 56 or later.
+* With strobes 24 cycles apart the coefficient port writes at most 12 words
+  a frame in the base revision and 8 in the final, against 12 and 4 at
+  30.72 MS/s, so one chain's 24 (base) or 32 (final) words of a set take
+  2 or 4 frames. A word for the old set that follows a switch waits until
+  the last sweep of that set has read it (interface description,
+  Coefficient writes).
+* The outline, pins, pin order, abstract's obstructions outside the slices,
+  channels and power pins are release 1.3's. Inside each slice the two
+  SRAMs are replaced by four ``fakeram7_128x64`` stacked two to a corner, so
+  the block holds 20 SRAMs, each counted at 3 mW in the power budget.
+* The netlists, scan chain order, clock trees and timing views are the
+  variant's own; scan patterns and timing are taken from its hand-off
+  views (``make handoff VARIANT=46`` writes them into
+  ``build/handoff_46``).
+
+The 30.72 MS/s variant of release 2.0 has release 1.3's function, ports,
+registers and footprint. Its RTL elaborates to release 1.3's logic, and its
+layouts are new because the top's hold repair takes a margin for each class
+of inputs in place of 35 ps on every input, so its scan chain order, clock
+trees and timing views change again.
 
 Release 1.3
 -----------
