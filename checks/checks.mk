@@ -23,7 +23,7 @@ check-floorplan-$(1): $($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb $($(1)_FLOORPLAN_A
 	@mkdir -p $($(1)_DIR)/reports $($(1)_DIR)/logs
 	@echo "floorplan and scan check of $(1) at $($(1)_FLOORPLAN_STAGE) ($(REVISION))"
 	@rm -f $($(1)_DIR)/reports/floorplan_scan.txt
-	@CHECK_LEVEL=$(1) CHECK_REVISION=$(REVISION) CHECK_LAYOUT=$($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb \
+	@CHECK_LEVEL=$(1) CHECK_REVISION=$(REVISION) CHECK_VARIANT=$(VARIANT) CHECK_LAYOUT=$($(1)_DIR)/$($(1)_FLOORPLAN_STAGE).odb \
 	  $(if $($(1)_FLOORPLAN_ABSTRACT),CHECK_ABSTRACT=$($(1)_FLOORPLAN_ABSTRACT)) \
 	  CHECK_REPORT=$($(1)_DIR)/reports/floorplan_scan.txt \
 	  $$(call run_layout,checks/floorplan_scan.tcl,$($(1)_DIR)/logs/floorplan_scan.log)
@@ -89,9 +89,10 @@ BAD_LAYOUT_FAULTS := utilization macros/orientation macros/corners keep_out pins
 BAD_TOP_FAULTS := outline/aspect channels m7_bands/wires m7_bands/straps m7_bands/pins m7_bands/blocked \
   m7_bands/abstract
 
-# $(call bad_layout,LEVEL,FOLDER,REVISION,REPORT,LEFS[,ABSTRACT])
+# $(call bad_layout,LEVEL,FOLDER,REVISION,REPORT,LEFS[,ABSTRACT[,VARIANT]])
 bad_layout = ! ( CHECK_LEVEL=$(1) CHECK_REVISION=$(3) CHECK_LAYOUT=$(2)/$(1).def CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(5)" \
-  $(if $(6),CHECK_ABSTRACT=$(6)) CHECK_REPORT=$(4) $(call run_layout,checks/floorplan_scan.tcl,$(4:.txt=.log)) ) > /dev/null
+  $(if $(6),CHECK_ABSTRACT=$(6)) $(if $(7),CHECK_VARIANT=$(7)) CHECK_REPORT=$(4) \
+  $(call run_layout,checks/floorplan_scan.tcl,$(4:.txt=.log)) ) > /dev/null
 
 # $(call planted,REPORT,ITEMS)
 planted = for item in $(2); do \
@@ -109,6 +110,10 @@ check-bad-inputs:
 	@$(call bad_layout,canceller_slice,tests/cases/floorplan_bad,base,build/checks/floorplan_bad_base.txt,$(MACRO_LEFS))
 	@$(call planted,build/checks/floorplan_bad_base.txt,utilization)
 	@grep '^FAIL utilization' build/checks/floorplan_bad_base.txt
+	@echo "floorplan and scan check of tests/cases/floorplan_bad_46, whose bank a1 is unmirrored and bank b1 one M4 pitch high, which must fail at 46.08 MS/s"
+	@$(call bad_layout,canceller_slice,tests/cases/floorplan_bad_46,final,build/checks/floorplan_bad_46.txt,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef,,46)
+	@$(call planted,build/checks/floorplan_bad_46.txt,macros/orientation macros/corners)
+	@grep '^FAIL macros' build/checks/floorplan_bad_46.txt
 	@echo "floorplan check of tests/cases/floorplan_top_bad, which must fail"
 	@$(call bad_layout,fragaria_sic,tests/cases/floorplan_top_bad,final,build/checks/floorplan_top_bad.txt,\
 	  tests/cases/floorplan_top_bad/partitions.lef,tests/cases/floorplan_top_bad/fragaria_sic.lef)

@@ -160,6 +160,165 @@ def transform(x, y, orientation):
     return turned[orientation]
 
 
+def lef_sizes(paths):
+    """Master name to its width and height in um, from LEF files."""
+    sizes = {}
+    for path in paths:
+        current = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                current = words[1]
+            elif current and words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
+                sizes[current] = (float(words[1]), float(words[3].rstrip(";")))
+            elif current and words == ["END", current]:
+                current = None
+    return sizes
+
+
+def sram_area(statements, masters, sizes, units, margin):
+    """Rectangles in DEF units over each instance of the masters, grown by the margin in um on every side."""
+    rects = []
+    grow = round(margin * units)
+    for name, (master, place) in sorted(macros(statements, masters).items()):
+        found = re.fullmatch(r"\((-?\d+) (-?\d+)\) (\S+)", place)
+        if not found or master not in sizes:
+            raise ValueError(f"SRAM {name} of {master} is not placed, or its master has no size in the LEF files")
+        width, height = (round(value * units) for value in sizes[master])
+        if found.group(3) in ROTATED:
+            width, height = height, width
+        x, y = int(found.group(1)), int(found.group(2))
+        rects.append([x - grow, y - grow, x + width + grow, y + height + grow])
+    if not rects:
+        raise ValueError(f"the layout has no instance of {', '.join(sorted(masters))}")
+    return rects
+
+
+def touches(box, rects):
+    return any(box[0] < rect[2] and rect[0] < box[2] and box[1] < rect[3] and rect[1] < box[3] for rect in rects)
+
+
+def via_boxes(statements):
+    """Via name to the box of its metal around its origin, from a DEF's VIAS section."""
+    boxes = {}
+    for statement in statements:
+        words = [word for word in statement.split() if word not in ("(", ")")]
+        if len(words) < 2 or words[0] != "-":
+            continue
+        rects = re.findall(r"\+ RECT \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if rects:
+            values = [[int(value) for value in rect] for rect in rects]
+            boxes[words[1]] = (min(min(v[0], v[2]) for v in values), min(min(v[1], v[3]) for v in values),
+                               max(max(v[0], v[2]) for v in values), max(max(v[1], v[3]) for v in values))
+            continue
+        rule = {}
+        for key, count in (("CUTSIZE", 2), ("CUTSPACING", 2), ("ENCLOSURE", 4), ("ROWCOL", 2), ("ORIGIN", 2),
+                           ("OFFSET", 4)):
+            found = re.search(rf"\+ {key}((?: -?\d+){{{count}}})", statement)
+            if found:
+                rule[key] = [int(value) for value in found.group(1).split()]
+        if not all(key in rule for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE")):
+            raise ValueError(f"via {words[1]} has neither rectangles nor a cut array that this script reads")
+        rows, columns = rule.get("ROWCOL", [1, 1])
+        cut_x, cut_y = rule["CUTSIZE"]
+        space_x, space_y = rule["CUTSPACING"]
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        origin_x, origin_y = rule.get("ORIGIN", [0, 0])
+        offsets = rule.get("OFFSET", [0, 0, 0, 0])
+        enclosure = rule["ENCLOSURE"]
+        layers = [(offsets[0], offsets[1], enclosure[0], enclosure[1]), (offsets[2], offsets[3], enclosure[2], enclosure[3])]
+        boxes[words[1]] = (min(origin_x + dx - half_x - ex for dx, dy, ex, ey in layers),
+                           min(origin_y + dy - half_y - ey for dx, dy, ex, ey in layers),
+                           max(origin_x + dx + half_x + ex for dx, dy, ex, ey in layers),
+                           max(origin_y + dy + half_y + ey for dx, dy, ex, ey in layers))
+    return boxes
+
+
+def element_box(words, vias):
+    """Box of one element of special wiring, given without its status: a path with its width and vias,
+    a via, a rectangle or a polygon."""
+    points = []
+    grow = 0
+    if words[0] in ("RECT", "POLYGON"):
+        index = 2
+    elif words[0] == "VIA":
+        index = 2 if words[2] not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW") else 3
+    else:
+        grow = int(words[1]) / 2
+        index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) not in (2, 3):
+                raise ValueError(f"unread point in special wiring: {' '.join(words)}")
+            previous = points[-1] if points else None
+            point = tuple(previous[axis] if value == "*" else int(value) for axis, value in enumerate(values[:2]))
+            points.append(point)
+            index = close + 1
+        elif word == "+" and index + 2 < len(words) and words[index + 1] in WIRE_DETAILS:
+            index += 3
+        elif word in vias and points:
+            x, y = points[-1]
+            box = vias[word]
+            points.extend([(x + box[0], y + box[1]), (x + box[2], y + box[3])])
+            index += 1
+        else:
+            raise ValueError(f"unread word '{word}' in special wiring: {' '.join(words)}")
+    if words[0] == "VIA" and points:
+        x, y = points[0]
+        box = vias.get(words[1])
+        if box is None:
+            raise ValueError(f"via {words[1]} is not in the DEF's VIAS section")
+        points.extend([(x + box[0], y + box[1]), (x + box[2], y + box[3])])
+    if not points:
+        raise ValueError(f"no location in special wiring: {' '.join(words)}")
+    return (min(x for x, y in points) - grow, min(y for x, y in points) - grow,
+            max(x for x, y in points) + grow, max(y for x, y in points) + grow)
+
+
+def pin_shapes(words, rects):
+    """A supply pin's words with the shapes that touch the rectangles taken out, and those shapes, placed,
+    as text; a signal pin is left whole."""
+    if not re.search(r"\bUSE (POWER|GROUND)\b", words):
+        return words, []
+    kept = []
+    taken = []
+    pending = []
+    index = 0
+    tokens = words.split()
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "LAYER":
+            found = re.match(r"(\S+)((?: (?:MASK|SPACING|DESIGNRULEWIDTH) \S+)*)((?: -?\d+){4})", " ".join(tokens[index + 1:index + 12]))
+            if not found:
+                raise ValueError(f"unread shape in pin: {words}")
+            length = 1 + len(found.group(0).split())
+            pending.append((tokens[index:index + length], found.group(1), [int(value) for value in found.group(3).split()]))
+            index += length
+        elif token in ("FIXED", "PLACED", "COVER") and index + 3 < len(tokens):
+            x, y, orientation = int(tokens[index + 1]), int(tokens[index + 2]), tokens[index + 3]
+            for shape_words, layer, (x0, y0, x1, y1) in pending:
+                corners = [transform(cx, cy, orientation) for cx, cy in ((x0, y0), (x1, y1))]
+                box = (x + min(cx for cx, cy in corners), y + min(cy for cx, cy in corners),
+                       x + max(cx for cx, cy in corners), y + max(cy for cx, cy in corners))
+                if touches(box, rects):
+                    taken.append(f"{layer} {box[0]} {box[1]} {box[2]} {box[3]}")
+                else:
+                    kept.extend(shape_words)
+            pending = []
+            kept.extend(tokens[index:index + 4])
+            index += 4
+        else:
+            kept.append(token)
+            index += 1
+    for shape_words, layer, box in pending:
+        kept.extend(shape_words)
+    return " ".join(kept), sorted(taken)
+
+
 def pin_order(statements, outline):
     """Pins on each edge, in order along it (west and east from south, north and south from west)."""
     left, bottom, right, top = outline
@@ -207,11 +366,12 @@ def channels(statements, partitions, units):
     return widths
 
 
-def power_grid(statements, vias, units):
+def power_grid(statements, vias, units, keep=None):
     """Net and layer to the count of shapes, the wire length and a digest of the special wiring,
-    and a digest of each via that the wiring uses."""
+    and a digest of each via that the wiring uses; with keep, only the elements whose box it accepts."""
     grid = {}
     used = set()
+    boxes = via_boxes(vias) if keep else {}
     for net, elements in special_wires(statements).items():
         layers = {}
         for element, count in elements.items():
@@ -220,6 +380,8 @@ def power_grid(statements, vias, units):
                 words = words[1:]
             elif words[0] == "SHIELD":
                 words = words[2:]
+            if keep and not keep(element_box(words, boxes)):
+                continue
             layer = words[1] if words[0] in ("RECT", "POLYGON") else " ".join(words[:2]) if words[0] == "VIA" else words[0]
             layers.setdefault(layer, Counter())[" ".join(words)] += count
             used.update(words)
@@ -300,9 +462,12 @@ def differences(first, second, labels, show):
     return found
 
 
-def compare_record(record, layout):
+def compare_record(record, layout, variant=None, design=None):
+    """Items of a layout against a released record; with a variant's record, the SRAMs, and the pin
+    shapes and grid in the SRAMs' area, are held to that record instead."""
     results = []
     labels = ("the record", "the layout")
+    area = variant["sram_area"]["rects"] if variant else []
 
     # outline
     same = all(record.get(key) == layout[key] for key in ("design", "units", "outline"))
@@ -311,11 +476,17 @@ def compare_record(record, layout):
         detail += f", {layout['design']} DIEAREA {layout['outline']} at {layout['units']} in the layout"
     results.append(("outline", same, detail))
 
-    # pins
-    found = differences(record.get("pins", {}), layout["pins"], labels, pin_description)
+    # pins, outside the SRAMs' area where the variant's record holds that area
+    recorded_pins = record.get("pins", {})
+    placed_pins = layout["pins"]
+    if variant:
+        recorded_pins = {name: pin_shapes(words, area)[0] for name, words in recorded_pins.items()}
+        placed_pins = {name: pin_shapes(words, area)[0] for name, words in placed_pins.items()}
+    found = differences(recorded_pins, placed_pins, labels, pin_description)
     same = not found and len(layout["pins"]) > 0
     detail = (f"{len(record.get('pins', {}))} pins in the record and {len(layout['pins'])} in the layout, "
-              f"{len(found)} differ in name, net, direction, use, layer, shape, location or orientation")
+              f"{len(found)} differ in name, net, direction, use, layer, shape, location or orientation"
+              + (" outside the SRAMs' area" if variant else ""))
     results.append(("pins", same, detail + "".join(f"; {line}" for line in found[:5])))
 
     # pin order
@@ -334,11 +505,12 @@ def compare_record(record, layout):
     results.append(("pin_order", same, f"pins in order along each edge ({counts}), {len(found)} edges differ"
                     + "".join(f"; {line}" for line in found)))
 
-    # macros
-    found = differences(record.get("macros", {}), layout["macros"], labels, " ".join)
+    # macros, the variant's own SRAMs where it has a record
+    source = variant or record
+    found = differences(source.get("macros", {}), layout["macros"], labels, " ".join)
     same = not found and len(layout["macros"]) > 0
-    detail = (f"{len(record.get('macros', {}))} macros in the record and {len(layout['macros'])} in the layout, "
-              f"{len(found)} differ in name, master, location or orientation")
+    detail = (f"{len(source.get('macros', {}))} macros in the {'variant ' if variant else ''}record "
+              f"and {len(layout['macros'])} in the layout, {len(found)} differ in name, master, location or orientation")
     results.append(("macros", same, detail + "".join(f"; {line}" for line in found[:5])))
 
     # spare cells, the same mix and count as released
@@ -357,15 +529,40 @@ def compare_record(record, layout):
                   f"{' to '.join(str(width) for width in widths[::max(len(widths) - 1, 1)]) or 'no'} um wide, {len(found)} differ")
         results.append(("channels", same, detail + "".join(f"; {line}" for line in found[:5])))
 
-    # power grid
-    found = differences(record.get("power_grid", {}), layout["power_grid"], labels,
-                        lambda entry: (f"{entry['shapes']} shapes, {entry['length_um']} um of wire, " if "shapes" in entry else "")
-                        + f"digest {entry['digest'][:12]}")
-    same = not found and any(key.split()[0] != "via" for key in layout["power_grid"])
-    nets = sorted({key.split()[0] for key in layout["power_grid"] if not key.startswith("via ")})
-    detail = (f"special nets {', '.join(nets) or 'none'} in {len(layout['power_grid'])} net, layer and via entries, "
-              f"{len(found)} differ")
-    results.append(("power_grid", same, detail + "".join(f"; {line}" for line in found[:5])))
+    # power grid; where the variant has a record, the release's grid outside the SRAMs' area
+    def grid_item(name, recorded, placed, scope):
+        found = differences(recorded, placed, labels,
+                            lambda entry: (f"{entry['shapes']} shapes, {entry['length_um']} um of wire, " if "shapes" in entry else "")
+                            + f"digest {entry['digest'][:12]}")
+        same = not found and any(key.split()[0] != "via" for key in placed)
+        nets = sorted({key.split()[0] for key in placed if not key.startswith("via ")})
+        detail = (f"special nets {', '.join(nets) or 'none'} in {len(placed)} net, layer and via entries{scope}, "
+                  f"{len(found)} differ")
+        results.append((name, same, detail + "".join(f"; {line}" for line in found[:5])))
+
+    if not variant:
+        grid_item("power_grid", record.get("power_grid", {}), layout["power_grid"], "")
+        return results
+    outside = dict(sorted(power_grid(design["special"], design["vias"], design["units"],
+                                     keep=lambda box: not touches(box, area)).items()))
+    grid_item("power_grid", variant.get("released_grid_outside", {}), outside,
+              " outside the SRAMs' area, against the released layout's")
+
+    # the SRAMs' area against the variant's record
+    inside = {}
+    for name, words in layout["pins"].items():
+        shapes = pin_shapes(words, area)[1]
+        if shapes:
+            inside[name] = shapes
+    found = differences(variant.get("pins_in_area", {}), inside, labels, lambda shapes: f"{len(shapes)} shapes")
+    same = not found and len(inside) > 0
+    detail = (f"{sum(len(shapes) for shapes in inside.values())} shapes of {len(inside)} pins in the SRAMs' area, "
+              f"{len(found)} pins differ")
+    results.append(("srams/pins", same, detail + "".join(f"; {line}" for line in found[:5])))
+    grid_item("srams/power_grid", variant.get("power_grid_in_area", {}),
+              dict(sorted(power_grid(design["special"], design["vias"], design["units"],
+                                     keep=lambda box: touches(box, area)).items())),
+              " in the SRAMs' area")
     return results
 
 
@@ -429,6 +626,52 @@ def compare(level, base, final, masters):
     return results
 
 
+def write_variant_record(arguments):
+    """The SRAMs of a variant, with the pin shapes and the grid in their area, and the released grid
+    outside that area, taken from a layout whose whole grid is the released record's."""
+    try:
+        design = read_def(arguments.base)
+        area = sram_area(design["components"], set(arguments.srams), lef_sizes(arguments.lef), design["units"],
+                         arguments.sram_margin)
+        released_record = json.loads(Path(arguments.released_record).read_text())
+        released = read_def(arguments.released_layout)
+        whole = dict(sorted(power_grid(released["special"], released["vias"], released["units"]).items()))
+        if whole != released_record.get("power_grid"):
+            raise ValueError(f"the grid of {arguments.released_layout} is not that of {arguments.released_record}")
+        layout = footprint(design, set(arguments.macro), {})
+        record = {
+            "generated": f"by checks/compare_revisions.py --write-record from the final layout of {arguments.level} "
+                         f"in the {arguments.revision} revision of {arguments.source}, the grid outside the SRAMs' "
+                         f"area from a layout whose whole grid is that of {arguments.released_record}; "
+                         f"not to be edited by hand",
+            "level": arguments.level,
+            "revision": arguments.revision,
+            "design": layout["design"],
+            "units": layout["units"],
+            "srams": sorted(arguments.srams),
+            "sram_area": {"margin_um": arguments.sram_margin, "rects": area},
+            "macros": layout["macros"],
+            "pins_in_area": {name: shapes for name, shapes in
+                             ((name, pin_shapes(words, area)[1]) for name, words in layout["pins"].items()) if shapes},
+            "power_grid_in_area": dict(sorted(power_grid(design["special"], design["vias"], design["units"],
+                                                         keep=lambda box: touches(box, area)).items())),
+            "released_grid_outside": dict(sorted(power_grid(released["special"], released["vias"], released["units"],
+                                                            keep=lambda box: not touches(box, area)).items())),
+        }
+        if (record["design"] != arguments.level or not record["macros"] or not record["power_grid_in_area"]
+                or not record["released_grid_outside"]):
+            raise ValueError(f"{arguments.base} is not a layout of {arguments.level} with SRAMs and a power grid")
+        Path(arguments.write_record).write_text(record_text(record))
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL footprint/{arguments.level}: {error}")
+        return 1
+    print(f"SRAMs of {arguments.level} ({arguments.revision}): {len(record['macros'])} macros, "
+          f"{sum(len(shapes) for shapes in record['pins_in_area'].values())} pin shapes and "
+          f"{len(record['power_grid_in_area'])} grid entries in their area, {len(record['released_grid_outside'])} "
+          f"released grid entries outside it written to {arguments.write_record}")
+    return 0
+
+
 def write_record(arguments):
     try:
         partitions = partition_sizes(arguments.partition)
@@ -459,17 +702,26 @@ def check_record(arguments):
         partitions = partition_sizes(arguments.partition)
         if "channels" in record and not partitions:
             raise ValueError("the record has channels, and no partition layout was given to measure them")
-        layout = footprint(read_def(arguments.base), set(arguments.macro), partitions)
+        variant = None
+        if arguments.variant_record:
+            variant = json.loads(Path(arguments.variant_record).read_text())
+            if variant.get("level") != arguments.level or variant.get("revision") != record.get("revision"):
+                raise ValueError(f"{arguments.variant_record} is no record of {arguments.level} in the "
+                                 f"{record.get('revision')} revision")
+        design = read_def(arguments.base)
+        layout = footprint(design, set(arguments.macro), partitions)
+        results = compare_record(record, layout, variant, design)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL footprint/{arguments.level}: {error}")
         return 1
 
     failures = 0
-    for item, same, detail in compare_record(record, layout):
+    for item, same, detail in results:
         failures += not same
         print(f"{'PASS' if same else 'FAIL'} footprint/{arguments.level}/{item}: {detail}")
+    records = arguments.record + (f" and {arguments.variant_record}" if variant else "")
     print(f"footprint of {arguments.level} ({record.get('revision')}): {'FAIL' if failures else 'PASS'} "
-          f"({arguments.base} against {arguments.record})")
+          f"({arguments.base} against {records})")
     return 1 if failures else 0
 
 
@@ -486,11 +738,23 @@ def main():
     parser.add_argument("--source", help="release and commit of the layout whose record is written")
     parser.add_argument("--partition", action="append", default=[],
                         help="DEF of a partition placed in the layout, for its size")
+    parser.add_argument("--variant-record", help="with --record, the variant's own record of its SRAMs and their area")
+    parser.add_argument("--srams", action="append", default=[],
+                        help="with --write-record, master of the variant's SRAMs, whose own record is written")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file with the SRAMs' sizes")
+    parser.add_argument("--sram-margin", type=float, help="um added on every side of an SRAM to form their area")
+    parser.add_argument("--released-record", help="the release's record of the level in the same revision")
+    parser.add_argument("--released-layout", help="a DEF whose grid is the released record's")
     arguments = parser.parse_args()
 
     if arguments.write_record:
         if arguments.final or arguments.record or not arguments.revision or not arguments.source:
             parser.error("--write-record takes one DEF, a --revision and a --source")
+        if arguments.srams:
+            if not (arguments.lef and arguments.sram_margin is not None and arguments.released_record
+                    and arguments.released_layout):
+                parser.error("--srams takes --lef, --sram-margin, --released-record and --released-layout")
+            return write_variant_record(arguments)
         return write_record(arguments)
     if arguments.record:
         if arguments.final:

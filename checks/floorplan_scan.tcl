@@ -1,5 +1,9 @@
 set level $::env(CHECK_LEVEL)
 set layout $::env(CHECK_LAYOUT)
+set variant [expr {[info exists ::env(CHECK_VARIANT)] ? $::env(CHECK_VARIANT) : 30}]
+if {$variant ni {30 46}} {
+  error "unknown variant $variant"
+}
 
 if {[file extension $layout] eq ".def"} {
   foreach lef $::env(CHECK_LEFS) {
@@ -153,7 +157,7 @@ proc sorted_by {macros axis} {
 
 set srams [sorted_by $macros x]
 set flush_limit 0.5
-switch $level {
+switch [expr {$level eq "canceller_slice" && $variant eq "46" ? "canceller_slice_46" : $level}] {
   canceller_slice {
     set expected {MY R0}
     set found [lmap inst $srams {$inst getOrient}]
@@ -179,6 +183,59 @@ switch $level {
     }
     record macros/corners $cornered \
       "SRAMs off their side and the south edge of the core by [join $offsets {, }] um, at most $flush_limit um"
+  }
+  canceller_slice_46 {
+    # two banks a chain, named by chain and bank: chain a mirrored in the
+    # west corner, chain b unrotated in the east corner
+    set banks {}
+    set found {}
+    set unnamed {}
+    foreach inst $srams {
+      lappend found "[$inst getName] [[$inst getMaster] getName] [$inst getOrient]"
+      if {[regexp {^u_ram_([ab])([01])\.} [$inst getName] -> chain bank] && ![dict exists $banks $chain$bank]} {
+        dict set banks $chain$bank $inst
+      } else {
+        lappend unnamed [$inst getName]
+      }
+    }
+    set oriented [expr {[llength $srams] == 4 && [dict size $banks] == 4}]
+    dict for {key inst} $banks {
+      set planned [expr {[string index $key 0] eq "a" ? "MY" : "R0"}]
+      if {[$inst getOrient] ne $planned || [[$inst getMaster] getName] ne "fakeram7_128x64"} {
+        set oriented 0
+      }
+    }
+    record macros/orientation $oriented \
+      "SRAMs from west to east are [join $found {, }], planned four fakeram7_128x64 banks u_ram_a0, u_ram_a1 MY and u_ram_b0, u_ram_b1 R0[expr {[llength $unnamed] > 0 ? ", of no chain and bank: $unnamed" : ""}]"
+
+    # bank 0 in its corner, flush with its side and the south edge of the
+    # core, and bank 1 above it, flush with its side and two M4 pitches clear
+    # of bank 0, the least that the banks' wide M4 obstructions allow
+    set bank_gap_planned [expr {2 * [[[ord::get_db_tech] findLayer M4] getPitch]}]
+    set stacked [expr {[dict size $banks] == 4}]
+    set offsets {}
+    foreach chain {a b} side {west east} {
+      if {![dict exists $banks ${chain}0] || ![dict exists $banks ${chain}1]} {
+        continue
+      }
+      set lower [[dict get $banks ${chain}0] getBBox]
+      set upper [[dict get $banks ${chain}1] getBBox]
+      set side_gaps {}
+      foreach box [list $lower $upper] {
+        lappend side_gaps [expr {$side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+      }
+      set south_gap [expr {[$lower yMin] - [$core yMin]}]
+      set bank_gap [expr {[$upper yMin] - [$lower yMax]}]
+      set shift [expr {[$upper xMin] - [$lower xMin]}]
+      lappend offsets [format "chain %s %.3f and %.3f off the %s side, %.3f off the south edge, bank 1 %.3f above bank 0 and %.3f across" \
+        $chain [um [lindex $side_gaps 0]] [um [lindex $side_gaps 1]] $side [um $south_gap] [um $bank_gap] [um $shift]]
+      if {abs([um [lindex $side_gaps 0]]) > $flush_limit || abs([um $south_gap]) > $flush_limit
+          || [lindex $side_gaps 0] != [lindex $side_gaps 1] || $bank_gap != $bank_gap_planned || $shift != 0} {
+        set stacked 0
+      }
+    }
+    record macros/corners $stacked \
+      "[join $offsets {; }] um; planned each bank 0 within $flush_limit um of its corner and bank 1 [um $bank_gap_planned] um above it"
   }
   reference_unit {
     set expected {R0 MY R0 MY}

@@ -24,6 +24,7 @@
   "bench": {
     "top": "fragaria_tb",
     "files": [
+      "tb/models/fakeram_256x64.sv",
       "rtl/reference/*.sv",
       "rtl/top/*.sv",
       "build/bench-46/fragaria_model.sv",

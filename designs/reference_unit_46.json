@@ -24,6 +24,7 @@
   "bench": {
     "top": "fragaria_tb",
     "files": [
+      "tb/models/fakeram7_128x64.sv",
       "rtl/slice/*.sv",
       "rtl/top/*.sv",
       "build/bench-46/fragaria_model.sv",

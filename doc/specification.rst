@@ -372,8 +372,8 @@ slice SRAM A and B       each read that the slice makes (read-ahead and   24 bas
 (30.72 MS/s)             sweep, but not a kept word of the kept set) and  each coefficient write to it; 8
                          each coefficient write to that SRAM              and 16 while the set is unchanged
 slice bank 0 and 1 of    each pair read that the slice makes (but not a   12 base, 16 final, plus one for
-chain a and b            kept pair of the kept set) and each coefficient  each coefficient write to it; 4
-(46.08 MS/s)             write to that bank                               and 8 while the set is unchanged
+chain a and b            kept pair of the kept set) and each coefficient  each coefficient write to it; 3
+(46.08 MS/s)             write to that bank                               and 7 while the set is unchanged
 reference unit SRAM j    the frame's write and the reads of streams 2j    3
                          and 2j+1
 ======================== =============================================== ===================================
@@ -429,8 +429,9 @@ Coefficient buffer
    only in the cycle after the read that fills it.
 
    At 46.08 MS/s a read fills two slots of each chain's buffer, the even
-   word's from bank 0 and the odd word's from bank 1. ``KEPT_WORDS`` is 16
-   there too, and ``STREAM_SLOTS`` is 4 in both revisions: pair p is read
+   word's from bank 0 and the odd word's from bank 1. ``KEPT_WORDS`` is 18
+   there, sized to the final slice's band like the 16 at 30.72 MS/s (see
+   Floorplan), and ``STREAM_SLOTS`` is 4 in both revisions: pair p is read
    one cycle after its first use (see Coefficient memory schedule), pair
    p + 2 is read in sweep cycle ``p + p / 3 + 3`` or later and takes p's
    stream slots no earlier than the cycle after p's last use, in sweep
@@ -449,7 +450,7 @@ Coefficient buffer
    holds exactly what the SRAMs hold at the same addresses. While the set in
    use stays the same, each SRAM is therefore read 8 times a frame in the
    base and 16 times in the final revision, in place of 24 and 32, and at
-   46.08 MS/s each bank 4 and 8 times in place of 12 and 16. A frame that
+   46.08 MS/s each bank 3 and 7 times in place of 12 and 16. A frame that
    starts another set reads all of them, which costs a
    final slice about 2.6 mW for that frame (about 4.0 mW at 46.08 MS/s,
    where a frame is shorter), so a set switch in every frame gives about
@@ -763,20 +764,27 @@ Slice
 
    At 46.08 MS/s each chain's two banks stand one above the other in that
    chain's corner, with the orientation of the SRAM that they replace, bank 0
-   flush with the edge and bank 1 on top of it. The pair is 43.2 um tall,
-   1.2 um more than ``fakeram_256x64``, and both are 16.72 um wide, so the
-   rows lose about 45 um2 (1.2 um of the SRAM and its keep-outs' width in
-   each corner) and the outline, pins and pin order stay those of the
-   30.72 MS/s variant. The RX pins are placed from the height of
-   ``fakeram_256x64`` in both variants. The lowest of them, 2.2 um above the
-   single SRAM, then stand 1.0 um above bank 1, inside its 2 um keep-out for
-   rows but clear of its M1 to M4 obstruction, so their wires leave the
-   edge over the free track band above the bank. The four SRAMs take
-   1,444.6 um2 against 1,404.5 um2, 0.45 point of the slice's core, and the
-   coefficient buffer has three stream slots fewer a chain in the final
-   revision (4 against 7), 288 scan flops or about 1.2 points, so the final
-   slice was estimated at about 49.5% before its first layout
-   (50.3 + 0.45 - 1.2).
+   on the first M4 pitch above the core's edge like the single SRAM and
+   bank 1 two M4 pitches (0.096 um) above bank 0, since the banks' M4
+   obstructions are wide metal and need 0.072 um to the next shape. The
+   pair is 43.296 um tall, 1.296 um more than ``fakeram_256x64``, and both
+   are 16.72 um wide, so the rows lose about 50 um2 in the two corners and
+   the outline, pins and pin order stay those of the 30.72 MS/s variant. The
+   RX pins are placed from the height of ``fakeram_256x64`` in both
+   variants. The lowest of them, 2.2 um above the single SRAM, then stand
+   0.904 um above bank 1, inside its 2 um keep-out for rows but clear of its
+   M1 to M4 obstruction, so their wires leave the edge over the free track
+   band above the bank. The four SRAMs take 1,444.6 um2 against
+   1,404.5 um2, 0.45 point of the slice's core, and the coefficient buffer
+   has three stream slots fewer a chain in the final revision (4 against 7),
+   288 scan flops or about 1.2 points. With 16 kept words the final slice
+   placed at 48.85%, under its band, so the variant keeps 18 words, which
+   placed it at 50.33% (20 gave 50.95%).
+
+   The footprint check holds the variant's slice to release 1.3's record in
+   its outline, pins, pin order and spare cells, and its grid outside 3 um
+   around the SRAMs to release 1.3's layout; the banks and the supply shapes
+   within 3 um of them are held to a record of the variant's own.
 
 Reference unit
    The reference unit places its four SRAMs unrotated along its south edge

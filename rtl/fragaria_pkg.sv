@@ -46,7 +46,7 @@ package fragaria_pkg;
   // slice's utilization band leaves room for; the other words take turns in
   // the stream slots, which a sweep frees at a word and a half a cycle while
   // the reads arrive at one a cycle, or at two a cycle in three of four
-  localparam int KEPT_WORDS = (OPERANDS > 2) ? 16 : 0;
+  localparam int KEPT_WORDS = (OPERANDS == 2) ? 0 : (BANKS > 1) ? 18 : 16;
   localparam int STREAM_SLOTS = (OPERANDS == 2) ? 0 : (BANKS > 1) ? 4 : PREFETCH_WORDS + 2 - (KEPT_WORDS + 1) / 3;
 
   // with six lanes a sweep cycle leaves the top this many cycles after the

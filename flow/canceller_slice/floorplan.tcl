@@ -7,19 +7,31 @@ set core_rows 190
 set margin [expr {2 * $row_height}]
 
 set block [ord::get_db_block]
+
+# coefficient SRAMs by master: one fakeram_256x64 a chain at 30.72 MS/s
+# (u_ram_a, u_ram_b), two fakeram7_128x64 banks a chain at 46.08 MS/s
+# (u_ram_a0 and u_ram_a1, u_ram_b0 and u_ram_b1)
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    lappend srams [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master in {fakeram_256x64 fakeram7_128x64}} {
+    dict lappend srams $master [$inst getName]
   }
 }
-set srams [lsort $srams]
-if {[llength $srams] != 2} {
-  error "expected the two coefficient SRAMs, found: $srams"
+if {[dict size $srams] != 1} {
+  error "expected the coefficient SRAMs of one master, found: $srams"
 }
-lassign $srams sram_a sram_b
-set sram_width [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getWidth]]
-set sram_height [ord::dbu_to_microns [[[$block findInst $sram_a] getMaster] getHeight]]
+set sram_master [lindex [dict keys $srams] 0]
+set banks [dict get {fakeram_256x64 1 fakeram7_128x64 2} $sram_master]
+set srams [lsort [dict get $srams $sram_master]]
+set wrappers [expr {$banks == 1 ? {u_ram_a u_ram_b} : {u_ram_a0 u_ram_a1 u_ram_b0 u_ram_b1}}]
+if {[lmap name $srams {lindex [split $name .] 0}] ne $wrappers} {
+  error "expected the $sram_master of $wrappers, found: $srams"
+}
+set chain_a [lrange $srams 0 $banks-1]
+set chain_b [lrange $srams $banks end]
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 
 # two rows of margin north and south keep the outer rails and their vias
 # inside the die
@@ -36,16 +48,26 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMs in the two corners of the south edge, away from the op_ pins, each
-# with its pin edge facing its own chain: A mirrored at the west corner, B
-# unrotated at the east corner. Their bottom sits on the first M4 track
-# pitch above the core edge, so that the pins, 0.288 um apart, lie on M4
-# tracks.
+# with its pin edge facing its own chain: chain a mirrored at the west
+# corner, chain b unrotated at the east corner. Their bottom sits on the
+# first M4 track pitch above the core edge, so that the pins, 0.288 um
+# apart, lie on M4 tracks.
 set m4_pitch 0.048
 set sram_y [expr {ceil($margin / $m4_pitch) * $m4_pitch}]
 set sram_b_x [expr {$core_width - $sram_width}]
-place_macro -macro_name $sram_a -location [list 0 $sram_y] -orientation MY
-place_macro -macro_name $sram_b -location [list $sram_b_x $sram_y] -orientation R0
-puts "SRAM A $sram_a, SRAM B $sram_b"
+
+# a chain's two banks stand one on the other, bank 0 at the edge and bank 1
+# two M4 pitches above it. The banks' M4 obstructions are wide metal, which
+# needs 0.072 um of spacing: flush, bank 1's lowest pin (0.048 um above its
+# edge) stood too close to bank 0's obstruction, and one pitch apart the two
+# obstructions did, each at both chains.
+set bank_pitch [expr {$sram_height + 2 * $m4_pitch}]
+for {set bank 0} {$bank < $banks} {incr bank} {
+  set y [expr {$sram_y + $bank * $bank_pitch}]
+  place_macro -macro_name [lindex $chain_a $bank] -location [list 0 $y] -orientation MY
+  place_macro -macro_name [lindex $chain_b $bank] -location [list $sram_b_x $y] -orientation R0
+}
+puts "chain a: $chain_a, chain b: $chain_b ($sram_master)"
 
 # keep-outs: no rows within 2 um of an SRAM, and half density in front of
 # the pin edges, where hold buffers gather; the band starts 1 um out, clear
@@ -54,7 +76,7 @@ set halo 2.0
 set pin_room 6.0
 set a_pins [expr {$sram_width + $halo + 1.0}]
 set b_pins [expr {$sram_b_x - $halo - 1.0}]
-set sram_top [expr {$sram_y + $sram_height + $halo}]
+set sram_top [expr {$sram_y + ($banks - 1) * $bank_pitch + $sram_height + $halo}]
 create_blockage -region [list $a_pins $margin [expr {$a_pins + $pin_room}] $sram_top] -max_density 50
 create_blockage -region [list [expr {$b_pins - $pin_room}] $margin $b_pins $sram_top] -max_density 50
 
@@ -72,26 +94,34 @@ place_pin_row $north_pins north [expr {$middle - 30.0}] [expr {$middle + 30.0}]
 set control_pins [concat core_clk core_rst_n scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
 place_pin_row $control_pins north [expr {$middle - 40.0}] [expr {$middle - 31.0}]
 
-# RX in on the west edge and RX out on the east edge, north of the SRAMs'
-# keep-out, so that no pin stands in front of an SRAM
-set rx_bottom [expr {$sram_top + 0.2}]
+# RX in on the west edge and RX out on the east edge, north of the keep-out
+# of a fakeram_256x64, so that no pin stands in front of an SRAM. Both
+# variants take this bound from that master, so that they share their pins;
+# over the taller bank pair the lowest pins stand 0.9 um above bank 1, in its
+# row keep-out but clear of its obstruction.
+set released_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x64] getHeight]]
+set rx_bottom [expr {$sram_y + $released_height + $halo + 0.2}]
 set rx_top [expr {$height - 0.2}]
 set rx_out_pins [concat [bus_bits rx_out_data 48] rx_out_strobe]
 place_pin_row [concat [bus_bits rx_in_data 48] rx_in_strobe] west $rx_bottom $rx_top
 
 # the outermost VSS strap stands 0.17 um inside the east edge, and a wire
 # to a pin on the M4 track of one of its via stacks breaks the spacing
-# rules, so RX out pins take only tracks 0.072 um clear of those stacks
+# rules, so RX out pins take only tracks 0.072 um clear of those stacks.
+# The stacks' heights are read from the whole grid, because the rows beside
+# bank 1 of the 46.08 MS/s variant stop at its keep-out and have no stack at
+# the edge, and the pins must stand where the 30.72 MS/s variant has them.
 set die [$block getDieArea]
 set clearance [ord::microns_to_dbu 0.072]
 set edge_vias {}
 foreach swire [[$block findNet VSS] getSWires] {
   foreach box [$swire getWires] {
-    if {[$box isVia] && [$box xMax] > [$die xMax] - [ord::microns_to_dbu 0.5]} {
+    if {[$box isVia] && [$box yMax] + $clearance >= [ord::microns_to_dbu $rx_bottom]} {
       lappend edge_vias [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
     }
   }
 }
+set edge_vias [lsort -unique $edge_vias]
 set free {}
 foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] {
   if {$track < [ord::microns_to_dbu $rx_bottom] || $track > [ord::microns_to_dbu $rx_top]} {
