@@ -364,6 +364,7 @@ signoff:
 	+@$(call signoff_item,30-final,full_scale_bench_bad,,check-full-scale-bench-bad)
 	+@$(call signoff_item,30-final,revisions_bad,30-base:layout/canceller_slice,check-revisions-bad)
 	+@$(call signoff_item,30-final,footprint_bad,30-base:layout/canceller_slice,check-footprint-bad)
+	+@$(call signoff_item,46-final,footprint_bad,46-base:layout/canceller_slice,check-footprint-bad)
 	+@$(call signoff_item,30-final,metal_ready_bad,30-final:layout/fragaria_sic,check-metal-ready-bad)
 	+@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) passed, $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) failed"; \
 	  ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
