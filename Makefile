@@ -377,11 +377,19 @@ signoff:
 # the early sign-off run of every level from its synthesized netlist
 
 .PHONY: ci ci-tools ci-signoff ci-flow ci-equivalence ci-early ci-early-synthesis ci-variant
-ci: ci-tools ci-flow ci-equivalence ci-early ci-checks ci-signoff ci-variant
+# the variant's part runs beside the rest with a log of its own, since its
+# folders are its own
+ci: ci-tools
+	@mkdir -p build/logs
+	@( $(MAKE) --no-print-directory THREADS=$(THREADS) ci-variant > build/logs/ci-variant.log 2>&1; \
+	  echo $$? > build/logs/ci-variant.status ) & \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) ci-flow ci-equivalence ci-early ci-checks ci-signoff; status=$$?; wait; \
+	  echo "the 46.08 MS/s variant's part of CI (build/logs/ci-variant.log):"; tail -n 25 build/logs/ci-variant.log; \
+	  [ "$$(cat build/logs/ci-variant.status 2>/dev/null)" = 0 ] || { echo "FAIL ci-variant"; exit 1; }; exit $$status
 
 ci-variant:
 	@$(MAKE) --no-print-directory VARIANT=46 REVISION=final ci-signoff ci-function ci-early-synthesis check-units \
-	  check-coefficient-reset check-four-state
+	  check-coefficient-reset check-four-state check-bench-variant
 
 # the flow's tools, which tools/tools.mk names, come with the machine
 ci-tools:

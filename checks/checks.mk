@@ -278,7 +278,7 @@ ci-function: | $(BENCH_SOURCES)
 # both revisions, whose placed layouts must agree like the routed ones
 .PHONY: ci-checks ci-revisions
 ci-checks: check-floorplan-canceller_slice check-slvt-canceller_slice check-scan-canceller_slice ci-revisions \
-  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults check-bench-variant \
+  check-four-state check-four-state-bad check-coefficient-reset check-coefficient-reset-bad check-units check-bench-faults \
   check-kept-words-bad check-full-scale-designs check-full-scale-bench-bad check-bad-inputs \
   ci-function
 
