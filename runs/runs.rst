@@ -125,6 +125,10 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 121 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_1.3
 122 fragaria_sic    base     release PASS           11,078 1,790.8  69.7   0       6.2  0        0   release_1.3
 123 fragaria_sic    final    release PASS           13,484 2,201.6  52.7   0       6.1  0        0   release_1.3
+124 fragaria_sic    base     ECO, class margins     10,686          88.5   0       6.2           0   input_hold_margin
+125 fragaria_sic    final    ECO, class margins     13,301          57.0   0       6.1           0   input_hold_margin
+126 slice_46        base     trial, to GDS          19,123          31.9   0       8.2  0        0   slice_46_trial
+127 slice_46        final    trial, to GDS          18,667          33.3   0       5.9  0        0   slice_46_trial
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -182,3 +186,12 @@ after them; the tops' rows were then recorded again (runs 116 and 117) at
 2f96f50, after the top's ECO took a larger hold margin on its inputs
 (``slice_power``). Runs 118 to 123 are the whole runs of the release run of
 release 1.3 (``release_1.3``).
+
+Runs 124 and 125 redid only the top's ECO stage and what follows it on
+release 1.3's partitions and routed tops, with a hold margin for each class
+of inputs, and were judged by sign-off's slack and electrical checks and by
+flat timing (``input_hold_margin``). Runs 126 and 127 laid out the
+46.08 MS/s variant's slice (``slice_46`` is ``canceller_slice`` built with
+``FRAGARIA_46``) from synthesis to GDS with 16 kept words, judged by
+sign-off's checks of layout, timing, power and drop but not by a whole run
+(``slice_46_trial``).
