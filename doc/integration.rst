@@ -169,14 +169,33 @@ against the locked goals on this workload too (generated).
 Release 1.3 meets the goals at full scale because each slice keeps the
 first 16 coefficient words of the set in use and serves their reads without
 its SRAMs while the set stays the same (specification, Slice datapath). A
-frame that starts another set reads all of its words, which costs a final
-slice about 2.6 mW in that frame. A chip that switches sets in every frame
-should budget each final slice at about 2.6 mW and the block at about
-10.6 mW more than the table gives, which takes the final slice about 0.5 mW
-over its goal and the block to about its goal. That case is an estimate from
-the SRAM model's charge for the reads that the kept words save, not a
-sign-off figure. Software that switches sets as the specification
-describes, after loading a set over many frames, sees the table's figures.
+frame that starts another set reads every word of it from the slice SRAMs
+again. Sign-off's power check measured this on release 1.3's layouts
+(commit c885484) with the full-scale workload, switching between two
+full-scale sets every N frames (runs ``LEVEL-set-switch-N[-final]``, run
+record Power with set switches).
+
+======================= ======== =========== ======= ======= ======= ======= ========
+level                   revision no switch   8       4       2       1       goal
+======================= ======== =========== ======= ======= ======= ======= ========
+``canceller_slice``     base     14.25       14.68   15.08   15.87   17.47   19.5
+``reference_unit``      base     15.94       15.93   15.93   15.93   15.93   19.0
+``fragaria_sic``        base     76.50       78.21   79.81   82.99   89.38   100.0
+``canceller_slice``     final    17.37       17.75   18.15   18.95   20.55   19.5
+``reference_unit``      final    16.21       16.21   16.21   16.21   16.21   19.0
+``fragaria_sic``        final    89.58       91.11   92.71   95.92   102.34  100.0
+======================= ======== =========== ======= ======= ======= ======= ========
+
+Figures are in mW at 30.72 MS/s, with N frames between switches in the
+column heads. A switch in every frame adds about 3.2 mW a slice and
+12.8 mW a block, of which 2.75 mW a slice are SRAM reads and the rest the
+refill of the kept words' registers. In the base revision every goal holds
+even with a switch in every frame. In the final revision the slice's and the
+block's goals hold up to a switch every second frame; a switch in every
+frame puts the final slice 1.05 mW and the final block 2.34 mW over them.
+These are figures for budgeting the chip, not targets. Software that
+switches sets as the specification describes, after loading a set over many
+frames, sees the full-scale table's figures.
 
 Clocks
 ------

@@ -451,10 +451,10 @@ Coefficient buffer
    use stays the same, each SRAM is therefore read 8 times a frame in the
    base and 16 times in the final revision, in place of 24 and 32, and at
    46.08 MS/s each bank 3 and 7 times in place of 12 and 16. A frame that
-   starts another set reads all of them, which costs a
-   final slice about 2.6 mW for that frame (about 4.0 mW at 46.08 MS/s,
-   where a frame is shorter), so a set switch in every frame gives about
-   the power of a slice without kept words (see the integration notes). Shifting loads every register, the kept set's flag
+   starts another set reads all of them and refills the kept words, which
+   cost a final slice 3.2 mW with a switch in every frame at 30.72 MS/s
+   (measured, see the integration notes), so a set switch in every frame
+   gives about the power of a slice without kept words. Shifting loads every register, the kept set's flag
    included, so functional operation starts again with a core reset.
 
 Scan

@@ -62,8 +62,9 @@ estimate bench, 2.5 mW inside its goal.
 Rejected: a lighter clock tree (s2, 0.05 mW, too little to pursue); the operand lag of three cycles for control as well as data,
 which would have fed the position register from the pins; and a full cache
 of the set, which the area does not allow. With the set in use switched in
-every frame every word is read again, which puts back about 2.6 mW a final
-slice; the integration notes give that case.
+every frame every word is read again, which was estimated here at about
+2.6 mW a final slice and measured later at 3.2 mW (Power with set
+switches); the integration notes give that case.
 
 The first sign-off runs of the committed RTL found three faults that the
 trials did not show. At the top, sign-off's rtl check could not pair the

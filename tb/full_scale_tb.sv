@@ -22,16 +22,26 @@ module full_scale_tb;
   // share of cancelled samples that must differ from their input
   localparam int CHANGED_PERCENT = 90;
 
-  // every frame reads each word of the set in use once, and each other cycle
-  // of the frame can write one word
-  localparam int SPARE_CYCLES = FRAME_CYCLES - SET_WORDS;
+  // every frame reads each word of the set in use once, from each bank in the
+  // same cycle, and each other cycle of the frame can write one word
+  localparam int SPARE_CYCLES = FRAME_CYCLES - SET_WORDS / BANKS;
 
   // the sweeps read set 1 and the writer fills sets 2 to 7 in turn. Set 0 is in
-  // use until the switch and set 1 is the requested set, so neither is written
+  // use until the switch and set 1 is the requested set, so neither is written.
+  // A switching run loads sets 1 and 2, switches between them and fills sets 3 to 7
   localparam int READ_SET = 1;
-  localparam int FIRST_SPARE_SET = 2;
-  localparam int SPARE_SETS = SETS - FIRST_SPARE_SET;
+  localparam int SWITCH_SET = 2;
   localparam int LOAD_WORDS = CHAINS * SET_WORDS;
+
+  // staging start, in cycles after the TX strobe
+  localparam int STAGING_START = 9;
+
+  // cycles of the frame in which a switching run starts its request and its
+  // STATUS read. The request's handshake must come too late for this frame's
+  // staging start, which would still take the earlier request, and the read
+  // must follow the response and come before the next staging start
+  localparam int REQUEST_CYCLE = STAGING_START - 2;
+  localparam int READ_CYCLE = STAGING_START + 10;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] SET_SELECT = 12'h004;
@@ -83,6 +93,24 @@ module full_scale_tb;
   int counted_samples;
   int changed_samples;
 
+  // set switches every switch_frames frames, 0 for none. In a switching run the
+  // writer offers the frame's spare cycles' words from each TX strobe on, so the
+  // words that a request notes are written before the next staging start
+  int switch_frames;
+  int loaded_sets;
+  int first_spare_set;
+  bit pacing;
+  int frame_quota;
+  bit switching;
+  int expected_set;
+  int switch_sets [$];
+  longint switch_cycles [$];
+  longint request_cycle;
+  longint status_cycle;
+  int requests;
+  int switches_seen;
+  int busy_switches;
+
   function automatic logic [BUS_BITS-1:0] full_scale_bus();
     logic [BUS_BITS-1:0] bus;
     for (int i = 0; i < BUS_BITS / 32; i++) begin
@@ -91,8 +119,8 @@ module full_scale_tb;
     return bus;
   endfunction
 
-  // the writer's words: every word of set 1, then sets 2 to 7 over and over.
-  // Slices take turns, so every slice is written in every frame
+  // the writer's words: every word of the loaded sets, then the spare sets over
+  // and over. Slices take turns, so every slice is written in every frame
   function automatic logic [63:0] coefficient_word(int index);
     logic [1:0] slice;
     logic side;
@@ -101,10 +129,10 @@ module full_scale_tb;
     slice = 2'(index % SLICES);
     side = 1'((index / SLICES) % 2);
     word = (index / CHAINS) % SET_WORDS;
-    if (index < LOAD_WORDS) begin
-      set = READ_SET;
+    if (index < loaded_sets * LOAD_WORDS) begin
+      set = READ_SET + index / LOAD_WORDS;
     end else begin
-      set = FIRST_SPARE_SET + ((index - LOAD_WORDS) / LOAD_WORDS) % SPARE_SETS;
+      set = first_spare_set + ((index - loaded_sets * LOAD_WORDS) / LOAD_WORDS) % (SETS - first_spare_set);
     end
     return {5'b0, slice, side, 3'(set), 5'(word), 24'($urandom), 24'($urandom)};
   endfunction
@@ -117,6 +145,9 @@ module full_scale_tb;
   function automatic void finish_run();
     $display("%0d TX frames, %0d RX samples in, %0d out, %0d of %0d cancelled samples changed", tx_frames, rx_samples, out_samples, changed_samples, counted_samples);
     $display("%0d coefficient words accepted, %0d to %0d a frame over %0d busy frames, %0d spare cycles a frame", accepted_words, fewest_words, most_words, judged_frames, SPARE_CYCLES);
+    if (switch_frames > 0) begin
+      $display("%0d set switches requested every %0d frames, %0d seen in STATUS, %0d of them in the busy frames", requests, switch_frames, switches_seen, busy_switches);
+    end
     $display("FIGURE frames %0d", tx_frames);
     if (busy_from > 0 && busy_to > busy_from) begin
       $display("FIGURE busy_from_ns %0.3f", busy_from);
@@ -206,6 +237,10 @@ module full_scale_tb;
   // one whenever its FIFO has room. coef_ready read here is the value that the
   // next rising edge samples
   always @(negedge core_clk) begin
+    if (pacing) begin
+      frame_quota -= int'(offer_taken);
+      writing = frame_quota > 0;
+    end
     if (offer_taken) begin
       write_index++;
       coef_data = coefficient_word(write_index);
@@ -241,6 +276,13 @@ module full_scale_tb;
       judge_frame(seen_frames);
       seen_frames++;
       frame_words = 0;
+      frame_quota = SPARE_CYCLES;
+    end
+    if (axi_clk && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_awaddr == SET_SELECT) begin
+      request_cycle = cycle;
+    end
+    if (axi_clk && s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1 && s_axi_araddr == STATUS) begin
+      status_cycle = cycle;
     end
     if (core_rst_n && coef_valid === 1'b1 && coef_ready === 1'b1) begin
       accepted_words++;
@@ -337,6 +379,62 @@ module full_scale_tb;
     finish_run();
   endtask
 
+  // waits for the negedge that begins cycle target, which must still lie ahead
+  task automatic wait_cycle(longint target, string what);
+    @(posedge core_clk);
+    if (cycle >= target) begin
+      report_error($sformatf("%s was due in cycle %0d and came late", what, target));
+    end
+    while (cycle < target - 1) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+  endtask
+
+  // one frame of a switching run: a request for the other loaded set in every
+  // switch_frames-th frame, and a STATUS read in every frame. Each request must
+  // take effect at the staging start of the next frame, and STATUS must show
+  // it from then on and not before
+  task automatic switch_frame(int frame);
+    longint strobe_cycle;
+    int target;
+    logic [31:0] status;
+    wait (tx_frames >= frame);
+    if (tx_frames != frame) begin
+      report_error($sformatf("the switch controller missed the TX strobe of frame %0d", frame));
+    end
+    strobe_cycle = tx_next - FRAME_CYCLES;
+
+    if (frame % switch_frames == 0 && frame < frames) begin
+      wait_cycle(strobe_cycle + REQUEST_CYCLE, $sformatf("the request of frame %0d", frame));
+      target = switch_sets.size() > 0 ? switch_sets[$] : expected_set;
+      target = target == READ_SET ? SWITCH_SET : READ_SET;
+      axi_write(SET_SELECT, 32'(target));
+      if (request_cycle < strobe_cycle + STAGING_START - 1 || request_cycle > strobe_cycle + FRAME_CYCLES + STAGING_START - 2) begin
+        report_error($sformatf("the request of frame %0d was taken in cycle %0d, not between the staging starts after strobe cycle %0d", frame, request_cycle, strobe_cycle));
+      end
+      switch_sets.push_back(target);
+      switch_cycles.push_back(strobe_cycle + FRAME_CYCLES + STAGING_START);
+      requests++;
+      if (frame + 1 >= BUSY_FRAME) begin
+        busy_switches++;
+      end
+    end
+
+    wait_cycle(strobe_cycle + READ_CYCLE, $sformatf("the STATUS read of frame %0d", frame));
+    axi_read(STATUS, status);
+    while (switch_cycles.size() > 0 && switch_cycles[0] < status_cycle + 1) begin
+      expected_set = switch_sets.pop_front();
+      void'(switch_cycles.pop_front());
+      switches_seen++;
+    end
+    if (int'(status[2:0]) != expected_set || status[4] != (switch_sets.size() > 0) || status[8]) begin
+      report_error($sformatf("STATUS read in cycle %0d of frame %0d gives %h, expected set %0d in use, %s and no word dropped",
+        status_cycle, frame, status, expected_set, switch_sets.size() > 0 ? $sformatf("a switch to set %0d pending", switch_sets[0]) : "no switch pending"));
+      finish_run();
+    end
+  endtask
+
   // delays and fractional-delay taps as in the workload run
   task automatic configure_reference();
     for (int t = 0; t < STREAMS; t++) begin
@@ -356,6 +454,11 @@ module full_scale_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("switch_frames=%d", switch_frames)) begin
+      switch_frames = 0;
+    end
+    loaded_sets = switch_frames > 0 ? 2 : 1;
+    first_spare_set = READ_SET + loaded_sets;
     void'($urandom(seed));
     cycle = 0;
     error_count = 0;
@@ -377,6 +480,15 @@ module full_scale_tb;
     counting = 0;
     counted_samples = 0;
     changed_samples = 0;
+    pacing = 0;
+    frame_quota = 0;
+    switching = 0;
+    expected_set = READ_SET;
+    request_cycle = 0;
+    status_cycle = 0;
+    requests = 0;
+    switches_seen = 0;
+    busy_switches = 0;
     busy_from = 0;
     busy_to = 0;
     watchdog_cycles = 64'(frames + 200) * FRAME_CYCLES + 20000;
@@ -400,6 +512,9 @@ module full_scale_tb;
     scan_en = 0;
     scan_in = '0;
     $display("run full scale, seed %0d, ORDERS %0d, LANES %0d, %0d frames, period %0.4f ns", seed, ORDERS, LANES, frames, period_ns);
+    if (switch_frames > 0) begin
+      $display("set switches between sets %0d and %0d every %0d frames", READ_SET, SWITCH_SET, switch_frames);
+    end
 
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1;
@@ -409,10 +524,10 @@ module full_scale_tb;
       report_error($sformatf("IDENT reads %h", data));
     end
 
-    // set 1 first, then the spare sets for the rest of the run
+    // the loaded sets first, then the spare sets for the rest of the run
     configure_reference();
     writing = 1;
-    wait (accepted_words >= LOAD_WORDS);
+    wait (accepted_words >= loaded_sets * LOAD_WORDS);
 
     // frames on every stream and chain, set 1 in use and cancellation on
     @(negedge core_clk);
@@ -426,6 +541,20 @@ module full_scale_tb;
     switch_to(READ_SET);
     axi_write(CONTROL, 32'h1);
 
+    // switches, with the writer paced, until the last frame
+    if (switch_frames > 0) begin
+      pacing = 1;
+      switching = 1;
+      fork
+        begin
+          for (int frame = tx_frames + 1; frame <= frames; frame++) begin
+            switch_frame(frame);
+          end
+          switching = 0;
+        end
+      join_none
+    end
+
     // cancelled samples are judged from the first frame that the enable reaches
     repeat (4 * FRAME_CYCLES) @(negedge core_clk);
     counting = 1;
@@ -435,6 +564,8 @@ module full_scale_tb;
     judge_frame(seen_frames);
     watching = 0;
     traffic = 0;
+    wait (!switching);
+    pacing = 0;
     writing = 0;
     repeat (ESTIMATE_DELAY + RX_LATENCY + 2 * FRAME_CYCLES) @(negedge core_clk);
 
@@ -453,13 +584,16 @@ module full_scale_tb;
       report_error($sformatf("coefficient writes judged in %0d frames of %0d", judged_frames, frames - BUSY_FRAME + 1));
     end
 
-    // no word was dropped, and the sweeps still read set 1
+    // no word was dropped, and the sweeps still read the last set switched to
     axi_read(STATUS, data);
     if (data[8]) begin
       report_error("WRITE_DROPPED set: a coefficient word was dropped");
     end
-    if (int'(data[2:0]) != READ_SET || data[4] || data[5]) begin
-      report_error($sformatf("STATUS reads %h after the writes, expected set %0d in use and nothing pending", data, READ_SET));
+    if (int'(data[2:0]) != expected_set || data[4] || data[5]) begin
+      report_error($sformatf("STATUS reads %h after the writes, expected set %0d in use and nothing pending", data, expected_set));
+    end
+    if (switch_frames > 0 && (requests == 0 || switches_seen != requests)) begin
+      report_error($sformatf("%0d set switches requested, %0d seen in STATUS", requests, switches_seen));
     end
     finish_run();
   end

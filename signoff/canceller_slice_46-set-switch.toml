@@ -1,0 +1,20 @@
+include = ["signoff/canceller_slice_46.limits.toml", "signoff/common/canceller_slice.toml", "signoff/common/sram_128x64.toml", "signoff/revisions/$revision.toml"]
+name = "canceller_slice_46-set-switch-$rate-$revision"
+design = "designs/canceller_slice_46-set-switch$suffix.json"
+
+[vars]
+revision = "base"
+rate = "1"
+base_build = "build/canceller_slice_46"
+build = "build/canceller_slice_46$suffix"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# power over the busy frames of the run that switches sets every rate frames
+[power]
+workload = "frames=400,switch_frames=$rate"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
