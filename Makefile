@@ -26,12 +26,13 @@ else
 $(error VARIANT must be 30 or 46)
 endif
 ifeq ($(REVISION),base)
-BUILD_SUFFIX := $(VARIANT_SUFFIX)
+REVISION_SUFFIX :=
 else ifeq ($(REVISION),final)
-BUILD_SUFFIX := $(VARIANT_SUFFIX)-final
+REVISION_SUFFIX := -final
 else
 $(error REVISION must be base or final)
 endif
+BUILD_SUFFIX := $(VARIANT_SUFFIX)$(REVISION_SUFFIX)
 base_DEFINES := $(VARIANT_DEFINES)
 final_DEFINES := $(VARIANT_DEFINES) FRAGARIA_FINAL
 RTL_DEFINES := $($(REVISION)_DEFINES)

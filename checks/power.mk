@@ -3,7 +3,7 @@
 # written for runs/power_breakdown.rst
 POWER_RUNS ?= $(SIGNOFF_RUNS)
 POWER_RUNS_SUFFIX ?=
-POWER_TABLES ?= runs/power_tables$(if $(POWER_RUNS_SUFFIX),$(subst -,_,$(POWER_RUNS_SUFFIX))-$(REVISION),$(BUILD_SUFFIX)).rst
+POWER_TABLES ?= runs/power_tables$(VARIANT_SUFFIX)$(if $(POWER_RUNS_SUFFIX),$(subst -,_,$(POWER_RUNS_SUFFIX))-$(REVISION),$(REVISION_SUFFIX)).rst
 POWER_BUILD ?= build
 POWER_NETLIST ?= build
 POWER_SOURCE ?=
@@ -26,9 +26,9 @@ power-breakdown:
 	@[ "$(POWER_NETLIST)" = build ] || [ "$(POWER_NETLIST)" = run ] || { echo "POWER_NETLIST must be build or run"; exit 1; }
 	@( names=(); compare_names=(); \
 	  for level in $(LEVELS); do \
-	    names+=($$($(power_run_name) $(POWER_RUNS)/$$level$(POWER_RUNS_SUFFIX)$(BUILD_SUFFIX))) || exit 1; \
+	    names+=($$($(power_run_name) $(POWER_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
 	    if [ -n "$(POWER_COMPARE_RUNS)" ]; then \
-	      compare_names+=($$($(power_run_name) $(POWER_COMPARE_RUNS)/$$level$(POWER_COMPARE_SUFFIX)$(BUILD_SUFFIX))) || exit 1; \
+	      compare_names+=($$($(power_run_name) $(POWER_COMPARE_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
 	    fi; \
 	  done; \
 	  commit="commit $$(git rev-parse --short HEAD)"; \
@@ -40,20 +40,20 @@ power-breakdown:
 	  fi; echo; \
 	  for level in $(LEVELS); do \
 	    echo "$$level"; echo "$$level" | tr '[:print:]' '~'; echo; \
-	    run=$(POWER_RUNS)/$$level$(POWER_RUNS_SUFFIX)$(BUILD_SUFFIX); \
+	    run=$(POWER_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX); \
 	    netlist=$(POWER_BUILD)/$$level$(BUILD_SUFFIX)/final.v; \
 	    [ $(POWER_NETLIST) = run ] && netlist=$$run/layout/final.v; \
 	    options=(); \
 	    if [ $$level = fragaria_sic ]; then \
 	      options+=($(foreach name,$(PARTITIONS),--lef $(POWER_BUILD)/$(name)$(BUILD_SUFFIX)/$(name).lef) \
-	        --partition-run "u_slice[0-3]=$(POWER_RUNS)/canceller_slice$(POWER_RUNS_SUFFIX)$(BUILD_SUFFIX)" \
-	        --partition-run "u_reference=$(POWER_RUNS)/reference_unit$(POWER_RUNS_SUFFIX)$(BUILD_SUFFIX)"); \
+	        --partition-run "u_slice[0-3]=$(POWER_RUNS)/canceller_slice$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX)" \
+	        --partition-run "u_reference=$(POWER_RUNS)/reference_unit$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX)"); \
 	      [ -n "$(POWER_COMPARE_RUNS)" ] && options+=( \
-	        --compare-partition-run "u_slice[0-3]=$(POWER_COMPARE_RUNS)/canceller_slice$(POWER_COMPARE_SUFFIX)$(BUILD_SUFFIX)" \
-	        --compare-partition-run "u_reference=$(POWER_COMPARE_RUNS)/reference_unit$(POWER_COMPARE_SUFFIX)$(BUILD_SUFFIX)"); \
+	        --compare-partition-run "u_slice[0-3]=$(POWER_COMPARE_RUNS)/canceller_slice$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)" \
+	        --compare-partition-run "u_reference=$(POWER_COMPARE_RUNS)/reference_unit$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)"); \
 	    fi; \
 	    [ -n "$(POWER_COMPARE_RUNS)" ] && options+=(--label "$(POWER_LABEL)" \
-	      --compare-run "$(POWER_COMPARE_LABEL)=$(POWER_COMPARE_RUNS)/$$level$(POWER_COMPARE_SUFFIX)$(BUILD_SUFFIX)"); \
+	      --compare-run "$(POWER_COMPARE_LABEL)=$(POWER_COMPARE_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)"); \
 	    [ -n "$(POWER_BUFFERS)" ] && options+=(--buffers); \
 	    python3 checks/power_breakdown.py $$level $$run $$netlist "$${options[@]}" || exit 1; echo; \
 	  done ) > $(POWER_TABLES).new || { cat $(POWER_TABLES).new; rm -f $(POWER_TABLES).new; exit 1; }
