@@ -197,6 +197,15 @@ These are figures for budgeting the chip, not targets. Software that
 switches sets as the specification describes, after loading a set over many
 frames, sees the full-scale table's figures.
 
+At 46.08 MS/s (the variant's layouts of release 2.0's development build,
+the same run record) the final slice draws 27.96, 29.23, 30.52 and
+33.07 mW without switches and with a switch every 4, 2 and 1 frames, and
+the final block 133.88, 138.97, 144.13 and 154.34 mW, against goals of
+32.25 and 156.0 mW; the base slice draws 23.31 to 28.48 mW and the base
+block 114.24 to 134.99 mW, and the reference unit does not change (17.39 mW
+final, 17.08 mW base). The final slice's goal again holds up to a switch
+every second frame, and the block's at every rate.
+
 Clocks
 ------
 

@@ -110,16 +110,37 @@ line the final slice meets its goal up to 0.67 switches a frame and the
 final block up to 0.82, so a switch every second frame is the fastest
 whole-frame rate that meets both.
 
+The 46.08 MS/s variant
+----------------------
+
+The same runs were made on the 46.08 MS/s variant's layouts, which
+``make VARIANT=46`` built in the development build at commit b77f349
+(the layouts that the sign-off runs of that variant recorded, runs 134 to
+139), at a switch every 1, 2 and 4 frames and without switches (the
+full-scale runs ``LEVEL_46-full-scale[-final]``). Its slice keeps 18 words,
+so a set switch refills 9 pairs of each chain.
+
+======================= ======== =========== ======= ======= ======= ========
+level                   revision no switch   4       2       1       goal
+======================= ======== =========== ======= ======= ======= ========
+``canceller_slice``     base     23.31       24.63   25.92   28.48   32.25
+``reference_unit``      base     17.08       17.08   17.08   17.08   22.5
+``fragaria_sic``        base     114.24      119.56  124.73  134.99  156.0
+``canceller_slice``     final    27.96       29.23   30.52   33.07   32.25
+``reference_unit``      final    17.39       17.39   17.39   17.39   22.5
+``fragaria_sic``        final    133.88      138.97  144.13  154.34  156.0
+======================= ======== =========== ======= ======= ======= ========
+
+A switch in every frame costs about 5.1 mW a slice at 24 cycles a frame, 1.6
+times the cost at 36, since the frames come 1.5 times as often and the
+refill is a pair longer. As at 30.72 MS/s, the final slice's goal holds up
+to a switch every second frame and misses by 0.82 mW with a switch in every
+frame; the final block holds its goal even then, by 1.66 mW, and the base
+revision meets every goal at every rate.
+
 Not measured
 ------------
 
-* The power of the 46.08 MS/s variant, which has no released layouts. Its
-  RTL (commit 11cd893) came after these runs. The testbench takes the
-  frame length and the reads a frame from the package. On that RTL, in RTL
-  simulation alone, it passes in both revisions over 400 frames without
-  switches and with a switch every frame and every second frame (``make
-  VARIANT=46 check-full-scale-bench check-set-switch-bench``), and it fails
-  when the writer stops (``check-full-scale-bench-bad``).
 * Switch rates other than a switch every 1, 2, 4 and 8 frames, switches
   among more than two sets, and software that refills the old set right
   after a switch.
