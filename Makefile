@@ -358,7 +358,7 @@ signoff:
 	+@$(call each_run,run_signoffs)
 	+@$(call each_run,run_full_scale)
 	+@$(call each_run,run_checks)
-	+@$(foreach variant,$(SIGNOFF_VARIANTS),$(call variant_items,$(variant));)
+	+@$(foreach variant,$(SIGNOFF_VARIANTS),$(call variant_items,$(variant)))
 	+@$(call signoff_item,30-final,bench_variant,,check-bench-variant)
 	+@$(call signoff_item,30-final,bench_faults,,check-bench-faults)
 	+@$(call signoff_item,30-final,kept_words_faults,,check-kept-words-bad)
