@@ -5,26 +5,28 @@ import sys
 from pathlib import Path
 
 # the worst setup path at the slow corner and the worst hold path at the fast
-# corner of each mode, as sign-off's timing reports list them first
+# corner over both modes, from the paths that sign-off's timing reports list
 CHECKS = [("setup", "SS"), ("hold", "FF")]
 MODES = ["func", "shift"]
 
 
-def first_path(report):
-    start = end = slack = None
+def worst_path(report):
+    paths = []
+    start = end = None
     for line in report.read_text().splitlines():
-        if start is None and line.startswith("Startpoint: "):
+        if line.startswith("Startpoint: "):
             start = line.split(": ", 1)[1].split(" (")[0].strip()
-        elif start is not None and end is None and line.startswith("Endpoint: "):
+            end = None
+        elif start is not None and line.startswith("Endpoint: "):
             end = line.split(": ", 1)[1].split(" (")[0].strip()
         elif end is not None:
             match = re.match(r"^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", line)
             if match:
-                slack = float(match.group(1))
-                break
-    if slack is None:
+                paths.append((start, end, float(match.group(1))))
+                start = end = None
+    if not paths:
         raise SystemExit(f"FAIL worst_paths: {report} holds no whole path")
-    return start, end, slack
+    return min(paths, key=lambda path: path[2])
 
 
 def main():
@@ -44,7 +46,7 @@ def main():
                 report = Path(run) / "timing" / mode / corner / f"{check}.rpt"
                 if not report.exists():
                     raise SystemExit(f"FAIL worst_paths: {report} is missing")
-                path = first_path(report) + (mode,)
+                path = worst_path(report) + (mode,)
                 if worst is None or path[2] < worst[2]:
                     worst = path
             start, end, slack, mode = worst

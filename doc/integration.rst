@@ -166,6 +166,11 @@ against the locked goals on this workload too (generated).
 
 .. include:: ../runs/full_scale_table.rst
 
+The 46.08 MS/s variant's figures on both workloads, against its own goals
+(generated):
+
+.. include:: ../runs/full_scale_table-46.rst
+
 Release 1.3 meets the goals at full scale because each slice keeps the
 first 16 coefficient words of the set in use and serves their reads without
 its SRAMs while the set stays the same (specification, Slice datapath). A

@@ -129,6 +129,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 125 fragaria_sic    final    ECO, class margins     13,301          57.0   0       6.1           0   input_hold_margin
 126 slice_46        base     trial, to GDS          19,123          31.9   0       8.2  0        0   slice_46_trial
 127 slice_46        final    trial, to GDS          18,667          33.3   0       5.9  0        0   slice_46_trial
+128 canceller_slice base     whole, --record        18,987 3,153.0  41.9   0       9.3  0        0   variant_46_record
+129 canceller_slice final    whole, --record        20,255 3,356.3  38.8   0       6.2  0        0   variant_46_record
+130 reference_unit  base     whole, --record        11,484 1,810.7  32.5   0       11.6 0        0   variant_46_record
+131 reference_unit  final    whole, --record        13,274 2,073.3  39.6   0       10.5 0        0   variant_46_record
+132 fragaria_sic    base     whole, --record        10,686 1,762.5  88.5   0       6.2  0        0   variant_46_record
+133 fragaria_sic    final    whole, --record        13,301 2,186.8  57.0   0       6.1  0        0   variant_46_record
+134 slice_46        base     whole, --record        19,943 3,271.6  33.6   0       7.2  0        0   variant_46_record
+135 slice_46        final    whole, --record        20,067 3,281.2  36.8   0       11.1 0        0   variant_46_record
+136 reference_46    base     whole, --record        11,753 1,829.3  40.5   0       10.8 0        0   variant_46_record
+137 reference_46    final    whole, --record        13,277 2,059.6  37.2   0       10.9 0        0   variant_46_record
+138 top_46          base     whole, --record        10,511 1,743.0  49.5   0       7.2  0        0   variant_46_record
+139 top_46          final    whole, --record        13,048 2,160.2  59.8   0       7.0  0        0   variant_46_record
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -195,3 +207,10 @@ flat timing (``input_hold_margin``). Runs 126 and 127 laid out the
 ``FRAGARIA_46``) from synthesis to GDS with 16 kept words, judged by
 sign-off's checks of layout, timing, power and drop but not by a whole run
 (``slice_46_trial``).
+
+Runs 128 to 139 are the whole sign-off runs of one ``make signoff
+SIGNOFF_FLAGS=--record`` of both variants at commit 67f15ad, which recorded
+their figures in ``runs/signoff.csv`` (``variant_46_record``).
+``reference_46`` and ``top_46`` are the 46.08 MS/s variant's
+``reference_unit`` and ``fragaria_sic``, as ``slice_46`` is its
+``canceller_slice``.

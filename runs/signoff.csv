@@ -55,34 +55,62 @@ canceller_slice-metal-final,setup_slack_ns,0.035712
 canceller_slice-metal-final,synth_cells,17548
 canceller_slice-metal-final,timed_endpoints,16223
 canceller_slice-metal-final,wire_length_um,115707
+canceller_slice_46-base,bench_latency_cycles,4
+canceller_slice_46-base,bench_sample_cycles,24
+canceller_slice_46-base,cell_area_um2,3271.56
+canceller_slice_46-base,core_area_um2,8928.35
+canceller_slice_46-base,die_area_um2,9116.32
+canceller_slice_46-base,excepted_endpoints,0
+canceller_slice_46-base,exceptions,1
+canceller_slice_46-base,hold_slack_ns,0.007231
+canceller_slice_46-base,period_ns,0.9042
+canceller_slice_46-base,power_mw,20.9797
+canceller_slice_46-base,setup_slack_ns,0.033596
+canceller_slice_46-base,synth_cells,16124
+canceller_slice_46-base,timed_endpoints,19076
+canceller_slice_46-base,wire_length_um,135945
+canceller_slice_46-final,bench_latency_cycles,4
+canceller_slice_46-final,bench_sample_cycles,24
+canceller_slice_46-final,cell_area_um2,3281.21
+canceller_slice_46-final,core_area_um2,8928.35
+canceller_slice_46-final,die_area_um2,9116.32
+canceller_slice_46-final,excepted_endpoints,0
+canceller_slice_46-final,exceptions,1
+canceller_slice_46-final,hold_slack_ns,0.01111
+canceller_slice_46-final,period_ns,0.9042
+canceller_slice_46-final,power_mw,24.5132
+canceller_slice_46-final,setup_slack_ns,0.036833
+canceller_slice_46-final,synth_cells,16124
+canceller_slice_46-final,timed_endpoints,19076
+canceller_slice_46-final,wire_length_um,136229
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
-fragaria_sic-base,cell_area_um2,1790.79
+fragaria_sic-base,cell_area_um2,1762.49
 fragaria_sic-base,core_area_um2,59086.4
 fragaria_sic-base,die_area_um2,59635.6
 fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,1
-fragaria_sic-base,hold_slack_ns,0.006188
+fragaria_sic-base,hold_slack_ns,0.006241
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,69.9238
-fragaria_sic-base,setup_slack_ns,0.069712
+fragaria_sic-base,power_mw,69.7914
+fragaria_sic-base,setup_slack_ns,0.088518
 fragaria_sic-base,synth_cells,6112
 fragaria_sic-base,timed_endpoints,15451
-fragaria_sic-base,wire_length_um,118882
+fragaria_sic-base,wire_length_um,118633
 fragaria_sic-final,bench_latency_cycles,4
 fragaria_sic-final,bench_sample_cycles,36
-fragaria_sic-final,cell_area_um2,2201.61
+fragaria_sic-final,cell_area_um2,2186.8
 fragaria_sic-final,core_area_um2,59086.4
 fragaria_sic-final,die_area_um2,59635.6
 fragaria_sic-final,excepted_endpoints,0
 fragaria_sic-final,exceptions,1
-fragaria_sic-final,hold_slack_ns,0.006121
+fragaria_sic-final,hold_slack_ns,0.006124
 fragaria_sic-final,period_ns,0.9042
-fragaria_sic-final,power_mw,81.1222
-fragaria_sic-final,setup_slack_ns,0.052744
+fragaria_sic-final,power_mw,81.056
+fragaria_sic-final,setup_slack_ns,0.05701
 fragaria_sic-final,synth_cells,7695
 fragaria_sic-final,timed_endpoints,18801
-fragaria_sic-final,wire_length_um,140711
+fragaria_sic-final,wire_length_um,140622
 fragaria_sic-metal-base,bench_latency_cycles,4
 fragaria_sic-metal-base,bench_sample_cycles,36
 fragaria_sic-metal-base,cell_area_um2,1713.7
@@ -111,6 +139,34 @@ fragaria_sic-metal-final,setup_slack_ns,0.062485
 fragaria_sic-metal-final,synth_cells,7641
 fragaria_sic-metal-final,timed_endpoints,18671
 fragaria_sic-metal-final,wire_length_um,136940
+fragaria_sic_46-base,bench_latency_cycles,4
+fragaria_sic_46-base,bench_sample_cycles,24
+fragaria_sic_46-base,cell_area_um2,1742.98
+fragaria_sic_46-base,core_area_um2,59086.4
+fragaria_sic_46-base,die_area_um2,59635.6
+fragaria_sic_46-base,excepted_endpoints,0
+fragaria_sic_46-base,exceptions,1
+fragaria_sic_46-base,hold_slack_ns,0.007191
+fragaria_sic_46-base,period_ns,0.9042
+fragaria_sic_46-base,power_mw,103.894
+fragaria_sic_46-base,setup_slack_ns,0.049488
+fragaria_sic_46-base,synth_cells,6128
+fragaria_sic_46-base,timed_endpoints,15469
+fragaria_sic_46-base,wire_length_um,119262
+fragaria_sic_46-final,bench_latency_cycles,4
+fragaria_sic_46-final,bench_sample_cycles,24
+fragaria_sic_46-final,cell_area_um2,2160.16
+fragaria_sic_46-final,core_area_um2,59086.4
+fragaria_sic_46-final,die_area_um2,59635.6
+fragaria_sic_46-final,excepted_endpoints,0
+fragaria_sic_46-final,exceptions,1
+fragaria_sic_46-final,hold_slack_ns,0.006994
+fragaria_sic_46-final,period_ns,0.9042
+fragaria_sic_46-final,power_mw,118.822
+fragaria_sic_46-final,setup_slack_ns,0.059827
+fragaria_sic_46-final,synth_cells,7706
+fragaria_sic_46-final,timed_endpoints,18819
+fragaria_sic_46-final,wire_length_um,140521
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1810.69
@@ -139,3 +195,31 @@ reference_unit-final,setup_slack_ns,0.039623
 reference_unit-final,synth_cells,10444
 reference_unit-final,timed_endpoints,13390
 reference_unit-final,wire_length_um,99180.5
+reference_unit_46-base,bench_latency_cycles,4
+reference_unit_46-base,bench_sample_cycles,24
+reference_unit_46-base,cell_area_um2,1829.27
+reference_unit_46-base,core_area_um2,8987.11
+reference_unit_46-base,die_area_um2,9121.25
+reference_unit_46-base,excepted_endpoints,0
+reference_unit_46-base,exceptions,1
+reference_unit_46-base,hold_slack_ns,0.010777
+reference_unit_46-base,period_ns,0.9042
+reference_unit_46-base,power_mw,16.7571
+reference_unit_46-base,setup_slack_ns,0.040472
+reference_unit_46-base,synth_cells,9157
+reference_unit_46-base,timed_endpoints,12184
+reference_unit_46-base,wire_length_um,90368.8
+reference_unit_46-final,bench_latency_cycles,4
+reference_unit_46-final,bench_sample_cycles,24
+reference_unit_46-final,cell_area_um2,2059.59
+reference_unit_46-final,core_area_um2,8987.11
+reference_unit_46-final,die_area_um2,9121.25
+reference_unit_46-final,excepted_endpoints,0
+reference_unit_46-final,exceptions,1
+reference_unit_46-final,hold_slack_ns,0.010901
+reference_unit_46-final,period_ns,0.9042
+reference_unit_46-final,power_mw,16.9453
+reference_unit_46-final,setup_slack_ns,0.037167
+reference_unit_46-final,synth_cells,10417
+reference_unit_46-final,timed_endpoints,13390
+reference_unit_46-final,wire_length_um,100498
