@@ -80,6 +80,11 @@ at the typical corner, with each SRAM at its Liberty power plus 3 mW.
 | four-state run after reset | no unknown control output | none in 444 cycles, both revisions of both variants | record run at 67f15ad (four-state run) | met |
 
 The picture is the final revision's routed top of release 1.3 (run 123).
+The 46.08 MS/s variant's final slice of run 135, with its four banks
+stacked in the corners, is
+[runs/canceller_slice_46-final.png](runs/canceller_slice_46-final.png).
+CI, with the 46.08 MS/s variant's part running beside the rest, passed in
+16.6 minutes alone from a clean clone with an empty home folder at ca6651c.
 
 ## Open items
 
@@ -88,10 +93,6 @@ The picture is the final revision's routed top of release 1.3 (run 123).
   the release record with the worst paths of every level
   (`checks/worst_paths.py`) and the comparison of the 30.72 MS/s variant
   with release 1.3 are still to be made.
-- CI with the 46.08 MS/s variant in it has been measured only beside other
-  runs (22.7 minutes at 92444bd with the two variants one after the other);
-  it now runs the variant's part beside the rest and has not been timed
-  alone.
 - The power figures hold while the set in use stays the same from frame to
   frame. With a set switch in every frame the final slice misses its goal,
   by 1.05 mW at 30.72 MS/s and 0.82 mW at 46.08 MS/s; a switch every second
