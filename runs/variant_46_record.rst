@@ -80,6 +80,9 @@ Not checked
 
 * The release bars (``--release``) and a build from an empty folder; these
   come with the release run.
-* ``make handoff``, ``make compare-liberty`` and the integration tables of
-  either variant.
+* ``make compare-liberty`` and the integration tables of either variant.
+  ``make handoff`` ran on this build at commit 9beac2d for both variants
+  (``build/handoff`` and ``build/handoff_46``), passed its planted faults and
+  the revision comparison, and wrote every view; those views are not a
+  release's.
 * CI's time alone with the variant's part beside the rest.
