@@ -214,3 +214,10 @@ their figures in ``runs/signoff.csv`` (``variant_46_record``).
 ``reference_46`` and ``top_46`` are the 46.08 MS/s variant's
 ``reference_unit`` and ``fragaria_sic``, as ``slice_46`` is its
 ``canceller_slice``.
+
+The power-only runs of sign-off (``--only power,goals``) are not rows of
+their own: the set switch runs on release 1.3's layouts and on the
+46.08 MS/s variant's layouts (``LEVEL[_46]-set-switch-N[-final]``) are
+described in ``set_switch_power``, and the 46.08 MS/s variant's full-scale
+runs, made on the layouts of runs 134 to 139, give
+``full_scale_table-46.rst`` and are described in ``variant_46_record``.
