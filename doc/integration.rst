@@ -23,7 +23,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of every level into
-``build/handoff/base`` and ``build/handoff/final``. It reads the routed
+``build/handoff/base`` and ``build/handoff/final`` (``build/handoff_46/...``
+with ``VARIANT=46``). It reads the routed
 databases, the abstracts and the whole sign-off runs that ``make signoff``
 leaves, and runs no layout stage. It stops with a message when an input is
 missing, when an abstract was written from another database, when a sign-off
@@ -202,8 +203,8 @@ These are figures for budgeting the chip, not targets. Software that
 switches sets as the specification describes, after loading a set over many
 frames, sees the full-scale table's figures.
 
-At 46.08 MS/s (the variant's layouts of release 2.0's development build,
-the same run record) the final slice draws 27.96, 29.23, 30.52 and
+At 46.08 MS/s (on layouts whose DEFs are byte for byte release 2.0's, the
+same run record) the final slice draws 27.96, 29.23, 30.52 and
 33.07 mW without switches and with a switch every 4, 2 and 1 frames, and
 the final block 133.88, 138.97, 144.13 and 154.34 mW, against goals of
 32.25 and 156.0 mW; the base slice draws 23.31 to 28.48 mW and the base
@@ -379,8 +380,9 @@ came out lower by up to 38 ps in setup (``s_axi_arvalid``) and 34 ps in hold
 clock-to-output in the top's model at SS and FF with the routed top timed in
 the same conditions, derates included, and fails where they differ by more
 than 5 ps. ``COMPARE_LEVEL`` names a partition instead. On the layouts of
-release 1.2 (runs 106 to 111) the models of all three levels matched within
-1.4 ps at SS and 0.8 ps at FF in both revisions, as on release 1.1's. Earlier
+release 2.0 (runs 140 to 151) the models of all three levels matched within
+1.3 ps at SS and 0.8 ps at FF in both revisions of both variants, as on
+release 1.2's and 1.1's. Earlier
 runs are recorded under *Liberty comparison*.
 
 Revisions
@@ -438,6 +440,51 @@ wider channels. The chip sees the following at its pins.
   variant's own; scan patterns and timing are taken from its hand-off
   views (``make handoff VARIANT=46`` writes them into
   ``build/handoff_46``).
+
+The generated tables above are those of the 30.72 MS/s variant. The
+46.08 MS/s variant's are written by ``make integration-notes VARIANT=46``
+into ``integration_tables_46.rst`` from its own hand-off views and sign-off
+runs. Its outline, pins, supply straps and reserved bands are the same as
+the 30.72 MS/s variant's, which the footprint check holds, so only the
+following differ.
+
+Static drop and power on the bench's workload at 46.08 MS/s (generated):
+
+.. include:: integration_tables_46.rst
+   :start-after: .. drop
+   :end-before: .. end drop
+
+.. include:: integration_tables_46.rst
+   :start-after: .. power
+   :end-before: .. end power
+
+Clock insertion delays at 46.08 MS/s (generated):
+
+.. include:: integration_tables_46.rst
+   :start-after: .. clocks
+   :end-before: .. end clocks
+
+Scan chain lengths at 46.08 MS/s (generated):
+
+.. include:: integration_tables_46.rst
+   :start-after: .. scan
+   :end-before: .. end scan
+
+Port margins at 46.08 MS/s, in ps (generated):
+
+.. include:: integration_tables_46.rst
+   :start-after: .. ports
+   :end-before: .. end ports
+
+Comparison of the two revisions at 46.08 MS/s (generated):
+
+.. include:: integration_tables_46.rst
+   :start-after: .. revisions
+   :end-before: .. end revisions
+
+.. include:: integration_tables_46.rst
+   :start-after: .. made-by
+   :end-before: .. end made-by
 
 The 30.72 MS/s variant of release 2.0 has release 1.3's function, ports,
 registers and footprint. Its RTL elaborates to release 1.3's logic, and its
@@ -544,6 +591,10 @@ After a release run the tables are written again with::
    make compare-liberty REVISION=base
    make compare-liberty REVISION=final
    make integration-notes INTEGRATION_MADE_BY="runs ..."
+   make handoff VARIANT=46
+   make compare-liberty VARIANT=46 REVISION=base
+   make compare-liberty VARIANT=46 REVISION=final
+   make integration-notes VARIANT=46 INTEGRATION_MADE_BY="runs ..."
 
 ``INTEGRATION_MADE_BY`` names the runs that made the databases. A source that
 is missing stops the target, unless ``INTEGRATION_FLAGS=--allow-missing``

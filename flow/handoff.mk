@@ -206,7 +206,7 @@ compare-liberty:
 # generated tables of the integration notes; INTEGRATION_MADE_BY names the
 # runs that made the databases, and INTEGRATION_FLAGS=--allow-missing marks
 # a figure without a source instead of stopping
-INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES ?= doc/integration_tables$(VARIANT_SUFFIX).rst
 INTEGRATION_FLAGS ?=
 
 .PHONY: integration-notes
@@ -214,4 +214,4 @@ integration-notes:
 	@$(if $(INTEGRATION_MADE_BY),,echo "integration-notes: name the runs that made the databases in INTEGRATION_MADE_BY"; exit 1)
 	@python3 flow/handoff/integration_tables.py --handoff $(HANDOFF_ROOT) --source $(HANDOFF_SOURCE) --runs $(HANDOFF_RUNS) \
 	  $(foreach level,$(LEVELS),$(if $(handoff_change_$(level)),--change $(level)=$(handoff_change_$(level)))) \
-	  --made-by "$(INTEGRATION_MADE_BY)" --pending tb/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)
+	  --variant "$(VARIANT_SUFFIX)" --made-by "$(INTEGRATION_MADE_BY)" --pending tb/pending --out $(INTEGRATION_TABLES) $(INTEGRATION_FLAGS)

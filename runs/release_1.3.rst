@@ -103,5 +103,7 @@ Not checked
 
 The full-scale figures hold while the set in use stays the same; a set
 switch in every frame was not simulated (integration notes). The top's
-change scripts in metal were not run on release 1.3's top, only the
-slice's (``check-metal-ready``).
+change scripts in metal were not run on release 1.3's top, only the slice's
+(``check-metal-ready``). They were first run on a routed top with the
+partitions' views in the release 2.0 work (``check-metal-ready-top``), on
+the 30.72 MS/s variant's new top, not on release 1.3's.

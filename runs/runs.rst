@@ -141,6 +141,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 137 reference_46    final    whole, --record        13,277 2,059.6  37.2   0       10.9 0        0   variant_46_record
 138 top_46          base     whole, --record        10,511 1,743.0  49.5   0       7.2  0        0   variant_46_record
 139 top_46          final    whole, --record        13,048 2,160.2  59.8   0       7.0  0        0   variant_46_record
+140 canceller_slice base     release PASS           18,987 3,153.0  41.9   0       9.3  0        0   release_2.0
+141 canceller_slice final    release PASS           20,255 3,356.3  38.8   0       6.2  0        0   release_2.0
+142 reference_unit  base     release PASS           11,484 1,810.7  32.5   0       11.6 0        0   release_2.0
+143 reference_unit  final    release PASS           13,274 2,073.3  39.6   0       10.5 0        0   release_2.0
+144 fragaria_sic    base     release PASS           10,686 1,762.5  88.5   0       6.2  0        0   release_2.0
+145 fragaria_sic    final    release PASS           13,301 2,186.8  57.0   0       6.1  0        0   release_2.0
+146 slice_46        base     release PASS           19,943 3,271.6  33.6   0       7.2  0        0   release_2.0
+147 slice_46        final    release PASS           20,067 3,281.2  36.8   0       11.1 0        0   release_2.0
+148 reference_46    base     release PASS           11,753 1,829.3  40.5   0       10.8 0        0   release_2.0
+149 reference_46    final    release PASS           13,277 2,059.6  37.2   0       10.9 0        0   release_2.0
+150 top_46          base     release PASS           10,511 1,743.0  49.5   0       7.2  0        0   release_2.0
+151 top_46          final    release PASS           13,048 2,160.2  59.8   0       7.0  0        0   release_2.0
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -221,3 +233,8 @@ their own: the set switch runs on release 1.3's layouts and on the
 described in ``set_switch_power``, and the 46.08 MS/s variant's full-scale
 runs, made on the layouts of runs 134 to 139, give
 ``full_scale_table-46.rst`` and are described in ``variant_46_record``.
+
+Runs 140 to 151 are the whole runs of the release run of release 2.0, one
+``make signoff`` of 23090ec from a clean checkout with ``--release`` that
+built both variants (``release_2.0``); every figure equals that of runs 128
+to 139, and every layout's DEF that of the build they were recorded on.
