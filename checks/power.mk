@@ -26,9 +26,9 @@ power-breakdown:
 	@[ "$(POWER_NETLIST)" = build ] || [ "$(POWER_NETLIST)" = run ] || { echo "POWER_NETLIST must be build or run"; exit 1; }
 	@( names=(); compare_names=(); \
 	  for level in $(LEVELS); do \
-	    names+=($$($(power_run_name) $(POWER_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
+	    names+=($$($(power_run_name) $(POWER_RUNS)/$${level}$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
 	    if [ -n "$(POWER_COMPARE_RUNS)" ]; then \
-	      compare_names+=($$($(power_run_name) $(POWER_COMPARE_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
+	      compare_names+=($$($(power_run_name) $(POWER_COMPARE_RUNS)/$${level}$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX))) || exit 1; \
 	    fi; \
 	  done; \
 	  commit="commit $$(git rev-parse --short HEAD)"; \
@@ -40,8 +40,8 @@ power-breakdown:
 	  fi; echo; \
 	  for level in $(LEVELS); do \
 	    echo "$$level"; echo "$$level" | tr '[:print:]' '~'; echo; \
-	    run=$(POWER_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX); \
-	    netlist=$(POWER_BUILD)/$$level$(BUILD_SUFFIX)/final.v; \
+	    run=$(POWER_RUNS)/$${level}$(VARIANT_SUFFIX)$(POWER_RUNS_SUFFIX)$(REVISION_SUFFIX); \
+	    netlist=$(POWER_BUILD)/$${level}$(BUILD_SUFFIX)/final.v; \
 	    [ $(POWER_NETLIST) = run ] && netlist=$$run/layout/final.v; \
 	    options=(); \
 	    if [ $$level = fragaria_sic ]; then \
@@ -53,7 +53,7 @@ power-breakdown:
 	        --compare-partition-run "u_reference=$(POWER_COMPARE_RUNS)/reference_unit$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)"); \
 	    fi; \
 	    [ -n "$(POWER_COMPARE_RUNS)" ] && options+=(--label "$(POWER_LABEL)" \
-	      --compare-run "$(POWER_COMPARE_LABEL)=$(POWER_COMPARE_RUNS)/$$level$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)"); \
+	      --compare-run "$(POWER_COMPARE_LABEL)=$(POWER_COMPARE_RUNS)/$${level}$(VARIANT_SUFFIX)$(POWER_COMPARE_SUFFIX)$(REVISION_SUFFIX)"); \
 	    [ -n "$(POWER_BUFFERS)" ] && options+=(--buffers); \
 	    python3 checks/power_breakdown.py $$level $$run $$netlist "$${options[@]}" || exit 1; echo; \
 	  done ) > $(POWER_TABLES).new || { cat $(POWER_TABLES).new; rm -f $(POWER_TABLES).new; exit 1; }
