@@ -278,3 +278,40 @@ Final revision, release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. include:: power_tables_1.3-full_scale-final.rst
+
+Release 2.0 at 46.08 MS/s
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's release run measured the 46.08 MS/s variant on the bench's
+workload (runs 146 to 151) and on the full-scale bench (runs
+``LEVEL_46-full-scale``), both at 24 cycles a frame. Its 30.72 MS/s variant
+has release 1.3's partitions, whose tables are above. At full scale the
+final slice draws 27.96 mW against 17.37 mW at 30.72 MS/s. The four SRAMs
+take 16.35 mW, of which 12 mW are the limits' fixed 3 mW a SRAM, so their
+own share grows from 3.11 to 4.35 mW (1.40 times). Combinational logic grows
+from 4.52 to 6.69 mW (1.48 times), close to the ratio of the sample rates,
+because the datapath switches once a sample. Registers (3.37 mW) and the
+clock network (1.54 mW) grow by 1.32 and 1.31 times only, since the clock
+runs at the same frequency in both variants and only the data part of their
+power follows the sample rate. The reference unit changes little (17.39 mW
+against 16.21), because its SRAMs' fixed share dominates.
+
+Base revision, 46.08 MS/s, bench's workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_2.0-46-base.rst
+
+Final revision, 46.08 MS/s, bench's workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_2.0-46-final.rst
+
+Base revision, 46.08 MS/s, full scale
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_2.0-46-full_scale-base.rst
+
+Final revision, 46.08 MS/s, full scale
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. include:: power_tables_2.0-46-full_scale-final.rst
