@@ -175,6 +175,13 @@ clock-to-output between the model and the routed level, against a limit of
 5 ps. ``make integration-notes`` (with ``VARIANT=46`` for the variant's
 tables) regenerated the tables of the integration notes from the same runs.
 
+``make power-breakdown VARIANT=46`` gave the 46.08 MS/s variant's
+breakdown by kind and by unit from the same runs, on both workloads
+(``power_breakdown``, Release 2.0 at 46.08 MS/s). It first stopped at an
+empty run folder, because its recipe let the shell read ``$level_46`` as one
+unset variable; the recipe was mended after the release commit and touches
+no layout or sign-off input.
+
 Worst paths
 -----------
 

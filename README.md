@@ -114,8 +114,10 @@ with the release bars (`make signoff: 128 passed, 0 failed`, runs 140 to
 151), `make handoff` and `make compare-liberty` of both variants (every
 model within 1.3 ps of its routed level at SS and 0.8 ps at FF), the
 integration tables of both variants (`make integration-notes` with and
-without `VARIANT=46`), and the release record with the worst path of every
-run and the 30.72 MS/s variant beside release 1.3.
+without `VARIANT=46`), the release record with the worst path of every
+run and the 30.72 MS/s variant beside release 1.3, and the 46.08 MS/s
+variant's power breakdown by kind and unit on both workloads
+([runs/power_breakdown.rst](runs/power_breakdown.rst)).
 
 ## Building
 
