@@ -9,7 +9,8 @@ registers and footprint are release 1.3's. Both variants share release
 1.3's outlines, pins, pin order, channels and power grid; only the slices'
 SRAMs stand differently in the 46.08 MS/s variant. Later commits change the
 documents, the run records, the pictures, the generated integration tables
-and their generator, and no input of a layout stage or of a sign-off run.
+and their generator and the power breakdown's recipe, and no input of a
+layout stage or of a sign-off run.
 
 Sign-off run
 ------------
