@@ -198,5 +198,7 @@ Not checked
   the release run.
 * The SRAMs are typical-only views and have no layout in the kit, so every
   SRAM figure is an estimate and DRC and LVS stop at their abstracts.
-* CI was not run on the release commit alone; it last passed alone at
-  ca6651c, whose CI inputs 23090ec keeps but for documents and run records.
+* CI was not run on the release commit itself. It passed at ca6651c
+  (16.6 minutes alone), whose CI inputs 23090ec keeps but for documents and
+  run records, and at df76653, the commit that declares the release
+  (14.7 minutes).

@@ -79,7 +79,8 @@ final slice, with its four banks stacked in the corners (run 135, the same
 layout as run 147), is
 [runs/canceller_slice_46-final.png](runs/canceller_slice_46-final.png).
 CI, with the 46.08 MS/s variant's part running beside the rest, passed in
-16.6 minutes alone from a clean clone with an empty home folder at ca6651c.
+14.7 minutes from a clean clone of df76653 with an empty home folder, with
+nothing else running but a few minutes of power tables.
 
 ## Open items
 
