@@ -40,8 +40,11 @@ $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2)).sig
 	  tb/fragaria_dut.svh $(RTL_COMMON) $(fragaria_sic_RTL) $(call full_scale_partition_reports,$(1),$(2)) \
 	  $(wildcard build/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2))/final.def),$($(1)_FULL_SCALE_FLAGS))
 
+# a configuration of the checkout counts by its content, in the signature,
+# so that a new checkout of an old build redoes no run; the top's, written
+# into the build, counts by its date
 $(call full_scale_run,$(1),$(2))/report.json: $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2)).sig \
-  $(call full_scale_config,$(1),$(2)) | $(BENCH_SOURCES)
+  $(filter $(FULL_SCALE_OUT)/%,$(call full_scale_config,$(1),$(2))) | $(BENCH_SOURCES)
 	@mkdir -p $(FULL_SCALE_OUT)/logs
 	@echo "full-scale power of $(1)$(VARIANT_SUFFIX) ($(2))"
 	@flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(call full_scale_config,$(1),$(2)) -D revision=$(2) $(call full_scale_partition_runs,$(1),$(2)) \
