@@ -35,7 +35,7 @@ check-full-scale-designs:
 # A goal that fails still leaves the report, which the top and the table read
 define full_scale_rules
 $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2)).sig: $(call full_scale_partition_reports,$(1),$(2)) FORCE
-	@$$(call signature,signoff/$(1)$(VARIANT_SUFFIX)-full-scale.toml signoff/$(1)$(VARIANT_SUFFIX).limits.toml $(wildcard signoff/common/$(1).toml) \
+	@$$(call signature,signoff/$(1)$(VARIANT_SUFFIX)-full-scale.toml signoff/$(1)$(VARIANT_SUFFIX).limits.toml $(wildcard signoff/common/$(1).toml signoff/common/sram_*.toml) \
 	  signoff/revisions/$(2).toml designs/$(1)$(VARIANT_SUFFIX)-full-scale$(call full_scale_suffix,$(2)).json tb/full_scale_tb.sv \
 	  tb/fragaria_dut.svh $(RTL_COMMON) $(fragaria_sic_RTL) $(call full_scale_partition_reports,$(1),$(2)) \
 	  $(wildcard build/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2))/final.def),$($(1)_FULL_SCALE_FLAGS))
@@ -129,7 +129,7 @@ set_switch_partition_runs = $(if $(filter fragaria_sic,$(1)),\
 # one run of a level, revision and rate: $(call set_switch_rules,LEVEL,REVISION,RATE)
 define set_switch_rules
 $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)-set-switch-$(3)$(call full_scale_suffix,$(2)).sig: $(call set_switch_partition_reports,$(1),$(2),$(3)) FORCE
-	@$$(call signature,signoff/$(1)$(VARIANT_SUFFIX)-set-switch.toml signoff/$(1)$(VARIANT_SUFFIX).limits.toml $(wildcard signoff/common/$(1).toml) \
+	@$$(call signature,signoff/$(1)$(VARIANT_SUFFIX)-set-switch.toml signoff/$(1)$(VARIANT_SUFFIX).limits.toml $(wildcard signoff/common/$(1).toml signoff/common/sram_*.toml) \
 	  signoff/revisions/$(2).toml designs/$(1)$(VARIANT_SUFFIX)-set-switch$(call full_scale_suffix,$(2)).json tb/full_scale_tb.sv \
 	  tb/fragaria_dut.svh $(RTL_COMMON) $(fragaria_sic_RTL) $(call set_switch_partition_reports,$(1),$(2),$(3)) \
 	  $(wildcard build/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2))/final.def),$($(1)_FULL_SCALE_FLAGS))
