@@ -9,7 +9,8 @@ registers and footprint are release 1.3's. Both variants share release
 1.3's outlines, pins, pin order, channels and power grid; only the slices'
 SRAMs stand differently in the 46.08 MS/s variant. Later commits change the
 documents, the run records, the pictures, the generated integration tables
-and their generator and the power breakdown's recipe, and no input of a
+and their generator, the power breakdown's recipe, and when the full-scale
+runs are redone and what their table's header names, and no input of a
 layout stage or of a sign-off run.
 
 Sign-off run
@@ -182,6 +183,15 @@ breakdown by kind and by unit from the same runs, on both workloads
 empty run folder, because its recipe let the shell read ``$level_46`` as one
 unset variable; the recipe was mended after the release commit and touches
 no layout or sign-off input.
+
+After the release, ``make full-scale-table`` in a new clone of a later
+commit, pointed at the release build, redid the full-scale runs of the
+30.72 MS/s variant and of the 46.08 MS/s slice there (20:42 to 21:07),
+because a partition's configuration counted by its date; it was stopped in
+the reference unit's run, which was then run again from the release
+checkout. Every figure came out as in the release run (for example
+17.37 mW for the final slice and 17.08 mW for the 46.08 MS/s base reference
+unit). The rule now counts the configuration by its content (00a2437).
 
 Worst paths
 -----------
