@@ -135,7 +135,7 @@ $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)-set-switch-$(3)$(call full_scale_
 	  $(wildcard build/$(1)$(VARIANT_SUFFIX)$(call full_scale_suffix,$(2))/final.def),$($(1)_FULL_SCALE_FLAGS))
 
 $(call set_switch_run,$(1),$(2),$(3))/report.json: $(FULL_SCALE_OUT)/stamps/$(1)$(VARIANT_SUFFIX)-set-switch-$(3)$(call full_scale_suffix,$(2)).sig \
-  $(call set_switch_config,$(1),$(2),$(3)) | $(BENCH_SOURCES)
+  $(filter $(FULL_SCALE_OUT)/%,$(call set_switch_config,$(1),$(2),$(3))) | $(BENCH_SOURCES)
 	@mkdir -p $(FULL_SCALE_OUT)/logs
 	@echo "power of $(1)$(VARIANT_SUFFIX) ($(2)) with a set switch every $(3) frames"
 	@flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(call set_switch_config,$(1),$(2),$(3)) -D revision=$(2) -D rate=$(3) \
