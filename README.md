@@ -118,7 +118,9 @@ integration tables of both variants (`make integration-notes` with and
 without `VARIANT=46`), the release record with the worst path of every
 run and the 30.72 MS/s variant beside release 1.3, and the 46.08 MS/s
 variant's power breakdown by kind and unit on both workloads
-([runs/power_breakdown.rst](runs/power_breakdown.rst)).
+([runs/power_breakdown.rst](runs/power_breakdown.rst)). A new checkout of an
+existing build no longer redoes the full-scale and set-switch power runs,
+whose partition configurations now count by their content.
 
 ## Building
 
