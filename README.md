@@ -79,8 +79,9 @@ final slice, with its four banks stacked in the corners (run 135, the same
 layout as run 147), is
 [runs/canceller_slice_46-final.png](runs/canceller_slice_46-final.png).
 CI, with the 46.08 MS/s variant's part running beside the rest, passed in
-14.7 minutes from a clean clone of df76653 with an empty home folder, with
-nothing else running but a few minutes of power tables.
+14.7 minutes from a clean clone of df76653 with an empty home folder, and
+in 16.4 minutes at 1453aea; the commits after it change the set-switch
+runs' rule and documents, which CI does not run.
 
 ## Open items
 
