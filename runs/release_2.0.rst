@@ -33,9 +33,9 @@ items that compare the two revisions of a variant and the planted faults.
 Every whole run applied the release bars, under which nothing may be open
 (``tb/pending`` is empty), and compared its figures with
 ``runs/signoff.csv``, which runs 128 to 139 had recorded at commit 67f15ad.
-Every layout came out byte for byte as in the build of that record (the
-final DEFs of both variants compared), so every figure below equals the
-record's.
+Every level's final DEF, all twelve, came out byte for byte as in the
+development build whose copy the record run used, so every figure below
+equals the record's.
 
 Setup is the worst slack at SS and hold the worst at FF over both modes, in
 ps. Power is in mW at the typical corner with each SRAM at its Liberty

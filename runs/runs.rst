@@ -237,4 +237,5 @@ runs, made on the layouts of runs 134 to 139, give
 Runs 140 to 151 are the whole runs of the release run of release 2.0, one
 ``make signoff`` of 23090ec from a clean checkout with ``--release`` that
 built both variants (``release_2.0``); every figure equals that of runs 128
-to 139, and every layout's DEF that of the build they were recorded on.
+to 139, and each of the twelve final DEFs that of the development build
+whose copy they were recorded on.
