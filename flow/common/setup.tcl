@@ -61,8 +61,9 @@ proc read_stage {odb} {
   }
 }
 
-# the constraints hold scan_en constant in every mode, which leaves the
-# slews of its tree unjudged; slew and load repairs take it as a plain net
+# the functional constraints, which the layout is timed with, hold scan_en
+# constant and leave the slews of its tree unjudged; slew and load repairs
+# take it as a plain net
 proc repair_limits {args} {
   unset_case_analysis [get_ports scan_en]
   repair_design {*}$args

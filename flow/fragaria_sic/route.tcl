@@ -6,8 +6,9 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack groute_first
 
-# repair on the global routes; scan_en is held by case analysis in both
-# modes, which hides its slew from the repair, and sign-off measures it
+# repair on the global routes; the functional constraints hold scan_en by
+# case analysis, which hides its slew from the repair, so the slew repair
+# takes it as a plain net
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
