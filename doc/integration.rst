@@ -235,7 +235,10 @@ partitions' from their own clock pins.
    :end-before: .. end clocks
 
 In shift mode the chip's clock controller sends the scan clock of 10 ns to
-both clock ports. ``scan_en`` is then driven by the tester (see `Scan`_).
+both clock ports, over the same nets and with the same skew limit of 20 ps.
+The shift constraints name it ``scan_clk`` at ``core_clk`` and
+``scan_axi_clk`` at ``axi_clk``. ``scan_en`` is then driven by the tester
+(see `Scan`_).
 
 Resets
 ------
@@ -280,7 +283,7 @@ SRAM chip enables is timed, and so are the other paths into the chip
 enables, which a constant ``scan_en`` would block. The tester must drive
 ``scan_en`` at the macro's port within the following window, counted from
 each rising edge of the scan clock at the mean clock arrival of the macro's
-registers. The delivered ``fragaria_sic.shift.sdc`` holds the same budget.
+``scan_clk`` registers. The delivered ``fragaria_sic.shift.sdc`` holds the same budget.
 
 =============== ========== ================== =================
 port            clock      latest change      earliest change
@@ -336,7 +339,8 @@ a budget moves by a few picoseconds (3.4 ps on the worst setup path of
 run 73). Minimum delays are 0. In
 functional mode the scan ports carry no data and are timed at a third of
 their clock's cycle. In shift mode every port is timed against the scan clock
-with the budget given for ``scan_en`` under `Scan`_.
+at its own clock port, ``scan_axi_clk`` for the AXI ports, ``axi_rst_n`` and
+chain 23, with the budget given for ``scan_en`` under `Scan`_.
 
 .. include:: integration_tables.rst
    :start-after: .. drivers

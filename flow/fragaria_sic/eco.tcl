@@ -23,16 +23,18 @@ set hold_margin 8
 # slices' gated coefficient slots put about 30 ps ahead of the top's own at
 # FF. Each margin is the largest gap over the class's ports between the hold
 # slack read here and flat timing's on release 1.3's final layouts, less the
-# hold margin, plus 5 ps.
+# hold margin, plus 5 ps. The AXI side's inputs count in shift mode from
+# scan_axi_clk, whose registers are axi_clk's, so they take the functional
+# margins there too.
 set input_margins {
   tx_ref_*                                                     core_clk 18 24
   rx_in_*                                                      core_clk 18 25
   coef_*                                                       core_clk 24 31
   core_rst_n                                                   core_clk 22 28
   {scan_in[?] scan_in[1?] scan_in[20] scan_in[21] scan_in[22]} core_clk 20 27
-  s_axi_*                                                      axi_clk  0  27
-  axi_rst_n                                                    axi_clk  1  28
-  scan_in[23]                                                  axi_clk  0  26
+  s_axi_*                                                      axi_clk  0  0
+  axi_rst_n                                                    axi_clk  1  1
+  scan_in[23]                                                  axi_clk  0  0
 }
 
 set references [dict create core_clk [at_mean_arrival core_clk] axi_clk [at_mean_arrival axi_clk]]
@@ -43,15 +45,16 @@ foreach {patterns clock functional shift} $input_margins {
 }
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 
-# shift mode times every input from the mean arrival of every register, so
-# its hold is repaired as well; the shift constraints are read over the
-# functional ones, whose case analysis on scan_en stays (its tree here meets
-# hold with room), until the functional ones are read again
+# shift mode times the core's inputs from the mean arrival of every
+# scan_clk register, partitions included, and the AXI side's from
+# scan_axi_clk's, so its hold is repaired as well; the shift constraints are
+# read over the functional ones, whose case analysis on scan_en stays (its
+# tree here meets hold with room), until the functional ones are read again
 read_sdc constraints/$design.shift.sdc
-set reference [at_mean_arrival scan_clk]
+set references [dict create core_clk [at_mean_arrival scan_clk] axi_clk [at_mean_arrival scan_axi_clk]]
 foreach {patterns clock functional shift} $input_margins {
   if {$shift > 0} {
-    set_input_delay {*}$reference -min -$shift [get_ports -filter "direction == input" $patterns]
+    set_input_delay {*}[dict get $references $clock] -min -$shift [get_ports -filter "direction == input" $patterns]
   }
 }
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)

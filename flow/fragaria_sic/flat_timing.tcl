@@ -50,13 +50,13 @@ if {![regexp {\nset input_margins \{\n(.*?)\n\}\n} $eco_text -> margin_table] ||
   lappend margin_errors "the top's ECO holds no table of input margins"
 } else {
   set references [dict create]
-  foreach {clock variable} {core_clk core axi_clk axi scan_clk scan} {
+  foreach {clock variable} {core_clk core axi_clk axi scan_clk scan scan_axi_clk scan_axi} {
     if {[info exists ::$variable]} {
       dict set references $clock [set ::$variable]
     }
   }
   foreach {patterns functional_clock functional shift} $margin_table {
-    set clock [expr {$mode eq "func" ? $functional_clock : "scan_clk"}]
+    set clock [expr {$mode eq "func" ? $functional_clock : [dict get {core_clk scan_clk axi_clk scan_axi_clk} $functional_clock]}]
     set taken [expr {$mode eq "func" ? $functional : $shift}]
     set ports [get_ports -filter "direction == input" $patterns]
     if {![string is double -strict $taken] || [llength $ports] == 0} {
