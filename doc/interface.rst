@@ -73,6 +73,19 @@ Register writes
    The frames whose TX strobe is in cycle h - 66 (46.08 MS/s: h - 56) or
    later therefore use the new value.
 
+   ``ENABLE`` is also sampled without a frame, in every cycle c in which it
+   is 0 and no sample was taken in cycles c - 71 to c - 1 (46.08 MS/s:
+   c - 47 to c - 1). A sample of 0 in cycle c, with or without a frame,
+   writes zero into the estimate registers, and the RX samples from cycle
+   c + 4 on pass unchanged until a frame's sample of 1. While accepted TX
+   strobes come at most 72 cycles apart (46.08 MS/s: 48), every sample is a
+   frame's and the timing above holds. With TX strobes stopped, the last
+   accepted in cycle t, a write of 0 whose handshake is in cycle h passes
+   RX unchanged from cycle h + 6 or t + 144 (46.08 MS/s: t + 110), whichever
+   is later. Before the first accepted frame after a core reset the
+   estimates are zero, and the cycles of the samples without a frame are
+   not given.
+
 Coefficient writes
    A word is taken in the cycle a of its handshake (``coef_valid`` and
    ``coef_ready`` both 1). The words then have their turns one at a time, in
@@ -147,14 +160,18 @@ Set requests
    takes effect at the first staging start S, in cycle h + 2 or later, at
    which none of the words that it noted is pending. That frame is the first
    to read the new set, and ``SET_IN_USE`` and ``SWITCH_PENDING`` change in
-   cycle S + 1. A later request replaces a pending one from its own cycle
-   h + 2, so a staging start in its cycle h + 1 can still take the earlier
-   request.
+   cycle S + 1. A write whose cycle h + 1 finds ``SWITCH_PENDING`` 1 and
+   ``SET_SELECT`` already equal to the value written changes nothing: the pending
+   request keeps its noted words and its handshake, also when a staging
+   start in cycle h + 1 takes it, so a repeated write never postpones a
+   switch. Every other write is a new request. It replaces a pending one
+   from its own cycle h + 2, so a staging start in its cycle h + 1 can
+   still take the earlier request.
 
    ``SET_IN_USE`` is 0 after a core reset. A write of the set already in use
    to ``SET_SELECT`` is a request like any other: it replaces a pending
-   request and sets ``SWITCH_PENDING`` until its staging start, and
-   ``SET_IN_USE`` does not change.
+   request for another set and sets ``SWITCH_PENDING`` until its staging
+   start, and ``SET_IN_USE`` does not change.
 
 Status reads
    A ``STATUS`` read whose handshake is in cycle h returns the fields as

@@ -178,7 +178,9 @@ Products and sum
 Subtraction
    ``rx_out = sym12(rx_in - est)`` for I and Q. While ``ENABLE`` is 0 the
    estimate register is written with zero, so RX passes unchanged except
-   that an RX in of -2048 leaves as -2047. Release 1.1 used ``sat12`` here,
+   that an RX in of -2048 leaves as -2047. The write comes with each
+   frame's load and, once TX frames stop, without a frame, within a bound
+   that the interface description gives under Register writes. Release 1.1 used ``sat12`` here,
    so -2048 could leave; that value has no 12-bit negation, and a following
    stage that conjugates or negates a sample turns it into itself. The slice
    still subtracts and saturates with ``sat12``, and the RX out register
@@ -285,7 +287,9 @@ Coefficient sets
    coefficient writes accepted at the ``coef`` port before it and not yet
    written or dropped. The switch takes effect at the first staging start at
    which all of those are done, in all slices at once, because the set travels
-   with the operands. A later request replaces a pending one.
+   with the operands. A later request replaces a pending one, except that
+   a write of the set that the pending request names leaves that request
+   as it is.
 
    The router drops a coefficient write, and sets the sticky
    ``WRITE_DROPPED`` bit, when its set is ``SET_IN_USE``, or the requested set
@@ -315,13 +319,14 @@ Coefficient sets
 Clocks and resets
 -----------------
 
-=========== ===================== ============ ==========================================
-clock       port                  period       note
-=========== ===================== ============ ==========================================
-core_clk    ``core_clk``          904.2 ps     every partition has only this clock
-axi_clk     ``axi_clk``           1,808.4 ps   core divided by 2, rising edges coincident
-scan_clk    both clock ports      10 ns        shift mode only
-=========== ===================== ============ ==========================================
+============ ===================== ============ ==========================================
+clock        port                  period       note
+============ ===================== ============ ==========================================
+core_clk     ``core_clk``          904.2 ps     every partition has only this clock
+axi_clk      ``axi_clk``           1,808.4 ps   core divided by 2, rising edges coincident
+scan_clk     ``core_clk``          10 ns        shift mode only
+scan_axi_clk ``axi_clk``           10 ns        shift mode only, scan_clk at the second port
+============ ===================== ============ ==========================================
 
 No clock is asynchronous to another. Paths between ``axi_clk`` and
 ``core_clk`` are timed as synchronous paths. The AXI slave is the only logic
@@ -330,7 +335,10 @@ on ``axi_clk``.
 The chip must bring ``core_clk`` and ``axi_clk`` to their ports with at most
 20 ps of skew between them, because the two ports are fed on separate nets.
 Paths between the two clocks carry this skew on top of the uncertainty, so
-their setup uncertainty is 47 ps and their hold uncertainty 28 ps. Inside the
+their setup uncertainty is 47 ps and their hold uncertainty 28 ps. In shift
+mode the scan clock reaches the block over the same two nets, so its copy
+at ``axi_clk`` is a clock of its own, ``scan_axi_clk``, and paths between
+the two carry the same skew. Inside the
 block the ``axi_clk`` tree is balanced against the ``core_clk`` registers that
 exchange data with the AXI slave.
 

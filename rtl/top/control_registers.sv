@@ -39,6 +39,7 @@ module control_registers
   logic        take_local;
   logic        take_bus;
   logic        local_write;
+  logic        switch_repeat;
   logic        bus_busy;
   logic        bus_discard;
   logic        bus_done;
@@ -52,7 +53,10 @@ module control_registers
   assign take_local = take & (request_address[9:6] == 4'd0);
   assign take_bus = take & (request_address[9:6] != 4'd0);
   assign local_write = take_local & request_write;
-  assign switch_request = local_write & (request_address[1:0] == SET_SELECT);
+  // a write of the set that the pending request names leaves that request,
+  // its noted words and its drop rule as they are
+  assign switch_repeat = switch_pending & (request_wdata[2:0] == set_select);
+  assign switch_request = local_write & (request_address[1:0] == SET_SELECT) & ~switch_repeat;
 
   // local registers
   always_ff @(posedge clk) begin

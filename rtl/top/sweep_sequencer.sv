@@ -217,7 +217,26 @@ module sweep_sequencer
     assign commit_due[slot] = active & (count == 7'd0);
   end
 
-  assign commit = |commit_due;
+  // with ENABLE 0 and no frame's commit for QUIET_CYCLES cycles, a commit of
+  // its own clears the estimates, so that cancellation also stops while TX
+  // frames are stopped; a frame that comes within that distance of the last
+  // one commits first and keeps the frame timing of ENABLE
+  localparam int QUIET_CYCLES = 2 * FRAME_CYCLES - 1;
+
+  logic [6:0] quiet_count;
+  logic       quiet_commit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || commit) begin
+      quiet_count <= 7'd0;
+    end else if (quiet_count != 7'(QUIET_CYCLES)) begin
+      quiet_count <= quiet_count + 7'd1;
+    end
+  end
+
+  assign quiet_commit = ~enable & (quiet_count == 7'(QUIET_CYCLES));
+
+  assign commit = |commit_due | quiet_commit;
   assign commit_enable = enable;
 
 endmodule

@@ -21,11 +21,13 @@ module top_units_tb;
 `ifdef FRAGARIA_46
   localparam int SPEC_FRAME_CYCLES = 24;
   localparam int SPEC_ESTIMATE_DELAY = 62;
+  localparam int SPEC_SAMPLE_SPACING = 48;
   localparam int SAMPLE_RATE = 1;
   localparam bit PAIR_READS = 1'b1;
 `else
   localparam int SPEC_FRAME_CYCLES = 36;
   localparam int SPEC_ESTIMATE_DELAY = 72;
+  localparam int SPEC_SAMPLE_SPACING = 72;
   localparam int SAMPLE_RATE = 0;
   localparam bit PAIR_READS = 1'b0;
 `endif
@@ -58,12 +60,17 @@ module top_units_tb;
   localparam int SPEC_OPERAND_LAG = 2;
   localparam int SPEC_DATA_DELAY = 2;
   localparam int ENABLE_SAMPLE = SPEC_ESTIMATE_DELAY - 4;
+  localparam int COMMIT_LAG = SPEC_ESTIMATE_DELAY - 1 - ENABLE_SAMPLE;
   localparam int SHIFT_CYCLE = SPEC_FRAME_CYCLES + STAGING_START - SHIFT_LEAD;
 
   // a switch's staging start is SPEC_FRAME_CYCLES + STAGING_START after the strobe of the frame whose
   // sweep still runs; the offsets run three cycles past that sweep's waits
   localparam int WAIT_OFFSETS = (WAIT_LAST + 3 - SPEC_FRAME_CYCLES - STAGING_START > 3)
                                 ? WAIT_LAST + 3 - SPEC_FRAME_CYCLES - STAGING_START : 3;
+
+  // SET_SELECT repeats 6 cycles after a strobe, so that a word noted by the request is still
+  // pending at the next staging start in each variant and revision
+  localparam int REPEAT_OFFSET = 6;
 
   // read-only fields of STATUS: METAL_REVISION, 1 since the first metal-only change, and SAMPLE_RATE
   localparam logic [31:0] STATUS_FIXED = {14'd0, 2'(SAMPLE_RATE), 4'd1, 12'd0};
@@ -468,6 +475,8 @@ module top_units_tb;
   bit          model_dropped;
   int          model_enable;
   int          enable_history [int];
+  int          model_select;
+  int          repeats_kept;
   logic [31:0] status_history [int];
   logic [ENTRIES*COMPLEX_BITS-1:0] previous_window;
   bit          previous_reset_n;
@@ -483,6 +492,16 @@ module top_units_tb;
   int          enable_just_in_time;
   int          enable_just_late;
 
+  // ENABLE samples without a frame
+  bit          strobe_seen [int];
+  bit          unframed_due [int];
+  bit          untimed_at [int];
+  bit          samples_untimed;
+  int          last_sample;
+  int          unframed_commits;
+  int          untimed_commits;
+  logic        commit_seen [int];
+
   // register writes by their handshake cycle, and the reads still to be answered
   int          control_at [int];
   int          request_at [int];
@@ -490,9 +509,13 @@ module top_units_tb;
   bit          read_is_status [$];
   int          read_handshake [$];
   int          last_request_handshake;
+  int          last_write_handshake;
   int          status_checks;
 
   always @(posedge axi_clk) begin
+    if (axi_rst_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) begin
+      last_write_handshake = cycle;
+    end
     if (axi_rst_n && s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && s_axi_wstrb == 4'hF) begin
       if (s_axi_awaddr == CONTROL) begin
         control_at[cycle] = int'(s_axi_wdata[0]);
@@ -553,6 +576,10 @@ module top_units_tb;
     bit          pending;
     bit          noted_pending;
     bit          switch_now;
+    bit          pending_before;
+    int          previous_turn;
+    int          previous_turn_id;
+    bit          previous_written;
     int          t;
 
     c = cycle;
@@ -579,15 +606,39 @@ module top_units_tb;
       model_set_in_use = 0;
       model_pending = 1'b0;
       model_dropped = 1'b0;
+      model_select = 0;
       noted_last = -1;
     end
+
+    // ENABLE samples: a frame's, and one without a frame where ENABLE is 0 and no sample came in
+    // the last SPEC_SAMPLE_SPACING - 1 cycles; their cycles are not given until a frame's sample
+    // after a core reset
+    if (!core_rst_n) begin
+      samples_untimed = 1'b1;
+      strobe_seen.delete();
+      unframed_due.delete();
+    end else if (strobe_seen.exists(c - ENABLE_SAMPLE)) begin
+      samples_untimed = 1'b0;
+      last_sample = c;
+    end else if (!samples_untimed && enable_history[c] == 0 && c - last_sample >= SPEC_SAMPLE_SPACING) begin
+      unframed_due[c + COMMIT_LAG] = 1'b1;
+      last_sample = c;
+    end
+    untimed_at[c] = samples_untimed;
+    if (op_commit && top_reset_n) begin
+      commit_seen[c] = op_enable;
+    end
+
     check(model_on || !request_at.exists(c - 1), "the bench wrote SET_SELECT while the model is off");
     check(model_on || !(coef_valid && coef_ready), "the bench offered a coefficient word while the model is off");
 
     dropped = 1'b0;
     written = 1'b0;
     if (model_on) begin
-      // the turn of cycle c
+      // the turn of cycle c; a word written in the turn before is still pending in cycle c
+      previous_turn = last_turn;
+      previous_turn_id = last_turn_id;
+      previous_written = last_written;
       if (word_queue.size() > 0 && word_queue[0].taken + 2 <= c) begin
         head = word_queue[0];
         set = int'(head.word[55:53]);
@@ -623,13 +674,18 @@ module top_units_tb;
           noted_pending |= (word_queue[k].id <= noted_last);
         end
       end
-      if (last_turn == c || (last_turn == c - 1 && last_written)) begin
+      if (last_turn == c) begin
         pending = 1'b1;
         noted_pending |= (last_turn_id <= noted_last);
+      end
+      if (previous_turn == c - 1 && previous_written) begin
+        pending = 1'b1;
+        noted_pending |= (previous_turn_id <= noted_last);
       end
       status_history[c] = STATUS_FIXED | {23'd0, model_dropped, 2'd0, pending, model_pending, 1'b0, 3'(model_set_in_use)};
 
       // a staging start takes a pending switch once none of its noted words is pending
+      pending_before = model_pending;
       switch_now = 1'b0;
       if (staging_due.exists(c)) begin
         frame = staging_due[c];
@@ -643,11 +699,17 @@ module top_units_tb;
         model_pending = 1'b0;
         switches++;
       end
+      // a write of the pending request's set leaves that request as it is
       if (request_at.exists(c - 1)) begin
-        model_pending = 1'b1;
-        model_requested = request_at[c - 1];
-        request_handshake = c - 1;
-        noted_last = words_taken - 1;
+        if (pending_before && model_select == request_at[c - 1]) begin
+          repeats_kept++;
+        end else begin
+          model_pending = 1'b1;
+          model_requested = request_at[c - 1];
+          request_handshake = c - 1;
+          noted_last = words_taken - 1;
+        end
+        model_select = request_at[c - 1];
       end
 
       // a word taken in cycle c
@@ -693,8 +755,18 @@ module top_units_tb;
                         op_enable, t, enable_history[t + ENABLE_SAMPLE], t + ENABLE_SAMPLE));
         enable_just_in_time += int'(control_at.exists(t + ENABLE_SAMPLE - 2) && enable_history[t + ENABLE_SAMPLE] != enable_history[t + ENABLE_SAMPLE - 1]);
         enable_just_late += int'(control_at.exists(t + ENABLE_SAMPLE - 1) && enable_history[t + ENABLE_SAMPLE + 1] != enable_history[t + ENABLE_SAMPLE]);
+      end else if (unframed_due.exists(c)) begin
+        check(op_commit && !op_enable,
+              $sformatf("op_commit %b op_enable %b, expected the sample without a frame of ENABLE 0 in cycle %0d", op_commit, op_enable,
+                        c - COMMIT_LAG));
+        unframed_commits++;
+      end else if (op_commit && untimed_at.exists(c - COMMIT_LAG) && untimed_at[c - COMMIT_LAG]) begin
+        check(!op_enable && enable_history[c - COMMIT_LAG] == 0,
+              $sformatf("op_commit with op_enable %b before the first frame, with ENABLE %0d in cycle %0d", op_enable,
+                        enable_history[c - COMMIT_LAG], c - COMMIT_LAG));
+        untimed_commits++;
       end else begin
-        check(!op_commit, "op_commit where no frame commits");
+        check(!op_commit, "op_commit where no frame commits and no sample without a frame is due");
       end
 
       // the window loads only in the shift cycles
@@ -723,6 +795,7 @@ module top_units_tb;
   logic        frames_on;
   int          frame_id;
   int          frame_phase;
+  int          frame_period;
   int          frames_sent;
 
   function automatic logic [COMPLEX_BITS-1:0] basis_value(input int frame, input int order, input int stream);
@@ -736,7 +809,7 @@ module top_units_tb;
     if (!frames_on || !reference_rst_q) begin
       frame_phase <= 0;
     end else begin
-      frame_phase <= (frame_phase == FRAME_CYCLES - 1) ? 0 : frame_phase + 1;
+      frame_phase <= (frame_phase == frame_period - 1) ? 0 : frame_phase + 1;
 
       if (frame_phase >= FIRST_BASIS_PHASE && frame_phase < FIRST_BASIS_PHASE + BASIS_CYCLES) begin
         int pair;
@@ -757,6 +830,9 @@ module top_units_tb;
         if (pair == 0) begin
           if (model_on && core_ready) begin
             record_frame(cycle + 1 - SPEC_REFERENCE_LATENCY);
+          end
+          if (core_ready) begin
+            strobe_seen[cycle + 1 - SPEC_REFERENCE_LATENCY] = 1'b1;
           end
         end
 
@@ -919,6 +995,17 @@ module top_units_tb;
     end
   end
 
+  // the cycle in which SET_IN_USE last changed
+  logic [2:0] set_in_use_q;
+  int         set_changed_at;
+
+  always @(posedge core_clk) begin
+    if (set_in_use !== set_in_use_q) begin
+      set_changed_at <= cycle;
+    end
+    set_in_use_q <= set_in_use;
+  end
+
   // frame bookkeeping for the window model; the source has counted the frame by now
   always @(posedge core_clk) begin
     if (basis_valid && basis_last && core_ready && top_reset_n) begin
@@ -940,7 +1027,9 @@ module top_units_tb;
     held_rdata <= s_axi_rdata;
   end
 
-  // axi master
+  // axi master; the cycles from a write's start to its handshake are kept for write_at
+  int write_lag;
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output int latency);
     int start;
@@ -971,6 +1060,7 @@ module top_units_tb;
       waited++;
     end
     check(waited <= TIMEOUT, $sformatf("write to %h timed out", address));
+    write_lag = last_write_handshake - start;
     response = s_axi_bresp;
     latency = (cycle - start) / 2;
     @(posedge axi_clk);
@@ -1142,6 +1232,68 @@ module top_units_tb;
     end
   endtask
 
+  // frames pause after a whole frame with the model left on, and resume with the first strobe in a
+  // cycle of the given parity, at least a frame period after the last
+  task automatic pause_frames();
+    while (!(basis_valid && basis_last)) begin
+      wait_core(1);
+    end
+    frames_on = 1'b0;
+  endtask
+
+  task automatic resume_frames(input int parity);
+    int known;
+
+    known = frame_strobe.size();
+    while ((cycle + FIRST_BASIS_PHASE + 1 - SPEC_REFERENCE_LATENCY) % 2 != parity
+           || (known > 0 && cycle + FIRST_BASIS_PHASE + 1 - SPEC_REFERENCE_LATENCY < frame_strobe[known - 1] + frame_period)) begin
+      wait_core(1);
+    end
+    frames_on = 1'b1;
+    wait_frame();
+    check(frame_strobe[known] % 2 == parity, $sformatf("frames resumed with a strobe in cycle %0d", frame_strobe[known]));
+  endtask
+
+  // a write with its handshake in the target cycle; an idle slave takes every write the same
+  // number of cycles after the axi_clk edge that starts it
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input int target);
+    logic [1:0] write_response;
+    int         write_latency;
+
+    check((axi_clk ? cycle + 2 : cycle + 1) + write_lag <= target, $sformatf("write to %h for cycle %0d starts too late", address, target));
+    while ((axi_clk ? cycle + 2 : cycle + 1) + write_lag < target) begin
+      wait_core(1);
+    end
+    axi_write(address, data, 4'hF, write_response, write_latency);
+    check(write_response == OKAY && last_write_handshake == target,
+          $sformatf("write to %h had its handshake in cycle %0d, not %0d", address, last_write_handshake, target));
+  endtask
+
+  // the parity of the cycles in which a write can have its handshake
+  function automatic int handshake_parity();
+    return last_write_handshake % 2;
+  endfunction
+
+  // op_commit at the slice pins in cycles first to last: exactly in the due cycles, each with the
+  // given op_enable
+  function automatic void expect_commits(input int first, input int last, input int due [$], input logic enable,
+                                         input string what);
+    bit expected;
+
+    for (int c = first; c <= last; c++) begin
+      expected = 1'b0;
+      foreach (due[k]) begin
+        expected |= (due[k] == c);
+      end
+      if (expected) begin
+        check(commit_seen.exists(c) && commit_seen[c] === enable,
+              $sformatf("%s: no op_commit with op_enable %b in cycle %0d", what, enable, c));
+      end else begin
+        check(!commit_seen.exists(c), $sformatf("%s: op_commit in cycle %0d, where none is due", what, c));
+      end
+    end
+  endfunction
+
   // a hang fails too
   initial begin
     #(500 * 1000);
@@ -1166,6 +1318,15 @@ module top_units_tb;
   int          switch_start;
   int          taken;
   bit          enable_value;
+  int          strobe;
+  int          handshake;
+  int          sample;
+  int          staging;
+  int          first_frame;
+  int          first_request;
+  int          due [$];
+  int          offsets [$];
+  bit          backlog_on;
 
   initial begin
     cycle = 0;
@@ -1174,6 +1335,7 @@ module top_units_tb;
     register_latency = BUS_LATENCY;
     bus_accesses = 0;
     frame_id = 1;
+    frame_period = FRAME_CYCLES;
     frames_sent = 0;
     sweeps = 0;
     commits = 0;
@@ -1518,9 +1680,140 @@ module top_units_tb;
     end
     wait_core(4 * SPEC_FRAME_CYCLES);
 
+    // ENABLE 0 with TX strobes stopped, written just after the last frame's load, around the
+    // first cycle in which a sample without a frame may come, and well past it
+    offsets = '{SPEC_ESTIMATE_DELAY + 1, ENABLE_SAMPLE + SPEC_SAMPLE_SPACING - 3, ENABLE_SAMPLE + SPEC_SAMPLE_SPACING - 2,
+                ENABLE_SAMPLE + SPEC_SAMPLE_SPACING - 1, ENABLE_SAMPLE + 2 * SPEC_SAMPLE_SPACING};
+    pause_frames();
+    foreach (offsets[n]) begin
+      axi_write(CONTROL, 32'h1, 4'hF, response, latency);
+      resume_frames(((handshake_parity() - offsets[n]) % 2 + 2) % 2);
+      repeat (3) begin
+        wait_frame();
+      end
+      pause_frames();
+      strobe = frame_strobe[frame_strobe.size() - 1];
+      write_at(CONTROL, 32'h0, strobe + offsets[n]);
+      handshake = last_write_handshake;
+      sample = strobe + ENABLE_SAMPLE + SPEC_SAMPLE_SPACING;
+      if (handshake + 2 > sample) begin
+        sample = handshake + 2;
+      end
+      due.delete();
+      for (int k = 0; k < 4; k++) begin
+        due.push_back(sample + k * SPEC_SAMPLE_SPACING + COMMIT_LAG);
+      end
+
+      // ENABLE 1 after the fourth sample, and 0 again long after
+      while (cycle <= due[3]) begin
+        wait_core(1);
+      end
+      axi_write(CONTROL, 32'h1, 4'hF, response, latency);
+      check(last_write_handshake + 2 <= sample + 4 * SPEC_SAMPLE_SPACING, "ENABLE 1 written too late");
+      wait_core(3 * SPEC_SAMPLE_SPACING);
+      axi_write(CONTROL, 32'h0, 4'hF, response, latency);
+      due.push_back(last_write_handshake + 2 + COMMIT_LAG);
+      while (cycle < last_write_handshake + 2 + COMMIT_LAG + SPEC_SAMPLE_SPACING) begin
+        wait_core(1);
+      end
+      expect_commits(strobe + SPEC_ESTIMATE_DELAY, last_write_handshake + 1 + COMMIT_LAG + SPEC_SAMPLE_SPACING, due, 1'b0,
+                     $sformatf("ENABLE 0 written %0d cycles after the last strobe (cycle %0d)", handshake - strobe, strobe));
+    end
+
+    // strobes SPEC_SAMPLE_SPACING cycles apart, then one cycle more, with ENABLE 0 and 1
+    for (int run = 0; run < 3; run++) begin
+      axi_write(CONTROL, 32'(run == 2), 4'hF, response, latency);
+      frame_period = SPEC_SAMPLE_SPACING + int'(run > 0);
+      first_frame = frame_strobe.size();
+      resume_frames((cycle + FIRST_BASIS_PHASE + 1 - SPEC_REFERENCE_LATENCY) % 2);
+      repeat (3) begin
+        wait_frame();
+      end
+      pause_frames();
+      strobe = frame_strobe[frame_strobe.size() - 1];
+      due.delete();
+      for (int f = first_frame; f < frame_strobe.size(); f++) begin
+        due.push_back(frame_strobe[f] + SPEC_ESTIMATE_DELAY - 1);
+        if (f > first_frame) begin
+          check(frame_strobe[f] - frame_strobe[f - 1] == frame_period, "frames not evenly spaced");
+          if (run == 1) begin
+            due.push_back(frame_strobe[f] + ENABLE_SAMPLE - 1 + COMMIT_LAG);
+          end
+        end
+      end
+      while (cycle < strobe + SPEC_ESTIMATE_DELAY) begin
+        wait_core(1);
+      end
+      expect_commits(frame_strobe[first_frame] + SPEC_ESTIMATE_DELAY - 1, strobe + SPEC_ESTIMATE_DELAY - 1, due, 1'(run == 2),
+                     $sformatf("strobes %0d cycles apart with ENABLE %0d", frame_period, run == 2));
+    end
+    frame_period = FRAME_CYCLES;
+
+    // SET_SELECT repeated once a frame with a backlog of words for the idle sets 4 to 7
+    resume_frames(((handshake_parity() - REPEAT_OFFSET) % 2 + 2) % 2);
+    expect_write(SET_SELECT, 32'h1, 4'hF, OKAY);
+    wait_core(3 * SPEC_FRAME_CYCLES);
+    check(set_in_use == 3'd1, "set 1 is not in use");
+    for (int k = 0; k < SET_WORDS; k++) begin
+      check(memory_written[k % 4][k % 2][{3'd2, 5'(k)}], $sformatf("word %0d of set 2 was never written", k));
+    end
+    backlog_on = 1'b1;
+    fork
+      begin
+        int n;
+        n = 0;
+        while (backlog_on) begin
+          coef_push(coefficient_word(n % 4, (n / 4) % 2, 4 + (n / 8) % 4, n % SET_WORDS, 48'(48'h500 + n)));
+          n++;
+        end
+        coef_valid = 1'b0;
+      end
+    join_none
+    wait_frame();
+    strobe = frame_strobe[frame_strobe.size() - 1];
+    for (int f = 1; f <= 16; f++) begin
+      write_at(SET_SELECT, 32'h2, strobe + f * SPEC_FRAME_CYCLES + REPEAT_OFFSET);
+      if (f == 1) begin
+        first_request = last_write_handshake;
+      end
+    end
+    check(frame_strobe[frame_strobe.size() - 1] == strobe + 16 * SPEC_FRAME_CYCLES, "frames not evenly spaced");
+    staging = strobe + STAGING_START;
+    while (staging < first_request + 2) begin
+      staging += SPEC_FRAME_CYCLES;
+    end
+    check(set_in_use == 3'd2 && set_changed_at <= staging + 2 * SPEC_FRAME_CYCLES + 1,
+          $sformatf("SET_IN_USE %0d from cycle %0d, with the request of cycle %0d repeated once a frame", set_in_use, set_changed_at,
+                    first_request));
+    backlog_on = 1'b0;
+    wait_writes_done();
+    wait_core(2 * SPEC_FRAME_CYCLES);
+    expect_read(STATUS, STATUS_FIXED | 32'h2, OKAY);
+
+    // a repeat whose cycle h + 1 holds the staging start that takes the request
+    pause_frames();
+    resume_frames(((handshake_parity() - STAGING_START + 1) % 2 + 2) % 2);
+    staging = frame_strobe[frame_strobe.size() - 1] + 2 * SPEC_FRAME_CYCLES + STAGING_START;
+    write_at(SET_SELECT, 32'h3, staging - SPEC_FRAME_CYCLES + 1);
+    write_at(SET_SELECT, 32'h3, staging - 1);
+    while (cycle <= staging) begin
+      wait_core(1);
+    end
+    for (int k = 0; k < 2 * SPEC_FRAME_CYCLES; k++) begin
+      if (set_in_use != 3'd3 || switch_pending) begin
+        check(1'b0, $sformatf("SET_IN_USE %0d and SWITCH_PENDING %b, after the staging start of cycle %0d took the switch to set 3",
+                              set_in_use, switch_pending, staging));
+        break;
+      end
+      wait_core(1);
+    end
+    expect_read(STATUS, STATUS_FIXED | 32'h3, OKAY);
+    wait_core(4 * SPEC_FRAME_CYCLES);
+
     // each case of the schedule seen at least once; at 46.08 MS/s words wait for a running sweep's
     // set, in the final revision also with no read in the way
-    if (schedule_checks == 0 || status_checks == 0 || turns_written == 0 || turns_dropped == 0 || switches == 0) begin
+    if (schedule_checks == 0 || status_checks == 0 || turns_written == 0 || turns_dropped == 0 || switches == 0 || unframed_commits == 0
+        || repeats_kept == 0) begin
       errors++;
       $display("top_units_tb: error: a part of the model saw nothing");
     end
@@ -1546,6 +1839,8 @@ module top_units_tb;
              schedule_checks, status_checks, turns_written, writes_in_sweep, turns_dropped, switches);
     $display("top_units_tb: turns held by a running sweep's set: %0d, %0d of them with no read in the way; ENABLE writes just in time %0d, just too late %0d",
              sweep_waits, sweep_only_waits, enable_just_in_time, enable_just_late);
+    $display("top_units_tb: ENABLE samples without a frame: %0d at their given cycles, %0d before the first frame after a reset; %0d SET_SELECT writes kept the pending request",
+             unframed_commits, untimed_commits, repeats_kept);
 
     if (errors != 0 || sweeps < 20 || commits < 20 || operand_checks < 20 * SWEEP_CYCLES) begin
       $fatal(1, "top_units_tb: FAIL");
