@@ -102,6 +102,9 @@ Coefficient writes
      cycle if either holds. A written word is on ``cw_valid`` at the slice
      pins in cycle y + 1 and is written into its SRAM in cycle y + 2.
 
+   A source holds ``coef_valid`` and ``coef_data`` until the handshake.
+   While a word is pending, ``coef_ready`` may be 0 or 1.
+
    With no word ahead of it and no read in the way, a word taken in cycle a
    is therefore in its SRAM in cycle a + 4. A word is pending in cycles a + 1
    to y when it is dropped and in cycles a + 1 to y + 1 when it is written.
@@ -180,11 +183,20 @@ Status reads
    cycle h clears the bit from cycle h + 2, unless a word is dropped in cycle
    h + 1.
 
+   An overrun strobe in cycle s sets ``TX_OVERRUN`` from cycle s + 2. A
+   write of 1 to it whose handshake is in cycle h clears it from cycle
+   h + 4, unless an overrun strobe comes in cycle h + 2. A ``REF_STATUS``
+   read whose handshake is in cycle h returns the bit as it is in cycle
+   h + 3.
+
 Write and read responses
    ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY after the AXI reset and change
    only when their valid rises, so each holds the last response while
    ``s_axi_bvalid`` or ``s_axi_rvalid`` is low. ``s_axi_rdata`` is valid only
-   with ``s_axi_rvalid``.
+   with ``s_axi_rvalid``. The response of an access whose handshake is in
+   cycle h is valid from cycle h + 1 when the slave answers SLVERR for the
+   address or the strobes, from h + 3 for a register below 0x100 and from
+   h + 7 for one from 0x100 up.
 
 RX output
    ``rx_out_data`` changes only in a cycle in which ``rx_out_strobe`` is 1, with
@@ -209,10 +221,15 @@ Core reset
    ``s_axi_arready``, ``s_axi_awready``          no address handshake from cycle
                                                  f + 4 to r + 5; a transfer whose
                                                  response is not valid by cycle
-                                                 f + 3 is answered with SLVERR
+                                                 f + 2 is answered with SLVERR, and
+                                                 every other with its own response
    ``rx_in_strobe`` to ``rx_out_strobe``         a sample in cycle f + 1 to r + 3 is
                                                  dropped; every other sample leaves
-                                                 four cycles after it entered
+                                                 four cycles after it entered; a
+                                                 sample in cycle f is cancelled as
+                                                 without the reset, and one from
+                                                 r + 4 on only with frames accepted
+                                                 after the reset
    ``tx_ref_strobe``                             a strobe in cycle r to r + 2 is
                                                  ignored; the first strobe from cycle
                                                  r + 3 on is accepted

@@ -134,8 +134,8 @@ Valid history
    one used in the stream's previous accepted frame; then it goes up by one
    (saturating at 4) if the sample read is valid, and is set to 0 if not.
    If ``H_t`` is below 4 after that, ``y_t``, ``c_t`` and ``f_t`` are 0 for the
-   frame. A delay register written during a frame takes effect in the next
-   accepted frame.
+   frame. The frame from which a delay register write applies is given in
+   the interface description under Register writes.
 
 TX strobe spacing
    A TX strobe less than ``FRAME_CYCLES`` cycles (36, or 24 at 46.08 MS/s)
@@ -168,7 +168,8 @@ Coefficients
    ``{set, e >> 1}`` of the SRAM of chain r, bits 23:0 for even e and bits
    47:24 for odd e. Bits 63:48 are written as zero. Chain r is chain a
    (SRAM A) of slice ``r >> 1`` when r is even and chain b (SRAM B) when r is
-   odd. There are eight sets of 24 words (base) or 32 words (final).
+   odd. There are eight sets of 24 words (base) or 32 words (final). In the
+   base revision words 24 to 31 of a set are written and never read.
 
 Products and sum
    ``pI = aI*bI - aQ*bQ`` and ``pQ = aI*bQ + aQ*bI``, exactly.
@@ -227,9 +228,11 @@ TX strobe, ``ESTIMATE_DELAY``, the same in both revisions: 72 at 30.72 MS/s
 and 62 at 46.08 MS/s. An RX sample at the ``rx_in`` port in cycle u is
 cancelled with the estimate of the latest accepted TX frame whose strobe was
 at the port in a cycle ``t <= u - ESTIMATE_DELAY``, and leaves ``rx_out`` in
-cycle u + 4. With strobes ``FRAME_CYCLES`` apart, an RX sample is
-therefore cancelled with TX frames that are 2 or 3 frames older, depending
-on the phase between the two strobes; the smallest cancellation delay is two
+cycle u + 4. With strobes ``FRAME_CYCLES`` apart and counted from the
+latest TX strobe at or before the RX sample, the estimate is that of the
+frame two strobes earlier at 30.72 MS/s, and at 46.08 MS/s of the frame
+three strobes earlier when the latest strobe came less than 14 cycles
+before the sample, else two. The smallest cancellation delay is two
 samples in both variants, and the delay registers and taps must account for
 the rest. An RX sample that meets the estimate register's write
 uses the estimate that the rule above gives. ``ENABLE`` is sampled for a
@@ -296,9 +299,11 @@ Coefficient sets
    of a pending switch when the write was accepted after that request. A write
    to the set of a sweep that is still running after a switch waits until
    that sweep's last SRAM read is made, so it is neither lost nor read by
-   that sweep. At 30.72 MS/s with six lanes every sweep ends before the next
-   staging start, so no write ever waits so, and the wait serves the
-   four-lane schedule. At 46.08 MS/s a switch takes effect at a staging start
+   that sweep. At 30.72 MS/s with six lanes no write ever waits so, because
+   a word for the old set has its turn from t + 46 on, where t is the
+   strobe of the old set's last frame, and reaches its SRAM from t + 48,
+   after that sweep's last read (t + 47 in the final revision). The wait
+   serves the four-lane schedule. At 46.08 MS/s a switch takes effect at a staging start
    that comes before the previous sweep has ended (final revision: staging
    start 33 cycles after a frame's strobe, while that frame's pair reads reach
    the SRAMs until cycle 47), so a word for the old set that comes soon
@@ -685,7 +690,7 @@ hold with a need above that. The derivation and the figures before and
 after are in the run record of the input hold margin.
 
 A coefficient word on ``coef_data`` is ``{5'b0 reserved, slice[1:0],
-chain, address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
+chain (0 for chain a, 1 for chain b), address[7:0], coefficient 1 [23:0], coefficient 0 [23:0]}`` from bit
 63 down. The AXI4-Lite port has 12-bit addresses and 32-bit data, with
 ``s_axi_wstrb[3:0]`` and no protection signals. The registers are listed in
 the interface description.
