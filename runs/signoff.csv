@@ -8,7 +8,7 @@ canceller_slice-base,excepted_endpoints,0
 canceller_slice-base,exceptions,1
 canceller_slice-base,hold_slack_ns,0.009262
 canceller_slice-base,period_ns,0.9042
-canceller_slice-base,power_mw,12.7527
+canceller_slice-base,power_mw,12.7528
 canceller_slice-base,setup_slack_ns,0.041935
 canceller_slice-base,synth_cells,15559
 canceller_slice-base,timed_endpoints,18345
@@ -22,7 +22,7 @@ canceller_slice-final,excepted_endpoints,0
 canceller_slice-final,exceptions,1
 canceller_slice-final,hold_slack_ns,0.006166
 canceller_slice-final,period_ns,0.9042
-canceller_slice-final,power_mw,15.3832
+canceller_slice-final,power_mw,15.3833
 canceller_slice-final,setup_slack_ns,0.038826
 canceller_slice-final,synth_cells,16489
 canceller_slice-final,timed_endpoints,19347
@@ -64,7 +64,7 @@ canceller_slice_46-base,excepted_endpoints,0
 canceller_slice_46-base,exceptions,1
 canceller_slice_46-base,hold_slack_ns,0.007231
 canceller_slice_46-base,period_ns,0.9042
-canceller_slice_46-base,power_mw,20.9797
+canceller_slice_46-base,power_mw,20.9799
 canceller_slice_46-base,setup_slack_ns,0.033596
 canceller_slice_46-base,synth_cells,16124
 canceller_slice_46-base,timed_endpoints,19076
@@ -78,39 +78,39 @@ canceller_slice_46-final,excepted_endpoints,0
 canceller_slice_46-final,exceptions,1
 canceller_slice_46-final,hold_slack_ns,0.01111
 canceller_slice_46-final,period_ns,0.9042
-canceller_slice_46-final,power_mw,24.5132
+canceller_slice_46-final,power_mw,24.5134
 canceller_slice_46-final,setup_slack_ns,0.036833
 canceller_slice_46-final,synth_cells,16124
 canceller_slice_46-final,timed_endpoints,19076
 canceller_slice_46-final,wire_length_um,136229
 fragaria_sic-base,bench_latency_cycles,4
 fragaria_sic-base,bench_sample_cycles,36
-fragaria_sic-base,cell_area_um2,1762.49
+fragaria_sic-base,cell_area_um2,1758.35
 fragaria_sic-base,core_area_um2,59086.4
 fragaria_sic-base,die_area_um2,59635.6
 fragaria_sic-base,excepted_endpoints,0
 fragaria_sic-base,exceptions,1
-fragaria_sic-base,hold_slack_ns,0.006241
+fragaria_sic-base,hold_slack_ns,0.007138
 fragaria_sic-base,period_ns,0.9042
-fragaria_sic-base,power_mw,69.7914
-fragaria_sic-base,setup_slack_ns,0.088518
-fragaria_sic-base,synth_cells,6112
-fragaria_sic-base,timed_endpoints,15451
-fragaria_sic-base,wire_length_um,118633
+fragaria_sic-base,power_mw,69.7993
+fragaria_sic-base,setup_slack_ns,0.074125
+fragaria_sic-base,synth_cells,6144
+fragaria_sic-base,timed_endpoints,15486
+fragaria_sic-base,wire_length_um,119575
 fragaria_sic-final,bench_latency_cycles,4
 fragaria_sic-final,bench_sample_cycles,36
-fragaria_sic-final,cell_area_um2,2186.8
+fragaria_sic-final,cell_area_um2,2178.38
 fragaria_sic-final,core_area_um2,59086.4
 fragaria_sic-final,die_area_um2,59635.6
 fragaria_sic-final,excepted_endpoints,0
 fragaria_sic-final,exceptions,1
-fragaria_sic-final,hold_slack_ns,0.006124
+fragaria_sic-final,hold_slack_ns,0.007214
 fragaria_sic-final,period_ns,0.9042
-fragaria_sic-final,power_mw,81.056
-fragaria_sic-final,setup_slack_ns,0.05701
-fragaria_sic-final,synth_cells,7695
-fragaria_sic-final,timed_endpoints,18801
-fragaria_sic-final,wire_length_um,140622
+fragaria_sic-final,power_mw,81.0079
+fragaria_sic-final,setup_slack_ns,0.064022
+fragaria_sic-final,synth_cells,7790
+fragaria_sic-final,timed_endpoints,18836
+fragaria_sic-final,wire_length_um,139512
 fragaria_sic-metal-base,bench_latency_cycles,4
 fragaria_sic-metal-base,bench_sample_cycles,36
 fragaria_sic-metal-base,cell_area_um2,1713.7
@@ -141,32 +141,32 @@ fragaria_sic-metal-final,timed_endpoints,18671
 fragaria_sic-metal-final,wire_length_um,136940
 fragaria_sic_46-base,bench_latency_cycles,4
 fragaria_sic_46-base,bench_sample_cycles,24
-fragaria_sic_46-base,cell_area_um2,1742.98
+fragaria_sic_46-base,cell_area_um2,1743.07
 fragaria_sic_46-base,core_area_um2,59086.4
 fragaria_sic_46-base,die_area_um2,59635.6
 fragaria_sic_46-base,excepted_endpoints,0
 fragaria_sic_46-base,exceptions,1
-fragaria_sic_46-base,hold_slack_ns,0.007191
+fragaria_sic_46-base,hold_slack_ns,0.007457
 fragaria_sic_46-base,period_ns,0.9042
-fragaria_sic_46-base,power_mw,103.894
-fragaria_sic_46-base,setup_slack_ns,0.049488
-fragaria_sic_46-base,synth_cells,6128
-fragaria_sic_46-base,timed_endpoints,15469
-fragaria_sic_46-base,wire_length_um,119262
+fragaria_sic_46-base,power_mw,104.016
+fragaria_sic_46-base,setup_slack_ns,0.077969
+fragaria_sic_46-base,synth_cells,6160
+fragaria_sic_46-base,timed_endpoints,15504
+fragaria_sic_46-base,wire_length_um,120427
 fragaria_sic_46-final,bench_latency_cycles,4
 fragaria_sic_46-final,bench_sample_cycles,24
-fragaria_sic_46-final,cell_area_um2,2160.16
+fragaria_sic_46-final,cell_area_um2,2175.72
 fragaria_sic_46-final,core_area_um2,59086.4
 fragaria_sic_46-final,die_area_um2,59635.6
 fragaria_sic_46-final,excepted_endpoints,0
 fragaria_sic_46-final,exceptions,1
-fragaria_sic_46-final,hold_slack_ns,0.006994
+fragaria_sic_46-final,hold_slack_ns,0.006992
 fragaria_sic_46-final,period_ns,0.9042
-fragaria_sic_46-final,power_mw,118.822
-fragaria_sic_46-final,setup_slack_ns,0.059827
-fragaria_sic_46-final,synth_cells,7706
-fragaria_sic_46-final,timed_endpoints,18819
-fragaria_sic_46-final,wire_length_um,140521
+fragaria_sic_46-final,power_mw,118.99
+fragaria_sic_46-final,setup_slack_ns,0.057327
+fragaria_sic_46-final,synth_cells,7756
+fragaria_sic_46-final,timed_endpoints,18854
+fragaria_sic_46-final,wire_length_um,141597
 reference_unit-base,bench_latency_cycles,4
 reference_unit-base,bench_sample_cycles,36
 reference_unit-base,cell_area_um2,1810.69
