@@ -297,8 +297,9 @@ def report(runs, level, suffix):
     return json.loads(need(runs / shipped(level, suffix) / "report.json").read_text())
 
 
-def port_slacks(path):
-    """{port: (worst slack in ns, kind)} of the ports that start or end a path in a timing table."""
+def port_slacks(path, delay):
+    """{port: worst slack in ns} of the ports that start or end a path of the
+    given delay (max for setup, min for hold) in a timing table."""
     need(path)
     worst = {}
     for line in path.read_text().splitlines():
@@ -307,6 +308,10 @@ def port_slacks(path):
             continue
         if len(fields) != 7:
             fail(f"unexpected slack line in {path}: {line}")
+        if fields[1] not in ("max", "min"):
+            fail(f"unexpected path delay in {path}: {line}")
+        if fields[1] != delay:
+            continue
         kind, value, endpoint, startpoint = fields[2], float(fields[4]), fields[5], fields[6]
         port = endpoint if kind.startswith("output") else startpoint
         if "/" in port or port.endswith("_"):
@@ -444,9 +449,9 @@ def main():
     directions = {name: direction.lower() for name, direction, use, shapes in def_pins(scale, statements["PINS"])}
     slacks = {}
     for revision, suffix in REVISIONS:
-        for corner, side in (("SS", "setup"), ("FF", "hold")):
+        for corner, side, delay in (("SS", "setup", "max"), ("FF", "hold", "min")):
             table_path = arguments.runs / shipped("fragaria_sic", suffix) / "timing" / "func" / corner / "sta.tsv"
-            slacks[(revision, side)] = guard(lambda: port_slacks(table_path), None)
+            slacks[(revision, side)] = guard(lambda: port_slacks(table_path, delay), None)
     rows = []
     for label, pattern, direction in PORT_GROUPS:
         members = [port for port in budgets if re.match(pattern, port) and directions.get(port) == direction]
