@@ -408,6 +408,34 @@ two revisions' routed DEFs of every level (generated).
    :start-after: .. revisions
    :end-before: .. end revisions
 
+Release 2.1
+-----------
+
+Release 2.1 corrects two behaviours at the registers and the shift mode's
+constraints of release 2.0, in both revisions of both variants. Ports,
+register map, frame timing and footprint are unchanged. The chip sees the
+following.
+
+* A write of 0 to ``ENABLE`` now stops cancellation also while TX strobes
+  are stopped. ``ENABLE`` is sampled without a frame once no sample has
+  been taken for two frame periods, so RX passes unchanged from 6 cycles
+  after the write's handshake, or 144 cycles after the last TX strobe
+  (110 at 46.08 MS/s), whichever is later. While TX strobes come at most
+  two frame periods apart, the timing of ``ENABLE`` is release 2.0's
+  (interface description, Register writes).
+* A write to ``SET_SELECT`` of the set that the pending request already
+  names changes nothing, so software that repeats the write while it polls
+  ``STATUS`` no longer postpones the switch (interface description, Set
+  requests).
+* The shift-mode constraints define the scan clock at each clock port,
+  ``scan_clk`` at ``core_clk`` and ``scan_axi_clk`` at ``axi_clk``, with
+  the ports' 20 ps of skew between the two as in functional mode. The AXI
+  ports, ``axi_rst_n`` and chain 23 count from ``scan_axi_clk``. The
+  delivered ``fragaria_sic.shift.sdc`` changes with them.
+* The top's logic changed, so its netlist, GDS, chains 20 to 23 and their
+  order, clock tree and timing views are new, and their scan patterns are
+  regenerated. The partitions' RTL and layout scripts are unchanged.
+
 Release 2.0
 -----------
 
