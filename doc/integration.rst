@@ -434,7 +434,8 @@ following.
   delivered ``fragaria_sic.shift.sdc`` changes with them.
 * The top's logic changed, so its netlist, GDS, chains 20 to 23 and their
   order, clock tree and timing views are new, and their scan patterns are
-  regenerated. The partitions' RTL and layout scripts are unchanged.
+  regenerated. The partitions' RTL is unchanged and their layouts come
+  out with release 2.0's figures.
 
 Release 2.0
 -----------

@@ -153,6 +153,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 149 reference_46    final    release PASS           13,277 2,059.6  37.2   0       10.9 0        0   release_2.0
 150 top_46          base     release PASS           10,511 1,743.0  49.5   0       7.2  0        0   release_2.0
 151 top_46          final    release PASS           13,048 2,160.2  59.8   0       7.0  0        0   release_2.0
+152 canceller_slice base     record PASS            18,987 3,153.0  41.9   0       9.3  0        0   release_2.1
+153 canceller_slice final    record PASS            20,255 3,356.3  38.8   0       6.2  0        0   release_2.1
+154 reference_unit  base     record PASS            11,484 1,810.7  32.5   0       11.6 0        0   release_2.1
+155 reference_unit  final    record PASS            13,274 2,073.3  39.6   0       10.5 0        0   release_2.1
+156 fragaria_sic    base     record PASS            10,700 1,758.3  74.1   0       7.1  0        0   release_2.1
+157 fragaria_sic    final    record PASS            13,144 2,178.4  64.0   0       7.2  0        0   release_2.1
+158 slice_46        base     record PASS            19,943 3,271.6  33.6   0       7.2  0        0   release_2.1
+159 slice_46        final    record PASS            20,067 3,281.2  36.8   0       11.1 0        0   release_2.1
+160 reference_46    base     record PASS            11,753 1,829.3  40.5   0       10.8 0        0   release_2.1
+161 reference_46    final    record PASS            13,277 2,059.6  37.2   0       10.9 0        0   release_2.1
+162 top_46          base     record PASS            10,460 1,743.1  78.0   0       7.5  0        0   release_2.1
+163 top_46          final    record PASS            13,228 2,175.7  57.3   0       7.0  0        0   release_2.1
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -239,3 +251,11 @@ Runs 140 to 151 are the whole runs of the release run of release 2.0, one
 built both variants (``release_2.0``); every figure equals that of runs 128
 to 139, and each of the twelve final DEFs that of the development build
 whose copy they were recorded on.
+
+Runs 152 to 163 are the whole runs of one ``make signoff
+SIGNOFF_FLAGS=--record`` of both variants at commit 1714609, which mends
+the top's handling of ``ENABLE`` without TX frames and of a repeated set
+request, and times shift mode with a scan clock at each clock port
+(``release_2.1``). They recorded their figures in ``runs/signoff.csv``.
+The partitions came out with the figures of runs 140 to 143 and 146 to
+149; the tops are new.

@@ -18,7 +18,7 @@ two banks of `fakeram7_128x64`, so it holds 20 SRAMs, within the same
 outline, pins and power grid, and software tells the variants apart by
 `STATUS.SAMPLE_RATE`.
 
-![Routed top level of release 2.0, final revision, 30.72 MS/s, run 145](runs/fragaria_sic.png)
+![Routed top level of release 2.1, final revision, 30.72 MS/s, run 157](runs/fragaria_sic.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the
@@ -28,60 +28,65 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 2.0 (commit 23090ec, [runs/release_2.0.rst](runs/release_2.0.rst))
-is the last release that a `make signoff` with the release bars signed off:
-both revisions of both variants, runs 140 to 151, from a clean clone with
-an empty build folder, `make signoff: 128 passed, 0 failed`. Every level
-meets its power goal on the bench's and on the full-scale workload in both
-variants. The 30.72 MS/s variant's RTL elaborates to release 1.3's logic
-and its partitions came out with release 1.3's figures; its tops are new,
-because the top's hold repair takes a margin for each class of inputs
-([runs/input_hold_margin.rst](runs/input_hold_margin.rst)). Release 1.3
-(c885484, [runs/release_1.3.rst](runs/release_1.3.rst)) stays buildable
-from its commit.
+Release 2.1 (commit 1714609, [runs/release_2.1.rst](runs/release_2.1.rst))
+mends three faults of release 2.0 in both revisions of both variants:
+`ENABLE` 0 now stops cancellation also while TX strobes are stopped, a
+`SET_SELECT` write of the set that the pending request already names no
+longer postpones the switch, and shift mode is timed with a scan clock at
+each clock port and the ports' 20 ps of skew between them. One
+`make signoff SIGNOFF_FLAGS=--record` of both variants at 1714609 gave
+`make signoff: 128 passed, 0 failed`, SIGNOFF PASS in all twelve whole
+runs (152 to 163), in a build folder that began empty on this machine,
+whose synthesis and partition layouts were started by hand before it. Its
+figures are recorded in `runs/signoff.csv`. The partitions keep release
+2.0's figures; the tops are new. Release 2.0 (23090ec,
+[runs/release_2.0.rst](runs/release_2.0.rst)) stays buildable from its
+commit.
 
-The figures below are sign-off's own from runs 140 to 151, the release run
-at 23090ec, unless the row says otherwise, 30.72 MS/s first and 46.08 MS/s after the slash
+The figures below are sign-off's own from runs 152 to 163 at 1714609,
+unless the row says otherwise, 30.72 MS/s first and 46.08 MS/s after the slash
 where they differ. Slack is the worst over both modes, setup at the slow
 corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV, 27 ps and
-8 ps of uncertainty, and 20 ps more between the two clock ports. Power is
-at the typical corner, with each SRAM at its Liberty power plus 3 mW.
+8 ps of uncertainty, and 20 ps more between the two clock ports in both
+modes. Power is at the typical corner, with each SRAM at its Liberty power
+plus 3 mW.
 
 | target | requirement | measured | run, commit | state |
 |---|---|---|---|---|
-| power on the bench's workload (slice, reference unit, block) | 30.72 MS/s: at most 19.5, 19.0 and 100.0 mW; 46.08 MS/s: at most 32.25, 22.5 and 156.0 mW | 30.72: base 12.75, 15.77, 69.79 mW; final 15.38, 15.97, 81.06 mW. 46.08: base 20.98, 16.76, 103.89 mW; final 24.51, 16.95, 118.82 mW | 140 to 151 at 23090ec | met |
-| power on the full-scale workload (slice, reference unit, block) | as above | 30.72: base 14.25, 15.94, 76.38 mW; final 17.37, 16.21, 89.52 mW. 46.08: base 23.31, 17.08, 114.24 mW; final 27.96, 17.39, 133.88 mW | full-scale runs of the release run at 23090ec | met |
-| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +41.9, +32.5, +88.5 / +33.6, +40.5, +49.5 ps; final +38.8, +39.6, +57.0 / +36.8, +37.2, +59.8 ps | 140 to 151 at 23090ec | met |
-| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.3, +11.6, +6.2 / +7.2, +10.8, +7.2 ps; final +6.2, +10.5, +6.1 / +11.1, +10.9, +7.0 ps | 140 to 151 at 23090ec | met |
-| flat timing across the hierarchy | no negative slack | setup +27.3 / +33.2 ps (base), +37.0 / +36.6 ps (final); hold +6.3 / +7.2 ps (base), +5.8 / +7.0 ps (final), both modes at FF; every input class within the margin that the top's ECO takes for it | release run at 23090ec (`make flat-timing`) | met |
-| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode | 140 to 151 at 23090ec | met |
-| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 140 to 151 at 23090ec | met |
-| RX in to RX out | at most 8 core cycles | 4 cycles (bench), both variants | 140 to 151 at 23090ec | met |
-| sample rate on all eight chains | 36 cycles a sample / 24 | 36 / 24 cycles (bench) | 140 to 151 at 23090ec | met |
-| RX out range, `METAL_REVISION`, `SAMPLE_RATE` | -2047..2047; fields read 1, and 0 / 1 | bench run `metal` and every `STATUS` read, on RTL and netlists; planted faults fail it | 140 to 151 at 23090ec | met |
-| utilization at placement | slice 50%, reference unit 52%, within 1 point (final) | 50.3% and 52.6% / 50.3% and 52.4% (base 48.7% and 50.0% / 50.3% and 50.0%) | release run at 23090ec (floorplan check) | met |
-| footprint of release 1.3 | outline, pins, pin order, macros, channels, grid and spare cells as released; the 46.08 MS/s slice's banks to a record of their own | identical at every level in both revisions of both variants | release run at 23090ec (footprint check) | met |
-| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2, both variants | 140 to 151 at 23090ec (floorplan check, sign-off goals) | met |
-| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 140 to 151 at 23090ec (sign-off goals) | met |
-| channels between partitions | at most 12 um | 8.08 to 8.10 um | release run at 23090ec (floorplan check) | met |
-| SLVT share | at most 28% of cells | 1.5% of 107,595 cells / 1.6% of 106,593 (final block), at most 2.3% at any level | release run at 23090ec (SLVT check) | met |
-| static IR drop | 2% per rail (0.8% partition, 1.2% top) | base 0.09%, 0.10%, 0.14% / 0.12%, 0.09%, 0.16%; final 0.10%, 0.11%, 0.23% / 0.14%, 0.09%, 0.19% | 140 to 151 at 23090ec | met |
-| placed cells | about 116,000 | 107,595 / 106,593 (final, routed, spare cells included) | 140 to 151 at 23090ec | under the estimate |
-| identical outlines, pins, macros and grid in both revisions | identical | identical at every level of both variants | release run at 23090ec (revision comparison) | met |
-| mutants | 85% of 30, 70% of 20 in control | slice 90.0/75.0% and 93.3/75.0% / 86.7/85.0% and 90.0/85.0% (base, final); reference unit 100/100%; top 93.3/90.0% and 96.7/95.0% / 93.3/95.0% and 96.7/95.0% | 140 to 151 at 23090ec | met |
-| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation on the routed netlists, both variants | release run at 23090ec (scan shift) | met |
-| four-state run after reset | no unknown control output | none in 444 cycles, both revisions of both variants | release run at 23090ec (four-state run) | met |
+| power on the bench's workload (slice, reference unit, block) | 30.72 MS/s: at most 19.5, 19.0 and 100.0 mW; 46.08 MS/s: at most 32.25, 22.5 and 156.0 mW | 30.72: base 12.75, 15.77, 69.80 mW; final 15.38, 15.97, 81.01 mW. 46.08: base 20.98, 16.76, 104.02 mW; final 24.51, 16.95, 118.99 mW | 152 to 163 at 1714609 | met |
+| power on the full-scale workload (slice, reference unit, block) | as above | 30.72: base 14.25, 15.94, 76.37 mW; final 17.37, 16.21, 89.46 mW. 46.08: base 23.31, 17.08, 114.38 mW; final 27.96, 17.39, 134.05 mW | full-scale runs of the same `make signoff` at 1714609 | met |
+| core clock, setup (slice, reference unit, top) | 904.2 ps, 27 ps uncertainty | base +41.9, +32.5, +74.1 / +33.6, +40.5, +78.0 ps; final +38.8, +39.6, +64.0 / +36.8, +37.2, +57.3 ps | 152 to 163 at 1714609 | met |
+| hold at the fast corner, 8 ps uncertainty | no negative slack | base +9.3, +11.6, +7.1 / +7.2, +10.8, +7.5 ps; final +6.2, +10.5, +7.2 / +11.1, +10.9, +7.0 ps | 152 to 163 at 1714609 | met |
+| flat timing across the hierarchy | no negative slack | setup +27.3 / +33.2 ps (base), +37.0 / +36.6 ps (final); hold +7.2 / +7.0 ps (base), +7.3 / +6.9 ps (final), both modes at FF; every input class within the margin that the top's ECO takes for it | same `make signoff` at 1714609 (`make flat-timing`) | met |
+| AXI4-Lite clock, scan shift clock | 1,808.4 ps; 10 ns | within the top's slack above; `scan_en` timed in shift mode; in shift mode the AXI ports count from the scan clock at `axi_clk` (`s_axi_*` hold +8.4 to +8.8 ps in flat timing at FF) | 152 to 163 at 1714609 | met |
+| port budgets | 410, 450, 990 ps | sign-off's port checks pass at every level | 152 to 163 at 1714609 | met |
+| RX in to RX out | at most 8 core cycles | 4 cycles (bench), both variants | 152 to 163 at 1714609 | met |
+| sample rate on all eight chains | 36 cycles a sample / 24 | 36 / 24 cycles (bench) | 152 to 163 at 1714609 | met |
+| RX out range, `METAL_REVISION`, `SAMPLE_RATE` | -2047..2047; fields read 1, and 0 / 1 | bench run `metal` and every `STATUS` read, on RTL and netlists; planted faults fail it | 152 to 163 at 1714609 | met |
+| `ENABLE` 0 with TX stopped, repeated `SET_SELECT` | RX unchanged within the stated bound; no switch postponed | unit bench tests of the top's units, both revisions of both variants; each fails on the RTL before the mend | same `make signoff` at 1714609 (unit benches) | met |
+| utilization at placement | slice 50%, reference unit 52%, within 1 point (final) | 50.3% and 52.6% / 50.3% and 52.4% (base 48.7% and 50.0% / 50.3% and 50.0%) | same `make signoff` at 1714609 (floorplan check) | met |
+| footprint of release 1.3 | outline, pins, pin order, macros, channels, grid and spare cells as released; the 46.08 MS/s slice's banks to a record of their own | identical at every level in both revisions of both variants | same `make signoff` at 1714609 (footprint check) | met |
+| outline | 1.76 to 1.84 tall to wide, at most 61,500 um2 | 182.088 x 327.510 um, 1.799, 59,636 um2, both variants | 152 to 163 at 1714609 (floorplan check, sign-off goals) | met |
+| partition outlines | slice 8,870 to 9,250 um2, reference unit 8,880 to 9,250 um2 | 174.042 x 52.380 um (9,116 um2), 124.200 x 73.440 um (9,121 um2) | 152 to 163 at 1714609 (sign-off goals) | met |
+| channels between partitions | at most 12 um | 8.08 to 8.10 um | same `make signoff` at 1714609 (floorplan check) | met |
+| SLVT share | at most 28% of cells | 1.5% of 107,438 cells / 1.6% of 106,773 (final block), at most 2.3% at any level | same `make signoff` at 1714609 (SLVT check) | met |
+| static IR drop | 2% per rail (0.8% partition, 1.2% top) | base 0.09%, 0.10%, 0.25% / 0.12%, 0.09%, 0.21%; final 0.10%, 0.11%, 0.13% / 0.14%, 0.09%, 0.19% | 152 to 163 at 1714609 | met |
+| placed cells | about 116,000 | 107,438 / 106,773 (final, routed, spare cells included) | 152 to 163 at 1714609 | under the estimate |
+| identical outlines, pins, macros and grid in both revisions | identical | identical at every level of both variants | same `make signoff` at 1714609 (revision comparison) | met |
+| mutants | 85% of 30, 70% of 20 in control | slice 90.0/75.0% and 93.3/75.0% / 86.7/85.0% and 90.0/85.0% (base, final); reference unit 100/100%; top 93.3/90.0% and 96.7/95.0% / 93.3/95.0% and 96.7/95.0% | 152 to 163 at 1714609 | met |
+| scan | 24 chains, under about 1,500 flops each | 24 chains, every chain shifted in simulation on the routed netlists, both variants | same `make signoff` at 1714609 (scan shift) | met |
+| four-state run after reset | no unknown control output | none in 444 cycles, both revisions of both variants | same `make signoff` at 1714609 (four-state run) | met |
 
-The picture is the final revision's routed top of release 2.0 at
-30.72 MS/s (run 145). The 46.08 MS/s variant's final top of run 151 is
+The picture is the final revision's routed top of release 2.1 at
+30.72 MS/s (run 157). The 46.08 MS/s variant's final top of run 163 is
 [runs/fragaria_sic_46-final.png](runs/fragaria_sic_46-final.png), and its
 final slice, with its four banks stacked in the corners (run 135, the same
-layout as run 147), is
+layout as runs 147 and 159), is
 [runs/canceller_slice_46-final.png](runs/canceller_slice_46-final.png).
 CI, with the 46.08 MS/s variant's part running beside the rest, passed in
-14.7 minutes from a clean clone of df76653 with an empty home folder, and
-in 16.4 minutes at 1453aea; the commits after it change the set-switch
-runs' rule and documents, which CI does not run.
+22 minutes from a clean clone of 1714609 with an empty home folder, beside
+the sign-off run; the commits after it change the sign-off record, the
+integration tables' generator and documents.
 
 ## Open items
 
@@ -93,8 +98,10 @@ runs' rule and documents, which CI does not run.
   frame. With a set switch in every frame the final slice misses its goal,
   by 1.05 mW at 30.72 MS/s and 0.82 mW at 46.08 MS/s; a switch every second
   frame meets every goal ([runs/set_switch_power.rst](runs/set_switch_power.rst)).
-- Hold margins stay thin: the tops +6.1 to +7.2 ps, flat timing +5.8 ps in
-  the final 30.72 MS/s variant's shift mode at FF.
+- Hold margins stay thin: the tops +7.0 to +7.5 ps, flat timing +6.9 ps in
+  the final 46.08 MS/s variant at FF. The AXI inputs, which the top's ECO
+  no longer pads for a shift-mode reference on the core tree, hold with
+  +8.4 to +8.8 ps in flat timing at FF in both modes.
 - Flat timing picks its reference register before it reads the parasitics,
   sign-off after; the input margins follow flat timing's choice, which costs
   the final top about 25 ps of setup ([runs/input_hold_margin.rst](runs/input_hold_margin.rst)).
@@ -111,17 +118,19 @@ runs' rule and documents, which CI does not run.
 - The locked `cells` figures (44,000, 36,000 and 20,000) are twice the
   requirements' estimates; they bound synthesis from above only.
 
-Closed in this work: the release run of release 2.0 from a clean clone
-with the release bars (`make signoff: 128 passed, 0 failed`, runs 140 to
-151), `make handoff` and `make compare-liberty` of both variants (every
-model within 1.3 ps of its routed level at SS and 0.8 ps at FF), the
-integration tables of both variants (`make integration-notes` with and
-without `VARIANT=46`), the release record with the worst path of every
-run and the 30.72 MS/s variant beside release 1.3, and the 46.08 MS/s
-variant's power breakdown by kind and unit on both workloads
-([runs/power_breakdown.rst](runs/power_breakdown.rst)). A new checkout of an
-existing build no longer redoes the full-scale and set-switch power runs,
-whose partition configurations now count by their content.
+Closed in this work: `ENABLE` 0 with TX strobes stopped, which left the
+last frame's estimate subtracted, and a repeated `SET_SELECT` write of the
+pending set, which could postpone the switch forever, both mended in the
+top's RTL with a unit-bench test each that fails before the mend; shift
+mode timed with `scan_clk` at `core_clk` and `scan_axi_clk` at `axi_clk`,
+20 ps apart at most, with the AXI side's ports on `scan_axi_clk`; the
+interface description's relations at the ports that were missing or
+misstated (reset answers, coefficient source, `TX_OVERRUN`, response
+latencies, which frame cancels an RX sample); the whole sign-off of both
+variants at 1714609 (runs 152 to 163) with `make handoff`, the tops'
+`make compare-liberty` (within 1.1 ps at SS and 0.6 ps at FF) and the
+integration tables of both variants, whose port margins now separate setup
+from hold paths.
 
 ## Building
 
@@ -148,6 +157,13 @@ equivalence), their versions and the step each one runs are listed in
 `REVISION=final` builds the final revision, `VARIANT=46` the 46.08 MS/s
 variant (folders `build/LEVEL_46[-final]`, configurations
 `signoff/LEVEL_46.toml`), and `THREADS` sets the thread count (4 by default).
+
+Release 2.1 is rebuilt from 3eeb26a, which is 1714609 with the figures
+that runs 152 to 163 recorded: `git checkout 3eeb26a`, then
+`make signoff THREADS=4 SIGNOFF_FLAGS=--release` with `build/` empty, and
+`make handoff` and `make handoff VARIANT=46`. At 1714609 itself a run with
+`--release` compares with release 2.0's record and fails on the tops'
+moved figures.
 
 Release 2.0 is rebuilt from its own commit: `git checkout 23090ec`, then
 `make signoff THREADS=4 SIGNOFF_FLAGS=--release` with `build/` empty, and
