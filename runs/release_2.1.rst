@@ -2,7 +2,8 @@ Release 2.1
 ===========
 
 Release 2.1 mends three faults of release 2.0, in both revisions of both
-variants, and is signed off at commit 1714609. Ports, register map, frame
+variants. Its design is commit 1714609, signed off by the runs below, and
+3eeb26a adds their record of figures. Ports, register map, frame
 timing and footprint are release 2.0's.
 
 * ``ENABLE`` 0 never reached the estimate registers while TX strobes were
@@ -82,6 +83,15 @@ period). The run above records them instead. It started at 05:06 and
 wrote its last line at 07:43 (2 hours 37 minutes, with CI and a second
 sign-off run in a clean clone beside it), ``make signoff: 128 passed, 0
 failed``, and SIGNOFF PASS in every whole run.
+
+A second ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` ran at the
+same commit from a clean clone, with ``build/`` a link to an empty folder,
+beside the first (06:02 to 08:41): ``make signoff: 128 passed, 0 failed``,
+SIGNOFF PASS in every whole run (runs 164 to 175). Its figures, its
+record, its full-scale tables and all twelve final DEFs are byte for byte
+those of runs 152 to 163. A run with ``--release`` was not made: at
+1714609 it would compare with release 2.0's record, and the record of
+these runs was committed after them (3eeb26a).
 
 Setup is the worst slack at SS and hold the worst at FF over both modes, in
 ps. Power is in mW at the typical corner with each SRAM at its Liberty
@@ -233,3 +243,5 @@ Not checked
   whose slices these equal); this was not run again.
 * The SRAMs are typical-only views and have no layout in the kit, so every
   SRAM figure is an estimate and DRC and LVS stop at their abstracts.
+* No sign-off run applied the release bars (``--release``), which compare
+  the figures with the record; both runs wrote the record instead.

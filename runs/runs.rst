@@ -165,6 +165,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 161 reference_46    final    record PASS            13,277 2,059.6  37.2   0       10.9 0        0   release_2.1
 162 top_46          base     record PASS            10,460 1,743.1  78.0   0       7.5  0        0   release_2.1
 163 top_46          final    record PASS            13,228 2,175.7  57.3   0       7.0  0        0   release_2.1
+164 canceller_slice base     clean clone PASS       18,987 3,153.0  41.9   0       9.3  0        0   release_2.1
+165 canceller_slice final    clean clone PASS       20,255 3,356.3  38.8   0       6.2  0        0   release_2.1
+166 reference_unit  base     clean clone PASS       11,484 1,810.7  32.5   0       11.6 0        0   release_2.1
+167 reference_unit  final    clean clone PASS       13,274 2,073.3  39.6   0       10.5 0        0   release_2.1
+168 fragaria_sic    base     clean clone PASS       10,700 1,758.3  74.1   0       7.1  0        0   release_2.1
+169 fragaria_sic    final    clean clone PASS       13,144 2,178.4  64.0   0       7.2  0        0   release_2.1
+170 slice_46        base     clean clone PASS       19,943 3,271.6  33.6   0       7.2  0        0   release_2.1
+171 slice_46        final    clean clone PASS       20,067 3,281.2  36.8   0       11.1 0        0   release_2.1
+172 reference_46    base     clean clone PASS       11,753 1,829.3  40.5   0       10.8 0        0   release_2.1
+173 reference_46    final    clean clone PASS       13,277 2,059.6  37.2   0       10.9 0        0   release_2.1
+174 top_46          base     clean clone PASS       10,460 1,743.1  78.0   0       7.5  0        0   release_2.1
+175 top_46          final    clean clone PASS       13,228 2,175.7  57.3   0       7.0  0        0   release_2.1
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -259,3 +271,8 @@ request, and times shift mode with a scan clock at each clock port
 (``release_2.1``). They recorded their figures in ``runs/signoff.csv``.
 The partitions came out with the figures of runs 140 to 143 and 146 to
 149; the tops are new.
+
+Runs 164 to 175 are the whole runs of a second ``make signoff
+SIGNOFF_FLAGS=--record`` at 1714609, from a clean clone with an empty
+build folder, beside the first. Every figure, the record and each of the
+twelve final DEFs equal those of runs 152 to 163.

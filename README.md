@@ -28,23 +28,24 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 2.1 (commit 1714609, [runs/release_2.1.rst](runs/release_2.1.rst))
-mends three faults of release 2.0 in both revisions of both variants:
+Release 2.1 ([runs/release_2.1.rst](runs/release_2.1.rst)) mends three faults of release 2.0 in both revisions of both variants:
 `ENABLE` 0 now stops cancellation also while TX strobes are stopped, a
 `SET_SELECT` write of the set that the pending request already names no
 longer postpones the switch, and shift mode is timed with a scan clock at
-each clock port and the ports' 20 ps of skew between them. One
-`make signoff SIGNOFF_FLAGS=--record` of both variants at 1714609 gave
-`make signoff: 128 passed, 0 failed`, SIGNOFF PASS in all twelve whole
-runs (152 to 163), in a build folder that began empty on this machine,
-whose synthesis and partition layouts were started by hand before it. Its
-figures are recorded in `runs/signoff.csv`. The partitions keep release
-2.0's figures; the tops are new. Release 2.0 (23090ec,
+each clock port and the ports' 20 ps of skew between them. Its design is
+1714609. Two `make signoff SIGNOFF_FLAGS=--record` of both variants at
+1714609 each gave `make signoff: 128 passed, 0 failed` and SIGNOFF PASS in
+all twelve whole runs: runs 152 to 163 in the development build, which
+began empty on this machine, and runs 164 to 175 from a clean clone with
+an empty build folder, with equal figures and byte-equal final DEFs. Their
+figures are recorded in `runs/signoff.csv` (3eeb26a). No run has yet
+applied the release bars (`--release`), which compare with that record.
+The partitions keep release 2.0's figures; the tops are new. Release 2.0 (23090ec,
 [runs/release_2.0.rst](runs/release_2.0.rst)) stays buildable from its
 commit.
 
-The figures below are sign-off's own from runs 152 to 163 at 1714609,
-unless the row says otherwise, 30.72 MS/s first and 46.08 MS/s after the slash
+The figures below are sign-off's own from runs 152 to 163 at 1714609
+(equal in runs 164 to 175), unless the row says otherwise, 30.72 MS/s first and 46.08 MS/s after the slash
 where they differ. Slack is the worst over both modes, setup at the slow
 corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5% OCV, 27 ps and
 8 ps of uncertainty, and 20 ps more between the two clock ports in both
