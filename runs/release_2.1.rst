@@ -89,9 +89,16 @@ same commit from a clean clone, with ``build/`` a link to an empty folder,
 beside the first (06:02 to 08:41): ``make signoff: 128 passed, 0 failed``,
 SIGNOFF PASS in every whole run (runs 164 to 175). Its figures, its
 record, its full-scale tables and all twelve final DEFs are byte for byte
-those of runs 152 to 163. A run with ``--release`` was not made: at
-1714609 it would compare with release 2.0's record, and the record of
-these runs was committed after them (3eeb26a).
+those of runs 152 to 163.
+
+At 1714609 a run with ``--release`` compares with release 2.0's record, so
+the release bars came after the record was committed. At 480cce5, whose
+design and scripts are 1714609's, each level's whole sign-off run was made
+again with ``--release`` on the clean clone's layouts, the runs alone and
+not by ``make signoff`` (``signoff run signoff/LEVEL.toml -D revision=R
+-j 2`` or ``-j 3 --release``, three to seven side by side, 08:50 to 09:59).
+All twelve gave SIGNOFF PASS under the release bars. Each compared its figures with the record and
+found them within it.
 
 Setup is the worst slack at SS and hold the worst at FF over both modes, in
 ps. Power is in mW at the typical corner with each SRAM at its Liberty
@@ -243,5 +250,6 @@ Not checked
   whose slices these equal); this was not run again.
 * The SRAMs are typical-only views and have no layout in the kit, so every
   SRAM figure is an estimate and DRC and LVS stop at their abstracts.
-* No sign-off run applied the release bars (``--release``), which compare
-  the figures with the record; both runs wrote the record instead.
+* The release bars were applied by each level's sign-off run alone on
+  the clean clone's layouts, not by one ``make signoff`` from an empty
+  build folder with ``--release``, which was not run.

@@ -177,6 +177,18 @@ run level           revision stage reached          cells  area um2 WNS ps TNS p
 173 reference_46    final    clean clone PASS       13,277 2,059.6  37.2   0       10.9 0        0   release_2.1
 174 top_46          base     clean clone PASS       10,460 1,743.1  78.0   0       7.5  0        0   release_2.1
 175 top_46          final    clean clone PASS       13,228 2,175.7  57.3   0       7.0  0        0   release_2.1
+176 canceller_slice base     release bars PASS      18,987 3,153.0  41.9   0       9.3  0        0   release_2.1
+177 canceller_slice final    release bars PASS      20,255 3,356.3  38.8   0       6.2  0        0   release_2.1
+178 reference_unit  base     release bars PASS      11,484 1,810.7  32.5   0       11.6 0        0   release_2.1
+179 reference_unit  final    release bars PASS      13,274 2,073.3  39.6   0       10.5 0        0   release_2.1
+180 fragaria_sic    base     release bars PASS      10,700 1,758.3  74.1   0       7.1  0        0   release_2.1
+181 fragaria_sic    final    release bars PASS      13,144 2,178.4  64.0   0       7.2  0        0   release_2.1
+182 slice_46        base     release bars PASS      19,943 3,271.6  33.6   0       7.2  0        0   release_2.1
+183 slice_46        final    release bars PASS      20,067 3,281.2  36.8   0       11.1 0        0   release_2.1
+184 reference_46    base     release bars PASS      11,753 1,829.3  40.5   0       10.8 0        0   release_2.1
+185 reference_46    final    release bars PASS      13,277 2,059.6  37.2   0       10.9 0        0   release_2.1
+186 top_46          base     release bars PASS      10,460 1,743.1  78.0   0       7.5  0        0   release_2.1
+187 top_46          final    release bars PASS      13,228 2,175.7  57.3   0       7.0  0        0   release_2.1
 === =============== ======== ====================== ====== ======== ====== ======= ==== ======== === =========================
 
 Synthesis slack is the synthesis report's, with ideal clocks and wires by
@@ -276,3 +288,8 @@ Runs 164 to 175 are the whole runs of a second ``make signoff
 SIGNOFF_FLAGS=--record`` at 1714609, from a clean clone with an empty
 build folder, beside the first. Every figure, the record and each of the
 twelve final DEFs equal those of runs 152 to 163.
+
+Runs 176 to 187 are each level's whole sign-off run alone with
+``--release`` at 480cce5, whose design and scripts are 1714609's, on the
+layouts of runs 164 to 175 (``release_2.1``). Every one passed and found
+its figures within the record of runs 152 to 163.

@@ -38,8 +38,11 @@ each clock port and the ports' 20 ps of skew between them. Its design is
 all twelve whole runs: runs 152 to 163 in the development build, which
 began empty on this machine, and runs 164 to 175 from a clean clone with
 an empty build folder, with equal figures and byte-equal final DEFs. Their
-figures are recorded in `runs/signoff.csv` (3eeb26a). No run has yet
-applied the release bars (`--release`), which compare with that record.
+figures are recorded in `runs/signoff.csv` (3eeb26a). With the release
+bars (`--release`), which compare with that record, each level's sign-off
+run alone on the clean clone's layouts gave SIGNOFF PASS at 480cce5
+at all twelve levels; one `make signoff` with them from an empty build has not
+been run.
 The partitions keep release 2.0's figures; the tops are new. Release 2.0 (23090ec,
 [runs/release_2.0.rst](runs/release_2.0.rst)) stays buildable from its
 commit.
