@@ -418,11 +418,9 @@ following.
 
 * A write of 0 to ``ENABLE`` now stops cancellation also while TX strobes
   are stopped. ``ENABLE`` is sampled without a frame once no sample has
-  been taken for two frame periods, so RX passes unchanged from 6 cycles
-  after the write's handshake, or 144 cycles after the last TX strobe
-  (110 at 46.08 MS/s), whichever is later. While TX strobes come at most
-  two frame periods apart, the timing of ``ENABLE`` is release 2.0's
-  (interface description, Register writes).
+  been taken for two frame periods. While TX strobes come at most two
+  frame periods apart, the timing of ``ENABLE`` is release 2.0's; the
+  interface description gives the bound without frames (Register writes).
 * A write to ``SET_SELECT`` of the set that the pending request already
   names changes nothing, so software that repeats the write while it polls
   ``STATUS`` no longer postpones the switch (interface description, Set

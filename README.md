@@ -28,22 +28,23 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 2.1 ([runs/release_2.1.rst](runs/release_2.1.rst)) mends three faults of release 2.0 in both revisions of both variants:
-`ENABLE` 0 now stops cancellation also while TX strobes are stopped, a
-`SET_SELECT` write of the set that the pending request already names no
-longer postpones the switch, and shift mode is timed with a scan clock at
-each clock port and the ports' 20 ps of skew between them. Its design is
-1714609. Two `make signoff SIGNOFF_FLAGS=--record` of both variants at
-1714609 each gave `make signoff: 128 passed, 0 failed` and SIGNOFF PASS in
-all twelve whole runs: runs 152 to 163 in the development build, which
-began empty on this machine, and runs 164 to 175 from a clean clone with
-an empty build folder, with equal figures and byte-equal final DEFs. Their
-figures are recorded in `runs/signoff.csv` (3eeb26a). With the release
-bars (`--release`), which compare with that record, each level's sign-off
-run alone on the clean clone's layouts gave SIGNOFF PASS at 480cce5
-at all twelve levels; one `make signoff` with them from an empty build has not
-been run.
-The partitions keep release 2.0's figures; the tops are new. Release 2.0 (23090ec,
+Release 2.1 ([runs/release_2.1.rst](runs/release_2.1.rst)) mends three
+faults of release 2.0 in both revisions of both variants: `ENABLE` 0 now
+stops cancellation also while TX strobes are stopped, a `SET_SELECT` write
+of the set that the pending request already names no longer postpones the
+switch, and shift mode is timed with a scan clock at each clock port and
+the ports' 20 ps of skew between them. Its design is 1714609. Two
+`make signoff SIGNOFF_FLAGS=--record` of both variants there each gave
+`make signoff: 128 passed, 0 failed` and SIGNOFF PASS in all twelve whole
+runs: runs 152 to 163 in the development build, which began empty on this
+machine, and runs 164 to 175 from a clean clone with an empty build
+folder, with equal figures and byte-equal final DEFs. Their figures are
+recorded in `runs/signoff.csv` (3eeb26a). With the release bars
+(`--release`), which compare with that record, each level's sign-off run
+alone on the clean clone's layouts gave SIGNOFF PASS at all twelve levels
+at 480cce5 (runs 176 to 187); one `make signoff` with them from an empty
+build has not been run. The partitions keep release 2.0's figures; the
+tops are new. Release 2.0 (23090ec,
 [runs/release_2.0.rst](runs/release_2.0.rst)) stays buildable from its
 commit.
 
